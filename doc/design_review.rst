@@ -1,0 +1,159 @@
+============================
+Reindeer-DET design review
+============================
+
+The plan of Reindeer-DET was reviewed before design work, against the
+requirements only, by working concrete cases through it: normal operation,
+limits, errors, mode changes and the budgets. Each fault that could be shown
+with a failing case is listed below as R1 to R11, with the fix now in the
+specification. A later review of the configuration crossing added S1. No
+requirement was eased.
+
+The status column names the stage of the work whose runs cover the finding.
+The results of those runs are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The column sums masked both the stored sum and the subtracted square in
+       lines 0 to 4. With residuals 3 and 4 in lines 0 and 1 of one column and
+       0 after, the column sum reads 16, then 0, and wraps to 2,097,143 at
+       line 5. The noise is then at least 1,448 where it should be 0. A model
+       written from the same sentence agrees with such RTL.
+     - high
+     - The stored sum is replaced by 0 in line 0 only. The subtracted square
+       is masked in lines 0 to 4.
+     - ``model/reindeer_model.py`` energy and square-root checks,
+       ``test=detector`` (large residuals in lines 0 to 3),
+       ``test=workload``
+     - covered: bench runs
+   * - R2
+     - The crossing data could change while the other side took them: an
+       APPLY written while a request was open, a fabric reset while the
+       pixel domain was still taking the request, or a pixel reset during a
+       snapshot. The result was a torn or reset-valued set, or a lost
+       ``STEP`` change.
+     - high
+     - The hold set changes only while its handshake is idle. An APPLY while
+       busy waits as a pending command. The hold set and the snapshot
+       registers have no asynchronous reset.
+     - ``test=registers`` (two APPLYs with different sets in one frame, the
+       second in each cycle around the take), ``test=resets`` (``hresetn``
+       in each ``pix_clk`` cycle from three before to three after a take,
+       ``pix_rst_n`` in each ``hclk`` cycle of a snapshot)
+     - covered: bench runs
+   * - R3
+     - A reset synchronizer in the AHB-Lite slave held it in reset after
+       ``hresetn`` rose. A NONSEQ write in the first cycle after the release
+       completed with OKAY and was lost.
+     - high
+     - The slave takes ``hresetn`` directly, because the bus releases it
+       synchronously. Its release is timed as an input (recovery and
+       removal) against the AHB-Lite budget.
+     - ``test=resets`` (write in the first cycle after the release, read in
+       the next, then read back)
+     - covered: bench runs
+   * - R4
+     - With ``hwdata`` and ``hrdata`` registered at the pins, a read of
+       ``THRESH`` in the transfer after its write returned the old value, and
+       ``STATUS`` read right after APPLY showed no open request.
+     - high
+     - ``hwdata`` is written straight into the selected register, and
+       ``hrdata`` is a data-phase multiplexer of the registers.
+     - ``test=registers`` (read after write on every writable register, back
+       to back and with one and two idle cycles, ``STATUS`` at once after
+       APPLY)
+     - covered: bench runs
+   * - R5
+     - The pipeline holds through blanking, so the last centres of line H-3
+       (488 to 509) are decided while frame f+1 arrives, and pixels 506 to
+       511 of line H-1 update while it does. A set switched at the frame
+       start scored them with the new frame's ``THRESH`` and signatures and
+       updated them with its ``STEP``.
+     - medium
+     - The set travels with the first pixel of its frame, and each unit
+       switches its own copy when that pixel reaches the stage that uses it.
+     - ``test=perframe`` (an APPLY in every vertical blanking that changes
+       ``THRESH``, the signatures and ``STEP``, with defects among the last
+       20 centres of line H-3)
+     - covered: bench runs
+   * - R6
+     - The plan raised an event only for a non-zero score. In a flat region
+       with zero residuals, 0 >= ``THRESH`` x 0 holds, so the required rule
+       raises both events there.
+     - medium
+     - The rule is exactly 16 x \|score\| >= ``THRESH`` x noise.
+     - ``test=detector`` (a zero-residual region, and ``THRESH`` 0 against a
+       zero signature)
+     - covered: bench runs
+   * - R7
+     - After ``pix_rst_n`` the fabric side's apply lands 7 to 11 pixel clocks
+       later, so a frame that started sooner ran on reset values.
+     - medium
+     - The pixel domain accepts no frame until the post-reset apply has
+       landed, and ``STATUS.PIX_WAIT`` shows the wait.
+     - ``test=postreset`` (a pixel reset alone with a frame start in each of
+       the first 15 cycles after the release), ``test=resets``
+     - covered: bench runs
+   * - R8
+     - With CF0, CF1 and CF2 all in R0 and stacked, the pins of CF0 and CF1
+       faced the backs of the macros below across 20 um, and their 286 nets
+       could leave only at the ends of that gap.
+     - medium
+     - CF0 (R0) and CF1 (MX) face one shared channel of 140 um. CF2 (R0)
+       stands back to back with CF1 and faces the predictor.
+     - ``floorplan check`` (pin sides, orientations, halos), ``global route``
+       (overflow at the ends of the CF channel)
+     - covered: floorplan check. Global route open: covered at routing
+   * - R9
+     - The pixel input budget of 5.4 ns is 64.8% of 8.333 ns, not 65%.
+     - low
+     - The budget is 5.417 ns in the limits and in the constraints.
+     - sign-off item ``sdc``
+     - open: covered at sign-off
+   * - R10
+     - The unit estimates summed to 28,400 cells against 31,000, and the seven
+       SRAMs have eleven clock pins and eleven enables, which the plan did not
+       count.
+     - low
+     - The unit table sums to 31,000, and the clock plan counts the eleven
+       SRAM clock pins.
+     - ``trial synthesis cell count``, ``clock tree sink report``
+     - open: covered at routing
+   * - R11
+     - Six 8-bit signature coefficients do not fit one 32-bit register.
+     - low
+     - Classes 0, 1, 2 and 4 are in ``SIGn_A``, classes 5 and 8 in
+       ``SIGn_B``.
+     - ``test=registers`` (every byte written and read back),
+       ``test=detector`` (a score from each class alone)
+     - covered: bench runs
+   * - S1
+     - A deferred APPLY copied the staged registers when the handshake went
+       idle. With set A in flight, software wrote ``SIG0_A`` for set B, then
+       APPLY (held pending), then ``SIG0_A`` again for set C. The pixel domain
+       received set B with the ``SIG0_A`` of set C, and a frame could be scored
+       with a set that was never applied.
+     - high
+     - The staged set is copied into a separate pending set at the APPLY
+       write. The hold set is loaded from that copy when the handshake is
+       idle.
+     - ``test=registers`` (registers written directly after a second APPLY,
+       and the frame checked to be scored with set B)
+     - covered: bench runs
+
+The review also recomputed these parts of the plan and found them sound: the
+macro areas and the core of about 1,960 x 1,307 um, the pins per edge against
+the free edge length, the SRAM read and setup budgets with the early SRAM
+clock, the advance enable to the farthest SRAM, the predictor loop stages, the
+port budgets, the crossing bound, scan shift, the static drop, the line
+buffer's addresses, the exact five-pixel adaptation distance across zone swaps,
+and every field width.

@@ -1,0 +1,506 @@
+======================
+Reindeer-DET interface
+======================
+
+Reindeer-DET takes pixels on its west edge and sends events on its east edge,
+both on ``pix_clk``. The configuration and the counters are reached through an
+AHB-Lite slave on ``hclk`` at the north edge, and the test ports are on the
+south edge. The function behind these ports is specified in *Reindeer-DET
+specification*.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 16 52
+
+   * - Port
+     - Dir.
+     - Width
+     - Clock
+     - Meaning
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 8.333 ns
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - pixel-domain reset, active low
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``pix_clk``
+     - a pixel is offered in this cycle
+   * - ``pix_sol``
+     - in
+     - 1
+     - ``pix_clk``
+     - first pixel of a line, only with ``pix_valid``
+   * - ``pix_sof``
+     - in
+     - 1
+     - ``pix_clk``
+     - first pixel of a frame, only with ``pix_valid``
+   * - ``pix_data``
+     - in
+     - 12
+     - ``pix_clk``
+     - unsigned pixel value
+   * - ``evt_valid``
+     - out
+     - 1
+     - ``pix_clk``
+     - an event is presented, registered
+   * - ``evt_ready``
+     - in
+     - 1
+     - ``pix_clk``
+     - the packer takes the event
+   * - ``evt_data``
+     - out
+     - 64
+     - ``pix_clk``
+     - event word, registered
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 20 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, released synchronously
+   * - ``hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write transfer
+   * - ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - the previous transfer on the bus completes
+   * - ``haddr``
+     - in
+     - 8
+     - ``hclk``
+     - byte address in the 256-byte window
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - always 1
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - always 0 (OKAY)
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``pix_clk`` (0 to 6), ``hclk`` (7)
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``pix_clk`` (0 to 6), ``hclk`` (7)
+     - scan chain outputs, low until the chains are stitched
+
+Pixel input
+===========
+
+The pixel ports are sampled at every rising edge of ``pix_clk``. There is no
+back-pressure. Once the block has accepted a frame start, every valid pixel is
+accepted, one per cycle, for as long as the pixel clock runs.
+
+No pixel is accepted while ``pix_rst_n`` is low. After the release, pixels are
+dropped until a configuration has landed in the pixel domain and a pixel with
+``pix_sof`` arrives. The bound on the landing and the minimum length of each
+reset are derived in the specification (Resets). A frame that starts earlier is
+dropped whole (it raises no event and is not counted). The first frame
+accepted after a pixel reset is frame 0.
+
+Every line has 512 pixels. A line of any other length gives undefined events,
+but never a lock-up, until the next pixel reset, or a zone reset followed by a
+frame start.
+
+Event link
+==========
+
+An event is transferred at a rising edge of ``pix_clk`` at which ``evt_valid``
+and ``evt_ready`` are both high. ``evt_valid`` and ``evt_data`` come from
+registers. Once ``evt_valid`` is high it stays high, and ``evt_data`` stays
+unchanged, until the transfer. ``evt_ready`` may be changed in any cycle and
+has no effect while ``evt_valid`` is low. At most one event is transferred per
+cycle.
+
+``evt_data`` carries the event word, and events leave in the order, given in
+the specification (Detector and events). The queue and its drops are specified
+there as well (Event queue), and their outcomes are listed under
+`Collisions`_. No event is lost or reordered except by a counted drop.
+
+``evt_valid`` is low while ``pix_rst_n`` is low, and a pixel reset discards the
+queued events. A fabric reset has no effect on the link.
+
+AHB-Lite slave
+==============
+
+A transfer is taken in its address phase when ``hsel``, ``hready`` and
+``htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers, and every
+cycle with ``hsel`` or ``hready`` low, are ignored. Every transfer completes
+with zero wait states (``hreadyout`` always 1) and the OKAY response (``hresp``
+always 0), including transfers to unused addresses.
+
+A write takes the byte lanes selected by ``hsize`` and ``haddr[1:0]``. Only the
+written lanes of a register change. A write-1 bit acts when its lane is written
+with 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``hsize``
+     - Lanes written
+   * - 0 (byte)
+     - lane ``haddr[1:0]``
+   * - 1 (halfword)
+     - lanes 0 and 1 when ``haddr[1]`` is 0, lanes 2 and 3 when it is 1
+   * - 2 (word) and larger
+     - all four lanes
+
+``hwdata`` is written into the register that the registered address phase
+selects, at the end of the data phase. A read returns the whole 32-bit word,
+whatever ``hsize`` is. ``hrdata`` is driven in the data phase from the
+registered address, so a read in the transfer right after a write to the same
+register returns the new value (finding R4).
+
+No transfer is accepted while ``hresetn`` is low. The first transfer whose
+address phase follows the release edge is accepted (finding R3). Commands
+written in the first three ``hclk`` cycles after the release are carried out
+once those cycles have passed.
+
+Registers
+=========
+
+Offsets are byte offsets in the 256-byte window. Every register is 32 bits
+wide. Unused bits and unused addresses read 0, and writes to them are ignored.
+The staged set (``DETECT_EN``, ``STEP``, ``THRESH``, ``SIG0_A`` to ``SIG1_B``
+and ``ZONE_INIT0`` to ``ZONE_INIT9``) only changes the configuration that a
+later APPLY sends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 9 18 39
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - 32
+     - RO
+     - ``{16'h5244, 8'(TAPS), 8'h01}``
+     - identity, 0x52440801 for TAPS = 8
+   * - 0x04
+     - ``CTRL``
+     - 4
+     - RW, W1
+     - 0
+     - detect enable and commands
+   * - 0x08
+     - ``STATUS``
+     - 6
+     - RO
+     - see below
+     - handshakes and pixel-domain state
+   * - 0x0C
+     - ``ZONE_CTRL``
+     - 1
+     - W1
+     - 0
+     - bit 0 ``RESET``: mark all zones fresh
+   * - 0x10
+     - ``STEP``
+     - 4
+     - RW
+     - 8
+     - update shift
+   * - 0x14
+     - ``THRESH``
+     - 8
+     - RW
+     - 0x40
+     - detection threshold, unsigned 4.4
+   * - 0x18
+     - ``SIG0_A``
+     - 32
+     - RW
+     - 0
+     - signature 0, classes 0, 1, 2, 4 in bytes 0 to 3
+   * - 0x1C
+     - ``SIG0_B``
+     - 16
+     - RW
+     - 0
+     - signature 0, classes 5, 8 in bytes 0 and 1
+   * - 0x20
+     - ``SIG1_A``
+     - 32
+     - RW
+     - 0
+     - signature 1, as ``SIG0_A``
+   * - 0x24
+     - ``SIG1_B``
+     - 16
+     - RW
+     - 0
+     - signature 1, as ``SIG0_B``
+   * - 0x28
+     - ``ZONE_SEL``
+     - 12
+     - RW
+     - 0
+     - bits 4:0 zone, bits 11:8 tap, for the next zone read
+   * - 0x2C
+     - ``ZONE_DATA``
+     - 32
+     - RO
+     - 0
+     - coefficient of the last zone read, sign-extended from 18 bits, 0 for a
+       tap of ``TAPS`` or more
+   * - 0x30
+     - ``EVENT_COUNT``
+     - 32
+     - RO
+     - 0
+     - last snapshot of the events transferred since the pixel reset
+   * - 0x34
+     - ``DROP_COUNT``
+     - 32
+     - RO
+     - 0
+     - last snapshot of the events dropped since the pixel reset
+   * - 0x38
+     - ``FRAME_COUNT``
+     - 32
+     - RO
+     - 0
+     - last snapshot of the frames accepted since the pixel reset
+   * - 0x40 + 4k
+     - ``ZONE_INITk``
+     - 18
+     - RW
+     - 0x00010000 for k = 0, else 0
+     - initial coefficient of tap k, signed Q2.16, k = 0 to 9
+
+Each signature byte is a signed 8-bit coefficient. ``ZONE_INITk`` stores bits
+17:0 and reads them sign-extended to 32 bits. For k of ``TAPS`` or more it
+reads 0 and ignores writes. The counts are 32 bits and wrap.
+
+.. list-table:: ``CTRL``
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``DETECT_EN``
+     - RW
+     - staged detect enable
+   * - 1
+     - ``APPLY``
+     - W1, reads 0
+     - send the staged set to the pixel domain
+   * - 2
+     - ``SNAPSHOT``
+     - W1, reads 0
+     - copy the event, drop and frame counts
+   * - 3
+     - ``ZONE_READ``
+     - W1, reads 0
+     - read the coefficient that ``ZONE_SEL`` selects
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Name
+     - Set while
+   * - 0
+     - ``APPLY_BUSY``
+     - the apply handshake is open
+   * - 1
+     - ``APPLY_PENDING``
+     - an APPLY waits for the handshake
+   * - 2
+     - ``SNAPSHOT_BUSY``
+     - a snapshot is pending or open
+   * - 3
+     - ``ZONE_READ_BUSY``
+     - a zone read is pending or open
+   * - 4
+     - ``ZONE_RESET_BUSY``
+     - a zone reset is pending or open
+   * - 5
+     - ``PIX_WAIT``
+     - the pixel domain is in reset or waits for its post-reset apply
+
+The status bits are read from the fabric side through synchronizers. After
+``hresetn`` the synchronizers read 0 until they refill, so ``PIX_WAIT`` can
+read 1 for up to three ``hclk`` cycles after the release even though the pixel
+domain runs.
+
+Commands
+========
+
+APPLY copies the staged set into a pending set at the write. A ``DETECT_EN``
+written in the same ``CTRL`` write is included. When the apply handshake is
+idle, the pending set moves to the hold set and is sent, and the pixel domain
+loads it as its next set. The first frame whose first pixel is accepted after
+the set has landed uses it. A set that lands in the same cycle as a frame start
+applies from the following frame. The set has landed when ``APPLY_BUSY``,
+``APPLY_PENDING`` and ``PIX_WAIT`` all read 0 after the APPLY write.
+
+SNAPSHOT copies the live event, drop and frame counts of the pixel domain, all
+at one ``pix_clk`` edge, into ``EVENT_COUNT``, ``DROP_COUNT`` and
+``FRAME_COUNT``. A transfer, drop or frame start at that same edge is counted
+in the next snapshot. The registers hold the new counts when ``SNAPSHOT_BUSY``
+reads 0.
+
+ZONE_READ reads one coefficient of one zone into ``ZONE_DATA``. It returns the
+set as stored in CF, which is the zone's last write-back. A zone that is being
+used, or that is fresh and has not been swapped in since, therefore reads its
+last stored coefficients. The read uses a cycle in which the predictor does not
+access CF, so it also completes while no pixels arrive. ``ZONE_DATA`` holds the
+result when ``ZONE_READ_BUSY`` reads 0.
+
+``ZONE_CTRL.RESET`` marks all 32 zones fresh at the first pixel of the next
+frame, as the specification describes (Zones). A zone reset written during a
+frame never acts inside that frame.
+
+Commands other than APPLY that need the pixel domain are dropped while it is in
+reset. The pixel reset restarts the counts and marks the zones fresh anyway.
+
+Collisions
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - APPLY while the apply handshake is busy
+     - ``APPLY_PENDING`` is set and the pending set is copied at this write.
+       The set is sent as soon as the handshake is idle. The open apply
+       completes unchanged.
+   * - another APPLY while one is pending
+     - The pending set is replaced by a copy taken at the new write. Only the
+       latest pending set is sent.
+   * - register write right after a second APPLY
+     - The write changes only the staged set. The pending set copied at the
+       APPLY write is sent unchanged (case S1 of the design review).
+   * - ``DETECT_EN`` and ``APPLY`` in one ``CTRL`` write
+     - The set sent carries the newly written ``DETECT_EN``.
+   * - STATUS read in the transfer right after an APPLY write
+     - ``APPLY_PENDING`` reads 1.
+   * - write, then read of the same register in the next transfer
+     - The read returns the new value.
+   * - read, then write of the same register in the next transfer
+     - The read returns the old value.
+   * - two writes of one register in consecutive transfers
+     - Both take effect in order, lane by lane.
+   * - snapshot during a zone swap or a zone reset
+     - No interaction. The counts are taken at one edge.
+   * - snapshot open when ``pix_rst_n`` is asserted
+     - Either it completes with the counts taken before the reset, or it is
+       abandoned and the count registers keep their previous values.
+       ``SNAPSHOT_BUSY`` clears in both cases. The registers are never torn.
+   * - zone read during a swap that writes back the same zone
+     - The order is free. ``ZONE_DATA`` holds either the old or the new
+       coefficient of that tap, never a mix of bits.
+   * - zone read during a zone reset
+     - The read returns the stored coefficient. A zone reset does not change
+       CF.
+   * - zone read open when ``pix_rst_n`` is asserted
+     - Either it completes with a coefficient read before the reset, or it is
+       abandoned and ``ZONE_DATA`` keeps its previous value.
+   * - ``ZONE_SEL`` written while a zone read is open
+     - The open read uses the zone and tap copied when it started. A
+       ``ZONE_SEL`` write in the transfer right after a ``ZONE_READ`` write
+       does not change that read if ``ZONE_READ_BUSY`` read 0 before it.
+       Where the read waits (a busy handshake, a pixel domain in reset, or
+       the first cycles after ``hresetn``), it takes ``ZONE_SEL`` as it
+       stands when it starts, and the order against that write is free.
+   * - SNAPSHOT, ZONE_READ or zone reset while the same command is busy
+     - The command waits and is carried out once more after the open one.
+       Several writes while it waits give one more command.
+   * - APPLY, zone reset or zone read while the pixel domain is in reset
+     - APPLY waits and becomes the post-reset apply. A zone reset or zone read
+       is dropped.
+   * - ``hresetn`` while a snapshot or zone read is open
+     - The command is abandoned. ``EVENT_COUNT``, ``DROP_COUNT``,
+       ``FRAME_COUNT`` and ``ZONE_DATA`` take their reset value 0 and keep it
+       until the next completed command.
+   * - ``hresetn`` while an apply is open
+     - The pixel domain has either loaded the whole set or none of it. It keeps
+       running on its sets.
+   * - start of frame while the post-reset apply is outstanding
+     - The frame is not accepted. Every pixel is dropped until a ``pix_sof``
+       arrives after the apply has landed. The dropped frame raises no event,
+       is not counted, and takes no frame number.
+   * - two events in one cycle into a full queue
+     - Both are dropped and the drop count rises by 2, even if a transfer
+       takes place in the same cycle.
+   * - two events in one cycle with one free entry
+     - The signature 0 event is written, the signature 1 event is dropped, and
+       the drop count rises by 1.
+   * - transfer and write in the same cycle into a full queue
+     - The write is dropped. The entry freed by the transfer is available from
+       the next cycle.

@@ -1,0 +1,1096 @@
+==========================
+Reindeer-DET specification
+==========================
+
+Reindeer-DET is one channel of the defect detector in the readout chip of an
+actinic mask-blank inspector. It takes the pixels of one 512-column sensor tap
+at up to one pixel per cycle of a 120 MHz pixel clock, whitens the speckle
+background of the substrate with an adaptive prediction-error filter, scores the
+residual against two radially symmetric defect signatures, and raises an event
+wherever a score stands out from the local noise level. Events leave on a
+valid/ready link to the adjacent packer. An AHB-Lite slave on the 50 MHz fabric
+clock holds the configuration and the counters.
+
+The block is one flat IHP SG13G2 hard macro, ``reindeer_det``, with seven SRAMs
+and about 31,000 standard cells. The parameter ``TAPS`` (6 to 10) sets the
+number of predictor taps and moves the size most. It stays at 8 until the trial
+synthesis sets it. Ports, registers and the outcome of colliding requests are
+specified in *Reindeer-DET interface*.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``pixel_input``
+     - port registers, acceptance, column, line and frame tags, ``advance``
+     -
+   * - ``line_buffer``
+     - two previous pixel lines, predictor taps
+     - LB
+   * - ``predictor``
+     - prediction, residual, sign-error update, zone banks and swap
+     - CF0, CF1, CF2
+   * - ``residual_lines``
+     - five previous residual lines, 5x5 residual window
+     - RL0, RL1
+   * - ``matched_filter``
+     - scores of the two signatures
+     -
+   * - ``noise_estimator``
+     - column sums, window energy, square root
+     - CS
+   * - ``detector``
+     - alignment of scores and noise, threshold, event words
+     -
+   * - ``event_queue``
+     - 8-entry queue, event and drop counts, link registers
+     -
+   * - ``ahb_regs``
+     - AHB-Lite slave, staged set, commands, status
+     -
+   * - ``config_sync``
+     - clock crossings, pending, hold, next and frame sets, snapshots, zone
+       read-back
+     -
+   * - wrappers
+     - ``sram_2p_512x32``, ``sram_1p_64x64``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     -
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 24
+
+   * - Name
+     - Kit macro
+     - Contents
+     - Access per accepted pixel
+   * - LB
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - pixels of lines y-1 and y-2 (24 of 32 bits)
+     - read column x+2 on port A, write column x on port B
+   * - CF0, CF1, CF2
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - one coefficient set per zone at addresses 0 to 31, TAPS x 18 bits
+       spread over the same address of the three macros
+     - one prefetch read and one write-back per zone, plus register read-back
+   * - RL0, RL1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - residual lines y-1 to y-3 (RL0) and y-4, y-5 (RL1), 10 bits each
+     - read and write back shifted by one line
+   * - CS
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 21-bit column sums
+     - read, then written back with the new sum
+
+Every SRAM sits behind its wrapper. The wrapper ties the BIST inputs low and
+``A_DLY``, ``B_DLY`` high, holds every memory enable low while ``test_mode`` is
+high, and captures DOUT in a flop placed at the macro pins. A 2P macro reads on
+port A and writes on port B with all bit-mask bits set. A macro's DOUT keeps its
+last read value while it is not read. No SRAM content survives a pixel reset
+into a result (see `Resets`_).
+
+Pixel stream
+============
+
+A pixel is offered in each ``pix_clk`` cycle in which ``pix_valid`` is high.
+Pixels are 12-bit unsigned. ``pix_sol`` marks the first pixel of a line and
+``pix_sof`` the first pixel of a frame, which is also the first of its line
+whether or not ``pix_sol`` is high with it. Both are only meaningful with
+``pix_valid``. Every line has exactly 512 pixels (columns 0 to 511). The frame
+height H is not known to the block. Every frame with H of 5 or more is scored,
+and smaller frames give no events.
+
+Every accepted pixel carries three tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Tag
+     - Bits
+     - Value
+   * - column x
+     - 9
+     - 0 at the first pixel of a line, then +1 per accepted pixel
+   * - line y
+     - 12
+     - 0 at the first pixel of a frame, then +1 per line, wrapping
+   * - frame
+     - 8
+     - 0 for the first frame accepted after a pixel reset, then +1 per accepted
+       frame, modulo 256
+
+After a pixel reset the block accepts no pixel until both of these have
+happened:
+
+#. the first configuration apply after the reset has landed in the pixel
+   domain (``cfg_ready``), and
+#. a pixel with ``pix_sof`` arrives.
+
+From then on every valid pixel is accepted. The acceptance signal is
+
+::
+
+   advance = pix_valid_q and (in_frame or (pix_sof_q and cfg_ready))
+
+where ``pix_valid_q`` and ``pix_sof_q`` are the port registers and
+``in_frame`` is set by the first accepted pixel after a pixel reset. Outside the
+frame every pixel reads as zero: a predictor tap at a column below 0 or above
+511, or at a line above line 0 of the current frame, is 0.
+
+Predictor
+=========
+
+Taps
+----
+
+The predictor uses the first ``TAPS`` entries of a fixed list of (column, line)
+offsets from the current pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Tap i
+     - Offset (dx, dy)
+     - Used when TAPS is at least
+   * - 0
+     - (-1, 0)
+     - 6
+   * - 1
+     - (0, -1)
+     - 6
+   * - 2
+     - (-1, -1)
+     - 6
+   * - 3
+     - (+1, -1)
+     - 6
+   * - 4
+     - (-2, 0)
+     - 6
+   * - 5
+     - (0, -2)
+     - 6
+   * - 6
+     - (-2, -1)
+     - 7
+   * - 7
+     - (+2, -1)
+     - 8
+   * - 8
+     - (-1, -2)
+     - 9
+   * - 9
+     - (+1, -2)
+     - 10
+
+With eight taps the predictor sees two pixels to the left, five on the line
+above and one two lines up.
+
+Arithmetic
+----------
+
+For the pixel value v at (x, y), ``x_i`` is the pixel at (x+dx_i, y+dy_i) of the
+same frame, or 0 outside the frame. The coefficients ``c_i`` are signed 18-bit
+values in Q2.16 (range -131072 to 131071). All sums are exact integers.
+
+::
+
+   acc = sum over i of c_i * x_i
+   p   = floor((acc + 32768) / 65536)          round half up
+   e   = clamp(v - p, -512, 511)               residual, signed 10 bits
+   s   = sign(e)                               -1, 0 or +1
+
+   delta_i = s * (x_i >> STEP)
+   c_i     = clamp(c_i + delta_i, -131072, 131071)
+
+The update is in coefficient LSBs and truncates through the shift by ``STEP``
+(0 to 15).
+
+Adaptation distance
+-------------------
+
+The adaptation distance is exactly five accepted pixels. The prediction of
+pixel n uses every update from pixels up to n-5 and none from pixels n-4 to
+n-1. Pixels are counted in acceptance order, across lines and frames, however
+many cycles lie between them.
+
+Zones
+-----
+
+Each zone ``z = x >> 4`` (32 zones of 16 columns) owns one coefficient set. An
+update is applied to the zone of the pixel that produced it. Every zone has a
+fresh flag. A pixel reset and a zone reset (``ZONE_CTRL.RESET``) set all 32
+flags.
+
+A swap-in happens at every accepted pixel whose zone differs from that of the
+previous accepted pixel, and at the first accepted pixel after a pixel reset.
+At a swap-in of zone z with its fresh flag set, the coefficients of z are loaded
+with ``ZONE_INIT`` of the pixel's frame configuration and the flag is cleared.
+The flag is tested at the swap-in, never at the prefetch.
+
+The reference model runs these steps for each accepted pixel n, in this order:
+
+#. apply the pending update of pixel n-5 to the zone of pixel n-5,
+#. if n is a swap-in and its zone is fresh, load ``ZONE_INIT`` and clear the
+   flag,
+#. predict with the coefficients of the zone of n, and compute e and s,
+#. queue the update of n (its zone and its deltas, with ``STEP`` of the frame
+   configuration of n).
+
+A zone reset is aligned to the frame. The ``ZONE_CTRL.RESET`` write crosses to
+the pixel domain by its own handshake and only arms a flag there. All 32 zones
+are marked fresh when the first pixel of the next frame is accepted, so that
+pixel's swap-in and every later one take the new frame's ``ZONE_INIT``. A zone
+reset written at any time during frame f (after its first pixel was accepted)
+or in the vertical blanking after it therefore acts exactly at the start of
+frame f+1, and a new ``ZONE_INIT`` applied in the same interval is the one
+loaded. A pixel reset clears the armed flag, since it marks every zone fresh
+itself. The reference model takes a zone reset only as "before frame f".
+
+Zone swap
+---------
+
+Three register banks serve the swap. The prefetch bank is read from CF during
+the previous zone. At the zone boundary the active bank becomes the retiring
+bank and the prefetch bank becomes active. The updates still in flight from the
+old zone (at most four) go to the retiring bank, which is written back to CF
+before the next boundary. The prefetch read and the write-back are made in
+``advance`` cycles at fixed positions inside the zone. A zone read-back from the
+register interface uses any cycle in which the predictor does not access CF,
+including cycles without ``advance``.
+
+Residual lines
+==============
+
+The residual plane e(x, y) is formed per frame. RL0 and RL1 hold the five
+previous residual lines. For each accepted residual at column x they are read
+at column x and written back with the lines shifted by one, so that the newest
+column of the 5x5 window (lines y-4 to y) and the residual e(x, y-5) for the
+noise estimator are available together.
+
+A window centre (cx, cy) is scored when cx is in 2 to 509, cy is at least 2,
+and the pixel (cx+2, cy+2) exists in the same frame (so cy is at most H-3). The
+window is e(cx+i, cy+j) for i and j in -2 to 2. Because only complete windows
+are scored, no residual of an earlier frame reaches a result.
+
+Matched filter
+==============
+
+The window is summed by squared radius i\ :sup:`2` + j\ :sup:`2` into six
+class sums S_k, each signed and at most 13 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Class k
+     - Offsets (i, j)
+     - Residuals
+   * - 0
+     - (0, 0)
+     - 1
+   * - 1
+     - (+-1, 0), (0, +-1)
+     - 4
+   * - 2
+     - (+-1, +-1)
+     - 4
+   * - 4
+     - (+-2, 0), (0, +-2)
+     - 4
+   * - 5
+     - (+-1, +-2), (+-2, +-1)
+     - 8
+   * - 8
+     - (+-2, +-2)
+     - 4
+
+Each signature s (0 and 1) has six signed 8-bit coefficients w_s,k, one per
+class. The score is exact in signed 22 bits:
+
+::
+
+   score_s = sum over k in (0, 1, 2, 4, 5, 8) of w_s,k * S_k
+
+Noise estimator
+===============
+
+CS holds, for every column, the sum of the squared residuals of the last five
+lines. For the residual at column x of line y:
+
+::
+
+   stored = 0              if y = 0,   otherwise CS[x]
+   sub    = 0              if y <= 4,  otherwise e(x, y-5)^2
+   CS[x]  = stored + e(x, y)^2 - sub              21 bits, never wraps
+
+Only the stored sum is replaced in line 0. The subtracted square is masked in
+lines 0 to 4, because the rows before the frame count as zero (finding R1 of
+the design review).
+
+The window energy of centre (cx, cy) is the sum of CS[cx-2] to CS[cx+2] after
+line cy+2 has been added (23 bits). It equals the sum of the 25 squares of the
+window. The noise level is
+
+::
+
+   noise = floor(sqrt(energy))                    12 bits
+
+computed by the non-restoring method, pipelined at one result per ``advance``.
+The energy is taken as a 24-bit operand of twelve bit pairs d_11 to d_0. Each
+of the twelve steps handles one pair, from the most significant, with a signed
+remainder r and the root q (both 0 at the start):
+
+::
+
+   if r >= 0:  r = 4*r + d_k - (4*q + 1)
+   else:       r = 4*r + d_k + (4*q + 3)
+   q = 2*q + (1 if r >= 0 else 0)
+
+The root needs no final correction. Only the remainder would, and it is not
+used. The method is described in R. Smyk and M. Czyżak, *Implementation at the
+RTL level of square rooting with a use of non-restoring method*, Poznan
+University of Technology Academic Journals, Electrical Engineering, No. 87,
+section 2.
+
+The reference model checks its running column sums against a direct sum of the
+25 squares, and its square root against an exact integer floor square root.
+
+Detector and events
+===================
+
+An event for signature s is raised exactly when
+
+::
+
+   DETECT_EN = 1  and  16 * |score_s| >= THRESH * noise
+
+with ``THRESH`` unsigned 4.4 (8 bits). A window of zero residuals therefore
+raises both events (finding R6), and ``THRESH`` = 0 raises every scored event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Width
+     - Field
+   * - 63:52
+     - 12
+     - centre line cy
+   * - 51:43
+     - 9
+     - centre column cx
+   * - 42
+     - 1
+     - signature s
+   * - 41:20
+     - 22
+     - score_s, two's complement
+   * - 19:8
+     - 12
+     - noise
+   * - 7:0
+     - 8
+     - frame number of the centre
+
+Events leave in raster order of their centres, and signature 0 before
+signature 1 for the same centre.
+
+Event queue
+===========
+
+The queue holds exactly eight events, counting the one presented on
+``evt_data``. It takes up to two writes per cycle, in signature order, in the
+cycles in which the detector's last stage advances. A write is accepted when
+the queue holds fewer than eight events at the start of the cycle, where the
+second write of a cycle also counts the first. Otherwise the event is dropped
+and ``DROP_COUNT`` counts it, by two when both writes of a cycle are dropped. A
+transfer on the link frees its entry for the next cycle, not for the same one.
+
+``evt_valid`` and ``evt_data`` are registers. ``evt_ready`` may drive the pop
+decision directly. ``evt_valid`` stays high and ``evt_data`` stable until the
+transfer, which is a rising edge of ``pix_clk`` with ``evt_valid`` and
+``evt_ready`` both high. The event count counts transfers. The event, drop and
+frame counts are 32 bits, wrap, and are cleared by the pixel reset.
+
+Per-frame configuration
+=======================
+
+A configuration set holds ``DETECT_EN`` (1 bit), ``THRESH`` (8), ``SIG0`` and
+``SIG1`` (six 8-bit coefficients each), ``STEP`` (4) and ``ZONE_INIT0`` to
+``ZONE_INIT(TAPS-1)`` (18 bits each).
+
+Every pixel belongs to a frame. Everything that concerns the pixel uses the set
+that was current in the pixel domain when the first pixel of its frame was
+accepted. For a window this is the frame of the centre, which is also the frame
+of its last pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Field
+     - Used at
+   * - ``STEP``
+     - the update of the pixel (E4)
+   * - ``ZONE_INIT``
+     - the swap-in of the pixel (E0)
+   * - ``SIG0``, ``SIG1``
+     - the matched filter, for the window whose last pixel it is
+   * - ``THRESH``, ``DETECT_EN``
+     - the detector comparison, for the same window
+
+The apply handshake loads the pixel domain's next set. The next set is copied
+into a frame set when the first pixel of a frame is accepted. Each unit keeps
+its own active copy and switches it when that first pixel reaches the stage that
+uses it. The tail of a frame that is still in the pipeline while the next frame
+arrives is therefore finished with its own set (finding R5). A set that lands in
+the same cycle as a frame start applies from the following frame.
+
+Pipeline
+========
+
+The pixel pipeline moves only in cycles in which ``advance`` is high. In every
+other cycle each pipeline register, clock gate and SRAM enable holds. Every
+stage carries a live bit and the tags of its own pixel, and nothing in the
+pipeline depends on a free-running count of cycles. The results of the last
+pixels of a frame therefore wait inside the pipeline until the next accepted
+pixels push them out. Only the port registers, the link side of the event queue,
+the zone read-back and the crossings run freely.
+
+The latency of a stage is the number of ``advance`` edges that move a pixel to
+it from the stage in the After column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 44 14 16
+
+   * - Stage
+     - Unit
+     - Contents
+     - After
+     - Latency
+   * - P0
+     - ``pixel_input``
+     - port registers of ``pix_valid``, ``pix_sol``, ``pix_sof``,
+       ``pix_data``, loaded every cycle
+     -
+     - free-running
+   * - P1
+     - ``pixel_input``
+     - accepted pixel with its tags
+     - P0
+     - 1
+   * - W
+     - ``line_buffer``
+     - pixel and its taps, zeroed outside the frame
+     - P1
+     - set by the RTL
+   * - E0
+     - ``predictor``
+     - window and a registered copy of the zone's coefficients
+     - W
+     - set by the RTL
+   * - E1
+     - ``predictor``
+     - Booth partial products of all taps, compressed to two rows in one
+       carry-save tree
+     - E0
+     - 1
+   * - E2
+     - ``predictor``
+     - final merge and carry-propagate add
+     - E1
+     - 1
+   * - E3
+     - ``predictor``
+     - rounding, residual, saturation, sign
+     - E2
+     - 1
+   * - E4
+     - ``predictor``
+     - update add and saturation, written into the bank
+     - E3
+     - 1
+   * - R
+     - ``residual_lines``
+     - residual register between the predictor and the east half
+     - E3
+     - set by the RTL
+   * - M
+     - ``residual_lines``
+     - 5x5 window of the newest column, e(x, y) and e(x, y-5)
+     - R
+     - set by the RTL
+   * - S
+     - ``matched_filter``
+     - both scores (``MF_STAGES``)
+     - M
+     - set by the RTL
+   * - Q
+     - ``noise_estimator``
+     - noise level (``NE_STAGES``)
+     - M
+     - set by the RTL
+   * - D
+     - ``detector``
+     - events written into the queue
+     - S and Q
+     - set by the RTL
+   * - total
+     -
+     - events of a window written into the queue
+     - P1 holding the
+       window's last pixel
+     - set by the RTL
+
+The loop E0 to E4 gives the adaptation distance of five. It is not pipelined
+further, so the sign, ``STEP`` and the E4 copies of the window fan out to every
+tap's updater in one cycle. The total latency must stay below 1,024 accepted
+pixels, so that a frame of two lines pushes the events of the previous frame
+out. With an empty queue, the delay from the write of an event to ``evt_valid``
+is set by the RTL.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Serves
+   * - ``pix_clk``
+     - 8.333 ns
+     - 0.25 ns
+     - 0.05 ns
+     - pixel pipeline, SRAMs, event link
+   * - ``hclk``
+     - 20 ns
+     - 0.6 ns
+     - 0.05 ns
+     - AHB-Lite slave, fabric side of the crossings
+
+The two clocks are asynchronous. The setup uncertainty is 3% of the period.
+Every path is timed at the slow corner (1.08 V, 125 C) with a 5% derate, and
+hold also at the fast corner.
+
+Crossings
+---------
+
+Four four-phase handshakes cross between the clocks. The fabric side requests
+and the pixel side acknowledges. Every request and acknowledge level crosses
+through ``sync_2ff``. Data are held stable while their handshake is open and
+are taken by an enable that follows a synchronizer output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Handshake
+     - Fabric side starts it
+     - Pixel side, on the request
+     - Fabric side, on the acknowledge
+   * - apply
+     - with the hold set, loaded from the pending set if an APPLY is pending
+     - loads the next set from the hold set, sets ``cfg_ready``
+     - drops the request
+   * - snapshot
+     - with nothing held
+     - loads its snapshot registers from the live event, drop and frame counts
+     - loads ``EVENT_COUNT``, ``DROP_COUNT``, ``FRAME_COUNT`` from them
+   * - zone read
+     - with ``ZONE_SEL`` copied into a held selection
+     - reads CF at that zone when CF is free and captures the tap
+     - loads ``ZONE_DATA``
+   * - zone reset
+     - with nothing held
+     - sets all fresh flags
+     - drops the request
+
+A handshake starts only while it is idle (request low and synchronized
+acknowledge low). The pixel side acknowledges as it acts, and its acknowledge
+follows the request down. Two more levels cross from the pixel side:
+``pix_alive`` (0 in pixel reset, 1 afterwards) and ``cfg_ready`` (0 from the
+pixel reset until the first apply lands).
+
+The hold set, the held zone selection and the pixel side's snapshot and zone
+data registers have no asynchronous reset, so a reset of one side can never
+change them while the other side may be taking them. Every crossing path gets
+``set_max_delay -ignore_clock_latency 8.333`` and ``set_false_path -hold``. The
+data are stable for at least two cycles of the receiving clock before they are
+taken, so only the skew between the bits of one bus matters, and one
+``pix_clk`` period bounds it.
+
+Resets
+======
+
+``pix_rst_n`` is asserted asynchronously and released through ``reset_sync``,
+two flops on ``pix_clk``. ``hresetn`` is released synchronously to ``hclk`` by
+the bus and is taken directly, without a synchronizer, by every register of the
+fabric side. Its release is timed as an AHB-Lite input (recovery and removal).
+Both are active low.
+
+Pixel reset alone
+-----------------
+
+The assertion clears every pixel-domain register that has a reset: the live
+bits, ``advance``, the tags, the counts, the queue (``evt_valid`` goes low),
+the active configuration, ``cfg_ready``, ``pix_alive`` and the pixel side of
+every handshake. All 32 fresh flags are set. The SRAM contents are not cleared
+and are never needed afterwards (fresh flags, zero taps outside the frame,
+masked column sums and complete windows), so an access cut short by the
+asynchronous assertion does no harm.
+
+The fabric side sees ``pix_alive`` low, abandons every open request, and clears
+the pending snapshot, zone read and zone reset. A pending APPLY, the staged set,
+the pending set and the hold set are kept. Register accesses go on as usual.
+
+After the release the pixel domain accepts no pixel until a set has landed.
+Whenever the fabric side sees the pixel domain alive and waiting for a set
+(``cfg_ready`` low) with the apply handshake idle, it starts an apply by itself:
+the post-reset apply. It sends the pending set if an APPLY is pending, and the
+hold set as it stands otherwise. With ``hclk`` running and ``hresetn`` high the
+post-reset apply lands no later than 24 ``pix_clk`` cycles after the release,
+so a frame whose ``pix_sof`` comes later is accepted. An earlier frame is lost
+whole (finding R7). The bound adds up the worst case of each step, counting
+one extra edge wherever a synchronizer's first stage can go metastable: four
+``pix_clk`` edges until ``pix_alive`` rises, one crossing path of 8.333 ns,
+four ``hclk`` edges through the synchronizer and to the request, another
+crossing path, and four ``pix_clk`` edges through the synchronizer and to the
+load. This is 163 ns, or 19.6 cycles.
+
+Fabric reset alone
+------------------
+
+The assertion clears every fabric-side register: the AHB-Lite address phase,
+the staged set (to its reset values), the pending commands, the requests, the
+counter and ``ZONE_DATA`` registers, and the synchronizers. No transfer is
+accepted while ``hresetn`` is low, and the first transfer after the release
+edge is accepted (finding R3).
+
+The synchronizers read 0 until they have refilled, which could look like a
+pixel reset. The fabric side therefore starts and abandons nothing during the
+first three ``hclk`` cycles after the release. Commands written in those cycles
+wait and are carried out afterwards. After that, once the apply handshake is
+idle, the hold set takes its reset values synchronously, before any apply.
+
+The pixel domain keeps running on its sets and its event stream is not
+disturbed. An apply that was open at the assertion has either landed whole or
+not at all. No set is sent because of the fabric reset, unless the pixel domain
+is still waiting for its post-reset apply.
+
+Both resets
+-----------
+
+With both resets, in either order of release, the pixel domain waits for a set,
+and the fabric side sends the hold set with its reset values (or a pending set)
+as soon as it sees the pixel domain alive and waiting.
+
+Minimum lengths
+---------------
+
+``pix_rst_n`` must be low for at least 60 ns. Every pixel-domain register is
+cleared by the asynchronous assertion, so the pipeline, the queue and the pixel
+side of every handshake need no ``pix_clk`` edge in reset, and ``pix_clk`` is
+needed only for the release. The longest requirement is on the fabric side,
+which must see ``pix_alive`` low to abandon its requests and clear its pending
+commands. ``pix_alive`` goes low at the assertion. The first ``hclk`` edge after
+it may leave the synchronizer's first stage metastable, so a settled low is
+certain only at the second edge, which needs two periods (40 ns). The third
+period is margin for the synchronizer window and the clock uncertainty. The
+abandoned handshakes need nothing more, because their acknowledges are cleared
+with the pixel domain.
+
+``hresetn`` must be low for at least one rising edge of ``hclk``. Every
+fabric-side register resets asynchronously, so the assertion alone clears them.
+One edge is the bus's own minimum, and it keeps the transfer of that cycle from
+being accepted. The pixel side needs no longer reset either. A request withdrawn
+by the reset is taken whole within three ``pix_clk`` cycles (25 ns) or not at
+all, and the fabric side changes the hold set no earlier than three ``hclk``
+cycles (60 ns) after the release.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 11 13 12 12 38
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``pix_clk``
+     - ``hclk``
+     - Behaviour
+   * - ``func``
+     - 0
+     - 0
+     - 8.333 ns
+     - 20 ns
+     - normal operation
+   * - ``scan_shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+     - scan chains shift, timed with 1.2 ns setup uncertainty
+
+Every flop is a scan flop. Eight chains are stitched after placement by
+location, seven on ``pix_clk`` and one on ``hclk``, between ``scan_in[k]`` and
+``scan_out[k]``. No chain crosses a clock domain or ends on the first stage of a
+synchronizer. The RTL ties ``scan_out`` low until the chains are stitched.
+
+``test_mode`` makes ``reset_sync`` pass ``pix_rst_n`` straight through, so the
+tester controls the reset directly, and it holds every SRAM enable low. Every
+clock gate (``sg13g2_slgcp_1``) takes ``scan_en`` on its test enable, so gated
+clocks run while the chains shift.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of aspect ratio 1.5:1 with the long side east-west,
+at 54% starting utilization. The utilization counts the synthesized cells with
+their scan flops and the macros over the core:
+
+::
+
+   core area = (cell area + macro area) / 0.54
+   width     = sqrt(1.5 * core area)
+   height    = width / 1.5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Estimate
+     - Source
+   * - 2P 512x32 macro
+     - 685.49 x 219.77 um = 150,650 um\ :sup:`2`
+     - kit LEF
+   * - 1P 64x64 macro
+     - 784.48 x 64.36 um = 50,489 um\ :sup:`2`
+     - kit LEF
+   * - macro area, 4 x 2P + 3 x 1P
+     - 754,068 um\ :sup:`2`
+     -
+   * - cell area, 31,000 cells with scan flops
+     - 630,000 um\ :sup:`2`
+     - plan estimate
+   * - core area
+     - 2,563,089 um\ :sup:`2`
+     -
+   * - core width x height
+     - 1,960.8 x 1,307.2 um
+     -
+
+The trial synthesis sets the cell area, and with it the outline, which is
+frozen at RTL freeze. The height is rounded up to whole rows (3.78 um) and the
+width to whole sites (0.48 um). The figures below use the estimate.
+
+Macros
+------
+
+Every macro keeps R0 or MX, so that its signal pins, all on one long edge, face
+the logic that uses them. Every macro has a halo of at least 20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 45 35
+
+   * - Macro
+     - Orient.
+     - Place
+     - Pins face
+   * - LB
+     - MX
+     - south-west corner
+     - north, the predictor
+   * - CF0
+     - R0
+     - north-west corner, against the north edge
+     - south, the CF channel
+   * - CF1
+     - MX
+     - 140 um below CF0
+     - north, the CF channel
+   * - CF2
+     - R0
+     - back to back with CF1, one halo (20 um) below it
+     - south, the predictor
+   * - CS
+     - R0
+     - north-east corner
+     - south, the noise estimator
+   * - RL1
+     - R0
+     - east edge, 140 um above RL0
+     - south, the RL channel
+   * - RL0
+     - MX
+     - south-east corner
+     - north, the RL channel
+
+The CF channel holds the capture flops of CF0 and CF1 and lets their nets out
+at its east end (finding R8). The CF0 and CF1 pins carry about 286 functional
+nets. Of the 140 um between the macros, 100 um remain inside the halos, which
+give 238 horizontal tracks on each of Metal3 and Metal5 (0.42 um pitch), 476 in
+all. The RL channel is as wide for the same reason. It holds the capture flops
+of RL0 and RL1 and the residual window registers.
+
+Data flow from west to east. The predictor sits between LB and CF2 in the west
+column, which leaves about 695 x 805 um for it. The AHB-Lite slave and
+``config_sync`` sit in the north of the middle column, the matched filter below
+them, and the noise estimator, detector and queue in the east between CS and
+RL1. The residual crosses from the predictor to the east half through one
+pipeline register.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 10 35
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - west
+     - ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sol``, ``pix_sof``,
+       ``pix_data``
+     - 17
+     - above the LB halo, about 695 um up to the CF2 halo
+   * - east
+     - ``evt_valid``, ``evt_ready``, ``evt_data``
+     - 66
+     - between the RL1 and CS halos, about 470 um
+   * - north
+     - ``hclk``, ``hresetn`` and every AHB-Lite port
+     - 84
+     - between the CF0 and CS halos, about 450 um
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - between the LB and RL0 halos, about 550 um
+
+Pins are placed on Metal3 on the west and east edges and on Metal4 on the north
+and south edges. Signals are routed on Metal1 to Metal5.
+
+Clock plan
+==========
+
+One ``pix_clk`` tree enters on the west edge just above LB. It serves about
+4,500 flops, about 40 clock gates (one per unit stage) and the eleven SRAM clock
+pins (two on each 2P macro, one on each 1P macro). The SRAM clock pins are
+planned about 0.6 ns ahead of the register leaves for the long 2P read, and the
+port registers sit near the mean arrival. One ``hclk`` tree from the north edge
+serves about 700 flops in the north of the middle column.
+
+``advance`` is the clock-gate enable of every pipeline stage and, through the
+wrappers, of the eleven SRAM enables. It reaches tens of gates instead of
+thousands of flops, and is buffered as a planned tree from the west port
+registers.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - horizontal
+     - followpins on every row, at the cells' 0.44 um rails
+   * - Metal5
+     - horizontal
+     - over each SRAM, straps 4 um wide with VDD and VSS alternating every
+       10 um (20 um pitch per net), crossing the macro's vertical Metal4 supply
+       pins
+   * - TopMetal1
+     - vertical
+     - straps 14 um wide with VDD and VSS alternating every 50 um (100 um pitch
+       per net) over the whole core. These are the block's supply pins.
+   * - TopMetal2
+     -
+     - left to the chip
+
+The followpins connect to TopMetal1 through via stacks at each crossing, and the
+Metal5 straps to the SRAM pins and to TopMetal1 where they cross. Outside the
+SRAMs Metal5 carries no strap and is left to signals, because the followpins
+reach TopMetal1 directly. ``VDDARRAY`` of every SRAM joins VDD. The Metal5
+pitch gives each 1P macro (64.36 um tall) at least two straps of each net. The
+TopMetal1 straps cover 28% of the layer, above its 25% minimum density, so the
+layer needs no fill.
+
+Static drop
+-----------
+
+The limit is 3% per rail, taken at 1.08 V (32 mV). The current is a planning
+estimate of 100 mW (83 mA at 1.2 V). About 44 mW are the 2P reads and writes,
+from the kit datasheets' 47.6 uW/MHz per access at two accesses per pixel on
+four macros. The CF macros add about 3 mW, and the cells about 55 mW. Power
+from the workload's activity replaces this figure at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Part
+     - Drop, worst case (estimate)
+   * - followpin between two same-net straps (100 um, three times the mean
+       current density)
+     - 0.1 mV
+   * - via stack from Metal1 to TopMetal1
+     - 0.3 mV
+   * - Metal5 strap over a 2P macro
+     - below 0.1 mV
+   * - TopMetal1 strap, 1,307 um, twice the mean share, fed at both ends
+     - 2 mV
+   * - same, fed at one end only
+     - 8 mV
+
+The drop stays below 9 mV wherever the chip feeds the TopMetal1 pins, so the
+strap pitches are set by the SRAM pin rows, by routing room and by density, not
+by the drop. The chip's own drop adds to this and is shared out at the chip
+level.
+
+Timing budgets
+==============
+
+The target for every path is 8.333 ns at the slow corner with the 5% derate and
+0.25 ns uncertainty, with about 1 ns left for wires. The figures below are
+estimates from the kit's Liberty files and datasheets.
+
+SRAM read
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 2P 512x32
+     - 1P 64x64
+   * - period
+     - 8.333
+     - 8.333
+   * - SRAM clock ahead of the register leaves
+     - +0.60
+     - +0.60
+   * - setup uncertainty
+     - -0.25
+     - -0.25
+   * - capture flop setup
+     - -0.32
+     - -0.32
+   * - clock to DOUT, slow corner
+     - 6.62
+     - 5.20
+   * - clock to DOUT with 5% derate
+     - -6.95
+     - -5.46
+   * - one multiplexer after DOUT
+     - 
+     - -0.25
+   * - wire from DOUT to the capture flop
+     - -0.10
+     - -0.10
+   * - slack (ns)
+     - 1.3
+     - 2.5
+
+The 2P figure is the kit datasheet's slow-corner clock-to-DOUT. The 1P figure is
+the slow-corner Liberty value at a 0.11 ns clock slew and a 5 fF load. The
+largest value in that table is 5.46 ns. Without the early SRAM clock the 2P
+read keeps only 0.7 ns, so nothing but the capture flop may follow a 2P DOUT. A
+1P DOUT may go through one multiplexer.
+
+Advance enable
+--------------
+
+The SRAM enable is the tightest endpoint of ``advance``, because its clock pin
+is 0.6 ns early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - ns
+   * - period
+     - 8.333
+   * - SRAM clock ahead of the register leaves
+     - -0.60
+   * - setup uncertainty
+     - -0.25
+   * - ``A_MEN`` setup, 2P slow corner
+     - -0.41
+   * - ``pix_valid`` port register, clock to Q
+     - -0.45
+   * - remaining, after the 5% derate
+     - 6.3
+
+The enable is estimated to need about 2.4 ns to reach the farthest SRAM (CS,
+about 2.2 mm from the west port registers). The clock gates have more room,
+because their setup is to their own clock pin, which is ahead of the leaves by
+the gate delay.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the registers. Every pixel and
+event-link port has its own register at the pin with no logic between, except
+``evt_ready``, which may drive the queue's pop decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Interface
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - pixel inputs (65% of 8.333 ns)
+     - 5.417 ns
+     -
+     - 2.9 ns, about 2.3 ns for the wire after uncertainty and setup
+   * - event link
+     - 3.75 ns
+     - 3.75 ns
+     - 4.3 ns after uncertainty, for ``evt_ready`` to the pop decision and for
+       clock to Q plus wire on the outputs
+   * - AHB-Lite, ``hresetn`` included
+     - 8 ns
+     - 8 ns
+     - 11.4 ns after uncertainty, for the address-phase decode from the pins and
+       for the ``hrdata`` multiplexer
+
+The AHB-Lite budget leaves room to decode the address phase from the pins into
+registered selects, write ``hwdata`` straight into the selected register at the
+end of the data phase, and drive ``hrdata`` from a data-phase multiplexer of the
+registers. A read in the transfer after a write therefore returns the new value
+with no wait state (finding R4).
