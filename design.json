@@ -1,0 +1,95 @@
+{
+  "top": "reindeer_det",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_1p_64x64.sv",
+    "rtl/pixel_input.sv",
+    "rtl/line_buffer.sv",
+    "rtl/booth_partial_products.sv",
+    "rtl/csa_3to2.sv",
+    "rtl/csa_4to2.sv",
+    "rtl/csa_tree.sv",
+    "rtl/predictor.sv",
+    "rtl/residual_lines.sv",
+    "rtl/matched_filter.sv",
+    "rtl/sqrt_nonrestoring.sv",
+    "rtl/noise_estimator.sv",
+    "rtl/detector.sv",
+    "rtl/event_queue.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/config_sync.sv",
+    "rtl/reindeer_det.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "pix_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "reindeer_det_tb",
+    "files": [
+      "tb/reindeer_det_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=adaptation",
+      "+test=resets",
+      "+test=registers",
+      "+test=perframe",
+      "+test=applytiming",
+      "+test=detector",
+      "+test=backpressure",
+      "+test=zones",
+      "+test=postreset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/reindeer_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

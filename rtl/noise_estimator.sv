@@ -1,0 +1,152 @@
+module noise_estimator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        advance,
+  input  logic        n_live,
+  input  logic [9:0]  n_new,
+  input  logic [9:0]  n_old,
+  input  logic [8:0]  n_col,
+  input  logic [11:0] n_line,
+  input  logic [7:0]  n_frame,
+  input  logic        n_sof,
+  output logic        q_live,
+  output logic [11:0] q_noise,
+  output logic [8:0]  q_col,
+  output logic [11:0] q_line,
+  output logic [7:0]  q_frame,
+  output logic        q_sof
+);
+
+  localparam int ROOT_ITERATIONS_PER_STAGE = 2;
+
+  typedef struct packed {
+    logic        sof;
+    logic [7:0]  frame;
+    logic [11:0] line;
+    logic [8:0]  col;
+  } pixel_tag_t;
+
+  logic gclk_n1;
+  logic gclk_n2;
+  logic gclk_n3;
+
+  clock_gate u_gate_n1 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n1));
+  clock_gate u_gate_n2 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n2));
+  clock_gate u_gate_n3 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n3));
+
+  // change of the column sum
+  // lines 0 to 4 subtract nothing, because the line five above lies outside the frame
+  logic signed [19:0] new_square;
+  logic signed [19:0] old_square;
+  logic signed [19:0] square_change;
+
+  assign new_square = $signed(n_new) * $signed(n_new);
+  assign old_square = (n_line <= 12'd4) ? 20'sd0 : $signed(n_old) * $signed(n_old);
+  assign square_change = new_square - old_square;
+
+  // n1, column sum read
+  logic               n1_live;
+  pixel_tag_t         n1_tag;
+  logic signed [19:0] n1_change;
+
+  always_ff @(posedge gclk_n1 or negedge rst_n) begin
+    if (!rst_n)
+      n1_live <= 1'b0;
+    else
+      n1_live <= n_live;
+  end
+
+  always_ff @(posedge gclk_n1) begin
+    n1_tag <= '{sof: n_sof, frame: n_frame, line: n_line, col: n_col};
+    n1_change <= square_change;
+  end
+
+  // n2, column sum captured
+  logic               n2_live;
+  pixel_tag_t         n2_tag;
+  logic signed [19:0] n2_change;
+
+  always_ff @(posedge gclk_n2 or negedge rst_n) begin
+    if (!rst_n)
+      n2_live <= 1'b0;
+    else
+      n2_live <= n1_live;
+  end
+
+  always_ff @(posedge gclk_n2) begin
+    n2_tag <= n1_tag;
+    n2_change <= n1_change;
+  end
+
+  // column sum update
+  // line 0 starts every column from zero, whatever the memory holds from the last frame
+  // bits 31 to 21 of the column sum word stay zero
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] cs_rd_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [20:0] stored_sum;
+  logic [20:0] column_sum;
+
+  assign stored_sum = (n2_tag.line == 12'd0) ? 21'd0 : cs_rd_data[20:0];
+  assign column_sum = stored_sum + 21'(n2_change);
+
+  sram_2p_512x32 u_cs (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .rd_en      (advance & n_live),
+    .rd_addr    (n_col),
+    .capture_en (advance),
+    .wr_en      (advance & n2_live),
+    .wr_addr    (n2_tag.col),
+    .wr_data    ({11'd0, column_sum}),
+    .rd_data    (cs_rd_data)
+  );
+
+  // n3, window energy
+  logic             n3_live;
+  pixel_tag_t       n3_tag;
+  logic [3:0][20:0] earlier_sums;
+  logic [22:0]      energy;
+
+  always_ff @(posedge gclk_n3 or negedge rst_n) begin
+    if (!rst_n)
+      n3_live <= 1'b0;
+    else
+      n3_live <= n2_live;
+  end
+
+  always_ff @(posedge gclk_n3) begin
+    n3_tag <= n2_tag;
+    earlier_sums <= {earlier_sums[2:0], column_sum};
+    energy <= ((23'(earlier_sums[0]) + 23'(earlier_sums[1])) + (23'(earlier_sums[2]) + 23'(earlier_sums[3])))
+              + 23'(column_sum);
+  end
+
+  // noise level
+  pixel_tag_t root_tag;
+
+  sqrt_nonrestoring #(
+    .TAG_WIDTH            ($bits(pixel_tag_t)),
+    .ITERATIONS_PER_STAGE (ROOT_ITERATIONS_PER_STAGE)
+  ) u_sqrt (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .advance  (advance),
+    .in_live  (n3_live),
+    .radicand (energy),
+    .in_tag   (n3_tag),
+    .out_live (q_live),
+    .root     (q_noise),
+    .out_tag  (root_tag)
+  );
+
+  assign q_col = root_tag.col;
+  assign q_line = root_tag.line;
+  assign q_frame = root_tag.frame;
+  assign q_sof = root_tag.sof;
+
+endmodule

@@ -1,0 +1,101 @@
+module pixel_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  // test_mode is part of the common unit ports and has no use here
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        test_mode,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic        pix_valid,
+  input  logic        pix_sol,
+  input  logic        pix_sof,
+  input  logic [11:0] pix_data,
+  input  logic        cfg_ready,
+
+  output logic        advance,
+  output logic        frame_start,
+  output logic        p1_live,
+  output logic [11:0] p1_pixel,
+  output logic [8:0]  p1_col,
+  output logic [11:0] p1_line,
+  output logic [7:0]  p1_frame,
+  output logic        p1_sof,
+  output logic [31:0] frame_count
+);
+
+  // port registers
+  logic        port_valid;
+  logic        port_sol;
+  logic        port_sof;
+  logic [11:0] port_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_sol <= 1'b0;
+      port_sof <= 1'b0;
+    end else begin
+      port_valid <= pix_valid;
+      port_sol <= pix_sol;
+      port_sof <= pix_sof;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= pix_data;
+  end
+
+  // acceptance
+  logic in_frame;
+
+  assign advance = port_valid & (in_frame | (port_sof & cfg_ready));
+  assign frame_start = advance & port_sof;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      in_frame <= 1'b0;
+    else if (frame_start)
+      in_frame <= 1'b1;
+  end
+
+  // P1 tagged pixel
+  logic p1_clk;
+
+  clock_gate u_p1_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_live <= 1'b0;
+      p1_sof <= 1'b0;
+      p1_col <= 9'd0;
+      p1_line <= 12'd0;
+      p1_frame <= 8'd0;
+      frame_count <= 32'd0;
+    end else begin
+      p1_live <= 1'b1;
+      p1_sof <= port_sof;
+      if (port_sof) begin
+        p1_col <= 9'd0;
+        p1_line <= 12'd0;
+        p1_frame <= frame_count[7:0];
+        frame_count <= frame_count + 32'd1;
+      end else if (port_sol) begin
+        p1_col <= 9'd0;
+        p1_line <= p1_line + 12'd1;
+      end else begin
+        p1_col <= p1_col + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge p1_clk) begin
+    p1_pixel <= port_data;
+  end
+
+endmodule

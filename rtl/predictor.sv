@@ -1,0 +1,493 @@
+module predictor #(
+  parameter int TAPS = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               test_mode,
+  input  logic               advance,
+
+  input  logic               w_live,
+  input  logic [11:0]        w_pixel,
+  input  logic [TAPS*12-1:0] w_taps,
+  input  logic [8:0]         w_col,
+  input  logic [11:0]        w_line,
+  input  logic [7:0]         w_frame,
+  input  logic               w_sof,
+
+  input  logic [3:0]         step,
+  input  logic [TAPS*18-1:0] zone_init,
+  input  logic               zone_reset,
+
+  input  logic               zone_rd_req,
+  input  logic [4:0]         zone_rd_zone,
+  input  logic [3:0]         zone_rd_tap,
+  output logic               zone_rd_ack,
+  output logic [17:0]        zone_rd_data,
+
+  output logic               r_live,
+  output logic [9:0]         r_res,
+  output logic [8:0]         r_col,
+  output logic [11:0]        r_line,
+  output logic [7:0]         r_frame,
+  output logic               r_sof
+);
+
+  localparam int ACC_WIDTH = 34;
+  localparam int DIGITS = 7;
+  localparam int TREE_ROWS = TAPS * DIGITS + 1;
+  localparam int CF_WIDTH = 192;
+
+  // CF slots, given as the column offset inside its zone of the pixel that enters E0. The write-back must follow
+  // the last update of the old zone, which lands when the pixel at offset 4 enters.
+  localparam logic [3:0] WRITE_BACK_SLOT = 4'd6;
+  localparam logic [3:0] PREFETCH_SLOT = 4'd10;
+
+  // cancels the 2^18 that every Booth row adds by its inverted sign bit
+  function automatic logic [ACC_WIDTH-1:0] sign_correction();
+    logic [ACC_WIDTH-1:0] total;
+    total = '0;
+    for (int t = 0; t < TAPS; t++)
+      for (int j = 0; j < DIGITS; j++)
+        total = total - (ACC_WIDTH'(1) << (18 + 2 * j));
+    return total;
+  endfunction
+
+  localparam logic [ACC_WIDTH-1:0] SIGN_CORRECTION = sign_correction();
+
+  // stage clocks
+  logic e0_clk;
+  logic bank_clk;
+  logic e1_clk;
+  logic e2_clk;
+  logic e3_clk;
+  logic e4_clk;
+  logic readback_clk;
+  logic readback_capture;
+
+  clock_gate u_e0_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (e0_clk)
+  );
+
+  clock_gate u_bank_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  clock_gate u_e1_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (e1_clk)
+  );
+
+  clock_gate u_e2_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (e2_clk)
+  );
+
+  clock_gate u_e3_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (e3_clk)
+  );
+
+  clock_gate u_e4_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (e4_clk)
+  );
+
+  clock_gate u_readback_gate (
+    .clk     (clk),
+    .enable  (readback_capture),
+    .scan_en (scan_en),
+    .gclk    (readback_clk)
+  );
+
+  // E0 window
+  logic                  e0_live;
+  logic [11:0]           e0_pixel;
+  logic [TAPS-1:0][11:0] e0_taps;
+  logic [8:0]            e0_col;
+  logic [11:0]           e0_line;
+  logic [7:0]            e0_frame;
+  logic                  e0_sof;
+
+  always_ff @(posedge e0_clk or negedge rst_n) begin
+    if (!rst_n)
+      e0_live <= 1'b0;
+    else
+      e0_live <= w_live;
+  end
+
+  always_ff @(posedge e0_clk) begin
+    e0_pixel <= w_pixel;
+    e0_taps <= w_taps;
+    e0_col <= w_col;
+    e0_line <= w_line;
+    e0_frame <= w_frame;
+    e0_sof <= w_sof;
+  end
+
+  // zone swap
+  logic [4:0] w_zone;
+  logic [4:0] e0_zone;
+  logic       swap;
+
+  assign w_zone = w_col[8:4];
+  assign e0_zone = e0_col[8:4];
+  assign swap = w_live & (~e0_live | (w_zone != e0_zone));
+
+  logic [31:0] fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fresh <= '1;
+    else if (zone_reset)
+      fresh <= '1;
+    else if (advance && swap)
+      fresh[w_zone] <= 1'b0;
+  end
+
+  // E4 registers, declared here for the updaters
+  logic                  e4_live;
+  logic [4:0]            e4_zone;
+  logic                  e4_negative;
+  logic                  e4_nonzero;
+  logic [3:0]            e4_step;
+  logic [TAPS-1:0][11:0] e4_taps;
+
+  // coefficient banks
+  logic [TAPS-1:0][17:0] active;
+  logic [TAPS-1:0][17:0] retiring;
+  logic [TAPS-1:0][17:0] prefetch_set;
+  logic [TAPS-1:0][17:0] updated;
+  logic [4:0]            retiring_zone;
+  logic                  retiring_pending;
+  logic                  hit_active;
+  logic                  hit_retiring;
+  logic                  write_back_due;
+
+  assign hit_active = e4_live & e0_live & (e4_zone == e0_zone);
+  assign hit_retiring = e4_live & retiring_pending & ~hit_active & (e4_zone == retiring_zone);
+  assign write_back_due = w_live & (w_col[3:0] == WRITE_BACK_SLOT) & retiring_pending;
+
+  // E4 updaters
+  for (genvar t = 0; t < TAPS; t++) begin : updater
+    logic [11:0] magnitude;
+    logic [18:0] delta;
+    logic [17:0] base;
+    logic [18:0] total;
+
+    assign magnitude = e4_taps[t] >> e4_step;
+    assign delta = e4_negative ? -19'(magnitude) : 19'(magnitude);
+    assign base = hit_active ? active[t] : retiring[t];
+    assign total = {base[17], base} + (e4_nonzero ? delta : 19'd0);
+
+    always_comb begin
+      if (total[18] == total[17])
+        updated[t] = total[17:0];
+      else if (total[18])
+        updated[t] = 18'h20000;
+      else
+        updated[t] = 18'h1ffff;
+    end
+  end
+
+  // An update of a zone that is neither active nor retiring is dropped. That only happens with lines that are not
+  // 512 pixels long.
+  always_ff @(posedge bank_clk) begin
+    if (swap) begin
+      // ZONE_INIT is taken from the frame set without a copy of its own. The frame set changes when a frame's first
+      // pixel enters P1, and the old frame's pixels still ahead of E0 are then columns 509 to 511, which start no
+      // zone.
+      active <= fresh[w_zone] ? zone_init : prefetch_set;
+      retiring <= hit_active ? updated : active;
+    end else begin
+      if (hit_active)
+        active <= updated;
+      if (hit_retiring)
+        retiring <= updated;
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retiring_zone <= 5'd0;
+      retiring_pending <= 1'b0;
+    end else if (swap) begin
+      retiring_zone <= e0_zone;
+      retiring_pending <= e0_live;
+    end else if (write_back_due) begin
+      retiring_pending <= 1'b0;
+    end
+  end
+
+  // CF port
+  localparam int SET_BITS = TAPS * 18;
+  localparam int CF1_BITS = (SET_BITS - 64 < 64) ? SET_BITS - 64 : 64;
+  localparam int CF2_BITS = SET_BITS - 128;
+
+  logic                cf_write;
+  logic                prefetch_read;
+  logic                predictor_access;
+  logic                readback_read;
+  logic                cf_enable;
+  logic [4:0]          cf_zone;
+  logic [5:0]          cf_addr;
+  logic                prefetch_capture;
+  logic [SET_BITS-1:0] retiring_bits;
+  logic [SET_BITS-1:0] prefetch_bits;
+  logic [CF_WIDTH-1:0] raw_word;
+
+  assign cf_write = advance & write_back_due;
+  assign prefetch_read = advance & w_live & (w_col[3:0] == PREFETCH_SLOT);
+  assign predictor_access = cf_write | prefetch_read;
+  assign readback_read = zone_rd_req & ~zone_rd_ack & ~readback_capture & ~predictor_access;
+  assign cf_enable = predictor_access | readback_read;
+
+  always_comb begin
+    if (cf_write)
+      cf_zone = retiring_zone;
+    else if (prefetch_read)
+      cf_zone = w_zone + 5'd1;
+    else
+      cf_zone = zone_rd_zone;
+  end
+
+  assign cf_addr = {1'b0, cf_zone};
+  assign retiring_bits = retiring;
+  assign prefetch_set = prefetch_bits;
+
+  sram_1p_64x64 #(
+    .CAPTURE_BITS (64)
+  ) u_cf0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .en         (cf_enable),
+    .we         (cf_write),
+    .addr       (cf_addr),
+    .wr_data    (retiring_bits[63:0]),
+    .capture_en (prefetch_capture),
+    .rd_data    (prefetch_bits[63:0]),
+    .raw_data   (raw_word[63:0])
+  );
+
+  sram_1p_64x64 #(
+    .CAPTURE_BITS (CF1_BITS)
+  ) u_cf1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .en         (cf_enable),
+    .we         (cf_write),
+    .addr       (cf_addr),
+    .wr_data    (64'(retiring_bits[64 +: CF1_BITS])),
+    .capture_en (prefetch_capture),
+    .rd_data    (prefetch_bits[64 +: CF1_BITS]),
+    .raw_data   (raw_word[127:64])
+  );
+
+  // TAPS 6 and 7 fit into CF0 and CF1, and then CF2 is left out
+  if (CF2_BITS > 0) begin : third_macro
+    sram_1p_64x64 #(
+      .CAPTURE_BITS (CF2_BITS)
+    ) u_cf2 (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .test_mode  (test_mode),
+      .en         (cf_enable),
+      .we         (cf_write),
+      .addr       (cf_addr),
+      .wr_data    (64'(retiring_bits[128 +: CF2_BITS])),
+      .capture_en (prefetch_capture),
+      .rd_data    (prefetch_bits[128 +: CF2_BITS]),
+      .raw_data   (raw_word[191:128])
+    );
+  end else begin : two_macros
+    assign raw_word[191:128] = 64'd0;
+  end
+
+  // Reads are captured at the very next clock edge, advance or not, so that a zone read-back in a stalled cycle
+  // can never replace the prefetched set on the macro outputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_capture <= 1'b0;
+      readback_capture <= 1'b0;
+      zone_rd_ack <= 1'b0;
+    end else begin
+      prefetch_capture <= prefetch_read;
+      readback_capture <= readback_read;
+      if (readback_capture)
+        zone_rd_ack <= 1'b1;
+      else if (!zone_rd_req)
+        zone_rd_ack <= 1'b0;
+    end
+  end
+
+  // zone read-back
+  logic [17:0] readback_word;
+
+  always_comb begin
+    readback_word = 18'd0;
+    for (int t = 0; t < TAPS; t++)
+      if (zone_rd_tap == 4'(t))
+        readback_word = raw_word[18 * t +: 18];
+  end
+
+  always_ff @(posedge readback_clk) begin
+    zone_rd_data <= readback_word;
+  end
+
+  // E1 partial products and carry-save tree
+  logic [TREE_ROWS-1:0][ACC_WIDTH-1:0] tree_rows;
+  logic [ACC_WIDTH-1:0]                tree_sum;
+  logic [ACC_WIDTH-1:0]                tree_carry;
+
+  for (genvar t = 0; t < TAPS; t++) begin : multiplier
+    booth_partial_products #(
+      .WIDTH (ACC_WIDTH)
+    ) u_booth (
+      .multiplier   (e0_taps[t]),
+      .multiplicand (active[t]),
+      .rows         (tree_rows[DIGITS * t +: DIGITS])
+    );
+  end
+
+  assign tree_rows[TREE_ROWS - 1] = SIGN_CORRECTION;
+
+  csa_tree #(
+    .ROWS  (TREE_ROWS),
+    .WIDTH (ACC_WIDTH)
+  ) u_tree (
+    .rows  (tree_rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
+
+  logic                  e1_live;
+  logic [ACC_WIDTH-1:0]  e1_sum;
+  logic [ACC_WIDTH-1:0]  e1_carry;
+  logic [11:0]           e1_pixel;
+  logic [TAPS-1:0][11:0] e1_taps;
+  logic [8:0]            e1_col;
+  logic [11:0]           e1_line;
+  logic [7:0]            e1_frame;
+  logic                  e1_sof;
+
+  always_ff @(posedge e1_clk or negedge rst_n) begin
+    if (!rst_n)
+      e1_live <= 1'b0;
+    else
+      e1_live <= e0_live;
+  end
+
+  always_ff @(posedge e1_clk) begin
+    e1_sum <= tree_sum;
+    e1_carry <= tree_carry;
+    e1_pixel <= e0_pixel;
+    e1_taps <= e0_taps;
+    e1_col <= e0_col;
+    e1_line <= e0_line;
+    e1_frame <= e0_frame;
+    e1_sof <= e0_sof;
+  end
+
+  // E2 carry-propagate add
+  // bits below 2^15 only feed the carry
+  // verilator lint_off UNUSEDSIGNAL
+  logic [ACC_WIDTH-1:0]  accumulator;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                  e2_live;
+  logic [18:0]           e2_acc;
+  logic [11:0]           e2_pixel;
+  logic [TAPS-1:0][11:0] e2_taps;
+  logic [8:0]            e2_col;
+  logic [11:0]           e2_line;
+  logic [7:0]            e2_frame;
+  logic                  e2_sof;
+
+  assign accumulator = e1_sum + e1_carry;
+
+  always_ff @(posedge e2_clk or negedge rst_n) begin
+    if (!rst_n)
+      e2_live <= 1'b0;
+    else
+      e2_live <= e1_live;
+  end
+
+  always_ff @(posedge e2_clk) begin
+    e2_acc <= accumulator[ACC_WIDTH-1:15];
+    e2_pixel <= e1_pixel;
+    e2_taps <= e1_taps;
+    e2_col <= e1_col;
+    e2_line <= e1_line;
+    e2_frame <= e1_frame;
+    e2_sof <= e1_sof;
+  end
+
+  // E3 rounding half up, residual and saturation
+  logic [18:0]           prediction;
+  logic [19:0]           difference;
+  logic [9:0]            residual;
+  logic [TAPS-1:0][11:0] e3_taps;
+
+  assign prediction = {e2_acc[18], e2_acc[18:1]} + 19'(e2_acc[0]);
+  assign difference = {8'd0, e2_pixel} - {prediction[18], prediction};
+
+  always_comb begin
+    if (difference[19:9] == {11{difference[19]}})
+      residual = difference[9:0];
+    else if (difference[19])
+      residual = 10'h200;
+    else
+      residual = 10'h1ff;
+  end
+
+  always_ff @(posedge e3_clk or negedge rst_n) begin
+    if (!rst_n)
+      r_live <= 1'b0;
+    else
+      r_live <= e2_live;
+  end
+
+  always_ff @(posedge e3_clk) begin
+    r_res <= residual;
+    r_col <= e2_col;
+    r_line <= e2_line;
+    r_frame <= e2_frame;
+    r_sof <= e2_sof;
+    e3_taps <= e2_taps;
+  end
+
+  // E4 sign, step and window copies for the updaters
+  always_ff @(posedge e4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e4_live <= 1'b0;
+      e4_step <= 4'd0;
+    end else begin
+      e4_live <= r_live;
+      if (r_live && r_sof)
+        e4_step <= step;
+    end
+  end
+
+  always_ff @(posedge e4_clk) begin
+    e4_zone <= r_col[8:4];
+    e4_negative <= r_res[9];
+    e4_nonzero <= |r_res;
+    e4_taps <= e3_taps;
+  end
+
+endmodule

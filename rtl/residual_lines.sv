@@ -1,0 +1,183 @@
+module residual_lines (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic         advance,
+  input  logic         r_live,
+  input  logic [9:0]   r_res,
+  input  logic [8:0]   r_col,
+  input  logic [11:0]  r_line,
+  input  logic [7:0]   r_frame,
+  input  logic         r_sof,
+  output logic         m_live,
+  output logic [249:0] m_win,
+  output logic [8:0]   m_col,
+  output logic [11:0]  m_line,
+  output logic [7:0]   m_frame,
+  output logic         m_sof,
+  output logic         n_live,
+  output logic [9:0]   n_new,
+  output logic [9:0]   n_old,
+  output logic [8:0]   n_col,
+  output logic [11:0]  n_line,
+  output logic [7:0]   n_frame,
+  output logic         n_sof
+);
+
+  typedef struct packed {
+    logic        sof;
+    logic [7:0]  frame;
+    logic [11:0] line;
+    logic [8:0]  col;
+  } pixel_tag_t;
+
+  logic gclk_l0;
+  logic gclk_l1;
+  logic gclk_l2;
+  logic gclk_l3;
+
+  clock_gate u_gate_l0 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_l0));
+  clock_gate u_gate_l1 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_l1));
+  clock_gate u_gate_l2 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_l2));
+  clock_gate u_gate_l3 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_l3));
+
+  // l0, register between the halves
+  logic       l0_live;
+  logic [9:0] l0_res;
+  pixel_tag_t l0_tag;
+
+  always_ff @(posedge gclk_l0 or negedge rst_n) begin
+    if (!rst_n)
+      l0_live <= 1'b0;
+    else
+      l0_live <= r_live;
+  end
+
+  always_ff @(posedge gclk_l0) begin
+    l0_res <= r_res;
+    l0_tag <= '{sof: r_sof, frame: r_frame, line: r_line, col: r_col};
+  end
+
+  // l1, read in flight
+  logic       l1_live;
+  logic [9:0] l1_res;
+  pixel_tag_t l1_tag;
+
+  always_ff @(posedge gclk_l1 or negedge rst_n) begin
+    if (!rst_n)
+      l1_live <= 1'b0;
+    else
+      l1_live <= l0_live;
+  end
+
+  always_ff @(posedge gclk_l1) begin
+    l1_res <= l0_res;
+    l1_tag <= l0_tag;
+  end
+
+  // l2, read data captured
+  logic       l2_live;
+  logic [9:0] l2_res;
+  pixel_tag_t l2_tag;
+
+  always_ff @(posedge gclk_l2 or negedge rst_n) begin
+    if (!rst_n)
+      l2_live <= 1'b0;
+    else
+      l2_live <= l1_live;
+  end
+
+  always_ff @(posedge gclk_l2) begin
+    l2_res <= l1_res;
+    l2_tag <= l1_tag;
+  end
+
+  // new window column
+  // rows above the frame still hold the last frame, which only unscored windows can see
+  // the top bits of both words stay zero
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]     rl0_rd_data;
+  logic [31:0]     rl1_rd_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [4:0][9:0] new_column;
+
+  assign new_column[0] = l2_res;
+  assign new_column[1] = rl0_rd_data[9:0];
+  assign new_column[2] = rl0_rd_data[19:10];
+  assign new_column[3] = rl0_rd_data[29:20];
+  assign new_column[4] = rl1_rd_data[9:0];
+
+  // l3, window[dy][dx] = e(x-dx, y-dy)
+  logic                 l3_live;
+  pixel_tag_t           l3_tag;
+  logic [4:0][4:0][9:0] window;
+  logic [9:0]           l3_old;
+
+  always_ff @(posedge gclk_l3 or negedge rst_n) begin
+    if (!rst_n)
+      l3_live <= 1'b0;
+    else
+      l3_live <= l2_live;
+  end
+
+  always_ff @(posedge gclk_l3) begin
+    l3_tag <= l2_tag;
+    l3_old <= rl1_rd_data[19:10];
+    for (int dy = 0; dy < 5; dy++) begin
+      window[dy][0] <= new_column[dy];
+      for (int dx = 1; dx < 5; dx++)
+        window[dy][dx] <= window[dy][dx-1];
+    end
+  end
+
+  // line memories, rl0 for lines y-1 to y-3 and rl1 for y-4 and y-5
+  logic [31:0] rl0_wr_data;
+  logic [31:0] rl1_wr_data;
+
+  assign rl0_wr_data = {2'd0, window[2][0], window[1][0], window[0][0]};
+  assign rl1_wr_data = {12'd0, window[4][0], window[3][0]};
+
+  sram_2p_512x32 u_rl0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .rd_en      (advance & l0_live),
+    .rd_addr    (l0_tag.col),
+    .capture_en (advance),
+    .wr_en      (advance & l3_live),
+    .wr_addr    (l3_tag.col),
+    .wr_data    (rl0_wr_data),
+    .rd_data    (rl0_rd_data)
+  );
+
+  sram_2p_512x32 u_rl1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .rd_en      (advance & l0_live),
+    .rd_addr    (l0_tag.col),
+    .capture_en (advance),
+    .wr_en      (advance & l3_live),
+    .wr_addr    (l3_tag.col),
+    .wr_data    (rl1_wr_data),
+    .rd_data    (rl1_rd_data)
+  );
+
+  // outputs
+  assign m_live = l3_live;
+  assign m_win = window;
+  assign m_col = l3_tag.col;
+  assign m_line = l3_tag.line;
+  assign m_frame = l3_tag.frame;
+  assign m_sof = l3_tag.sof;
+
+  assign n_live = l3_live;
+  assign n_new = window[0][0];
+  assign n_old = l3_old;
+  assign n_col = l3_tag.col;
+  assign n_line = l3_tag.line;
+  assign n_frame = l3_tag.frame;
+  assign n_sof = l3_tag.sof;
+
+endmodule
