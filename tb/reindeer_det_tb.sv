@@ -1,0 +1,1897 @@
+`timescale 1ns / 1ps
+
+module reindeer_det_tb;
+
+  localparam real HclkPeriod = 20.0;
+  localparam int LineLength = 512;
+  localparam int WorkloadGap = 21;
+  localparam int FrameWords = 20;
+  localparam int MaxFrames = 64;
+  localparam int MaxPixels = 131072;
+  localparam int MaxEvents = 32768;
+  localparam int ZoneWords = 320;
+  localparam int QueueDepth = 8;
+  localparam int MaxErrors = 20;
+  localparam int StatusPolls = 500;
+
+  // frame 0 of this case is repeated wherever a run needs many short checked frames
+  localparam string RepeatCase = "detector";
+
+  localparam logic [7:0] RegId = 8'h00;
+  localparam logic [7:0] RegCtrl = 8'h04;
+  localparam logic [7:0] RegStatus = 8'h08;
+  localparam logic [7:0] RegZoneCtrl = 8'h0C;
+  localparam logic [7:0] RegStep = 8'h10;
+  localparam logic [7:0] RegThresh = 8'h14;
+  localparam logic [7:0] RegSig0A = 8'h18;
+  localparam logic [7:0] RegSig0B = 8'h1C;
+  localparam logic [7:0] RegSig1A = 8'h20;
+  localparam logic [7:0] RegSig1B = 8'h24;
+  localparam logic [7:0] RegZoneSel = 8'h28;
+  localparam logic [7:0] RegZoneData = 8'h2C;
+  localparam logic [7:0] RegEventCount = 8'h30;
+  localparam logic [7:0] RegDropCount = 8'h34;
+  localparam logic [7:0] RegFrameCount = 8'h38;
+  localparam logic [7:0] RegZoneInit = 8'h40;
+
+  localparam int CtrlApply = 1;
+  localparam int CtrlSnapshot = 2;
+  localparam int CtrlZoneRead = 3;
+
+  localparam logic [31:0] ApplyMask = 32'h03;
+  localparam logic [31:0] SnapshotMask = 32'h04;
+  localparam logic [31:0] ZoneReadMask = 32'h08;
+  localparam logic [31:0] ZoneResetMask = 32'h10;
+  localparam logic [31:0] PixWaitMask = 32'h20;
+  localparam logic [31:0] AllBusyMask = 32'h3F;
+
+  localparam logic [1:0] TransIdle = 2'b00;
+  localparam logic [1:0] TransBusy = 2'b01;
+  localparam logic [1:0] TransNonseq = 2'b10;
+  localparam logic [1:0] TransSeq = 2'b11;
+
+  localparam int MonitorOff = 0;
+  localparam int MonitorStrict = 1;
+  localparam int MonitorSubsequence = 2;
+  localparam int MonitorCollect = 3;
+
+  logic        pix_clk = 1'b0;
+  logic        pix_rst_n = 1'b1;
+  logic        pix_valid = 1'b0;
+  logic        pix_sol = 1'b0;
+  logic        pix_sof = 1'b0;
+  logic [11:0] pix_data = '0;
+  logic        evt_valid;
+  logic        evt_ready = 1'b1;
+  logic [63:0] evt_data;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b1;
+  logic        hsel = 1'b0;
+  logic        hwrite = 1'b0;
+  logic        hready = 1'b1;
+  logic [7:0]  haddr = '0;
+  logic [1:0]  htrans = TransIdle;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  reindeer_det dut (.*);
+
+  // clocks
+
+  real pix_period = 8.333;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period))
+      pix_period = 8.333;
+    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(HclkPeriod / 2.0) hclk = ~hclk;
+  end
+
+  // random numbers
+
+  logic [31:0] rng_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic logic random_bit();
+    logic [31:0] value;
+    value = random_word();
+    return value[7];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // results
+
+  int error_count = 0;
+  int group_errors = 0;
+  int group_checks = 0;
+  string group_name = "";
+
+  task automatic finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $error("testbench found %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    group_errors++;
+    if (error_count <= MaxErrors)
+      $display("error at %0.1f ns: %s", $realtime, message);
+    if (error_count == MaxErrors) begin
+      $display("stopping after %0d errors", MaxErrors);
+      finish_bench();
+    end
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    group_checks++;
+    if (!condition)
+      fail(message);
+  endtask
+
+  task automatic group_begin(input string name);
+    group_name = name;
+    group_errors = 0;
+    group_checks = 0;
+  endtask
+
+  task automatic group_end();
+    if (group_errors == 0)
+      $display("%s: ok (%0d checks)", group_name, group_checks);
+    else
+      $display("%s: FAILED (%0d errors in %0d checks)", group_name, group_errors, group_checks);
+  endtask
+
+  function automatic string event_text(input logic [63:0] word);
+    return $sformatf("line %0d column %0d signature %0d score %0d noise %0d frame %0d",
+                     word[63:52], word[51:43], word[42], $signed(word[41:20]), word[19:8], word[7:0]);
+  endfunction
+
+  // case vectors
+
+  string case_name = "";
+  logic [32:0] frame_words [0:MaxFrames * FrameWords];
+  logic [15:0] pixel_words [0:MaxPixels];
+  logic [64:0] event_words [0:MaxEvents];
+  logic [32:0] zone_words [0:ZoneWords];
+  logic [32:0] taps_words [0:1];
+  int frame_total = 0;
+  int frame_base [0:MaxFrames-1];
+  int pixel_total = 0;
+  int event_total = 0;
+  int first_frame_events = 0;
+  int flush_frame = 0;
+  int design_taps = 0;
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  function automatic int frame_word(input int frame, input int index);
+    return int'(frame_words[frame * FrameWords + index][31:0]);
+  endfunction
+
+  function automatic int frame_height(input int frame);
+    return frame_word(frame, 0);
+  endfunction
+
+  function automatic logic [63:0] case_event(input int index);
+    return event_words[index + 1][63:0];
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot read %s", path));
+      finish_bench();
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int height;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    require_file({folder, "frames.hex"});
+    require_file({folder, "pixels.hex"});
+    require_file({folder, "events.hex"});
+    require_file({folder, "zones.hex"});
+    require_file({folder, "taps.hex"});
+
+    // sentinels show short or missing files
+    for (int i = 0; i <= MaxFrames * FrameWords; i++)
+      frame_words[i] = {1'b1, 32'h0};
+    for (int i = 0; i <= MaxPixels; i++)
+      pixel_words[i] = 16'hFFFF;
+    for (int i = 0; i <= MaxEvents; i++)
+      event_words[i] = {1'b1, 64'h0};
+    for (int i = 0; i <= ZoneWords; i++)
+      zone_words[i] = {1'b1, 32'h0};
+    taps_words[0] = {1'b1, 32'h0};
+    taps_words[1] = {1'b1, 32'h0};
+    $readmemh({folder, "frames.hex"}, frame_words);
+    $readmemh({folder, "pixels.hex"}, pixel_words);
+    $readmemh({folder, "events.hex"}, event_words);
+    $readmemh({folder, "zones.hex"}, zone_words);
+    $readmemh({folder, "taps.hex"}, taps_words);
+
+    frame_total = 0;
+    pixel_total = 0;
+    while (frame_total < MaxFrames && frame_words[frame_total * FrameWords] !== 33'h0) begin
+      if (frame_words[frame_total * FrameWords + FrameWords - 1][32]) begin
+        fail($sformatf("%sframes.hex ends inside frame %0d", folder, frame_total));
+        finish_bench();
+      end
+      height = frame_height(frame_total);
+      if (height < 1 || height > 4095) begin
+        fail($sformatf("%sframes.hex gives frame %0d a height of %0d", folder, frame_total, height));
+        finish_bench();
+      end
+      frame_base[frame_total] = pixel_total;
+      pixel_total += height * LineLength;
+      frame_total++;
+    end
+    if (frame_total < 2 || frame_total == MaxFrames || pixel_total > MaxPixels) begin
+      fail($sformatf("%sframes.hex holds %0d frames and %0d pixels", folder, frame_total, pixel_total));
+      finish_bench();
+    end
+    if (pixel_words[pixel_total - 1] === 16'hFFFF || pixel_words[pixel_total] !== 16'hFFFF) begin
+      fail($sformatf("%spixels.hex does not hold exactly %0d pixels", folder, pixel_total));
+      finish_bench();
+    end
+    event_total = int'(event_words[0][31:0]);
+    if (event_words[0][64] || event_words[0][63:32] != 0 || event_total >= MaxEvents
+        || (event_total > 0 && event_words[event_total][64]) || !event_words[event_total + 1][64]) begin
+      fail($sformatf("%sevents.hex does not hold the event count it gives", folder));
+      finish_bench();
+    end
+    if (zone_words[ZoneWords - 1][32] || !zone_words[ZoneWords][32]) begin
+      fail($sformatf("%szones.hex does not hold %0d words", folder, ZoneWords));
+      finish_bench();
+    end
+    if (taps_words[0][32] || int'(taps_words[0][31:0]) != design_taps) begin
+      fail($sformatf("case %s is made for TAPS %0d, the design reports %0d", name, taps_words[0][31:0], design_taps));
+      finish_bench();
+    end
+
+    flush_frame = frame_total - 1;
+    if (frame_height(flush_frame) > 4) begin
+      fail($sformatf("case %s does not end with a flush frame", name));
+      finish_bench();
+    end
+    first_frame_events = 0;
+    while (first_frame_events < event_total && event_words[first_frame_events + 1][7:0] == 8'd0)
+      first_frame_events++;
+    $display("case %s: %0d frames, %0d pixels, %0d events (%0d in frame 0)", name, frame_total, pixel_total,
+             event_total, first_frame_events);
+  endtask
+
+  // event link monitor
+
+  logic [63:0] expected [$];
+  logic [63:0] received [$];
+  int monitor_mode = MonitorOff;
+  int transfers_since_reset = 0;
+  logic holding = 1'b0;
+  logic [63:0] held_data = '0;
+  bit checks_on = 1'b0;
+  bit ready_random = 1'b0;
+
+  task automatic take_event(input logic [63:0] word);
+    logic [63:0] model_word;
+    transfers_since_reset++;
+    received.push_back(word);
+    case (monitor_mode)
+      MonitorStrict: begin
+        if (expected.size() == 0) begin
+          fail($sformatf("event not in the model: %s", event_text(word)));
+        end else begin
+          model_word = expected.pop_front();
+          check(word === model_word, $sformatf("event %s, model %s", event_text(word), event_text(model_word)));
+        end
+      end
+      MonitorSubsequence: begin
+        while (expected.size() > 0 && expected[0] !== word)
+          void'(expected.pop_front());
+        if (expected.size() == 0)
+          fail($sformatf("event out of the model's order: %s", event_text(word)));
+        else begin
+          void'(expected.pop_front());
+          group_checks++;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  always @(posedge pix_clk) begin
+    if (checks_on) begin
+      if (pix_rst_n !== 1'b1) begin
+        if (evt_valid !== 1'b0)
+          fail("evt_valid is not low in pixel reset");
+        holding = 1'b0;
+        transfers_since_reset = 0;
+      end else if (evt_valid !== 1'b0 && evt_valid !== 1'b1) begin
+        // An unknown evt_valid fails only while events are checked. Malformed random traffic reads never-written
+        // memory, which a four-state run shows as unknown.
+        if (monitor_mode != MonitorOff)
+          fail("evt_valid is unknown");
+        holding = 1'b0;
+      end else begin
+        if (holding && (evt_valid !== 1'b1 || evt_data !== held_data))
+          fail($sformatf("event withdrawn or changed before its transfer: %s", event_text(held_data)));
+        if (evt_valid === 1'b1 && evt_ready === 1'b1)
+          take_event(evt_data);
+        holding = evt_valid === 1'b1 && evt_ready !== 1'b1;
+        held_data = evt_data;
+      end
+    end
+  end
+
+  always @(negedge pix_clk)
+    if (ready_random)
+      evt_ready = random_below(4) == 0;
+
+  // AHB-Lite master
+
+  bit bus_locked = 1'b0;
+  bit bus_checks_on = 1'b0;
+  bit release_hresetn = 1'b0;
+  logic data_phase_read = 1'b0;
+  logic data_phase_write = 1'b0;
+  logic [7:0] data_phase_address = '0;
+  logic [2:0] data_phase_size = '0;
+  logic [31:0] data_phase_wdata = '0;
+  logic [31:0] read_data = '0;
+  logic [31:0] shadow [0:63];
+  logic staged_detect = 1'b0;
+
+  always @(negedge hclk)
+    if (bus_checks_on) begin
+      if (hreadyout !== 1'b1)
+        fail("hreadyout is not high");
+      if (hresp !== 1'b0)
+        fail("hresp is not OKAY");
+    end
+
+  task automatic shadow_reset();
+    for (int i = 0; i < 64; i++)
+      shadow[i] = '0;
+    shadow[RegStep[7:2]] = 32'd8;
+    shadow[RegThresh[7:2]] = 32'h40;
+    shadow[RegZoneInit[7:2]] = 32'h0001_0000;
+    staged_detect = 1'b0;
+  endtask
+
+  task automatic shadow_write(input logic [7:0] address, input logic [2:0] size, input logic [31:0] value);
+    logic [3:0] lanes;
+    if (size >= 3'd2)
+      lanes = 4'b1111;
+    else if (size == 3'd1)
+      lanes = address[1] ? 4'b1100 : 4'b0011;
+    else
+      lanes = 4'b0001 << address[1:0];
+    for (int b = 0; b < 4; b++)
+      if (lanes[b])
+        shadow[address[7:2]][8 * b +: 8] = value[8 * b +: 8];
+    if (address[7:2] == RegCtrl[7:2])
+      staged_detect = shadow[RegCtrl[7:2]][0];
+  endtask
+
+  function automatic bit is_writable(input int word);
+    return word == 1 || (word >= 4 && word <= 10) || (word >= 16 && word <= 25);
+  endfunction
+
+  function automatic logic [31:0] expected_read(input int word);
+    logic [31:0] value;
+    value = shadow[word];
+    case (word)
+      0: return {16'h5244, 8'(design_taps), 8'h01};
+      1: return value & 32'h1;
+      4: return value & 32'hF;
+      5: return value & 32'hFF;
+      6, 8: return value;
+      7, 9: return value & 32'hFFFF;
+      10: return value & 32'h0F1F;
+      default:
+        if (word >= 16 && word <= 25 && word - 16 < design_taps)
+          return {{14{value[17]}}, value[17:0]};
+        else
+          return 32'h0;
+    endcase
+  endfunction
+
+  function automatic string register_name(input int word);
+    case (word)
+      0: return "ID";
+      1: return "CTRL";
+      2: return "STATUS";
+      3: return "ZONE_CTRL";
+      4: return "STEP";
+      5: return "THRESH";
+      6: return "SIG0_A";
+      7: return "SIG0_B";
+      8: return "SIG1_A";
+      9: return "SIG1_B";
+      10: return "ZONE_SEL";
+      11: return "ZONE_DATA";
+      12: return "EVENT_COUNT";
+      13: return "DROP_COUNT";
+      14: return "FRAME_COUNT";
+      default:
+        if (word >= 16 && word <= 25)
+          return $sformatf("ZONE_INIT%0d", word - 16);
+        else
+          return $sformatf("offset 0x%02h", word * 4);
+    endcase
+  endfunction
+
+  task automatic bus_acquire();
+    while (bus_locked)
+      @(negedge hclk);
+    bus_locked = 1'b1;
+  endtask
+
+  task automatic bus_release();
+    bus_locked = 1'b0;
+  endtask
+
+  // drives one address phase and the data phase of the previous transfer
+  task automatic bus_cycle(input logic select, input logic [1:0] trans, input logic ready, input logic write,
+                           input logic [7:0] address, input logic [2:0] size, input logic [31:0] wdata);
+    @(negedge hclk);
+    if (release_hresetn) begin
+      hresetn = 1'b1;
+      release_hresetn = 1'b0;
+    end
+    if (data_phase_read)
+      read_data = hrdata;
+    if (data_phase_write) begin
+      hwdata = data_phase_wdata;
+      shadow_write(data_phase_address, data_phase_size, data_phase_wdata);
+    end else begin
+      hwdata = random_word();
+    end
+    hsel = select;
+    htrans = trans;
+    hready = ready;
+    hwrite = write;
+    haddr = address;
+    hsize = size;
+    data_phase_read = select && ready && trans[1] && !write && hresetn === 1'b1;
+    data_phase_write = select && ready && trans[1] && write && hresetn === 1'b1;
+    data_phase_address = address;
+    data_phase_size = size;
+    data_phase_wdata = wdata;
+  endtask
+
+  task automatic bus_idle();
+    bus_cycle(1'b0, TransIdle, 1'b1, random_bit(), 8'(random_word()), 3'd2, 32'h0);
+  endtask
+
+  task automatic bus_write(input logic [7:0] address, input logic [31:0] value);
+    bus_acquire();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, address, 3'd2, value);
+    bus_idle();
+    bus_release();
+  endtask
+
+  task automatic bus_read(input logic [7:0] address, output logic [31:0] value);
+    bus_acquire();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, address, 3'd2, 32'h0);
+    bus_idle();
+    value = read_data;
+    bus_release();
+  endtask
+
+  function automatic logic [31:0] command(input int bit_index);
+    return (32'h1 << bit_index) | {31'h0, staged_detect};
+  endfunction
+
+  task automatic wait_status_clear(input logic [31:0] mask, input string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      bus_read(RegStatus, status);
+      reads++;
+    end while ((status & mask) !== 32'h0 && reads < StatusPolls);
+    if ((status & mask) !== 32'h0)
+      fail($sformatf("%s still shown in STATUS (%h) after %0d reads", what, status, reads));
+  endtask
+
+  // hclk cycles from a command until its STATUS bits clear, reading STATUS in every cycle
+  task automatic measure_command(input int bit_index, input logic [31:0] mask, output int cycles);
+    bus_acquire();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(bit_index));
+    cycles = 0;
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+    do begin
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+      cycles++;
+    end while ((read_data & mask) !== 32'h0 && cycles < 200);
+    bus_idle();
+    bus_release();
+    check(cycles > 1 && cycles < 200, $sformatf("command bit %0d showed busy for %0d cycles", bit_index, cycles));
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
+    bus_read(RegId, id);
+    design_taps = int'(id[15:8]);
+    check(id[31:16] === 16'h5244 && id[7:0] === 8'h01 && design_taps >= 6 && design_taps <= 10,
+          $sformatf("ID reads %h", id));
+  endtask
+
+  task automatic check_registers(input bit counters_at_reset);
+    logic [31:0] value;
+    for (int word = 0; word < 64; word++) begin
+      if (word == 2 || (word >= 11 && word <= 14 && !counters_at_reset))
+        continue;
+      bus_read(8'(word * 4), value);
+      check(value === ((word >= 11 && word <= 14) ? 32'h0 : expected_read(word)),
+            $sformatf("%s reads %h, expected %h", register_name(word), value, expected_read(word)));
+    end
+  endtask
+
+  task automatic take_snapshot(output logic [31:0] events, output logic [31:0] drops, output logic [31:0] frames);
+    bus_write(RegCtrl, command(CtrlSnapshot));
+    wait_status_clear(SnapshotMask, "snapshot");
+    bus_read(RegEventCount, events);
+    bus_read(RegDropCount, drops);
+    bus_read(RegFrameCount, frames);
+  endtask
+
+  task automatic check_snapshot(input int events, input int drops, input int frames);
+    logic [31:0] event_count;
+    logic [31:0] drop_count;
+    logic [31:0] frame_count;
+    take_snapshot(event_count, drop_count, frame_count);
+    check(event_count === 32'(events) && drop_count === 32'(drops) && frame_count === 32'(frames),
+          $sformatf("snapshot gives %0d events, %0d drops, %0d frames; expected %0d, %0d, %0d", event_count,
+                    drop_count, frame_count, events, drops, frames));
+  endtask
+
+  task automatic read_zone(input int zone, input int tap, output logic [31:0] value);
+    bus_write(RegZoneSel, {20'h0, 4'(tap), 3'h0, 5'(zone)});
+    bus_write(RegCtrl, command(CtrlZoneRead));
+    wait_status_clear(ZoneReadMask, "zone read");
+    bus_read(RegZoneData, value);
+  endtask
+
+  // configuration sets, indexed as in frames.hex
+
+  logic [31:0] set_words [1:17];
+
+  function automatic logic [7:0] set_address(input int index);
+    case (index)
+      1: return RegCtrl;
+      2: return RegThresh;
+      3: return RegStep;
+      4: return RegSig0A;
+      5: return RegSig0B;
+      6: return RegSig1A;
+      7: return RegSig1B;
+      default: return RegZoneInit + 8'(4 * (index - 8));
+    endcase
+  endfunction
+
+  task automatic load_frame_set(input int frame);
+    for (int i = 1; i <= 17; i++)
+      set_words[i] = 32'(frame_word(frame, i));
+  endtask
+
+  task automatic stage_set();
+    bus_write(RegCtrl, {31'h0, set_words[1][0]});
+    for (int i = 2; i <= 17; i++)
+      bus_write(set_address(i), set_words[i]);
+  endtask
+
+  task automatic apply_set();
+    stage_set();
+    bus_write(RegCtrl, command(CtrlApply));
+    wait_status_clear(ApplyMask | PixWaitMask, "apply");
+  endtask
+
+  task automatic apply_frame_set(input int frame);
+    load_frame_set(frame);
+    apply_set();
+  endtask
+
+  // resets
+
+  task automatic fabric_reset_pulse(input bit first_cycle_access);
+    logic [31:0] value;
+    bus_acquire();
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    htrans = TransIdle;
+    data_phase_read = 1'b0;
+    data_phase_write = 1'b0;
+    shadow_reset();
+    @(posedge hclk);
+    release_hresetn = 1'b1;
+    if (first_cycle_access) begin
+      value = {24'h0, 8'(random_word())};
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegThresh, 3'd2, value);
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegThresh, 3'd2, 32'h0);
+      bus_idle();
+      check(read_data === value, $sformatf("THRESH written in the first cycle after hresetn reads %h, expected %h",
+                                           read_data, value));
+    end else begin
+      bus_idle();
+    end
+    bus_release();
+  endtask
+
+  task automatic pixel_reset_pulse();
+    pix_rst_n = 1'b0;
+    #60.0;
+    pix_rst_n = 1'b1;
+  endtask
+
+  // pixel stream
+
+  int line_gap = 4;
+  int pixel_spacing = 0;
+  int stall_per_256 = 0;
+  bit junk_when_idle = 1'b1;
+  bit send_now = 1'b0;
+  longint driven_pixels = 0;
+  longint line_cycles = 0;
+  int active_frame = -1;
+  int active_line = -1;
+  int frames_since_reset = 0;
+  int blanking = 40;
+
+  task automatic pixel_idle();
+    @(negedge pix_clk);
+    pix_valid = 1'b0;
+    if (junk_when_idle) begin
+      pix_data = 12'(random_word());
+      pix_sol = random_bit();
+      pix_sof = random_bit();
+    end else begin
+      pix_sol = 1'b0;
+      pix_sof = 1'b0;
+    end
+  endtask
+
+  task automatic pixel_wait(input int cycles);
+    repeat (cycles) pixel_idle();
+  endtask
+
+  task automatic pixel_send(input logic [11:0] value, input logic sol, input logic sof);
+    if (send_now)
+      send_now = 1'b0;
+    else
+      @(negedge pix_clk);
+    pix_valid = 1'b1;
+    pix_data = value;
+    pix_sol = sol;
+    pix_sof = sof;
+  endtask
+
+  task automatic zone_reset_in_gap();
+    pixel_idle();
+    bus_write(RegZoneCtrl, 32'h1);
+    wait_status_clear(ZoneResetMask, "zone reset");
+    pixel_wait(64);
+  endtask
+
+  task automatic drive_frame(input int frame);
+    int height;
+    int base;
+    int reset_line;
+    int gap;
+    logic start_of_line;
+    height = frame_height(frame);
+    base = frame_base[frame];
+    reset_line = frame_word(frame, 18);
+    active_frame = frame;
+    for (int y = 0; y < height; y++) begin
+      if (y > 0 && y == reset_line)
+        zone_reset_in_gap();
+      active_line = y;
+      for (int x = 0; x < LineLength; x++) begin
+        while (stall_per_256 > 0 && random_below(256) < stall_per_256) begin
+          pixel_idle();
+          line_cycles++;
+        end
+        start_of_line = x == 0 && (y > 0 || !junk_when_idle || random_bit());
+        pixel_send(pixel_words[base + y * LineLength + x][11:0], start_of_line, x == 0 && y == 0);
+        line_cycles++;
+        repeat (pixel_spacing) begin
+          pixel_idle();
+          line_cycles++;
+        end
+      end
+      driven_pixels += LineLength;
+      gap = stall_per_256 > 0 ? 1 + random_below(2 * line_gap) : line_gap;
+      if (gap < 1)
+        gap = 1;
+      repeat (gap) begin
+        pixel_idle();
+        line_cycles++;
+      end
+    end
+    active_line = -1;
+    active_frame = -1;
+  endtask
+
+  // a frame of random pixels, too short to be scored
+  task automatic drive_short_frame(input int height);
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < LineLength; x++)
+        pixel_send(12'(random_word()), x == 0, x == 0 && y == 0);
+      pixel_wait(line_gap > 0 ? line_gap : 1);
+    end
+  endtask
+
+  task automatic run_frames(input int first, input int last);
+    for (int f = first; f <= last; f++) begin
+      pixel_idle();
+      if (f == first || frame_words[f * FrameWords + 19][0])
+        apply_frame_set(f);
+      if (frame_word(f, 18) == 0)
+        zone_reset_in_gap();
+      pixel_wait(blanking);
+      drive_frame(f);
+      frames_since_reset++;
+    end
+  endtask
+
+  // each later set is applied while the frame before it runs, the given number of cycles after its first pixel
+  task automatic run_frames_applying_early(input int first_delay, input int delay_step);
+    bit apply_due;
+    int delay;
+    apply_frame_set(0);
+    delay = first_delay;
+    for (int f = 0; f <= flush_frame; f++) begin
+      if (f > 0 && frame_word(f, 18) == 0)
+        zone_reset_in_gap();
+      apply_due = f < flush_frame && frame_words[(f + 1) * FrameWords + 19][0];
+      if (apply_due) begin
+        load_frame_set(f + 1);
+        stage_set();
+      end
+      pixel_wait(blanking);
+      fork
+        drive_frame(f);
+        if (apply_due) begin
+          wait (active_frame == f && active_line == 0);
+          repeat (delay) @(negedge pix_clk);
+          bus_write(RegCtrl, command(CtrlApply));
+          wait_status_clear(ApplyMask, "apply");
+        end
+      join
+      frames_since_reset++;
+      delay += delay_step;
+    end
+  endtask
+
+  task automatic expect_case_events();
+    for (int i = 0; i < event_total; i++)
+      expected.push_back(case_event(i));
+  endtask
+
+  task automatic expect_first_frame(input int frame_number);
+    for (int i = 0; i < first_frame_events; i++)
+      expected.push_back({event_words[i + 1][63:8], 8'(frame_number)});
+  endtask
+
+  task automatic drain_events();
+    int waited;
+    waited = 0;
+    while (expected.size() > 0 && waited < 4000) begin
+      pixel_idle();
+      waited++;
+    end
+    pixel_wait(40);
+    if (expected.size() != 0)
+      fail($sformatf("%0d model events did not arrive, the first is %s", expected.size(), event_text(expected[0])));
+    expected.delete();
+  endtask
+
+  // The zone reset before frame 0 starts the predictor as a pixel reset would, so frame 0 repeats the events of its
+  // first run under a new frame number.
+  task automatic run_first_frame(input bit with_events);
+    zone_reset_in_gap();
+    if (with_events)
+      expect_first_frame(frames_since_reset);
+    pixel_wait(blanking);
+    drive_frame(0);
+    frames_since_reset++;
+    pixel_wait(blanking);
+    drive_frame(flush_frame);
+    frames_since_reset++;
+    if (with_events)
+      drain_events();
+    else
+      pixel_wait(200);
+  endtask
+
+  task automatic require_first_frame_events();
+    if (first_frame_events == 0) begin
+      fail($sformatf("frame 0 of case %s raises no event", case_name));
+      finish_bench();
+    end
+  endtask
+
+  function automatic bit received_matches_first_frame(input int offset, input int frame_number);
+    for (int i = 0; i < first_frame_events; i++)
+      if (received[offset + i] !== {event_words[i + 1][63:8], 8'(frame_number)})
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic random_traffic(input int cycles);
+    bit running;
+    logic [31:0] value;
+    logic [7:0] address;
+    logic [2:0] size;
+    running = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < cycles; i++) begin
+          @(negedge pix_clk);
+          pix_valid = random_bit();
+          pix_data = 12'(random_word());
+          pix_sol = random_below(64) == 0;
+          pix_sof = random_below(700) == 0;
+          evt_ready = random_bit();
+        end
+        pixel_idle();
+        evt_ready = 1'b1;
+        running = 1'b0;
+      end
+      while (running) begin
+        size = 3'(random_below(3));
+        address = {random_below(32) < 24 ? 2'b00 : 2'(random_word()), 4'(random_word()), 2'b00};
+        if (size == 3'd0)
+          address[1:0] = 2'(random_word());
+        else if (size == 3'd1)
+          address[1] = random_bit();
+        value = random_word();
+        bus_acquire();
+        if (random_below(4) == 0)
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, address, 3'd2, 32'h0);
+        else
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, address, size, value);
+        repeat (random_below(3)) bus_idle();
+        bus_idle();
+        bus_release();
+      end
+    join
+  endtask
+
+  // start of simulation
+
+  task automatic power_on();
+    shadow_reset();
+    #1.0;
+    pix_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #50.0;
+    checks_on = 1'b1;
+    bus_checks_on = 1'b1;
+    #50.0;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge pix_clk);
+    pix_rst_n = 1'b1;
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    load_case("workload");
+    junk_when_idle = 1'b0;
+    stall_per_256 = 0;
+    line_gap = WorkloadGap;
+    blanking = 64;
+    group_begin("workload: events against the model");
+    monitor_mode = MonitorStrict;
+    expect_case_events();
+    frames_since_reset = 0;
+    driven_pixels = 0;
+    line_cycles = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    group_end();
+    group_begin("workload: counters");
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+    if (error_count == 0)
+      $display("FIGURE pixels_per_cycle %0.4f", real'(driven_pixels) / real'(line_cycles));
+  endtask
+
+  task automatic test_adaptation();
+    int descriptor;
+    int fields;
+    int model_column;
+    int model_line;
+    int model_distance;
+    int change_column;
+    bit seen [0:LineLength-1];
+    logic [63:0] word;
+    load_case("adaptation");
+    require_file("tests/cases/adaptation/adaptation.txt");
+    descriptor = $fopen("tests/cases/adaptation/adaptation.txt", "r");
+    fields = $fscanf(descriptor, "%d %d %d", model_column, model_line, model_distance);
+    $fclose(descriptor);
+    if (fields != 3 || model_column < 2 || model_column > 509) begin
+      fail("adaptation.txt does not hold a column, a line and a distance");
+      finish_bench();
+    end
+
+    junk_when_idle = 1'b0;
+    line_gap = WorkloadGap;
+    group_begin("adaptation: events against the model");
+    monitor_mode = MonitorStrict;
+    received.delete();
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    group_end();
+
+    // the case is built so that a signature 0 event on this line marks exactly a non-zero residual
+    group_begin("adaptation: distance at the ports");
+    for (int x = 0; x < LineLength; x++)
+      seen[x] = 1'b0;
+    foreach (received[i]) begin
+      word = received[i];
+      if (word[42] == 1'b0 && word[7:0] == 8'd0 && int'(word[63:52]) == model_line)
+        seen[word[51:43]] = 1'b1;
+    end
+    change_column = -1;
+    for (int x = model_column + 1; x < LineLength && change_column < 0; x++)
+      if (seen[x])
+        change_column = x;
+    check(seen[model_column], $sformatf("no residual at column %0d of line %0d", model_column, model_line));
+    check(change_column - model_column == model_distance,
+          $sformatf("next residual at column %0d, %0d pixels after column %0d; model distance %0d", change_column,
+                    change_column - model_column, model_column, model_distance));
+    group_end();
+    if (error_count == 0)
+      $display("FIGURE adaptation_pixels %0d", change_column - model_column);
+  endtask
+
+  task automatic test_perframe();
+    int applies;
+    int tail_events;
+    logic [63:0] word;
+    int frame;
+    load_case("perframe");
+    stall_per_256 = 8;
+    line_gap = 8;
+    group_begin("perframe: events against the model");
+    monitor_mode = MonitorStrict;
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    group_end();
+    group_begin("perframe: counters");
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+
+    group_begin("perframe: case coverage");
+    applies = 0;
+    for (int f = 1; f < flush_frame; f++)
+      if (frame_words[f * FrameWords + 19][0] && frame_word(f, 2) != frame_word(f - 1, 2)
+          && frame_word(f, 3) != frame_word(f - 1, 3) && frame_word(f, 4) != frame_word(f - 1, 4))
+        applies++;
+    tail_events = 0;
+    for (int i = 0; i < event_total; i++) begin
+      word = case_event(i);
+      frame = int'(word[7:0]);
+      if (frame + 1 < flush_frame && int'(word[63:52]) == frame_height(frame) - 3 && word[51:43] >= 9'd490
+          && frame_words[(frame + 1) * FrameWords + 19][0])
+        tail_events++;
+    end
+    check(applies >= 2, $sformatf("only %0d frames apply a new THRESH, STEP and SIG0_A", applies));
+    check(tail_events >= 1, "no event among the last centres of line H-3 before an apply");
+    group_end();
+  endtask
+
+  task automatic test_applytiming();
+    load_case("applytiming");
+    stall_per_256 = 8;
+    line_gap = 8;
+    monitor_mode = MonitorStrict;
+    group_begin("applytiming: APPLY early in the frame before");
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass > 0) begin
+        pixel_reset_pulse();
+        wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+      end
+      expect_case_events();
+      frames_since_reset = 0;
+      run_frames_applying_early(1 + pass, 3 + 2 * pass);
+      drain_events();
+      check_snapshot(event_total, 0, frame_total);
+    end
+    group_end();
+  endtask
+
+  task automatic test_detector();
+    int flat_pairs;
+    int first_line_noise;
+    logic [63:0] word;
+    logic [63:0] next_word;
+    load_case("detector");
+    // Two events per pixel for a whole line is more than the link carries, so every pixel is followed by an idle
+    // cycle to keep the queue from dropping.
+    pixel_spacing = 1;
+    stall_per_256 = 8;
+    line_gap = 8;
+    group_begin("detector: events against the model");
+    monitor_mode = MonitorStrict;
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    group_end();
+    group_begin("detector: counters");
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+
+    group_begin("detector: case coverage");
+    flat_pairs = 0;
+    first_line_noise = 0;
+    for (int i = 0; i < event_total; i++) begin
+      word = case_event(i);
+      if (i + 1 < event_total) begin
+        next_word = case_event(i + 1);
+        if (word[63:43] == next_word[63:43] && word[7:0] == next_word[7:0] && !word[42] && next_word[42]
+            && word[41:8] == 34'h0 && next_word[41:8] == 34'h0)
+          flat_pairs++;
+      end
+      if (word[63:52] == 12'd2 && word[19:8] != 12'd0)
+        first_line_noise++;
+    end
+    check(flat_pairs > 0, "no centre with zero score and zero noise raises both signatures");
+    check(first_line_noise > 0, "no event in centre line 2 carries noise");
+    group_end();
+  endtask
+
+  task automatic test_backpressure();
+    int pairs;
+    int received_count;
+    logic [63:0] word;
+    logic [63:0] next_word;
+    load_case("backpressure");
+    if (event_total <= 2 * QueueDepth) begin
+      fail($sformatf("case backpressure has only %0d events", event_total));
+      finish_bench();
+    end
+    line_gap = 8;
+
+    group_begin("backpressure: evt_ready held low");
+    @(negedge pix_clk);
+    evt_ready = 1'b0;
+    monitor_mode = MonitorStrict;
+    received.delete();
+    for (int i = 0; i < QueueDepth; i++)
+      expected.push_back(case_event(i));
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    pixel_wait(100);
+    check(received.size() == 0, "events transferred while evt_ready was low");
+    check_snapshot(0, event_total - QueueDepth, frame_total);
+    @(negedge pix_clk);
+    evt_ready = 1'b1;
+    pixel_wait(100);
+    check(received.size() == QueueDepth, $sformatf("%0d events left the full queue", received.size()));
+    drain_events();
+    check_snapshot(QueueDepth, event_total - QueueDepth, frame_total);
+    pairs = 0;
+    for (int i = QueueDepth; i + 1 < event_total; i++) begin
+      word = case_event(i);
+      next_word = case_event(i + 1);
+      if (word[63:43] == next_word[63:43] && word[7:0] == next_word[7:0] && !word[42] && next_word[42])
+        pairs++;
+    end
+    check(pairs > 0, "no centre raises both signatures into the full queue");
+    group_end();
+
+    group_begin("backpressure: evt_ready at random");
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    monitor_mode = MonitorSubsequence;
+    received.delete();
+    expect_case_events();
+    ready_random = 1'b1;
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    pixel_wait(300);
+    ready_random = 1'b0;
+    @(negedge pix_clk);
+    evt_ready = 1'b1;
+    pixel_wait(100);
+    received_count = received.size();
+    check(received_count > QueueDepth && received_count < event_total,
+          $sformatf("%0d of %0d events arrived with evt_ready at random", received_count, event_total));
+    check_snapshot(received_count, event_total - received_count, frame_total);
+    expected.delete();
+    group_end();
+  endtask
+
+  task automatic test_zones();
+    logic [31:0] value;
+    logic [63:0] word;
+    int resets;
+    bit first_column;
+    bit last_column;
+    bit first_line;
+    bit last_line;
+    load_case("zones");
+    stall_per_256 = 8;
+    line_gap = 8;
+    resets = 0;
+    for (int f = 0; f < flush_frame; f++)
+      if (frame_word(f, 18) > 0 && frame_word(f, 18) < frame_height(f))
+        resets++;
+    group_begin("zones: events against the model");
+    monitor_mode = MonitorStrict;
+    received.delete();
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    group_end();
+
+    group_begin("zones: coefficient read-back");
+    for (int zone = 0; zone < 32; zone++)
+      for (int tap = 0; tap < 10; tap++) begin
+        read_zone(zone, tap, value);
+        check(value === zone_words[zone * 10 + tap][31:0],
+              $sformatf("zone %0d tap %0d reads %h, model %h", zone, tap, value, zone_words[zone * 10 + tap][31:0]));
+      end
+    group_end();
+
+    group_begin("zones: ZONE_SEL and zone reset around a zone read");
+    bus_write(RegZoneSel, {20'h0, 4'd2, 3'h0, 5'd9});
+    bus_acquire();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlZoneRead));
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneSel, 3'd2, {20'h0, 4'd5, 3'h0, 5'd23});
+    bus_idle();
+    bus_release();
+    wait_status_clear(ZoneReadMask, "zone read");
+    bus_read(RegZoneData, value);
+    check(value === zone_words[9 * 10 + 2][31:0],
+          $sformatf("zone read followed by a ZONE_SEL write returns %h, zone 9 tap 2 holds %h", value,
+                    zone_words[9 * 10 + 2][31:0]));
+    bus_acquire();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneCtrl, 3'd2, 32'h1);
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlZoneRead));
+    bus_idle();
+    bus_release();
+    wait_status_clear(ZoneReadMask | ZoneResetMask, "zone read and zone reset");
+    bus_read(RegZoneData, value);
+    check(value === zone_words[23 * 10 + 5][31:0],
+          $sformatf("zone read during a zone reset returns %h, zone 23 tap 5 holds %h", value,
+                    zone_words[23 * 10 + 5][31:0]));
+    read_zone(31, 0, value);
+    check(value === zone_words[31 * 10][31:0],
+          $sformatf("zone 31 tap 0 reads %h after a zone reset, model %h", value, zone_words[31 * 10][31:0]));
+    group_end();
+
+    group_begin("zones: case coverage");
+    check(resets > 0, "no zone reset inside a frame");
+    first_column = 1'b0;
+    last_column = 1'b0;
+    first_line = 1'b0;
+    last_line = 1'b0;
+    foreach (received[i]) begin
+      word = received[i];
+      first_column |= word[51:43] == 9'd2;
+      last_column |= word[51:43] == 9'd509;
+      first_line |= word[63:52] == 12'd2;
+      last_line |= int'(word[63:52]) == frame_height(int'(word[7:0])) - 3;
+    end
+    check(first_column && last_column, "no event at column 2 or at column 509");
+    check(first_line && last_line, "no event in line 2 or in line H-3");
+    group_end();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] expected_value;
+    logic [31:0] kept_value [11:14];
+    logic [2:0] size;
+    int offset;
+    int apply_cycles;
+    logic [31:0] sig_b;
+    logic [32:0] set_c [0:0];
+
+    group_begin("registers: reset values");
+    check_registers(1'b1);
+    group_end();
+
+    group_begin("registers: read after write on every byte lane");
+    for (int word = 0; word < 26; word++) begin
+      if (!is_writable(word))
+        continue;
+      for (int pattern = 0; pattern < 7; pattern++) begin
+        size = pattern < 4 ? 3'd0 : (pattern < 6 ? 3'd1 : 3'd2);
+        offset = pattern < 4 ? pattern : (pattern == 5 ? 2 : 0);
+        for (int idle_cycles = 0; idle_cycles < 3; idle_cycles++) begin
+          value = random_word();
+          if (word == 1)
+            value[3:1] = 3'b000;
+          bus_acquire();
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, 8'(word * 4 + offset), size, value);
+          repeat (idle_cycles) bus_idle();
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, 8'(word * 4), 3'd2, 32'h0);
+          bus_idle();
+          bus_release();
+          check(read_data === expected_read(word),
+                $sformatf("%s reads %h after a size %0d write at offset %0d with %0d idle cycles, expected %h",
+                          register_name(word), read_data, size, offset, idle_cycles, expected_read(word)));
+        end
+      end
+    end
+    group_end();
+
+    group_begin("registers: read then write, and two writes in a row");
+    for (int word = 0; word < 26; word++) begin
+      if (!is_writable(word))
+        continue;
+      expected_value = expected_read(word);
+      value = random_word();
+      if (word == 1)
+        value[3:1] = 3'b000;
+      bus_acquire();
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, 8'(word * 4), 3'd2, 32'h0);
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, 8'(word * 4), 3'd2, value);
+      bus_idle();
+      bus_release();
+      check(read_data === expected_value,
+            $sformatf("%s reads %h in the transfer before a write, expected %h", register_name(word), read_data,
+                      expected_value));
+      value = random_word();
+      if (word == 1)
+        value[3:1] = 3'b000;
+      bus_acquire();
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, 8'(word * 4), 3'd0, value);
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, 8'(word * 4 + 1), 3'd0, ~value);
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, 8'(word * 4), 3'd2, 32'h0);
+      bus_idle();
+      bus_release();
+      check(read_data === expected_read(word),
+            $sformatf("%s reads %h after byte writes to lanes 0 and 1 in a row, expected %h", register_name(word),
+                      read_data, expected_read(word)));
+    end
+    group_end();
+
+    group_begin("registers: read-only and unmapped words");
+    for (int word = 11; word <= 14; word++)
+      bus_read(8'(word * 4), kept_value[word]);
+    for (int word = 0; word < 64; word++) begin
+      if (is_writable(word) && !(word >= 16 && word - 16 >= design_taps))
+        continue;
+      value = random_word();
+      if (word == 3)
+        value[0] = 1'b0;
+      bus_write(8'(word * 4), value);
+    end
+    for (int word = 0; word < 64; word++) begin
+      if (word == 2 || (is_writable(word) && !(word >= 16 && word - 16 >= design_taps)))
+        continue;
+      bus_read(8'(word * 4), value);
+      if (word >= 11 && word <= 14)
+        check(value === kept_value[word], $sformatf("%s changed to %h after a write", register_name(word), value));
+      else
+        check(value === expected_read(word), $sformatf("%s reads %h after a write", register_name(word), value));
+    end
+    group_end();
+
+    group_begin("registers: transfer qualification");
+    bus_write(RegThresh, 32'h5A);
+    for (int kind = 0; kind < 4; kind++) begin
+      bus_acquire();
+      case (kind)
+        0: bus_cycle(1'b0, TransNonseq, 1'b1, 1'b1, RegThresh, 3'd2, 32'hA5);
+        1: bus_cycle(1'b1, TransIdle, 1'b1, 1'b1, RegThresh, 3'd2, 32'hA5);
+        2: bus_cycle(1'b1, TransBusy, 1'b1, 1'b1, RegThresh, 3'd2, 32'hA5);
+        default: bus_cycle(1'b1, TransNonseq, 1'b0, 1'b1, RegThresh, 3'd2, 32'hA5);
+      endcase
+      bus_idle();
+      bus_idle();
+      bus_release();
+      bus_read(RegThresh, value);
+      check(value === 32'h5A, $sformatf("a transfer of kind %0d that is not taken wrote THRESH (%h)", kind, value));
+    end
+    bus_acquire();
+    bus_cycle(1'b1, TransSeq, 1'b1, 1'b1, RegThresh, 3'd2, 32'h3C);
+    bus_cycle(1'b1, TransSeq, 1'b1, 1'b1, RegSig0A, 3'd3, 32'h8172_6354);
+    bus_cycle(1'b1, TransSeq, 1'b1, 1'b1, RegSig1A, 3'd7, 32'h1928_3746);
+    bus_cycle(1'b1, TransSeq, 1'b1, 1'b0, RegThresh, 3'd2, 32'h0);
+    bus_idle();
+    bus_release();
+    check(read_data === 32'h3C, $sformatf("SEQ write of THRESH reads %h", read_data));
+    bus_read(RegSig0A, value);
+    check(value === 32'h8172_6354, $sformatf("SIG0_A written with hsize 3 reads %h", value));
+    bus_read(RegSig1A, value);
+    check(value === 32'h1928_3746, $sformatf("SIG1_A written with hsize 7 reads %h", value));
+    group_end();
+
+    group_begin("registers: commands and STATUS");
+    for (int bit_index = 1; bit_index <= 4; bit_index++) begin
+      bus_acquire();
+      if (bit_index == 4)
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneCtrl, 3'd2, 32'h1);
+      else
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(bit_index));
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+      bus_idle();
+      bus_release();
+      check((read_data & (32'h1 << bit_index)) !== 32'h0,
+            $sformatf("STATUS read right after command bit %0d shows it idle (%h)", bit_index, read_data));
+      wait_status_clear(AllBusyMask, "command");
+      bus_read(bit_index == 4 ? RegZoneCtrl : RegCtrl, value);
+      check(value === (bit_index == 4 ? 32'h0 : {31'h0, staged_detect}),
+            $sformatf("command register reads %h after command bit %0d", value, bit_index));
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      bus_acquire();
+      case (kind)
+        0: bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl + 8'd1, 3'd0, 32'h0000_000E);
+        1: bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl + 8'd2, 3'd1, 32'h0000_000E);
+        2: bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneCtrl + 8'd3, 3'd0, 32'h0000_0001);
+        default: bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, 32'hFFFF_FF01);
+      endcase
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+      bus_idle();
+      bus_release();
+      check((read_data & AllBusyMask) === 32'h0,
+            $sformatf("write %0d without a command bit on its lane started a command (STATUS %h)", kind, read_data));
+    end
+    group_end();
+
+    load_case("registers");
+    require_file("tests/cases/registers/setc.hex");
+    set_c[0] = {1'b1, 32'h0};
+    $readmemh("tests/cases/registers/setc.hex", set_c);
+    if (set_c[0][32]) begin
+      fail("setc.hex holds no word");
+      finish_bench();
+    end
+    line_gap = 4;
+    monitor_mode = MonitorStrict;
+
+    // frame 0 runs on set A and frame 1 on set B, which differs from A only in SIG0_A
+    group_begin("registers: writes right after a deferred APPLY");
+    expect_case_events();
+    frames_since_reset = 0;
+    load_frame_set(0);
+    set_words[1] = 32'h0;
+    stage_set();
+    // DETECT_EN arrives with the APPLY write itself and must be part of the set
+    bus_write(RegCtrl, {30'h0, 1'b1, 1'(frame_word(0, 1))});
+    wait_status_clear(ApplyMask | PixWaitMask, "apply");
+    load_frame_set(1);
+    sig_b = set_words[4];
+    set_words[4] = 32'(frame_word(0, 4));
+    stage_set();
+    pixel_wait(blanking);
+    fork
+      drive_frame(0);
+      begin
+        wait (active_frame == 0 && active_line == 1);
+        bus_acquire();
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlApply));
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegSig0A, 3'd2, sig_b);
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlApply));
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegSig0A, 3'd2, set_c[0][31:0]);
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+        bus_idle();
+        bus_release();
+        check((read_data & ApplyMask) !== 32'h0, $sformatf("STATUS shows no open apply (%h)", read_data));
+        wait_status_clear(ApplyMask, "apply");
+      end
+    join
+    frames_since_reset++;
+    pixel_wait(blanking);
+    drive_frame(1);
+    frames_since_reset++;
+    pixel_wait(blanking);
+    drive_frame(flush_frame);
+    frames_since_reset++;
+    drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    bus_read(RegSig0A, value);
+    check(value === set_c[0][31:0], $sformatf("SIG0_A reads %h, expected set C's %h", value, set_c[0][31:0]));
+    group_end();
+
+    load_case(RepeatCase);
+    require_first_frame_events();
+    pixel_spacing = 1;
+
+    group_begin("registers: APPLY twice in one frame");
+    apply_frame_set(0);
+    measure_command(CtrlApply, ApplyMask, apply_cycles);
+    for (int idle_cycles = 0; idle_cycles <= apply_cycles + 3; idle_cycles++) begin
+      fork
+        run_first_frame(1'b1);
+        begin
+          wait (active_frame == 0 && active_line == 1);
+          bus_write(RegThresh, set_words[2] ^ 32'h55);
+          bus_write(RegSig0A, ~set_words[4]);
+          bus_write(RegStep, set_words[3] ^ 32'h3);
+          bus_acquire();
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlApply));
+          repeat (idle_cycles) bus_idle();
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegThresh, 3'd2, set_words[2]);
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegSig0A, 3'd2, set_words[4]);
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegStep, 3'd2, set_words[3]);
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlApply));
+          bus_idle();
+          bus_release();
+        end
+      join
+      wait_status_clear(ApplyMask, "apply");
+    end
+    run_first_frame(1'b1);
+    group_end();
+  endtask
+
+  // a non-zero coefficient of the case's coefficient store that differs from the one given
+  task automatic pick_zone_word(input int seed, input logic [31:0] other, output int zone, output int tap);
+    int index;
+    for (int i = 0; i < ZoneWords; i++) begin
+      index = (97 * seed + 13 * i) % ZoneWords;
+      zone = index / 10;
+      tap = index % 10;
+      if (tap < design_taps && zone_words[index][31:0] != 32'h0 && zone_words[index][31:0] != other)
+        return;
+    end
+    fail($sformatf("case %s leaves no coefficient to read back", case_name));
+    finish_bench();
+  endtask
+
+  task automatic both_resets_with_access();
+    @(negedge pix_clk);
+    fork
+      fabric_reset_pulse(1'b1);
+      begin
+        pix_rst_n = 1'b0;
+        pix_valid = 1'b0;
+        #60.0;
+        pix_rst_n = 1'b1;
+        send_now = !pix_clk;
+        repeat (4) pixel_send(12'(random_word()), 1'b1, 1'b1);
+        repeat (40) pixel_send(12'(random_word()), random_bit(), 1'b0);
+        pixel_idle();
+      end
+    join
+  endtask
+
+  task automatic test_resets();
+    int apply_cycles;
+    int snapshot_cycles;
+    int zone_read_cycles;
+    int points;
+    int cut_line;
+    int zone;
+    int tap;
+    int kept;
+    int taken;
+    int lines;
+    int live_events;
+    logic [31:0] value;
+    logic [31:0] prior;
+    logic [31:0] model_value;
+    logic [31:0] counts [0:2];
+    logic [31:0] previous [0:2];
+
+    load_case("zones");
+    line_gap = 4;
+
+    group_begin("resets: both at minimum length from a random start");
+    monitor_mode = MonitorOff;
+    random_traffic(3000);
+    both_resets_with_access();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    check_registers(1'b1);
+    check_snapshot(0, 0, 0);
+    monitor_mode = MonitorStrict;
+    received.delete();
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+
+    // No pixel is driven during the zone read sweeps, so the coefficient store keeps the contents the case ends with.
+    group_begin("resets: pixel reset during a zone read");
+    measure_command(CtrlZoneRead, ZoneReadMask, zone_read_cycles);
+    bus_read(RegZoneData, prior);
+    points = int'(real'(zone_read_cycles) * HclkPeriod / pix_period) + 4;
+    $display("resets: the zone read handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
+             zone_read_cycles, points);
+    for (int step = 0; step < points; step++) begin
+      pick_zone_word(step, prior, zone, tap);
+      model_value = zone_words[zone * 10 + tap][31:0];
+      bus_write(RegZoneSel, {20'h0, 4'(tap), 3'h0, 5'(zone)});
+      bus_write(RegCtrl, command(CtrlZoneRead));
+      repeat (step) @(negedge pix_clk);
+      pixel_reset_pulse();
+      wait_status_clear(AllBusyMask, "zone read and post-reset apply");
+      bus_read(RegZoneData, value);
+      check(value === prior || value === model_value,
+            $sformatf("ZONE_DATA reads %h after a pixel reset %0d cycles into a read of %h", value, step, model_value));
+      read_zone(zone, tap, value);
+      check(value === model_value, $sformatf("zone %0d tap %0d reads %h, model %h", zone, tap, value, model_value));
+      prior = model_value;
+    end
+    group_end();
+
+    group_begin("resets: fabric reset during a zone read");
+    for (int step = 0; step < points; step++) begin
+      pick_zone_word(step + points, 32'h0, zone, tap);
+      model_value = zone_words[zone * 10 + tap][31:0];
+      bus_write(RegZoneSel, {20'h0, 4'(tap), 3'h0, 5'(zone)});
+      bus_write(RegCtrl, command(CtrlZoneRead));
+      repeat (step) @(negedge pix_clk);
+      fabric_reset_pulse(1'b0);
+      wait_status_clear(AllBusyMask, "zone read");
+      bus_read(RegZoneData, value);
+      check(value === 32'h0 || value === model_value,
+            $sformatf("ZONE_DATA reads %h after hresetn %0d cycles into a read of %h", value, step, model_value));
+      read_zone(zone, tap, value);
+      check(value === model_value, $sformatf("zone %0d tap %0d reads %h, model %h", zone, tap, value, model_value));
+    end
+    group_end();
+
+    load_case(RepeatCase);
+    require_first_frame_events();
+    pixel_spacing = 1;
+    cut_line = frame_height(0) / 2;
+
+    group_begin("resets: pixel reset alone in mid-frame");
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    apply_frame_set(0);
+    frames_since_reset = 0;
+    fork
+      begin
+        zone_reset_in_gap();
+        expect_first_frame(0);
+        pixel_wait(blanking);
+        drive_frame(0);
+        pixel_wait(blanking);
+      end
+      begin
+        wait (active_frame == 0 && active_line == cut_line);
+        repeat (100) @(negedge pix_clk);
+        pixel_reset_pulse();
+      end
+    join
+    expected.delete();
+    check_registers(1'b0);
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    check_snapshot(0, 0, 0);
+    frames_since_reset = 0;
+    run_first_frame(1'b1);
+    group_end();
+
+    group_begin("resets: fabric reset alone in mid-frame");
+    fork
+      run_first_frame(1'b1);
+      begin
+        wait (active_frame == 0 && active_line == cut_line);
+        repeat (100) @(negedge pix_clk);
+        fabric_reset_pulse(1'b1);
+        check_registers(1'b1);
+      end
+    join
+    run_first_frame(1'b1);
+    check_snapshot(transfers_since_reset, 0, frames_since_reset);
+    group_end();
+
+    group_begin("resets: pixel reset during an apply");
+    measure_command(CtrlApply, ApplyMask, apply_cycles);
+    points = int'(real'(apply_cycles) * HclkPeriod / pix_period) + 4;
+    $display("resets: the apply handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
+             apply_cycles, points);
+    for (int step = 0; step < points; step++) begin
+      load_frame_set(0);
+      set_words[2] = set_words[2] ^ 32'hA5;
+      set_words[4] = ~set_words[4];
+      apply_set();
+      load_frame_set(0);
+      stage_set();
+      bus_write(RegCtrl, command(CtrlApply));
+      repeat (step) @(negedge pix_clk);
+      pixel_reset_pulse();
+      wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+      frames_since_reset = 0;
+      run_first_frame(1'b1);
+    end
+    group_end();
+
+    group_begin("resets: APPLY written in pixel reset");
+    load_frame_set(0);
+    set_words[2] = set_words[2] ^ 32'h3C;
+    set_words[6] = ~set_words[6];
+    apply_set();
+    load_frame_set(0);
+    stage_set();
+    @(negedge hclk);
+    fork
+      pixel_reset_pulse();
+      bus_write(RegCtrl, command(CtrlApply));
+    join
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    frames_since_reset = 0;
+    run_first_frame(1'b1);
+    group_end();
+
+    group_begin("resets: fabric reset during an apply");
+    kept = 0;
+    taken = 0;
+    monitor_mode = MonitorCollect;
+    for (int step = 0; step < points; step++) begin
+      load_frame_set(0);
+      set_words[1] = 32'h0;
+      set_words[2] = set_words[2] ^ 32'hA5;
+      set_words[3] = set_words[3] ^ 32'h5;
+      set_words[4] = ~set_words[4];
+      set_words[6] = ~set_words[6];
+      apply_set();
+      load_frame_set(0);
+      stage_set();
+      bus_write(RegCtrl, command(CtrlApply));
+      repeat (step) @(negedge pix_clk);
+      fabric_reset_pulse(1'b0);
+      wait_status_clear(ApplyMask | PixWaitMask, "apply");
+      received.delete();
+      run_first_frame(1'b0);
+      if (received.size() == 0)
+        kept++;
+      else if (received.size() == first_frame_events && received_matches_first_frame(0, frames_since_reset - 2))
+        taken++;
+      else
+        fail($sformatf("hresetn %0d cycles into an apply left neither the old nor the new set (%0d events)", step,
+                       received.size()));
+    end
+    $display("resets: hresetn at %0d start cycles kept the old set %0d times and took the new one %0d times", points,
+             kept, taken);
+    check(kept > 0 && taken > 0, "the sweep did not show both outcomes");
+    monitor_mode = MonitorStrict;
+    group_end();
+
+    group_begin("resets: pixel reset during a snapshot");
+    measure_command(CtrlSnapshot, SnapshotMask, snapshot_cycles);
+    points = int'(real'(snapshot_cycles) * HclkPeriod / pix_period) + 4;
+    $display("resets: the snapshot handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
+             snapshot_cycles, points);
+    take_snapshot(previous[0], previous[1], previous[2]);
+    for (int step = 0; step < points; step++) begin
+      lines = 1 + step % 3;
+      for (int f = 0; f < lines; f++) begin
+        pixel_wait(blanking);
+        drive_short_frame(1);
+        frames_since_reset++;
+      end
+      live_events = transfers_since_reset;
+      bus_write(RegCtrl, command(CtrlSnapshot));
+      repeat (step) @(negedge pix_clk);
+      pixel_reset_pulse();
+      wait_status_clear(AllBusyMask, "snapshot and post-reset apply");
+      bus_read(RegEventCount, counts[0]);
+      bus_read(RegDropCount, counts[1]);
+      bus_read(RegFrameCount, counts[2]);
+      check((counts[0] === previous[0] && counts[1] === previous[1] && counts[2] === previous[2])
+            || (counts[0] === 32'(live_events) && counts[1] === 32'h0 && counts[2] === 32'(frames_since_reset)),
+            $sformatf("snapshot cut by a pixel reset after %0d cycles gives %0d, %0d, %0d", step, counts[0], counts[1],
+                      counts[2]));
+      frames_since_reset = 0;
+      check_snapshot(0, 0, 0);
+      previous[0] = 32'h0;
+      previous[1] = 32'h0;
+      previous[2] = 32'h0;
+    end
+    group_end();
+
+    group_begin("resets: fabric reset during a snapshot");
+    for (int step = 0; step < points; step++) begin
+      pixel_wait(blanking);
+      drive_short_frame(1);
+      frames_since_reset++;
+      bus_write(RegCtrl, command(CtrlSnapshot));
+      repeat (step) @(negedge pix_clk);
+      fabric_reset_pulse(1'b0);
+      wait_status_clear(AllBusyMask, "snapshot");
+      bus_read(RegEventCount, counts[0]);
+      bus_read(RegDropCount, counts[1]);
+      bus_read(RegFrameCount, counts[2]);
+      check((counts[0] === 32'h0 && counts[1] === 32'h0 && counts[2] === 32'h0)
+            || (counts[0] === 32'(transfers_since_reset) && counts[1] === 32'h0
+                && counts[2] === 32'(frames_since_reset)),
+            $sformatf("snapshot cut by hresetn after %0d cycles gives %0d, %0d, %0d", step, counts[0], counts[1],
+                      counts[2]));
+      check_snapshot(transfers_since_reset, 0, frames_since_reset);
+    end
+    group_end();
+
+    group_begin("resets: whole case after the sweeps");
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    monitor_mode = MonitorStrict;
+    expected.delete();
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+  endtask
+
+  task automatic test_postreset();
+    bit saw_wait;
+    bit saw_release;
+    bit processed;
+    int processed_count;
+    int dropped_count;
+    string outcome;
+    load_case(RepeatCase);
+    require_first_frame_events();
+    pixel_spacing = 1;
+    line_gap = 4;
+    apply_frame_set(0);
+    monitor_mode = MonitorCollect;
+    processed_count = 0;
+    dropped_count = 0;
+    outcome = "";
+
+    group_begin("postreset: start of frame in each of the first 15 cycles");
+    for (int delay = 0; delay < 15; delay++) begin
+      received.delete();
+      saw_wait = 1'b0;
+      saw_release = 1'b0;
+      pixel_idle();
+      fork
+        begin
+          pix_rst_n = 1'b0;
+          #60.0;
+          pix_rst_n = 1'b1;
+          if (pix_clk) begin
+            repeat (delay) pixel_idle();
+          end else if (delay == 0) begin
+            send_now = 1'b1;
+          end else begin
+            repeat (delay - 1) pixel_idle();
+          end
+          drive_frame(0);
+        end
+        begin
+          bus_acquire();
+          bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+          for (int i = 0; i < 40; i++) begin
+            bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+            if ((read_data & PixWaitMask) !== 32'h0)
+              saw_wait = 1'b1;
+            else if (saw_wait)
+              saw_release = 1'b1;
+          end
+          bus_idle();
+          bus_release();
+        end
+      join
+      check(saw_wait && saw_release,
+            $sformatf("STATUS did not show the wait after the pixel reset (cycle %0d)", delay));
+      zone_reset_in_gap();
+      pixel_wait(blanking);
+      drive_frame(0);
+      pixel_wait(blanking);
+      drive_frame(flush_frame);
+      pixel_wait(200);
+      processed = received.size() == 2 * first_frame_events;
+      if (processed) begin
+        check(received_matches_first_frame(0, 0) && received_matches_first_frame(first_frame_events, 1),
+              $sformatf("frame started %0d cycles after the pixel reset was not processed whole", delay));
+        processed_count++;
+        outcome = {outcome, "p"};
+      end else if (received.size() == first_frame_events) begin
+        check(received_matches_first_frame(0, 0),
+              $sformatf("frame after the one started %0d cycles after the pixel reset differs from the model", delay));
+        dropped_count++;
+        outcome = {outcome, "d"};
+      end else begin
+        fail($sformatf("%0d events after a frame start %0d cycles after the pixel reset; model %0d or %0d",
+                       received.size(), delay, first_frame_events, 2 * first_frame_events));
+        outcome = {outcome, "?"};
+      end
+      check_snapshot(received.size(), 0, processed ? 3 : 2);
+    end
+    $display("postreset: outcome by start cycle 0 to 14 (p processed, d dropped): %s", outcome);
+    check(processed_count > 0 && dropped_count > 0, "the sweep did not show both a dropped and a processed frame");
+    group_end();
+  endtask
+
+  // watchdog
+
+  real watchdog_us = 20000.0;
+
+  initial begin
+    #1.0;
+    #(watchdog_us * 1000.0 - 1.0);
+    fail($sformatf("watchdog expired after %0.0f us", watchdog_us));
+    finish_bench();
+  end
+
+  initial begin
+    string test_name;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload": watchdog_us = 2000.0;
+      "adaptation": watchdog_us = 500.0;
+      "resets": watchdog_us = 12000.0;
+      "registers": watchdog_us = 4000.0;
+      "perframe": watchdog_us = 2000.0;
+      "applytiming": watchdog_us = 2000.0;
+      "detector": watchdog_us = 1000.0;
+      "backpressure": watchdog_us = 1000.0;
+      "zones": watchdog_us = 1500.0;
+      "postreset": watchdog_us = 6000.0;
+      default: ;
+    endcase
+
+    power_on();
+    group_begin("identification");
+    check_id();
+    group_end();
+
+    case (test_name)
+      "workload": test_workload();
+      "adaptation": test_adaptation();
+      "resets": test_resets();
+      "registers": test_registers();
+      "perframe": test_perframe();
+      "applytiming": test_applytiming();
+      "detector": test_detector();
+      "backpressure": test_backpressure();
+      "zones": test_zones();
+      "postreset": test_postreset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
