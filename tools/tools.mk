@@ -1,0 +1,121 @@
+SYNTH := gatesyn
+ROUTER := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_VERSION := gatesyn 0.19.0 source=058d8684d804 build=rules
+ROUTER_VERSION := laypnr 0.25.0 source=a6fef608b6be build=plain
+SIM_VERSION := poppy 2026-12-14 3b6340a265dc
+EQUIV_VERSION := eqcheck 0.14.0 source=38f893b5e77d checker=44eafcd0906e
+
+# installed versions against those the flow was run with
+tool-versions:
+	@for tool in SYNTH ROUTER SIM EQUIV; do \
+	    case $$tool in \
+	        SYNTH) command="$(SYNTH)"; recorded="$(SYNTH_VERSION)";; \
+	        ROUTER) command="$(ROUTER)"; recorded="$(ROUTER_VERSION)";; \
+	        SIM) command="$(SIM)"; recorded="$(SIM_VERSION)";; \
+	        EQUIV) command="$(EQUIV)"; recorded="$(EQUIV_VERSION)";; \
+	    esac; \
+	    installed="$$($$command --version 2>&1 | head -n 1)"; \
+	    if [ "$$installed" = "$$recorded" ]; then echo "$$installed"; \
+	    else echo "$$command differs: installed '$$installed', recorded '$$recorded'"; fi; \
+	done
+
+# synthesis
+define run_synthesis
+@mkdir -p build/synth
+$(SYNTH) tools/synth.tcl build/synth $(RTL) > build/synth/synth.log 2>&1 || { tail -30 build/synth/synth.log; exit 1; }
+@grep -h 'FLOW-04[0-6]' build/synth/synth.log
+@sed -n '2,7p' build/synth/results.txt
+endef
+
+# router, one script of flow/ per stage, with the stage's own variable
+define run_router
+@mkdir -p build/pnr
+$(3) $(ROUTER) -no_init -no_splash -threads 8 -exit flow/$(1).tcl > build/pnr/$(2).log 2>&1 \
+    || { tail -30 build/pnr/$(2).log; exit 1; }
+endef
+
+# floorplan and scan check of the placed design, in the router's Tcl
+define run_floorplan_check
+$(ROUTER) -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl > build/pnr/check_floorplan.log 2>&1; \
+    status=$$?; grep -E '^(pass|FAIL) ' build/pnr/check_floorplan.log || tail -20 build/pnr/check_floorplan.log; exit $$status
+endef
+
+# simulator, each bench run of design.json on the file list of the testbench
+define run_bench
+@mkdir -p build/bench
+@failed=0; count=0; \
+while read -r name words; do \
+    count=$$((count + 1)); \
+    $(SIM) sim --threads 4 --timescale 1ns/1ps -f tb/bench.f --top $(BENCH_TOP) $$words +period_ns=$(PIXEL_PERIOD) \
+        > build/bench/$$name.log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 build/bench/$$name.log)" = "BENCH PASS" ]; then \
+        echo "bench $$name: pass"; \
+    else \
+        echo "bench $$name: FAIL (exit $$status, build/bench/$$name.log)"; failed=$$((failed + 1)); \
+    fi; \
+done < build/bench/runs.txt; \
+echo "bench: $$((count - failed)) passed, $$failed failed"; \
+[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+# equivalence of a netlist with the RTL, scan held off and scan outputs removed on both sides
+EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+define run_equiv
+rm -rf build/eq
+mkdir -p build/eq/in
+$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+    --findings build/eq/in/ref.found -o build/eq/in/ref.v $(RTL) > build/eq/ref.log 2>&1 || { cat build/eq/ref.log; exit 1; }
+python3 tools/equiv_job.py --netlist $(EQUIV_NETLIST) --stages build/synth/stages --dir build/eq \
+    --remove scan_out --budget 1800 $(EQUIV_LIBS)
+cd "$$(realpath build/eq)" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+    grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
+endef
+
+# gate-level simulations on the kit's cell and SRAM models, with timing off
+GATE_SIM_OPTIONS = --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+    $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS)
+
+# scan shift through every chain of netlist $(1), whose traced lengths are in $(2)
+define run_scan_sim
+@start=$$(date +%s); \
+$(SIM) sim $(GATE_SIM_OPTIONS) +incdir+$(2) $(1) tb/scan/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED) \
+    > $(2)/sim.log 2>&1; \
+status=$$?; \
+grep -E '^chain [0-9]+:' $(2)/sim.log; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/sim.log)" = "SCAN SHIFT PASS" ]; then \
+    echo "scan-sim: pass on $(1) in $$(($$(date +%s) - start)) s"; \
+else \
+    echo "scan-sim: FAIL on $(1) (exit $$status, $(2)/sim.log)"; exit 1; \
+fi
+endef
+
+# four-state runs of the RTL and of netlist $(1), one log a view and seed in $(2)
+define run_four_state
+@mkdir -p $(2)
+@failed=0; \
+for view in $(FOUR_STATE_VIEWS); do \
+    if [ $$view = rtl ]; then sources="$(RTL)"; else sources="$(1)"; fi; \
+    for seed in $(FOUR_STATE_SEEDS); do \
+        log=$(2)/$$view-seed$$seed.log; \
+        start=$$(date +%s); \
+        $(SIM) sim $(GATE_SIM_OPTIONS) $$sources tb/scan/four_state_tb.sv --top four_state_tb +seed=$$seed \
+            > $$log 2>&1; \
+        status=$$?; \
+        if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "FOUR STATE PASS" ]; then \
+            echo "four-state $$view seed $$seed: pass in $$(($$(date +%s) - start)) s ($$(grep -h '^checked' $$log))"; \
+        else \
+            echo "four-state $$view seed $$seed: FAIL (exit $$status, $$log)"; \
+            grep -hE 'unknown in|SRAM macros|watchdog' $$log; \
+            failed=$$((failed + 1)); \
+        fi; \
+    done; \
+done; \
+[ $$failed -eq 0 ]
+endef
