@@ -1,0 +1,154 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set netlist $root/build/synth/reindeer_det.v
+if {[info exists ::env(PNR_NETLIST)]} {
+    set netlist [file normalize $::env(PNR_NETLIST)]
+}
+read_libraries
+read_physical_libraries
+read_verilog $netlist
+link_design reindeer_det
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# area with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# core outline, 1.5:1 at 54 percent
+set utilization 0.54
+set aspect 1.5
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# margins of whole sites and whole rows keep the cells on the track grid
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set macros [find_macros $block]
+
+proc macro_size {role axis} {
+    set master [[dict get $::macros $role] getMaster]
+    expr {($axis eq "x" ? [$master getWidth] : [$master getHeight]) / double($::dbu)}
+}
+
+proc snap {value pitch} {
+    expr {floor($value / $pitch + 1e-9) * $pitch}
+}
+
+proc place_role {role x y orientation} {
+    set inst [dict get $::macros $role]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# macros, with pins to the logic
+# every SRAM pin lies on the bottom edge in R0, so MX turns the pins up
+set channel 140.0
+set back_gap 5.04
+set halo 20.0
+
+set west_x $core_x0
+set east_x [snap [expr {$core_x1 - [macro_size CS x]}] $site_width]
+
+place_role LB $west_x $core_y0 MX
+
+# the coefficient banks stand 60 um off the west edge, because the nets of the western half of
+# their channel leave by its west mouth, and against the edge or 20 um off it that way overflowed
+# in global routing
+set bank_corridor 60.0
+set bank_x [snap [expr {$west_x + $bank_corridor}] $site_width]
+set cf0_y [snap [expr {$core_y1 - [macro_size CF0 y]}] 0.42]
+set cf1_y [snap [expr {$cf0_y - $channel - [macro_size CF1 y]}] 0.42]
+set cf2_y [snap [expr {$cf1_y - $back_gap - [macro_size CF2 y]}] 0.42]
+place_role CF0 $bank_x $cf0_y R0
+place_role CF1 $bank_x $cf1_y MX
+place_role CF2 $bank_x $cf2_y R0
+
+set cs_y [snap [expr {$core_y1 - [macro_size CS y]}] 0.42]
+set rl1_y [snap [expr {$core_y0 + [macro_size RL0 y] + $channel}] 0.42]
+place_role CS $east_x $cs_y R0
+place_role RL0 $east_x $core_y0 MX
+place_role RL1 $east_x $rl1_y R0
+
+# no rows inside the halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pins by edge, each kept clear of the macros next to that edge
+set grouped 0
+foreach {side patterns} $pin_sides {
+    set ports($side) [lmap port [get_ports $patterns] { get_full_name $port }]
+    incr grouped [llength $ports($side)]
+}
+if {$grouped != [llength [get_ports *]]} {
+    error "pin sides hold $grouped ports of [llength [get_ports *]]"
+}
+
+set lb_top [expr {$core_y0 + [macro_size LB y]}]
+set west_from [expr {$lb_top + $halo}]
+set west_to [expr {$west_from + 60.0}]
+set east_from [expr {$rl1_y + [macro_size RL1 y] + $halo}]
+set east_to [expr {$cs_y - $halo}]
+set north_from [expr {$bank_x + [macro_size CF0 x] + $halo}]
+set north_to [expr {$east_x - $halo}]
+set south_from [expr {$west_x + [macro_size LB x] + $halo}]
+set south_to [expr {$east_x - $halo}]
+
+# scan pins in index order from west to east, with scan_en and test_mode between the domains,
+# so that each chain ends next to its own pins
+set test_pins {}
+for {set i 0} {$i < 8} {incr i} {
+    lappend test_pins "scan_in\[$i\]" "scan_out\[$i\]"
+}
+set test_pins [linsert $test_pins 14 scan_en test_mode]
+set spacing [expr {($south_to - $south_from) / [llength $test_pins]}]
+set x [expr {$south_from + $spacing / 2}]
+foreach port $test_pins {
+    place_pin -pin_name $port -layer Metal2 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $spacing}]
+}
+
+set_io_pin_constraint -pin_names $ports(west) -region left:$west_from-$west_to
+set_io_pin_constraint -pin_names $ports(east) -region right:$east_from-$east_to
+set_io_pin_constraint -pin_names $ports(north) -region top:$north_from-$north_to
+set_io_pin_constraint -pin_names $ports(south) -region bottom:$south_from-$south_to
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+save_stage 1_floorplan.odb

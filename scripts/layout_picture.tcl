@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set def $results/6_place.def
+if {[info exists ::env(PICTURE_DEF)]} {
+    set def [file normalize $::env(PICTURE_DEF)]
+}
+set image $results/reports/placed.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set image [file normalize $::env(PICTURE_FILE)]
+}
+
+read_physical_libraries
+read_def $def
+
+# cells and macros over the TopMetal1 straps, without rails, wires and names
+save_image -width 1000 \
+    -display_option {Layers/Metal1 false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Misc/Instances/Names false} \
+    -display_option {Misc/Instances/Pins false} \
+    $image
