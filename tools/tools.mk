@@ -78,19 +78,19 @@ cd "$$(realpath build/eq)" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; sta
     grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
 endef
 
-# gate-level simulations on the kit's cell and SRAM models, with timing off
+# scan and four-state simulations on the kit's cell and SRAM models, with timing off
 GATE_SIM_OPTIONS = --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
     $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS)
 
 # scan shift through every chain of netlist $(1), whose traced lengths are in $(2)
 define run_scan_sim
-@start=$$(date +%s); \
+@start=$$(date +%s.%N); \
 $(SIM) sim $(GATE_SIM_OPTIONS) +incdir+$(2) $(1) tb/scan/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED) \
     > $(2)/sim.log 2>&1; \
 status=$$?; \
 grep -E '^chain [0-9]+:' $(2)/sim.log; \
 if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/sim.log)" = "SCAN SHIFT PASS" ]; then \
-    echo "scan-sim: pass on $(1) in $$(($$(date +%s) - start)) s"; \
+    echo "scan-sim: pass on $(1) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
 else \
     echo "scan-sim: FAIL on $(1) (exit $$status, $(2)/sim.log)"; exit 1; \
 fi
@@ -104,12 +104,12 @@ for view in $(FOUR_STATE_VIEWS); do \
     if [ $$view = rtl ]; then sources="$(RTL)"; else sources="$(1)"; fi; \
     for seed in $(FOUR_STATE_SEEDS); do \
         log=$(2)/$$view-seed$$seed.log; \
-        start=$$(date +%s); \
+        start=$$(date +%s.%N); \
         $(SIM) sim $(GATE_SIM_OPTIONS) $$sources tb/scan/four_state_tb.sv --top four_state_tb +seed=$$seed \
             > $$log 2>&1; \
         status=$$?; \
         if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "FOUR STATE PASS" ]; then \
-            echo "four-state $$view seed $$seed: pass in $$(($$(date +%s) - start)) s ($$(grep -h '^checked' $$log))"; \
+            echo "four-state $$view seed $$seed: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $$log))"; \
         else \
             echo "four-state $$view seed $$seed: FAIL (exit $$status, $$log)"; \
             grep -hE 'unknown in|SRAM macros|watchdog' $$log; \
