@@ -68,6 +68,43 @@ proc first_stage {inst} {
     regexp {(^|\.)first_stage($|\$|\[)} [string map {\\ ""} [$inst getName]]
 }
 
+# a chain ends on a flop with a real reset, so that its scan output is known as soon as the
+# reset has acted; a flop without one has its reset pin tied high, possibly through buffers
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc may_end {inst} {
+    expr {![first_stage $inst] && [has_reset $inst]}
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -102,17 +139,53 @@ proc order_chains {insts count} {
     for {set i 0} {$i < $count} {incr i} {
         set strip [lrange $by_x [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
         set half [expr {[llength $strip] / 2}]
-        set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] up] \
+        lappend chains [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] up] \
             [serpentine [lrange $strip $half end] down]]
+    }
+
+    # each chain ends on its last flop that may end one; a strip with none takes the nearest
+    # such flop from the middle of another chain
+    set ends {}
+    for {set i 0} {$i < $count} {incr i} {
+        set chain [lindex $chains $i]
         set last [expr {[llength $chain] - 1}]
-        while {$last >= 0 && [first_stage [lindex $chain $last]]} {
+        while {$last >= 0 && ![may_end [lindex $chain $last]]} {
             incr last -1
         }
-        if {$last < 0} {
-            error "chain $i holds only synchronizer first stages"
+        if {$last >= 0} {
+            set tail [lindex $chain $last]
+            lset chains $i [linsert [lreplace $chain $last $last] end $tail]
         }
-        set tail [lindex $chain $last]
-        lappend chains [linsert [lreplace $chain $last $last] end $tail]
+        lappend ends [expr {$last >= 0}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $ends $i]} {
+            continue
+        }
+        lassign [centre [lindex $chains $i end]] x0 y0
+        set best ""
+        for {set j 0} {$j < $count} {incr j} {
+            set donor [lindex $chains $j]
+            for {set k 0} {$k < [llength $donor] - 1} {incr k} {
+                set inst [lindex $donor $k]
+                if {![may_end $inst]} {
+                    continue
+                }
+                lassign [centre $inst] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $j $k]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no flop with a reset may end chain $i"
+        }
+        lassign $best distance j k
+        set donor [lindex $chains $j]
+        set tail [lindex $donor $k]
+        lset chains $j [lreplace $donor $k $k]
+        lset chains $i [linsert [lindex $chains $i] end $tail]
     }
     return $chains
 }

@@ -19,25 +19,51 @@ def strip_escape(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def read_pins(body, where):
+    """Named connections of a cell, from the tokens between its outer parentheses."""
+    pins = {}
+    index = 0
+    while index < len(body):
+        if body[index] == ",":
+            index += 1
+            continue
+        if body[index] != "." or index + 2 >= len(body) or body[index + 2] != "(":
+            raise NetlistError(f"{where}: connection not by name")
+        pin = body[index + 1]
+        depth = 1
+        index += 3
+        net = []
+        while depth:
+            token = body[index]
+            depth += {"(": 1, ")": -1}.get(token, 0)
+            if depth:
+                net.append(strip_escape(token))
+            index += 1
+        pins[pin] = "".join(net)
+    return pins
+
+
 def read_netlist(path):
-    """Cells of a flat netlist as (cell, instance, {pin: net}), with port names."""
+    """Cells of a flat netlist as (cell, instance, {pin: net}), with its ports and assignments."""
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
-    tokens = TOKEN.findall(text)
-    if "module" not in tokens:
-        raise NetlistError(f"{path}: no module")
+    statements = [TOKEN.findall(statement) for statement in text.split(";")]
 
     cells = []
     ports = {}
     assigns = []
-    position = 0
-    count = len(tokens)
-    while position < count:
-        word = tokens[position]
-        if word in ("input", "output"):
-            end = tokens.index(";", position)
-            body = tokens[position + 1:end]
+    modules = 0
+    for tokens in statements:
+        while tokens and tokens[0] == "endmodule":
+            tokens = tokens[1:]
+        if not tokens:
+            continue
+        word = tokens[0]
+        if word == "module":
+            modules += 1
+        elif word in ("input", "output", "inout"):
+            body = tokens[1:]
             width = 1
             if body and body[0] == "[":
                 width = int(body[1]) - int(body[3]) + 1
@@ -45,44 +71,19 @@ def read_netlist(path):
             for name in body:
                 if name != ",":
                     ports[strip_escape(name)] = (word, width)
-            position = end + 1
-        elif word == "assign":
-            end = tokens.index(";", position)
-            left, right = " ".join(tokens[position + 1:end]).split(" = ")
-            assigns.append((left.replace(" ", ""), right.replace(" ", "")))
-            position = end + 1
-        elif (word.startswith("sg13g2_") or word.startswith("RM_")) and position + 2 < count \
-                and tokens[position + 2] == "(":
-            end = tokens.index(";", position)
-            instance = strip_escape(tokens[position + 1])
-            pins = {}
-            body = tokens[position + 3:end - 1]
-            index = 0
-            while index < len(body):
-                if body[index] == "." and index + 2 < len(body) and body[index + 2] == "(":
-                    pin = body[index + 1]
-                    depth = 0
-                    net = []
-                    index += 2
-                    while True:
-                        token = body[index]
-                        if token == "(":
-                            depth += 1
-                            if depth == 1:
-                                index += 1
-                                continue
-                        elif token == ")":
-                            depth -= 1
-                            if depth == 0:
-                                break
-                        net.append(strip_escape(token))
-                        index += 1
-                    pins[pin] = "".join(net)
-                index += 1
-            cells.append((word, instance, pins))
-            position = end + 1
+        elif word == "wire":
+            continue
+        elif word == "assign" and "=" in tokens:
+            split = tokens.index("=")
+            assigns.append(("".join(map(strip_escape, tokens[1:split])),
+                            "".join(map(strip_escape, tokens[split + 1:]))))
+        elif len(tokens) > 3 and tokens[2] == "(" and tokens[-1] == ")":
+            instance = strip_escape(tokens[1])
+            cells.append((word, instance, read_pins(tokens[3:-1], instance)))
         else:
-            position += 1
+            raise NetlistError(f"{path}: unparsed statement: {' '.join(tokens[:8])}")
+    if modules != 1:
+        raise NetlistError(f"{path}: {modules} modules, expected one flat module")
     return cells, ports, assigns
 
 

@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   localparam real ShiftPeriod = 40.0;
   localparam int Margin = 64;
+  localparam int MaxReports = 5;
 
   logic        pix_clk = 1'b0;
   logic        hclk = 1'b0;
@@ -82,7 +83,7 @@ module scan_shift_tb;
           checked[chain]++;
           if (scan_out[chain] !== expected) begin
             mismatches[chain]++;
-            if (mismatches[chain] <= 5) begin
+            if (mismatches[chain] <= MaxReports) begin
               $display("chain %0d: bit %0d read %b after %0d shifts, expected %b", chain, position,
                        scan_out[chain], cycle, expected);
             end
