@@ -12,8 +12,13 @@ if {[info exists ::env(PICTURE_FILE)]} {
 read_physical_libraries
 read_def $def
 
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+
 # cells and macros over the TopMetal1 straps, without rails, wires and names
-save_image -width 1000 \
+save_image -width $width \
     -display_option {Layers/Metal1 false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \

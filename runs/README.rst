@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+the slow corner (1.08 V, 125 C) with 5% derates and the setup uncertainty of
+the constraints, unless a record says otherwise. Runs before clock tree
+synthesis use ideal clocks, so hold is not judged there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - pix_clk WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `001 <001-trial-synthesis.rst>`_
+     - f3d817c
+     - synthesis, TAPS 6 to 10
+     - -1.033 (estimate)
+     - -72.3 (estimate)
+     - not judged
+     - not run
+     - not run
+     - 522,223 cells, 754,068 macros
+   * - `002 <002-channel-mouth.rst>`_
+     - before f3d817c
+     - global route trials
+     - not judged
+     - not judged
+     - not judged
+     - 149, 82, 3, 5
+     - not run
+     - not recorded
+   * - `003 <003-placement.rst>`_
+     - 9436e2c
+     - placement, scan stitched
+     - +0.707
+     - 0.000
+     - not judged
+     - not run
+     - not run
+     - core 2,506,920; cells 637,555
