@@ -6,7 +6,9 @@ The plan of Reindeer-DET was reviewed before design work, against the
 requirements only, by working concrete cases through it: normal operation,
 limits, errors, mode changes and the budgets. Each fault that could be shown
 with a failing case is listed below as R1 to R11, with the fix now in the
-specification. A later review of the configuration crossing added S1. No
+specification. A second review, made by reading the plan, found five more
+cases, S1 to S5. Each of them held for the plan as it then stood, and each row
+gives the fix or the reason the design already handles the case. No
 requirement was eased.
 
 The status column names the stage of the work whose runs cover the finding.
@@ -109,7 +111,9 @@ The results of those runs are kept in the run records.
        could leave only at the ends of that gap.
      - medium
      - CF0 (R0) and CF1 (MX) face one shared channel of 140 um. CF2 (R0)
-       stands back to back with CF1 and faces the predictor.
+       stands back to back with CF1 and faces the predictor. The column
+       stands 60 um in from the west edge, so that the channel's west mouth
+       can take the nets of its western half.
      - ``floorplan check`` (pin sides, orientations, halos), ``global route``
        (overflow at the ends of the CF channel)
      - covered: floorplan check. Global route open: covered at routing
@@ -127,7 +131,8 @@ The results of those runs are kept in the run records.
      - The unit table sums to 31,000, and the clock plan counts the eleven
        SRAM clock pins.
      - ``trial synthesis cell count``, ``clock tree sink report``
-     - open: covered at routing
+     - covered: trial synthesis cell count (30,638 at TAPS 8). Clock tree
+       sink report open: covered at routing
    * - R11
      - Six 8-bit signature coefficients do not fit one 32-bit register.
      - low
@@ -148,6 +153,49 @@ The results of those runs are kept in the run records.
        idle.
      - ``test=registers`` (registers written directly after a second APPLY,
        and the frame checked to be scored with set B)
+     - covered: bench runs
+   * - S2
+     - An apply landing a few cycles after a frame's first pixel was accepted
+       reached the units that the pixel had not yet passed. The frame was
+       then scored and updated with parts of two sets.
+     - medium
+     - Handled: the frame set is latched from the next set when the frame's
+       first pixel is accepted, and every unit switches from the frame set
+       only. A later apply waits for the next frame.
+     - ``test=applytiming`` (APPLY at many cycle offsets after the frame
+       start, with stalls)
+     - covered: bench runs
+   * - S3
+     - A zone reset written in the middle of a frame marked the zones fresh
+       at once, so the zones swapped in during the rest of that frame loaded
+       the old ``ZONE_INIT``. The new ``ZONE_INIT`` applied with the reset
+       was never used.
+     - medium
+     - The zone reset is aligned to the frame. The request only arms it, and
+       all zones turn fresh when the next frame's first pixel is accepted.
+     - ``test=zones`` (zone reset written mid-frame with a new
+       ``ZONE_INIT``)
+     - covered: bench runs
+   * - S4
+     - A zone read-back could not finish while the sensor sent no pixels,
+       and it could return a set older than the one in use.
+     - medium
+     - Handled: the read uses any cycle without a predictor CF access,
+       stalls included. It returns the stored set, which is the result that
+       the specification defines and the model gives. Snapshots have their
+       own handshake and do not wait for it.
+     - ``test=zones`` (read-back after the last frame, with no pixel
+       traffic)
+     - covered: bench runs
+   * - S5
+     - A fabric reset during the post-reset apply abandoned it, and no other
+       apply followed. The pixel domain then waited for a set and accepted no
+       frame until the next pixel reset.
+     - high
+     - ``cfg_ready`` is a level. The fabric side starts an apply whenever it
+       sees ``cfg_ready`` low, the pixel domain alive and the apply handshake
+       idle.
+     - ``test=resets``
      - covered: bench runs
 
 The review also recomputed these parts of the plan and found them sound: the

@@ -4,9 +4,9 @@ Reindeer-DET integration notes
 
 Reindeer-DET is one flat hard macro, ``reindeer_det``, for each 512-column
 sensor tap of the readout chip. Its outline is a 1.5:1 rectangle with the long
-side east-west, frozen at RTL freeze. The function, the floorplan and the
-derivation of the budgets below are in *Reindeer-DET specification*, and the
-ports and registers in *Reindeer-DET interface*.
+side east-west, about 1.96 x 1.32 mm, frozen at RTL freeze. The function, the
+floorplan and the derivation of the budgets below are in *Reindeer-DET
+specification*, and the ports and registers in *Reindeer-DET interface*.
 
 Clocks and resets
 =================
@@ -42,7 +42,9 @@ event queue and the counts, and the block then drops pixels until the fabric
 side has sent its configuration again, at most 24 ``pix_clk`` cycles after the
 release. A fabric reset returns the registers to their reset values and leaves
 the pixel stream and its events running on the configuration already applied.
-In ``scan_shift`` mode both clocks run at 40 ns.
+Commands written in the first three ``hclk`` cycles after the fabric reset are
+carried out after those cycles. In ``scan_shift`` mode both clocks run at
+40 ns.
 
 Port budgets
 ============
@@ -101,20 +103,30 @@ Pins
        ``haddr[7:0]``, ``htrans[1:0]``, ``hsize[2:0]``, ``hwdata[31:0]``,
        ``hreadyout``, ``hresp``, ``hrdata[31:0]``
      - 84
-     - Metal4
+     - Metal2
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - Metal4
+     - Metal2
+
+The west pins lie within 60 um near the south end of the edge. The south pins
+are spaced evenly from west to east in the order ``scan_in[0]``,
+``scan_out[0]`` and so on to ``scan_out[6]``, then ``scan_en``,
+``test_mode``, ``scan_in[7]``, ``scan_out[7]``. Within each of the other
+edges the router sets the order of the pins.
 
 Power
 =====
 
-The supply pins are vertical TopMetal1 straps, 14 um wide, with VDD and VSS
-alternating every 50 um across the whole block. The chip connects them from
-TopMetal2, which the block leaves free. The SRAM array supply is joined to VDD
-inside. The block's own static drop is limited to 3% per rail, and is estimated
-at under 9 mV with the straps fed at one end only. The chip's drop adds to it.
+The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
+pairs 6.2 um apart, every 75.6 um across the whole block and over its full
+height. There is no power ring. The chip connects the straps from TopMetal2,
+which the block leaves free, and must feed every strap at both ends or more
+often. The block's own static drop is limited to 3% per rail. It is estimated
+at about 11 mV with the straps fed at both ends, while a strap fed at one end
+only drops about 40 mV alone. The chip's drop adds to it. The straps cover
+about 6% of TopMetal1, so the layer needs fill to reach its minimum density.
+The SRAM array supply is joined to VDD inside.
 
 Test
 ====
@@ -123,8 +135,9 @@ In functional mode ``scan_en`` and ``test_mode`` must be 0. For scan shift both
 are 1 and both clocks run at 40 ns. Chains 0 to 6 shift on ``pix_clk`` and
 chain 7 on ``hclk``, each from ``scan_in[k]`` to ``scan_out[k]``.
 ``test_mode`` passes ``pix_rst_n`` straight to the pixel-domain flops and holds
-every SRAM enable low. The BIST ports of the SRAMs are tied inside the block and
-cannot be reached from outside.
+every SRAM enable low. Every chain ends on a flop with a reset, so ``scan_out``
+is known once the resets have acted. The BIST ports of the SRAMs are tied
+inside the block and cannot be reached from outside.
 
 Hand-off views
 ==============

@@ -161,8 +161,9 @@ dropped whole (it raises no event and is not counted). The first frame
 accepted after a pixel reset is frame 0.
 
 Every line has 512 pixels. A line of any other length gives undefined events,
-but never a lock-up, until the next pixel reset, or a zone reset followed by a
-frame start.
+but never a lock-up. Results are exact again after the next pixel reset, or
+from the frame start at which a zone reset acts if the last line before that
+frame start had 512 pixels (specification, Lines of other lengths).
 
 Event link
 ==========
@@ -212,12 +213,15 @@ with 1.
 selects, at the end of the data phase. A read returns the whole 32-bit word,
 whatever ``hsize`` is. ``hrdata`` is driven in the data phase from the
 registered address, so a read in the transfer right after a write to the same
-register returns the new value (finding R4).
+register returns the new value (finding R4). The commands (APPLY, SNAPSHOT,
+ZONE_READ and ``ZONE_CTRL.RESET``) act at the end of the data phase of their
+own write, so ``STATUS`` read in the next transfer shows them.
 
 No transfer is accepted while ``hresetn`` is low. The first transfer whose
-address phase follows the release edge is accepted (finding R3). Commands
-written in the first three ``hclk`` cycles after the release are carried out
-once those cycles have passed.
+address phase follows the release edge is accepted (finding R3). For three
+``hclk`` cycles after the release no handshake starts or is abandoned. Commands
+written in those cycles wait and are carried out once the cycles have
+passed.
 
 Registers
 =========
@@ -261,7 +265,7 @@ later APPLY sends.
      - 1
      - W1
      - 0
-     - bit 0 ``RESET``: mark all zones fresh
+     - bit 0 ``RESET``: mark all zones fresh at the next frame start
    * - 0x10
      - ``STEP``
      - 4
@@ -380,21 +384,22 @@ reads 0 and ignores writes. The counts are 32 bits and wrap.
      - an APPLY waits for the handshake
    * - 2
      - ``SNAPSHOT_BUSY``
-     - a snapshot is pending or open
+     - a snapshot is pending or its handshake is open
    * - 3
      - ``ZONE_READ_BUSY``
-     - a zone read is pending or open
+     - a zone read is pending or its handshake is open
    * - 4
      - ``ZONE_RESET_BUSY``
-     - a zone reset is pending or open
+     - a zone reset is pending or its handshake is open
    * - 5
      - ``PIX_WAIT``
      - the pixel domain is in reset or waits for its post-reset apply
 
-The status bits are read from the fabric side through synchronizers. After
-``hresetn`` the synchronizers read 0 until they refill, so ``PIX_WAIT`` can
-read 1 for up to three ``hclk`` cycles after the release even though the pixel
-domain runs.
+A handshake is open from the rise of its request until its acknowledge, seen
+through a synchronizer, has fallen again. The status bits are formed on the
+fabric side from the synchronized levels. After ``hresetn`` the synchronizers
+read 0 until they refill, so ``PIX_WAIT`` can read 1 for about the first two
+``hclk`` cycles after the release even though the pixel domain runs.
 
 Commands
 ========
@@ -403,29 +408,38 @@ APPLY copies the staged set into a pending set at the write. A ``DETECT_EN``
 written in the same ``CTRL`` write is included. When the apply handshake is
 idle, the pending set moves to the hold set and is sent, and the pixel domain
 loads it as its next set. The first frame whose first pixel is accepted after
-the set has landed uses it. A set that lands in the same cycle as a frame start
-applies from the following frame. The set has landed when ``APPLY_BUSY``,
-``APPLY_PENDING`` and ``PIX_WAIT`` all read 0 after the APPLY write.
+the set has landed uses it, and a frame whose first pixel was accepted earlier
+keeps its own set to its end. A set that lands in the same cycle as a frame
+start applies from the following frame. The set has landed when
+``APPLY_BUSY``, ``APPLY_PENDING`` and ``PIX_WAIT`` all read 0 after the APPLY
+write.
 
 SNAPSHOT copies the live event, drop and frame counts of the pixel domain, all
 at one ``pix_clk`` edge, into ``EVENT_COUNT``, ``DROP_COUNT`` and
-``FRAME_COUNT``. A transfer, drop or frame start at that same edge is counted
-in the next snapshot. The registers hold the new counts when ``SNAPSHOT_BUSY``
+``FRAME_COUNT``. The event and drop counts change one cycle after the transfer
+or drop that they count. A transfer or drop at the snapshot edge or at the edge
+before it, and a frame start at the snapshot edge, are therefore counted in the
+next snapshot. The registers hold the new counts when ``SNAPSHOT_BUSY`` reads 0.
+
+ZONE_READ reads one coefficient of one zone into ``ZONE_DATA``. It takes the
+zone and tap from ``ZONE_SEL`` as it stands when the read's handshake starts,
+not at the ZONE_READ write. It returns the set as stored in CF, which is the
+zone's last write-back. A zone that is being used, or that is fresh and has not
+been swapped in since, therefore reads its last stored coefficients. The read
+uses a cycle in which the predictor does not access CF, so it also completes
+while no pixels arrive. ``ZONE_DATA`` holds the result when ``ZONE_READ_BUSY``
 reads 0.
 
-ZONE_READ reads one coefficient of one zone into ``ZONE_DATA``. It returns the
-set as stored in CF, which is the zone's last write-back. A zone that is being
-used, or that is fresh and has not been swapped in since, therefore reads its
-last stored coefficients. The read uses a cycle in which the predictor does not
-access CF, so it also completes while no pixels arrive. ``ZONE_DATA`` holds the
-result when ``ZONE_READ_BUSY`` reads 0.
+``ZONE_CTRL.RESET`` arms a zone reset in the pixel domain, which marks all 32
+zones fresh when the first pixel of the next frame is accepted, as the
+specification describes (Zones). The reset is armed when ``ZONE_RESET_BUSY``
+reads 0 after the write. A zone reset written during a frame never acts inside
+that frame.
 
-``ZONE_CTRL.RESET`` marks all 32 zones fresh at the first pixel of the next
-frame, as the specification describes (Zones). A zone reset written during a
-frame never acts inside that frame.
-
-Commands other than APPLY that need the pixel domain are dropped while it is in
-reset. The pixel reset restarts the counts and marks the zones fresh anyway.
+SNAPSHOT, ZONE_READ and ``ZONE_CTRL.RESET`` written while the fabric side sees
+the pixel domain in reset are dropped, and their ``STATUS`` bits read 0. The
+pixel reset restarts the counts and marks the zones fresh anyway. An APPLY
+written then is kept and sent after the reset as the post-reset apply.
 
 Collisions
 ==========
@@ -472,18 +486,19 @@ Collisions
      - Either it completes with a coefficient read before the reset, or it is
        abandoned and ``ZONE_DATA`` keeps its previous value.
    * - ``ZONE_SEL`` written while a zone read is open
-     - The open read uses the zone and tap copied when it started. A
-       ``ZONE_SEL`` write in the transfer right after a ``ZONE_READ`` write
-       does not change that read if ``ZONE_READ_BUSY`` read 0 before it.
-       Where the read waits (a busy handshake, a pixel domain in reset, or
-       the first cycles after ``hresetn``), it takes ``ZONE_SEL`` as it
-       stands when it starts, and the order against that write is free.
+     - The open read uses the zone and tap copied when its handshake started.
+       With the handshake idle and the pixel domain alive, the read starts at
+       the ``hclk`` edge after its ``ZONE_READ`` write, so a ``ZONE_SEL`` write
+       in the next transfer does not change it. A read that waits (for a busy
+       handshake, or in the first three cycles after ``hresetn``) takes
+       ``ZONE_SEL`` as it stands when it starts.
    * - SNAPSHOT, ZONE_READ or zone reset while the same command is busy
      - The command waits and is carried out once more after the open one.
        Several writes while it waits give one more command.
-   * - APPLY, zone reset or zone read while the pixel domain is in reset
-     - APPLY waits and becomes the post-reset apply. A zone reset or zone read
-       is dropped.
+   * - APPLY, SNAPSHOT, zone read or zone reset while the pixel domain is in
+       reset
+     - APPLY waits and becomes the post-reset apply. A SNAPSHOT, zone read or
+       zone reset is dropped, and its ``STATUS`` bit reads 0.
    * - ``hresetn`` while a snapshot or zone read is open
      - The command is abandoned. ``EVENT_COUNT``, ``DROP_COUNT``,
        ``FRAME_COUNT`` and ``ZONE_DATA`` take their reset value 0 and keep it
@@ -491,6 +506,17 @@ Collisions
    * - ``hresetn`` while an apply is open
      - The pixel domain has either loaded the whole set or none of it. It keeps
        running on its sets.
+   * - ``hresetn`` while the post-reset apply is open
+     - If the pixel domain has not loaded it, the fabric side starts another
+       apply after the three settle cycles, with the register reset values or
+       the pending set of an APPLY written since (case S5 of the design
+       review).
+   * - apply landing after the first pixel of a frame was accepted
+     - The frame keeps the set that was latched at its first pixel. The new
+       set applies from the next frame (case S2 of the design review).
+   * - zone reset request reaching the pixel domain in the cycle in which a
+       frame's first pixel is accepted
+     - The zone reset acts at the following frame start.
    * - start of frame while the post-reset apply is outstanding
      - The frame is not accepted. Every pixel is dropped until a ``pix_sof``
        arrives after the apply has landed. The dropped frame raises no event,

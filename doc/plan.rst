@@ -12,9 +12,9 @@ valid/ready link to the adjacent packer. An AHB-Lite slave on the 50 MHz fabric
 clock holds the configuration and the counters.
 
 The block is one flat IHP SG13G2 hard macro, ``reindeer_det``, with seven SRAMs
-and about 31,000 standard cells. The parameter ``TAPS`` (6 to 10) sets the
-number of predictor taps and moves the size most. It stays at 8 until the trial
-synthesis sets it. Ports, registers and the outcome of colliding requests are
+and about 31,000 logic cells. The parameter ``TAPS`` (6 to 10) sets the number
+of predictor taps and moves the size most. The trial synthesis set it to 8 (see
+`Outline`_). Ports, registers and the outcome of colliding requests are
 specified in *Reindeer-DET interface*.
 
 Units
@@ -81,7 +81,8 @@ Memories
    * - CF0, CF1, CF2
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - one coefficient set per zone at addresses 0 to 31, TAPS x 18 bits
-       spread over the same address of the three macros
+       spread over the same address of the three macros (CF2 only for TAPS
+       of 8 or more)
      - one prefetch read and one write-back per zone, plus register read-back
    * - RL0, RL1
      - RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -147,6 +148,19 @@ where ``pix_valid_q`` and ``pix_sof_q`` are the port registers and
 ``in_frame`` is set by the first accepted pixel after a pixel reset. Outside the
 frame every pixel reads as zero: a predictor tap at a column below 0 or above
 511, or at a line above line 0 of the current frame, is 0.
+
+Lines of other lengths
+----------------------
+
+A line that is not 512 pixels long gives undefined events and coefficients, but
+never locks the block up. The tags count on as usual, and an update that
+arrives for a zone that is neither active nor retiring is dropped.
+
+Results are exact again after the next pixel reset, or from the frame start at
+which a zone reset acts, provided the last line before that frame start had 512
+pixels. The last pixels of that line are still in the predictor when the frame
+starts, and only on a full line do they all belong to zone 31, whose set the
+zone reset discards.
 
 Predictor
 =========
@@ -231,8 +245,8 @@ Zones
 
 Each zone ``z = x >> 4`` (32 zones of 16 columns) owns one coefficient set. An
 update is applied to the zone of the pixel that produced it. Every zone has a
-fresh flag. A pixel reset and a zone reset (``ZONE_CTRL.RESET``) set all 32
-flags.
+fresh flag. A pixel reset sets all 32 flags, and a zone reset
+(``ZONE_CTRL.RESET``) sets them at the next frame start.
 
 A swap-in happens at every accepted pixel whose zone differs from that of the
 previous accepted pixel, and at the first accepted pixel after a pixel reset.
@@ -251,13 +265,17 @@ The reference model runs these steps for each accepted pixel n, in this order:
 
 A zone reset is aligned to the frame. The ``ZONE_CTRL.RESET`` write crosses to
 the pixel domain by its own handshake and only arms a flag there. All 32 zones
-are marked fresh when the first pixel of the next frame is accepted, so that
-pixel's swap-in and every later one take the new frame's ``ZONE_INIT``. A zone
-reset written at any time during frame f (after its first pixel was accepted)
-or in the vertical blanking after it therefore acts exactly at the start of
-frame f+1, and a new ``ZONE_INIT`` applied in the same interval is the one
-loaded. A pixel reset clears the armed flag, since it marks every zone fresh
-itself. The reference model takes a zone reset only as "before frame f".
+are marked fresh one ``pix_clk`` cycle after the first pixel of the next frame
+is accepted, before that pixel reaches its swap-in, so that pixel's swap-in and
+every later one take the new frame's ``ZONE_INIT``. The reset is armed once
+``STATUS.ZONE_RESET_BUSY`` reads 0 after the write. A reset armed at any time
+during frame f (after its first pixel was accepted) or in the vertical blanking
+after it therefore acts exactly at the start of frame f+1, and a new
+``ZONE_INIT`` whose apply lands before that frame start is the one loaded. A
+request that reaches the pixel domain in the same cycle as a frame start acts
+at the following frame. A pixel reset clears the armed flag, since it marks
+every zone fresh itself. The reference model takes a zone reset only as "before
+frame f".
 
 Zone swap
 ---------
@@ -266,10 +284,38 @@ Three register banks serve the swap. The prefetch bank is read from CF during
 the previous zone. At the zone boundary the active bank becomes the retiring
 bank and the prefetch bank becomes active. The updates still in flight from the
 old zone (at most four) go to the retiring bank, which is written back to CF
-before the next boundary. The prefetch read and the write-back are made in
-``advance`` cycles at fixed positions inside the zone. A zone read-back from the
-register interface uses any cycle in which the predictor does not access CF,
-including cycles without ``advance``.
+before the next boundary.
+
+The prefetch read and the write-back are made in ``advance`` cycles at fixed
+slots, given by the column offset in its zone (x & 15) of the pixel that enters
+E0 at that ``advance`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Offset
+     - Action
+   * - 0
+     - swap-in: the active bank becomes the retiring bank, and the prefetched
+       set (or ``ZONE_INIT`` if the zone is fresh) becomes active. The fresh
+       flag is cleared.
+   * - 1 to 4
+     - the last four updates of the old zone land in the retiring bank
+   * - 6
+     - the retiring bank is written back to CF0 to CF2 in one write
+   * - 10
+     - prefetch read of zone (z+1) mod 32, captured at the next ``pix_clk``
+       edge whether or not ``advance`` is high
+
+A zone's set is therefore in CF from the ``advance`` edge at which the pixel at
+offset 6 of the following zone enters E0.
+
+A zone read-back from the register interface reads CF in any ``pix_clk`` cycle
+in which the predictor does not access it, stalls included. The tap is selected
+from the macro outputs and captured at the next clock edge. A tap of ``TAPS``
+or more returns 0. The read returns the set as stored in CF, which is the
+zone's last write-back, and never the active or retiring bank.
 
 Residual lines
 ==============
@@ -424,7 +470,10 @@ transfer on the link frees its entry for the next cycle, not for the same one.
 decision directly. ``evt_valid`` stays high and ``evt_data`` stable until the
 transfer, which is a rising edge of ``pix_clk`` with ``evt_valid`` and
 ``evt_ready`` both high. The event count counts transfers. The event, drop and
-frame counts are 32 bits, wrap, and are cleared by the pixel reset.
+frame counts are 32 bits, wrap, and are cleared by the pixel reset. The event
+and drop counts change one ``pix_clk`` cycle after the transfer or drop that
+they count, and the frame count changes at the edge that accepts the frame's
+first pixel.
 
 Per-frame configuration
 =======================
@@ -455,10 +504,17 @@ of its last pixel.
 
 The apply handshake loads the pixel domain's next set. The next set is copied
 into a frame set when the first pixel of a frame is accepted. Each unit keeps
-its own active copy and switches it when that first pixel reaches the stage that
-uses it. The tail of a frame that is still in the pipeline while the next frame
-arrives is therefore finished with its own set (finding R5). A set that lands in
-the same cycle as a frame start applies from the following frame.
+its own active copy and switches it from the frame set, never from the next
+set, when that first pixel reaches the stage that uses it. The tail of a frame
+that is still in the pipeline while the next frame arrives is therefore
+finished with its own set (finding R5), and a set that lands after a frame's
+first pixel was accepted never reaches that frame (case S2 of the design
+review). A set that lands in the same cycle as a frame start applies from the
+following frame.
+
+The predictor takes ``ZONE_INIT`` from the frame set without a copy of its own.
+When the frame set changes, the pixels of the old frame still ahead of E0 are
+columns 509 to 511, which start no zone.
 
 Pipeline
 ========
@@ -496,14 +552,15 @@ it from the stage in the After column.
      - 1
    * - W
      - ``line_buffer``
-     - pixel and its taps, zeroed outside the frame
+     - pixel and its taps, zeroed outside the frame, after L1 (the LB read
+       of column x+2 in flight) and L2 (the read word captured)
      - P1
-     - set by the RTL
+     - 3
    * - E0
      - ``predictor``
      - window and a registered copy of the zone's coefficients
      - W
-     - set by the RTL
+     - 1
    * - E1
      - ``predictor``
      - Booth partial products of all taps, compressed to two rows in one
@@ -529,40 +586,50 @@ it from the stage in the After column.
      - ``residual_lines``
      - residual register between the predictor and the east half
      - E3
-     - set by the RTL
+     - 1
    * - M
      - ``residual_lines``
-     - 5x5 window of the newest column, e(x, y) and e(x, y-5)
+     - 5x5 window of the newest column, e(x, y) and e(x, y-5), after one
+       stage with the RL reads in flight and one with the read words captured
      - R
-     - set by the RTL
+     - 3
    * - S
      - ``matched_filter``
-     - both scores (``MF_STAGES``)
+     - class sums, then products and the six-term sum (``MF_STAGES`` = 2)
      - M
-     - set by the RTL
+     - 2
    * - Q
      - ``noise_estimator``
-     - noise level (``NE_STAGES``)
+     - squares with the CS read, captured sum and write-back of the new sum,
+       window energy, then six root stages of two steps each
+       (``NE_STAGES`` = 9)
      - M
-     - set by the RTL
+     - 9
    * - D
      - ``detector``
-     - events written into the queue
-     - S and Q
-     - set by the RTL
+     - scores delayed by seven stages (``NE_STAGES`` - ``MF_STAGES``) to meet
+       the noise level, then one compare stage holding both event words
+     - S, Q
+     - 8 after S, 1 after Q
    * - total
      -
-     - events of a window written into the queue
-     - P1 holding the
-       window's last pixel
-     - set by the RTL
+     - window in D, its events pushed
+     - P1 holding the window's newest pixel
+     - 21
 
-The loop E0 to E4 gives the adaptation distance of five. It is not pipelined
-further, so the sign, ``STEP`` and the E4 copies of the window fan out to every
-tap's updater in one cycle. The total latency must stay below 1,024 accepted
-pixels, so that a frame of two lines pushes the events of the previous frame
-out. With an empty queue, the delay from the write of an event to ``evt_valid``
-is set by the RTL.
+The events of a window whose newest pixel is n are pushed while D holds the
+window and P1 holds pixel n+21. They are written into the queue at the next
+``advance`` edge, which accepts pixel n+22. With an empty queue, an event
+written at an edge is loaded into the link register at the next ``pix_clk``
+edge, whether or not ``advance`` is high, so ``evt_valid`` rises one cycle
+after the write.
+
+The loop E0 to E4 gives the adaptation distance of five. The update of pixel n
+is written into the bank at the ``advance`` edge at which pixel n+5 enters E0.
+The loop is not pipelined further, so the sign, ``STEP`` and the E4 copies of
+the window fan out to every tap's updater in one cycle. The total latency must
+stay below 1,024 accepted pixels, so that a frame of two lines pushes the
+events of the previous frame out.
 
 Clocks
 ======
@@ -608,7 +675,8 @@ are taken by an enable that follows a synchronizer output.
      - Pixel side, on the request
      - Fabric side, on the acknowledge
    * - apply
-     - with the hold set, loaded from the pending set if an APPLY is pending
+     - when an APPLY is pending or synchronized ``cfg_ready`` is low, with the
+       hold set, loaded from the pending set if an APPLY is pending
      - loads the next set from the hold set, sets ``cfg_ready``
      - drops the request
    * - snapshot
@@ -616,19 +684,24 @@ are taken by an enable that follows a synchronizer output.
      - loads its snapshot registers from the live event, drop and frame counts
      - loads ``EVENT_COUNT``, ``DROP_COUNT``, ``FRAME_COUNT`` from them
    * - zone read
-     - with ``ZONE_SEL`` copied into a held selection
-     - reads CF at that zone when CF is free and captures the tap
+     - with ``ZONE_SEL`` copied into a held selection as it starts
+     - reads CF at that zone in a cycle without a predictor access and
+       captures the tap
      - loads ``ZONE_DATA``
    * - zone reset
      - with nothing held
-     - sets all fresh flags
+     - arms the zone reset for the next frame start
      - drops the request
 
-A handshake starts only while it is idle (request low and synchronized
-acknowledge low). The pixel side acknowledges as it acts, and its acknowledge
-follows the request down. Two more levels cross from the pixel side:
-``pix_alive`` (0 in pixel reset, 1 afterwards) and ``cfg_ready`` (0 from the
-pixel reset until the first apply lands).
+A handshake is open from the rise of its request until its synchronized
+acknowledge has fallen again. It starts only while it is idle (request low and
+synchronized acknowledge low) and the fabric side sees the pixel domain alive.
+The pixel side acknowledges as it acts, and its acknowledge follows the request
+down. It acknowledges a zone read three or four ``pix_clk`` cycles after it
+takes the request, since the CF read waits at most one cycle for a predictor
+access. Two more levels cross from the pixel side: ``pix_alive`` (0 in pixel
+reset, 1 afterwards) and ``cfg_ready`` (0 from the pixel reset until the first
+apply lands).
 
 The hold set, the held zone selection and the pixel side's snapshot and zone
 data registers have no asynchronous reset, so a reset of one side can never
@@ -652,49 +725,61 @@ Pixel reset alone
 
 The assertion clears every pixel-domain register that has a reset: the live
 bits, ``advance``, the tags, the counts, the queue (``evt_valid`` goes low),
-the active configuration, ``cfg_ready``, ``pix_alive`` and the pixel side of
-every handshake. All 32 fresh flags are set. The SRAM contents are not cleared
+the next and frame sets (to the register reset values), ``cfg_ready``,
+``pix_alive`` and the pixel side of every handshake. All 32 fresh flags are set
+and an armed zone reset is cleared. The SRAM contents are not cleared
 and are never needed afterwards (fresh flags, zero taps outside the frame,
 masked column sums and complete windows), so an access cut short by the
 asynchronous assertion does no harm.
 
 The fabric side sees ``pix_alive`` low, abandons every open request, and clears
-the pending snapshot, zone read and zone reset. A pending APPLY, the staged set,
-the pending set and the hold set are kept. Register accesses go on as usual.
+the pending snapshot, zone read and zone reset. A SNAPSHOT, ZONE_READ or
+``ZONE_CTRL.RESET`` written while it sees the pixel domain in reset is dropped
+in the same way. A pending APPLY, the staged set, the pending set and the hold
+set are kept, and an APPLY written in this time waits. Register accesses go on
+as usual.
 
 After the release the pixel domain accepts no pixel until a set has landed.
 Whenever the fabric side sees the pixel domain alive and waiting for a set
-(``cfg_ready`` low) with the apply handshake idle, it starts an apply by itself:
-the post-reset apply. It sends the pending set if an APPLY is pending, and the
-hold set as it stands otherwise. With ``hclk`` running and ``hresetn`` high the
-post-reset apply lands no later than 24 ``pix_clk`` cycles after the release,
-so a frame whose ``pix_sof`` comes later is accepted. An earlier frame is lost
-whole (finding R7). The bound adds up the worst case of each step, counting
-one extra edge wherever a synchronizer's first stage can go metastable: four
-``pix_clk`` edges until ``pix_alive`` rises, one crossing path of 8.333 ns,
-four ``hclk`` edges through the synchronizer and to the request, another
-crossing path, and four ``pix_clk`` edges through the synchronizer and to the
-load. This is 163 ns, or 19.6 cycles.
+(``cfg_ready`` low) with the apply handshake idle, it starts an apply by
+itself: the post-reset apply. It sends the pending set if an APPLY is pending,
+and the hold set as it stands otherwise. Because ``cfg_ready`` is a level, the
+fabric side starts the apply again after anything that abandoned it, a fabric
+reset included, for as long as the pixel domain waits (case S5 of the design
+review). With ``hclk`` running and ``hresetn`` high the post-reset apply lands
+no later than 24 ``pix_clk`` cycles after the release, so a frame whose
+``pix_sof`` comes later is accepted. An earlier frame is lost whole (finding
+R7). The bound adds up the worst case of each step, counting one extra edge
+wherever a synchronizer's first stage can go metastable: four ``pix_clk`` edges
+until ``pix_alive`` rises, one crossing path of 8.333 ns, four ``hclk`` edges
+through the synchronizer and to the request, another crossing path, and four
+``pix_clk`` edges through the synchronizer and to the load. This is 163 ns, or
+19.6 cycles.
 
 Fabric reset alone
 ------------------
 
 The assertion clears every fabric-side register: the AHB-Lite address phase,
-the staged set (to its reset values), the pending commands, the requests, the
-counter and ``ZONE_DATA`` registers, and the synchronizers. No transfer is
+the staged and pending sets (to the register reset values), the pending
+commands, the requests, the counter and ``ZONE_DATA`` registers, and the
+synchronizers. A snapshot or zone read cut by the reset is abandoned, and its
+registers read 0 until the next command of that kind completes. No transfer is
 accepted while ``hresetn`` is low, and the first transfer after the release
 edge is accepted (finding R3).
 
 The synchronizers read 0 until they have refilled, which could look like a
 pixel reset. The fabric side therefore starts and abandons nothing during the
-first three ``hclk`` cycles after the release. Commands written in those cycles
-wait and are carried out afterwards. After that, once the apply handshake is
-idle, the hold set takes its reset values synchronously, before any apply.
+first three ``hclk`` cycles after the release, the settle window. Commands
+written in those cycles wait and are carried out afterwards. After the settle
+window, once the apply handshake is idle, the hold set takes the register reset
+values synchronously, before any apply.
 
 The pixel domain keeps running on its sets and its event stream is not
 disturbed. An apply that was open at the assertion has either landed whole or
 not at all. No set is sent because of the fabric reset, unless the pixel domain
-is still waiting for its post-reset apply.
+is still waiting for its post-reset apply. In that case the apply sent carries
+the register reset values, or the pending set of an APPLY written since the
+release.
 
 Both resets
 -----------
@@ -755,7 +840,9 @@ Modes
 Every flop is a scan flop. Eight chains are stitched after placement by
 location, seven on ``pix_clk`` and one on ``hclk``, between ``scan_in[k]`` and
 ``scan_out[k]``. No chain crosses a clock domain or ends on the first stage of a
-synchronizer. The RTL ties ``scan_out`` low until the chains are stitched.
+synchronizer. Every chain ends on a flop with a reset, so that its scan output
+is known as soon as the reset has acted. The RTL ties ``scan_out`` low until the
+chains are stitched.
 
 ``test_mode`` makes ``reset_sync`` pass ``pix_rst_n`` straight through, so the
 tester controls the reset directly, and it holds every SRAM enable low. Every
@@ -769,8 +856,8 @@ Outline
 -------
 
 The outline is a rectangle of aspect ratio 1.5:1 with the long side east-west,
-at 54% starting utilization. The utilization counts the synthesized cells with
-their scan flops and the macros over the core:
+at 54% starting utilization. The utilization counts the synthesized cells, with
+every flop at the area of its scan flop, and the macros over the core:
 
 ::
 
@@ -778,41 +865,91 @@ their scan flops and the macros over the core:
    width     = sqrt(1.5 * core area)
    height    = width / 1.5
 
+The height is rounded to whole rows (3.78 um) and the width to whole sites
+(0.48 um). The plan estimated the cell area, and the trial synthesis at TAPS 8
+set it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
    * - Item
-     - Estimate
-     - Source
-   * - 2P 512x32 macro
+     - Plan estimate
+     - Trial synthesis
+   * - 2P 512x32 macro (kit LEF)
      - 685.49 x 219.77 um = 150,650 um\ :sup:`2`
-     - kit LEF
-   * - 1P 64x64 macro
+     - same
+   * - 1P 64x64 macro (kit LEF)
      - 784.48 x 64.36 um = 50,489 um\ :sup:`2`
-     - kit LEF
+     - same
    * - macro area, 4 x 2P + 3 x 1P
      - 754,068 um\ :sup:`2`
-     -
-   * - cell area, 31,000 cells with scan flops
+     - 754,068 um\ :sup:`2`
+   * - logic cells
+     - 31,000
+     - 30,638
+   * - cell area with scan flops
      - 630,000 um\ :sup:`2`
-     - plan estimate
+     - 602,491 um\ :sup:`2`
    * - core area
      - 2,563,089 um\ :sup:`2`
-     -
+     - 2,512,146 um\ :sup:`2`
    * - core width x height
      - 1,960.8 x 1,307.2 um
+     - 1,941.2 x 1,294.1 um
+   * - core in whole sites and rows
      -
+     - 1,939.20 x 1,292.76 um (4,040 sites, 342 rows)
+   * - starting utilization
+     - 54%
+     - 54.11%
 
-The trial synthesis sets the cell area, and with it the outline, which is
-frozen at RTL freeze. The height is rounded up to whole rows (3.78 um) and the
-width to whole sites (0.48 um). The figures below use the estimate.
+The trial synthesis column is the netlist of runs 001 and 003. The die adds a
+margin of 21 sites (10.08 um) on the west and east and three rows (11.34 um)
+on the south and north, which keeps the core on whole sites and rows, and
+measures 1,959.36 x 1,315.44 um. There is no power ring. The floorplan step
+applies the same rules to the netlist it is given, so the outline follows the
+netlist until it is frozen at RTL freeze.
+
+Choice of TAPS
+--------------
+
+The trial synthesis was run at every value of ``TAPS``. Logic cells are counted
+as the sign-off counts them, with buffers and ties aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - TAPS
+     - Logic cells
+     - SRAMs
+   * - 6
+     - 26,599
+     - 6
+   * - 7
+     - 28,631
+     - 6
+   * - 8
+     - 30,638
+     - 7
+   * - 9
+     - 32,240
+     - 7
+   * - 10
+     - 34,585
+     - 7
+
+``TAPS`` is 8. It comes nearest the planned 31,000 cells and keeps the seven
+SRAMs of the plan. CF2 is needed only when a set of TAPS x 18 bits exceeds the
+128 bits of CF0 and CF1, that is from 8 taps on.
 
 Macros
 ------
 
-Every macro keeps R0 or MX, so that its signal pins, all on one long edge, face
-the logic that uses them. Every macro has a halo of at least 20 um.
+In R0 every SRAM has all its signal pins on its bottom edge, on Metal2. Every
+macro keeps R0 or MX, so that its pins face the logic that uses them. Every macro has
+a halo of 20 um, in which the rows are cut, so no cell is placed there.
 
 .. list-table::
    :header-rows: 1
@@ -828,7 +965,7 @@ the logic that uses them. Every macro has a halo of at least 20 um.
      - north, the predictor
    * - CF0
      - R0
-     - north-west corner, against the north edge
+     - against the north edge, 60 um in from the west edge
      - south, the CF channel
    * - CF1
      - MX
@@ -836,7 +973,7 @@ the logic that uses them. Every macro has a halo of at least 20 um.
      - north, the CF channel
    * - CF2
      - R0
-     - back to back with CF1, one halo (20 um) below it
+     - back to back with CF1, about 5 um below it
      - south, the predictor
    * - CS
      - R0
@@ -852,14 +989,17 @@ the logic that uses them. Every macro has a halo of at least 20 um.
      - north, the RL channel
 
 The CF channel holds the capture flops of CF0 and CF1 and lets their nets out
-at its east end (finding R8). The CF0 and CF1 pins carry about 286 functional
+at both ends (finding R8). The CF0 and CF1 pins carry about 286 functional
 nets. Of the 140 um between the macros, 100 um remain inside the halos, which
 give 238 horizontal tracks on each of Metal3 and Metal5 (0.42 um pitch), 476 in
-all. The RL channel is as wide for the same reason. It holds the capture flops
-of RL0 and RL1 and the residual window registers.
+all. The nets of the western half of the channel leave by its west mouth, so
+the CF column stands 60 um in from the west core edge. Trial global routes with
+the column 20, 40 and 60 um from the edge overflowed at the mouth by 149, 82
+and 3 (run 002). The RL channel is as wide for the same reason. It holds the
+capture flops of RL0 and RL1 and the residual window registers.
 
 Data flow from west to east. The predictor sits between LB and CF2 in the west
-column, which leaves about 695 x 805 um for it. The AHB-Lite slave and
+column, in about 700 um of height between their halos. The AHB-Lite slave and
 ``config_sync`` sit in the north of the middle column, the matched filter below
 them, and the noise estimator, detector and queue in the east between CS and
 RL1. The residual crosses from the predictor to the east half through one
@@ -880,32 +1020,41 @@ Pins
      - ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sol``, ``pix_sof``,
        ``pix_data``
      - 17
-     - above the LB halo, about 695 um up to the CF2 halo
+     - 20 to 80 um above LB
    * - east
      - ``evt_valid``, ``evt_ready``, ``evt_data``
      - 66
-     - between the RL1 and CS halos, about 470 um
+     - between the RL1 and CS halos, about 460 um
    * - north
      - ``hclk``, ``hresetn`` and every AHB-Lite port
      - 84
-     - between the CF0 and CS halos, about 450 um
+     - between the CF0 and CS halos, about 380 um
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
-     - between the LB and RL0 halos, about 550 um
+     - between the LB and RL0 halos, about 540 um
 
-Pins are placed on Metal3 on the west and east edges and on Metal4 on the north
-and south edges. Signals are routed on Metal1 to Metal5.
+Pins are placed on Metal3 on the west and east edges and on Metal2 on the north
+and south edges. The south pins are spaced evenly from west to east in this
+order: ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_in[6]``,
+``scan_out[6]``, then ``scan_en``, ``test_mode``, ``scan_in[7]``,
+``scan_out[7]``. The chains are stitched by location after a first placement.
+The flops of each clock domain are cut into strips of equal count from west to
+east, and chain i takes strip i, so that every chain starts and ends near its
+own pins.
+
+Signals and clocks are routed on Metal2 to Metal5. Metal1 carries only the
+cells' own pins and the followpins.
 
 Clock plan
 ==========
 
 One ``pix_clk`` tree enters on the west edge just above LB. It serves about
-4,500 flops, about 40 clock gates (one per unit stage) and the eleven SRAM clock
-pins (two on each 2P macro, one on each 1P macro). The SRAM clock pins are
-planned about 0.6 ns ahead of the register leaves for the long 2P read, and the
-port registers sit near the mean arrival. One ``hclk`` tree from the north edge
-serves about 700 flops in the north of the middle column.
+4,600 flops, 49 clock gates and the eleven SRAM clock pins (two on each 2P
+macro, one on each 1P macro). The SRAM clock pins are planned about 0.6 ns ahead
+of the register leaves for the long 2P read, and the port registers sit near the
+mean arrival. One ``hclk`` tree from the north edge serves about 940 flops in
+the north of the middle column.
 
 ``advance`` is the clock-gate enable of every pipeline stage and, through the
 wrappers, of the eleven SRAM enables. It reaches tens of gates instead of
@@ -924,27 +1073,29 @@ Power grid
      - Use
    * - Metal1
      - horizontal
-     - followpins on every row, at the cells' 0.44 um rails
+     - followpins, 0.44 um wide, on every row
    * - Metal5
      - horizontal
-     - over each SRAM, straps 4 um wide with VDD and VSS alternating every
-       10 um (20 um pitch per net), crossing the macro's vertical Metal4 supply
-       pins
+     - over each SRAM only, reaching 2 um beyond it, straps 2 um wide with VDD
+       and VSS 7.5 um apart (15 um pitch per net), crossing the macro's
+       vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
    * - TopMetal1
      - vertical
-     - straps 14 um wide with VDD and VSS alternating every 50 um (100 um pitch
-       per net) over the whole core. These are the block's supply pins.
+     - straps 2.2 um wide in VDD and VSS pairs 6.2 um apart, every 75.6 um,
+       over the whole core and to the die edge. These are the block's supply
+       pins.
    * - TopMetal2
      -
      - left to the chip
 
-The followpins connect to TopMetal1 through via stacks at each crossing, and the
-Metal5 straps to the SRAM pins and to TopMetal1 where they cross. Outside the
-SRAMs Metal5 carries no strap and is left to signals, because the followpins
-reach TopMetal1 directly. ``VDDARRAY`` of every SRAM joins VDD. The Metal5
-pitch gives each 1P macro (64.36 um tall) at least two straps of each net. The
-TopMetal1 straps cover 28% of the layer, above its 25% minimum density, so the
-layer needs no fill.
+The followpins connect to TopMetal1 through via stacks at each crossing. No
+Metal5 strap runs over the standard cells, because a strap along the rails
+would block the via stacks of the other net. Over the SRAMs the Metal5 straps
+connect to the macro pins and to TopMetal1 where they cross. ``VDDARRAY!`` of
+every SRAM joins VDD. A 1P macro's ``VDD!`` pins span less than 40 um of its
+height and its ``VDDARRAY!`` pins less than 19 um, so the 15 um pitch crosses
+both in either orientation. The TopMetal1 straps cover about 6% of the layer,
+below its 25% minimum density, so the layer needs fill.
 
 Static drop
 -----------
@@ -953,7 +1104,9 @@ The limit is 3% per rail, taken at 1.08 V (32 mV). The current is a planning
 estimate of 100 mW (83 mA at 1.2 V). About 44 mW are the 2P reads and writes,
 from the kit datasheets' 47.6 uW/MHz per access at two accesses per pixel on
 four macros. The CF macros add about 3 mW, and the cells about 55 mW. Power
-from the workload's activity replaces this figure at sign-off.
+from the workload's activity replaces this figure at sign-off. The sheet and
+via resistances are the kit's (TopMetal1 0.021 ohm per square, 20 ohms per cut
+from Via1 to Via4).
 
 .. list-table::
    :header-rows: 1
@@ -961,22 +1114,23 @@ from the workload's activity replaces this figure at sign-off.
 
    * - Part
      - Drop, worst case (estimate)
-   * - followpin between two same-net straps (100 um, three times the mean
+   * - followpin between two same-net straps (75.6 um, three times the mean
        current density)
-     - 0.1 mV
+     - below 0.1 mV
    * - via stack from Metal1 to TopMetal1
-     - 0.3 mV
+     - 0.5 mV
    * - Metal5 strap over a 2P macro
      - below 0.1 mV
-   * - TopMetal1 strap, 1,307 um, twice the mean share, fed at both ends
-     - 2 mV
+   * - TopMetal1 strap, 1,300 um, twice the mean share (6.4 mA), fed at both
+       ends
+     - 10 mV
    * - same, fed at one end only
-     - 8 mV
+     - 40 mV
 
-The drop stays below 9 mV wherever the chip feeds the TopMetal1 pins, so the
-strap pitches are set by the SRAM pin rows, by routing room and by density, not
-by the drop. The chip's own drop adds to this and is shared out at the chip
-level.
+With every strap fed from TopMetal2 at both ends, the block's drop is about
+11 mV, within the limit. A strap fed at one end only exceeds the limit alone,
+so the chip must feed every strap at both ends or more often. The chip's own
+drop adds to this and is shared out at the chip level.
 
 Timing budgets
 ==============
