@@ -251,6 +251,11 @@ module reindeer_det_tb;
         finish_bench();
       end
       height = frame_height(frame_total);
+      if (frame_word(frame_total, 18) != 0 && frame_word(frame_total, 18) != -1) begin
+        fail($sformatf("%sframes.hex gives frame %0d a zone reset at line %0d", folder, frame_total,
+                       frame_word(frame_total, 18)));
+        finish_bench();
+      end
       if (height < 1 || height > 4095) begin
         fail($sformatf("%sframes.hex gives frame %0d a height of %0d", folder, frame_total, height));
         finish_bench();
@@ -528,10 +533,22 @@ module reindeer_det_tb;
       fail($sformatf("%s still shown in STATUS (%h) after %0d reads", what, status, reads));
   endtask
 
+  // bit 4 stands for ZONE_CTRL.RESET
+  task automatic command_cycle(input int bit_index);
+    if (bit_index == 4)
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneCtrl, 3'd2, 32'h1);
+    else
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(bit_index));
+  endtask
+
+  task automatic status_cycle();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
+  endtask
+
   // hclk cycles from a command until its STATUS bits clear, reading STATUS in every cycle
   task automatic measure_command(input int bit_index, input logic [31:0] mask, output int cycles);
     bus_acquire();
-    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(bit_index));
+    command_cycle(bit_index);
     cycles = 0;
     bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegStatus, 3'd2, 32'h0);
     do begin
@@ -542,6 +559,32 @@ module reindeer_det_tb;
     bus_release();
     check(cycles > 1 && cycles < 200, $sformatf("command bit %0d showed busy for %0d cycles", bit_index, cycles));
   endtask
+
+  logic [31:0] watched [$];
+
+  // reads one register in every hclk cycle and keeps each value that differs from the one before
+  task automatic watch_register(input logic [7:0] address, input int cycles, input logic [31:0] start_value);
+    logic [31:0] last;
+    last = start_value;
+    watched.delete();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, address, 3'd2, 32'h0);
+    for (int i = 0; i < cycles; i++) begin
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, address, 3'd2, 32'h0);
+      if (read_data !== last) begin
+        watched.push_back(read_data);
+        last = read_data;
+      end
+    end
+    bus_idle();
+  endtask
+
+  function automatic string watched_text();
+    string text;
+    text = "";
+    foreach (watched[i])
+      text = {text, $sformatf(" %h", watched[i])};
+    return text == "" ? " unchanged" : text;
+  endfunction
 
   task automatic check_id();
     logic [31:0] id;
@@ -628,8 +671,8 @@ module reindeer_det_tb;
 
   // resets
 
-  task automatic fabric_reset_pulse(input bit first_cycle_access);
-    logic [31:0] value;
+  // the bus stays held, and the next bus cycle releases hresetn with the first address phase after it
+  task automatic fabric_reset_assert();
     bus_acquire();
     hresetn = 1'b0;
     hsel = 1'b0;
@@ -639,6 +682,11 @@ module reindeer_det_tb;
     shadow_reset();
     @(posedge hclk);
     release_hresetn = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(input bit first_cycle_access);
+    logic [31:0] value;
+    fabric_reset_assert();
     if (first_cycle_access) begin
       value = {24'h0, 8'(random_word())};
       bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegThresh, 3'd2, value);
@@ -665,10 +713,12 @@ module reindeer_det_tb;
   int stall_per_256 = 0;
   bit junk_when_idle = 1'b1;
   bit send_now = 1'b0;
+  bit hold_pixels = 1'b0;
   longint driven_pixels = 0;
   longint line_cycles = 0;
   int active_frame = -1;
   int active_line = -1;
+  int active_column = -1;
   int frames_since_reset = 0;
   int blanking = 40;
 
@@ -710,19 +760,16 @@ module reindeer_det_tb;
   task automatic drive_frame(input int frame);
     int height;
     int base;
-    int reset_line;
     int gap;
     logic start_of_line;
     height = frame_height(frame);
     base = frame_base[frame];
-    reset_line = frame_word(frame, 18);
     active_frame = frame;
     for (int y = 0; y < height; y++) begin
-      if (y > 0 && y == reset_line)
-        zone_reset_in_gap();
       active_line = y;
       for (int x = 0; x < LineLength; x++) begin
-        while (stall_per_256 > 0 && random_below(256) < stall_per_256) begin
+        active_column = x;
+        while (hold_pixels || (stall_per_256 > 0 && random_below(256) < stall_per_256)) begin
           pixel_idle();
           line_cycles++;
         end
@@ -735,14 +782,13 @@ module reindeer_det_tb;
         end
       end
       driven_pixels += LineLength;
-      gap = stall_per_256 > 0 ? 1 + random_below(2 * line_gap) : line_gap;
-      if (gap < 1)
-        gap = 1;
+      gap = stall_per_256 > 0 && line_gap > 0 ? 1 + random_below(2 * line_gap) : line_gap;
       repeat (gap) begin
         pixel_idle();
         line_cycles++;
       end
     end
+    active_column = -1;
     active_line = -1;
     active_frame = -1;
   endtask
@@ -1048,6 +1094,9 @@ module reindeer_det_tb;
   task automatic test_detector();
     int flat_pairs;
     int first_line_noise;
+    int every_frame;
+    int frame_events;
+    int corners;
     logic [63:0] word;
     logic [63:0] next_word;
     load_case("detector");
@@ -1058,6 +1107,7 @@ module reindeer_det_tb;
     line_gap = 8;
     group_begin("detector: events against the model");
     monitor_mode = MonitorStrict;
+    received.delete();
     expect_case_events();
     frames_since_reset = 0;
     run_frames(0, frame_total - 1);
@@ -1083,6 +1133,33 @@ module reindeer_det_tb;
     end
     check(flat_pairs > 0, "no centre with zero score and zero noise raises both signatures");
     check(first_line_noise > 0, "no event in centre line 2 carries noise");
+    group_end();
+
+    // with THRESH 0 every centre from column 2 to 509 and from line 2 to H-3 raises both signatures
+    group_begin("detector: frame and line borders");
+    every_frame = -1;
+    for (int f = 0; f < flush_frame && every_frame < 0; f++)
+      if (frame_word(f, 1) == 1 && frame_word(f, 2) == 0 && frame_height(f) >= 5)
+        every_frame = f;
+    check(every_frame >= 0, "no frame of case detector has THRESH 0");
+    frame_events = 0;
+    corners = 0;
+    foreach (received[i]) begin
+      word = received[i];
+      if (int'(word[7:0]) == every_frame) begin
+        frame_events++;
+        if ((word[51:43] == 9'd2 || word[51:43] == 9'd509)
+            && (word[63:52] == 12'd2 || int'(word[63:52]) == frame_height(every_frame) - 3))
+          corners++;
+      end
+    end
+    if (every_frame >= 0) begin
+      check(corners == 8, $sformatf("frame %0d raised %0d of the 8 events at its corner centres", every_frame,
+                                    corners));
+      check(frame_events == 2 * 508 * (frame_height(every_frame) - 4),
+            $sformatf("frame %0d of height %0d raised %0d events", every_frame, frame_height(every_frame),
+                      frame_events));
+    end
     group_end();
   endtask
 
@@ -1148,28 +1225,197 @@ module reindeer_det_tb;
     group_end();
   endtask
 
+  // frame 1's set and a zone reset, written while frame 0 runs or in the blanking after it
+  task automatic write_frame1_and_zone_reset(input int order);
+    load_frame_set(1);
+    case (order)
+      0: begin
+        bus_write(RegZoneCtrl, 32'h1);
+        stage_set();
+        bus_write(RegCtrl, command(CtrlApply));
+      end
+      1: begin
+        stage_set();
+        bus_write(RegCtrl, command(CtrlApply));
+        bus_write(RegZoneCtrl, 32'h1);
+      end
+      default: begin
+        bus_acquire();
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneCtrl, 3'd2, 32'h1);
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegCtrl, 3'd2, command(CtrlApply));
+        bus_idle();
+        bus_release();
+      end
+    endcase
+    wait_status_clear(AllBusyMask, "zone reset and apply");
+  endtask
+
+  // the coefficient is not known while pixels arrive, so only its form is checked
+  task automatic timed_zone_read(input int seed, input int bound, output int cycles);
+    logic [31:0] value;
+    int zone;
+    int tap;
+    zone = (7 * seed + 3) % 32;
+    tap = seed % 11;
+    bus_acquire();
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneSel, 3'd2, {20'h0, 4'(tap), 3'h0, 5'(zone)});
+    command_cycle(CtrlZoneRead);
+    status_cycle();
+    cycles = 0;
+    do begin
+      status_cycle();
+      cycles++;
+    end while ((read_data & ZoneReadMask) !== 32'h0 && cycles < 3 * bound);
+    bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegZoneData, 3'd2, 32'h0);
+    bus_idle();
+    bus_release();
+    value = read_data;
+    if (cycles < 3 * bound)
+      check(tap < design_taps ? value[31:17] === {15{value[17]}} : value === 32'h0,
+            $sformatf("zone %0d tap %0d reads %h", zone, tap, value));
+    else
+      wait_status_clear(ZoneReadMask, "zone read");
+  endtask
+
   task automatic test_zones();
     logic [31:0] value;
-    logic [63:0] word;
-    int resets;
-    bit first_column;
-    bit last_column;
-    bit first_line;
-    bit last_line;
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    int zone_a;
+    int tap_a;
+    int zone_b;
+    int tap_b;
+    int zone_read_cycles;
+    int seed;
+    int bursts;
+    int read_bound;
+    int cycles;
+    int longest;
+    int streaming_reads;
+    int paused_column;
+    logic [15:0] phases;
+    bit busy;
+    string place [0:3];
+    int height;
+    bit new_init;
     load_case("zones");
     stall_per_256 = 8;
     line_gap = 8;
-    resets = 0;
-    for (int f = 0; f < flush_frame; f++)
-      if (frame_word(f, 18) > 0 && frame_word(f, 18) < frame_height(f))
-        resets++;
-    group_begin("zones: events against the model");
+    height = frame_height(0);
+    new_init = 1'b0;
+    for (int i = 8; i < 8 + design_taps; i++)
+      new_init |= frame_word(1, i) != frame_word(0, i);
+    if (frame_total != 3 || frame_word(1, 18) != 0 || !new_init || frame_word(0, 18) != -1) begin
+      fail("case zones does not reset the zones before frame 1 with a new ZONE_INIT");
+      finish_bench();
+    end
+    place[0] = "right after the first pixel of frame 0";
+    place[1] = "in mid-frame 0";
+    place[2] = "near the end of the last line of frame 0";
+    place[3] = "in the blanking after frame 0";
     monitor_mode = MonitorStrict;
-    received.delete();
+
+    // frame 0 must be scored without the zone reset wherever it is written, and frame 1 with it
+    for (int pass = 0; pass < 4; pass++) begin
+      group_begin($sformatf("zones: zone reset written %s", place[pass]));
+      if (pass > 0) begin
+        pixel_reset_pulse();
+        wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+      end
+      apply_frame_set(0);
+      expect_case_events();
+      frames_since_reset = 0;
+      pixel_wait(blanking);
+      fork
+        drive_frame(0);
+        case (pass)
+          0: begin
+            wait (active_frame == 0 && active_column >= 2);
+            write_frame1_and_zone_reset(0);
+          end
+          1: begin
+            wait (active_frame == 0 && active_line == height / 2 && active_column >= 256);
+            write_frame1_and_zone_reset(1);
+          end
+          2: begin
+            wait (active_frame == 0 && active_line == height - 2);
+            load_frame_set(1);
+            stage_set();
+            wait (active_line == height - 1 && active_column >= 480);
+            write_frame1_and_zone_reset(2);
+          end
+          default: ;
+        endcase
+      join
+      if (pass == 3)
+        write_frame1_and_zone_reset(1);
+      frames_since_reset++;
+      pixel_wait(blanking);
+      drive_frame(1);
+      frames_since_reset++;
+      pixel_wait(blanking);
+      drive_frame(flush_frame);
+      frames_since_reset++;
+      drain_events();
+      check_snapshot(event_total, 0, frame_total);
+      group_end();
+    end
+
+    // a zone read waits at most one pix_clk cycle for the predictor, so it must finish about as fast while a pixel
+    // arrives in every cycle and while the stream pauses at any column
+    group_begin("zones: zone reads while pixels arrive in every cycle and in pauses");
+    measure_command(CtrlZoneRead, ZoneReadMask, zone_read_cycles);
+    read_bound = zone_read_cycles + 3;
+    longest = 0;
+    streaming_reads = 0;
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
     expect_case_events();
     frames_since_reset = 0;
-    run_frames(0, frame_total - 1);
+    line_gap = 0;
+    stall_per_256 = 0;
+    seed = 0;
+    fork
+      run_frames(0, flush_frame);
+      begin
+        for (int line = 1; line < height - 1; line++) begin
+          wait (active_frame == 0 && active_line == line && active_column >= 16);
+          if (line == 2) begin
+            paused_column = 97;
+            phases = '0;
+            for (int k = 0; k < 32; k++) begin
+              wait (active_column >= paused_column + 3);
+              hold_pixels = 1'b1;
+              paused_column = active_column;
+              phases[paused_column % 16] = 1'b1;
+              timed_zone_read(seed++, read_bound, cycles);
+              hold_pixels = 1'b0;
+              check(cycles <= read_bound,
+                    $sformatf("zone read in a pause at column %0d took %0d hclk cycles, %0d when idle",
+                              paused_column, cycles, zone_read_cycles));
+              longest = cycles > longest ? cycles : longest;
+            end
+            check(phases == 16'hFFFF, $sformatf("the pauses left out some columns of a zone (%b)", phases));
+          end else begin
+            while (active_frame == 0 && active_line == line && active_column < 500) begin
+              timed_zone_read(seed++, read_bound, cycles);
+              check(cycles <= read_bound,
+                    $sformatf("zone read in full-rate line %0d took %0d hclk cycles, %0d when idle", line, cycles,
+                              zone_read_cycles));
+              longest = cycles > longest ? cycles : longest;
+              streaming_reads++;
+            end
+          end
+        end
+      end
+    join
     drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    $display("zones: %0d zone reads in full-rate lines and 32 in pauses took at most %0d hclk cycles, %0d when idle",
+             streaming_reads, longest, zone_read_cycles);
+    check(streaming_reads > 10, $sformatf("only %0d zone reads while pixels arrived in every cycle", streaming_reads));
+    line_gap = 8;
+    stall_per_256 = 8;
     group_end();
 
     group_begin("zones: coefficient read-back");
@@ -1208,21 +1454,79 @@ module reindeer_det_tb;
           $sformatf("zone 31 tap 0 reads %h after a zone reset, model %h", value, zone_words[31 * 10][31:0]));
     group_end();
 
-    group_begin("zones: case coverage");
-    check(resets > 0, "no zone reset inside a frame");
-    first_column = 1'b0;
-    last_column = 1'b0;
-    first_line = 1'b0;
-    last_line = 1'b0;
-    foreach (received[i]) begin
-      word = received[i];
-      first_column |= word[51:43] == 9'd2;
-      last_column |= word[51:43] == 9'd509;
-      first_line |= word[63:52] == 12'd2;
-      last_line |= int'(word[63:52]) == frame_height(int'(word[7:0])) - 3;
+    // no pixel arrives from here on, so every coefficient keeps the value of zones.hex
+    group_begin("zones: ZONE_READ written again while busy, ZONE_SEL written while it waits");
+    measure_command(CtrlZoneRead, ZoneReadMask, zone_read_cycles);
+    bus_read(RegZoneData, value);
+    seed = 0;
+    bursts = 0;
+    for (int repeats = 0; repeats < 4; repeats++)
+      for (int order = 0; order < (repeats > 0 ? 2 : 1); order++)
+        for (int offset = 2; offset + repeats + 1 <= zone_read_cycles - 3; offset++) begin
+          pick_zone_word(seed++, value, zone_a, tap_a);
+          value_a = zone_words[zone_a * 10 + tap_a][31:0];
+          do
+            pick_zone_word(seed++, value_a, zone_b, tap_b);
+          while (zone_words[zone_b * 10 + tap_b][31:0] == value);
+          value_b = zone_words[zone_b * 10 + tap_b][31:0];
+          bus_write(RegZoneSel, {20'h0, 4'(tap_a), 3'h0, 5'(zone_a)});
+          busy = 1'b1;
+          bus_acquire();
+          command_cycle(CtrlZoneRead);
+          repeat (offset - 1) status_cycle();
+          if (order == 0)
+            bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneSel, 3'd2, {20'h0, 4'(tap_b), 3'h0, 5'(zone_b)});
+          for (int r = 0; r < repeats; r++) begin
+            command_cycle(CtrlZoneRead);
+            if (r == 0 && order == 1)
+              busy = (read_data & ZoneReadMask) !== 32'h0;
+          end
+          if (order == 1)
+            bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneSel, 3'd2, {20'h0, 4'(tap_b), 3'h0, 5'(zone_b)});
+          watch_register(RegZoneData, 3 * zone_read_cycles + 10, value);
+          status_cycle();
+          bus_idle();
+          bus_release();
+          check(busy, $sformatf("ZONE_READ_BUSY was clear %0d cycles after ZONE_READ", offset));
+          if (repeats == 0)
+            check(watched.size() == 1 && watched[0] === value_a,
+                  $sformatf("read of %h with ZONE_SEL written at cycle %0d gave ZONE_DATA%s", value_a, offset,
+                            watched_text()));
+          else
+            check(watched.size() == 2 && watched[0] === value_a && watched[1] === value_b,
+                  $sformatf("read of %h, %0d more and ZONE_SEL %s them at cycle %0d gave ZONE_DATA%s, not %h %h",
+                            value_a, repeats, order == 0 ? "before" : "after", offset, watched_text(), value_a,
+                            value_b));
+          check((read_data & ZoneReadMask) === 32'h0,
+                $sformatf("ZONE_READ_BUSY still set after the repeated zone read (STATUS %h)", read_data));
+          if (watched.size() > 0)
+            value = watched[watched.size() - 1];
+          bursts++;
+        end
+    $display("zones: %0d zone read bursts, up to 3 repeated writes from cycle 2 to %0d of a %0d-cycle handshake",
+             bursts, zone_read_cycles - 4, zone_read_cycles);
+    group_end();
+
+    // commands written in the first cycles after hresetn wait, and this one takes either ZONE_SEL
+    group_begin("zones: ZONE_SEL written while a zone read waits after hresetn");
+    value_a = zone_words[0][31:0];
+    for (int gap = 0; gap < 3; gap++) begin
+      pick_zone_word(seed++, value_a, zone_b, tap_b);
+      value_b = zone_words[zone_b * 10 + tap_b][31:0];
+      fabric_reset_assert();
+      command_cycle(CtrlZoneRead);
+      repeat (gap) bus_idle();
+      bus_cycle(1'b1, TransNonseq, 1'b1, 1'b1, RegZoneSel, 3'd2, {20'h0, 4'(tap_b), 3'h0, 5'(zone_b)});
+      watch_register(RegZoneData, 3 * zone_read_cycles + 10, 32'h0);
+      status_cycle();
+      bus_idle();
+      bus_release();
+      check(watched.size() == 1 && (watched[0] === value_a || watched[0] === value_b),
+            $sformatf("ZONE_READ right after hresetn and ZONE_SEL %0d cycles later gave ZONE_DATA%s, not %h or %h",
+                      gap + 1, watched_text(), value_a, value_b));
+      check((read_data & ZoneReadMask) === 32'h0,
+            $sformatf("ZONE_READ_BUSY still set after the zone read (STATUS %h)", read_data));
     end
-    check(first_column && last_column, "no event at column 2 or at column 509");
-    check(first_line && last_line, "no event in line 2 or in line H-3");
     group_end();
   endtask
 
@@ -1233,6 +1537,9 @@ module reindeer_det_tb;
     logic [2:0] size;
     int offset;
     int apply_cycles;
+    int snapshot_cycles;
+    int bursts;
+    bit busy;
     logic [31:0] sig_b;
     logic [32:0] set_c [0:0];
 
@@ -1466,6 +1773,60 @@ module reindeer_det_tb;
     end
     run_first_frame(1'b1);
     group_end();
+
+    group_begin("registers: SNAPSHOT written again while busy");
+    measure_command(CtrlSnapshot, SnapshotMask, snapshot_cycles);
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    expected.delete();
+    expect_case_events();
+    frames_since_reset = 0;
+    bursts = 0;
+    fork
+      run_frames(0, flush_frame);
+      begin
+        // frame 1 has THRESH 0, so from its line 4 on an event leaves in nearly every cycle
+        wait (active_frame == 1 && active_line == 4 && active_column >= 64);
+        bus_write(RegCtrl, command(CtrlSnapshot));
+        wait_status_clear(SnapshotMask, "snapshot");
+        bus_read(RegEventCount, value);
+        for (int repeats = 0; repeats < 4; repeats++)
+          for (int offset = 2; offset + repeats <= snapshot_cycles - 3; offset++) begin
+            busy = 1'b1;
+            bus_acquire();
+            command_cycle(CtrlSnapshot);
+            repeat (offset - 1) status_cycle();
+            for (int r = 0; r < repeats; r++) begin
+              command_cycle(CtrlSnapshot);
+              if (r == 0)
+                busy = (read_data & SnapshotMask) !== 32'h0;
+            end
+            watch_register(RegEventCount, 3 * snapshot_cycles + 10, value);
+            status_cycle();
+            bus_idle();
+            bus_release();
+            check(busy, $sformatf("SNAPSHOT_BUSY was clear %0d cycles after SNAPSHOT", offset));
+            check(watched.size() == (repeats > 0 ? 2 : 1),
+                  $sformatf("SNAPSHOT and %0d more writes from cycle %0d on gave EVENT_COUNT%s", repeats, offset,
+                            watched_text()));
+            foreach (watched[i]) begin
+              check(watched[i] > value && watched[i] <= 32'(transfers_since_reset),
+                    $sformatf("EVENT_COUNT went from %0d to %0d with %0d events transferred", value, watched[i],
+                              transfers_since_reset));
+              value = watched[i];
+            end
+            check((read_data & SnapshotMask) === 32'h0,
+                  $sformatf("SNAPSHOT_BUSY still set after the repeated snapshot (STATUS %h)", read_data));
+            check(active_frame == 1, "the events of frame 1 ended before the repeated snapshots did");
+            bursts++;
+          end
+        $display("registers: %0d snapshot bursts, up to 3 repeated writes from cycle 2 to %0d of a %0d-cycle handshake",
+                 bursts, snapshot_cycles - 3, snapshot_cycles);
+      end
+    join
+    drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
   endtask
 
   // a non-zero coefficient of the case's coefficient store that differs from the one given
@@ -1480,6 +1841,30 @@ module reindeer_det_tb;
     end
     fail($sformatf("case %s leaves no coefficient to read back", case_name));
     finish_bench();
+  endtask
+
+  // after hresetn the snapshot and zone data registers read 0 until a command of their own completes
+  task automatic check_cleared_by_fabric_reset(input string when);
+    logic [31:0] value;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        bus_acquire();
+        repeat (20) bus_idle();
+        bus_release();
+      end
+      for (int word = 11; word <= 14; word++) begin
+        bus_read(8'(word * 4), value);
+        check(value === 32'h0, $sformatf("%s reads %h %s", register_name(word), value, when));
+      end
+    end
+  endtask
+
+  task automatic check_counts_zero(input string when);
+    logic [31:0] value;
+    for (int word = 12; word <= 14; word++) begin
+      bus_read(8'(word * 4), value);
+      check(value === 32'h0, $sformatf("%s reads %h %s", register_name(word), value, when));
+    end
   endtask
 
   task automatic both_resets_with_access();
@@ -1499,10 +1884,32 @@ module reindeer_det_tb;
     join
   endtask
 
+  logic [63:0] reference [$];
+
+  function automatic bit events_match_case(input int first, input int last);
+    if (received.size() != last)
+      return 1'b0;
+    for (int i = first; i < last; i++)
+      if (received[i] !== case_event(i))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit events_match_reference(input int first);
+    if (received.size() != first + reference.size())
+      return 1'b0;
+    foreach (reference[i])
+      if (received[first + i] !== reference[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic test_resets();
     int apply_cycles;
     int snapshot_cycles;
     int zone_read_cycles;
+    int zone_reset_cycles;
+    int drops;
     int points;
     int cut_line;
     int zone;
@@ -1569,12 +1976,92 @@ module reindeer_det_tb;
       repeat (step) @(negedge pix_clk);
       fabric_reset_pulse(1'b0);
       wait_status_clear(AllBusyMask, "zone read");
-      bus_read(RegZoneData, value);
-      check(value === 32'h0 || value === model_value,
-            $sformatf("ZONE_DATA reads %h after hresetn %0d cycles into a read of %h", value, step, model_value));
+      check_cleared_by_fabric_reset($sformatf("after hresetn %0d cycles into a zone read", step));
       read_zone(zone, tap, value);
       check(value === model_value, $sformatf("zone %0d tap %0d reads %h, model %h", zone, tap, value, model_value));
+      check_counts_zero("after a zone read that followed hresetn");
     end
+    group_end();
+
+    group_begin("resets: pixel reset during a zone reset");
+    measure_command(4, ZoneResetMask, zone_reset_cycles);
+    points = int'(real'(zone_reset_cycles) * HclkPeriod / pix_period) + 4;
+    $display("resets: the zone reset handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
+             zone_reset_cycles, points);
+    for (int step = 0; step < points; step++) begin
+      bus_write(RegZoneCtrl, 32'h1);
+      repeat (step) @(negedge pix_clk);
+      pixel_reset_pulse();
+      wait_status_clear(AllBusyMask, "zone reset and post-reset apply");
+      bus_write(RegZoneCtrl, 32'h1);
+      wait_status_clear(ZoneResetMask, "zone reset after a pixel reset");
+    end
+    monitor_mode = MonitorStrict;
+    apply_frame_set(0);
+    expected.delete();
+    expect_first_frame(0);
+    frames_since_reset = 0;
+    pixel_wait(blanking);
+    drive_frame(0);
+    pixel_wait(blanking);
+    drive_frame(flush_frame);
+    frames_since_reset += 2;
+    drain_events();
+    group_end();
+
+    // frame 1 is scored either with the zone reset, as the model has it, or as in a reference pass without it
+    // (the start moves by two pix_clk cycles, which still hits every hclk cycle)
+    group_begin("resets: fabric reset during a zone reset");
+    kept = 0;
+    taken = 0;
+    monitor_mode = MonitorCollect;
+    for (int step = -2; step < points; step += 2) begin
+      pixel_reset_pulse();
+      wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+      apply_frame_set(0);
+      received.delete();
+      pixel_wait(blanking);
+      drive_frame(0);
+      apply_frame_set(1);
+      if (step >= 0) begin
+        bus_write(RegZoneCtrl, 32'h1);
+        repeat (step) @(negedge pix_clk);
+        fabric_reset_pulse(1'b0);
+        wait_status_clear(AllBusyMask, "zone reset");
+      end
+      pixel_wait(blanking);
+      drive_frame(1);
+      pixel_wait(blanking);
+      drive_frame(flush_frame);
+      pixel_wait(400);
+      if (received.size() < first_frame_events) begin
+        fail($sformatf("%0d events arrived in frames 0 and 1, frame 0 alone has %0d", received.size(),
+                       first_frame_events));
+        continue;
+      end
+      for (int i = 0; i < first_frame_events; i++)
+        check(received[i] === case_event(i), $sformatf("frame 0 event %s, model %s", event_text(received[i]),
+                                                       event_text(case_event(i))));
+      if (step < 0) begin
+        reference.delete();
+        for (int i = first_frame_events; i < received.size(); i++)
+          reference.push_back(received[i]);
+        check(!events_match_case(first_frame_events, event_total),
+              "frame 1 without the zone reset gives the model's events, so the outcomes cannot be told apart");
+      end else if (events_match_case(first_frame_events, event_total)) begin
+        taken++;
+      end else if (events_match_reference(first_frame_events)) begin
+        kept++;
+      end else begin
+        fail($sformatf("hresetn %0d cycles into a zone reset gave frame 1 %0d events, the model %0d, the reference %0d",
+                       step, received.size() - first_frame_events, event_total - first_frame_events,
+                       reference.size()));
+      end
+    end
+    $display("resets: hresetn at %0d start cycles left the zones as they were %0d times and reset them %0d times",
+             (points + 1) / 2, kept, taken);
+    check(kept > 0 && taken > 0, "the sweep did not show both outcomes");
+    monitor_mode = MonitorStrict;
     group_end();
 
     load_case(RepeatCase);
@@ -1728,7 +2215,21 @@ module reindeer_det_tb;
     end
     group_end();
 
+    // evt_ready is held low through one frame first, so that every count is non-zero before each cut
     group_begin("resets: fabric reset during a snapshot");
+    apply_frame_set(0);
+    @(negedge pix_clk);
+    evt_ready = 1'b0;
+    monitor_mode = MonitorStrict;
+    expected.delete();
+    for (int i = 0; i < QueueDepth; i++)
+      expected.push_back({event_words[i + 1][63:8], 8'(frames_since_reset)});
+    run_first_frame(1'b0);
+    @(negedge pix_clk);
+    evt_ready = 1'b1;
+    drain_events();
+    drops = first_frame_events - QueueDepth;
+    check_snapshot(transfers_since_reset, drops, frames_since_reset);
     for (int step = 0; step < points; step++) begin
       pixel_wait(blanking);
       drive_short_frame(1);
@@ -1737,15 +2238,10 @@ module reindeer_det_tb;
       repeat (step) @(negedge pix_clk);
       fabric_reset_pulse(1'b0);
       wait_status_clear(AllBusyMask, "snapshot");
-      bus_read(RegEventCount, counts[0]);
-      bus_read(RegDropCount, counts[1]);
-      bus_read(RegFrameCount, counts[2]);
-      check((counts[0] === 32'h0 && counts[1] === 32'h0 && counts[2] === 32'h0)
-            || (counts[0] === 32'(transfers_since_reset) && counts[1] === 32'h0
-                && counts[2] === 32'(frames_since_reset)),
-            $sformatf("snapshot cut by hresetn after %0d cycles gives %0d, %0d, %0d", step, counts[0], counts[1],
-                      counts[2]));
-      check_snapshot(transfers_since_reset, 0, frames_since_reset);
+      check_cleared_by_fabric_reset($sformatf("after hresetn %0d cycles into a snapshot", step));
+      check_snapshot(transfers_since_reset, drops, frames_since_reset);
+      bus_read(RegZoneData, value);
+      check(value === 32'h0, $sformatf("ZONE_DATA reads %h after a snapshot that followed hresetn", value));
     end
     group_end();
 
@@ -1862,7 +2358,7 @@ module reindeer_det_tb;
     case (test_name)
       "workload": watchdog_us = 2000.0;
       "adaptation": watchdog_us = 500.0;
-      "resets": watchdog_us = 12000.0;
+      "resets": watchdog_us = 15000.0;
       "registers": watchdog_us = 4000.0;
       "perframe": watchdog_us = 2000.0;
       "applytiming": watchdog_us = 2000.0;
