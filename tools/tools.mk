@@ -30,11 +30,24 @@ $(SYNTH) tools/synth.tcl build/synth $(RTL) > build/synth/synth.log 2>&1 || { ta
 @sed -n '2,7p' build/synth/results.txt
 endef
 
-# router, one script of flow/ per stage, with the stage's own variable
+# router, one script of flow/ per stage, with the stage's own variable, on eight pinned cores
+ROUTER_CPUS ?= 0-7
+
 define run_router
 @mkdir -p build/pnr
-$(3) $(ROUTER) -no_init -no_splash -threads 8 -exit flow/$(1).tcl > build/pnr/$(2).log 2>&1 \
+$(3) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 8 -exit flow/$(1).tcl > build/pnr/$(2).log 2>&1 \
     || { tail -30 build/pnr/$(2).log; exit 1; }
+endef
+
+# the router's tree builder spends skew on setup slack unless -max_skew bounds it
+export CTS_ARGS := -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+
+# clock skew and insertion delay of the routed design, in the router's Tcl
+define run_clock_report
+taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+    > build/pnr/clock_report.log 2>&1; \
+    status=$$?; sed -n '/^Clock arrivals/,$$p' build/pnr/clock_report.log; \
+    [ $$status -eq 0 ] || tail -3 build/pnr/clock_report.log; exit $$status
 endef
 
 # floorplan and scan check of the placed design, in the router's Tcl
