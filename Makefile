@@ -18,6 +18,7 @@ PLACED_NETLIST := build/pnr/6_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all synth floorplan place early floorplan-check bench equiv check ci clean tool-versions FORCE
+.PHONY: place-report picture cts route gds views clock-report signoff
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates
@@ -82,6 +83,81 @@ $(PLACED_DEF): build/pnr/6_place.sha256
 	$(call run_router,place,6_place,PLACE_STEP=final)
 
 $(PLACED_NETLIST): $(PLACED_DEF)
+
+place-report: $(PLACED_DEF)
+	$(call run_router,place_report,6_report)
+
+picture: $(PLACED_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	    > build/pnr/picture.log 2>&1 || { tail -20 build/pnr/picture.log; exit 1; }
+
+# clock trees, routing and the final database, each from the database of the one before
+ROUTED_DEF := build/pnr/final.def
+ROUTED_NETLIST := build/pnr/final.v
+GDS := build/pnr/final.gds
+
+cts: build/pnr/7_cts.odb
+
+build/pnr/7_cts.sha256: $(PLACED_DEF) FORCE
+	$(call content_stamp,build/pnr/6_place.odb $(LAYOUT_COMMON) tools/tools.mk flow/cts.tcl)
+
+build/pnr/7_cts.odb: build/pnr/7_cts.sha256
+	$(call run_router,cts,7_cts)
+
+build/pnr/8_grt.sha256: build/pnr/7_cts.odb FORCE
+	$(call content_stamp,build/pnr/7_cts.odb $(LAYOUT_COMMON) flow/route.tcl)
+
+build/pnr/8_grt.odb: build/pnr/8_grt.sha256
+	$(call run_router,route,8_grt,ROUTE_STEP=global)
+
+build/pnr/9_route.sha256: build/pnr/8_grt.odb FORCE
+	$(call content_stamp,build/pnr/8_grt.odb $(LAYOUT_COMMON) flow/route.tcl)
+
+build/pnr/9_route.odb: build/pnr/9_route.sha256
+	$(call run_router,route,9_route,ROUTE_STEP=detailed)
+
+route: $(ROUTED_DEF)
+
+build/pnr/10_final.sha256: build/pnr/9_route.odb FORCE
+	$(call content_stamp,build/pnr/9_route.odb $(LAYOUT_COMMON) flow/finish.tcl)
+
+$(ROUTED_DEF): build/pnr/10_final.sha256
+	$(call run_router,finish,10_final)
+
+$(ROUTED_NETLIST): $(ROUTED_DEF)
+
+# GDS streamed from the routed DEF with the kit's cell layouts
+gds: $(GDS)
+
+$(GDS): $(ROUTED_DEF) flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ > build/pnr/stream.log 2>&1 \
+	    || { tail -20 build/pnr/stream.log; exit 1; }
+	@tail -n 1 build/pnr/stream.log
+
+# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and SDC
+VIEWS := build/pnr/views
+
+views: $(addprefix $(VIEWS)/$(TOP),.gds .v .sdc .lef _slow.spef _fast.spef _slow.lib _fast.lib)
+
+$(VIEWS)/$(TOP).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP).%: $(ROUTED_DEF)
+	@mkdir -p $(@D)
+	cp build/pnr/final.$* $@
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
+
+$(VIEWS)/$(TOP)_%.spef: $(ROUTED_DEF) flow/spef.tcl
+	VIEW_CORNER=$* QT_QPA_PLATFORM=offscreen taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash -threads 8 \
+	    -exit flow/spef.tcl > build/pnr/11_spef_$*.log 2>&1 || { tail -20 build/pnr/11_spef_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef flow/views.tcl
+	$(call run_router,views,11_views_$*,VIEW_CORNER=$*)
+
+clock-report: $(ROUTED_DEF)
+	$(run_clock_report)
 
 # checks of the placed design
 early: $(PLACED_DEF)
@@ -148,11 +224,25 @@ sim-faults: $(GATE_NETLIST)
 	expect_failure no_reset four-state "evt_valid unknown" || status=1; \
 	exit $$status
 
-# sign-off checks that need no layout
+# sign-off checks that need no layout, mutants included since the testbench passes
 check:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-check
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-check
 
 CI_STEPS := check synth floorplan place early floorplan-check equiv
+
+# the whole sign-off of the routed layout, then the project's own checks of it
+SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state
+
+signoff: $(GDS) views
+	@failed=0; \
+	nice signoff run $(CONFIG) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if ! $(MAKE) --no-print-directory $$step CHECK_DEF=$(ROUTED_DEF) GATE_NETLIST=$(ROUTED_NETLIST); then \
+	        failed=$$((failed + 1)); echo "signoff: $$step failed"; \
+	    fi; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
 
 ci: tool-versions
 	@passed=0; failed=0; \

@@ -1,5 +1,7 @@
 include = "signoff/reindeer_det.limits.toml"
 design = "design.json"
+# the routed die holds about 120,000 cells with the fillers, and the decks take time by core area
+patience = 2
 
 [files]
 synth = "build/synth/reindeer_det.v"
