@@ -224,9 +224,9 @@ sim-faults: $(GATE_NETLIST)
 	expect_failure no_reset four-state "evt_valid unknown" || status=1; \
 	exit $$status
 
-# sign-off checks that need no layout, mutants included since the testbench passes
+# sign-off checks that need no layout: mutants since the testbench passed, coverage since the RTL freeze
 check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-check
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-check
 
 CI_STEPS := check synth floorplan place early floorplan-check equiv
 

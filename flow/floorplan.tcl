@@ -38,10 +38,16 @@ set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, 54%% at 1.5:1 gives %d sites by %d rows" \
+    $cell_area $macro_area $sites $rows]
+
+# the outline was frozen with the RTL at the size that the rule above gave the frozen netlist, so later
+# netlists are placed in the same core whatever their area
+set sites 4040
+set rows 342
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: frozen core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # margins of whole sites and whole rows keep the cells on the track grid

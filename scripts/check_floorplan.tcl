@@ -7,6 +7,8 @@ if {[info exists ::env(CHECK_DEF)]} {
 
 # targets
 set target_utilization 54.0
+set frozen_core {1939.20 1292.76}
+set frozen_die {1959.36 1315.44}
 set utilization_tolerance 1.0
 set target_aspect 1.5
 set halo 20.0
@@ -106,6 +108,15 @@ proc check_design {} {
     set aspect [expr {$core_width / $core_height}]
     result outline [expr {abs($aspect - $::target_aspect) <= 0.01}] \
         [format "core %.2f x %.2f um, %.3f:1 against %.1f:1" $core_width $core_height $aspect $::target_aspect]
+    set die_width [microns [expr {[lindex $die 2] - [lindex $die 0]}]]
+    set die_height [microns [expr {[lindex $die 3] - [lindex $die 1]}]]
+    lassign $::frozen_core frozen_width frozen_height
+    lassign $::frozen_die frozen_die_width frozen_die_height
+    result frozen [expr {abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005
+            && abs($die_width - $frozen_die_width) < 0.005 && abs($die_height - $frozen_die_height) < 0.005}] \
+        [format "core %.2f x %.2f um in a die of %.2f x %.2f um, against the frozen %.2f x %.2f in %.2f x %.2f" \
+            $core_width $core_height $die_width $die_height $frozen_width $frozen_height \
+            $frozen_die_width $frozen_die_height]
     set netlist_area 0.0
     set placed_area 0.0
     foreach inst [$block getInsts] {

@@ -90,3 +90,19 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [power]
 workload = "test=workload"
+
+# the outline frozen with the RTL: 54% starting utilization at 1.5:1 for the frozen netlist
+[[goal]]
+figure = "die_width_um"
+min = 1959.35
+max = 1959.37
+
+[[goal]]
+figure = "die_height_um"
+min = 1315.43
+max = 1315.45
+
+[[goal]]
+figure = "die_area_um2"
+min = 2577420
+max = 2577421
