@@ -116,13 +116,14 @@ The results of those runs are kept in the run records.
        can take the nets of its western half.
      - ``floorplan check`` (pin sides, orientations, halos), ``global route``
        (overflow at the ends of the CF channel)
-     - covered: floorplan check. Global route open: covered at routing
+     - closed: the floorplan check passes (run 003), and the global route of
+       the routed layout has no overflow at the CF channel ends (run 004)
    * - R9
      - The pixel input budget of 5.4 ns is 64.8% of 8.333 ns, not 65%.
      - low
      - The budget is 5.417 ns in the limits and in the constraints.
      - sign-off item ``sdc``
-     - open: covered at sign-off
+     - closed: the whole sign-off passes ``sdc`` in both modes (run 005)
    * - R10
      - The unit estimates summed to 28,400 cells against 31,000, and the seven
        SRAMs have eleven clock pins and eleven enables, which the plan did not
@@ -131,8 +132,11 @@ The results of those runs are kept in the run records.
      - The unit table sums to 31,000, and the clock plan counts the eleven
        SRAM clock pins.
      - ``trial synthesis cell count``, ``clock tree sink report``
-     - covered: trial synthesis cell count (30,638 at TAPS 8). Clock tree
-       sink report open: covered at routing
+     - closed: 30,638 logic cells at TAPS 8 (run 001). The clock report of
+       the routed layout counts 4,577 pix_clk registers, 49 clock gates and
+       the eleven SRAM clock pins against the plan's 4,500, 40 and 11, and 941
+       hclk registers against 700, the difference being the pending set of S1
+       (run 004)
    * - R11
      - Six 8-bit signature coefficients do not fit one 32-bit register.
      - low
