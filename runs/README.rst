@@ -45,3 +45,21 @@ synthesis use ideal clocks, so hold is not judged there.
      - not run
      - not run
      - core 2,506,920; cells 637,555
+   * - `004 <004-clock-tree-and-routing.rst>`_
+     - fbb1bfa
+     - routed, GDS
+     - +1.13 (router)
+     - 0.000
+     - +0.07 (router)
+     - none
+     - 0 router markers
+     - cells 663,473
+   * - `005 <005-whole-signoff.rst>`_
+     - 4a728bf
+     - whole sign-off, SIGNOFF PASS
+     - +1.063
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 663,473
