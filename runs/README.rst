@@ -63,3 +63,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 663,473
+   * - `006 <006-own-checks.rst>`_
+     - 9436e2c to 7b6684a
+     - own checks on bad inputs
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
