@@ -6,9 +6,9 @@ import time
 from dataclasses import replace
 from pathlib import Path
 
-from reindeer_model import (ADAPTATION_DISTANCE, FAULTS, MAX_TAPS, PIXEL_MAX, WIDTH, ZONE_COUNT,
-                            ZONE_WIDTH, CheckFailure, Frame, FrameConfig, ReindeerModel, SelfChecks,
-                            check_square_root_sweep, queue_occupancy)
+from reindeer_model import (ADAPTATION_DISTANCE, COEFFICIENT_MAX, COEFFICIENT_MIN, FAULTS, MAX_TAPS,
+                            PIXEL_MAX, WIDTH, ZONE_COUNT, ZONE_WIDTH, CheckFailure, Frame, FrameConfig,
+                            ReindeerModel, SelfChecks, check_square_root_sweep, queue_occupancy)
 
 ONE = 1 << 16
 FLUSH_HEIGHT = 2
@@ -17,6 +17,10 @@ ADAPTATION_COLUMN = 100
 ADAPTATION_LINE = 2
 ADAPTATION_LEVEL = 1000
 ADAPTATION_STEP = 60
+SATURATION_HEIGHT = 21
+SATURATION_BRIGHT = 3000
+SATURATION_DARK = 800
+SATURATION_NOISE = 120
 
 PIT = (-12, 3, -1, 1, 0, 0)
 BUMP = (12, 4, 0, -3, -1, 0)
@@ -228,6 +232,22 @@ def zones_case(rng):
     return frames
 
 
+def stripes(rng, height, bright, dark, noise):
+    return [[(dark if y % 2 else bright) + rng.gauss(0, noise) for _ in range(WIDTH)]
+            for y in range(height)]
+
+
+def saturation_case(rng):
+    # taps on lines of the pixel's own level start with a sum of about 0, those on the line above
+    # with a sum of about 1
+    zone_init = (COEFFICIENT_MAX, COEFFICIENT_MIN, COEFFICIENT_MAX, ONE, COEFFICIENT_MIN) + (0,) * (
+        MAX_TAPS - 5)
+    config = FrameConfig(detect_en=1, thresh=1, step=4, sig0=(1, 0, 0, 0, 0, 0),
+                         zone_init=zone_init)
+    image = stripes(rng, SATURATION_HEIGHT, SATURATION_BRIGHT, SATURATION_DARK, SATURATION_NOISE)
+    return [Frame(quantize(image), config), flush(config)]
+
+
 CASES = {
     "workload": workload_case,
     "adaptation": adaptation_case,
@@ -237,9 +257,11 @@ CASES = {
     "detector": detector_case,
     "backpressure": backpressure_case,
     "zones": zones_case,
+    "saturation": saturation_case,
 }
 SEEDS = {"workload": 1000, "adaptation": 1001, "perframe": 1002, "detector": 1003,
-         "backpressure": 1004, "zones": 1005, "registers": 1006, "applytiming": 1007}
+         "backpressure": 1004, "zones": 1005, "registers": 1006, "applytiming": 1007,
+         "saturation": 1008}
 
 
 # case checks
@@ -354,6 +376,19 @@ def check_zones(model, frames, zones):
             raise CheckFailure(f"zones: frame 1 with {label} gives the same events")
 
 
+def check_saturation(model, frames, zones):
+    upper, lower = model.clamps["upper"], model.clamps["lower"]
+    if not upper or not lower:
+        raise CheckFailure(f"saturation: the coefficients clamp {upper} times at the upper bound and "
+                           f"{lower} times at the lower one, and both must clamp")
+    wrapped = ReindeerModel(model.taps, "clamp")
+    wrapped.run(frames)
+    if wrapped.events == model.events:
+        raise CheckFailure("saturation: coefficients that wrap instead of clamping give the same events")
+    if not any(value in (COEFFICIENT_MIN, COEFFICIENT_MAX) for zone in zones for value in zone):
+        raise CheckFailure("saturation: no zone stores a coefficient at a bound")
+
+
 CASE_CHECKS = {
     "workload": check_workload,
     "adaptation": check_adaptation,
@@ -361,6 +396,7 @@ CASE_CHECKS = {
     "registers": check_registers,
     "applytiming": check_applytiming,
     "zones": check_zones,
+    "saturation": check_saturation,
 }
 
 
@@ -422,7 +458,7 @@ def rate_note(name, cycles):
     return f"Pixel rate: {rate} keeps the queue from dropping."
 
 
-def case_notes(name):
+def case_notes(name, model, zones):
     if name == "adaptation":
         column, line, distance = ADAPTATION_COLUMN, ADAPTATION_LINE, ADAPTATION_DISTANCE
         zone_end = column - column % ZONE_WIDTH + ZONE_WIDTH - 1
@@ -460,6 +496,25 @@ def case_notes(name):
                  "zones.hex holds the coefficient store after the flush frame, ten words per zone "
                  "in zone order, with taps from TAPS on reading 0."]
         return notes, {}
+
+    if name == "saturation":
+        stored = sum(zone[0] == COEFFICIENT_MAX for zone in zones)
+        notes = [f"Lines alternate between the levels {SATURATION_BRIGHT} and {SATURATION_DARK} with "
+                 f"noise. ZONE_INIT puts tap 0 at the upper bound ({COEFFICIENT_MAX}) and tap 1 at "
+                 f"the lower bound ({COEFFICIENT_MIN}), and sets taps 2 to 4 so that the taps on lines "
+                 f"of the pixel's own level sum to about 0 and those on the line above to about 1. "
+                 f"Every bright line is then predicted too low and every dark line too high. With "
+                 f"STEP 4 the predictor does not settle within the frame, and the updates push tap 0 "
+                 f"against its bound on the bright lines and tap 1 against its bound on the dark "
+                 f"lines.",
+                 f"The model clamps {model.clamps['upper']} coefficient updates at the upper bound "
+                 f"and {model.clamps['lower']} at the lower bound. Signature 0 weighs the centre "
+                 f"alone and THRESH is 1, so nearly every centre raises one event whose score is its "
+                 f"residual.",
+                 f"zones.hex holds the coefficient store after the flush frame, ten words per zone "
+                 f"in zone order, with taps from TAPS on reading 0. The last line of frame 0 is "
+                 f"bright, so tap 0 of {stored} zones is stored at the upper bound."]
+        return notes, {}
     return [], {}
 
 
@@ -474,7 +529,7 @@ def make_case(name, taps, fault, out, write):
         CASE_CHECKS[name](model, frames, zones)
 
     cycles, peak = pace(model.events)
-    notes, extra = case_notes(name)
+    notes, extra = case_notes(name, model, zones)
     notes.insert(0, rate_note(name, cycles))
     if write:
         write_case(out / name, frames, model, zones, notes, extra)
@@ -530,6 +585,9 @@ def main():
         print(f"{name}: {len(frames)} frames, {pixels} pixels, {len(model.events)} events, "
               f"no drop at {paced}, {time.monotonic() - began:.1f} s")
         print(f"  checks passed: {checks}")
+        if model.clamps:
+            print(f"  coefficient clamps: {model.clamps['upper']} at the upper bound, "
+                  f"{model.clamps['lower']} at the lower bound")
 
     if failed:
         return 1

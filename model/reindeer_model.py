@@ -30,7 +30,7 @@ ENERGY_BITS = 23
 ROOT_BITS = 12
 QUEUE_DEPTH = 8
 
-FAULTS = ("cs-mask", "root", "saturation")
+FAULTS = ("cs-mask", "root", "saturation", "clamp")
 
 
 def clamp(value, low, high):
@@ -205,6 +205,7 @@ class ReindeerModel:
         self.pixel_count = 0
         self.frame_count = 0
         self.events = []
+        self.clamps = Counter()
         self.windows = []
         self.residual_planes = []
 
@@ -275,9 +276,19 @@ class ReindeerModel:
         coefficients = self.coefficients[zone]
         if delta:
             for i, change in enumerate(delta):
-                coefficients[i] = clamp(coefficients[i] + change, COEFFICIENT_MIN, COEFFICIENT_MAX)
+                coefficients[i] = self.saturate(coefficients[i] + change)
         if write_back:
             self.store[zone] = list(coefficients)
+
+    def saturate(self, value):
+        # the clamp fault keeps the low 18 bits, as a coefficient bank without saturation would
+        if self.fault == "clamp":
+            return (value - COEFFICIENT_MIN) % (1 << 18) + COEFFICIENT_MIN
+        if value > COEFFICIENT_MAX:
+            self.clamps["upper"] += 1
+        elif value < COEFFICIENT_MIN:
+            self.clamps["lower"] += 1
+        return clamp(value, COEFFICIENT_MIN, COEFFICIENT_MAX)
 
     def update_column_sums(self, residuals, y):
         line = residuals[y]
