@@ -68,7 +68,8 @@
       "+test=detector",
       "+test=backpressure",
       "+test=zones",
-      "+test=postreset"
+      "+test=postreset",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

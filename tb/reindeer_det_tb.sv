@@ -13,6 +13,8 @@ module reindeer_det_tb;
   localparam int QueueDepth = 8;
   localparam int MaxErrors = 20;
   localparam int StatusPolls = 500;
+  localparam logic [31:0] CoefficientMax = 32'h0001_FFFF;
+  localparam logic [31:0] CoefficientMin = 32'hFFFE_0000;
 
   // frame 0 of this case is repeated wherever a run needs many short checked frames
   localparam string RepeatCase = "detector";
@@ -2258,6 +2260,71 @@ module reindeer_det_tb;
     group_end();
   endtask
 
+  function automatic bit at_bound(input logic [31:0] value);
+    return value === CoefficientMax || value === CoefficientMin;
+  endfunction
+
+  task automatic test_saturation();
+    logic [31:0] value;
+    logic [31:0] model_value;
+    bit starts_upper;
+    bit starts_lower;
+    int zone_list [0:3];
+    int case_bound_words;
+    int bound_words;
+    load_case("saturation");
+    starts_upper = 1'b0;
+    starts_lower = 1'b0;
+    for (int i = 8; i < 8 + design_taps; i++) begin
+      starts_upper |= 32'(frame_word(0, i)) == CoefficientMax;
+      starts_lower |= 32'(frame_word(0, i)) == CoefficientMin;
+    end
+    if (!starts_upper || !starts_lower) begin
+      fail("case saturation does not start a coefficient at each bound");
+      finish_bench();
+    end
+
+    stall_per_256 = 8;
+    line_gap = 8;
+    group_begin("saturation: events against the model");
+    monitor_mode = MonitorStrict;
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    group_end();
+    group_begin("saturation: counters");
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+
+    // no pixel arrives from here on, so the coefficient store keeps the contents of zones.hex
+    group_begin("saturation: coefficient read-back");
+    zone_list = '{0, 11, 22, 31};
+    case_bound_words = 0;
+    for (int i = 0; i < ZoneWords; i++)
+      if (i % 10 < design_taps && at_bound(zone_words[i][31:0])) begin
+        if (case_bound_words == 0)
+          zone_list[0] = i / 10;
+        case_bound_words++;
+      end
+    bound_words = 0;
+    foreach (zone_list[k])
+      for (int tap = 0; tap < design_taps; tap++) begin
+        read_zone(zone_list[k], tap, value);
+        model_value = zone_words[zone_list[k] * 10 + tap][31:0];
+        check(value === model_value,
+              $sformatf("zone %0d tap %0d reads %h, model %h", zone_list[k], tap, value, model_value));
+        if (at_bound(value))
+          bound_words++;
+      end
+    check(case_bound_words == 0 || bound_words > 0,
+          $sformatf("none of the zones read holds one of the %0d coefficients that zones.hex stores at a bound",
+                    case_bound_words));
+    $display("saturation: zones %0d, %0d, %0d and %0d read back, %0d coefficients at a bound (%0d in zones.hex)",
+             zone_list[0], zone_list[1], zone_list[2], zone_list[3], bound_words, case_bound_words);
+    group_end();
+  endtask
+
   task automatic test_postreset();
     bit saw_wait;
     bit saw_release;
@@ -2366,6 +2433,7 @@ module reindeer_det_tb;
       "backpressure": watchdog_us = 1000.0;
       "zones": watchdog_us = 1500.0;
       "postreset": watchdog_us = 6000.0;
+      "saturation": watchdog_us = 1000.0;
       default: ;
     endcase
 
@@ -2385,6 +2453,7 @@ module reindeer_det_tb;
       "backpressure": test_backpressure();
       "zones": test_zones();
       "postreset": test_postreset();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
