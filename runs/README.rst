@@ -72,3 +72,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - not judged
      - not judged
+   * - `007 <007-mutants.rst>`_
+     - a80aa54
+     - mutants and coverage, eleven runs
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
