@@ -124,9 +124,18 @@ height. There is no power ring. The chip connects the straps from TopMetal2,
 which the block leaves free, and must feed every strap at both ends or more
 often. The block's own static drop is limited to 3% per rail. It is estimated
 at about 11 mV with the straps fed at both ends, while a strap fed at one end
-only drops about 40 mV alone. The chip's drop adds to it. The straps cover
-about 6% of TopMetal1, so the layer needs fill to reach its minimum density.
-The SRAM array supply is joined to VDD inside.
+only drops about 40 mV alone. The chip's drop adds to it. The SRAM array
+supply is joined to VDD inside.
+
+Fill
+====
+
+The block carries filler cells in every free site but no metal or active
+fill, and its GDS and LEF block no fill. The chip's fill step must therefore
+fill the block's free area together with the rest of the die. Measured on the
+routed GDS without fill (run 008), Activ stands at 33% against a minimum of
+35%, Metal1 to Metal5 at 12% to 26% against 35%, TopMetal1 at 6% against 25%
+and TopMetal2 at 0%.
 
 Test
 ====

@@ -81,3 +81,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - not judged
      - not judged
+   * - `008 <008-density.rst>`_
+     - 4a728bf
+     - density rules on the routed GDS
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - density under the minimum on every metal
+     - not judged
