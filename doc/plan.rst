@@ -1130,7 +1130,9 @@ from Via1 to Via4).
 With every strap fed from TopMetal2 at both ends, the block's drop is about
 11 mV, within the limit. A strap fed at one end only exceeds the limit alone,
 so the chip must feed every strap at both ends or more often. The chip's own
-drop adds to this and is shared out at the chip level.
+drop adds to this and is shared out at the chip level. The whole sign-off of
+run 005 measured 82.7 mW on the workload and a static drop of 0.0755% (0.9
+mV), with every strap taken as fed along its whole length.
 
 Timing budgets
 ==============
