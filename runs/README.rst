@@ -90,3 +90,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - density under the minimum on every metal
      - not judged
+   * - `009 <009-strict-antenna.rst>`_
+     - 4a728bf
+     - stricter antenna deck on the routed GDS
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 antenna markers
+     - not judged
