@@ -99,3 +99,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - 0 antenna markers
      - not judged
+   * - `010 <010-signoff-eleven-runs.rst>`_
+     - 9209d56
+     - whole sign-off, SIGNOFF PASS
+     - +1.063
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 663,473
