@@ -34,9 +34,9 @@ endef
 ROUTER_CPUS ?= 0-7
 
 define run_router
-@mkdir -p build/pnr
-$(3) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 8 -exit flow/$(1).tcl > build/pnr/$(2).log 2>&1 \
-    || { tail -30 build/pnr/$(2).log; exit 1; }
+@mkdir -p $(PNR)
+$(3) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 8 -exit flow/$(1).tcl > $(PNR)/$(2).log 2>&1 \
+    || { tail -30 $(PNR)/$(2).log; exit 1; }
 endef
 
 # the router's tree builder spends skew on setup slack unless -max_skew bounds it
@@ -45,15 +45,15 @@ export CTS_ARGS := -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max
 # clock skew and insertion delay of the routed design, in the router's Tcl
 define run_clock_report
 taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
-    > build/pnr/clock_report.log 2>&1; \
-    status=$$?; sed -n '/^Clock arrivals/,$$p' build/pnr/clock_report.log; \
-    [ $$status -eq 0 ] || tail -3 build/pnr/clock_report.log; exit $$status
+    > $(PNR)/clock_report.log 2>&1; \
+    status=$$?; sed -n '/^Clock arrivals/,$$p' $(PNR)/clock_report.log; \
+    [ $$status -eq 0 ] || tail -3 $(PNR)/clock_report.log; exit $$status
 endef
 
 # floorplan and scan check of the placed design, in the router's Tcl
 define run_floorplan_check
-$(ROUTER) -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl > build/pnr/check_floorplan.log 2>&1; \
-    status=$$?; grep -E '^(pass|FAIL) ' build/pnr/check_floorplan.log || tail -20 build/pnr/check_floorplan.log; exit $$status
+$(ROUTER) -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl > $(PNR)/check_floorplan.log 2>&1; \
+    status=$$?; grep -E '^(pass|FAIL) ' $(PNR)/check_floorplan.log || tail -20 $(PNR)/check_floorplan.log; exit $$status
 endef
 
 # simulator, each bench run of design.json on the file list of the testbench
