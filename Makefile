@@ -10,11 +10,15 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 
 all: place
 
+# the layout's build folder; another folder keeps a trial apart from the main layout
+PNR ?= build/pnr
+export PNR_DIR := $(PNR)
+
 include tools/tools.mk
 
 SYNTH_NETLIST := build/synth/$(TOP).v
-PLACED_DEF := build/pnr/6_place.def
-PLACED_NETLIST := build/pnr/6_place.v
+PLACED_DEF := $(PNR)/6_place.def
+PLACED_NETLIST := $(PNR)/6_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all synth floorplan place early floorplan-check bench equiv check ci clean tool-versions FORCE
@@ -42,44 +46,44 @@ $(SYNTH_NETLIST): build/synth/inputs.sha256
 # layout stages, each from the database of the one before
 LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc constraints/crossings.sdc
 
-floorplan: build/pnr/3_pdn.odb
+floorplan: $(PNR)/3_pdn.odb
 
-build/pnr/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
+$(PNR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl)
 
-build/pnr/1_floorplan.odb: build/pnr/1_floorplan.sha256
+$(PNR)/1_floorplan.odb: $(PNR)/1_floorplan.sha256
 	$(call run_router,floorplan,1_floorplan)
 
-build/pnr/2_scan.sha256: build/pnr/1_floorplan.odb FORCE
-	$(call content_stamp,build/pnr/1_floorplan.odb $(LAYOUT_COMMON) flow/scan.tcl)
+$(PNR)/2_scan.sha256: $(PNR)/1_floorplan.odb FORCE
+	$(call content_stamp,$(PNR)/1_floorplan.odb $(LAYOUT_COMMON) flow/scan.tcl)
 
-build/pnr/2_scan.odb: build/pnr/2_scan.sha256
+$(PNR)/2_scan.odb: $(PNR)/2_scan.sha256
 	$(call run_router,scan,2_scan,SCAN_STEP=swap)
 
-build/pnr/3_pdn.sha256: build/pnr/2_scan.odb FORCE
-	$(call content_stamp,build/pnr/2_scan.odb $(LAYOUT_COMMON) flow/pdn.tcl)
+$(PNR)/3_pdn.sha256: $(PNR)/2_scan.odb FORCE
+	$(call content_stamp,$(PNR)/2_scan.odb $(LAYOUT_COMMON) flow/pdn.tcl)
 
-build/pnr/3_pdn.odb: build/pnr/3_pdn.sha256
+$(PNR)/3_pdn.odb: $(PNR)/3_pdn.sha256
 	$(call run_router,pdn,3_pdn)
 
 place: $(PLACED_DEF)
 
-build/pnr/4_global.sha256: build/pnr/3_pdn.odb FORCE
-	$(call content_stamp,build/pnr/3_pdn.odb $(LAYOUT_COMMON) flow/place.tcl)
+$(PNR)/4_global.sha256: $(PNR)/3_pdn.odb FORCE
+	$(call content_stamp,$(PNR)/3_pdn.odb $(LAYOUT_COMMON) flow/place.tcl)
 
-build/pnr/4_global.odb: build/pnr/4_global.sha256
+$(PNR)/4_global.odb: $(PNR)/4_global.sha256
 	$(call run_router,place,4_global,PLACE_STEP=global)
 
-build/pnr/5_stitch.sha256: build/pnr/4_global.odb FORCE
-	$(call content_stamp,build/pnr/4_global.odb $(LAYOUT_COMMON) flow/scan.tcl)
+$(PNR)/5_stitch.sha256: $(PNR)/4_global.odb FORCE
+	$(call content_stamp,$(PNR)/4_global.odb $(LAYOUT_COMMON) flow/scan.tcl)
 
-build/pnr/5_stitch.odb: build/pnr/5_stitch.sha256
+$(PNR)/5_stitch.odb: $(PNR)/5_stitch.sha256
 	$(call run_router,scan,5_stitch,SCAN_STEP=stitch)
 
-build/pnr/6_place.sha256: build/pnr/5_stitch.odb FORCE
-	$(call content_stamp,build/pnr/5_stitch.odb $(LAYOUT_COMMON) flow/place.tcl)
+$(PNR)/6_place.sha256: $(PNR)/5_stitch.odb FORCE
+	$(call content_stamp,$(PNR)/5_stitch.odb $(LAYOUT_COMMON) flow/place.tcl)
 
-$(PLACED_DEF): build/pnr/6_place.sha256
+$(PLACED_DEF): $(PNR)/6_place.sha256
 	$(call run_router,place,6_place,PLACE_STEP=final)
 
 $(PLACED_NETLIST): $(PLACED_DEF)
@@ -89,39 +93,39 @@ place-report: $(PLACED_DEF)
 
 picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
-	    > build/pnr/picture.log 2>&1 || { tail -20 build/pnr/picture.log; exit 1; }
+	    > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
 
 # clock trees, routing and the final database, each from the database of the one before
-ROUTED_DEF := build/pnr/final.def
-ROUTED_NETLIST := build/pnr/final.v
-GDS := build/pnr/final.gds
+ROUTED_DEF := $(PNR)/final.def
+ROUTED_NETLIST := $(PNR)/final.v
+GDS := $(PNR)/final.gds
 
-cts: build/pnr/7_cts.odb
+cts: $(PNR)/7_cts.odb
 
-build/pnr/7_cts.sha256: $(PLACED_DEF) FORCE
-	$(call content_stamp,build/pnr/6_place.odb $(LAYOUT_COMMON) tools/tools.mk flow/cts.tcl)
+$(PNR)/7_cts.sha256: $(PLACED_DEF) FORCE
+	$(call content_stamp,$(PNR)/6_place.odb $(LAYOUT_COMMON) tools/tools.mk flow/cts.tcl)
 
-build/pnr/7_cts.odb: build/pnr/7_cts.sha256
+$(PNR)/7_cts.odb: $(PNR)/7_cts.sha256
 	$(call run_router,cts,7_cts)
 
-build/pnr/8_grt.sha256: build/pnr/7_cts.odb FORCE
-	$(call content_stamp,build/pnr/7_cts.odb $(LAYOUT_COMMON) flow/route.tcl)
+$(PNR)/8_grt.sha256: $(PNR)/7_cts.odb FORCE
+	$(call content_stamp,$(PNR)/7_cts.odb $(LAYOUT_COMMON) flow/route.tcl)
 
-build/pnr/8_grt.odb: build/pnr/8_grt.sha256
+$(PNR)/8_grt.odb: $(PNR)/8_grt.sha256
 	$(call run_router,route,8_grt,ROUTE_STEP=global)
 
-build/pnr/9_route.sha256: build/pnr/8_grt.odb FORCE
-	$(call content_stamp,build/pnr/8_grt.odb $(LAYOUT_COMMON) flow/route.tcl)
+$(PNR)/9_route.sha256: $(PNR)/8_grt.odb FORCE
+	$(call content_stamp,$(PNR)/8_grt.odb $(LAYOUT_COMMON) flow/route.tcl)
 
-build/pnr/9_route.odb: build/pnr/9_route.sha256
+$(PNR)/9_route.odb: $(PNR)/9_route.sha256
 	$(call run_router,route,9_route,ROUTE_STEP=detailed)
 
 route: $(ROUTED_DEF)
 
-build/pnr/10_final.sha256: build/pnr/9_route.odb FORCE
-	$(call content_stamp,build/pnr/9_route.odb $(LAYOUT_COMMON) flow/finish.tcl)
+$(PNR)/10_final.sha256: $(PNR)/9_route.odb FORCE
+	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) flow/finish.tcl)
 
-$(ROUTED_DEF): build/pnr/10_final.sha256
+$(ROUTED_DEF): $(PNR)/10_final.sha256
 	$(call run_router,finish,10_final)
 
 $(ROUTED_NETLIST): $(ROUTED_DEF)
@@ -130,12 +134,12 @@ $(ROUTED_NETLIST): $(ROUTED_DEF)
 gds: $(GDS)
 
 $(GDS): $(ROUTED_DEF) flow/stream.py
-	klayout -zz -r flow/stream.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ > build/pnr/stream.log 2>&1 \
-	    || { tail -20 build/pnr/stream.log; exit 1; }
-	@tail -n 1 build/pnr/stream.log
+	klayout -zz -r flow/stream.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ > $(PNR)/stream.log 2>&1 \
+	    || { tail -20 $(PNR)/stream.log; exit 1; }
+	@tail -n 1 $(PNR)/stream.log
 
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and SDC
-VIEWS := build/pnr/views
+VIEWS := $(PNR)/views
 
 views: $(addprefix $(VIEWS)/$(TOP),.gds .v .sdc .lef _slow.spef _fast.spef _slow.lib _fast.lib)
 
@@ -145,13 +149,13 @@ $(VIEWS)/$(TOP).gds: $(GDS)
 
 $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP).%: $(ROUTED_DEF)
 	@mkdir -p $(@D)
-	cp build/pnr/final.$* $@
+	cp $(PNR)/final.$* $@
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 
 $(VIEWS)/$(TOP)_%.spef: $(ROUTED_DEF) flow/spef.tcl
 	VIEW_CORNER=$* QT_QPA_PLATFORM=offscreen taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash -threads 8 \
-	    -exit flow/spef.tcl > build/pnr/11_spef_$*.log 2>&1 || { tail -20 build/pnr/11_spef_$*.log; exit 1; }
+	    -exit flow/spef.tcl > $(PNR)/11_spef_$*.log 2>&1 || { tail -20 $(PNR)/11_spef_$*.log; exit 1; }
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef flow/views.tcl
 	$(call run_router,views,11_views_$*,VIEW_CORNER=$*)
@@ -254,4 +258,4 @@ ci: tool-versions
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/pnr build/eq build/bench build/signoff-check build/signoff-early build/dft
+	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-early build/dft

@@ -57,3 +57,9 @@ min = 0.96
 [[goal]]
 figure = "bench_adaptation_pixels"
 max = 5
+
+# the outline frozen with the RTL: 54% starting utilization at 1.5:1, a 1959.36 x 1315.44 um die
+[[goal]]
+figure = "die_area_um2"
+min = 2577420
+max = 2577421

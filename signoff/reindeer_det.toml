@@ -91,7 +91,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [power]
 workload = "test=workload"
 
-# the outline frozen with the RTL: 54% starting utilization at 1.5:1 for the frozen netlist
+# the outline frozen with the RTL: 54% starting utilization at 1.5:1 for the frozen netlist; the locked
+# limits bound its area, and these its sides
 [[goal]]
 figure = "die_width_um"
 min = 1959.35
@@ -101,8 +102,3 @@ max = 1959.37
 figure = "die_height_um"
 min = 1315.43
 max = 1315.45
-
-[[goal]]
-figure = "die_area_um2"
-min = 2577420
-max = 2577421
