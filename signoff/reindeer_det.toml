@@ -3,10 +3,14 @@ design = "design.json"
 # the routed die holds about 120,000 cells with the fillers, and the decks take time by core area
 patience = 2
 
+# a trial layout is judged with -D pnr=FOLDER
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/reindeer_det.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
 
 [[mode]]
 name = "func"
