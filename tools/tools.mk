@@ -132,3 +132,33 @@ for view in $(FOUR_STATE_VIEWS); do \
 done; \
 [ $$failed -eq 0 ]
 endef
+
+# test_mode runs of the RTL and of netlist $(1), one log a view in $(2), with probes on a netlist's flops
+define run_test_mode
+@mkdir -p $(2)
+@failed=0; \
+for view in $(TEST_MODE_VIEWS); do \
+    if [ $$view = rtl ]; then sources="$(RTL)"; \
+    elif [ -f "$(1)" ]; then sources="+define+TEST_MODE_NETLIST $(1)"; \
+    else echo "test-mode netlist: FAIL, no netlist $(1)"; failed=$$((failed + 1)); continue; fi; \
+    log=$(2)/$$view.log; \
+    start=$$(date +%s.%N); \
+    $(SIM) sim $(GATE_SIM_OPTIONS) $$sources tb/scan/test_mode_tb.sv --top test_mode_tb +seed=$(TEST_MODE_SEED) \
+        > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "TEST MODE PASS" ]; then \
+        echo "test-mode $$view: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $$log))"; \
+    else \
+        echo "test-mode $$view: FAIL (exit $$status, $$log)"; \
+        grep -hE '^ERROR|failures$$|watchdog' $$log | head -8; \
+        failed=$$((failed + 1)); \
+    fi; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+# a source mutant against its unmutated module, by synthesis and the equivalence checker
+define run_mutant_proof
+python3 tools/prove_mutant.py --synth $(SYNTH) --equiv $(EQUIV) \
+    --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --threads $(PROOF_THREADS) --budget 1800 $(1)
+endef
