@@ -22,7 +22,7 @@ PLACED_NETLIST := $(PNR)/6_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all synth floorplan place early floorplan-check bench equiv check ci clean tool-versions FORCE
-.PHONY: place-report picture cts route gds views clock-report signoff
+.PHONY: place-report picture cts eco route gds views clock-report signoff
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates
@@ -81,7 +81,7 @@ $(PNR)/5_stitch.odb: $(PNR)/5_stitch.sha256
 	$(call run_router,scan,5_stitch,SCAN_STEP=stitch)
 
 $(PNR)/6_place.sha256: $(PNR)/5_stitch.odb FORCE
-	$(call content_stamp,$(PNR)/5_stitch.odb $(LAYOUT_COMMON) flow/place.tcl)
+	$(call content_stamp,$(PNR)/5_stitch.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl)
 
 $(PLACED_DEF): $(PNR)/6_place.sha256
 	$(call run_router,place,6_place,PLACE_STEP=final)
@@ -95,7 +95,7 @@ picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
 
-# clock trees, routing and the final database, each from the database of the one before
+# clock trees, routing, the post-route ECO and the final database, each from the database of the one before
 ROUTED_DEF := $(PNR)/final.def
 ROUTED_NETLIST := $(PNR)/final.v
 GDS := $(PNR)/final.gds
@@ -120,13 +120,25 @@ $(PNR)/9_route.sha256: $(PNR)/8_grt.odb FORCE
 $(PNR)/9_route.odb: $(PNR)/9_route.sha256
 	$(call run_router,route,9_route,ROUTE_STEP=detailed)
 
+# sizing and buffering where the extracted layout falls below target, or else a copy of the routed database
+eco: $(PNR)/10_eco.odb
+
+# margins given on make's command line (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) count as inputs too
+$(PNR)/10_eco.sha256: $(PNR)/9_route.odb FORCE
+	@mkdir -p $(@D)
+	@echo "setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)" > $(PNR)/10_eco.margins
+	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) constraints/scan_shift.sdc flow/eco.tcl $(PNR)/10_eco.margins)
+
+$(PNR)/10_eco.odb: $(PNR)/10_eco.sha256
+	$(call run_router,eco,10_eco)
+
 route: $(ROUTED_DEF)
 
-$(PNR)/10_final.sha256: $(PNR)/9_route.odb FORCE
-	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) flow/finish.tcl)
+$(PNR)/11_final.sha256: $(PNR)/10_eco.odb FORCE
+	$(call content_stamp,$(PNR)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl)
 
-$(ROUTED_DEF): $(PNR)/10_final.sha256
-	$(call run_router,finish,10_final)
+$(ROUTED_DEF): $(PNR)/11_final.sha256
+	$(call run_router,finish,11_final)
 
 $(ROUTED_NETLIST): $(ROUTED_DEF)
 
@@ -138,27 +150,146 @@ $(GDS): $(ROUTED_DEF) flow/stream.py
 	    || { tail -20 $(PNR)/stream.log; exit 1; }
 	@tail -n 1 $(PNR)/stream.log
 
-# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and SDC
+# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and the SDC of each mode
 VIEWS := $(PNR)/views
+FINAL_DB := $(PNR)/11_final.odb
+VIEW_MODES := func scan_shift
+TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(VIEW_MODES:%=$(TOP)_%.sdc)
+LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
 
-views: $(addprefix $(VIEWS)/$(TOP),.gds .v .sdc .lef _slow.spef _fast.spef _slow.lib _fast.lib)
+# views name the last commit that changed what the layout is built from, so that a commit of the
+# views or documents alone leaves their headers as they are
+VIEW_SOURCES := rtl constraints flow tools Makefile design.json
+VIEW_COMMIT = $(shell git log -1 --format=%H -- $(VIEW_SOURCES))
+STAMP = python3 flow/stamp_view.py --commit "$(VIEW_COMMIT)"
 
-$(VIEWS)/$(TOP).gds: $(GDS)
+.PHONY: view-checks view-update view-sums check-sdc-views check-liberty check-lef view-faults
+
+views: $(addprefix $(VIEWS)/,$(TEXT_VIEWS) $(LARGE_VIEWS)) $(VIEWS)/SHA256SUMS
+	@echo "views: sources of commit $(VIEW_COMMIT)"
+	@changed="$$(git status --porcelain -- $(VIEW_SOURCES) | cut -c4- | tr '\n' ' ')"; \
+	    [ -z "$$changed" ] || echo "views: the working tree differs from that commit in $$changed"
+
+$(VIEWS)/$(TOP).gds: $(GDS) flow/stamp_view.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 flow/stamp_view.py $< $@
 
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP).%: $(ROUTED_DEF)
+$(VIEWS)/$(TOP).v: $(ROUTED_DEF) flow/stamp_view.py
 	@mkdir -p $(@D)
-	cp $(PNR)/final.$* $@
+	$(STAMP) --view netlist --generator flow/finish.tcl $(ROUTED_NETLIST) $@
+
+# the router has no adjust_rc, so OpenROAD extracts each corner from the routed DEF
+$(VIEWS)/$(TOP)_%.spef: $(ROUTED_DEF) flow/spef.tcl flow/stamp_view.py
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DEF=$(ROUTED_DEF) QT_QPA_PLATFORM=offscreen taskset -c $(ROUTER_CPUS) openroad -no_init \
+	    -no_splash -threads 8 -exit flow/spef.tcl > $(PNR)/views_spef_$*.log 2>&1 \
+	    || { tail -20 $(PNR)/views_spef_$*.log; exit 1; }
+	python3 flow/stamp_view.py $(VIEWS)/raw/$(TOP)_$*.spef $@
+
+$(VIEWS)/$(TOP)_%.sdc: $(ROUTED_DEF) $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef flow/sdc_views.tcl \
+    constraints/%.sdc constraints/crossings.sdc
+	$(call run_router,sdc_views,views_sdc_$*,VIEW_MODE=$* FINAL_DB=$(FINAL_DB) VIEW_COMMIT=$(VIEW_COMMIT))
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func.sdc flow/views.tcl flow/stamp_view.py
+	$(call run_router,views,views_lib_$*,VIEW_CORNER=$* FINAL_DB=$(FINAL_DB))
+	$(STAMP) --view "timing model, $* corner" --generator flow/views.tcl $(VIEWS)/raw/$(TOP)_$*.lib $@
+	$(if $(filter slow,$*),$(STAMP) --view abstract --generator flow/views.tcl $(VIEWS)/raw/$(TOP).lef $(VIEWS)/$(TOP).lef)
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 
-$(VIEWS)/$(TOP)_%.spef: $(ROUTED_DEF) flow/spef.tcl
-	VIEW_CORNER=$* QT_QPA_PLATFORM=offscreen taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash -threads 8 \
-	    -exit flow/spef.tcl > $(PNR)/11_spef_$*.log 2>&1 || { tail -20 $(PNR)/11_spef_$*.log; exit 1; }
+$(VIEWS)/SHA256SUMS: $(addprefix $(VIEWS)/,$(LARGE_VIEWS)) scripts/view_sums.py
+	python3 scripts/view_sums.py write $@ $(addprefix $(VIEWS)/,$(LARGE_VIEWS))
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef flow/views.tcl
-	$(call run_router,views,11_views_$*,VIEW_CORNER=$*)
+# commit-ready copies: text views and the sums of GDS and SPEF
+view-update: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) SHA256SUMS) views/
+
+SUMS_DIR ?= $(VIEWS)
+
+view-sums:
+	python3 scripts/view_sums.py check views/SHA256SUMS $(SUMS_DIR)
+
+# checks of the views that make views built, against the routed block
+VIEW_CHECKS := $(VIEWS)/checks
+CHECK_SESSION = taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 4 -exit
+
+# with both corners loaded the project's constraints pick the same reference registers as the views,
+# so every group slack must be equal; one corner at a time, as sign-off times, they may pick another
+# register of that corner and differ by up to 1 ps
+SDC_VIEW_DIR ?= $(VIEWS)
+
+check-sdc-views:
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; \
+	for mode in $(VIEW_MODES); do for corner in both slow fast; do \
+	    for source in project view; do \
+	        sdc=constraints/$$mode.sdc; [ $$source = project ] || sdc=$(SDC_VIEW_DIR)/$(TOP)_$$mode.sdc; \
+	        out=$(VIEW_CHECKS)/sdc_$${mode}_$${corner}_$$source; \
+	        CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_SPEF=$(VIEWS)/$(TOP)_CORNER.spef CHECK_OUT=$$out.txt \
+	        FINAL_DB=$(FINAL_DB) $(CHECK_SESSION) scripts/check_sdc.tcl > $$out.log 2>&1 \
+	            || { tail -5 $$out.log; rm -f $$out.txt; }; \
+	    done; \
+	    limit=0.001; [ $$corner != both ] || limit=0; \
+	    python3 scripts/check_sdc.py --label "$$mode $$corner" --limit $$limit \
+	        $(VIEW_CHECKS)/sdc_$${mode}_$${corner}_project.txt $(VIEW_CHECKS)/sdc_$${mode}_$${corner}_view.txt \
+	        || failed=$$((failed + 1)); \
+	done; done; \
+	[ $$failed -eq 0 ]
+
+CHECK_LIB_DIR ?= $(VIEWS)
+
+check-liberty:
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; \
+	for corner in slow fast; do \
+	    out=$(VIEW_CHECKS)/liberty_$$corner; lib=$(CHECK_LIB_DIR)/$(TOP)_$$corner.lib; \
+	    CHECK_CORNER=$$corner CHECK_LIB=$$lib CHECK_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	    CHECK_SPEF=$(VIEWS)/$(TOP)_$$corner.spef CHECK_OUT=$$out.txt FINAL_DB=$(FINAL_DB) \
+	        $(CHECK_SESSION) scripts/check_liberty.tcl > $$out.log 2>&1 || { tail -5 $$out.log; rm -f $$out.txt; }; \
+	    grep -h '^check_liberty: no port' $$out.log; \
+	    python3 scripts/check_liberty.py $$lib $$out.txt || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+CHECK_LEF ?= $(VIEWS)/$(TOP).lef
+
+check-lef:
+	@mkdir -p $(VIEW_CHECKS)
+	@CHECK_LEF=$(CHECK_LEF) CHECK_LIB=$(VIEWS)/$(TOP)_slow.lib CHECK_DEF=$(ROUTED_DEF) \
+	    $(CHECK_SESSION) scripts/check_lef.tcl > $(VIEW_CHECKS)/lef.log 2>&1; \
+	    status=$$?; grep -E '^check_lef:' $(VIEW_CHECKS)/lef.log || tail -10 $(VIEW_CHECKS)/lef.log; exit $$status
+
+view-checks: view-sums check-sdc-views check-liberty check-lef
+
+# each check must reject a copy of its view with a known fault, for its own reason
+VIEW_FAULTS := $(VIEWS)/faults
+
+view-faults:
+	@mkdir -p $(VIEW_FAULTS)
+	python3 scripts/view_faults.py liberty $(VIEWS)/$(TOP)_slow.lib $(VIEW_FAULTS)/$(TOP)_slow.lib
+	python3 scripts/view_faults.py liberty $(VIEWS)/$(TOP)_fast.lib $(VIEW_FAULTS)/$(TOP)_fast.lib
+	python3 scripts/view_faults.py lef $(VIEWS)/$(TOP).lef $(VIEW_FAULTS)/$(TOP).lef
+	python3 scripts/view_faults.py sdc $(VIEWS)/$(TOP)_func.sdc $(VIEW_FAULTS)/$(TOP)_func.sdc
+	cp $(VIEWS)/$(TOP)_scan_shift.sdc $(VIEW_FAULTS)/
+	python3 scripts/view_faults.py byte $(VIEWS)/$(TOP).gds $(VIEW_FAULTS)/$(TOP).gds
+	ln -f $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEW_FAULTS)/
+	@expect_failure() { \
+	    log=$(VIEW_FAULTS)/$$1.log; \
+	    if $(MAKE) --no-print-directory $$1 $$2 > $$log 2>&1; then \
+	        echo "view-faults: $$1 passed its bad input"; return 1; \
+	    elif grep -q "$$3" $$log; then \
+	        echo "view-faults: $$1 rejects its bad input: $$(grep -m 1 "$$3" $$log)"; \
+	    else \
+	        echo "view-faults: $$1 failed without '$$3' ($$log)"; return 1; \
+	    fi; \
+	}; \
+	status=0; \
+	expect_failure check-liberty CHECK_LIB_DIR=$(VIEW_FAULTS) "evt_ready pix_clk setup_rise" || status=1; \
+	expect_failure check-lef CHECK_LEF=$(VIEW_FAULTS)/$(TOP).lef "pin evt_ready has shapes" || status=1; \
+	expect_failure check-sdc-views SDC_VIEW_DIR=$(VIEW_FAULTS) "func both FAIL" || status=1; \
+	expect_failure view-sums SUMS_DIR=$(VIEW_FAULTS) "$(TOP).gds differs" || status=1; \
+	exit $$status
 
 clock-report: $(ROUTED_DEF)
 	$(run_clock_report)
@@ -228,6 +359,37 @@ sim-faults: $(GATE_NETLIST)
 	expect_failure no_reset four-state "evt_valid unknown" || status=1; \
 	exit $$status
 
+# test_mode: pix_rst_n reaches the pixel-domain flops with no clock and every SRAM enable stays low.
+# The netlist is not a prerequisite, so that a run never starts the layout flow.
+TEST_MODE_DIR ?= build/dft/test_mode
+TEST_MODE_VIEWS ?= rtl netlist
+TEST_MODE_SEED ?= 1
+
+.PHONY: test-mode cases-check mutant-proof
+
+test-mode:
+	$(call run_test_mode,$(GATE_NETLIST),$(TEST_MODE_DIR))
+
+# every committed case must equal the one the model writes now
+CASES_DIR ?= build/cases
+
+cases-check:
+	python3 scripts/check_cases.py --out $(CASES_DIR)
+
+# mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
+MUTANT_PROOF_DIR ?= build/mutant-proof
+MUTANT_SOURCE ?= rtl/booth_partial_products.sv
+MUTANT_LINE ?= 30
+MUTANT_OLD ?= triplet[1] & triplet[0]
+MUTANT_NEW ?= 1'b0
+MUTANT_COMPARE ?= --param WIDTH=34 --sum rows:7:34
+PROOF_THREADS ?= 4
+
+mutant-proof:
+	$(call run_mutant_proof,--dir $(MUTANT_PROOF_DIR) --source $(MUTANT_SOURCE) \
+	    --module $(basename $(notdir $(MUTANT_SOURCE))) --line $(MUTANT_LINE) --old "$(MUTANT_OLD)" \
+	    --new "$(MUTANT_NEW)" $(MUTANT_COMPARE))
+
 # sign-off checks that need no layout: mutants since the testbench passed, coverage since the RTL freeze
 check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-check
@@ -259,3 +421,48 @@ ci: tool-versions
 
 clean:
 	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-early build/dft
+
+# metal-only ECO: a change file mapped onto free spare gates, in a copy of the routed folder so that the
+# released layout stays as it is
+ECO_DIR ?= $(PNR)-metal-eco
+ECO_SIGNOFF ?= build/signoff-metal-eco
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-metal eco-metal-route eco-metal-trial
+
+# the change starts from the routed layout as it stands, which is never rebuilt for it
+eco-metal:
+	@test -n "$(ECO_CHANGE)" || { echo "eco-metal: name the change file with ECO_CHANGE"; exit 1; }
+	@test -f $(ROUTED_DEF) || { echo "eco-metal: no routed layout in $(PNR)"; exit 1; }
+	@test "$(abspath $(ECO_DIR))" != "$(abspath $(PNR))" || { echo "eco-metal: ECO_DIR must differ from PNR"; exit 1; }
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/reports
+	cp $(PNR)/11_final.odb $(ECO_DIR)/start.odb
+	cp $(ROUTED_DEF) $(ECO_DIR)/start.def
+	$(MAKE) --no-print-directory eco-metal-route PNR=$(ECO_DIR) ECO_CHANGE=$(abspath $(ECO_CHANGE))
+
+# only for a folder that eco-metal has prepared, since the script reads its start.odb
+eco-metal-route:
+	$(call run_router,eco_metal,eco_metal,ECO_CHANGE=$(ECO_CHANGE))
+	klayout -zz -r flow/stream.py -rd def_file=$(PNR)/final.def -rd gds_file=$(PNR)/final.gds > $(PNR)/stream.log 2>&1 \
+	    || { tail -20 $(PNR)/stream.log; exit 1; }
+	@tail -n 1 $(PNR)/stream.log
+
+# the trial must keep the base layers, and a copy of it with the used spare moved by two sites must not
+eco-metal-trial:
+	$(MAKE) --no-print-directory eco-metal ECO_CHANGE=flow/eco_trial.change
+	signoff run $(ECO_CONFIG) -D pnr=$(ECO_DIR) --only frozen --out $(ECO_SIGNOFF)
+	rm -rf $(ECO_DIR)-moved
+	mkdir -p $(ECO_DIR)-moved
+	cp $(ECO_DIR)/start.def $(ECO_DIR)/final.gds $(ECO_DIR)-moved/
+	python3 tests/eco/move_spare.py $(ECO_DIR)/final.def $(ECO_DIR)-moved/final.def eco_metal_0 960
+	@if signoff run $(ECO_CONFIG) -D pnr=$(ECO_DIR)-moved --only frozen --out $(ECO_SIGNOFF)-moved \
+	    > $(ECO_DIR)-moved/signoff.log 2>&1; then \
+	    echo "eco-metal-trial: the frozen check passed a moved spare"; exit 1; \
+	elif grep -q '^FAIL  frozen' $(ECO_DIR)-moved/signoff.log; then \
+	    echo "eco-metal-trial: the frozen check rejects the moved spare:"; \
+	    sed -n '/^FAIL  frozen/,/^SIGNOFF/p' $(ECO_DIR)-moved/signoff.log | sed '$$d'; \
+	else \
+	    echo "eco-metal-trial: the frozen check failed to run on the moved spare ($(ECO_DIR)-moved/signoff.log)"; exit 1; \
+	fi
+

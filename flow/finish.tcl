@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-open_stage 9_route.odb
+open_stage 10_eco.odb
 set_propagated_clock [all_clocks]
 set reports $results/reports
 
@@ -26,7 +26,7 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 
-save_stage 10_final.odb
+save_stage 11_final.odb
 write_def $results/final.def
 write_verilog -remove_cells {sg13g2_fill_*} $results/final.v
 write_sdc $results/final.sdc

@@ -18,6 +18,10 @@ if {$step eq "global"} {
         error "the constraints leave paths open, see reports/check_setup.rpt"
     }
 
+    # Spare gates for metal-only changes are fixed on their grid before the timing-driven placement,
+    # which then places the logic around them. Legalized after it instead, they moved by up to 27 um.
+    source $flow_dir/spares.tcl
+
     global_placement -timing_driven -density $density
     save_stage 6_1_global.odb
 

@@ -10,10 +10,10 @@ if {![dict exists $factors $corner]} {
 set factor [dict get $factors $corner]
 
 read_physical_libraries
-read_def $results/final.def
+read_def $::env(VIEW_DEF)
 
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor $factor -gndc_factor $factor
-file mkdir $results/views
-write_spef $results/views/reindeer_det_$corner.spef
+file mkdir $results/views/raw
+write_spef $results/views/raw/reindeer_det_$corner.spef

@@ -14,29 +14,36 @@ read_liberty -corner $corner $cell_library
 foreach cell $sram_cells {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${cell}_$sram_corner.lib
 }
-read_db $results/10_final.odb
+read_db $::env(FINAL_DB)
 set views $results/views
+file mkdir $views/raw
 
-# the functional constraints without set_driving_cell, whose slow-corner buffer would be counted
-# into every arc of the model
-set constraints $results/view_constraints
-file mkdir $constraints
-foreach name {func.sdc crossings.sdc} {
-    set channel [open $root/constraints/$name]
-    set text [read $channel]
-    close $channel
-    set channel [open $constraints/$name w]
-    puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
-    close $channel
+# the functional view constraints without set_driving_cell, whose slow-corner buffer would be
+# counted into every arc of the model
+set channel [open $views/reindeer_det_func.sdc]
+set text [read $channel]
+close $channel
+set text [regsub -all -line {^set_driving_cell .*$} $text ""]
+
+# an input bounded only by set_max_delay -ignore_clock_latency (pix_rst_n) would become a recovery
+# arc that counts the clock latency, which Liberty cannot leave out, so the model gets no arc for it
+foreach {line port} [regexp -all -inline -line {^set_max_delay .*-ignore_clock_latency -from (\[get_ports [^\]]+\])$} $text] {
+    append text "\nset_false_path -from $port\n"
 }
+set model_sdc $views/raw/reindeer_det_model.sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel $text
+close $channel
 set ::clock_tree_built 1
-read_sdc $constraints/func.sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 read_spef $views/reindeer_det_$corner.spef
-write_timing_model -library_name reindeer_det_$corner -cell_name reindeer_det $views/reindeer_det_$corner.lib
+write_timing_model -library_name reindeer_det_$corner -cell_name reindeer_det $views/raw/reindeer_det_$corner.lib
 
+# every layer from Metal1 to TopMetal1 is blocked over the whole block, so that the chip routes
+# nothing through it and reaches the pins only from outside
 if {$corner eq "slow"} {
-    write_abstract_lef $views/reindeer_det.lef
+    write_abstract_lef -bloat_occupied_layers $views/raw/reindeer_det.lef
 }

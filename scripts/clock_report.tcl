@@ -52,7 +52,14 @@ proc clock_sinks {clock} {
             }
         }
     }
-    set direct [expr {[llength [$root getITerms]] - $buffers}]
+    # an antenna diode on the port net is no sink
+    set direct 0
+    foreach iterm [$root getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr direct
+        }
+    }
+    set direct [expr {$direct - $buffers}]
     if {$buffers == 0 || $direct > 0} {
         error "$clock has no clock tree: its port net drives $direct sinks directly and $buffers buffers"
     }

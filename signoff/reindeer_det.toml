@@ -106,3 +106,110 @@ max = 1959.37
 figure = "die_height_um"
 min = 1315.43
 max = 1315.45
+
+# hand-off views: the committed copies must equal those that make views has just built, and the
+# sums of GDS and SPEF stand in for the files
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$pnr/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$pnr/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.v"
+built = "$pnr/views/*.v"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$pnr/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "$pnr/views/SHA256SUMS"
+
+# faults of the project's own checks, whose commands run on files already built. make's -o keeps the
+# copy from rebuilding the layout that those files come from.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 scripts/scan_shift.py cut build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v scan-sim GATE_NETLIST=build/pnr/final.v"
+says = "breaks after"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "scan_enable_held"
+build = "python3 scripts/scan_shift.py hold build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v scan-sim GATE_NETLIST=build/pnr/final.v"
+says = "scan-sim: FAIL"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "evt_valid_without_reset"
+build = "python3 scripts/four_state.py build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v four-state GATE_NETLIST=build/pnr/final.v FOUR_STATE_VIEWS=netlist FOUR_STATE_SEEDS=1"
+says = "evt_valid unknown"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "cf1_flipped"
+build = "python3 tests/faults/flip_macro.py build/pnr/6_place.def u_predictor.u_cf1.u_macro"
+command = "make -o build/pnr/6_place.def floorplan-check"
+says = "FAIL  macro        CF1"
+needs = ["build/pnr/6_place.def"]
+
+[[fault]]
+name = "clock_report_without_tree"
+build = "cp build/pnr/6_place.def build/pnr/final.def"
+command = "make -o build/pnr/final.def clock-report"
+says = "has no clock tree"
+needs = ["build/pnr/final.def", "build/pnr/6_place.def"]
+
+[[fault]]
+name = "stream_without_tech_lef"
+patch = "tests/faults/stream_without_tech_lef.patch"
+command = "rm -f build/pnr/final.gds && make -o build/pnr/final.def build/pnr/final.gds"
+says = "stream: FAIL"
+needs = ["build/pnr/final.def"]
+
+# model and vectors
+[[fault]]
+name = "model_column_sum_mask"
+patch = "tests/faults/model_column_sum_mask.patch"
+command = "make cases-check"
+says = "window energy"
+
+[[fault]]
+name = "model_root_choice"
+patch = "tests/faults/model_root_choice.patch"
+command = "make cases-check"
+says = "root sweep"
+
+[[fault]]
+name = "case_event_word"
+patch = "tests/faults/cases_event_word.patch"
+command = "make cases-check"
+says = "detector/events.hex: differs"
+
+# test mode and the mutant proof
+[[fault]]
+name = "reset_bypass_rtl"
+patch = "tests/faults/reset_sync_no_bypass.patch"
+command = "make test-mode TEST_MODE_VIEWS=rtl"
+says = "test-mode rtl: FAIL"
+
+[[fault]]
+name = "reset_bypass_netlist"
+build = "python3 tests/faults/drop_test_mode_bypass.py build/pnr/final.v"
+command = "make test-mode TEST_MODE_VIEWS=netlist GATE_NETLIST=build/pnr/final.v"
+says = "test-mode netlist: FAIL"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "booth_lost_carry"
+patch = "tests/faults/booth_lost_carry.patch"
+command = "make mutant-proof"
+says = "forward: different"

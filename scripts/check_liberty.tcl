@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set corner $::env(CHECK_CORNER)
+set liberty_file $::env(CHECK_LIB)
+set libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
+lassign [dict get $libraries $corner] cell_library sram_corner
+define_corners $corner
+read_liberty -corner $corner $cell_library
+foreach cell $sram_cells {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${cell}_$sram_corner.lib
+}
+read_db $::env(FINAL_DB)
+
+# clock of each port from the delays of the view constraints, which are left out of the session
+set channel [open $::env(CHECK_SDC)]
+set lines [split [read $channel] \n]
+close $channel
+set port_clocks [dict create]
+set kept {}
+set command ""
+foreach line $lines {
+    append command $line \n
+    if {![info complete $command]} {
+        continue
+    }
+    set command [string trim $command]
+    if {[regexp {^set_(input|output)_delay\s} $command]} {
+        if {![regexp {\s-clock\s+(\S+)\s} $command -> clock]
+            || ![regexp {\[get_ports (?:\{([^\}]*)\}|([^\s\]]+))\]$} $command -> braced bare]} {
+            error "unread port delay: $command"
+        }
+        set patterns [expr {$braced ne "" ? $braced : $bare}]
+        foreach port [get_ports $patterns] {
+            dict set port_clocks [get_full_name $port] $clock
+        }
+    } elseif {![regexp {^set_(driving_cell|load)\s} $command]} {
+        lappend kept $command
+    }
+    set command ""
+}
+set model_sdc [file rootname $::env(CHECK_OUT)].sdc
+set channel [open $model_sdc w]
+puts $channel [join $kept \n]
+close $channel
+
+# ports that have an arc in the Liberty under test, with its related clock
+set channel [open $liberty_file]
+set pin ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        continue
+    }
+    if {$pin ne "" && [regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> clock] && $clock ne $pin} {
+        if {![dict exists $port_clocks $pin]} {
+            dict set port_clocks $pin $clock
+        }
+    }
+}
+close $channel
+
+# the model leaves the uncertainty to the chip's constraints. Its setup and hold arcs carry the
+# block's derates, while its clock-to-output arcs are nominal because the chip derates them as the
+# macro's cell delays, so outputs are timed with derates of 1.0 below
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+source $platform/setRC.tcl
+set clock_ports [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+
+# ports by name, since a pattern with a bus index can match more than one
+set port_objects [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+    dict set port_objects [get_full_name $port] $port
+}
+set inputs {}
+set outputs {}
+dict for {name clock} $port_clocks {
+    if {![dict exists $port_objects $name]} {
+        error "no port $name in the block"
+    }
+    set port [dict get $port_objects $name]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+        lappend inputs $name
+    } else {
+        lappend outputs $name
+    }
+}
+read_spef $::env(CHECK_SPEF)
+
+proc value {port property} {
+    set value [get_property $port $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return none
+    }
+    return $value
+}
+
+set out [open $::env(CHECK_OUT) w]
+puts $out "corner $corner"
+
+# clock pin loads, each the port's net with its pins
+foreach port [lmap clock_port $clock_ports {get_full_name $clock_port}] {
+    with_output_to_variable report {report_net -digits 6 $port}
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+        error "no capacitance for $port"
+    }
+    if {$high eq ""} {
+        set high $low
+    }
+    puts $out "capacitance $port $low $high"
+}
+
+# every arc at three points of its tables: clock and data transition, and the load beyond the
+# output pin's own
+set points {
+    {0.0966 0.0966 0.010}
+    {0.3294 0.0966 0.010}
+    {0.0966 0.6408 0.167}
+}
+foreach point $points {
+    lassign $point clock_slew data_slew load
+    set_input_transition $clock_slew $clock_ports
+    set_input_transition $data_slew [lmap name $inputs {dict get $port_objects $name}]
+    puts $out "point $clock_slew $data_slew $load"
+    foreach name $inputs {
+        set port [dict get $port_objects $name]
+        set period [get_property [get_clocks [dict get $port_clocks $name]] period]
+        set measured {}
+        foreach property {slack_max_rise slack_max_fall} {
+            set slack [value $port $property]
+            lappend measured [expr {$slack eq "none" ? "none" : $period - $slack}]
+        }
+        foreach property {slack_min_rise slack_min_fall} {
+            set slack [value $port $property]
+            lappend measured [expr {$slack eq "none" ? "none" : -$slack}]
+        }
+        puts $out "input $name [dict get $port_clocks $name] $measured"
+    }
+}
+
+foreach type {-cell_delay -net_delay} {
+    set_timing_derate -early $type 1.0
+    set_timing_derate -late $type 1.0
+}
+foreach point $points {
+    lassign $point clock_slew data_slew load
+    set_input_transition $clock_slew $clock_ports
+    set_load $load [lmap name $outputs {dict get $port_objects $name}]
+    puts $out "point $clock_slew $data_slew $load"
+    foreach name $outputs {
+        set port [dict get $port_objects $name]
+        set measured [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+            value $port $property
+        }]
+        puts $out "output $name [dict get $port_clocks $name] $measured"
+    }
+}
+close $out
+
+# inputs that are neither timed nor modelled, such as asynchronous ones and those under case analysis
+set left [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {[dict exists $port_clocks $name] || $port in $clock_ports ? [continue] : $name}
+}]
+puts "check_liberty: no port delay and no arc: $left"
+puts "check_liberty: measured [llength $inputs] inputs and [llength $outputs] outputs at $corner"
