@@ -530,3 +530,39 @@ Collisions
    * - transfer and write in the same cycle into a full queue
      - The write is dropped. The entry freed by the transfer is available from
        the next cycle.
+
+Test
+====
+
+The block has two test modes besides the functional one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Behaviour
+   * - functional
+     - 0
+     - 0
+     - as described above
+   * - scan capture
+     - 0
+     - 1
+     - flops capture their functional inputs; ``pix_rst_n`` reaches the
+       pixel-domain flops directly and every SRAM enable is held low
+   * - scan shift
+     - 1
+     - 1
+     - chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``hclk``, from
+       ``scan_in[k]`` to ``scan_out[k]``
+
+The seven SRAM arrays have no production test path. Their BIST ports are tied
+inactive inside the block, and ``test_mode`` holds every SRAM enable low, so
+scan neither writes nor reads them. A test of the arrays needs the BIST ports
+of each macro (clock, enable, address, data, mask and the read data) brought
+to the block's pins through a test multiplexer, or a memory BIST controller
+inside the block, and either is an RTL change that this release does not
+make.

@@ -1046,6 +1046,87 @@ own pins.
 Signals and clocks are routed on Metal2 to Metal5. Metal1 carries only the
 cells' own pins and the followpins.
 
+Spare cells
+-----------
+
+Spare gates are placed so that a logic fix found after the base layers are
+made can be wired on metal and via layers alone. They stand in 75 clusters on
+an even grid over the core, with a pitch of 130 um in both directions. The
+grid has 15 columns and 10 rows (1,939.20 / 130 and 1,292.76 / 130, rounded).
+A grid point is dropped when its cluster would overlap a macro halo grown by
+10 um, or the CF or RL channel. That leaves the rows along each halo to the
+capture flops at the macro pins and the channels to their own nets, and drops
+75 of the 150 points. Measured as Manhattan distance from the nearest cluster,
+half of the standard cells lie within 70 um and 90% within 123 um. The
+farthest, in the middle of the CF channel, are about 530 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Cell
+     - Per cluster
+     - Inputs
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - 1
+     - inverted bit, or a buffer from two
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 2
+     - AND and OR terms with either polarity
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 2
+     - as above
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - select between two values
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+     - a gated term added to a signal
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 4
+     - two products merged
+   * - ``sg13g2_tielo``
+     - 3
+     -
+     - ties the 20 inputs, at most 8 loads each
+
+A cluster holds 9 gates and 3 tie cells (103.4 um\ :sup:`2`). The block holds
+675 spare gates, 2.2% of the 30,638 logic cells, in 7,757 um\ :sup:`2`
+(0.31% of the core). That allows a few fixes of several gates each in any
+part of the block for little area. Every input is tied low. The kit's Liberty
+limits fanout to 8, hence three tie cells. Spares, tie cells and tie nets are
+``dont_touch``, so that repair and the post-route ECO leave them alone.
+
+The clusters are created and fixed after the scan chains are stitched and
+before the timing-driven global placement, so that placement works around
+them and every cluster keeps its place on the grid. Legalized into the placed
+design instead, they moved by up to 27 um (run 012). A spare is named
+``spare_<cluster>_<kind><n>`` (``spare_62_inv0``), its tie cells
+``spare_<cluster>_tie<n>`` and their nets ``spare_<cluster>_low<n>``. A net
+must not share its name with a cell, because the sign-off's netlist reader
+refuses the pair. A spare is free while its output is on no net.
+
+No spare flip-flop is placed. The sign-off's logic checks accepted free spare
+flops in a trial (run 012), but a plain flop fails the scan items of the
+floorplan check (every flop must be a scan flop), and a scan flop outside the
+chains would fail its chain count. A ``dont_touch`` flop would also stop the
+clock tree builder.
+
+A metal-only change is written as a change file, one change a line, and
+mapped by ``flow/eco_metal.tcl`` onto the nearest free spare in a copy of the
+routed layout. Only inversions are supported so far (``invert port NAME``,
+``invert pin INSTANCE/PIN``). Only connections and wires change. The change
+must then pass the sign-off's frozen check against the unchanged layout
+(``signoff/reindeer_det_eco.toml``, ``keep = ["base_layers", "pins",
+"outline"]``).
+
 Clock plan
 ==========
 

@@ -108,3 +108,39 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 663,473
+   * - `011 <011-eco-stage.rst>`_
+     - 3422d5e (working tree)
+     - post-route ECO stage, no-op and two trials
+     - +1.063 (no-op), +0.895 (downsize trial)
+     - 0.000
+     - +0.052 (no-op), +0.113 (hold trial)
+     - not judged
+     - 0
+     - not judged
+   * - `012 <012-spares-and-metal-eco.rst>`_
+     - 3422d5e (working tree)
+     - routed with spare cells, metal-only ECO trial
+     - +1.115
+     - 0.000
+     - +0.040 (fast)
+     - 3 tracks on 2 edges (global)
+     - 0
+     - cells 673,269
+   * - `016 <016-hand-off-views.rst>`_
+     - 1553bcc (working tree)
+     - hand-off views and their checks
+     - +1.063 (views' SDC)
+     - not judged
+     - +0.053 (views' SDC)
+     - not judged
+     - not judged
+     - not judged
+   * - `017 <017-mutant-25-proof.rst>`_
+     - 3422d5e (working tree)
+     - proof of mutant 25 at its module
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
