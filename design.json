@@ -68,8 +68,9 @@
       "+test=detector",
       "+test=backpressure",
       "+test=zones",
-      "+test=postreset",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=oddlines",
+      "+test=ratios"
     ]
   },
   "spec": "doc/plan.rst",

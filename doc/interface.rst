@@ -146,6 +146,13 @@ Ports
      - ``pix_clk`` (0 to 6), ``hclk`` (7)
      - scan chain outputs, low until the chains are stitched
 
+The two clocks are asynchronous. ``pix_clk`` may run at any period from
+8.333 ns and ``hclk`` at any period from 20 ns, faster or slower than each
+other. ``pix_rst_n`` must be low for at least three ``hclk`` periods. The
+outcomes of ``hresetn`` during an open handshake under `Collisions`_ hold while
+the ``pix_clk`` period is at most the ``hclk`` period less 8.333 ns
+(specification, Clock ratio).
+
 Pixel input
 ===========
 
@@ -160,10 +167,14 @@ reset are derived in the specification (Resets). A frame that starts earlier is
 dropped whole (it raises no event and is not counted). The first frame
 accepted after a pixel reset is frame 0.
 
-Every line has 512 pixels. A line of any other length gives undefined events,
-but never a lock-up. Results are exact again after the next pixel reset, or
-from the frame start at which a zone reset acts if the last line before that
-frame start had 512 pixels (specification, Lines of other lengths).
+Every line must have 512 pixels. A short line (``pix_sol`` before column 511)
+or a long line (more than 512 pixels before the next ``pix_sol``) never locks
+the block up. The tags count on, and every event still carries the tags of its
+window and is either transferred or counted as a drop. The events of windows
+completed before the first pixel of such a line are exact. Later scores, noise
+levels and coefficients are undefined until the next pixel reset, or until the
+frame start at which a zone reset acts if the line before that frame start had
+512 pixels (specification, Lines of other lengths).
 
 Event link
 ==========

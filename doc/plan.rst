@@ -152,15 +152,37 @@ frame every pixel reads as zero: a predictor tap at a column below 0 or above
 Lines of other lengths
 ----------------------
 
-A line that is not 512 pixels long gives undefined events and coefficients, but
-never locks the block up. The tags count on as usual, and an update that
-arrives for a zone that is neither active nor retiring is dropped.
+A short line ends with a ``pix_sol`` before its column 511. A long line has
+more than 512 pixels before the next ``pix_sol``. Neither stops the block, and
+every pixel is accepted and tagged as usual. ``pix_sol`` sets the column to 0 and
+advances the line, and otherwise the column counts on modulo 512, so the pixels
+of a long line beyond the 512th take columns 0, 1 and so on of the same line.
+LB, RL0, RL1 and CS are addressed by these tags, and a pixel's zone is its
+tagged column divided by 16.
 
-Results are exact again after the next pixel reset, or from the frame start at
-which a zone reset acts, provided the last line before that frame start had 512
+A frame with such a line is exact up to the first pixel of that line. Every
+window whose newest pixel comes before it gives the events of the reference
+model. From that pixel on, the zones are swapped out of order, an update for a
+zone that is neither active nor retiring is dropped, and the line memories and
+column sums hold lines that do not match the tags. The coefficients, the
+residuals, the scores and the noise levels are then undefined.
+
+The windows themselves still follow the tags. Every accepted pixel whose tagged
+column and line are both 4 or more completes the window centred two columns and
+two lines back. That window is decided with the score and noise it carries, and
+each of its events carries those centre tags and the pixel's frame number. The
+event link and the counters are not affected. Every event is either transferred
+and counted in ``EVENT_COUNT``, or dropped and counted in ``DROP_COUNT``.
+
+The results are exact again after the next pixel reset, or from the frame start
+at which a zone reset acts, provided the line before that frame start had 512
 pixels. The last pixels of that line are still in the predictor when the frame
-starts, and only on a full line do they all belong to zone 31, whose set the
-zone reset discards.
+starts, and only after a full line do they all belong to zone 31, whose set the
+zone reset discards. The line memories and column sums need no reset, because
+taps above line 0 read 0, the column sums restart at line 0 and only complete
+windows are scored. A zone read returns the model's coefficients again once
+the zone has been written back after that frame start. A frame start without a
+zone reset ends nothing, since the coefficients carry over from frame to frame.
 
 Predictor
 =========
@@ -710,6 +732,48 @@ change them while the other side may be taking them. Every crossing path gets
 data are stable for at least two cycles of the receiving clock before they are
 taken, so only the skew between the bits of one bus matters, and one
 ``pix_clk`` period bounds it.
+
+Clock ratio
+-----------
+
+The handshakes do not depend on the ratio of the two clocks. Every request and
+acknowledge is a level that stays until the other side has answered it, and
+the data of a handshake are held from its start until it closes, so neither
+side has to catch a pulse of the other. Data are taken at least two periods of
+the receiving clock after they are launched, which covers the 8.333 ns
+crossing delay at any allowed period. The ``pix_clk`` period may therefore be
+any value from 8.333 ns and the ``hclk`` period any value from 20 ns, in either
+order. A slower clock only makes the handshakes longer. Every handshake passes
+four levels through synchronizers, and each pass takes two to three periods of
+the receiving clock.
+
+A zone read holds its result from the acknowledge until the handshake closes.
+``ZONE_DATA`` is the coefficient that the pixel domain read when the request
+arrived, even when a slow ``hclk`` lets the zone be written back before the
+fabric side takes the result.
+
+Two reset rules depend on the periods:
+
+* ``pix_rst_n`` must be low for at least three ``hclk`` periods, which is the
+  60 ns of `Minimum lengths`_ at an ``hclk`` of 20 ns. The fabric side must see
+  the pixel domain in reset to abandon its requests.
+* The outcomes of a fabric reset during an open handshake, as the interface
+  lists them under Collisions, need two ``pix_clk`` periods and two crossing
+  delays (8.333 ns each at most) to fit into two ``hclk`` periods. The
+  ``pix_clk`` period must then be at most the ``hclk`` period less 8.333 ns
+  (11.67 ns at an ``hclk`` of 20 ns). The pixel side can act on a withdrawn
+  request until two ``pix_clk`` edges after the last edge that saw it high.
+  Its acknowledge must reach the fabric side before the second ``hclk`` edge
+  after the assertion, because that edge decides whether the next handshake
+  may start when the settle window ends. With a slower ``pix_clk`` a command
+  that starts after the settle window can be answered by the acknowledge of
+  the withdrawn request.
+
+The testbench runs apply, zone reset, snapshot and zone read at two ends, each
+at four phases of ``hclk`` against ``pix_clk``: ``hclk`` at twelve ``pix_clk``
+periods, and ``hclk`` at a quarter of the ``pix_clk`` period. The RTL
+simulation has no delays, so only the ratio matters, and the second end stands
+for a ``pix_clk`` of 80 ns against an ``hclk`` of 20 ns.
 
 Resets
 ======

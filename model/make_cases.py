@@ -248,6 +248,32 @@ def saturation_case(rng):
     return [Frame(quantize(image), config), flush(config)]
 
 
+SHORT_LINE = (6, 300)
+LONG_LINE = (8, 700)
+
+
+def oddlines_case(rng):
+    config = FrameConfig(detect_en=1, thresh=0x90, step=8, sig0=PIT, sig1=BUMP, zone_init=PLANAR)
+    image = speckle(rng, 8, 1800, 0.06, 2.5, 8)
+    add_defects(rng, image, 3, (3, 6), 300)
+    frames = [Frame(quantize(image), config)]
+
+    # with THRESH 0 every scored centre raises both events, so the events show every window that
+    # the tags complete
+    config = replace(config, thresh=0)
+    image = quantize(speckle(rng, 12, 1800, 0.06, 2.5, 8))
+    for line, length in (SHORT_LINE, LONG_LINE):
+        extra = quantize(speckle(rng, 1, 1800, 0.06, 2.5, 8))[0]
+        image[line] = (image[line] + extra)[:length]
+    frames.append(Frame(image, config))
+
+    config = replace(config, zone_init=HALF)
+    image = quantize(speckle(rng, 8, 1800, 0.06, 2.5, 8))
+    frames.append(Frame(image, config, zone_reset=True))
+    frames.append(flush(config, apply=False))
+    return frames
+
+
 CASES = {
     "workload": workload_case,
     "adaptation": adaptation_case,
@@ -258,10 +284,11 @@ CASES = {
     "backpressure": backpressure_case,
     "zones": zones_case,
     "saturation": saturation_case,
+    "oddlines": oddlines_case,
 }
 SEEDS = {"workload": 1000, "adaptation": 1001, "perframe": 1002, "detector": 1003,
          "backpressure": 1004, "zones": 1005, "registers": 1006, "applytiming": 1007,
-         "saturation": 1008}
+         "saturation": 1008, "oddlines": 1009}
 
 
 # case checks
@@ -389,6 +416,24 @@ def check_saturation(model, frames, zones):
         raise CheckFailure("saturation: no zone stores a coefficient at a bound")
 
 
+def check_oddlines(model, frames, zones):
+    odd = [index for index, frame in enumerate(frames) if frame.first_odd_line is not None]
+    lengths = frames[1].line_lengths
+    if odd != [1] or lengths[-1] != WIDTH or not frames[2].zone_reset:
+        raise CheckFailure("oddlines: frame 1 alone must hold odd lines and end with a full line, "
+                           "and frame 2 must reset the zones")
+    if not (min(lengths) < WIDTH < max(lengths)) or frames[1].config.thresh != 0:
+        raise CheckFailure("oddlines: frame 1 needs a short and a long line and THRESH 0")
+    if frames[2].config.zone_init == frames[1].config.zone_init:
+        raise CheckFailure("oddlines: the recovery frame must bring a new ZONE_INIT")
+    first = frames[1].first_odd_line
+    defined = frame_events(model.events, 1)
+    if len(defined) != 2 * (WIDTH - 4) * (first - 4) or any(e.line > first - 3 for e in defined):
+        raise CheckFailure(f"oddlines: frame 1 gives {len(defined)} events before line {first}")
+    if model.recoveries != 1 or not frame_events(model.events, 2):
+        raise CheckFailure("oddlines: the model does not recover at frame 2")
+
+
 CASE_CHECKS = {
     "workload": check_workload,
     "adaptation": check_adaptation,
@@ -397,6 +442,7 @@ CASE_CHECKS = {
     "applytiming": check_applytiming,
     "zones": check_zones,
     "saturation": check_saturation,
+    "oddlines": check_oddlines,
 }
 
 
@@ -424,6 +470,9 @@ def write_case(directory, frames, model, zones, notes, extra):
     for file_name, text in extra.items():
         (directory / file_name).write_text(text)
     (directory / "taps.hex").write_text(f"{model.taps:08x}\n")
+    if any(frame.first_odd_line is not None for frame in frames):
+        (directory / "lines.hex").write_text(
+            "".join(f"{length:08x}\n" for frame in frames for length in frame.line_lengths))
     words = [word for frame in frames for word in frame_words(frame, model.taps)] + [0]
     (directory / "frames.hex").write_text("".join(f"{word:08x}\n" for word in words))
     (directory / "pixels.hex").write_text(
@@ -495,6 +544,20 @@ def case_notes(name, model, zones):
                  "ZONE_INIT at its first swap-in in frame 1.",
                  "zones.hex holds the coefficient store after the flush frame, ten words per zone "
                  "in zone order, with taps from TAPS on reading 0."]
+        return notes, {}
+
+    if name == "oddlines":
+        first = min(SHORT_LINE[0], LONG_LINE[0])
+        odd = " and ".join(f"line {y} has {length} pixels" for y, length in sorted((SHORT_LINE, LONG_LINE)))
+        notes = [f"In frame 1 {odd}. lines.hex gives the length of every line of every frame. "
+                 f"Frame 1 has THRESH 0, so every centre that the tags complete raises both "
+                 f"signatures.",
+                 f"events.hex holds the events of frame 0, those of frame 1 whose window ends before "
+                 f"line {first} (centre lines 2 to {first - 3}), and those of frame 2. The other "
+                 f"events of frame 1 are undefined in score and noise, and follow the tags.",
+                 "Frame 2 resets the zones after a full line and brings a new ZONE_INIT, so it is "
+                 "exact again. zones.hex holds the coefficient store after the flush frame, ten "
+                 "words per zone in zone order, with taps from TAPS on reading 0."]
         return notes, {}
 
     if name == "saturation":
@@ -579,7 +642,7 @@ def main():
             failed = True
             continue
         paced = f"{cycles} cycle(s) per pixel (peak {peak})"
-        pixels = sum(frame.height for frame in frames) * WIDTH
+        pixels = sum(sum(frame.line_lengths) for frame in frames)
         checks = ", ".join(f"{check} {count}"
                            for check, count in sorted(model.checks.runs.items()))
         print(f"{name}: {len(frames)} frames, {pixels} pixels, {len(model.events)} events, "

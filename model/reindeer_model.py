@@ -81,6 +81,14 @@ class Frame:
     def height(self):
         return len(self.pixels)
 
+    @property
+    def line_lengths(self):
+        return [len(row) for row in self.pixels]
+
+    @property
+    def first_odd_line(self):
+        return next((y for y, row in enumerate(self.pixels) if len(row) != WIDTH), None)
+
 
 @dataclass(frozen=True)
 class Event:
@@ -209,6 +217,12 @@ class ReindeerModel:
         self.windows = []
         self.residual_planes = []
 
+        # a line that is not 512 pixels long leaves the results undefined until a recovery
+        self.defined = True
+        self.last_line_full = True
+        self.recoveries = 0
+        self.written_since_recovery = set()
+
     def zone_reset(self):
         self.fresh = [True] * ZONE_COUNT
 
@@ -217,19 +231,39 @@ class ReindeerModel:
             self.run_frame(frame)
         return self.events
 
+    def recover(self):
+        # Every zone is fresh and the last line was full, so the updates still in flight only reach
+        # sets that the swap-ins replace. They are dropped here.
+        self.pending.clear()
+        self.active_zone = None
+        self.defined = True
+        self.recoveries += 1
+        self.written_since_recovery = set()
+
     def run_frame(self, frame):
+        for y, row in enumerate(frame.pixels):
+            if not row or len(row) > 4 * WIDTH or not all(0 <= value <= PIXEL_MAX for value in row):
+                raise ValueError(f"frame {self.frame_count} line {y}: bad pixel row")
+        if not self.defined:
+            if frame.zone_reset and self.last_line_full:
+                self.recover()
+            else:
+                self.skip_frame(frame)
+                return
+
         # a zone reset written during the previous frame lands at this frame's first pixel
         if frame.zone_reset:
             self.zone_reset()
         config = frame.config
-        height = frame.height
         zone_init = list(config.zone_init[:self.taps])
         padded = [[0, 0] + list(row) + [0, 0] for row in frame.pixels]
         blank = [0] * (WIDTH + 4)
         residuals = []
         for y, row in enumerate(frame.pixels):
-            if len(row) != WIDTH or not all(0 <= value <= PIXEL_MAX for value in row):
-                raise ValueError(f"frame {self.frame_count} line {y}: bad pixel row")
+            # only the windows completed before the first pixel of an odd line are defined
+            if len(row) != WIDTH:
+                self.defined = False
+                break
             lines = [padded[y + dy] if y + dy >= 0 else blank for _, dy in self.offsets]
             columns = [dx + 2 for dx, _ in self.offsets]
             line = []
@@ -241,8 +275,16 @@ class ReindeerModel:
             if y >= 4:
                 self.score_line(residuals, y - 2, config)
         self.residual_planes.append(residuals)
-        self.pixel_count += height * WIDTH
+        self.end_frame(frame)
+
+    def skip_frame(self, frame):
+        self.residual_planes.append([])
+        self.end_frame(frame)
+
+    def end_frame(self, frame):
+        self.pixel_count += sum(frame.line_lengths)
         self.frame_count += 1
+        self.last_line_full = frame.line_lengths[-1] == WIDTH
 
     def predict(self, pixel, column, taps, step, zone_init):
         if len(self.pending) == self.distance:
@@ -279,6 +321,7 @@ class ReindeerModel:
                 coefficients[i] = self.saturate(coefficients[i] + change)
         if write_back:
             self.store[zone] = list(coefficients)
+            self.written_since_recovery.add(zone)
 
     def saturate(self, value):
         # the clamp fault keeps the low 18 bits, as a coefficient bank without saturation would
@@ -378,8 +421,15 @@ class ReindeerModel:
         write-back. A zone never written since the pixel reset reads zero here,
         although the SRAM really holds whatever was in it before. Note that the
         write-back of the zone visited before the last one is taken to have
-        landed, because the final line is complete.
+        landed, because the final line is complete. After a recovery from
+        lines of other lengths only the zones written back since then are
+        known, and the store is given only when that is all of them.
         """
+        if not self.defined:
+            raise CheckFailure("the coefficient store is undefined after lines of other lengths")
         while self.pending:
             self.retire(self.pending.popleft())
+        if self.recoveries and len(self.written_since_recovery) != ZONE_COUNT:
+            missing = sorted(set(range(ZONE_COUNT)) - self.written_since_recovery)
+            raise CheckFailure(f"zones {missing} were not written back after the recovery")
         return [list(s) if s is not None else [0] * self.taps for s in self.store]

@@ -2,12 +2,12 @@
 
 module reindeer_det_tb;
 
-  localparam real HclkPeriod = 20.0;
   localparam int LineLength = 512;
   localparam int WorkloadGap = 21;
   localparam int FrameWords = 20;
   localparam int MaxFrames = 64;
   localparam int MaxPixels = 131072;
+  localparam int MaxLines = 4096;
   localparam int MaxEvents = 32768;
   localparam int ZoneWords = 320;
   localparam int QueueDepth = 8;
@@ -56,6 +56,7 @@ module reindeer_det_tb;
   localparam int MonitorStrict = 1;
   localparam int MonitorSubsequence = 2;
   localparam int MonitorCollect = 3;
+  localparam int MonitorOddLines = 4;
 
   logic        pix_clk = 1'b0;
   logic        pix_rst_n = 1'b1;
@@ -95,9 +96,21 @@ module reindeer_det_tb;
     forever #(pix_period / 2.0) pix_clk = ~pix_clk;
   end
 
+  // hclk parks low while stopped, so that a run can restart it at another period and phase
+  real hclk_period = 20.0;
+  real hclk_phase = 3.7;
+  bit hclk_given = 1'b0;
+  bit hclk_stopped = 1'b0;
+
   initial begin
-    #3.7;
-    forever #(HclkPeriod / 2.0) hclk = ~hclk;
+    hclk_given = $value$plusargs("hclk_ns=%f", hclk_period);
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
+    #(hclk_phase);
+    forever begin
+      #(hclk_period / 2.0) hclk = ~hclk;
+      if (hclk_stopped && !hclk)
+        wait (!hclk_stopped);
+    end
   end
 
   // random numbers
@@ -181,8 +194,11 @@ module reindeer_det_tb;
   logic [64:0] event_words [0:MaxEvents];
   logic [32:0] zone_words [0:ZoneWords];
   logic [32:0] taps_words [0:1];
+  logic [32:0] line_words [0:MaxLines];
   int frame_total = 0;
   int frame_base [0:MaxFrames-1];
+  int frame_first_line [0:MaxFrames-1];
+  bit odd_lengths = 1'b0;
   int pixel_total = 0;
   int event_total = 0;
   int first_frame_events = 0;
@@ -204,6 +220,10 @@ module reindeer_det_tb;
 
   function automatic int frame_height(input int frame);
     return frame_word(frame, 0);
+  endfunction
+
+  function automatic int line_length(input int frame, input int line);
+    return odd_lengths ? int'(line_words[frame_first_line[frame] + line][31:0]) : LineLength;
   endfunction
 
   function automatic logic [63:0] case_event(input int index);
@@ -239,6 +259,11 @@ module reindeer_det_tb;
       zone_words[i] = {1'b1, 32'h0};
     taps_words[0] = {1'b1, 32'h0};
     taps_words[1] = {1'b1, 32'h0};
+    for (int i = 0; i <= MaxLines; i++)
+      line_words[i] = {1'b1, 32'h0};
+    odd_lengths = file_exists({folder, "lines.hex"});
+    if (odd_lengths)
+      $readmemh({folder, "lines.hex"}, line_words);
     $readmemh({folder, "frames.hex"}, frame_words);
     $readmemh({folder, "pixels.hex"}, pixel_words);
     $readmemh({folder, "events.hex"}, event_words);
@@ -247,6 +272,7 @@ module reindeer_det_tb;
 
     frame_total = 0;
     pixel_total = 0;
+    frame_first_line[0] = 0;
     while (frame_total < MaxFrames && frame_words[frame_total * FrameWords] !== 33'h0) begin
       if (frame_words[frame_total * FrameWords + FrameWords - 1][32]) begin
         fail($sformatf("%sframes.hex ends inside frame %0d", folder, frame_total));
@@ -263,8 +289,22 @@ module reindeer_det_tb;
         finish_bench();
       end
       frame_base[frame_total] = pixel_total;
-      pixel_total += height * LineLength;
+      if (frame_total + 1 < MaxFrames)
+        frame_first_line[frame_total + 1] = frame_first_line[frame_total] + height;
+      for (int y = 0; y < height; y++) begin
+        if (odd_lengths && (frame_first_line[frame_total] + y >= MaxLines
+                            || line_words[frame_first_line[frame_total] + y][32]
+                            || line_length(frame_total, y) < 1 || line_length(frame_total, y) > 4 * LineLength)) begin
+          fail($sformatf("%slines.hex gives no valid length to line %0d of frame %0d", folder, y, frame_total));
+          finish_bench();
+        end
+        pixel_total += line_length(frame_total, y);
+      end
       frame_total++;
+    end
+    if (odd_lengths && !line_words[frame_first_line[frame_total - 1] + frame_height(frame_total - 1)][32]) begin
+      fail($sformatf("%slines.hex holds more lines than frames.hex", folder));
+      finish_bench();
     end
     if (frame_total < 2 || frame_total == MaxFrames || pixel_total > MaxPixels) begin
       fail($sformatf("%sframes.hex holds %0d frames and %0d pixels", folder, frame_total, pixel_total));
@@ -312,6 +352,37 @@ module reindeer_det_tb;
   bit checks_on = 1'b0;
   bit ready_random = 1'b0;
 
+  // events of the frame with lines of other lengths, each with the mask of its defined fields
+  logic [63:0] odd_expected [$];
+  logic [63:0] odd_masks [$];
+  int odd_frame_number = -1;
+  int odd_thresh = 0;
+  bit odd_drops = 1'b0;
+
+  task automatic take_odd_event(input logic [63:0] word);
+    logic [63:0] model_word;
+    logic [63:0] mask;
+    logic [21:0] magnitude;
+    while (odd_drops && odd_expected.size() > 0 && (word & odd_masks[0]) !== (odd_expected[0] & odd_masks[0])) begin
+      void'(odd_expected.pop_front());
+      void'(odd_masks.pop_front());
+    end
+    if (odd_expected.size() == 0) begin
+      fail($sformatf("event beyond the windows of frame %0d: %s", odd_frame_number, event_text(word)));
+      return;
+    end
+    model_word = odd_expected.pop_front();
+    mask = odd_masks.pop_front();
+    if (mask === '1) begin
+      check(word === model_word, $sformatf("event %s, model %s", event_text(word), event_text(model_word)));
+    end else begin
+      magnitude = word[41] ? -word[41:20] : word[41:20];
+      check((word & mask) === (model_word & mask) && 16 * int'(magnitude) >= odd_thresh * int'(word[19:8]),
+            $sformatf("undefined event %s, expected centre line %0d column %0d signature %0d and THRESH %0d met",
+                      event_text(word), model_word[63:52], model_word[51:43], model_word[42], odd_thresh));
+    end
+  endtask
+
   task automatic take_event(input logic [63:0] word);
     logic [63:0] model_word;
     transfers_since_reset++;
@@ -319,6 +390,16 @@ module reindeer_det_tb;
     case (monitor_mode)
       MonitorStrict: begin
         if (expected.size() == 0) begin
+          fail($sformatf("event not in the model: %s", event_text(word)));
+        end else begin
+          model_word = expected.pop_front();
+          check(word === model_word, $sformatf("event %s, model %s", event_text(word), event_text(model_word)));
+        end
+      end
+      MonitorOddLines: begin
+        if (int'(word[7:0]) == odd_frame_number) begin
+          take_odd_event(word);
+        end else if (expected.size() == 0) begin
           fail($sformatf("event not in the model: %s", event_text(word)));
         end else begin
           model_word = expected.pop_front();
@@ -702,9 +783,10 @@ module reindeer_det_tb;
     bus_release();
   endtask
 
+  // the minimum length, three hclk periods and at least 60 ns
   task automatic pixel_reset_pulse();
     pix_rst_n = 1'b0;
-    #60.0;
+    #(hclk_period > 20.0 ? 3.0 * hclk_period : 60.0);
     pix_rst_n = 1'b1;
   endtask
 
@@ -769,21 +851,22 @@ module reindeer_det_tb;
     active_frame = frame;
     for (int y = 0; y < height; y++) begin
       active_line = y;
-      for (int x = 0; x < LineLength; x++) begin
+      for (int x = 0; x < line_length(frame, y); x++) begin
         active_column = x;
         while (hold_pixels || (stall_per_256 > 0 && random_below(256) < stall_per_256)) begin
           pixel_idle();
           line_cycles++;
         end
         start_of_line = x == 0 && (y > 0 || !junk_when_idle || random_bit());
-        pixel_send(pixel_words[base + y * LineLength + x][11:0], start_of_line, x == 0 && y == 0);
+        pixel_send(pixel_words[base + x][11:0], start_of_line, x == 0 && y == 0);
         line_cycles++;
         repeat (pixel_spacing) begin
           pixel_idle();
           line_cycles++;
         end
       end
-      driven_pixels += LineLength;
+      driven_pixels += line_length(frame, y);
+      base += line_length(frame, y);
       gap = stall_per_256 > 0 && line_gap > 0 ? 1 + random_below(2 * line_gap) : line_gap;
       repeat (gap) begin
         pixel_idle();
@@ -1949,7 +2032,7 @@ module reindeer_det_tb;
     group_begin("resets: pixel reset during a zone read");
     measure_command(CtrlZoneRead, ZoneReadMask, zone_read_cycles);
     bus_read(RegZoneData, prior);
-    points = int'(real'(zone_read_cycles) * HclkPeriod / pix_period) + 4;
+    points = int'(real'(zone_read_cycles) * hclk_period / pix_period) + 4;
     $display("resets: the zone read handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
              zone_read_cycles, points);
     for (int step = 0; step < points; step++) begin
@@ -1987,7 +2070,7 @@ module reindeer_det_tb;
 
     group_begin("resets: pixel reset during a zone reset");
     measure_command(4, ZoneResetMask, zone_reset_cycles);
-    points = int'(real'(zone_reset_cycles) * HclkPeriod / pix_period) + 4;
+    points = int'(real'(zone_reset_cycles) * hclk_period / pix_period) + 4;
     $display("resets: the zone reset handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
              zone_reset_cycles, points);
     for (int step = 0; step < points; step++) begin
@@ -2114,7 +2197,7 @@ module reindeer_det_tb;
 
     group_begin("resets: pixel reset during an apply");
     measure_command(CtrlApply, ApplyMask, apply_cycles);
-    points = int'(real'(apply_cycles) * HclkPeriod / pix_period) + 4;
+    points = int'(real'(apply_cycles) * hclk_period / pix_period) + 4;
     $display("resets: the apply handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
              apply_cycles, points);
     for (int step = 0; step < points; step++) begin
@@ -2186,7 +2269,7 @@ module reindeer_det_tb;
 
     group_begin("resets: pixel reset during a snapshot");
     measure_command(CtrlSnapshot, SnapshotMask, snapshot_cycles);
-    points = int'(real'(snapshot_cycles) * HclkPeriod / pix_period) + 4;
+    points = int'(real'(snapshot_cycles) * hclk_period / pix_period) + 4;
     $display("resets: the snapshot handshake takes %0d hclk cycles, the reset start is swept over %0d pix_clk cycles",
              snapshot_cycles, points);
     take_snapshot(previous[0], previous[1], previous[2]);
@@ -2407,6 +2490,300 @@ module reindeer_det_tb;
     group_end();
   endtask
 
+  // The events of the odd frame are the model's up to its first odd line, and after that one per signature for
+  // every pixel that completes a window by its tags, with undefined score and noise.
+  task automatic expect_odd_case(input int odd_frame, input int first_line, output int undefined_events);
+    logic [63:0] word;
+    int column;
+    expected.delete();
+    odd_expected.delete();
+    odd_masks.delete();
+    for (int i = 0; i < event_total; i++) begin
+      word = case_event(i);
+      if (int'(word[7:0]) == odd_frame) begin
+        odd_expected.push_back(word);
+        odd_masks.push_back('1);
+      end else begin
+        expected.push_back(word);
+      end
+    end
+    undefined_events = 0;
+    for (int y = first_line; y < frame_height(odd_frame); y++)
+      for (int x = 0; x < line_length(odd_frame, y); x++) begin
+        column = x % LineLength;
+        if (column >= 4 && y >= 4)
+          for (int signature = 0; signature < 2; signature++) begin
+            odd_expected.push_back({12'(y - 2), 9'(column - 2), 1'(signature), 34'h0, 8'(odd_frame)});
+            odd_masks.push_back({22'h3F_FFFF, 34'h0, 8'hFF});
+            undefined_events++;
+          end
+      end
+  endtask
+
+  task automatic test_oddlines();
+    int odd_frame;
+    int first_line;
+    int undefined_events;
+    int pushes;
+    int dropped;
+    logic [31:0] value;
+    load_case("oddlines");
+    odd_frame = -1;
+    first_line = -1;
+    for (int f = 0; f < frame_total; f++)
+      for (int y = 0; y < frame_height(f); y++)
+        if (line_length(f, y) != LineLength && odd_frame < 0) begin
+          odd_frame = f;
+          first_line = y;
+        end else if (line_length(f, y) != LineLength && odd_frame != f) begin
+          odd_frame = -2;
+        end
+    if (odd_frame < 0 || odd_frame + 1 >= flush_frame || frame_word(odd_frame + 1, 18) != 0
+        || frame_word(odd_frame, 1) != 1
+        || line_length(odd_frame, frame_height(odd_frame) - 1) != LineLength) begin
+      fail("case oddlines needs one frame with odd lines that ends with a full line, then a zone reset");
+      finish_bench();
+    end
+    odd_frame_number = odd_frame;
+    odd_thresh = frame_word(odd_frame, 2);
+
+    // one pixel in two cycles keeps the queue from dropping, whatever the windows hold
+    pixel_spacing = 1;
+    stall_per_256 = 8;
+    line_gap = 8;
+
+    group_begin("oddlines: a short and a long line, then a zone reset");
+    monitor_mode = MonitorOddLines;
+    odd_drops = 1'b0;
+    expect_odd_case(odd_frame, first_line, undefined_events);
+    pushes = event_total + undefined_events;
+    frames_since_reset = 0;
+    run_frames(0, flush_frame);
+    drain_events();
+    check(odd_expected.size() == 0, $sformatf("%0d windows of frame %0d gave no event, the first is %s",
+                                              odd_expected.size(), odd_frame,
+                                              odd_expected.size() > 0 ? event_text(odd_expected[0]) : ""));
+    check(transfers_since_reset == pushes,
+          $sformatf("%0d events transferred, %0d expected", transfers_since_reset, pushes));
+    check_snapshot(pushes, 0, frame_total);
+    $display("oddlines: %0d model events and %0d events of undefined score after line %0d of frame %0d",
+             event_total, undefined_events, first_line, odd_frame);
+    group_end();
+
+    group_begin("oddlines: evt_ready low over the odd lines");
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    odd_drops = 1'b1;
+    expect_odd_case(odd_frame, first_line, undefined_events);
+    frames_since_reset = 0;
+    fork
+      run_frames(0, flush_frame);
+      begin
+        wait (active_frame == odd_frame && active_line == first_line);
+        @(negedge pix_clk);
+        evt_ready = 1'b0;
+        wait (active_frame == odd_frame + 1 && active_line == 1);
+        @(negedge pix_clk);
+        evt_ready = 1'b1;
+      end
+    join
+    drain_events();
+    dropped = pushes - transfers_since_reset;
+    check(dropped > 0, "no event was dropped while evt_ready was low");
+    check_snapshot(transfers_since_reset, dropped, frame_total);
+    odd_drops = 1'b0;
+    group_end();
+
+    group_begin("oddlines: coefficient read-back after the recovery");
+    for (int zone = 0; zone < 32; zone++)
+      for (int tap = 0; tap < design_taps; tap++) begin
+        read_zone(zone, tap, value);
+        check(value === zone_words[zone * 10 + tap][31:0],
+              $sformatf("zone %0d tap %0d reads %h, model %h", zone, tap, value, zone_words[zone * 10 + tap][31:0]));
+      end
+    group_end();
+  endtask
+
+  // both resets are held while hclk stops and starts again at the new period, a phase after a pix_clk edge
+  task automatic restart_clocks(input real period, input real phase);
+    bus_acquire();
+    pix_rst_n = 1'b0;
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    htrans = TransIdle;
+    data_phase_read = 1'b0;
+    data_phase_write = 1'b0;
+    release_hresetn = 1'b0;
+    shadow_reset();
+    hclk_stopped = 1'b1;
+    #(hclk_period + 1.0);
+    hclk_period = period;
+    @(posedge pix_clk);
+    #(phase);
+    hclk_stopped = 1'b0;
+    repeat (4) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    bus_release();
+    @(negedge pix_clk);
+    pix_rst_n = 1'b1;
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+  endtask
+
+  // A read taken in a pause returns the coefficient read then, even though the stream resumes and writes the zone
+  // back before the fabric side takes the result. The pause falls a few columns into the next zone, before the
+  // write-back at its column 6.
+  task automatic zone_read_across_write_back(output int trials, output int telling);
+    logic [31:0] stored;
+    logic [31:0] written;
+    logic [31:0] value;
+    int zone;
+    int tap;
+    int paused_column;
+    int cycles;
+    trials = 0;
+    telling = 0;
+    for (int line = 2; line < 5; line++)
+      for (int k = 0; k < 5; k++) begin
+        zone = 3 + 6 * k;
+        tap = (line + k) % design_taps;
+        wait (active_frame == 0 && active_line == line && active_column >= 16 * (zone + 1) + 3);
+        hold_pixels = 1'b1;
+        paused_column = active_column;
+        if (active_line != line || paused_column > 16 * (zone + 1) + 8) begin
+          hold_pixels = 1'b0;
+          continue;
+        end
+        pixel_wait(8);
+        read_zone(zone, tap, stored);
+        bus_write(RegZoneSel, {20'h0, 4'(tap), 3'h0, 5'(zone)});
+        bus_acquire();
+        command_cycle(CtrlZoneRead);
+        status_cycle();
+        repeat (2) @(posedge hclk);
+        repeat (8) @(posedge pix_clk);
+        hold_pixels = 1'b0;
+        cycles = 0;
+        do begin
+          status_cycle();
+          cycles++;
+        end while ((read_data & ZoneReadMask) !== 32'h0 && cycles < StatusPolls);
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegZoneData, 3'd2, 32'h0);
+        bus_idle();
+        bus_release();
+        value = read_data;
+        hold_pixels = 1'b1;
+        pixel_wait(8);
+        read_zone(zone, tap, written);
+        hold_pixels = 1'b0;
+        check(value === stored,
+              $sformatf("zone %0d tap %0d read in a pause at column %0d gave %h, stored then %h, later %h", zone, tap,
+                        paused_column, value, stored, written));
+        trials++;
+        if (written !== stored)
+          telling++;
+      end
+  endtask
+
+  task automatic ratio_point(input real period, input real phase, input int order, input bit write_back_reads);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] counts [0:2];
+    int height;
+    int zone;
+    int tap;
+    int trials;
+    int telling;
+    string point;
+    point = $sformatf("hclk %0.3f ns, phase %0.3f ns", period, phase);
+    restart_clocks(period, phase);
+    height = frame_height(0);
+
+    group_begin($sformatf("ratios: %s: apply, zone reset and snapshot", point));
+    monitor_mode = MonitorStrict;
+    apply_frame_set(0);
+    expect_case_events();
+    frames_since_reset = 0;
+    pixel_wait(blanking);
+    fork
+      drive_frame(0);
+      begin
+        wait (active_frame == 0 && active_line == height / 2 && active_column >= 256);
+        if (order == 2) begin
+          load_frame_set(1);
+          stage_set();
+        end
+        write_frame1_and_zone_reset(order);
+        take_snapshot(counts[0], counts[1], counts[2]);
+        check(counts[0] <= 32'(transfers_since_reset) && counts[1] === 32'h0 && counts[2] === 32'd1,
+              $sformatf("snapshot in frame 0 gives %0d events, %0d drops, %0d frames with %0d events transferred",
+                        counts[0], counts[1], counts[2], transfers_since_reset));
+      end
+    join
+    frames_since_reset++;
+    pixel_wait(blanking);
+    drive_frame(1);
+    frames_since_reset++;
+    pixel_wait(blanking);
+    drive_frame(flush_frame);
+    frames_since_reset++;
+    drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    group_end();
+
+    // each read returns another value than the one before, so a result taken early shows
+    group_begin($sformatf("ratios: %s: zone reads", point));
+    previous = 32'h0;
+    for (int i = 0; i < 48; i++) begin
+      pick_zone_word(i + 48 * order, previous, zone, tap);
+      read_zone(zone, tap, value);
+      check(value === zone_words[zone * 10 + tap][31:0],
+            $sformatf("zone %0d tap %0d reads %h, model %h", zone, tap, value, zone_words[zone * 10 + tap][31:0]));
+      previous = zone_words[zone * 10 + tap][31:0];
+    end
+    group_end();
+
+    if (write_back_reads) begin
+      group_begin($sformatf("ratios: %s: zone reads across a write-back", point));
+      monitor_mode = MonitorOff;
+      fork
+        begin
+          pixel_wait(blanking);
+          drive_frame(0);
+          pixel_wait(blanking);
+        end
+        zone_read_across_write_back(trials, telling);
+      join
+      check(trials >= 10 && telling > 0,
+            $sformatf("%0d reads across a write-back, %0d of them with a changed coefficient", trials, telling));
+      $display("ratios: %s: %0d reads across a write-back, %0d with a changed coefficient", point, trials, telling);
+      group_end();
+    end
+  endtask
+
+  task automatic test_ratios();
+    real slow_hclk;
+    real step;
+    load_case("zones");
+    if (frame_total != 3 || frame_word(1, 18) != 0) begin
+      fail("case zones does not reset the zones before frame 1");
+      finish_bench();
+    end
+    stall_per_256 = 8;
+    line_gap = 8;
+    if (hclk_given) begin
+      ratio_point(hclk_period, hclk_phase, 1, hclk_period >= 8.0 * pix_period);
+    end else begin
+      slow_hclk = 12.0 * pix_period;
+      step = pix_period / 4.0;
+      for (int k = 0; k < 4; k++)
+        ratio_point(slow_hclk, step * k, k % 3, 1'b1);
+      step = pix_period / 16.0;
+      for (int k = 0; k < 4; k++)
+        ratio_point(pix_period / 4.0, step * k, k % 3, 1'b0);
+    end
+  endtask
+
   // watchdog
 
   real watchdog_us = 20000.0;
@@ -2425,7 +2802,7 @@ module reindeer_det_tb;
     case (test_name)
       "workload": watchdog_us = 2000.0;
       "adaptation": watchdog_us = 500.0;
-      "resets": watchdog_us = 15000.0;
+      "resets": watchdog_us = 21000.0;
       "registers": watchdog_us = 4000.0;
       "perframe": watchdog_us = 2000.0;
       "applytiming": watchdog_us = 2000.0;
@@ -2434,6 +2811,8 @@ module reindeer_det_tb;
       "zones": watchdog_us = 1500.0;
       "postreset": watchdog_us = 6000.0;
       "saturation": watchdog_us = 1000.0;
+      "oddlines": watchdog_us = 3000.0;
+      "ratios": watchdog_us = 8000.0;
       default: ;
     endcase
 
@@ -2445,7 +2824,10 @@ module reindeer_det_tb;
     case (test_name)
       "workload": test_workload();
       "adaptation": test_adaptation();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_postreset();
+      end
       "registers": test_registers();
       "perframe": test_perframe();
       "applytiming": test_applytiming();
@@ -2454,6 +2836,8 @@ module reindeer_det_tb;
       "zones": test_zones();
       "postreset": test_postreset();
       "saturation": test_saturation();
+      "oddlines": test_oddlines();
+      "ratios": test_ratios();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
