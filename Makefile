@@ -157,9 +157,9 @@ VIEW_MODES := func scan_shift
 TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(VIEW_MODES:%=$(TOP)_%.sdc)
 LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
 
-# views name the last commit that changed what the layout is built from, so that a commit of the
-# views or documents alone leaves their headers as they are
-VIEW_SOURCES := rtl constraints flow tools Makefile design.json
+# views name the last commit that changed what the layout is built from (the make targets aside), so
+# that a commit of the views, documents or other targets leaves their headers as they are
+VIEW_SOURCES := rtl constraints flow tools design.json
 VIEW_COMMIT = $(shell git log -1 --format=%H -- $(VIEW_SOURCES))
 STAMP = python3 flow/stamp_view.py --commit "$(VIEW_COMMIT)"
 
@@ -466,3 +466,102 @@ eco-metal-trial:
 	    echo "eco-metal-trial: the frozen check failed to run on the moved spare ($(ECO_DIR)-moved/signoff.log)"; exit 1; \
 	fi
 
+# power feed and fill trials, each on copies of the routed layout in a folder of its own
+IR_DIR ?= build/pnr-power-ir
+IR_POWER_REPORT ?= build/signoff/full/power/instances.tsv
+IR_LIMIT_MV ?= 10.8
+IR_CASES ?= 4 2 1 ends south along
+
+.PHONY: ir-feed
+
+# static drop with sources at the chip's TopMetal2 feeds, at the workload power of the last whole sign-off
+# the first case is the feed plan, which fails over the block's share
+ir-feed:
+	@test -f $(ROUTED_DEF) || { echo "ir-feed: no routed layout in $(PNR)"; exit 1; }
+	@test -f $(IR_POWER_REPORT) || { echo "ir-feed: no power report $(IR_POWER_REPORT)"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	@rm -f $(IR_DIR)/ir_feed.txt
+	cp $(ROUTED_DEF) $(IR_DIR)/final.def
+	cp $(IR_POWER_REPORT) $(IR_DIR)/instances.tsv
+	@IR_POWER_MW=$$(awk -F, '$$2 == "power_mw" { print $$3 }' runs/signoff.csv) IR_LIMIT_MV=$(IR_LIMIT_MV) \
+	IR_CASES="$(IR_CASES)" PNR_DIR=$(IR_DIR) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 4 \
+	    -exit scripts/ir_feed.tcl > $(IR_DIR)/ir_feed.log 2>&1; \
+	    status=$$?; cat $(IR_DIR)/ir_feed.txt 2>/dev/null || tail -20 $(IR_DIR)/ir_feed.log; exit $$status
+
+# fill of a copy of the routed GDS by the kit's own generator, its density rules and DRC, and the timing
+# of the routed block with every wire capacitance raised by the largest share that the fill adds
+FILL_DIR ?= build/fill
+FILL_TIMING_DIR ?= build/fill-timing
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_FILLER := $(KIT_KLAYOUT)/tech/scripts/filler.py
+KIT_DRC := $(KIT_KLAYOUT)/tech/drc/run_drc.py
+
+.PHONY: fill-trial fill-gds fill-density fill-drc fill-timing
+
+fill-trial:
+	@failed=0; \
+	for step in fill-gds fill-density fill-drc fill-timing; do \
+	    if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "fill-trial: $$step failed"; fi; \
+	done; \
+	echo "fill-trial: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+fill-gds:
+	@test -f $(GDS) || { echo "fill-gds: no routed GDS in $(PNR)"; exit 1; }
+	rm -rf $(FILL_DIR)
+	mkdir -p $(FILL_DIR)
+	cp $(GDS) $(FILL_DIR)/unfilled.gds
+	python3 scripts/fill_ring.py add $(FILL_DIR)/unfilled.gds $(FILL_DIR)/marked.gds
+	@start=$$(date +%s); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) taskset -c $(ROUTER_CPUS) klayout -n sg13g2 -zz -r $(KIT_FILLER) \
+	    -rd output_file=$(abspath $(FILL_DIR))/filled_marked.gds $(abspath $(FILL_DIR))/marked.gds \
+	    > $(FILL_DIR)/filler.log 2>&1 || { tail -20 $(FILL_DIR)/filler.log; exit 1; }; \
+	echo "fill-gds: fill generator took $$(( $$(date +%s) - start )) s"
+	python3 scripts/fill_ring.py remove $(FILL_DIR)/filled_marked.gds $(FILL_DIR)/filled.gds
+
+# the kit's script exits 1 whenever it finds a marker, so the reports are judged instead of its status
+fill-density:
+	@for copy in unfilled filled; do \
+	    test -f $(FILL_DIR)/$$copy.gds || { echo "fill-density: no $(FILL_DIR)/$$copy.gds"; exit 1; }; \
+	    rm -rf $(FILL_DIR)/density-$$copy; mkdir -p $(FILL_DIR)/density-$$copy; \
+	    start=$$(date +%s); \
+	    taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FILL_DIR))/$$copy.gds --topcell=$(TOP) \
+	        --run_dir=$(abspath $(FILL_DIR))/density-$$copy --density_only --density_thr=4 \
+	        > $(FILL_DIR)/density-$$copy.log 2>&1; \
+	    echo "fill-density: $$copy copy took $$(( $$(date +%s) - start )) s"; \
+	done
+	python3 scripts/fill_report.py density $(FILL_DIR)/density-unfilled $(FILL_DIR)/density-filled \
+	    --share $(FILL_DIR)/share.txt
+
+# markers that the unfilled copy has already are the layout's own, so only markers the fill adds fail
+fill-drc:
+	@for copy in unfilled filled; do \
+	    test -f $(FILL_DIR)/$$copy.gds || { echo "fill-drc: no $(FILL_DIR)/$$copy.gds"; exit 1; }; \
+	    rm -rf $(FILL_DIR)/drc-$$copy; mkdir -p $(FILL_DIR)/drc-$$copy; \
+	    start=$$(date +%s); \
+	    taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FILL_DIR))/$$copy.gds --topcell=$(TOP) \
+	        --run_dir=$(abspath $(FILL_DIR))/drc-$$copy --mp=4 --no_density > $(FILL_DIR)/drc-$$copy.log 2>&1; \
+	    echo "fill-drc: $$copy copy took $$(( $$(date +%s) - start )) s"; \
+	done
+	python3 scripts/fill_report.py drc $(FILL_DIR)/drc-filled --baseline $(FILL_DIR)/drc-unfilled
+
+# OpenROAD extracts each case, since the router has no adjust_rc
+fill-timing:
+	@test -f $(ROUTED_DEF) || { echo "fill-timing: no routed layout in $(PNR)"; exit 1; }
+	@test -f $(FILL_DIR)/share.txt || { echo "fill-timing: no fill share, run fill-density first"; exit 1; }
+	@mkdir -p $(FILL_TIMING_DIR)
+	@rm -f $(FILL_TIMING_DIR)/*.txt
+	cp $(ROUTED_DEF) $(FILL_TIMING_DIR)/final.def
+	@for corner in slow fast; do \
+	    for case in base fill; do \
+	        share=0; [ $$case = base ] || share=$$(cat $(FILL_DIR)/share.txt); \
+	        stem=$(FILL_TIMING_DIR)/$${corner}_$$case; \
+	        FILL_CORNER=$$corner FILL_SHARE=$$share FILL_SPEF=$$stem.spef PNR_DIR=$(FILL_TIMING_DIR) \
+	        QT_QPA_PLATFORM=offscreen taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash -threads 4 \
+	            -exit scripts/fill_spef.tcl > $$stem.spef.log 2>&1 || { tail -10 $$stem.spef.log; exit 1; }; \
+	        FILL_CORNER=$$corner FILL_SPEF=$$stem.spef FILL_OUT=$$stem.txt PNR_DIR=$(FILL_TIMING_DIR) \
+	        taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 4 -exit scripts/fill_timing.tcl \
+	            > $$stem.log 2>&1 || { tail -10 $$stem.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/fill_report.py timing $(FILL_TIMING_DIR)/*_base.txt $(FILL_TIMING_DIR)/*_fill.txt
