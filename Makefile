@@ -402,14 +402,15 @@ mutant-proof:
 check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-check
 
-CI_STEPS := check synth floorplan place early floorplan-check equiv
+CI_STEPS := check cases-check synth floorplan place early floorplan-check equiv
 
-# the whole sign-off of the routed layout, then the project's own checks of it
-SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state
+# the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
+# applies the release bars, with nothing open
+SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode view-checks cases-check
 
 signoff: $(GDS) views
 	@failed=0; \
-	nice signoff run $(CONFIG) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
+	nice signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if ! $(MAKE) --no-print-directory $$step CHECK_DEF=$(ROUTED_DEF) GATE_NETLIST=$(ROUTED_NETLIST); then \
 	        failed=$$((failed + 1)); echo "signoff: $$step failed"; \
