@@ -1,0 +1,162 @@
+Run 015: fill trial on a copy of the routed GDS
+===============================================
+
+The block carries no metal or active fill, and every metal and Activ of the
+routed GDS is under the kit's minimum density (run 008), so the chip's fill
+step must fill the block's area. This trial fills a copy of the routed GDS of
+build/pnr (the layout of runs 005 and 010) with the kit's own fill generator,
+runs the kit's density rules and its DRC on the filled copy, and bounds the
+effect of the fill on timing. It ran on the working tree of 3422d5e with this
+record's scripts, on four cores, with every file in build/fill and
+build/fill-timing.
+
+The generator fills only inside a seal ring, which the block has none of.
+``scripts/fill_ring.py`` therefore adds an EdgeSeal ring just outside the die
+to the copy, the generator (``filler.py`` of the kit, run in place with
+``PDK=ihp-sg13g2`` and ``KLAYOUT_PATH`` at the kit's KLayout folder) fills
+Activ and GatPoly, Metal1 to Metal5 and both top metals inside it at its
+batch defaults, and the ring is removed again before any check. ``make
+fill-gds`` took 8 min 47 s and 8.5 GB for the generator, and 12 min 36 s when
+repeated while two DRC runs shared the same cores. Both runs gave files of the
+same size (49,299,444 bytes).
+
+Density
+-------
+
+``make fill-density`` runs the kit's ``run_drc.py --density_only`` on the
+unfilled and the filled copy (4 to 7 minutes each) and compares them with
+``scripts/fill_report.py``::
+
+    layer       before %  after %  fill %  rule
+    Activ          33.00    35.74    2.74  Min = 35.00%,  Max = 55.00%
+    GatPoly        22.26    23.92    1.66  Min = 15.00%
+    Metal1         25.98    29.35    3.37  Min = 35.00%,  Max = 60.00%
+    Metal2         15.59    25.56    9.97  Min = 35.00%,  Max = 60.00%
+    Metal3         18.60    26.72    8.12  Min = 35.00%,  Max = 60.00%
+    Metal4         17.63    27.76   10.13  Min = 35.00%,  Max = 60.00%
+    Metal5         11.61    23.31   11.70  Min = 35.00%,  Max = 60.00%
+    TopMetal1       5.84    38.62   32.78  Min = 25.00%,  Max = 70.00%
+    TopMetal2       0.00    47.14   47.14  Min = 25.00%,  Max = 70.00%
+    fill_report: 41 density markers after the fill
+
+The generator lifts Activ and both top metals above their minimums, and
+GatPoly stays above its own, but Metal1 to Metal5 are left at 23% to 29%,
+under the 35% of M1.j to M5.j. The
+800 um window rules fail in 8 windows each on Metal2 to Metal4 and in 12 on
+Metal5 (M2Fil.h to M5Fil.h, at least 25% with fill), and M1Fil.h, which
+failed before, now passes. The unfilled copy gives the 56 markers of run 008,
+so the density comparison was also seen to fail on a copy without fill.
+
+The block has room for more. A scratch KLayout measurement on the filled copy
+(not committed) found the area farther than 0.42 um (MFil.c) from any drawn
+metal and at least 1 um wide to be 33% of the die on Metal1, 47% on Metal2,
+44% on Metal3, 63% on Metal4 and 70% on Metal5. The generator's 1 um squares at
+a 2.5 to 3 um pitch and 3.5 um squares at a 5 um pitch cover 16% to 21% of
+that room on Metal2 to Metal5 and 10% on Metal1. Reaching 35% needs fill over
+28% to 41% of the room, about twice the generator's coverage at its defaults
+and nearly three times on Metal1.
+
+DRC
+---
+
+``make fill-drc`` runs the kit's ``run_drc.py --mp 4 --no_density`` on both
+copies and fails only on markers that the fill adds, because the unfilled GDS
+already has markers of its own under the kit's default run. It compares each
+rule's count with ``scripts/fill_report.py``. Here the filled copy ran with
+``--mp 4`` and the unfilled copy, started by hand beforehand, with ``--mp 3``,
+side by side on the same four cores::
+
+    rule                         unfilled   filled
+    metal1_pin_Offgrid               3072     3072
+    fill_report: the fill adds no DRC marker (3072 markers in both copies)
+
+The 37 tables of both copies, from Activ to TopMetal2 filler, pin, off-grid and
+angle rules included, took 36 min 54 s on the unfilled copy and 30 min 42 s
+on the filled one. The fill adds no marker. The 3,072 off-grid markers lie on
+Metal1 pin shapes (8/2) of the streamed GDS, which the sign-off's DRC does not
+report, and the fill does not touch them. The kit's extra rules
+(``sg13g2_maximal``) had not finished on either copy after 48 and 30 minutes
+and are not part of these figures.
+
+The comparison was seen to fail on a copy of the filled GDS with one 1 um
+Metal2 fill square put 0.2 um from a Metal2 wire: the metal filler table
+reported ``DRC markers added by the fill: 1 (M2Fil.c)``. It also stops when the two
+copies ran different tables.
+
+Timing
+------
+
+The routed block was timed by the router at each corner with parasitics
+extracted by OpenROAD as for the hand-off views (slow 1.12 and fast 0.88 times
+the nominal rules) and again with every ground and coupling capacitance
+raised by a further 11.7%, the largest share that the fill adds to any of
+Metal1 to Metal5. Raising the ground capacitance as well overstates the
+effect of floating fill, so the result is a bound. ``make fill-timing`` took
+1 min 43 s for its eight sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack (ns), unfilled / filled
+     - Hold slack (ns), unfilled / filled
+   * - slow (1.08 V, 125 C)
+     - +1.063 / +0.912
+     - +0.204 / +0.245
+   * - fast (1.32 V, -40 C)
+     - +2.197 / +2.198
+     - +0.053 / +0.065
+
+The unfilled figures equal the sign-off's (run 005: +1.063 ns and +0.052 ns).
+The worst setup path stays the CF1 read into ``u_predictor.zone_rd_data[0]``
+and loses 151 ps. The worst hold stays the RL0 write data
+(``u_residual_lines.u_rl0.u_macro/B_DIN[27]`` at the fast corner) and gains
+12 ps.
+
+Fill plan
+---------
+
+The chip's fill step fills the block's area with the rest of the die, after
+the chip's TopMetal2 straps are drawn. For Activ, GatPoly and both top metals
+the kit's generator at its defaults is enough (35.7%, 23.9%, 38.6% and 47.1%
+over the block). For Metal1 to Metal5 it is not: the fill there must cover
+about twice the area that the generator's defaults give (nearly three times
+on Metal1), for example with
+larger squares (up to the 5 um of MFil.a2) at a smaller spacing, or the block
+must carry more metal of its own. Neither was tried here, so meeting M1.j to
+M5.j and M2Fil.h to M5Fil.h over the block is open.
+
+Timing allows for that fill. Raised by twice the measured share (23.4%) in the
+same way, the slow setup slack falls to +0.767 ns and the fast hold slack rises
+to +0.077 ns (``make fill-timing`` with that share).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Unfilled
+     - Kit's generator
+   * - Density, Metal1 to Metal5
+     - 11.6% to 26.0%
+     - 23.3% to 29.4% (minimum 35%)
+   * - Density, Activ / TopMetal1 / TopMetal2
+     - 33.0% / 5.8% / 0%
+     - 35.7% / 38.6% / 47.1%
+   * - Density markers
+     - 56
+     - 41
+   * - DRC markers (37 tables, extra rules left out)
+     - 3,072 (Metal1 pin off-grid)
+     - 3,072, none added
+   * - Setup slack, slow (ns)
+     - +1.063
+     - +0.912 (bound)
+   * - Hold slack, fast (ns)
+     - +0.053
+     - +0.065 (bound)
+
+Not covered: the kit's extra DRC rules on the filled copy, a fill that meets
+the metal minimums, extraction with the fill shapes themselves, and the
+chip's own straps, which the trial did not draw. The fill timing used the
+routed layout of the sign-off; the main layout was rebuilt from the working
+tree after these runs.
