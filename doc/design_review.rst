@@ -102,8 +102,8 @@ The results of those runs are kept in the run records.
      - medium
      - The pixel domain accepts no frame until the post-reset apply has
        landed, and ``STATUS.PIX_WAIT`` shows the wait.
-     - ``test=postreset`` (a pixel reset alone with a frame start in each of
-       the first 15 cycles after the release), ``test=resets``
+     - ``test=resets`` (its last part: a pixel reset alone with a frame
+       start in each of the first 15 cycles after the release)
      - covered: bench runs
    * - R8
      - With CF0, CF1 and CF2 all in R0 and stacked, the pins of CF0 and CF1
@@ -200,6 +200,43 @@ The results of those runs are kept in the run records.
        sees ``cfg_ready`` low, the pixel domain alive and the apply handshake
        idle.
      - ``test=resets``
+     - covered: bench runs
+
+Closure found two more cases, C1 and C2, by tests written for the clock
+ratios and for lines of other lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - With an ``hclk`` period shorter than the ``pix_clk`` period plus
+       8.333 ns, a fabric reset during an open zone read let the first zone read after the settle
+       window return the withdrawn selection (1 of 60 reads at ``hclk``
+       6 ns, 11 of 60 at 2.084 ns, in a scratch testbench).
+     - low
+     - Specified, not changed: the collision outcomes of a fabric reset hold
+       while the ``pix_clk`` period is at most the ``hclk`` period less
+       8.333 ns, which the timed periods meet with 6.7 ns to spare
+       (specification, Clock ratio). The RTL was frozen, and no test within
+       that range fails.
+     - ``test=ratios`` (handshakes at both ends of the range); the reset
+       sweeps run at the timed periods only
+     - open: rule stated in the integration notes
+   * - C2
+     - Lines that are not 512 pixels were left undefined as a whole, so no
+       test could show that the block recovers.
+     - low
+     - Specified: windows completed before the odd line stay exact, the
+       tags, link and counters stay consistent, and results are exact from
+       the frame start at which a zone reset acts after a full line.
+     - ``test=oddlines`` (a 300-pixel and a 700-pixel line in mid-frame)
      - covered: bench runs
 
 The review also recomputed these parts of the plan and found them sound: the

@@ -13,38 +13,61 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 10 64
+   :widths: 14 16 10 60
 
    * - Port
      - Value
      - Edge
      - Notes
    * - ``pix_clk``
-     - 8.333 ns
+     - 8.333 ns or slower
      - west
      - pixel pipeline and event link
    * - ``hclk``
-     - 20 ns
+     - 20 ns or slower
      - north
      - AHB-Lite slave, asynchronous to ``pix_clk``
    * - ``pix_rst_n``
-     - at least 60 ns low
+     - low for at least three ``hclk`` periods (60 ns at 20 ns)
      - west
      - asserted and released asynchronously, synchronized inside
    * - ``hresetn``
-     - at least one ``hclk`` rising edge low
+     - low for at least one ``hclk`` rising edge
      - north
      - released synchronously to ``hclk`` by the bus, timed as an AHB-Lite
        input
 
-Either reset may be asserted alone. A pixel reset clears the pipeline, the
-event queue and the counts, and the block then drops pixels until the fabric
-side has sent its configuration again, at most 24 ``pix_clk`` cycles after the
-release. A fabric reset returns the registers to their reset values and leaves
-the pixel stream and its events running on the configuration already applied.
-Commands written in the first three ``hclk`` cycles after the fabric reset are
-carried out after those cycles. In ``scan_shift`` mode both clocks run at
-40 ns.
+The two clocks may run at any periods within these bounds, either one faster,
+because every crossing is a four-phase handshake of levels with its data held
+until it closes (specification, Clock ratio). The block is timed at 8.333 ns
+and 20 ns. One rule depends on the ratio: the outcomes that the interface
+lists for ``hresetn`` during an open command hold only while the ``pix_clk``
+period is at most the ``hclk`` period less 8.333 ns (11.67 ns at an ``hclk``
+of 20 ns). With a slower ``pix_clk`` the first command after such a fabric
+reset can be answered by the withdrawn one, so the chip should not assert
+``hresetn`` while a command is open in that case. The testbench runs the
+handshakes with ``hclk`` at twelve ``pix_clk`` periods and at a quarter of
+one, at four phases each.
+
+Both clocks must run before either reset is released. The resets may be
+asserted and released in either order, and either may be asserted alone.
+
+#. A pixel reset clears the pipeline, the event queue and the counts. After
+   its release the block drops pixels until the fabric side has sent its
+   configuration again, which it does by itself. The set lands within
+   8 ``pix_clk`` periods, 4 ``hclk`` periods and 16.7 ns of the release
+   (163 ns, or 19.6 ``pix_clk`` cycles, at the timed periods). ``STATUS.PIX_WAIT``
+   reads 1 until then, and a frame whose ``pix_sof`` comes earlier is dropped
+   whole.
+#. A fabric reset returns the registers to their reset values and leaves the
+   pixel stream and its events running on the configuration already applied.
+   Commands written in the first three ``hclk`` cycles after its release are
+   carried out after those cycles.
+#. After both resets, software writes the configuration registers, writes
+   ``CTRL.APPLY``, and waits for ``STATUS.APPLY_BUSY``, ``APPLY_PENDING`` and ``PIX_WAIT`` to
+   read 0 before the first frame starts, so that frame 0 uses that set.
+
+In ``scan_shift`` mode both clocks run at 40 ns.
 
 Port budgets
 ============
@@ -120,55 +143,393 @@ Power
 
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
-height. There is no power ring. The chip connects the straps from TopMetal2,
-which the block leaves free, and must feed every strap at both ends or more
-often. The block's own static drop is limited to 3% per rail. It is estimated
-at about 11 mV with the straps fed at both ends, while a strap fed at one end
-only drops about 40 mV alone. The chip's drop adds to it. The SRAM array
-supply is joined to VDD inside.
+height. There is no power ring, and the SRAM array supply is joined to VDD
+inside. At the workload's 82.7 mW the block draws about 69 mA from each rail.
+
+The static drop of each rail is limited to 3%, and the block's drop adds to
+the chip's. The block's share is 1% and the chip's 2%, both of the slow
+corner's 1.08 V, so the block may drop 10.8 mV from its feed points and the
+chip's grid 21.6 mV from the pads to the feed points, TopVia2 included.
+
+The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
+pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
+same net. The pairs must be at most 328.9 um apart, and the outermost pairs
+at most 164.4 um inside the north and south edges. The feed points below are
+the farthest placement that this allows, at which the block drops 1.58 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 straps, from the south edge (um)
+     - TopMetal1 straps, from the west edge (um)
+     - Feed points
+   * - VDD
+     - 160.4, 489.3, 818.2, 1,147.0
+     - 29.88 + 75.6 k, k = 0 to 25
+     - 104
+   * - VSS
+     - 168.4, 497.3, 826.2, 1,155.0
+     - 23.68 + 75.6 k, k = 0 to 25
+     - 104
+
+The block's drop rises to 2.43 mV at twice that pitch and to 5.5 mV with a
+pair along each edge only. A strap fed from one end only drops 17.5 mV, more
+than the block's share, so every strap must be fed at both ends or more
+often.
 
 Fill
 ====
 
 The block carries filler cells in every free site but no metal or active
-fill, and its GDS and LEF block no fill. The chip's fill step must therefore
-fill the block's free area together with the rest of the die. Measured on the
-routed GDS without fill (run 008), Activ stands at 33% against a minimum of
-35%, Metal1 to Metal5 at 12% to 26% against 35%, TopMetal1 at 6% against 25%
-and TopMetal2 at 0%.
+fill, and its GDS and LEF block no fill. The chip's fill step must fill the
+block's free area together with the rest of the die. The kit's fill
+generator, run over a copy of the block at its defaults, gives the densities
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Without fill
+     - With the kit's generator
+     - Minimum
+   * - Activ
+     - 33.0%
+     - 35.7%
+     - 35%
+   * - GatPoly
+     - 22.3%
+     - 23.9%
+     - 15%
+   * - Metal1
+     - 26.0%
+     - 29.4%
+     - 35%
+   * - Metal2
+     - 15.6%
+     - 25.6%
+     - 35%
+   * - Metal3
+     - 18.6%
+     - 26.7%
+     - 35%
+   * - Metal4
+     - 17.6%
+     - 27.8%
+     - 35%
+   * - Metal5
+     - 11.6%
+     - 23.3%
+     - 35%
+   * - TopMetal1
+     - 5.8%
+     - 38.6%
+     - 25%
+   * - TopMetal2
+     - 0%
+     - 47.1%
+     - 25%
+
+The generator's defaults serve Activ, GatPoly and both top metals, with the
+TopMetal2 fill kept clear of the chip's own straps. On Metal1 to Metal5 they
+leave the block under the 35% minimum, and under 25% in some 800 um windows
+of Metal2 to Metal5. The block has free room beyond the 0.42 um fill
+spacing on 33% of its area on Metal1 and 44% to 70% on Metal2 to Metal5, so
+the chip's fill must cover those layers about twice as densely as the
+generator's defaults, nearly three times on Metal1 (larger squares at a
+smaller spacing), or the block must carry more metal of its own.
+
+Fill adds capacitance to the block's wires. With every wire capacitance
+raised by 11.7%, the largest share that the generator adds to a metal, the
+worst setup slack at the slow corner falls from +1.063 to +0.912 ns and the
+worst hold slack at the fast corner rises from +0.053 to +0.065 ns. At twice
+that share they are +0.767 ns and +0.077 ns. The generator's fill adds no
+DRC marker to the block.
 
 Test
 ====
 
-In functional mode ``scan_en`` and ``test_mode`` must be 0. For scan shift both
-are 1 and both clocks run at 40 ns. Chains 0 to 6 shift on ``pix_clk`` and
-chain 7 on ``hclk``, each from ``scan_in[k]`` to ``scan_out[k]``.
-``test_mode`` passes ``pix_rst_n`` straight to the pixel-domain flops and holds
-every SRAM enable low. Every chain ends on a flop with a reset, so ``scan_out``
-is known once the resets have acted. The BIST ports of the SRAMs are tied
-inside the block and cannot be reached from outside.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - functional
+     - 0
+     - 0
+     - normal operation
+   * - scan capture
+     - 0
+     - 1
+     - flops take their functional inputs, ``pix_rst_n`` reaches the
+       pixel-domain flops directly, every SRAM enable is held low
+   * - scan shift
+     - 1
+     - 1
+     - both clocks at 40 ns, eight chains shift
+
+Every flop is a scan flop. The chains run from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 shift on ``pix_clk`` and hold 653 or 654 flops
+each, and chain 7 shifts on ``hclk`` and holds 941. Every chain ends on a flop
+with a reset, so ``scan_out`` is known once the resets have acted. The chains
+are traced from the final netlist and shifted in simulation by
+``make scan-sim``, and ``make test-mode`` shows in simulation of the RTL and
+of the final netlist that ``test_mode`` passes ``pix_rst_n`` to every
+pixel-domain reset pin without a clock and keeps every SRAM enable low.
+
+Memory test
+-----------
+
+The seven SRAM arrays have no production test path. The BIST ports of every
+macro are tied inactive inside the block, and ``test_mode`` holds every SRAM
+enable low, so scan neither writes nor reads the arrays. The chip's test of
+the memories would need either the BIST ports of each macro brought to the
+block's pins through a test multiplexer (clock, enable, read and write
+enables, address, data, mask and the read data of each of the two macro
+types), or a memory BIST controller inside the block with its own test
+ports. Either is an RTL change, which release 1.0 does not make.
+
+Spare cells and ECO
+===================
+
+The block carries 675 spare gates for metal-only fixes, in 75 clusters on a
+130 um grid over the standard-cell area. Each cluster holds two
+``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_mux2_1``, one ``sg13g2_a21oi_1`` and one ``sg13g2_a22oi_1``, whose
+inputs are tied low through three ``sg13g2_tielo``. A spare is named
+``spare_<cluster>_<kind><n>`` and is free while its output is on no net. The
+spares have no loads and are ``dont_touch``, and the chip's netlist and
+layout steps must keep them. There are no spare flip-flops, because a plain
+flop fails the project's scan check and a scan flop outside the chains would
+change their lengths.
+
+A fix after the base layers are made is written as a change file and applied
+with ``make eco-metal PNR=<routed folder> ECO_CHANGE=<file>``, which works on a
+copy of the routed layout and changes only connections and wires. Only
+inversions (``invert port NAME``, ``invert pin INSTANCE/PIN``) are supported.
+The result must pass the sign-off's frozen check of
+``signoff/reindeer_det_eco.toml`` against the unchanged layout (run 012). Its
+netlist must also be proved equal to the changed RTL, which the flow does not
+do yet.
+
+Timing repair after routing is a stage of the flow (``make eco``). It
+extracts the routed block, times both modes at the slow corner for setup,
+slew, capacitance and fanout and at the fast corner for hold, and repairs a
+class only when it falls short of its target, by sizing and buffering. The
+targets are a setup slack of 0.08 ns and a hold slack of 0.035 ns. The
+stage's own timing reads hold up to 29 ps higher than the sign-off on
+near-critical endpoints, and flat timing at the chip reads a block's hold up
+to 6 ps worse than the block alone, and the hold target covers both. On the
+delivered layout no class fell short, so the hand-off database is the routed
+one unchanged (run 011).
 
 Hand-off views
 ==============
 
-The hand-off consists of these views, each built by make from a clean
-checkout.
+The views are built by ``make views`` from the routed block and committed in
+views/, except the GDS and the SPEF, whose SHA-256 sums are committed in
+views/SHA256SUMS and listed in the release notes. Each text view starts with
+the name of the script that wrote it and the commit of the layout's sources.
+``make view-checks`` repeats the checks of the table on a build, and
+``make view-faults`` shows each check failing on a damaged copy (run 016).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 30 56
 
    * - View
-     - Contents
-   * - GDS
-     - routed layout with the SRAM macros merged
+     - File
+     - Checked by
    * - LEF
-     - outline, pins and obstructions
+     - ``reindeer_det.lef``
+     - pins (layer, rectangle, direction) equal to the routed DEF and the
+       Liberty, Metal1 to TopMetal1 blocked over the whole outline outside
+       the pins
    * - Liberty
-     - timing at the slow (1.08 V, 125 C) and fast corners
+     - ``reindeer_det_slow.lib``, ``reindeer_det_fast.lib``
+     - every setup, hold and clock-to-output arc within 10 ps of static
+       timing of the routed block at the same corner, at three table points,
+       and the clock pin capacitances within 1 fF
    * - netlist
-     - final gate-level Verilog with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
+     - ``reindeer_det.v``
+     - written with the final database, scan chains stitched, spares
+       included
    * - SDC
-     - constraints of the ``func`` and ``scan_shift`` modes
+     - ``reindeer_det_func.sdc``, ``reindeer_det_scan_shift.sdc``
+     - read in the router on the routed block, with ``check_setup`` as clean
+       as with the project's constraints and the same worst slack in every
+       path group
+   * - GDS, SPEF
+     - ``reindeer_det.gds``, ``reindeer_det_slow.spef``,
+       ``reindeer_det_fast.spef``
+     - SHA-256 sums, equal in two builds of one commit
+
+Each Liberty view is written in a session with only its own corner loaded.
+Its setup and hold arcs carry the block's 5% derates, while its
+clock-to-output arcs are nominal, so the chip's own derates apply to them as
+to other cell delays. No clock uncertainty is included. ``pix_rst_n``,
+``scan_en`` and ``test_mode`` have no timing arc. ``pix_rst_n`` is
+asynchronous, and its wire to the block is bounded by the SDC's
+``set_max_delay`` of 8.333 ns without clock latency. The Liberty check does
+not compare ``minimum_period``, pulse widths, maximum transitions or the
+capacitances of inputs other than the clocks.
+
+Each SDC stands alone. It sources no file and uses no variable. Port delays
+are the budgets above, set with ``-reference_pin`` on the register nearest
+the mean clock arrival of their clock, so they count from the block's own
+clock arrival. The ``scan_shift`` SDC holds ``scan_en``, ``test_mode`` and
+both resets high by case analysis. The driving cell (``sg13g2_buf_4``) and
+load (10 fF) lines serve the block's own timing, and chip timing replaces
+them with its own. The SDCs were not read in flat timing of a chip.
+
+Reference model and vectors
+===========================
+
+The block's function is defined bit for bit by the Python model
+``model/reindeer_model.py``. ``model/make_cases.py`` runs it on the cases of
+the block's own testbench and writes one folder for each case under
+``tests/cases/``. It needs Python 3 with NumPy and writes all cases in about
+7 s with ``python3 model/make_cases.py --taps 8 --out FOLDER`` (case names may
+follow to write only those). ``TAPS`` must equal the block's, which the chip
+reads from the ``ID`` register. Every run repeats the model's self-checks: the
+running column-sum energy against a direct sum of the 25 squares, the square
+root against an integer square root over all 2^23 radicands, and the widths
+of the column sums and scores. A case whose self-check fails is not
+written, and the run exits with 1.
+``make cases-check`` regenerates every case into ``build/cases`` and fails,
+naming each file, when a committed file differs from the model's.
+
+Every file is read by ``$readmemh``, one hexadecimal value a line without a
+prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Contents
+   * - ``frames.hex``
+     - 20 words of 32 bits for each frame, then one word 0: the height H in
+       lines of 512 pixels, ``DETECT_EN``, ``THRESH``, ``STEP``, ``SIG0_A``,
+       ``SIG0_B``, ``SIG1_A``, ``SIG1_B``, ``ZONE_INIT0`` to ``ZONE_INIT9``
+       as written to the registers (sign-extended), the zone reset word (0
+       for a zone reset before the frame, ``ffffffff`` for none), and the
+       flags (bit 0: apply this set in the blanking before the frame)
+   * - ``pixels.hex``
+     - 12-bit pixels, three digits each, all frames in raster order
+   * - ``events.hex``
+     - the number of events N in 16 digits, then N 64-bit event words in
+       the order the block sends them
+   * - ``zones.hex``
+     - the coefficient store after the last frame, ten words for each of the
+       32 zones in zone order, taps from ``TAPS`` on reading 0
+   * - ``taps.hex``
+     - ``TAPS`` of the case
+   * - ``README``
+     - the generator's line, the pixel rate at which the event queue never
+       drops, and what the case is built to show
+   * - ``adaptation.txt``, ``setc.hex``
+     - only in the cases of those names: the column, line and expected
+       adaptation distance, and the ``SIG0_A`` word of a set that is written
+       but never applied
+
+The set of frame 0 is always applied before the frame. The last frame of
+every case is a flush frame of two lines, which raises no event and pushes
+the previous frame's last windows out. A run against the block programs the
+set of each frame over AHB-Lite (``CTRL.APPLY`` in the vertical blanking when
+its flag is set, ``ZONE_CTRL.RESET`` in the previous frame after its first
+pixel is accepted when its zone reset word is 0), drives each line as 512 valid pixels with ``pix_sol`` on
+the first and ``pix_sof`` on the first of the frame, at the rate the
+``README`` gives or slower, and compares every event taken on the link with
+``events.hex`` in order. After the flush frame the coefficients read back
+through ``ZONE_SEL`` and ``CTRL.ZONE_READ`` can be compared with
+``zones.hex``, and a snapshot must then give N events, no drop and the
+number of frames.
+
+The block's testbench takes ``+test=NAME`` to choose a run and
+``+period_ns=P`` for the pixel clock period (8.333 by default). The cases
+and the runs that read them are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Case
+     - Runs
+     - What it checks
+   * - ``workload``
+     - workload
+     - speckle frames with defects at one pixel a cycle in 533-cycle lines;
+       every event matches and none is dropped (throughput)
+   * - ``adaptation``
+     - adaptation
+     - a step in zone 6 at column 100 of line 2; the first event after it
+       gives the adaptation distance of five pixels
+   * - ``perframe``
+     - perframe
+     - a different set for each frame; the tail of each frame is scored
+       with its own set and not the next one
+   * - ``registers``
+     - registers
+     - sets A and B applied across a frame start, and set C written after
+       the last apply (``setc.hex``), which must never be used
+   * - ``applytiming``
+     - applytiming
+     - a new set for each frame, applied at many offsets after the previous
+       frame's first pixel, with zone resets before two frames
+   * - ``detector``
+     - detector, registers, resets, postreset
+     - a flat region from column 400 whose zero residuals raise both
+       events, and a frame with ``THRESH`` 0 and a zero predictor whose
+       residuals are random on lines 0 to 3 and zero from line 4 on, which
+       checks the noise where the column sums let the first lines go; it is
+       replayed after each reset
+   * - ``backpressure``
+     - backpressure
+     - ``evt_ready`` held low until the queue drops, then random; the drop
+       count and the transferred events are checked
+   * - ``zones``
+     - zones, resets
+     - a new ``ZONE_INIT`` with a zone reset before frame 1, and the stored
+       coefficients read back after the flush frame
+   * - ``saturation``
+     - saturation
+     - coefficients driven against both bounds; ``zones.hex`` holds
+       coefficients at the bounds
+   * - ``oddlines``
+     - oddlines
+     - a 300-pixel and a 700-pixel line in mid-frame at ``THRESH`` 0
+       (``lines.hex`` gives every line's length); the events before the
+       short line and those of the recovery frame after a zone reset are
+       exact, the others are checked by their tags and the counters
+   * - ``zones``
+     - ratios
+     - replayed with ``hclk`` at twelve ``pix_clk`` periods and at a quarter
+       of one, four phases each, with an APPLY, a zone reset, a snapshot and
+       zone reads in mid-frame
+
+Known limits
+============
+
+* The seven SRAM arrays have no production test path (`Memory test`_).
+* The block carries no metal or active fill, and the kit's fill generator at
+  its defaults leaves Metal1 to Metal5 under their density minimum
+  (`Fill`_).
+* The feed plan and the block's drop under `Power`_ were analysed with ideal
+  sources at the feed points. The chip's grid, TopVia2 and the pads, and
+  current density, were not analysed.
+* A fabric reset during an open command needs the ``pix_clk`` period to be at
+  most the ``hclk`` period less 8.333 ns (`Clocks and resets`_).
+* The edge at which a zone read that waits across an ``hresetn`` edge starts
+  is not specified, and the testbench accepts either selection.
+* Lines that are not 512 pixels give undefined scores until the frame start
+  at which a zone reset acts after a full line (interface, Pixel input).
+* The metal-only ECO script supports inversions only, and its result is not
+  proved equal to a changed RTL by the flow.
+* The SDC views were not read in flat timing of a chip. Their one-corner
+  timing differs from the project's constraints by up to 9 ps at the fast
+  corner, because the reference register differs.
