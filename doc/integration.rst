@@ -155,7 +155,8 @@ The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
 same net. The pairs must be at most 328.9 um apart, and the outermost pairs
 at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block drops 1.58 mV.
+the farthest placement that this allows, at which the block drops 1.72 mV
+(run 014, final layout).
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,7 @@ the farthest placement that this allows, at which the block drops 1.58 mV.
      - 23.68 + 75.6 k, k = 0 to 25
      - 104
 
-The block's drop rises to 2.43 mV at twice that pitch and to 5.5 mV with a
+The block's drop rises to 2.29 mV at twice that pitch and to 5.4 mV with a
 pair along each edge only. A strap fed from one end only drops 17.5 mV, more
 than the block's share, so every strap must be fed at both ends or more
 often.
