@@ -202,3 +202,18 @@ views are still written one corner per session. The SPEF is extracted by
 OpenROAD from the DEF, because the router has no adjust_rc. The SPEF views
 were not compared with the sign-off's own extraction. The whole flow was not
 rebuilt twice for this record.
+
+Final layout
+------------
+
+On the final layout with spare cells, ``make view-checks`` was run on the
+views of commit e6035b5 (the committed views) after run 018::
+
+    view_sums: pass, 3 files
+    check_sdc: func fast pass, 7 group slacks, largest difference 0.0090 ns (limit 0.0100), check_setup 4 lines, equal
+    check_liberty: slow corner, 2118 arc values at 3 points, worst difference +0.0056 ns (hrdata[6] hclk max_fall ...), limit 0.010 ns
+    check_liberty: fast corner, 2118 arc values at 3 points, worst difference +0.0061 ns (hsel hclk setup_fall ...), limit 0.010 ns
+    check_lef: pass, 185 pins as in the Liberty, 187 pins as in the DEF, Metal1 to TopMetal1 covered
+
+Every other SDC session passed with a difference of 0.1 ps at most.
+

@@ -126,6 +126,33 @@ synthesis use ideal clocks, so hold is not judged there.
      - 3 tracks on 2 edges (global)
      - 0
      - cells 673,269
+   * - `013 <013-mutants-and-ratios.rst>`_
+     - cff37a8 (working tree)
+     - odd lines, clock ratios, mutants and coverage, twelve runs
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - `014 <014-ir-share.rst>`_
+     - 3422d5e (working tree), cdc0130
+     - static drop with TopMetal2 feeds
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 1.72 mV at a 328.9 um feed pitch (final layout)
+   * - `015 <015-fill.rst>`_
+     - 3422d5e (working tree)
+     - fill trial with the kit's generator
+     - +0.912 (fill bound)
+     - not judged
+     - +0.065 (fast, fill bound)
+     - not judged
+     - density under 35% on Metal1 to Metal5 after fill, none added by it
+     - not judged
    * - `016 <016-hand-off-views.rst>`_
      - 1553bcc (working tree)
      - hand-off views and their checks
@@ -144,3 +171,21 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - not judged
      - not judged
+   * - `018 <018-signoff-final-layout.rst>`_
+     - 707c8b0
+     - whole sign-off of the final layout, SIGNOFF PASS
+     - +1.115
+     - 0.000
+     - +0.040 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 673,269
+   * - `019 <019-release-signoff.rst>`_
+     - 1518363
+     - release sign-off from a clean checkout, SIGNOFF PASS
+     - +1.115
+     - 0.000
+     - +0.040 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 673,269
