@@ -1,0 +1,149 @@
+================================
+Reindeer-DET release 1.0 notes
+================================
+
+Release 1.0 delivers ``reindeer_det``, one channel of the defect detector, as
+a flat IHP SG13G2 hard macro of 1959.36 x 1315.44 um with seven SRAMs, 30,638
+logic cells at TAPS 8 and 675 spare gates. It is commit 1518363 of the
+repository. The layout and the views were built from the sources of commit
+e6035b5, the last commit that changed the RTL, constraints, flow scripts,
+tool settings or design.json. The function is frozen at the RTL of commit
+f3d817c.
+
+Views
+=====
+
+The text views are committed in views/. Each names its generator and the
+commit of its sources in its header. The GDS and the SPEF files are built by
+``make views`` and are identified by their sums, which views/SHA256SUMS holds
+and ``make view-sums`` checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - File
+     - Bytes
+     - Check (run 016, repeated on the final layout)
+   * - ``reindeer_det.lef``
+     - 94,101
+     - pins equal to the routed DEF and the Liberty, Metal1 to TopMetal1
+       blocked outside the pins
+   * - ``reindeer_det_slow.lib``
+     - 585,937
+     - 2,118 arc values within 6 ps of static timing of the routed block
+       (limit 10 ps), clock pin capacitance within 1 fF
+   * - ``reindeer_det_fast.lib``
+     - 593,463
+     - as the slow view, within 7 ps
+   * - ``reindeer_det.v``
+     - 4,960,396
+     - the final netlist, proved equal to the synthesized one (equiv) and
+       compared with the RTL (rtl, 85 of 18,756 points by random cycles),
+       scan chains flushed by ``make scan-sim``
+   * - ``reindeer_det_func.sdc``
+     - 7,843
+     - same slack in every path group as the project's constraints, with
+       both corners loaded
+   * - ``reindeer_det_scan_shift.sdc``
+     - 6,360
+     - as the func SDC
+   * - ``reindeer_det.gds``
+     - 47,948,302
+     - the sign-off's DRC and LVS (run 018 and run 019)
+   * - ``reindeer_det_slow.spef``, ``reindeer_det_fast.spef``
+     - 40,150,688, 40,171,023
+     - extracted from the routed DEF with the kit's rules at 1.12 and 0.88
+       times their capacitance
+
+::
+
+    43487fe1f135f53b2f6bc3d9f7d7525b3cec9e87852f57c71c6e0034783fe305  reindeer_det.gds
+    25ab5b1f14f4330feb26618719e23600b0682d3990d8cc98e597f56df8f6c3ef  reindeer_det_slow.spef
+    86369945e7d376599b1b99a6a01aac5441c07555d4c7adf02e89d51a3c01d5cf  reindeer_det_fast.spef
+
+Every whole sign-off compares the committed text views and the sums with
+those just built (its rebuilt check). How integration reads each view is in
+*Reindeer-DET integration notes*, section Hand-off views.
+
+Sign-off
+========
+
+The release sign-off (run 019) ran from a clean checkout of commit 1518363
+with ``make signoff SIGNOFF_ARGS=--release`` and took 701 s, the rebuild from
+synthesis included::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 75 s
+    PASS  drc          3 of 3 items passed, 434 s
+    PASS  lvs          11 of 11 items passed, 422 s
+    PASS  faults       12 of 12 items passed, 89 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS reindeer_det: 32 passed; not applicable: frozen, levels
+    view_sums: pass, 3 files
+    signoff: 0 steps failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of both modes and all corners
+     - +1.115 ns
+   * - Hold slack, fast corner
+     - +0.040 ns
+   * - Power, workload
+     - 82.9 mW
+   * - Static IR drop, fed along every strap (sign-off)
+     - 0.08%
+   * - Static IR drop, feed plan of the integration notes (run 014)
+     - 1.72 mV
+   * - Coverage, lines and branches
+     - 100%, 99.6%
+   * - Mutants caught, all and control
+     - 29 of 30, 18 of 20
+
+The kit's extra DRC rules, which a release of over 10,000 cells leaves out,
+passed in the whole sign-off of run 018.
+
+Tools
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tool and version
+   * - Sign-off
+     - ``signoff`` 1.6d
+   * - Synthesis, placement and routing, simulation, equivalence
+     - the versions in tools/README.rst, section Versions
+   * - Pictures, hand-off SPEF, fill timing
+     - OpenROAD 26Q2
+   * - GDS merge, fill generator, kit DRC
+     - KLayout 0.30.8
+   * - Testbench in the sign-off
+     - Verilator 5.046
+   * - Model, scripts
+     - Python 3.11.7 with NumPy
+   * - Process design kit
+     - IHP SG13G2 as installed under ``$PDK_ROOT``
+
+Open items
+==========
+
+Nothing is on a pending list. These limits are known and stand in the
+integration notes, section Known limits:
+
+* The SRAM arrays have no production test path (no BIST access at the pins).
+* The block carries no fill, and the kit's fill generator at its defaults
+  leaves Metal1 to Metal5 under their 35% minimum (run 015).
+* The IR feed plan was analysed with ideal sources at the feed points
+  (run 014).
+* A fabric reset during an open command needs the ``pix_clk`` period to be at
+  most the ``hclk`` period less 8.333 ns (design review C1).
+* Lines that are not 512 pixels give undefined scores until a zone reset and
+  a frame start after a full line.
+* Mutants 91 and 93 survive the sign-off's mutant check, and 25 survives it
+  but is proved equal at its module (runs 013 and 017).
+* The metal-only ECO script supports inversions only.
