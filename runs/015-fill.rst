@@ -67,16 +67,21 @@ rule's count with ``scripts/fill_report.py``. Here the filled copy ran with
 side by side on the same four cores::
 
     rule                         unfilled   filled
+    M2.c1                               4        4
     metal1_pin_Offgrid               3072     3072
-    fill_report: the fill adds no DRC marker (3072 markers in both copies)
+    fill_report: the fill adds no DRC marker (3076 markers in both copies)
 
-The 37 tables of both copies, from Activ to TopMetal2 filler, pin, off-grid and
-angle rules included, took 36 min 54 s on the unfilled copy and 30 min 42 s
-on the filled one. The fill adds no marker. The 3,072 off-grid markers lie on
-Metal1 pin shapes (8/2) of the streamed GDS, which the sign-off's DRC does not
-report, and the fill does not touch them. The kit's extra rules
-(``sg13g2_maximal``) had not finished on either copy after 48 and 30 minutes
-and are not part of these figures.
+The whole runs, the kit's extra rules (``sg13g2_maximal``, one process of
+about 80 minutes) included, took 79 min 48 s on the unfilled copy and
+82 min 38 s on the filled one, with the cores shared. The fill adds no
+marker. Both kinds of marker lie inside the kit's SRAM layouts, which the
+sign-off checks as black boxes. The 4 markers of M2.c1 are in the row decoder
+cell RM_IHPSG13_2P_ROWDEC7 (at x 9.5 to 10.2 um, y 5.1 to 5.3 um of that
+cell). The 3,072 off-grid markers are zero-length edges of Metal1 pin shapes
+(8/2) of the 1P macros' bit-line drivers (RM_IHPSG13_1P_BLDRV), drawn 1 nm
+off the 5 nm grid inside the cell and reported in the flattened top cell
+(for example at x 808.129 um, y 1273.62 um, in CF2). The sign-off's DRC
+reports neither, and the fill touches neither.
 
 The comparison was seen to fail on a copy of the filled GDS with one 1 um
 Metal2 fill square put 0.2 um from a Metal2 wire: the metal filler table
@@ -145,9 +150,9 @@ to +0.077 ns (``make fill-timing`` with that share).
    * - Density markers
      - 56
      - 41
-   * - DRC markers (37 tables, extra rules left out)
-     - 3,072 (Metal1 pin off-grid)
-     - 3,072, none added
+   * - DRC markers, kit's whole deck
+     - 3,076 (Metal1 pin off-grid, M2.c1)
+     - 3,076, none added
    * - Setup slack, slow (ns)
      - +1.063
      - +0.912 (bound)
@@ -155,8 +160,7 @@ to +0.077 ns (``make fill-timing`` with that share).
      - +0.053
      - +0.065 (bound)
 
-Not covered: the kit's extra DRC rules on the filled copy, a fill that meets
-the metal minimums, extraction with the fill shapes themselves, and the
-chip's own straps, which the trial did not draw. The fill timing used the
-routed layout of the sign-off; the main layout was rebuilt from the working
-tree after these runs.
+Not covered: a fill that meets the metal minimums, extraction with the fill
+shapes themselves, and the chip's own straps, which the trial did not draw.
+The fill timing used the routed layout of the sign-off, and the main layout
+was rebuilt from the working tree after these runs.

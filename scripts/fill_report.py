@@ -49,8 +49,12 @@ def read_markers(paths):
     return counts
 
 
+# the kit's script merges every table into one *_full.lyrdb when the whole run ends
 def database_paths(run_dir, pattern):
     paths = sorted(pathlib.Path(run_dir).glob(pattern))
+    merged = [path for path in paths if path.name.endswith("_full.lyrdb")]
+    if merged:
+        return merged
     if not paths:
         fail(f"no DRC database {pattern} in {run_dir}")
     return paths
