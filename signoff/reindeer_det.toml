@@ -213,3 +213,44 @@ name = "booth_lost_carry"
 patch = "tests/faults/booth_lost_carry.patch"
 command = "make mutant-proof"
 says = "forward: different"
+
+# hand-off view checks, each on a view damaged in place; the checks have no prerequisites and read
+# the routed database and the views' SPEF files
+[[fault]]
+name = "liberty_arc_shifted"
+build = "python3 scripts/view_faults.py liberty build/pnr/views/reindeer_det_slow.lib build/pnr/views/reindeer_det_slow.lib"
+command = "make check-liberty"
+says = "check_liberty: FAIL"
+needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+release = true
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 scripts/view_faults.py lef build/pnr/views/reindeer_det.lef build/pnr/views/reindeer_det.lef"
+command = "make check-lef"
+says = "check_lef: FAIL"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "sdc_view_budget"
+build = "python3 scripts/view_faults.py sdc build/pnr/views/reindeer_det_func.sdc build/pnr/views/reindeer_det_func.sdc"
+command = "make check-sdc-views"
+says = "func both FAIL"
+needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+release = true
+
+[[fault]]
+name = "gds_byte_flipped"
+build = "python3 scripts/view_faults.py byte build/pnr/views/reindeer_det.gds build/pnr/views/flipped.gds && mv build/pnr/views/flipped.gds build/pnr/views/reindeer_det.gds"
+command = "make view-sums"
+says = "reindeer_det.gds differs"
+needs = ["build/pnr/views/reindeer_det.gds", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+
+# the post-route ECO stage must fail, and save nothing, when a target is out of reach
+[[fault]]
+name = "eco_unreachable_target"
+patch = "tests/faults/eco_unreachable_target.patch"
+command = "make -o build/pnr/9_route.odb eco"
+says = "ECO failed: setup below target"
+needs = ["build/pnr/9_route.odb"]
+release = true
