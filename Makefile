@@ -157,9 +157,9 @@ VIEW_MODES := func scan_shift
 TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(VIEW_MODES:%=$(TOP)_%.sdc)
 LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
 
-# views name the last commit that changed what the layout is built from (the make targets aside), so
-# that a commit of the views, documents or other targets leaves their headers as they are
-VIEW_SOURCES := rtl constraints flow tools design.json
+# views name the last commit that changed what the layout is built from (the make targets and the
+# documents aside), so that a commit of the views, documents or other targets leaves their headers alone
+VIEW_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk design.json
 VIEW_COMMIT = $(shell git log -1 --format=%H -- $(VIEW_SOURCES))
 STAMP = python3 flow/stamp_view.py --commit "$(VIEW_COMMIT)"
 
