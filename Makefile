@@ -574,3 +574,80 @@ fill-timing:
 	    done; \
 	done
 	python3 scripts/fill_report.py timing $(FILL_TIMING_DIR)/*_base.txt $(FILL_TIMING_DIR)/*_fill.txt
+
+# the kit's generator with an own fill in place of its Metal1 to Metal5 fill, on a copy of the routed GDS,
+# with the density rules, DRC and timing bound
+FILL_FINAL_DIR ?= build/fill-final
+
+# the extra rules take about 80 minutes on one core, so they are left out unless FILL_FINAL_DRC_ARGS is cleared
+FILL_FINAL_DRC_ARGS ?= --disable_extra_rules
+
+.PHONY: fill-final fill-final-gds fill-final-density fill-final-drc fill-final-timing
+
+fill-final:
+	@failed=0; \
+	for step in fill-final-gds fill-final-density fill-final-drc fill-final-timing; do \
+	    if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "fill-final: $$step failed"; fi; \
+	done; \
+	echo "fill-final: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+# no prerequisite on the GDS, which would start the layout flow in $(PNR)
+$(FILL_FINAL_DIR)/kit_marked.gds:
+	@test -f $(GDS) || { echo "fill-final: no routed GDS in $(PNR)"; exit 1; }
+	rm -rf $(FILL_FINAL_DIR)
+	mkdir -p $(FILL_FINAL_DIR)
+	cp $(GDS) $(FILL_FINAL_DIR)/unfilled.gds
+	python3 scripts/fill_ring.py add $(FILL_FINAL_DIR)/unfilled.gds $(FILL_FINAL_DIR)/marked.gds
+	@start=$$(date +%s); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) taskset -c $(ROUTER_CPUS) klayout -n sg13g2 -zz -r $(KIT_FILLER) \
+	    -rd output_file=$(abspath $@) $(abspath $(FILL_FINAL_DIR))/marked.gds \
+	    > $(FILL_FINAL_DIR)/filler.log 2>&1 || { rm -f $@; tail -20 $(FILL_FINAL_DIR)/filler.log; exit 1; }; \
+	echo "fill-final: fill generator took $$(( $$(date +%s) - start )) s"
+
+fill-final-gds: $(FILL_FINAL_DIR)/kit_marked.gds
+	@cmp -s $(GDS) $(FILL_FINAL_DIR)/unfilled.gds || { echo "fill-final-gds: $(GDS) changed, remove $(FILL_FINAL_DIR)"; exit 1; }
+	python3 scripts/fill_ring.py remove $< $(FILL_FINAL_DIR)/kit.gds
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 scripts/fill_metal.py $(FILL_FINAL_DIR)/kit.gds $(FILL_FINAL_DIR)/filled.gds \
+	    --replace --threads 8 > $(FILL_FINAL_DIR)/fill_metal.log 2>&1; \
+	status=$$?; cat $(FILL_FINAL_DIR)/fill_metal.log; \
+	echo "fill-final: metal fill took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the generator alone is expected to miss M1.j to M5.j, so its table is shown and not judged
+fill-final-density:
+	@for copy in unfilled kit filled; do \
+	    test -f $(FILL_FINAL_DIR)/$$copy.gds || { echo "fill-final-density: no $(FILL_FINAL_DIR)/$$copy.gds"; exit 1; }; \
+	done
+	@for copy in unfilled kit filled; do \
+	    ( rm -rf $(FILL_FINAL_DIR)/density-$$copy; mkdir -p $(FILL_FINAL_DIR)/density-$$copy; \
+	      start=$$(date +%s); \
+	      taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FILL_FINAL_DIR))/$$copy.gds --topcell=$(TOP) \
+	          --run_dir=$(abspath $(FILL_FINAL_DIR))/density-$$copy --density_only --density_thr=4 \
+	          > $(FILL_FINAL_DIR)/density-$$copy.log 2>&1; \
+	      echo "fill-final-density: $$copy copy took $$(( $$(date +%s) - start )) s" ) & \
+	done; \
+	wait
+	-python3 scripts/fill_report.py density $(FILL_FINAL_DIR)/density-unfilled $(FILL_FINAL_DIR)/density-kit
+	python3 scripts/fill_report.py density $(FILL_FINAL_DIR)/density-unfilled $(FILL_FINAL_DIR)/density-filled \
+	    --share $(FILL_FINAL_DIR)/share.txt
+
+# both copies run side by side, the filled one on more cores
+fill-final-drc:
+	@for copy in unfilled filled; do \
+	    test -f $(FILL_FINAL_DIR)/$$copy.gds || { echo "fill-final-drc: no $(FILL_FINAL_DIR)/$$copy.gds"; exit 1; }; \
+	done
+	@for run in unfilled:4 filled:8; do \
+	    copy=$${run%:*}; parts=$${run#*:}; \
+	    ( rm -rf $(FILL_FINAL_DIR)/drc-$$copy; mkdir -p $(FILL_FINAL_DIR)/drc-$$copy; \
+	      start=$$(date +%s); \
+	      taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FILL_FINAL_DIR))/$$copy.gds --topcell=$(TOP) \
+	          --run_dir=$(abspath $(FILL_FINAL_DIR))/drc-$$copy --mp=$$parts --no_density $(FILL_FINAL_DRC_ARGS) \
+	          > $(FILL_FINAL_DIR)/drc-$$copy.log 2>&1; \
+	      echo "fill-final-drc: $$copy copy took $$(( $$(date +%s) - start )) s" ) & \
+	done; \
+	wait
+	python3 scripts/fill_report.py drc $(FILL_FINAL_DIR)/drc-filled --baseline $(FILL_FINAL_DIR)/drc-unfilled
+
+fill-final-timing:
+	$(MAKE) --no-print-directory fill-timing FILL_DIR=$(FILL_FINAL_DIR) FILL_TIMING_DIR=$(FILL_FINAL_DIR)-timing

@@ -185,68 +185,88 @@ Fill
 The block carries filler cells in every free site but no metal or active
 fill, and its GDS and LEF block no fill. The chip's fill step must fill the
 block's free area together with the rest of the die. The kit's fill
-generator, run over a copy of the block at its defaults, gives the densities
-below.
+generator at its defaults is enough for Activ, GatPoly and both top metals,
+with the TopMetal2 fill kept clear of the chip's own straps. On Metal1 to
+Metal5 it is not, because its 1 um squares at a 2.5 um pitch leave the block
+under the 35% minimum and under 25% in some 800 um windows of Metal2 to
+Metal5.
+
+A denser metal fill in place of the generator's meets every density rule
+over the block. It was drawn on a copy of the final GDS with these sizes and
+spacings:
+
+* Fill pieces lie at least 0.42 um from drawn metal and inside a 5 um
+  lattice, with a gap of 1.0 um on Metal2 and Metal3 and 1.5 um on Metal1,
+  Metal4 and Metal5.
+* Pieces are at least 1 um and at most 4 um wide.
+* The SRAM arrays carry no fill on Metal1 to Metal4.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Without fill
-     - With the kit's generator
-     - Minimum
+     - Kit's generator
+     - Generator with the denser metal fill
+     - Rule
    * - Activ
-     - 33.0%
-     - 35.7%
-     - 35%
+     - 33.1%
+     - 35.8%
+     - 35.8%
+     - 35% to 55%
    * - GatPoly
-     - 22.3%
+     - 22.2%
      - 23.9%
-     - 15%
+     - 23.9%
+     - at least 15%
    * - Metal1
-     - 26.0%
-     - 29.4%
-     - 35%
+     - 26.1%
+     - 29.5%
+     - 40.5%
+     - 35% to 60%
    * - Metal2
-     - 15.6%
-     - 25.6%
-     - 35%
+     - 15.7%
+     - 25.4%
+     - 43.6%
+     - 35% to 60%
    * - Metal3
-     - 18.6%
-     - 26.7%
-     - 35%
+     - 18.5%
+     - 26.5%
+     - 45.1%
+     - 35% to 60%
    * - Metal4
-     - 17.6%
-     - 27.8%
-     - 35%
+     - 17.7%
+     - 28.1%
+     - 43.8%
+     - 35% to 60%
    * - Metal5
-     - 11.6%
-     - 23.3%
-     - 35%
+     - 11.7%
+     - 23.1%
+     - 44.5%
+     - 35% to 60%
    * - TopMetal1
      - 5.8%
      - 38.6%
-     - 25%
+     - 38.6%
+     - 25% to 70%
    * - TopMetal2
      - 0%
      - 47.1%
-     - 25%
+     - 47.1%
+     - 25% to 70%
 
-The generator's defaults serve Activ, GatPoly and both top metals, with the
-TopMetal2 fill kept clear of the chip's own straps. On Metal1 to Metal5 they
-leave the block under the 35% minimum, and under 25% in some 800 um windows
-of Metal2 to Metal5. The block has free room beyond the 0.42 um fill
-spacing on 33% of its area on Metal1 and 44% to 70% on Metal2 to Metal5, so
-the chip's fill must cover those layers about twice as densely as the
-generator's defaults, nearly three times on Metal1 (larger squares at a
-smaller spacing), or the block must carry more metal of its own.
+With the denser fill no 800 um window of Metal1 to Metal5 falls under 25%
+or rises over 75%. The kit's main DRC deck finds no marker that the fill
+adds. Its extra rules, which hold the fill's width, space and TRANS
+spacing, were not run on the filled copy.
 
 Fill adds capacitance to the block's wires. With every wire capacitance
-raised by 11.7%, the largest share that the generator adds to a metal, the
-worst setup slack at the slow corner falls from +1.063 to +0.912 ns and the
-worst hold slack at the fast corner rises from +0.053 to +0.065 ns. At twice
-that share they are +0.767 ns and +0.077 ns. The generator's fill adds no
-DRC marker to the block.
+raised by 32.8%, the largest share that the denser fill adds to a metal
+(Metal5), the worst setup slack at the slow corner falls from +1.114 to
++0.625 ns and the worst hold slack at the fast corner rises from +0.040 to
++0.052 ns.
+
+The figures are from run 015, on a copy of the final GDS.
 
 Test
 ====
@@ -517,9 +537,10 @@ Known limits
 ============
 
 * The seven SRAM arrays have no production test path (`Memory test`_).
-* The block carries no metal or active fill, and the kit's fill generator at
-  its defaults leaves Metal1 to Metal5 under their density minimum
-  (`Fill`_).
+* The block carries no metal or active fill. The kit's fill generator at its
+  defaults leaves Metal1 to Metal5 under their density minimum, and a denser
+  metal fill in its place meets the rules, but the kit's extra DRC rules were
+  not run on that fill (`Fill`_).
 * The feed plan and the block's drop under `Power`_ were analysed with ideal
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.

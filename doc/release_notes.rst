@@ -136,8 +136,10 @@ Nothing is on a pending list. These limits are known and stand in the
 integration notes, section Known limits:
 
 * The SRAM arrays have no production test path (no BIST access at the pins).
-* The block carries no fill, and the kit's fill generator at its defaults
-  leaves Metal1 to Metal5 under their 35% minimum (run 015).
+* The block carries no fill. The kit's fill generator at its defaults leaves
+  Metal1 to Metal5 under their 35% minimum, and a denser metal fill in its
+  place meets the density rules (run 015); the kit's extra DRC rules were not
+  run on it.
 * The IR feed plan was analysed with ideal sources at the feed points
   (run 014).
 * A fabric reset during an open command needs the ``pix_clk`` period to be at

@@ -164,3 +164,158 @@ Not covered: a fill that meets the metal minimums, extraction with the fill
 shapes themselves, and the chip's own straps, which the trial did not draw.
 The fill timing used the routed layout of the sign-off, and the main layout
 was rebuilt from the working tree after these runs.
+
+Own metal fill on the final layout
+----------------------------------
+
+A later run filled a copy of the final GDS of build/pnr (the layout that the
+sign-off of ``runs/signoff.csv`` judged) with the kit's generator and with an
+own metal fill, ``scripts/fill_metal.py``. It ran on the working tree of
+c7ab813 with this record's scripts, on twelve cores, with every file in
+build/fill-final and build/fill-final-timing. ``make fill-final`` runs its
+steps: ``fill-final-gds``, ``fill-final-density``, ``fill-final-drc`` and
+``fill-final-timing``. Each step was run by itself, and the loop that chains
+them was not run.
+
+The own fill replaces the generator's fill on Metal1 to Metal5 and keeps its
+Activ, GatPoly and top metal fill. A first version that filled only the gaps
+the generator leaves added nothing to Metal1 and 1.7% of the die to Metal2 on
+the filled copy of the earlier layout, because the generator's 1 um squares
+at a 2.5 um pitch leave 0.66 um between their keep-outs. ``fill_metal.py
+--replace`` therefore removes the generator's metal fill first. It cuts the
+die into 100 um tiles and fills them in parallel on the fill datatype that
+the generator writes and the density deck counts (8/22, 10/22, 30/22, 50/22
+and 67/22). In each tile the free area lies at least 0.42 um (MFil.c) from
+drawn metal and pins, and outside the SRAM arrays (25/0) on Metal1 to Metal4.
+A 5 um lattice with a gap of 1.0 um (Metal2, Metal3) or 1.5 um (Metal1,
+Metal4, Metal5) cuts it into pieces, and an opening by 0.5 um removes every
+part narrower than 1 um (MxFil.a1). The pieces are therefore 1 um to 4 um
+wide (MFil.a2 allows 5 um). Pieces in neighbouring lattice cells are a whole
+gap apart, and pieces closer than 0.42 um (MxFil.b) across a narrow neck of
+free area are dropped. The wide gaps hold every metal near 45%, under the
+60% maximum, and limit the added capacitance. The GDS has no TRANS, nofill, slit or NoMetFiller shapes.
+
+The generator took 486 s and the own fill 69 s::
+
+    layer     space   shapes  added %  metal %
+    Metal1     1.50    52348    14.38    40.45
+    Metal2     1.00    70555    27.93    43.60
+    Metal3     1.00    65317    26.59    45.06
+    Metal4     1.50    71897    26.09    43.82
+    Metal5     1.50    91573    32.82    44.49
+
+``make fill-final-density`` runs the kit's density rules on the unfilled
+copy, the generator's copy and the filled copy side by side (260 s, 240 s
+and 195 s at four threads each). The generator's table is shown and not
+judged, and its comparison failed as expected with 40 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Unfilled
+     - Generator
+     - Generator and own fill
+     - Rule
+   * - Activ
+     - 33.06%
+     - 35.80%
+     - 35.80%
+     - 35% to 55%
+   * - GatPoly
+     - 22.18%
+     - 23.85%
+     - 23.85%
+     - at least 15%
+   * - Metal1
+     - 26.09%
+     - 29.45%
+     - 40.47%
+     - 35% to 60%
+   * - Metal2
+     - 15.67%
+     - 25.43%
+     - 43.60%
+     - 35% to 60%
+   * - Metal3
+     - 18.48%
+     - 26.51%
+     - 45.06%
+     - 35% to 60%
+   * - Metal4
+     - 17.73%
+     - 28.06%
+     - 43.82%
+     - 35% to 60%
+   * - Metal5
+     - 11.66%
+     - 23.12%
+     - 44.49%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.84%
+     - 38.62%
+     - 38.62%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 47.14%
+     - 47.14%
+     - 25% to 70%
+   * - Density markers
+     - 56
+     - 40 (M1.j to M5.j, and 8, 8, 7 and 12 windows of M2Fil.h to M5Fil.h)
+     - none
+     -
+
+::
+
+    largest fill share on Metal1 to Metal5: 0.3283
+    fill_report: density rules clean after the fill
+
+``make fill-final-drc`` runs the kit's main deck (``--no_density
+--disable_extra_rules``) on the filled copy with ``--mp 8`` and on the
+unfilled copy with ``--mp 4``, side by side (673 s and 850 s)::
+
+    rule                         unfilled   filled
+    metal1_pin_Offgrid               3072     3072
+    fill_report: the fill adds no DRC marker (3072 markers in both copies)
+
+The main deck holds MFil.c, MFil.a2 and the off-grid and angle checks of the
+fill layers. The extra rules (``sg13g2_maximal``, about 80 minutes on one
+core), which hold MxFil.a1, MxFil.b and MxFil.d and the 4 M2.c1 markers of
+the unfilled layout, were left out for time. A scratch KLayout check of the
+whole filled copy (not committed) found no fill piece narrower than 1 um,
+closer than 0.42 um to another piece or to drawn metal, wider than 5 um or off
+the 5 nm grid. The same check flagged a 1 um Metal2 square planted 0.2 um
+from a wire and a 0.8 um Metal3 square.
+
+``make fill-final-timing`` runs ``fill-timing`` on the final layout with the
+share of 32.83% that the own fill adds to Metal5. It took 74 s while the DRC
+ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack (ns), unfilled / filled
+     - Hold slack (ns), unfilled / filled
+   * - slow (1.08 V, 125 C)
+     - +1.114 / +0.625
+     - +0.160 / +0.190
+   * - fast (1.32 V, -40 C)
+     - +2.257 / +2.200
+     - +0.040 / +0.052
+
+The unfilled figures agree with the sign-off's (+1.115 ns and +0.040 ns in
+``runs/signoff.csv``). With the fill, the worst setup path moves from
+``u_noise_estimator.u_cs.rd_data[14]`` to ``u_predictor.e1_carry[26]``, and
+the worst hold at the fast corner moves from the RL0 write data
+(``u_residual_lines.u_rl0.u_macro/B_DIN[22]``) to
+``u_noise_estimator.u_sqrt.step[6].tag_out[1]``. The bound raises every
+capacitance by the share of the densest fill, so it overstates the effect
+on Metal1 to Metal4.
+
+Not covered: the extra rules of the kit's deck on the filled copy, the
+``fill-final`` loop as one run, extraction with the fill shapes themselves,
+and the chip's own straps and fill around the block.

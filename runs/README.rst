@@ -145,13 +145,13 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - 1.72 mV at a 328.9 um feed pitch (final layout)
    * - `015 <015-fill.rst>`_
-     - 3422d5e (working tree)
-     - fill trial with the kit's generator
-     - +0.912 (fill bound)
+     - 3422d5e (working tree), c7ab813 (working tree)
+     - fill trials with the kit's generator and a denser metal fill
+     - +0.625 (fill bound, final layout)
      - not judged
-     - +0.065 (fast, fill bound)
+     - +0.052 (fast, fill bound)
      - not judged
-     - density under 35% on Metal1 to Metal5 after fill, none added by it
+     - density clean with the denser metal fill, no DRC marker added
      - not judged
    * - `016 <016-hand-off-views.rst>`_
      - 1553bcc (working tree)
