@@ -174,8 +174,10 @@ own metal fill, ``scripts/fill_metal.py``. It ran on the working tree of
 c7ab813 with this record's scripts, on twelve cores, with every file in
 build/fill-final and build/fill-final-timing. ``make fill-final`` runs its
 steps: ``fill-final-gds``, ``fill-final-density``, ``fill-final-drc`` and
-``fill-final-timing``. Each step was run by itself, and the loop that chains
-them was not run.
+``fill-final-timing``. Each step was first run by itself, and ``make
+fill-final`` then ran them again in 21 min 49 s (``fill-final: 0 steps
+failed``) with the same figures. That second run kept the generator's copy,
+so the generator ran once.
 
 The own fill replaces the generator's fill on Metal1 to Metal5 and keeps its
 Activ, GatPoly and top metal fill. A first version that filled only the gaps
@@ -316,6 +318,6 @@ the worst hold at the fast corner moves from the RL0 write data
 capacitance by the share of the densest fill, so it overstates the effect
 on Metal1 to Metal4.
 
-Not covered: the extra rules of the kit's deck on the filled copy, the
-``fill-final`` loop as one run, extraction with the fill shapes themselves,
-and the chip's own straps and fill around the block.
+Not covered: the extra rules of the kit's deck on the filled copy,
+extraction with the fill shapes themselves, and the chip's own straps and
+fill around the block. The run times above are those of the first runs.
