@@ -4,7 +4,7 @@ Reindeer-DET release 1.0 notes
 
 Release 1.0 delivers ``reindeer_det``, one channel of the defect detector, as
 a flat IHP SG13G2 hard macro of 1959.36 x 1315.44 um with seven SRAMs, 30,638
-logic cells at TAPS 8 and 675 spare gates. It is commit 78d1d31 of the
+logic cells at TAPS 8 and 675 spare gates. It is commit 9e8188c of the
 repository. The layout and the views were built from the sources of commit
 e6035b5, the last commit that changed the RTL, constraints, flow scripts,
 tool settings or design.json. The function is frozen at the RTL of commit
@@ -69,15 +69,15 @@ those just built (its rebuilt check). How integration reads each view is in
 Sign-off
 ========
 
-The release sign-off (run 019) ran from a clean checkout of commit 78d1d31
-with ``make signoff SIGNOFF_ARGS=--release`` and took 525 s, the rebuild from
+The release sign-off (run 019) ran from a clean checkout of commit 9e8188c
+with ``make signoff SIGNOFF_ARGS=--release`` and took 664 s, the rebuild from
 synthesis included::
 
-    PASS  rebuilt      7 of 7 items passed, 0 s
-    PASS  slack        36 of 36 items passed, 54 s
-    PASS  drc          3 of 3 items passed, 333 s
-    PASS  lvs          11 of 11 items passed, 352 s
-    PASS  faults       17 of 17 items passed, 56 s
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 78 s
+    PASS  drc          3 of 3 items passed, 434 s
+    PASS  lvs          11 of 11 items passed, 425 s
+    PASS  faults       17 of 17 items passed, 81 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS reindeer_det: 32 passed; not applicable: frozen, levels
     view_sums: pass, 3 files

@@ -181,7 +181,7 @@ synthesis use ideal clocks, so hold is not judged there.
      - 0
      - die 2,577,420.5; cells 673,269
    * - `019 <019-release-signoff.rst>`_
-     - 78d1d31
+     - 9e8188c
      - release sign-off from a clean checkout, SIGNOFF PASS
      - +1.115
      - 0.000
