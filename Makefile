@@ -277,13 +277,19 @@ view-faults:
 	@mkdir -p $(VIEW_FAULTS)
 	python3 scripts/view_faults.py liberty $(VIEWS)/$(TOP)_slow.lib $(VIEW_FAULTS)/$(TOP)_slow.lib
 	python3 scripts/view_faults.py liberty $(VIEWS)/$(TOP)_fast.lib $(VIEW_FAULTS)/$(TOP)_fast.lib
+	@mkdir -p $(VIEW_FAULTS)/both_corners $(VIEW_FAULTS)/no_transition
+	cp $(VIEWS)/$(TOP)_slow.lib $(VIEW_FAULTS)/both_corners/
+	python3 scripts/view_faults.py both-corners $(VIEWS)/$(TOP)_fast.lib $(VIEW_FAULTS)/both_corners/$(TOP)_fast.lib \
+	    --slow $(VIEWS)/$(TOP)_slow.lib
+	python3 scripts/view_faults.py no-transition $(VIEWS)/$(TOP)_slow.lib $(VIEW_FAULTS)/no_transition/$(TOP)_slow.lib --pin hclk
+	cp $(VIEWS)/$(TOP)_fast.lib $(VIEW_FAULTS)/no_transition/
 	python3 scripts/view_faults.py lef $(VIEWS)/$(TOP).lef $(VIEW_FAULTS)/$(TOP).lef
 	python3 scripts/view_faults.py sdc $(VIEWS)/$(TOP)_func.sdc $(VIEW_FAULTS)/$(TOP)_func.sdc
 	cp $(VIEWS)/$(TOP)_scan_shift.sdc $(VIEW_FAULTS)/
 	python3 scripts/view_faults.py byte $(VIEWS)/$(TOP).gds $(VIEW_FAULTS)/$(TOP).gds
 	ln -f $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEW_FAULTS)/
 	@expect_failure() { \
-	    log=$(VIEW_FAULTS)/$$1.log; \
+	    log=$(VIEW_FAULTS)/$${4:-$$1}.log; \
 	    if $(MAKE) --no-print-directory $$1 $$2 > $$log 2>&1; then \
 	        echo "view-faults: $$1 passed its bad input"; return 1; \
 	    elif grep -q "$$3" $$log; then \
@@ -294,6 +300,10 @@ view-faults:
 	}; \
 	status=0; \
 	expect_failure check-liberty CHECK_LIB_DIR=$(VIEW_FAULTS) "evt_ready pix_clk setup_rise" || status=1; \
+	expect_failure check-liberty CHECK_LIB_DIR=$(VIEW_FAULTS)/both_corners "pix_clk minimum_period" \
+	    both_corners || status=1; \
+	expect_failure check-liberty CHECK_LIB_DIR=$(VIEW_FAULTS)/no_transition "hclk has no max_transition" \
+	    no_transition || status=1; \
 	expect_failure check-lef CHECK_LEF=$(VIEW_FAULTS)/$(TOP).lef "pin evt_ready has shapes" || status=1; \
 	expect_failure check-sdc-views SDC_VIEW_DIR=$(VIEW_FAULTS) "func both FAIL" || status=1; \
 	expect_failure view-sums SUMS_DIR=$(VIEW_FAULTS) "$(TOP).gds differs" || status=1; \

@@ -85,6 +85,9 @@ class Table:
             self.values = [[value] for value in numbers(rows)] if len(rows) == 1 else self.values
 
     def at(self, conditions):
+        if not self.indices[0]:
+            return self.values[0][0]
+
         def bracket(index, value):
             if len(index) == 1:
                 return 0, 0, 0.0
@@ -127,10 +130,14 @@ def model_arcs(library):
     collect(cells[0])
     arcs = {}
     capacitances = {}
+    checks = {}
+    transitions = {}
     for name, pin in pins.items():
         attributes = pin["attributes"]
         if attributes.get("clock") == "true":
             capacitances[name] = (float(attributes["rise_capacitance"]), float(attributes["fall_capacitance"]))
+        if attributes.get("direction") == "input":
+            transitions[name] = float(attributes["max_transition"]) if "max_transition" in attributes else None
         own = float(attributes.get("capacitance", 0.0))
         for timing in pin["groups"]:
             if timing["type"] != "timing":
@@ -148,14 +155,21 @@ def model_arcs(library):
                 for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
                     if table in tables:
                         arcs[(name, clock, "%s_%s" % (side, edge))] = (tables[table], own)
-            elif kind not in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
+            elif kind in ("minimum_period", "min_pulse_width"):
+                sides = ("rise", "fall") if kind == "minimum_period" else ("high", "low")
+                for side, table in zip(sides, ("rise_constraint", "fall_constraint")):
+                    if table in tables:
+                        checks[(name, kind, side)] = tables[table]
+            elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                 raise ValueError("%s has a %s arc, which this check does not read" % (name, kind))
-    return arcs, capacitances
+    return arcs, capacitances, checks, transitions
 
 
 def read_measures(path):
     corner = None
     capacitances = {}
+    checks = {}
+    transitions = {}
     points = []
     with open(path) as channel:
         for line in channel:
@@ -166,6 +180,18 @@ def read_measures(path):
                 corner = words[1]
             elif words[0] == "capacitance":
                 capacitances[words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "period":
+                for side in ("rise", "fall"):
+                    checks.setdefault((words[1], "minimum_period", side), []).append(
+                        (float(words[2]), float(words[3]), None)
+                    )
+            elif words[0] == "pulse":
+                for side, value, credited in zip(("high", "low"), words[3:5], words[5:7]):
+                    checks.setdefault((words[1], "min_pulse_width", side), []).append(
+                        (float(words[2]), float(value), float(credited))
+                    )
+            elif words[0] == "transition":
+                transitions[words[1]] = None if words[2] == "none" else float(words[2])
             elif words[0] == "point":
                 point = tuple(float(word) for word in words[1:4])
                 if point not in [known for known, _ in points]:
@@ -179,9 +205,68 @@ def read_measures(path):
                     current[(words[1], words[2], name)] = None if value == "none" else float(value)
             else:
                 raise ValueError("unread line in %s: %s" % (path, line.strip()))
-    if corner is None or not points:
-        raise ValueError("%s holds no corner or no points" % path)
-    return corner, capacitances, points
+    if corner is None or not points or not checks or not transitions:
+        raise ValueError("%s holds no corner, points, clock pin checks or transition limits" % path)
+    return corner, capacitances, checks, transitions, points
+
+
+def compare_limits(model_checks, checks, model_transitions, transitions, clock_pins):
+    """Clock pin checks and input transition limits of the model against timing."""
+    failures = []
+    unloaded = []
+    compared = 0
+    worst = (0.0, None)
+    margins = []
+    for pin in sorted(clock_pins):
+        for kind, sides in (("minimum_period", ("rise", "fall")), ("min_pulse_width", ("high", "low"))):
+            for side in sides:
+                key = (pin, kind, side)
+                if key not in checks:
+                    failures.append("clock pin %s has no %s %s in timing" % key)
+                elif key not in model_checks:
+                    failures.append("clock pin %s has no %s %s in the model" % key)
+    for key in sorted(set(model_checks) - set(checks)):
+        failures.append("the model has %s %s %s, which timing does not" % key)
+    for key in sorted(set(model_checks) & set(checks)):
+        measures = checks[key]
+        # one period must hold from no clock transition to the pin's limit
+        if key[1] == "minimum_period":
+            measures = [max(measures, key=lambda measure: measure[1])]
+        for clock_slew, value, credited in measures:
+            conditions = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew}
+            model = model_checks[key].at(conditions)
+            difference = model - value
+            compared += 1
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, "%s %s %s at %.4f ns" % (key + (clock_slew,)))
+            if abs(difference) > TOLERANCE_NS:
+                failures.append(
+                    "%s %s %s at %.4f ns clock transition: model %.4f ns, timing %.4f ns"
+                    % (key + (clock_slew, model, value))
+                )
+            if credited is not None:
+                margins.append(model - credited)
+
+    for name in sorted(transitions):
+        if name not in model_transitions:
+            failures.append("input %s of timing is not in the model" % name)
+        elif model_transitions[name] is None:
+            failures.append("input %s has no max_transition in the model" % name)
+        elif transitions[name] is None:
+            unloaded.append(name)
+        else:
+            difference = model_transitions[name] - transitions[name]
+            compared += 1
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, "%s max_transition" % name)
+            if abs(difference) > TOLERANCE_NS:
+                failures.append(
+                    "%s max_transition: model %.5f ns, timing %.5f ns"
+                    % (name, model_transitions[name], transitions[name])
+                )
+    for name in sorted(set(model_transitions) - set(transitions)):
+        failures.append("the model has input %s, which timing does not" % name)
+    return failures, compared, worst, margins, unloaded
 
 
 def main():
@@ -191,8 +276,8 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        arcs, model_capacitances = model_arcs(read_liberty(arguments.liberty))
-        corner, capacitances, points = read_measures(arguments.measures)
+        arcs, model_capacitances, model_checks, model_transitions = model_arcs(read_liberty(arguments.liberty))
+        corner, capacitances, checks, transitions, points = read_measures(arguments.measures)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print("check_liberty: FAIL, %s" % error)
         return 1
@@ -239,6 +324,11 @@ def main():
         if failures:
             break
 
+    limit_failures, limits_compared, limits_worst, margins, unloaded = compare_limits(
+        model_checks, checks, model_transitions, transitions, capacitances
+    )
+    failures += limit_failures
+
     for failure in failures[:40]:
         print("check_liberty: %s" % failure)
     if len(failures) > 40:
@@ -248,6 +338,18 @@ def main():
         "check_liberty: %s corner, %d arc values at %d points, worst difference %+.4f ns (%s), limit %.3f ns"
         % (corner, compared, len(points), worst[0], where, TOLERANCE_NS)
     )
+    print(
+        "check_liberty: %s corner, %d clock pin and transition limit values, worst difference %+.4f ns (%s), "
+        "limit %.3f ns" % (corner, limits_compared, limits_worst[0], limits_worst[1] or "none", TOLERANCE_NS)
+    )
+    if unloaded:
+        names = " ".join(unloaded)
+        print("check_liberty: %s corner, no limit to compare for inputs that drive no pin: %s" % (corner, names))
+    if margins:
+        print(
+            "check_liberty: %s corner, the model's pulse widths lie %.4f to %.4f ns above timing with its "
+            "reconvergence credit" % (corner, min(margins), max(margins))
+        )
     if failures:
         print("check_liberty: FAIL, %d differences in %s" % (len(failures), arguments.liberty))
         return 1

@@ -60,14 +60,9 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# the model leaves the uncertainty to the chip's constraints. Its setup and hold arcs carry the
-# block's derates, while its clock-to-output arcs are nominal because the chip derates them as the
-# macro's cell delays, so outputs are timed with derates of 1.0 below
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 0 [all_clocks]
-set_clock_uncertainty -hold 0 [all_clocks]
 source $platform/setRC.tcl
 set clock_ports [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
 
@@ -115,13 +110,149 @@ foreach port [lmap clock_port $clock_ports {get_full_name $clock_port}] {
     puts $out "capacitance $port $low $high"
 }
 
-# every arc at three points of its tables: clock and data transition, and the load beyond the
-# output pin's own
+# three points of the tables: clock and data transition, and the load beyond the output pin's own
 set points {
     {0.0966 0.0966 0.010}
     {0.3294 0.0966 0.010}
     {0.0966 0.6408 0.167}
 }
+
+# input transition at each port that brings the worst pin of its net to its own limit, first from
+# no transition and then again at that estimate. A port that drives no pin has no limit (none).
+proc transition_limits {transitions} {
+    dict for {name transition} $transitions {
+        if {$transition ne "none"} {
+            set_input_transition $transition [dict get $::port_objects $name]
+        }
+    }
+    with_output_to_variable report {
+        report_check_types -max_slew -max_count 100000000 -digits 5 -no_line_splits
+    }
+    set slacks [dict create]
+    set pattern {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$}
+    foreach {line pin slack} [regexp -all -inline -line $pattern $report] {
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+            dict set slacks $pin $slack
+        }
+    }
+    if {[dict size $slacks] == 0} {
+        error "no transition limit read from the report"
+    }
+    set limits [dict create]
+    dict for {name transition} $transitions {
+        set pins [get_pins -of_objects [get_nets -of_objects [dict get $::port_objects $name]]]
+        if {$transition eq "none" || [llength $pins] == 0} {
+            dict set limits $name none
+            continue
+        }
+        set worst none
+        foreach pin $pins {
+            set pin_name [get_full_name $pin]
+            if {[dict exists $slacks $pin_name] && ($worst eq "none" || [dict get $slacks $pin_name] < $worst)} {
+                set worst [dict get $slacks $pin_name]
+            }
+        }
+        if {$worst eq "none"} {
+            error "no transition limit at the pins of $name"
+        }
+        dict set limits $name [expr {$transition + $worst}]
+    }
+    return $limits
+}
+
+set transitions [dict create]
+foreach port [all_inputs] {
+    dict set transitions [get_full_name $port] 0
+}
+set transitions [transition_limits $transitions]
+set transitions [transition_limits $transitions]
+dict for {name limit} $transitions {
+    puts $out "transition $name $limit"
+}
+set_input_transition 0 [all_inputs]
+
+# clock of each clock pin inside the block, and the high and low widths of each clock
+set sink_clocks [dict create]
+foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} {
+        dict set sink_clocks [get_full_name $pin] [get_full_name [lindex $clocks 0]]
+    }
+}
+set clock_widths [dict create]
+foreach clock [all_clocks] {
+    set period [get_property $clock period]
+    lassign [$clock waveform] rise fall
+    set high [expr {($fall - $rise) / [$clock period] * $period}]
+    dict set clock_widths [get_full_name $clock] high $high
+    dict set clock_widths [get_full_name $clock] low [expr {$period - $high}]
+}
+
+# shortest pulse at the clock port that meets every pulse width check inside the block
+proc pulse_widths {} {
+    with_output_to_variable report {
+        report_check_types -min_pulse_width -max_count 1000000 -digits 5 -no_line_splits
+    }
+    set widths [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {\((high|low)\)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) \((high|low)\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin side slack]} {
+            error "unread pulse width line: $line"
+        }
+        if {![dict exists $::sink_clocks $pin]} {
+            error "pulse width check at $pin, which has no single clock"
+        }
+        set clock [dict get $::sink_clocks $pin]
+        set width [expr {[dict get $::clock_widths $clock $side] - $slack}]
+        if {![dict exists $widths $clock $side] || $width > [dict get $widths $clock $side]} {
+            dict set widths $clock $side $width
+        }
+    }
+    return $widths
+}
+
+# the model's minimum period keeps the block's uncertainty, unlike its arcs, and leaves the port
+# paths to the arcs. Its pulse widths keep the derate on both edges of the block's clock tree and
+# take no reconvergence credit, so they are measured without it, and with it for the margin.
+# Each clock port is measured from no transition to its own limit.
+set clock_slews [concat 0 [lsort -unique -real [lmap point $points {lindex $point 0}]] limit]
+foreach slew $clock_slews {
+    foreach port $clock_ports {
+        set name [get_full_name $port]
+        set port_slew($name) [expr {$slew eq "limit" ? [dict get $transitions $name] : $slew}]
+        set_input_transition $port_slew($name) $port
+    }
+    set ::sta_crpr_enabled 0
+    set widths [pulse_widths]
+    set ::sta_crpr_enabled 1
+    set credited [pulse_widths]
+    foreach clock [all_clocks] {
+        set name [get_full_name $clock]
+        set port [get_full_name [get_property $clock sources]]
+        set scale [expr {[get_property $clock period] / [$clock period]}]
+        puts $out "period $port $port_slew($port) [expr {[sta::find_clk_min_period $clock 0] * $scale}]"
+        set line [list pulse $port $port_slew($port)]
+        foreach found [list $widths $credited] {
+            foreach side {high low} {
+                if {![dict exists $found $name $side]} {
+                    error "no $side pulse width check of $name"
+                }
+                lappend line [dict get $found $name $side]
+            }
+        }
+        puts $out $line
+    }
+}
+
+# the model leaves the uncertainty to the chip's constraints. Its setup and hold arcs carry the
+# block's derates, while its clock-to-output arcs are nominal because the chip derates them as the
+# macro's cell delays, so outputs are timed with derates of 1.0 below
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
+# every arc at each point
 foreach point $points {
     lassign $point clock_slew data_slew load
     set_input_transition $clock_slew $clock_ports
