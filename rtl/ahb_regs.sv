@@ -32,7 +32,8 @@ module ahb_regs #(
   output logic                 cmd_zone_read,
   output logic                 cmd_zone_reset,
 
-  input  logic [5:0]           status,
+  input  logic [6:0]           status,
+  input  logic [10:0]          mbist_status,
   input  logic [31:0]          snapshot_event_count,
   input  logic [31:0]          snapshot_drop_count,
   input  logic [31:0]          snapshot_frame_count,
@@ -76,6 +77,7 @@ module ahb_regs #(
   logic            sel_event_count;
   logic            sel_drop_count;
   logic            sel_frame_count;
+  logic            sel_mbist_status;
   logic [TAPS-1:0] sel_zone_init;
   logic [3:0]      write_lanes;
 
@@ -96,6 +98,7 @@ module ahb_regs #(
       sel_event_count <= 1'b0;
       sel_drop_count <= 1'b0;
       sel_frame_count <= 1'b0;
+      sel_mbist_status <= 1'b0;
       sel_zone_init <= '0;
       write_lanes <= 4'b0000;
     end else begin
@@ -114,6 +117,7 @@ module ahb_regs #(
       sel_event_count <= take && word == 6'h0c;
       sel_drop_count <= take && word == 6'h0d;
       sel_frame_count <= take && word == 6'h0e;
+      sel_mbist_status <= take && word == 6'h0f;
       for (int k = 0; k < TAPS; k++)
         sel_zone_init[k] <= take && word == 6'(16 + k);
       write_lanes <= (take && hwrite) ? lanes : 4'b0000;
@@ -205,7 +209,7 @@ module ahb_regs #(
   always_comb begin
     hrdata = {32{sel_id}} & ID_VALUE;
     hrdata |= {32{sel_ctrl}} & {31'd0, detect_en};
-    hrdata |= {32{sel_status}} & {26'd0, status};
+    hrdata |= {32{sel_status}} & {25'd0, status};
     hrdata |= {32{sel_step}} & {28'd0, step};
     hrdata |= {32{sel_thresh}} & {24'd0, thresh};
     hrdata |= {32{sel_sig0_a}} & sig0[31:0];
@@ -217,6 +221,7 @@ module ahb_regs #(
     hrdata |= {32{sel_event_count}} & snapshot_event_count;
     hrdata |= {32{sel_drop_count}} & snapshot_drop_count;
     hrdata |= {32{sel_frame_count}} & snapshot_frame_count;
+    hrdata |= {32{sel_mbist_status}} & {21'd0, mbist_status};
     for (int k = 0; k < TAPS; k++)
       hrdata |= {32{sel_zone_init[k]}} & {{14{zone_init[k][17]}}, zone_init[k]};
   end

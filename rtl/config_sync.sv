@@ -15,7 +15,8 @@ module config_sync #(
   input  logic                 cmd_snapshot,
   input  logic                 cmd_zone_read,
   input  logic                 cmd_zone_reset,
-  output logic [5:0]           status,
+  output logic [6:0]           status,
+  output logic [10:0]          mbist_status,
   output logic [31:0]          snapshot_event_count,
   output logic [31:0]          snapshot_drop_count,
   output logic [31:0]          snapshot_frame_count,
@@ -39,7 +40,11 @@ module config_sync #(
   output logic [4:0]           zone_rd_zone,
   output logic [3:0]           zone_rd_tap,
   input  logic                 zone_rd_ack,
-  input  logic [17:0]          zone_rd_data
+  input  logic [17:0]          zone_rd_data,
+  input  logic                 mbist_busy,
+  input  logic                 mbist_done,
+  input  logic                 mbist_held,
+  input  logic [6:0]           mbist_flags
 );
 
   localparam int SET_WIDTH = 1 + 8 + 48 + 48 + 4 + TAPS * 18;
@@ -280,6 +285,50 @@ module config_sync #(
     end
   end
 
+  // memory test, fabric side
+  // The flags are sampled only while the synchronized done is high. The pixel side loads them as done rises, so
+  // only a pixel reset can change them under a sampling edge.
+  logic       busy_sync;
+  logic       done_sync;
+  logic       held_sync;
+  logic [6:0] flags_h;
+
+  sync_2ff u_sync_mbist_busy (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_busy),
+    .q     (busy_sync)
+  );
+
+  sync_2ff u_sync_mbist_done (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_done),
+    .q     (done_sync)
+  );
+
+  sync_2ff u_sync_mbist_held (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_held),
+    .q     (held_sync)
+  );
+
+  // done is registered with the flags, so that a read never shows DONE with the flags of the cycle before
+  logic       done_h;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      done_h <= 1'b0;
+      flags_h <= 7'd0;
+    end else begin
+      done_h <= done_sync;
+      flags_h <= done_sync ? mbist_flags : 7'd0;
+    end
+  end
+
+  assign mbist_status = {flags_h, held_sync, |flags_h, done_h, busy_sync};
+
   // status
   assign status[0] = apply_req | apply_ack_sync;
   assign status[1] = apply_pending;
@@ -287,6 +336,7 @@ module config_sync #(
   assign status[3] = zone_read_pending | zone_read_req | zone_read_ack_sync;
   assign status[4] = zone_reset_pending | zone_reset_req | zone_reset_ack_sync;
   assign status[5] = ~(pix_alive_sync & cfg_ready_sync);
+  assign status[6] = held_sync;
 
   // pixel side synchronizers
   logic apply_req_sync;

@@ -20,7 +20,15 @@ module line_buffer #(
   output logic [8:0]         w_col,
   output logic [11:0]        w_line,
   output logic [7:0]         w_frame,
-  output logic               w_sof
+  output logic               w_sof,
+
+  input  logic               mbist_active,
+  input  logic               mbist_go,
+  input  logic [2:0]         mbist_element,
+  input  logic               mbist_checker,
+  input  logic               mbist_port_b,
+  output logic               mbist_finished_lb,
+  output logic               mbist_error_lb
 );
 
   // tap offsets (column, line) in tap order
@@ -111,6 +119,17 @@ module line_buffer #(
   assign write_en = advance & l2_live;
   assign write_word = {8'd0, above[1], l2_pixel};
 
+  logic        bist_sel;
+  logic        bist_en;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_data;
+  logic [31:0] bist_mask;
+  logic        bist_a_men;
+  logic        bist_a_wen;
+  logic        bist_a_ren;
+  logic        bist_b_men;
+  logic        bist_b_wen;
+
   sram_2p_512x32 u_lb (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -121,7 +140,44 @@ module line_buffer #(
     .wr_en      (write_en),
     .wr_addr    (l2_col),
     .wr_data    (write_word),
-    .rd_data    (read_word)
+    .rd_data    (read_word),
+    .bist_sel   (bist_sel),
+    .bist_en    (bist_en),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_mask  (bist_mask),
+    .bist_a_men (bist_a_men),
+    .bist_a_wen (bist_a_wen),
+    .bist_a_ren (bist_a_ren),
+    .bist_b_men (bist_b_men),
+    .bist_b_wen (bist_b_wen)
+  );
+
+  // memory test, on the bits that the window reads
+  mbist_collar_2p #(
+    .COMPARE_BITS (24)
+  ) u_mbist_lb (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_port_b   (mbist_port_b),
+    .mbist_finished (mbist_finished_lb),
+    .mbist_error    (mbist_error_lb),
+    .rd_data        (read_word[23:0]),
+    .bist_sel       (bist_sel),
+    .bist_en        (bist_en),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_a_men     (bist_a_men),
+    .bist_a_wen     (bist_a_wen),
+    .bist_a_ren     (bist_a_ren),
+    .bist_b_men     (bist_b_men),
+    .bist_b_wen     (bist_b_wen)
   );
 
   // L1 read in flight

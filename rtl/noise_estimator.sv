@@ -16,7 +16,14 @@ module noise_estimator (
   output logic [8:0]  q_col,
   output logic [11:0] q_line,
   output logic [7:0]  q_frame,
-  output logic        q_sof
+  output logic        q_sof,
+  input  logic        mbist_active,
+  input  logic        mbist_go,
+  input  logic [2:0]  mbist_element,
+  input  logic        mbist_checker,
+  input  logic        mbist_port_b,
+  output logic        mbist_finished_cs,
+  output logic        mbist_error_cs
 );
 
   localparam int ROOT_ITERATIONS_PER_STAGE = 2;
@@ -92,6 +99,17 @@ module noise_estimator (
   assign stored_sum = (n2_tag.line == 12'd0) ? 21'd0 : cs_rd_data[20:0];
   assign column_sum = stored_sum + 21'(n2_change);
 
+  logic        bist_sel;
+  logic        bist_en;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_data;
+  logic [31:0] bist_mask;
+  logic        bist_a_men;
+  logic        bist_a_wen;
+  logic        bist_a_ren;
+  logic        bist_b_men;
+  logic        bist_b_wen;
+
   sram_2p_512x32 u_cs (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -102,7 +120,44 @@ module noise_estimator (
     .wr_en      (advance & n2_live),
     .wr_addr    (n2_tag.col),
     .wr_data    ({11'd0, column_sum}),
-    .rd_data    (cs_rd_data)
+    .rd_data    (cs_rd_data),
+    .bist_sel   (bist_sel),
+    .bist_en    (bist_en),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_mask  (bist_mask),
+    .bist_a_men (bist_a_men),
+    .bist_a_wen (bist_a_wen),
+    .bist_a_ren (bist_a_ren),
+    .bist_b_men (bist_b_men),
+    .bist_b_wen (bist_b_wen)
+  );
+
+  // memory test, on the bits of the column sum
+  mbist_collar_2p #(
+    .COMPARE_BITS (21)
+  ) u_mbist_cs (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_port_b   (mbist_port_b),
+    .mbist_finished (mbist_finished_cs),
+    .mbist_error    (mbist_error_cs),
+    .rd_data        (cs_rd_data[20:0]),
+    .bist_sel       (bist_sel),
+    .bist_en        (bist_en),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_a_men     (bist_a_men),
+    .bist_a_wen     (bist_a_wen),
+    .bist_a_ren     (bist_a_ren),
+    .bist_b_men     (bist_b_men),
+    .bist_b_wen     (bist_b_wen)
   );
 
   // n3, window energy

@@ -12,6 +12,7 @@ module pixel_input (
   input  logic        pix_sof,
   input  logic [11:0] pix_data,
   input  logic        cfg_ready,
+  input  logic        mbist_hold,
 
   output logic        advance,
   output logic        frame_start,
@@ -49,7 +50,7 @@ module pixel_input (
   // acceptance
   logic in_frame;
 
-  assign advance = port_valid & (in_frame | (port_sof & cfg_ready));
+  assign advance = port_valid & (in_frame | (port_sof & cfg_ready)) & ~mbist_hold;
   assign frame_start = advance & port_sof;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -30,7 +30,19 @@ module predictor #(
   output logic [8:0]         r_col,
   output logic [11:0]        r_line,
   output logic [7:0]         r_frame,
-  output logic               r_sof
+  output logic               r_sof,
+
+  input  logic               mbist_active,
+  input  logic               mbist_go,
+  input  logic [2:0]         mbist_element,
+  input  logic               mbist_checker,
+  input  logic               mbist_port_b,
+  output logic               mbist_finished_cf0,
+  output logic               mbist_error_cf0,
+  output logic               mbist_finished_cf1,
+  output logic               mbist_error_cf1,
+  output logic               mbist_finished_cf2,
+  output logic               mbist_error_cf2
 );
 
   localparam int ACC_WIDTH = 34;
@@ -269,6 +281,23 @@ module predictor #(
   assign retiring_bits = retiring;
   assign prefetch_set = prefetch_bits;
 
+  logic        cf0_bist_sel;
+  logic        cf0_bist_en;
+  logic [5:0]  cf0_bist_addr;
+  logic [63:0] cf0_bist_data;
+  logic [63:0] cf0_bist_mask;
+  logic        cf0_bist_a_men;
+  logic        cf0_bist_a_wen;
+  logic        cf0_bist_a_ren;
+  logic        cf1_bist_sel;
+  logic        cf1_bist_en;
+  logic [5:0]  cf1_bist_addr;
+  logic [63:0] cf1_bist_data;
+  logic [63:0] cf1_bist_mask;
+  logic        cf1_bist_a_men;
+  logic        cf1_bist_a_wen;
+  logic        cf1_bist_a_ren;
+
   sram_1p_64x64 #(
     .CAPTURE_BITS (64)
   ) u_cf0 (
@@ -281,7 +310,15 @@ module predictor #(
     .wr_data    (retiring_bits[63:0]),
     .capture_en (prefetch_capture),
     .rd_data    (prefetch_bits[63:0]),
-    .raw_data   (raw_word[63:0])
+    .raw_data   (raw_word[63:0]),
+    .bist_sel   (cf0_bist_sel),
+    .bist_en    (cf0_bist_en),
+    .bist_addr  (cf0_bist_addr),
+    .bist_data  (cf0_bist_data),
+    .bist_mask  (cf0_bist_mask),
+    .bist_a_men (cf0_bist_a_men),
+    .bist_a_wen (cf0_bist_a_wen),
+    .bist_a_ren (cf0_bist_a_ren)
   );
 
   sram_1p_64x64 #(
@@ -296,11 +333,77 @@ module predictor #(
     .wr_data    (64'(retiring_bits[64 +: CF1_BITS])),
     .capture_en (prefetch_capture),
     .rd_data    (prefetch_bits[64 +: CF1_BITS]),
-    .raw_data   (raw_word[127:64])
+    .raw_data   (raw_word[127:64]),
+    .bist_sel   (cf1_bist_sel),
+    .bist_en    (cf1_bist_en),
+    .bist_addr  (cf1_bist_addr),
+    .bist_data  (cf1_bist_data),
+    .bist_mask  (cf1_bist_mask),
+    .bist_a_men (cf1_bist_a_men),
+    .bist_a_wen (cf1_bist_a_wen),
+    .bist_a_ren (cf1_bist_a_ren)
+  );
+
+  // memory test, on the bits of the coefficient set
+  mbist_collar_1p #(
+    .COMPARE_BITS (64)
+  ) u_mbist_cf0 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_port_b   (mbist_port_b),
+    .mbist_finished (mbist_finished_cf0),
+    .mbist_error    (mbist_error_cf0),
+    .rd_data        (prefetch_bits[63:0]),
+    .bist_sel       (cf0_bist_sel),
+    .bist_en        (cf0_bist_en),
+    .bist_addr      (cf0_bist_addr),
+    .bist_data      (cf0_bist_data),
+    .bist_mask      (cf0_bist_mask),
+    .bist_a_men     (cf0_bist_a_men),
+    .bist_a_wen     (cf0_bist_a_wen),
+    .bist_a_ren     (cf0_bist_a_ren)
+  );
+
+  mbist_collar_1p #(
+    .COMPARE_BITS (CF1_BITS)
+  ) u_mbist_cf1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_port_b   (mbist_port_b),
+    .mbist_finished (mbist_finished_cf1),
+    .mbist_error    (mbist_error_cf1),
+    .rd_data        (prefetch_bits[64 +: CF1_BITS]),
+    .bist_sel       (cf1_bist_sel),
+    .bist_en        (cf1_bist_en),
+    .bist_addr      (cf1_bist_addr),
+    .bist_data      (cf1_bist_data),
+    .bist_mask      (cf1_bist_mask),
+    .bist_a_men     (cf1_bist_a_men),
+    .bist_a_wen     (cf1_bist_a_wen),
+    .bist_a_ren     (cf1_bist_a_ren)
   );
 
   // TAPS 6 and 7 fit into CF0 and CF1, and then CF2 is left out
   if (CF2_BITS > 0) begin : third_macro
+    logic        bist_sel;
+    logic        bist_en;
+    logic [5:0]  bist_addr;
+    logic [63:0] bist_data;
+    logic [63:0] bist_mask;
+    logic        bist_a_men;
+    logic        bist_a_wen;
+    logic        bist_a_ren;
+
     sram_1p_64x64 #(
       .CAPTURE_BITS (CF2_BITS)
     ) u_cf2 (
@@ -313,10 +416,44 @@ module predictor #(
       .wr_data    (64'(retiring_bits[128 +: CF2_BITS])),
       .capture_en (prefetch_capture),
       .rd_data    (prefetch_bits[128 +: CF2_BITS]),
-      .raw_data   (raw_word[191:128])
+      .raw_data   (raw_word[191:128]),
+      .bist_sel   (bist_sel),
+      .bist_en    (bist_en),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data),
+      .bist_mask  (bist_mask),
+      .bist_a_men (bist_a_men),
+      .bist_a_wen (bist_a_wen),
+      .bist_a_ren (bist_a_ren)
+    );
+
+    mbist_collar_1p #(
+      .COMPARE_BITS (CF2_BITS)
+    ) u_mbist_cf2 (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .mbist_active   (mbist_active),
+      .mbist_go       (mbist_go),
+      .mbist_element  (mbist_element),
+      .mbist_checker  (mbist_checker),
+      .mbist_port_b   (mbist_port_b),
+      .mbist_finished (mbist_finished_cf2),
+      .mbist_error    (mbist_error_cf2),
+      .rd_data        (prefetch_bits[128 +: CF2_BITS]),
+      .bist_sel       (bist_sel),
+      .bist_en        (bist_en),
+      .bist_addr      (bist_addr),
+      .bist_data      (bist_data),
+      .bist_mask      (bist_mask),
+      .bist_a_men     (bist_a_men),
+      .bist_a_wen     (bist_a_wen),
+      .bist_a_ren     (bist_a_ren)
     );
   end else begin : two_macros
     assign raw_word[191:128] = 64'd0;
+    assign mbist_finished_cf2 = 1'b1;
+    assign mbist_error_cf2 = 1'b0;
   end
 
   // Reads are captured at the very next clock edge, advance or not, so that a zone read-back in a stalled cycle

@@ -28,7 +28,10 @@ module reindeer_det #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]  scan_out
+  output logic [7:0]  scan_out,
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic        mbist_fail
 );
 
   assign scan_out = 8'd0;
@@ -41,6 +44,51 @@ module reindeer_det #(
     .rst_n_in  (pix_rst_n),
     .test_mode (test_mode),
     .rst_n_out (pix_rst_n_sync)
+  );
+
+  // memory test
+  logic       mbist_active;
+  logic       mbist_go;
+  logic [2:0] mbist_element;
+  logic       mbist_checker;
+  logic       mbist_port_b;
+  logic       mbist_busy;
+  logic       mbist_held;
+  logic [6:0] mbist_flags;
+  logic       mbist_finished_lb;
+  logic       mbist_finished_cf0;
+  logic       mbist_finished_cf1;
+  logic       mbist_finished_cf2;
+  logic       mbist_finished_rl0;
+  logic       mbist_finished_rl1;
+  logic       mbist_finished_cs;
+  logic       mbist_error_lb;
+  logic       mbist_error_cf0;
+  logic       mbist_error_cf1;
+  logic       mbist_error_cf2;
+  logic       mbist_error_rl0;
+  logic       mbist_error_rl1;
+  logic       mbist_error_cs;
+
+  mbist_sequencer u_mbist_sequencer (
+    .clk           (pix_clk),
+    .rst_n         (pix_rst_n_sync),
+    .test_mode     (test_mode),
+    .mbist_start   (mbist_start),
+    .finished      ({mbist_finished_cs, mbist_finished_rl1, mbist_finished_rl0, mbist_finished_cf2,
+                     mbist_finished_cf1, mbist_finished_cf0, mbist_finished_lb}),
+    .errors        ({mbist_error_cs, mbist_error_rl1, mbist_error_rl0, mbist_error_cf2,
+                     mbist_error_cf1, mbist_error_cf0, mbist_error_lb}),
+    .mbist_active  (mbist_active),
+    .mbist_go      (mbist_go),
+    .mbist_element (mbist_element),
+    .mbist_checker (mbist_checker),
+    .mbist_port_b  (mbist_port_b),
+    .mbist_busy    (mbist_busy),
+    .mbist_held    (mbist_held),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail),
+    .mbist_flags   (mbist_flags)
   );
 
   // registers and crossings
@@ -56,7 +104,8 @@ module reindeer_det #(
   logic               cmd_snapshot;
   logic               cmd_zone_read;
   logic               cmd_zone_reset;
-  logic [5:0]         status;
+  logic [6:0]         status;
+  logic [10:0]        mbist_status;
   logic [31:0]        snapshot_event_count;
   logic [31:0]        snapshot_drop_count;
   logic [31:0]        snapshot_frame_count;
@@ -110,6 +159,7 @@ module reindeer_det #(
     .cmd_zone_read        (cmd_zone_read),
     .cmd_zone_reset       (cmd_zone_reset),
     .status               (status),
+    .mbist_status         (mbist_status),
     .snapshot_event_count (snapshot_event_count),
     .snapshot_drop_count  (snapshot_drop_count),
     .snapshot_frame_count (snapshot_frame_count),
@@ -134,6 +184,7 @@ module reindeer_det #(
     .cmd_zone_read        (cmd_zone_read),
     .cmd_zone_reset       (cmd_zone_reset),
     .status               (status),
+    .mbist_status         (mbist_status),
     .snapshot_event_count (snapshot_event_count),
     .snapshot_drop_count  (snapshot_drop_count),
     .snapshot_frame_count (snapshot_frame_count),
@@ -156,7 +207,11 @@ module reindeer_det #(
     .zone_rd_zone         (zone_rd_zone),
     .zone_rd_tap          (zone_rd_tap),
     .zone_rd_ack          (zone_rd_ack),
-    .zone_rd_data         (zone_rd_data)
+    .zone_rd_data         (zone_rd_data),
+    .mbist_busy           (mbist_busy),
+    .mbist_done           (mbist_done),
+    .mbist_held           (mbist_held),
+    .mbist_flags          (mbist_flags)
   );
 
   // pixel input
@@ -177,6 +232,7 @@ module reindeer_det #(
     .pix_sof     (pix_sof),
     .pix_data    (pix_data),
     .cfg_ready   (cfg_ready),
+    .mbist_hold  (mbist_held),
     .advance     (advance),
     .frame_start (frame_start),
     .p1_live     (p1_live),
@@ -200,24 +256,31 @@ module reindeer_det #(
   line_buffer #(
     .TAPS (TAPS)
   ) u_line_buffer (
-    .clk       (pix_clk),
-    .rst_n     (pix_rst_n_sync),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .advance   (advance),
-    .p1_live   (p1_live),
-    .p1_pixel  (p1_pixel),
-    .p1_col    (p1_col),
-    .p1_line   (p1_line),
-    .p1_frame  (p1_frame),
-    .p1_sof    (p1_sof),
-    .w_live    (w_live),
-    .w_pixel   (w_pixel),
-    .w_taps    (w_taps),
-    .w_col     (w_col),
-    .w_line    (w_line),
-    .w_frame   (w_frame),
-    .w_sof     (w_sof)
+    .clk               (pix_clk),
+    .rst_n             (pix_rst_n_sync),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .advance           (advance),
+    .p1_live           (p1_live),
+    .p1_pixel          (p1_pixel),
+    .p1_col            (p1_col),
+    .p1_line           (p1_line),
+    .p1_frame          (p1_frame),
+    .p1_sof            (p1_sof),
+    .w_live            (w_live),
+    .w_pixel           (w_pixel),
+    .w_taps            (w_taps),
+    .w_col             (w_col),
+    .w_line            (w_line),
+    .w_frame           (w_frame),
+    .w_sof             (w_sof),
+    .mbist_active      (mbist_active),
+    .mbist_go          (mbist_go),
+    .mbist_element     (mbist_element),
+    .mbist_checker     (mbist_checker),
+    .mbist_port_b      (mbist_port_b),
+    .mbist_finished_lb (mbist_finished_lb),
+    .mbist_error_lb    (mbist_error_lb)
   );
 
   // predictor
@@ -231,32 +294,43 @@ module reindeer_det #(
   predictor #(
     .TAPS (TAPS)
   ) u_predictor (
-    .clk          (pix_clk),
-    .rst_n        (pix_rst_n_sync),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .advance      (advance),
-    .w_live       (w_live),
-    .w_pixel      (w_pixel),
-    .w_taps       (w_taps),
-    .w_col        (w_col),
-    .w_line       (w_line),
-    .w_frame      (w_frame),
-    .w_sof        (w_sof),
-    .step         (step),
-    .zone_init    (zone_init),
-    .zone_reset   (zone_reset),
-    .zone_rd_req  (zone_rd_req),
-    .zone_rd_zone (zone_rd_zone),
-    .zone_rd_tap  (zone_rd_tap),
-    .zone_rd_ack  (zone_rd_ack),
-    .zone_rd_data (zone_rd_data),
-    .r_live       (r_live),
-    .r_res        (r_res),
-    .r_col        (r_col),
-    .r_line       (r_line),
-    .r_frame      (r_frame),
-    .r_sof        (r_sof)
+    .clk                (pix_clk),
+    .rst_n              (pix_rst_n_sync),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .advance            (advance),
+    .w_live             (w_live),
+    .w_pixel            (w_pixel),
+    .w_taps             (w_taps),
+    .w_col              (w_col),
+    .w_line             (w_line),
+    .w_frame            (w_frame),
+    .w_sof              (w_sof),
+    .step               (step),
+    .zone_init          (zone_init),
+    .zone_reset         (zone_reset),
+    .zone_rd_req        (zone_rd_req),
+    .zone_rd_zone       (zone_rd_zone),
+    .zone_rd_tap        (zone_rd_tap),
+    .zone_rd_ack        (zone_rd_ack),
+    .zone_rd_data       (zone_rd_data),
+    .r_live             (r_live),
+    .r_res              (r_res),
+    .r_col              (r_col),
+    .r_line             (r_line),
+    .r_frame            (r_frame),
+    .r_sof              (r_sof),
+    .mbist_active       (mbist_active),
+    .mbist_go           (mbist_go),
+    .mbist_element      (mbist_element),
+    .mbist_checker      (mbist_checker),
+    .mbist_port_b       (mbist_port_b),
+    .mbist_finished_cf0 (mbist_finished_cf0),
+    .mbist_error_cf0    (mbist_error_cf0),
+    .mbist_finished_cf1 (mbist_finished_cf1),
+    .mbist_error_cf1    (mbist_error_cf1),
+    .mbist_finished_cf2 (mbist_finished_cf2),
+    .mbist_error_cf2    (mbist_error_cf2)
   );
 
   // residual lines
@@ -275,30 +349,39 @@ module reindeer_det #(
   logic         n_sof;
 
   residual_lines u_residual_lines (
-    .clk       (pix_clk),
-    .rst_n     (pix_rst_n_sync),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .advance   (advance),
-    .r_live    (r_live),
-    .r_res     (r_res),
-    .r_col     (r_col),
-    .r_line    (r_line),
-    .r_frame   (r_frame),
-    .r_sof     (r_sof),
-    .m_live    (m_live),
-    .m_win     (m_win),
-    .m_col     (m_col),
-    .m_line    (m_line),
-    .m_frame   (m_frame),
-    .m_sof     (m_sof),
-    .n_live    (n_live),
-    .n_new     (n_new),
-    .n_old     (n_old),
-    .n_col     (n_col),
-    .n_line    (n_line),
-    .n_frame   (n_frame),
-    .n_sof     (n_sof)
+    .clk                (pix_clk),
+    .rst_n              (pix_rst_n_sync),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .advance            (advance),
+    .r_live             (r_live),
+    .r_res              (r_res),
+    .r_col              (r_col),
+    .r_line             (r_line),
+    .r_frame            (r_frame),
+    .r_sof              (r_sof),
+    .m_live             (m_live),
+    .m_win              (m_win),
+    .m_col              (m_col),
+    .m_line             (m_line),
+    .m_frame            (m_frame),
+    .m_sof              (m_sof),
+    .n_live             (n_live),
+    .n_new              (n_new),
+    .n_old              (n_old),
+    .n_col              (n_col),
+    .n_line             (n_line),
+    .n_frame            (n_frame),
+    .n_sof              (n_sof),
+    .mbist_active       (mbist_active),
+    .mbist_go           (mbist_go),
+    .mbist_element      (mbist_element),
+    .mbist_checker      (mbist_checker),
+    .mbist_port_b       (mbist_port_b),
+    .mbist_finished_rl0 (mbist_finished_rl0),
+    .mbist_error_rl0    (mbist_error_rl0),
+    .mbist_finished_rl1 (mbist_finished_rl1),
+    .mbist_error_rl1    (mbist_error_rl1)
   );
 
   // matched filter
@@ -342,24 +425,31 @@ module reindeer_det #(
   logic        q_sof;
 
   noise_estimator u_noise_estimator (
-    .clk       (pix_clk),
-    .rst_n     (pix_rst_n_sync),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .advance   (advance),
-    .n_live    (n_live),
-    .n_new     (n_new),
-    .n_old     (n_old),
-    .n_col     (n_col),
-    .n_line    (n_line),
-    .n_frame   (n_frame),
-    .n_sof     (n_sof),
-    .q_live    (q_live),
-    .q_noise   (q_noise),
-    .q_col     (q_col),
-    .q_line    (q_line),
-    .q_frame   (q_frame),
-    .q_sof     (q_sof)
+    .clk               (pix_clk),
+    .rst_n             (pix_rst_n_sync),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .advance           (advance),
+    .n_live            (n_live),
+    .n_new             (n_new),
+    .n_old             (n_old),
+    .n_col             (n_col),
+    .n_line            (n_line),
+    .n_frame           (n_frame),
+    .n_sof             (n_sof),
+    .q_live            (q_live),
+    .q_noise           (q_noise),
+    .q_col             (q_col),
+    .q_line            (q_line),
+    .q_frame           (q_frame),
+    .q_sof             (q_sof),
+    .mbist_active      (mbist_active),
+    .mbist_go          (mbist_go),
+    .mbist_element     (mbist_element),
+    .mbist_checker     (mbist_checker),
+    .mbist_port_b      (mbist_port_b),
+    .mbist_finished_cs (mbist_finished_cs),
+    .mbist_error_cs    (mbist_error_cs)
   );
 
   // detector

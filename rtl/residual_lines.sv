@@ -22,7 +22,16 @@ module residual_lines (
   output logic [8:0]   n_col,
   output logic [11:0]  n_line,
   output logic [7:0]   n_frame,
-  output logic         n_sof
+  output logic         n_sof,
+  input  logic         mbist_active,
+  input  logic         mbist_go,
+  input  logic [2:0]   mbist_element,
+  input  logic         mbist_checker,
+  input  logic         mbist_port_b,
+  output logic         mbist_finished_rl0,
+  output logic         mbist_error_rl0,
+  output logic         mbist_finished_rl1,
+  output logic         mbist_error_rl1
 );
 
   typedef struct packed {
@@ -138,6 +147,27 @@ module residual_lines (
   assign rl0_wr_data = {2'd0, window[2][0], window[1][0], window[0][0]};
   assign rl1_wr_data = {12'd0, window[4][0], window[3][0]};
 
+  logic        rl0_bist_sel;
+  logic        rl0_bist_en;
+  logic [8:0]  rl0_bist_addr;
+  logic [31:0] rl0_bist_data;
+  logic [31:0] rl0_bist_mask;
+  logic        rl0_bist_a_men;
+  logic        rl0_bist_a_wen;
+  logic        rl0_bist_a_ren;
+  logic        rl0_bist_b_men;
+  logic        rl0_bist_b_wen;
+  logic        rl1_bist_sel;
+  logic        rl1_bist_en;
+  logic [8:0]  rl1_bist_addr;
+  logic [31:0] rl1_bist_data;
+  logic [31:0] rl1_bist_mask;
+  logic        rl1_bist_a_men;
+  logic        rl1_bist_a_wen;
+  logic        rl1_bist_a_ren;
+  logic        rl1_bist_b_men;
+  logic        rl1_bist_b_wen;
+
   sram_2p_512x32 u_rl0 (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -148,7 +178,17 @@ module residual_lines (
     .wr_en      (advance & l3_live),
     .wr_addr    (l3_tag.col),
     .wr_data    (rl0_wr_data),
-    .rd_data    (rl0_rd_data)
+    .rd_data    (rl0_rd_data),
+    .bist_sel   (rl0_bist_sel),
+    .bist_en    (rl0_bist_en),
+    .bist_addr  (rl0_bist_addr),
+    .bist_data  (rl0_bist_data),
+    .bist_mask  (rl0_bist_mask),
+    .bist_a_men (rl0_bist_a_men),
+    .bist_a_wen (rl0_bist_a_wen),
+    .bist_a_ren (rl0_bist_a_ren),
+    .bist_b_men (rl0_bist_b_men),
+    .bist_b_wen (rl0_bist_b_wen)
   );
 
   sram_2p_512x32 u_rl1 (
@@ -161,7 +201,70 @@ module residual_lines (
     .wr_en      (advance & l3_live),
     .wr_addr    (l3_tag.col),
     .wr_data    (rl1_wr_data),
-    .rd_data    (rl1_rd_data)
+    .rd_data    (rl1_rd_data),
+    .bist_sel   (rl1_bist_sel),
+    .bist_en    (rl1_bist_en),
+    .bist_addr  (rl1_bist_addr),
+    .bist_data  (rl1_bist_data),
+    .bist_mask  (rl1_bist_mask),
+    .bist_a_men (rl1_bist_a_men),
+    .bist_a_wen (rl1_bist_a_wen),
+    .bist_a_ren (rl1_bist_a_ren),
+    .bist_b_men (rl1_bist_b_men),
+    .bist_b_wen (rl1_bist_b_wen)
+  );
+
+  // memory test, on the bits that the window reads
+  mbist_collar_2p #(
+    .COMPARE_BITS (30)
+  ) u_mbist_rl0 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_port_b   (mbist_port_b),
+    .mbist_finished (mbist_finished_rl0),
+    .mbist_error    (mbist_error_rl0),
+    .rd_data        (rl0_rd_data[29:0]),
+    .bist_sel       (rl0_bist_sel),
+    .bist_en        (rl0_bist_en),
+    .bist_addr      (rl0_bist_addr),
+    .bist_data      (rl0_bist_data),
+    .bist_mask      (rl0_bist_mask),
+    .bist_a_men     (rl0_bist_a_men),
+    .bist_a_wen     (rl0_bist_a_wen),
+    .bist_a_ren     (rl0_bist_a_ren),
+    .bist_b_men     (rl0_bist_b_men),
+    .bist_b_wen     (rl0_bist_b_wen)
+  );
+
+  mbist_collar_2p #(
+    .COMPARE_BITS (20)
+  ) u_mbist_rl1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_port_b   (mbist_port_b),
+    .mbist_finished (mbist_finished_rl1),
+    .mbist_error    (mbist_error_rl1),
+    .rd_data        (rl1_rd_data[19:0]),
+    .bist_sel       (rl1_bist_sel),
+    .bist_en        (rl1_bist_en),
+    .bist_addr      (rl1_bist_addr),
+    .bist_data      (rl1_bist_data),
+    .bist_mask      (rl1_bist_mask),
+    .bist_a_men     (rl1_bist_a_men),
+    .bist_a_wen     (rl1_bist_a_wen),
+    .bist_a_ren     (rl1_bist_a_ren),
+    .bist_b_men     (rl1_bist_b_men),
+    .bist_b_wen     (rl1_bist_b_wen)
   );
 
   // outputs

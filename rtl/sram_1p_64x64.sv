@@ -10,22 +10,31 @@ module sram_1p_64x64 #(
   input  logic [63:0]             wr_data,
   input  logic                    capture_en,
   output logic [CAPTURE_BITS-1:0] rd_data,
-  output logic [63:0]             raw_data
+  output logic [63:0]             raw_data,
+  input  logic                    bist_sel,
+  input  logic                    bist_en,
+  input  logic [5:0]              bist_addr,
+  input  logic [63:0]             bist_data,
+  input  logic [63:0]             bist_mask,
+  input  logic                    bist_a_men,
+  input  logic                    bist_a_wen,
+  input  logic                    bist_a_ren
 );
 
   logic capture_clk;
 
   clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  (capture_en),
+    .enable  (capture_en | bist_sel),
     .scan_en (scan_en),
     .gclk    (capture_clk)
   );
 
-  // read enable is dropped during a write, so that the outputs keep the last read word
+  // Read enable is dropped during a write, so that the outputs keep the last read word. The BIST clock pin shares
+  // the net of A_CLK, because the kit's timing arcs to DOUT start only at A_CLK.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (en & ~test_mode),
+    .A_MEN       (en & ~test_mode & ~bist_sel),
     .A_WEN       (we),
     .A_REN       (~we),
     .A_ADDR      (addr),
@@ -33,14 +42,14 @@ module sram_1p_64x64 #(
     .A_DLY       (1'b1),
     .A_DOUT      (raw_data),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (6'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en & ~test_mode),
+    .A_BIST_MEN  (bist_a_men & ~test_mode),
+    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
 
   always_ff @(posedge capture_clk) begin

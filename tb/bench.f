@@ -4,6 +4,9 @@ rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/sram_2p_512x32.sv
 rtl/sram_1p_64x64.sv
+rtl/mbist_sequencer.sv
+rtl/mbist_collar_2p.sv
+rtl/mbist_collar_1p.sv
 rtl/pixel_input.sv
 rtl/line_buffer.sv
 rtl/booth_partial_products.sv
