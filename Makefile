@@ -69,7 +69,7 @@ $(PNR)/3_pdn.odb: $(PNR)/3_pdn.sha256
 place: $(PLACED_DEF)
 
 $(PNR)/4_global.sha256: $(PNR)/3_pdn.odb FORCE
-	$(call content_stamp,$(PNR)/3_pdn.odb $(LAYOUT_COMMON) flow/place.tcl)
+	$(call content_stamp,$(PNR)/3_pdn.odb $(LAYOUT_COMMON) flow/place.tcl flow/collars.tcl)
 
 $(PNR)/4_global.odb: $(PNR)/4_global.sha256
 	$(call run_router,place,4_global,PLACE_STEP=global)

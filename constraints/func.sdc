@@ -64,5 +64,21 @@ set_input_delay {*}$fabric_side -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_side -max 8.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_side -min 0.0 [get_ports {scan_out[7]}]
 
+# memory test, south
+# mbist_start is asynchronous and only enters the start synchronizer on pix_clk, so like pix_rst_n its wire is
+# bounded to one pixel period and has no hold check. mbist_done and mbist_fail are flops on pix_clk and take the
+# event link's budget.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports mbist_start]
+set_false_path -hold -from [get_ports mbist_start]
+set test_outputs [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$pixel_side -max 3.75 $test_outputs
+set_output_delay {*}$pixel_side -min 0.0 $test_outputs
+
+# memory BIST enables
+# The kit's Liberty has no setup or hold check on A_BIST_EN and B_BIST_EN, so these pins would be no endpoint at all.
+# Each is bounded to one pixel period with the launch clock's latency counted, which covers the macro's early clock,
+# and the collar keeps the macro idle for a cycle on either side of an enable change in place of a hold check.
+set_max_delay 8.333 -to [get_pins {*.u_macro/A_BIST_EN *.u_macro/B_BIST_EN}]
+
 # clock domain crossings
 source [file join [file dirname [info script]] crossings.sdc]

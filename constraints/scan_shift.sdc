@@ -11,7 +11,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
-# scan_en and test_mode are held high while the chains shift
+# scan_en and test_mode are held high while the chains shift. test_mode also holds every memory BIST enable low, so
+# those pins need no bound in this mode.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 # the tester holds both resets released while the chains shift
@@ -29,13 +30,13 @@ source /opt/signoff/sdc.tcl
 # scan flops check setup on their data pins whatever scan_en is.
 set pixel_side [at_mean_arrival pix_clk]
 set pixel_inputs [get_ports {
-    pix_valid pix_sol pix_sof pix_data[*] evt_ready
+    pix_valid pix_sol pix_sof pix_data[*] evt_ready mbist_start
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
 }]
 set_input_delay {*}$pixel_side -max 16.0 $pixel_inputs
 set_input_delay {*}$pixel_side -min 0.0 $pixel_inputs
 set pixel_outputs [get_ports {
-    evt_valid evt_data[*]
+    evt_valid evt_data[*] mbist_done mbist_fail
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
 }]
 set_output_delay {*}$pixel_side -max 16.0 $pixel_outputs

@@ -5,19 +5,26 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # the SRAM clock pins leave the tree, which would balance them with the registers
+# Each BIST clock pin must stay on the net of its port's functional clock pin, because the macro's
+# read arcs start only at A_CLK and B_CLK. A BIST read is then timed from the right arrival.
 set sram_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    foreach name {A_CLK B_CLK} {
+    foreach {name bist_name} {A_CLK A_BIST_CLK B_CLK B_BIST_CLK} {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        dict lappend sram_pins $inst $iterm
+        set bist_iterm [$inst findITerm $bist_name]
+        if {$bist_iterm eq "NULL" || [$bist_iterm getNet] ne [$iterm getNet]} {
+            error "[$inst getName]/$bist_name is not on the net of $name"
+        }
+        dict lappend sram_pins $inst $iterm $bist_iterm
         set sram_clock [[$iterm getNet] getName]
         $iterm disconnect
+        $bist_iterm disconnect
     }
 }
 if {![dict size $sram_pins] || ![llength [get_clocks -quiet $sram_clock]]} {

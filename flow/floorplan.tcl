@@ -41,7 +41,7 @@ set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, 54%% at 1.5:1 gives %d sites by %d rows" \
     $cell_area $macro_area $sites $rows]
 
-# the outline was frozen with the RTL at the size that the rule above gave the frozen netlist, so later
+# the outline was frozen at release 1.0, at the size that the rule above gave that netlist, so later
 # netlists are placed in the same core whatever their area
 set sites 4040
 set rows 342
@@ -137,13 +137,13 @@ set north_to [expr {$east_x - $halo}]
 set south_from [expr {$west_x + [macro_size LB x] + $halo}]
 set south_to [expr {$east_x - $halo}]
 
-# scan pins in index order from west to east, with scan_en and test_mode between the domains,
-# so that each chain ends next to its own pins
+# scan pins in index order from west to east, with scan_en, test_mode and the memory test pins
+# between the domains, so that each chain ends next to its own pins
 set test_pins {}
 for {set i 0} {$i < 8} {incr i} {
     lappend test_pins "scan_in\[$i\]" "scan_out\[$i\]"
 }
-set test_pins [linsert $test_pins 14 scan_en test_mode]
+set test_pins [linsert $test_pins 14 scan_en test_mode mbist_start mbist_done mbist_fail]
 set spacing [expr {($south_to - $south_from) / [llength $test_pins]}]
 set x [expr {$south_from + $spacing / 2}]
 foreach port $test_pins {

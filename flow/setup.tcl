@@ -46,7 +46,7 @@ set pin_sides {
     west {pix_clk pix_rst_n pix_valid pix_sol pix_sof pix_data*}
     east {evt_valid evt_ready evt_data*}
     north {hclk hresetn hsel hwrite hready haddr* htrans* hsize* hwdata* hreadyout hresp hrdata*}
-    south {scan_en test_mode scan_in* scan_out*}
+    south {scan_en test_mode scan_in* scan_out* mbist_start mbist_done mbist_fail}
 }
 
 set macro_roles {LB CF0 CF1 CF2 CS RL0 RL1}
@@ -79,6 +79,63 @@ proc find_macros {block} {
         }
     }
     return $macros
+}
+
+# edge of a placed macro that most of its signal pins lie on, with the centre of those pins and their
+# span along the edge
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set pins [dict create south {} north {} west {} east {}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set shape [$iterm getBBox]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set distances [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+            west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+        set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        dict lappend pins $side [list $x $y]
+    }
+    set side south
+    foreach name {north west east} {
+        if {[llength [dict get $pins $name]] > [llength [dict get $pins $side]]} {
+            set side $name
+        }
+    }
+    set points [dict get $pins $side]
+    if {![llength $points]} {
+        error "macro [$inst getName] has no signal pins"
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    set along [lmap point $points { lindex $point [expr {$side in {south north} ? 0 : 1}] }]
+    list $side [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] \
+        [tcl::mathfunc::min {*}$along] [tcl::mathfunc::max {*}$along]
+}
+
+# memory test collar of a macro's wrapper, such as u_line_buffer.u_mbist_lb beside u_line_buffer.u_lb
+proc collar_prefix {inst} {
+    set levels [split [string map {\\ ""} [$inst getName]] .]
+    set wrapper [lindex $levels end-1]
+    join [concat [lrange $levels 0 end-2] [list [regsub {^u_} $wrapper u_mbist_]]] .
+}
+
+# cells that keep the collar's name after synthesis, which are its flops and its clock gate
+proc named_collar_cells {block inst} {
+    set prefix "[collar_prefix $inst]."
+    set cells {}
+    foreach other [$block getInsts] {
+        if {[string first $prefix [string map {\\ ""} [$other getName]]] == 0} {
+            lappend cells $other
+        }
+    }
+    return $cells
 }
 
 # every stage after the first starts from the previous stage's database

@@ -6,7 +6,8 @@ if {[info exists ::env(CHECK_DEF)]} {
 }
 
 # targets
-set target_utilization 54.0
+# the outline was frozen at 54% for release 1.0, and the memory test of release 1.1 adds about two points
+set target_utilization 56.0
 set frozen_core {1939.20 1292.76}
 set frozen_die {1959.36 1315.44}
 set utilization_tolerance 1.0
@@ -233,6 +234,7 @@ proc check_design {} {
         lassign $pin x0 y0 x1 y1
         set found [expr {$x0 <= [lindex $die 0] ? "west" : $x1 >= [lindex $die 2] ? "east" :
                          $y1 >= [lindex $die 3] ? "north" : $y0 <= [lindex $die 1] ? "south" : "inside"}]
+        set pin_at($name) [list $found $x0 $x1]
         set problems {}
         if {$found ne $side} {
             lappend problems "on the $found edge, not $side"
@@ -261,6 +263,28 @@ proc check_design {} {
     foreach side {west east north south} {
         result pins [info exists placed($side)] "[expr {[info exists placed($side)] ? $placed($side) : 0}] ports on the $side edge as planned"
     }
+
+    # memory test pins on the south edge, among the scan pins
+    set scan_x {}
+    foreach name [array names pin_at scan_*] {
+        lassign $pin_at($name) found x0 x1
+        lappend scan_x $x0 $x1
+    }
+    set problems {}
+    foreach name {mbist_start mbist_done mbist_fail} {
+        if {![info exists pin_at($name)]} {
+            lappend problems "no port $name"
+            continue
+        }
+        lassign $pin_at($name) found x0 x1
+        if {$found ne "south"} {
+            lappend problems "$name on the $found edge"
+        } elseif {![llength $scan_x] || $x0 < [tcl::mathfunc::min {*}$scan_x] || $x1 > [tcl::mathfunc::max {*}$scan_x]} {
+            lappend problems "$name outside the scan pins"
+        }
+    }
+    result pins [expr {![llength $problems]}] \
+        "mbist_start, mbist_done and mbist_fail on the south edge among the scan pins[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 
     # supply pins on TopMetal1, TopMetal2 free
     foreach net [$block getNets] {
@@ -395,6 +419,30 @@ proc check_design {} {
     }
     set loose [expr {[llength $flops] - [dict size $chained]}]
     result scan [expr {$loose == 0}] "[dict size $chained] of [llength $flops] scan flops in $index chains"
+
+    # memory test collars' flops, each on a chain
+    dict for {role inst} $macros {
+        set collar [collar_prefix $inst]
+        set collar_flops {}
+        foreach cell [named_collar_cells $block $inst] {
+            set master [$cell getMaster]
+            if {[$master findMTerm SCD] ne "NULL" || ([$master isSequential] && [$master findMTerm D] ne "NULL")} {
+                lappend collar_flops $cell
+            }
+        }
+        set off {}
+        set on {}
+        foreach cell $collar_flops {
+            if {[dict exists $chained $cell]} {
+                lappend on [dict get $chained $cell]
+            } else {
+                lappend off [$cell getName]
+            }
+        }
+        result scan [expr {[llength $collar_flops] && ![llength $off]}] \
+            [format "collar %-4s %s: %d flops, %d on chains {%s}%s" $role $collar [llength $collar_flops] [llength $on] \
+                [lsort -unique -integer $on] [expr {[llength $off] ? ", off the chains: [join $off {, }]" : ""}]]
+    }
     foreach {clock count} $::chains_per_domain {
         set found [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
         set spread [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] - [tcl::mathfunc::min {*}$found] : 0}]

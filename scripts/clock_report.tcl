@@ -141,14 +141,75 @@ proc measure {} {
             }
         }
     }
+
+    # BIST clock pins on the nets of the functional clock pins
+    set failed 0
+    set macros [find_macros $block]
+    lappend lines ""
+    lappend lines "SRAM clock pins by port, each BIST clock pin on the net of its port's functional clock pin:"
+    dict for {role inst} $macros {
+        foreach port {A B} {
+            set functional [$inst findITerm ${port}_CLK]
+            if {$functional eq "NULL"} {
+                continue
+            }
+            set nets {}
+            foreach name [list ${port}_CLK ${port}_BIST_CLK] {
+                set iterm [$inst findITerm $name]
+                lappend nets [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+            }
+            lassign $nets clock_net bist_net
+            set same [expr {$clock_net ne "none" && $clock_net eq $bist_net}]
+            if {!$same} {
+                incr failed
+            }
+            lappend lines [format "%-4s %-4s %s_CLK on %s, %s_BIST_CLK on %s" [expr {$same ? "pass" : "FAIL"}] $role \
+                $port $clock_net $port $bist_net]
+        }
+    }
+
+    # BIST enable endpoints, which only their own set_max_delay times
+    set paths {}
+    lappend lines ""
+    lappend lines "BIST enable pins, latest path at the slow corner:"
+    dict for {role inst} $macros {
+        foreach name {A_BIST_EN B_BIST_EN} {
+            if {[$inst findITerm $name] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/$name"]
+            set ends [find_timing_paths -to $pin -path_delay max -scenes slow]
+            if {![llength $ends]} {
+                incr failed
+                lappend lines [format "FAIL %-4s %s/%s unconstrained, no timed path ends here" $role [$inst getName] $name]
+                continue
+            }
+            set slack [get_property [lindex $ends 0] slack]
+            if {$slack < 0} {
+                incr failed
+            }
+            lappend lines [format "%-4s %-4s %s/%s slack %.3f ns from %s" [expr {$slack < 0 ? "FAIL" : "pass"}] $role \
+                [$inst getName] $name $slack [get_full_name [get_property [lindex $ends 0] startpoint]]]
+            with_output_to_variable text {report_checks -to $pin -path_delay max -scenes slow -digits 3}
+            lappend paths $text
+        }
+    }
+
     set channel [open $report w]
     puts $channel [join $lines \n]
+    puts $channel ""
+    puts $channel [join $paths \n]
     close $channel
     puts [join $lines \n]
+    return $failed
 }
 
-if {[catch measure message]} {
-    puts "clock report of $def: FAIL, $message"
+if {[catch measure failed]} {
+    puts "clock report of $def: FAIL, $failed"
+    exit 1
+}
+if {$failed} {
+    puts "clock report of $def: FAIL, $failed SRAM pins failed, written to $report"
     exit 1
 }
 puts "clock report of $def: written to $report"

@@ -22,7 +22,7 @@ sdc = ["constraints/scan_shift.sdc"]
 
 # ports without a budget of the specification
 [[timing.port]]
-name = ["pix_clk", "hclk", "pix_rst_n", "scan_en", "test_mode"]
+name = ["pix_clk", "hclk", "pix_rst_n", "scan_en", "test_mode", "mbist_start"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -30,6 +30,13 @@ load_ff = 10
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+modes = ["func"]
 output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -58,6 +65,16 @@ from = [
 reason = "four-phase request and acknowledge levels and the pixel-domain status flags, each through sync_2ff"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "asynchronous level from outside, through sync_2ff on pix_clk into the memory test sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sequencer.busy", "u_mbist_sequencer.done", "u_mbist_sequencer.held"]
+reason = "memory test status levels, each through sync_2ff into hclk for MBIST_STATUS and STATUS"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.hold_set", "u_config_sync.zone_sel_hold"]
 reason = "held stable while the apply or zone read handshake is open, and taken on pix_clk by enables that follow the synchronized request"
@@ -69,6 +86,11 @@ from = [
     "u_config_sync.pix_zone_data",
 ]
 reason = "held stable while the snapshot or zone read handshake is open, and taken on hclk by enables that follow the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_sequencer.flags"]
+reason = "loaded on pix_clk only as done rises and then held, and taken on hclk only while the synchronized done is high"
 
 [[inserted]]
 hold = { scan_en = 0 }
