@@ -490,6 +490,7 @@ IR_DIR ?= build/pnr-power-ir
 IR_POWER_REPORT ?= build/signoff/full/power/instances.tsv
 IR_LIMIT_MV ?= 10.8
 IR_CASES ?= 4 2 1 ends south along
+IR_POWER_MW ?= $$(awk -F, '$$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 
 .PHONY: ir-feed
 
@@ -502,10 +503,25 @@ ir-feed:
 	@rm -f $(IR_DIR)/ir_feed.txt
 	cp $(ROUTED_DEF) $(IR_DIR)/final.def
 	cp $(IR_POWER_REPORT) $(IR_DIR)/instances.tsv
-	@IR_POWER_MW=$$(awk -F, '$$2 == "power_mw" { print $$3 }' runs/signoff.csv) IR_LIMIT_MV=$(IR_LIMIT_MV) \
+	@IR_POWER_MW=$(IR_POWER_MW) IR_LIMIT_MV=$(IR_LIMIT_MV) \
 	IR_CASES="$(IR_CASES)" PNR_DIR=$(IR_DIR) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 4 \
 	    -exit scripts/ir_feed.tcl > $(IR_DIR)/ir_feed.log 2>&1; \
 	    status=$$?; cat $(IR_DIR)/ir_feed.txt 2>/dev/null || tail -20 $(IR_DIR)/ir_feed.log; exit $$status
+
+# power of the routed block during a memory test, from a netlist simulation of the test, and the static drop
+# at that power with the chip's feed plan
+TEST_POWER_DIR ?= build/test-power
+TEST_POWER_FROM_NS ?= 20000
+
+.PHONY: test-power
+
+test-power:
+	@test -f $(ROUTED_NETLIST) || { echo "test-power: no routed netlist in $(PNR)"; exit 1; }
+	@mkdir -p $(TEST_POWER_DIR)
+	$(call run_test_power_sim,$(ROUTED_NETLIST),$(TEST_POWER_DIR))
+	$(call run_test_power,$(TEST_POWER_DIR)/test.saif,test_power_tb/dut,$(TEST_POWER_DIR))
+	$(MAKE) --no-print-directory ir-feed IR_DIR=$(TEST_POWER_DIR)/ir IR_POWER_REPORT=$(TEST_POWER_DIR)/instances.tsv \
+	    IR_POWER_MW=$$(awk '/^power:/ { print $$2 }' $(TEST_POWER_DIR)/power.txt)
 
 # fill of a copy of the routed GDS by the kit's own generator, its density rules and DRC, and the timing
 # of the routed block with every wire capacitance raised by the largest share that the fill adds

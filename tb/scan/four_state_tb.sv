@@ -11,6 +11,7 @@ module four_state_tb;
   localparam int StartDelay = 64;
   localparam int Macros = 7;
   localparam int MaxReports = 3;
+  localparam int MemoryTestCycles = 40000;
 
   localparam logic [7:0] RegCtrl = 8'h04;
   localparam logic [7:0] RegZoneCtrl = 8'h0C;
@@ -47,6 +48,9 @@ module four_state_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic [7:0]  scan_out;
+  logic        mbist_start;
+  logic        mbist_done;
+  logic        mbist_fail;
 
   reindeer_det dut (
     .pix_clk   (pix_clk),
@@ -73,7 +77,10 @@ module four_state_tb;
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_out    (scan_out),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
   );
 
   int unsigned seed = 1;
@@ -111,6 +118,7 @@ module four_state_tb;
   longint pixel_cycles = 0;
   longint fabric_cycles = 0;
   longint events_taken = 0;
+  longint test_start = 0;
   event report;
 
   always @(posedge pix_clk) if (pix_rst_n === 1'b0) pixel_checked <= 1'b1;
@@ -137,6 +145,8 @@ module four_state_tb;
     if (pixel_checked) begin
       pixel_cycles++;
       check_known("evt_valid", evt_valid);
+      check_known("mbist_done", mbist_done);
+      check_known("mbist_fail", mbist_fail);
       for (int chain = 0; chain < 7; chain++) check_known($sformatf("scan_out[%0d]", chain), scan_out[chain]);
       if (evt_valid === 1'b1 && evt_ready === 1'b1) events_taken++;
     end
@@ -252,6 +262,7 @@ module four_state_tb;
     hwdata = '0;
     scan_en = 1'b0;
     test_mode = 1'b0;
+    mbist_start = 1'b0;
     scan_in = 8'($urandom);
   endtask
 
@@ -305,6 +316,26 @@ module four_state_tb;
     join
     traffic("both resets");
 
+    // a whole memory test, then the pixel reset that the function needs after it
+    @(negedge pix_clk);
+    mbist_start = 1'b1;
+    test_start = pixel_cycles;
+    fork : memory_test
+      wait (mbist_done === 1'b1);
+      begin
+        repeat (MemoryTestCycles) @(posedge pix_clk);
+        $error("mbist_done did not rise within %0d pixel cycles", MemoryTestCycles);
+      end
+    join_any
+    disable memory_test;
+    if (mbist_fail !== 1'b0) $error("mbist_fail is %b after a test of fault-free memories", mbist_fail);
+    $display("memory test: done after %0d pixel cycles, mbist_fail %b", pixel_cycles - test_start, mbist_fail);
+    @(negedge pix_clk);
+    mbist_start = 1'b0;
+    repeat (8) @(posedge pix_clk);
+    pixel_reset();
+    traffic("memory test and pixel reset");
+
     -> report;
     #1;
     $display("checked %0d pixel and %0d fabric cycles, %0d macros", pixel_cycles, fabric_cycles, macros_seen);
@@ -323,7 +354,7 @@ module four_state_tb;
 
   initial begin
     #1;
-    #(PixelPeriod * (4 * traffic_cycles + 1000));
+    #(PixelPeriod * (5 * traffic_cycles + MemoryTestCycles + 2000));
     $error("watchdog: the run did not end");
     $display("FOUR STATE FAIL");
     $finish;
@@ -335,10 +366,13 @@ endmodule
 module four_state_enable_probe #(
   parameter int Pins = 1
 ) (
-  input logic [Pins-1:0] men
+  input logic [Pins-1:0] men,
+  input logic [Pins-1:0] bist_en,
+  input logic [Pins-1:0] bist_men
 );
 
   int enabled_cycles = 0;
+  int test_cycles = 0;
 
   initial four_state_tb.macros_seen++;
 
@@ -346,14 +380,22 @@ module four_state_enable_probe #(
     if (four_state_tb.pixel_checked) begin
       for (int pin = 0; pin < Pins; pin++) begin
         four_state_tb.check_known($sformatf("%m %s_MEN", pin ? "B" : "A"), men[pin]);
+        four_state_tb.check_known($sformatf("%m %s_BIST_EN", pin ? "B" : "A"), bist_en[pin]);
+        four_state_tb.check_known($sformatf("%m %s_BIST_MEN", pin ? "B" : "A"), bist_men[pin]);
       end
       if (men !== '0 && !$isunknown(men)) enabled_cycles++;
+      if (bist_men !== '0 && !$isunknown(bist_men)) test_cycles++;
     end
   end
 
-  always @(four_state_tb.report) $display("%m: enabled in %0d cycles", enabled_cycles);
+  always @(four_state_tb.report) begin
+    $display("%m: enabled in %0d cycles, by the memory test in %0d", enabled_cycles, test_cycles);
+    if (test_cycles == 0) $error("%m: the memory test never enabled this macro");
+  end
 
 endmodule
 
-bind RM_IHPSG13_2P_512x32_c2_bm_bist four_state_enable_probe #(.Pins(2)) u_four_state_probe (.men({B_MEN, A_MEN}));
-bind RM_IHPSG13_1P_64x64_c2_bm_bist four_state_enable_probe #(.Pins(1)) u_four_state_probe (.men(A_MEN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist four_state_enable_probe #(.Pins(2)) u_four_state_probe (
+  .men({B_MEN, A_MEN}), .bist_en({B_BIST_EN, A_BIST_EN}), .bist_men({B_BIST_MEN, A_BIST_MEN}));
+bind RM_IHPSG13_1P_64x64_c2_bm_bist four_state_enable_probe #(.Pins(1)) u_four_state_probe (
+  .men(A_MEN), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN));

@@ -43,8 +43,11 @@ module scan_shift_tb;
     .hrdata    (hrdata),
     .scan_en   (1'b1),
     .test_mode (1'b1),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .mbist_start (1'b0),
+    .mbist_done  (),
+    .mbist_fail  ()
   );
 
   always #(ShiftPeriod / 2) pix_clk = ~pix_clk;

@@ -10,6 +10,7 @@ module test_mode_tb;
   localparam int Macros = 7;
   localparam int MaxReports = 5;
   localparam real Settle = 0.5;
+  localparam int BistCycles = 2000;
 
   localparam logic [7:0] RegCtrl = 8'h04;
   localparam logic [7:0] RegThresh = 8'h14;
@@ -41,6 +42,9 @@ module test_mode_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic [7:0]  scan_out;
+  logic        mbist_start;
+  logic        mbist_done;
+  logic        mbist_fail;
 
   reindeer_det dut (
     .pix_clk   (pix_clk),
@@ -67,7 +71,10 @@ module test_mode_tb;
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_out    (scan_out),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
   );
 
   // clocks, stopped low while their enable is off
@@ -154,6 +161,7 @@ module test_mode_tb;
     hwdata = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    mbist_start = 1'b0;
   endtask
 
   task automatic bus_write(input logic [7:0] address, input logic [31:0] value);
@@ -282,10 +290,17 @@ module test_mode_tb;
         repeat ($urandom_range(300, 500)) @(posedge pix_clk);
         pixel_reset_pulse(real'($urandom_range(60, 200)));
       end
+      for (int request = 0; request < 3; request++) begin
+        repeat ($urandom_range(100, 400)) @(negedge pix_clk);
+        mbist_start = 1'b1;
+        repeat ($urandom_range(200, 400)) @(negedge pix_clk);
+        mbist_start = 1'b0;
+      end
     join
     following = 1'b0;
-    step($sformatf("test mode, clocks running: %0d lines, 4 pixel resets, pins follow pix_rst_n, SRAM enables low",
-                   TrafficLines));
+    if (mbist_done !== 1'b0) problem("memory test", $sformatf("mbist_done is %b in test mode", mbist_done));
+    step($sformatf("test mode, clocks running: %0d lines, 4 pixel resets, 3 memory test requests, pins follow %s",
+                   TrafficLines, "pix_rst_n, SRAM and BIST enables low"));
 
     // functional mode, clocks stopped: the release now waits for two pixel clock edges
     @(negedge pix_clk);
@@ -305,9 +320,14 @@ module test_mode_tb;
                    held_pins));
     if (held_pins == 0) problem("held", "no pixel reset pin waits for the pixel clock in functional mode");
 
-    // the same traffic with test mode low reaches every SRAM
+    // the same traffic with test mode low reaches every SRAM, and a memory test reaches every BIST port
     configure();
     stream(TrafficLines);
+    @(negedge pix_clk);
+    mbist_start = 1'b1;
+    repeat (BistCycles) @(negedge pix_clk);
+    mbist_start = 1'b0;
+    repeat (BistCycles) @(negedge pix_clk);
 
     -> report;
     #1;
@@ -387,11 +407,14 @@ endmodule
 module test_mode_enable_probe #(
   parameter int Pins = 1
 ) (
-  input logic [Pins-1:0] men
+  input logic [Pins-1:0] men,
+  input logic [Pins-1:0] bist_en,
+  input logic [Pins-1:0] bist_men
 );
 
   int test_cycles = 0;
   int enabled_cycles = 0;
+  int bist_cycles = 0;
 
   initial test_mode_tb.macros++;
 
@@ -399,21 +422,27 @@ module test_mode_enable_probe #(
     if (test_mode_tb.test_mode === 1'b1) begin
       test_cycles++;
       if (men !== '0) test_mode_tb.problem("enable", $sformatf("%m MEN is %b in test mode", men));
-    end else if (men !== '0 && !$isunknown(men)) begin
-      enabled_cycles++;
+      if (bist_en !== '0) test_mode_tb.problem("enable", $sformatf("%m BIST_EN is %b in test mode", bist_en));
+      if (bist_men !== '0) test_mode_tb.problem("enable", $sformatf("%m BIST_MEN is %b in test mode", bist_men));
+    end else begin
+      if (men !== '0 && !$isunknown(men)) enabled_cycles++;
+      if (bist_en[0] === 1'b1 && bist_men[0] === 1'b1) bist_cycles++;
     end
   end
 
   always @(test_mode_tb.report) begin
-    $display("%m: checked in %0d test mode samples, enabled in %0d functional cycles", test_cycles,
-             enabled_cycles);
+    $display("%m: checked in %0d test mode samples, enabled in %0d functional cycles and %0d memory test cycles",
+             test_cycles, enabled_cycles, bist_cycles);
     if (enabled_cycles == 0) test_mode_tb.problem("unused", $sformatf("%m never enabled in functional mode"));
+    if (bist_cycles == 0) test_mode_tb.problem("unused", $sformatf("%m never enabled by the memory test"));
   end
 
 endmodule
 
-bind RM_IHPSG13_2P_512x32_c2_bm_bist test_mode_enable_probe #(.Pins(2)) u_test_mode_probe (.men({B_MEN, A_MEN}));
-bind RM_IHPSG13_1P_64x64_c2_bm_bist test_mode_enable_probe #(.Pins(1)) u_test_mode_probe (.men(A_MEN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist test_mode_enable_probe #(.Pins(2)) u_test_mode_probe (
+  .men({B_MEN, A_MEN}), .bist_en({B_BIST_EN, A_BIST_EN}), .bist_men({B_BIST_MEN, A_BIST_MEN}));
+bind RM_IHPSG13_1P_64x64_c2_bm_bist test_mode_enable_probe #(.Pins(1)) u_test_mode_probe (
+  .men(A_MEN), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN));
 
 // the netlist's flops, or the reset ports of the RTL's modules
 `ifdef TEST_MODE_NETLIST
@@ -435,6 +464,9 @@ bind sqrt_nonrestoring test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n))
 bind noise_estimator test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind detector test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind event_queue test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
+bind mbist_sequencer test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
+bind mbist_collar_2p test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
+bind mbist_collar_1p test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind sync_2ff test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind ahb_regs test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind config_sync test_mode_reset_probe u_test_mode_pixel_probe (.reset_n(pix_rst_n));
