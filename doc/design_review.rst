@@ -246,3 +246,85 @@ clock, the advance enable to the farthest SRAM, the predictor loop stages, the
 port budgets, the crossing bound, scan shift, the static drop, the line
 buffer's addresses, the exact five-pixel adaptation distance across zone swaps,
 and every field width.
+
+The review of the memory test plan of release 1.1, made with the requirements,
+the whole plan and the kit's SRAM datasheets and models, found five faults,
+M1 to M5, each with a failing case. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The plan compared every bit of every read on both ports through the
+       existing capture flops. Port B of LB, RL0, RL1 and CS is only written
+       in function, so ``B_DOUT`` has no capture flop, and port A captures
+       only the bits that the function reads. That left 128 port B bits and
+       81 port A bits with nothing to compare them, and a comparator on DOUT
+       itself does not fit after a 6.9 ns read.
+     - high
+     - Port B is tested by its writes, read back on port A. The comparison
+       covers the bits that the function reads, in the capture flops, and
+       the specification lists what is not tested (Memory test).
+     - the memory test fault run (a port B write that never lands, and a
+       bit stuck at 0 and at 1 among the compared bits, each found with its
+       memory named in ``MBIST_STATUS``)
+     - open: bench runs of release 1.1
+   * - M2
+     - With ``mbist_start`` held high after done, the pixel reset that must
+       follow cleared done, fail and the flags. On release the start
+       synchronizer read 1 against a rise detector reset to 0, so a new test
+       took the SRAMs and the function never resumed.
+     - medium
+     - The rise detector's last-value flop resets to 1, so ``mbist_start``
+       must be seen low before a test can start. The order of use is read
+       the result, lower ``mbist_start``, then reset the pixel domain.
+     - a run with a pixel reset while ``mbist_start`` is held high after
+       done (no test starts)
+     - open: bench runs of release 1.1
+   * - M3
+     - In the kit's Liberty, ``A_DOUT`` and ``B_DOUT`` have arcs only from
+       ``A_CLK`` and ``B_CLK``, and ``BIST_EN`` has no check. With the BIST
+       clock pins as separate sinks of the clock tree, a BIST read was timed
+       from the wrong pin's arrival, and the ``BIST_EN`` paths had no
+       endpoint, which no check for unconstrained endpoints finds.
+     - medium
+     - Each BIST clock pin is on the net of its port's functional clock pin,
+       and the paths to ``BIST_EN`` get a one-period ``set_max_delay``, with
+       the reason given in the constraints.
+     - ``timing report`` (every ``BIST_EN`` pin a constrained endpoint with
+       its slack), ``clock report`` (the two clock pins of each port on one
+       net)
+     - open: layout of release 1.1
+   * - M4
+     - With ``MBIST_STATUS`` taken after a synchronized done, ``BUSY`` always
+       read 0, a second test showed the previous result as finished, and
+       after an ``hresetn`` a copy taken on the rise of done was never taken
+       again.
+     - low
+     - ``busy`` and ``done`` cross as synchronized levels. The flags are
+       loaded while the synchronized done is high and cleared while it is
+       low.
+     - runs that read ``MBIST_STATUS`` during a test, across two tests and
+       after an ``hresetn``
+     - open: bench runs of release 1.1
+   * - M5
+     - With a column mux of 2, vertical neighbours are words a and a+2, so a
+       background inverted on alternate addresses gave them equal values, and
+       along a row half of the neighbouring pairs were equal. Bridges between
+       them were missed under both backgrounds, and the testbench's flat SRAM
+       model could not show it.
+     - low
+     - The checkerboard is derived from the datasheet's column mux and bit
+       arrangement. Where the datasheet is unclear, the specification states
+       the arrangement that is taken (Memory test, Data backgrounds).
+     - the table of physical neighbours in the specification (Memory test,
+       Data backgrounds), and a coupling fault between physical neighbours
+       in the memory test fault run
+     - table written; open: bench runs of release 1.1

@@ -4,9 +4,9 @@ Reindeer-DET interface
 
 Reindeer-DET takes pixels on its west edge and sends events on its east edge,
 both on ``pix_clk``. The configuration and the counters are reached through an
-AHB-Lite slave on ``hclk`` at the north edge, and the test ports are on the
-south edge. The function behind these ports is specified in *Reindeer-DET
-specification*.
+AHB-Lite slave on ``hclk`` at the north edge, and the scan and memory test
+ports are on the south edge. The function behind these ports is specified in
+*Reindeer-DET specification*.
 
 Ports
 =====
@@ -145,6 +145,21 @@ Ports
      - 8
      - ``pix_clk`` (0 to 6), ``hclk`` (7)
      - scan chain outputs, low until the chains are stitched
+   * - ``mbist_start``
+     - in
+     - 1
+     - asynchronous
+     - a rise starts a memory test, synchronized inside
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``pix_clk``
+     - the memory test has finished, registered
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``pix_clk``
+     - a memory failed, valid while ``mbist_done`` is high, registered
 
 The two clocks are asynchronous. ``pix_clk`` may run at any period from
 8.333 ns and ``hclk`` at any period from 20 ns, faster or slower than each
@@ -152,6 +167,11 @@ other. ``pix_rst_n`` must be low for at least three ``hclk`` periods. The
 outcomes of ``hresetn`` during an open handshake under `Collisions`_ hold while
 the ``pix_clk`` period is at most the ``hclk`` period less 8.333 ns
 (specification, Clock ratio).
+
+``mbist_start`` is taken through a two-flop synchronizer on ``pix_clk``, so
+each of its levels must last at least three ``pix_clk`` periods to be seen.
+``mbist_done`` and ``mbist_fail`` come from flops on ``pix_clk`` and have the
+output budget of the event link (specification, Timing budgets).
 
 Pixel input
 ===========
@@ -165,7 +185,8 @@ dropped until a configuration has landed in the pixel domain and a pixel with
 ``pix_sof`` arrives. The bound on the landing and the minimum length of each
 reset are derived in the specification (Resets). A frame that starts earlier is
 dropped whole (it raises no event and is not counted). The first frame
-accepted after a pixel reset is frame 0.
+accepted after a pixel reset is frame 0. From the start of a memory test until
+the next pixel reset no pixel is accepted (`Memory test`_).
 
 Every line must have 512 pixels. A short line (``pix_sol`` before column 511)
 or a long line (more than 512 pixels before the next ``pix_sol``) never locks
@@ -267,7 +288,7 @@ later APPLY sends.
      - detect enable and commands
    * - 0x08
      - ``STATUS``
-     - 6
+     - 7
      - RO
      - see below
      - handshakes and pixel-domain state
@@ -344,6 +365,12 @@ later APPLY sends.
      - RO
      - 0
      - last snapshot of the frames accepted since the pixel reset
+   * - 0x3C
+     - ``MBIST_STATUS``
+     - 11
+     - RO
+     - 0
+     - state and result of the memory test
    * - 0x40 + 4k
      - ``ZONE_INITk``
      - 18
@@ -405,12 +432,68 @@ reads 0 and ignores writes. The counts are 32 bits and wrap.
    * - 5
      - ``PIX_WAIT``
      - the pixel domain is in reset or waits for its post-reset apply
+   * - 6
+     - ``MBIST_HOLD``
+     - a memory test has started since the last pixel reset, so no pixel is
+       accepted until the next one
 
 A handshake is open from the rise of its request until its acknowledge, seen
 through a synchronizer, has fallen again. The status bits are formed on the
 fabric side from the synchronized levels. After ``hresetn`` the synchronizers
 read 0 until they refill, so ``PIX_WAIT`` can read 1 for about the first two
 ``hclk`` cycles after the release even though the pixel domain runs.
+``MBIST_HOLD`` is the same synchronized level as ``MBIST_STATUS.HELD``.
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Name
+     - Set while
+   * - 0
+     - ``BUSY``
+     - a memory test runs, from its start until the exit guard after its end
+       or abort has passed
+   * - 1
+     - ``DONE``
+     - the last test has finished and ``mbist_start`` is still high (as
+       ``mbist_done``)
+   * - 2
+     - ``FAIL``
+     - one of bits 10 to 4 is set
+   * - 3
+     - ``HELD``
+     - a memory test has started since the last pixel reset
+   * - 4
+     - ``LB``
+     - LB failed the last test
+   * - 5
+     - ``CF0``
+     - CF0 failed the last test
+   * - 6
+     - ``CF1``
+     - CF1 failed the last test
+   * - 7
+     - ``CF2``
+     - CF2 failed the last test (always 0 for ``TAPS`` below 8)
+   * - 8
+     - ``RL0``
+     - RL0 failed the last test
+   * - 9
+     - ``RL1``
+     - RL1 failed the last test
+   * - 10
+     - ``CS``
+     - CS failed the last test
+
+``BUSY`` and ``HELD`` follow levels of the pixel domain through
+synchronizers, two or three ``hclk`` cycles late. Bits 10 to 4 are loaded
+while the synchronized done level is 1 and read 0 otherwise, and ``DONE`` is
+registered together with them, one ``hclk`` cycle after the synchronized level.
+A read that shows ``DONE`` therefore shows the result of the same test, which
+agrees with ``mbist_fail``. ``BUSY`` and ``DONE`` both read 1 for a few
+cycles at the end of a test, while the exit guard runs.
 
 Commands
 ========
@@ -542,6 +625,71 @@ Collisions
      - The write is dropped. The entry freed by the transfer is available from
        the next cycle.
 
+Memory test
+===========
+
+The memory test checks the seven SRAMs through their BIST pins and runs in the
+functional mode. Its algorithm and length are given in the specification
+(Memory test). The chip uses it in this order:
+
+#. With ``scan_en`` and ``test_mode`` low, raise ``mbist_start``. If
+   ``mbist_start`` is already high, for example after a pixel reset, lower it
+   first, because only a rise starts a test.
+#. Keep ``mbist_start`` high and wait for ``mbist_done``.
+#. Read ``mbist_fail``, and ``MBIST_STATUS`` for the memories that failed.
+#. Lower ``mbist_start``. ``mbist_done`` and ``mbist_fail`` then clear.
+#. Assert ``pix_rst_n``. The block then starts as after any pixel reset
+   (`Pixel input`_).
+
+The SRAM contents are undefined after a test, so only that pixel reset leads
+back to the pixel function. From the start of the test until the reset no
+pixel is accepted, and ``STATUS.MBIST_HOLD`` and ``MBIST_STATUS.HELD`` read 1.
+Events that were queued before the start are still offered on the event link.
+
+Lowering ``mbist_start`` before ``mbist_done`` rises aborts the test.
+``mbist_done`` does not rise, ``MBIST_STATUS.BUSY`` falls once the element in
+progress has ended, and pixels stay blocked until the pixel reset. A later rise
+starts a new test. A pixel reset during a test stops it at once and clears its
+result. A rise of ``mbist_start`` while ``test_mode`` is high is ignored, and
+``test_mode`` must not rise during a test.
+
+No access waits for a running test. The requests that can meet one have these
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request during a test
+     - Outcome
+   * - APPLY
+     - Completes as at any other time, and the pixel domain loads the set. The
+       pixel reset that must follow clears it, and the post-reset apply then
+       sends the hold set again, which is this set unless a later APPLY
+       replaced it.
+   * - SNAPSHOT
+     - Completes. The frame and drop counts have not moved since the test
+       started. The event count includes the queued events transferred since
+       then (at most eight).
+   * - ZONE_READ
+     - Completes without waiting. ``ZONE_DATA`` is undefined, because the
+       coefficient memories are under test.
+   * - ``ZONE_CTRL.RESET``
+     - Completes and has no effect on the test. The pixel reset that follows
+       clears the armed zone reset.
+   * - read of ``STATUS`` or ``MBIST_STATUS``
+     - Returns the synchronized levels at any time.
+   * - ``hresetn``
+     - The test runs on. ``MBIST_STATUS`` and ``STATUS.MBIST_HOLD`` read 0
+       after the release until the synchronizers refill, and show the state of
+       the test again within three ``hclk`` cycles. Bits 10 to 4 show only
+       while ``DONE`` reads 1.
+   * - ``pix_rst_n``
+     - The test stops at once and its result is cleared. ``MBIST_STATUS``
+       reads 0 within three ``hclk`` cycles of the assertion. If ``DONE`` was
+       1, the memory bits can read their old value or 0 in those cycles. With
+       ``mbist_start`` still high, no test starts after the release.
+
 Test
 ====
 
@@ -563,17 +711,15 @@ The block has two test modes besides the functional one.
      - 0
      - 1
      - flops capture their functional inputs; ``pix_rst_n`` reaches the
-       pixel-domain flops directly and every SRAM enable is held low
+       pixel-domain flops directly and every SRAM enable, functional and
+       BIST, is held low
    * - scan shift
      - 1
      - 1
      - chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``hclk``, from
        ``scan_in[k]`` to ``scan_out[k]``
 
-The seven SRAM arrays have no production test path. Their BIST ports are tied
-inactive inside the block, and ``test_mode`` holds every SRAM enable low, so
-scan neither writes nor reads them. A test of the arrays needs the BIST ports
-of each macro (clock, enable, address, data, mask and the read data) brought
-to the block's pins through a test multiplexer, or a memory BIST controller
-inside the block, and either is an RTL change that this release does not
-make.
+The seven SRAM arrays are tested by the memory test, which runs in the
+functional mode (`Memory test`_). ``test_mode`` holds the BIST enables low as
+well as the functional ones, so scan neither writes nor reads the arrays, and
+no memory test starts while ``test_mode`` is high.

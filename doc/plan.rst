@@ -14,7 +14,8 @@ clock holds the configuration and the counters.
 The block is one flat IHP SG13G2 hard macro, ``reindeer_det``, with seven SRAMs
 and about 31,000 logic cells. The parameter ``TAPS`` (6 to 10) sets the number
 of predictor taps and moves the size most. The trial synthesis set it to 8 (see
-`Outline`_). Ports, registers and the outcome of colliding requests are
+`Outline`_). A built-in self-test checks the SRAMs for production (see
+`Memory test`_). Ports, registers and the outcome of colliding requests are
 specified in *Reindeer-DET interface*.
 
 Units
@@ -58,6 +59,12 @@ Units
      - clock crossings, pending, hold, next and frame sets, snapshots, zone
        read-back
      -
+   * - ``mbist_sequencer``
+     - memory test start, element sequence and result
+     -
+   * - ``mbist_collar_2p``, ``mbist_collar_1p``
+     - memory test of one SRAM, placed beside it
+     - one collar for each SRAM
    * - wrappers
      - ``sram_2p_512x32``, ``sram_1p_64x64``, ``clock_gate``, ``sync_2ff``,
        ``reset_sync``
@@ -93,10 +100,11 @@ Memories
      - 21-bit column sums
      - read, then written back with the new sum
 
-Every SRAM sits behind its wrapper. The wrapper ties the BIST inputs low and
-``A_DLY``, ``B_DLY`` high, holds every memory enable low while ``test_mode`` is
-high, and captures DOUT in a flop placed at the macro pins. A 2P macro reads on
-port A and writes on port B with all bit-mask bits set. A macro's DOUT keeps its
+Every SRAM sits behind its wrapper. The wrapper connects the BIST inputs to the
+memory test collar of its SRAM, ties ``A_DLY``, ``B_DLY`` high, holds every
+memory enable and BIST enable low while ``test_mode`` is high, and captures DOUT
+in a flop placed at the macro pins. A 2P macro reads on port A and writes on
+port B with all bit-mask bits set. A macro's DOUT keeps its
 last read value while it is not read. No SRAM content survives a pixel reset
 into a result (see `Resets`_).
 
@@ -138,16 +146,19 @@ happened:
    domain (``cfg_ready``), and
 #. a pixel with ``pix_sof`` arrives.
 
-From then on every valid pixel is accepted. The acceptance signal is
+From then on every valid pixel is accepted until a memory test starts. The
+acceptance signal is
 
 ::
 
-   advance = pix_valid_q and (in_frame or (pix_sof_q and cfg_ready))
+   advance = pix_valid_q and not mbist_hold
+             and (in_frame or (pix_sof_q and cfg_ready))
 
-where ``pix_valid_q`` and ``pix_sof_q`` are the port registers and
-``in_frame`` is set by the first accepted pixel after a pixel reset. Outside the
-frame every pixel reads as zero: a predictor tap at a column below 0 or above
-511, or at a line above line 0 of the current frame, is 0.
+where ``pix_valid_q`` and ``pix_sof_q`` are the port registers,
+``in_frame`` is set by the first accepted pixel after a pixel reset, and
+``mbist_hold`` is set from the start of a memory test until the next pixel
+reset. Outside the frame every pixel reads as zero: a predictor tap at a column
+below 0 or above 511, or at a line above line 0 of the current frame, is 0.
 
 Lines of other lengths
 ----------------------
@@ -723,7 +734,8 @@ down. It acknowledges a zone read three or four ``pix_clk`` cycles after it
 takes the request, since the CF read waits at most one cycle for a predictor
 access. Two more levels cross from the pixel side: ``pix_alive`` (0 in pixel
 reset, 1 afterwards) and ``cfg_ready`` (0 from the pixel reset until the first
-apply lands).
+apply lands). The memory test adds three levels and the seven fail flags, which
+are taken while the synchronized done level is high (see `Status crossing`_).
 
 The hold set, the held zone selection and the pixel side's snapshot and zone
 data registers have no asynchronous reset, so a reset of one side can never
@@ -893,7 +905,7 @@ Modes
      - 0
      - 8.333 ns
      - 20 ns
-     - normal operation
+     - normal operation and the memory test
    * - ``scan_shift``
      - 1
      - 1
@@ -909,9 +921,511 @@ is known as soon as the reset has acted. The RTL ties ``scan_out`` low until the
 chains are stitched.
 
 ``test_mode`` makes ``reset_sync`` pass ``pix_rst_n`` straight through, so the
-tester controls the reset directly, and it holds every SRAM enable low. Every
-clock gate (``sg13g2_slgcp_1``) takes ``scan_en`` on its test enable, so gated
-clocks run while the chains shift.
+tester controls the reset directly. It holds every SRAM enable low, the BIST
+enables included, and blocks the start of a memory test. Every clock gate
+(``sg13g2_slgcp_1``) takes ``scan_en`` on its test enable, so gated clocks run
+while the chains shift.
+
+Memory test
+===========
+
+A built-in self-test checks the seven SRAMs for production. It runs on
+``pix_clk`` in the ``func`` mode and tests all seven memories at the same time
+through their BIST pins. The chip starts it with ``mbist_start`` and reads the
+result on ``mbist_done`` and ``mbist_fail``, and ``MBIST_STATUS`` names the
+memory that failed. A test overwrites every SRAM, so the pixel function resumes
+only through a pixel reset. The ports, the registers, the order of use and the
+outcome of AHB-Lite requests during a test are given in *Reindeer-DET
+interface* (Memory test).
+
+Start and result
+----------------
+
+``mbist_start`` is an asynchronous level. It is taken into ``pix_clk`` through
+``sync_2ff`` (reset 0), and a last-value flop ``start_last`` (reset 1) detects
+its rise. A test starts at the first ``pix_clk`` edge at which the synchronized
+level is 1, ``start_last`` is 0, ``test_mode`` is 0 and no test is running.
+Only a rise starts a test, so a level held high starts one test.
+
+At the start the sequencer sets ``busy`` and ``held`` and clears ``done`` and
+the fail flop. ``held`` stays set until the next pixel reset, and while it is
+set ``mbist_hold`` keeps ``advance`` low (see `Pixel stream`_). No pixel is
+accepted during the test or after it, so the pipeline holds and the frame and
+drop counts do not move. Events already in the queue are still offered on the
+event link and counted when they are transferred.
+
+When every memory has finished, the sequencer loads the seven fail flags, one
+per memory, sets the fail flop to their OR and sets ``done``. ``busy`` stays
+high through the exit guard (see `Structure`_) and then falls. ``mbist_done``
+and ``mbist_fail`` are the outputs of the done and fail flops, which reset to
+0. Both hold until the synchronized ``mbist_start`` reads 0, and then both
+clear. The flags stay in the pixel domain until the end of the next test
+overwrites them or a pixel reset clears them (see `Status crossing`_).
+
+After a test the chip reads the result, lowers ``mbist_start`` and then asserts
+a pixel reset, in this order. The SRAM contents are undefined after a test.
+The pixel reset makes them harmless, because no result needs an SRAM content
+from before a pixel reset (see `Pixel reset alone`_). Until that reset every
+offered pixel is dropped, and ``STATUS.MBIST_HOLD`` and ``MBIST_STATUS.HELD``
+read 1 to show why.
+
+Abort, resets and test mode
+---------------------------
+
+A fall of ``mbist_start`` before ``done`` rises aborts the test. No further
+element starts. The element in progress runs to its end, which takes at most
+1,024 operation cycles and the element overhead, then the exit guard runs and
+``busy`` falls. ``done`` does not rise, ``mbist_fail`` stays 0 and ``held``
+stays set. A later rise of ``mbist_start`` starts a new test from the first
+element. A rise that comes while ``busy`` is still high is ignored and not
+remembered.
+
+A pixel reset stops a running test at once. Its asynchronous assertion clears
+``busy``, ``held``, ``done``, the fail flop and the flags, and every BIST enable
+and BIST memory enable of the collars falls with it. The datasheet's guard cycle
+is therefore not kept at that edge. This is allowed because the SRAM contents
+are undefined anyway and no functional access comes before ``reset_sync``
+releases the pixel domain, at least two ``pix_clk`` edges later. ``start_last``
+resets to 1, so no test starts after the release while ``mbist_start`` is still
+high. ``mbist_start`` must be seen low before a rise can start a test (finding
+M2 of the design review).
+
+A fabric reset does not affect a running test.
+
+``test_mode`` high holds every ``BIST_EN`` and ``BIST_MEN`` pin low, through a
+gate after the collar's flops, as it holds the functional enables, and it
+blocks the start of a test. A rise of ``mbist_start`` while ``test_mode`` is
+high is ignored and not remembered, so after ``test_mode`` has fallen,
+``mbist_start`` must fall and rise again. ``test_mode`` must not rise during a
+test, because the result is then undefined. ``scan_en`` has no function in the
+test and is held low with ``test_mode``.
+
+Algorithm
+---------
+
+The test is March C- with two data backgrounds, followed in each background by
+a bit-mask element in two phases. An element runs over every address of a
+memory in increasing (up) or decreasing (down) order, with one or two
+operations per address. The operations of an address run in consecutive
+cycles, one per cycle, and the next address follows with no gap. In the table,
+0 stands for the background word D(a) of address a and 1 for its inverse. M0 is
+the word with every even bit set (0x5555...), and BM is the bit mask, whose 1
+bits are written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 60 18
+
+   * - Code
+     - Order
+     - Operations at each address
+     - Operations
+   * - 0
+     - up
+     - w0
+     - 1
+   * - 1
+     - up
+     - r0, w1
+     - 2
+   * - 2
+     - up
+     - r1, w0
+     - 2
+   * - 3
+     - down
+     - r0, w1
+     - 2
+   * - 4
+     - down
+     - r1, w0
+     - 2
+   * - 5
+     - down
+     - r0
+     - 1
+   * - 6
+     - up
+     - mask phase 0: write not D(a) with BM = M0, then read and expect
+       D(a) xor M0
+     - 2
+   * - 7
+     - up
+     - mask phase 1: write not (D(a) xor M0) with BM = not M0, then read and
+       expect not D(a)
+     - 2
+
+Codes 0 to 5 are March C-. Code 6 inverts the even bits of the stored word and
+code 7 the odd ones, so a mask bit that does not mask shows up in one of the
+two reads.
+
+The sequencer runs 32 elements, codes 0 to 7 for each background and each write
+port, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Elements
+     - Writes on port
+     - Background
+   * - 0 to 7
+     - A
+     - solid
+   * - 8 to 15
+     - A
+     - checkerboard
+   * - 16 to 23
+     - B
+     - solid
+   * - 24 to 31
+     - B
+     - checkerboard
+
+Every read is made on port A. Writes are made on the port of the element, so
+port B of a 2P macro is tested by its writes and read back on port A. A 1P
+collar reports its port B elements finished at once.
+
+Data backgrounds
+----------------
+
+The solid background is D(a) = 0. The checkerboard follows from the
+Organization given in the Physical Layout section of the two datasheets. Both
+macros have a column mux of 2, so each row holds two words, and their left and
+right sub-arrays are mirrored about the row decoder. The Y-address scrambling
+inverts the row address, which reverses the order of the rows but not their
+adjacency. The datasheets do not make the arrangement of the bits clear. Their
+formula from physical to topological addresses mirrors the bits with d < 12,
+which fits neither a 32-bit nor a 64-bit word. The following arrangement is
+therefore taken for both macros, with W the word width (32 or 64):
+
+* word a lies in row a >> 1,
+* within a row, bit d of the even word and bit d of the odd word lie in
+  adjacent columns, and these column pairs follow the order of d,
+* the bits d < W/2 lie in the left sub-array, which is mirrored, so the odd
+  word's column comes first in each pair, and the bits d >= W/2 lie in the
+  right sub-array, with the even word's column first.
+
+The checkerboard is then
+
+::
+
+   p(a) = a[1] xor a[0]
+   D(a) = { W/2 copies of p(a), W/2 copies of not p(a) }
+
+with p(a) in the upper half of the word and its inverse in the lower half.
+Words a and a xor 1 share a row and have opposite p(a). So do words a and a+2,
+which share a column in adjacent rows. Every cell therefore differs from its
+row and column neighbours. The inverted lower half keeps the pattern
+alternating across the mirror, so the two cells beside the row decoder differ
+as well.
+
+The tables below show this for row 0 of a 2P macro, which holds words 0
+(p = 0) and 1 (p = 1), and for the column of bit 0 of the even words. The
+cells are listed from left to right and from row 0 upwards, with rows counted
+as a >> 1 (the scrambling reverses their physical order). The last column gives
+a background that is only inverted on alternate addresses, 0x5555... at even
+addresses and 0xAAAA... at odd ones, for comparison.
+
+.. list-table:: Row 0 of a 2P macro, at the left edge and at the row decoder
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Place
+     - Bit
+     - Word
+     - Checkerboard
+     - Alternate-address background
+   * - left edge
+     - 0
+     - 1
+     - 0
+     - 0
+   * -
+     - 0
+     - 0
+     - 1
+     - 1
+   * -
+     - 1
+     - 1
+     - 0
+     - 1
+   * -
+     - 1
+     - 0
+     - 1
+     - 0
+   * - left of the decoder
+     - 14
+     - 1
+     - 0
+     - 0
+   * -
+     - 14
+     - 0
+     - 1
+     - 1
+   * -
+     - 15
+     - 1
+     - 0
+     - 1
+   * -
+     - 15
+     - 0
+     - 1
+     - 0
+   * - right of the decoder
+     - 16
+     - 0
+     - 0
+     - 1
+   * -
+     - 16
+     - 1
+     - 1
+     - 0
+   * -
+     - 17
+     - 0
+     - 0
+     - 0
+   * -
+     - 17
+     - 1
+     - 1
+     - 1
+
+.. list-table:: Column of bit 0 of the even words in a 2P macro
+   :header-rows: 1
+   :widths: 16 16 16 24 28
+
+   * - Row
+     - Word
+     - p(a)
+     - Checkerboard
+     - Alternate-address background
+   * - 0
+     - 0
+     - 0
+     - 1
+     - 1
+   * - 1
+     - 2
+     - 1
+     - 0
+     - 1
+   * - 2
+     - 4
+     - 0
+     - 1
+     - 1
+   * - 3
+     - 6
+     - 1
+     - 0
+     - 1
+
+Under the checkerboard every pair of neighbours in both tables differs. Under
+the alternate-address background the column reads 1 in every row, so no
+vertical neighbours differ, and along the row the pairs between bits 0 and 1,
+14 and 15, and 16 and 17 are equal (finding M5 of the design review). The 1P
+macro has the same arrangement with 64-bit words, 32 rows and the row decoder
+between bits 31 and 32.
+
+Compared bits
+-------------
+
+Each collar compares exactly the bits that the function reads from its SRAM, in
+the wrapper's existing capture flops. The other bits are written and read like
+the compared ones but are not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 22 30
+
+   * - Memory
+     - Collar
+     - Compared
+     - Not compared
+   * - LB
+     - ``u_mbist_lb`` in ``line_buffer``
+     - 23:0
+     - 31:24
+   * - CF0
+     - ``u_mbist_cf0`` in ``predictor``
+     - 63:0
+     -
+   * - CF1
+     - ``u_mbist_cf1`` in ``predictor``
+     - 63:0
+     -
+   * - CF2
+     - ``u_mbist_cf2`` in ``predictor``
+     - 15:0
+     - 63:16
+   * - RL0
+     - ``u_mbist_rl0`` in ``residual_lines``
+     - 29:0
+     - 31:30
+   * - RL1
+     - ``u_mbist_rl1`` in ``residual_lines``
+     - 19:0
+     - 31:20
+   * - CS
+     - ``u_mbist_cs`` in ``noise_estimator``
+     - 20:0
+     - 31:21
+
+The CF rows are for TAPS = 8. For any ``TAPS`` the compared CF bits are the
+first TAPS x 18 bits of a coefficient set, counted over CF0, CF1 and CF2 in
+turn, and CF2 with its collar exists only for TAPS of 8 or more. At TAPS = 8
+the collars compare 239 bits, and 81 bits that port A reads are not compared.
+
+Test length
+-----------
+
+The sequencer starts an element only when every collar has finished the
+previous one, so the 2P macros set the length. The test takes
+
+::
+
+   N = 2 x 2 x 14 x 512 + 32 x E + S = 28,672 + 32 x 5 + 12 = 28,844
+
+``pix_clk`` cycles from the rising edge of ``mbist_start`` at its pin to the
+rise of ``mbist_done``. The first term counts the operation cycles of the 2P
+macros over two write ports and two backgrounds, with 14 operations per address
+for codes 0 to 7. E = 5 is the overhead of one element (the go pulse, the
+three-cycle compare pipeline of its last read and the return of the finished
+flags), and S = 12 covers the start synchronizer, the rise detector, the
+four-cycle entry guard and the loading of the result. The exit guard follows
+the rise of ``mbist_done`` and is not counted. The 1P macros need
+2 x 14 x 64 = 1,792 operation cycles and wait for the 2P macros between
+elements. At 120 MHz a test takes 0.240 ms.
+
+The testbench requires N to be at most 29,500 cycles (0.246 ms), and the clean
+run prints the count it measured.
+
+Not tested
+----------
+
+The test leaves these parts of the SRAMs and their paths untested:
+
+* the port B read path of the 2P macros (``B_DOUT``, 128 bits of LB, RL0, RL1
+  and CS), which the function never reads,
+* the bits that are not compared (see `Compared bits`_),
+* the functional address, data and enable paths into the macros, since only
+  the BIST pins are driven (the macro's internal selection of the BIST pins
+  is exercised),
+* the ``A_DLY`` and ``B_DLY`` pins,
+* write-through,
+* retention,
+* operation faster than 120 MHz,
+* conflicts between ports A and B in the same cycle.
+
+Structure
+---------
+
+One sequencer, ``mbist_sequencer`` (``u_mbist_sequencer`` in
+``reindeer_det``), holds the start synchronizer, the rise detector, the element
+loop, the ``busy``, ``held``, ``done`` and fail flops and the flags, and drives
+``mbist_done`` and ``mbist_fail``. A central controller would need wide data
+and mask buses to seven macros spread over the die. Each SRAM therefore has a
+collar beside it, in the unit that holds its wrapper (see `Compared bits`_).
+``mbist_collar_2p`` and ``mbist_collar_1p`` hold the address counter, the
+background generator, the comparator with its sticky error flop and the
+registers at the BIST pins. The parameter ``COMPARE_BITS`` sets the compared
+width. The sequencer reaches every collar on a few wires driven by its flops and
+passed through the unit ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``mbist_active``
+     - 1
+     - to collars
+     - test window, from which each collar derives its select and
+       ``BIST_EN``
+   * - ``mbist_go``
+     - 1
+     - to collars
+     - one-cycle pulse that starts the element given by the three signals
+       below
+   * - ``mbist_element``
+     - 3
+     - to collars
+     - element code (see `Algorithm`_)
+   * - ``mbist_checker``
+     - 1
+     - to collars
+     - background, 0 for solid and 1 for checkerboard
+   * - ``mbist_port_b``
+     - 1
+     - to collars
+     - writes on port B
+   * - ``mbist_finished_<mem>``
+     - 1
+     - from a collar
+     - the collar is idle and its compare pipeline is drained, low from the
+       cycle after ``mbist_go`` until then
+   * - ``mbist_error_<mem>``
+     - 1
+     - from a collar
+     - sticky error, cleared while ``mbist_active`` is low
+
+Here ``<mem>`` is ``lb``, ``cs``, ``rl0``, ``rl1``, ``cf0``, ``cf1`` or ``cf2``.
+
+The datasheets (Operation Tables) allow no read or write in the cycle before
+and after a change of ``BIST_EN``. Each collar registers its select as
+``active or en`` and its ``BIST_EN`` as ``active and sel``, so the select is
+high from one edge before ``BIST_EN`` rises until one edge after it falls. In
+the wrapper the select blocks the functional MEN and opens the capture gate.
+The sequencer waits at least four cycles after raising ``mbist_active`` before
+its first go, and at least four cycles after the last element has finished
+before it lowers ``mbist_active`` (the exit guard), so ``BIST_MEN`` is low at
+both ``BIST_EN`` edges too. The address, data, mask and enables at the BIST
+pins come from collar flops, and ``BIST_EN`` and ``BIST_MEN`` then pass through
+a gate with ``not test_mode``.
+
+A read issued at collar edge k is sampled by the macro at k+1, captured by the
+wrapper's capture flop at k+2 and compared at k+3 into the sticky error flop.
+Nothing but the capture flop may follow a 2P DOUT (see `SRAM read`_), so the
+comparison uses the capture flops. The collar delays the address, a read-valid
+bit and the expected polarity, and forms the expected word at the compare.
+
+In the kit's Liberty, ``A_DOUT`` and ``B_DOUT`` have timing arcs only from
+``A_CLK`` and ``B_CLK``, and ``BIST_EN`` has no setup or hold check. The
+wrapper therefore puts ``A_BIST_CLK`` and ``B_BIST_CLK`` on its clock, the net
+of ``A_CLK`` and ``B_CLK``, so that the ``A_CLK`` arc times a BIST read. The
+paths to every ``BIST_EN`` pin get a one-period ``set_max_delay`` (8.333 ns),
+because without it they would have no endpoint and no check for unconstrained
+endpoints would find them (finding M3 of the design review).
+Every new flop is a scan flop on the chains of its clock.
+
+Status crossing
+---------------
+
+The fabric side of the test is in ``config_sync``. ``busy``, ``done`` and
+``held`` cross into ``hclk`` as levels through ``sync_2ff``. The ``hclk`` copy
+of the flags is loaded at every ``hclk`` edge with the flags while the
+synchronized done is 1 and with 0 while it is 0, and resets to 0. ``ahb_regs``
+forms ``MBIST_STATUS`` from these levels, and ``STATUS.MBIST_HOLD`` is the
+synchronized ``held``. A second test or a fabric reset therefore never leaves a
+stale result (finding M4 of the design review). These are crossing paths like
+the others (see `Crossings`_).
+
+The flags change only when ``done`` rises, after a whole test with the
+synchronized done low, or at a pixel reset. They are not cleared when
+``mbist_start`` falls, because they would then change while the synchronized
+done is still high. A pixel reset while ``done`` is high does clear them while
+the synchronized done can still be 1, and the interface gives what
+``MBIST_STATUS`` reads then (Memory test).
 
 Floorplan
 =========
@@ -968,9 +1482,11 @@ set it.
      - 54%
      - 54.11%
 
-The trial synthesis column is the netlist of runs 001 and 003. The die adds a
-margin of 21 sites (10.08 um) on the west and east and three rows (11.34 um)
-on the south and north, which keeps the core on whole sites and rows, and
+The trial synthesis column is the netlist of runs 001 and 003. Release 1.1
+keeps this outline, so the cells of the memory test raise the starting
+utilization (to about 56% by the plan's estimate). The die adds a margin of
+21 sites (10.08 um) on the west and east and three rows (11.34 um) on the
+south and north, which keeps the core on whole sites and rows, and
 measures 1,959.36 x 1,315.44 um. There is no power ring. The floorplan step
 applies the same rules to the netlist it is given, so the outline follows the
 netlist until it is frozen at RTL freeze.
@@ -1094,15 +1610,18 @@ Pins
      - 84
      - between the CF0 and CS halos, about 380 um
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 18
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
+       ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - 21
      - between the LB and RL0 halos, about 540 um
 
 Pins are placed on Metal3 on the west and east edges and on Metal2 on the north
 and south edges. The south pins are spaced evenly from west to east in this
 order: ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_in[6]``,
 ``scan_out[6]``, then ``scan_en``, ``test_mode``, ``scan_in[7]``,
-``scan_out[7]``. The chains are stitched by location after a first placement.
+``scan_out[7]``. The three memory test pins are placed on the same edge
+beside the scan ports. The chains are stitched by location after a first
+placement.
 The flops of each clock domain are cut into strips of equal count from west to
 east, and chain i takes strip i, so that every chain starts and ends near its
 own pins.
@@ -1196,8 +1715,10 @@ Clock plan
 
 One ``pix_clk`` tree enters on the west edge just above LB. It serves about
 4,600 flops, 49 clock gates and the eleven SRAM clock pins (two on each 2P
-macro, one on each 1P macro). The SRAM clock pins are planned about 0.6 ns ahead
-of the register leaves for the long 2P read, and the port registers sit near the
+macro, one on each 1P macro). Each BIST clock pin shares the net of the
+functional clock pin of its port (see `Structure`_), so the tree still ends on
+eleven SRAM clock nets. The SRAM clock pins are planned about 0.6 ns ahead of
+the register leaves for the long 2P read, and the port registers sit near the
 mean arrival. One ``hclk`` tree from the north edge serves about 940 flops in
 the north of the middle column.
 
@@ -1389,9 +1910,17 @@ event-link port has its own register at the pin with no logic between, except
      - 8 ns
      - 11.4 ns after uncertainty, for the address-phase decode from the pins and
        for the ``hrdata`` multiplexer
+   * - memory test outputs ``mbist_done``, ``mbist_fail``
+     -
+     - 3.75 ns
+     - 4.3 ns after uncertainty, for clock to Q plus wire
 
 The AHB-Lite budget leaves room to decode the address phase from the pins into
 registered selects, write ``hwdata`` straight into the selected register at the
 end of the data phase, and drive ``hrdata`` from a data-phase multiplexer of the
 registers. A read in the transfer after a write therefore returns the new value
 with no wait state (finding R4).
+
+``mbist_start`` is asynchronous and only enters a synchronizer, as
+``pix_rst_n`` only enters ``reset_sync``. Both have their wire bounded to one
+``pix_clk`` period and no hold check, because no clock launches them.
