@@ -388,6 +388,20 @@ TEST_MODE_SEED ?= 1
 test-mode:
 	$(call run_test_mode,$(GATE_NETLIST),$(TEST_MODE_DIR))
 
+# memory test on a netlist: the clean test, and a test with a fault in each memory that must name exactly those.
+# GATE_NETLIST given to make wins over the routed netlist, which is not a prerequisite, so that a run never starts
+# the layout flow.
+MBIST_NETLIST = $(if $(filter command line,$(origin GATE_NETLIST)),$(GATE_NETLIST),$(ROUTED_NETLIST))
+MBIST_NETLIST_DIR ?= build/dft/mbist
+MBIST_NETLIST_FAULTS ?= lb:port_b,cf0:stuck0,cf1:alias,cf2:mask,rl0:row_coupling,rl1:column_coupling,cs:stuck1
+MBIST_MODELS := tb/models/sram_2p_fault.sv tb/models/sram_1p_fault.sv \
+    $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,2P_core_behavioral_bm_bist_ideal.v 1P_core_behavioral_bm_bist.v)
+
+.PHONY: mbist-netlist
+
+mbist-netlist:
+	$(call run_mbist_netlist,$(MBIST_NETLIST),$(MBIST_NETLIST_DIR))
+
 # every committed case must equal the one the model writes now
 CASES_DIR ?= build/cases
 
@@ -416,7 +430,7 @@ CI_STEPS := check cases-check synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open
-SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode view-checks cases-check
+SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check
 
 signoff: $(GDS) views
 	@failed=0; \

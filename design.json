@@ -66,14 +66,14 @@
       "+test=adaptation",
       "+test=resets",
       "+test=registers",
-      "+test=perframe",
-      "+test=applytiming",
-      "+test=detector",
-      "+test=backpressure",
+      "+test=perframe,applytiming",
+      "+test=detector,backpressure",
       "+test=zones",
       "+test=saturation",
       "+test=oddlines",
-      "+test=ratios"
+      "+test=ratios",
+      "+test=mbist",
+      "+test=mbistfaults +mbist_fault=lb:port_b:1,cf2:mask:1,rl0:row_coupling:1,cs:alias:1,cf0:column_coupling:2,cf2:stuck1:2,rl1:stuck0:2,cs:port_b:2,cf1:row_coupling:3,rl0:stuck1:3,rl1:mask:3,cs:stuck0:3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,9 +23,9 @@ rtl/event_queue.sv
 rtl/ahb_regs.sv
 rtl/config_sync.sv
 rtl/reindeer_det.sv
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+tb/models/sram_2p_fault.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+tb/models/sram_1p_fault.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 tb/models/sg13g2_slgcp_1.v
 tb/reindeer_det_tb.sv

@@ -34,6 +34,7 @@ module reindeer_det_tb;
   localparam logic [7:0] RegEventCount = 8'h30;
   localparam logic [7:0] RegDropCount = 8'h34;
   localparam logic [7:0] RegFrameCount = 8'h38;
+  localparam logic [7:0] RegMbistStatus = 8'h3C;
   localparam logic [7:0] RegZoneInit = 8'h40;
 
   localparam int CtrlApply = 1;
@@ -46,6 +47,16 @@ module reindeer_det_tb;
   localparam logic [31:0] ZoneResetMask = 32'h10;
   localparam logic [31:0] PixWaitMask = 32'h20;
   localparam logic [31:0] AllBusyMask = 32'h3F;
+  localparam logic [31:0] MbistHoldMask = 32'h40;
+
+  localparam logic [31:0] MbistBusy = 32'h1;
+  localparam logic [31:0] MbistDone = 32'h2;
+  localparam logic [31:0] MbistFail = 32'h4;
+  localparam logic [31:0] MbistHeld = 32'h8;
+  localparam int MbistFlagShift = 4;
+  localparam int MbistMemories = 7;
+  localparam int MbistWords = 512;
+  localparam int MbistMaxTests = 8;
 
   localparam logic [1:0] TransIdle = 2'b00;
   localparam logic [1:0] TransBusy = 2'b01;
@@ -83,6 +94,9 @@ module reindeer_det_tb;
   logic        test_mode = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
+  logic        mbist_start = 1'b0;
+  logic        mbist_done;
+  logic        mbist_fail;
 
   reindeer_det dut (.*);
 
@@ -95,6 +109,11 @@ module reindeer_det_tb;
       pix_period = 8.333;
     forever #(pix_period / 2.0) pix_clk = ~pix_clk;
   end
+
+  longint pix_cycles = 0;
+
+  always @(posedge pix_clk)
+    pix_cycles++;
 
   // hclk parks low while stopped, so that a run can restart it at another period and phase
   real hclk_period = 20.0;
@@ -534,6 +553,7 @@ module reindeer_det_tb;
       12: return "EVENT_COUNT";
       13: return "DROP_COUNT";
       14: return "FRAME_COUNT";
+      15: return "MBIST_STATUS";
       default:
         if (word >= 16 && word <= 25)
           return $sformatf("ZONE_INIT%0d", word - 16);
@@ -2784,6 +2804,500 @@ module reindeer_det_tb;
     end
   endtask
 
+  // memory test
+
+  string mbist_names [MbistMemories] = '{"lb", "cf0", "cf1", "cf2", "rl0", "rl1", "cs"};
+  int mbist_cycle_bound = 29500;
+  longint mbist_start_cycle = 0;
+  int mbist_clean_cycles = -1;
+
+  function automatic string flag_list(input logic [MbistMemories-1:0] flags);
+    string text;
+    text = "";
+    for (int m = 0; m < MbistMemories; m++)
+      if (flags[m])
+        text = {text, text == "" ? "" : " ", mbist_names[m]};
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic string mbist_text(input logic [31:0] value);
+    string text;
+    text = $sformatf("%h (busy %b done %b fail %b held %b, flags %s)", value, value[0], value[1], value[2],
+                     value[3], flag_list(value[MbistFlagShift +: MbistMemories]));
+    return text;
+  endfunction
+
+  function automatic logic [31:0] mbist_result(input logic [MbistMemories-1:0] flags);
+    return MbistDone | MbistHeld | (flags != '0 ? MbistFail : 32'h0) | (32'(flags) << MbistFlagShift);
+  endfunction
+
+  task automatic mbist_settings();
+    if ($value$plusargs("mbist_cycle_bound=%d", mbist_cycle_bound))
+      $display("mbist: test length bound %0d cycles", mbist_cycle_bound);
+  endtask
+
+  task automatic mbist_raise();
+    @(negedge pix_clk);
+    mbist_start = 1'b1;
+    mbist_start_cycle = pix_cycles;
+  endtask
+
+  task automatic mbist_lower();
+    @(negedge pix_clk);
+    mbist_start = 1'b0;
+  endtask
+
+  // pix_clk edges from the mbist_start edge up to the one that raises mbist_done, or -1 past the limit
+  task automatic mbist_wait_done(input int limit, output int cycles);
+    bit reported;
+    cycles = -1;
+    reported = 1'b0;
+    while (cycles < 0 && pix_cycles - mbist_start_cycle < longint'(limit)) begin
+      @(negedge pix_clk);
+      if (mbist_done === 1'b1)
+        cycles = int'(pix_cycles - mbist_start_cycle);
+      else if ((mbist_done !== 1'b0 || mbist_fail !== 1'b0) && !reported) begin
+        fail($sformatf("mbist_done %b mbist_fail %b %0d cycles into the test", mbist_done, mbist_fail,
+                       pix_cycles - mbist_start_cycle));
+        reported = 1'b1;
+      end
+    end
+    if (cycles < 0)
+      fail($sformatf("mbist_done did not rise within %0d cycles of mbist_start", limit));
+  endtask
+
+  task automatic mbist_hold_outputs(input int cycles, input logic done, input logic failed, input string when);
+    bit reported;
+    reported = 1'b0;
+    repeat (cycles) begin
+      @(negedge pix_clk);
+      if ((mbist_done !== done || mbist_fail !== failed) && !reported) begin
+        fail($sformatf("mbist_done %b mbist_fail %b %s, expected %b %b", mbist_done, mbist_fail, when, done,
+                       failed));
+        reported = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic check_mbist_status(input logic [31:0] value, input string when);
+    logic [31:0] status;
+    bus_read(RegMbistStatus, status);
+    check(status === value, $sformatf("MBIST_STATUS reads %s %s, expected %s", mbist_text(status), when,
+                                      mbist_text(value)));
+  endtask
+
+  // its bits cross from pix_clk, so a change shows after a few reads
+  task automatic wait_mbist_status(input logic [31:0] value, input string when);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      bus_read(RegMbistStatus, status);
+      reads++;
+    end while (status !== value && reads < 20);
+    check(status === value, $sformatf("MBIST_STATUS reads %s %s, expected %s", mbist_text(status), when,
+                                      mbist_text(value)));
+  endtask
+
+  task automatic mbist_status_stays(input logic [31:0] value, input int reads, input string when);
+    logic [31:0] status;
+    bit reported;
+    reported = 1'b0;
+    repeat (reads) begin
+      bus_read(RegMbistStatus, status);
+      if (status !== value && !reported) begin
+        fail($sformatf("MBIST_STATUS reads %s %s, expected %s", mbist_text(status), when, mbist_text(value)));
+        reported = 1'b1;
+      end
+      group_checks++;
+    end
+  endtask
+
+  task automatic check_hold_status(input logic held, input string when);
+    logic [31:0] status;
+    bus_read(RegStatus, status);
+    check(status[6] === held, $sformatf("STATUS reads %h %s, MBIST_HOLD expected %b", status, when, held));
+  endtask
+
+  // The first read after hresetn, in the cycle that releases it, shows the reset value, and the bits may then
+  // only rise until the read that starts three hclk cycles after the release.
+  task automatic mbist_status_after_fabric_reset(input logic [31:0] value, input string when);
+    logic [31:0] reads [0:7];
+    fabric_reset_assert();
+    for (int i = 0; i <= 8; i++) begin
+      if (i < 8)
+        bus_cycle(1'b1, TransNonseq, 1'b1, 1'b0, RegMbistStatus, 3'd2, 32'h0);
+      else
+        bus_idle();
+      if (i > 0)
+        reads[i - 1] = read_data;
+    end
+    bus_release();
+    check(reads[0] === 32'h0, $sformatf("MBIST_STATUS reads %s in the cycle that releases hresetn %s",
+                                        mbist_text(reads[0]), when));
+    for (int i = 1; i < 3; i++)
+      check((reads[i] & ~value) === 32'h0 && (reads[i] & reads[i - 1]) === reads[i - 1],
+            $sformatf("MBIST_STATUS reads %s %0d cycles after hresetn %s, on its way to %s", mbist_text(reads[i]),
+                      i, when, mbist_text(value)));
+    for (int i = 3; i < 8; i++)
+      check(reads[i] === value, $sformatf("MBIST_STATUS reads %s %0d cycles after hresetn %s, expected %s",
+                                          mbist_text(reads[i]), i, when, mbist_text(value)));
+  endtask
+
+  task automatic mbist_idle_checks();
+    group_begin("mbist: state after reset");
+    check(mbist_done === 1'b0 && mbist_fail === 1'b0,
+          $sformatf("mbist_done %b mbist_fail %b after reset", mbist_done, mbist_fail));
+    check_mbist_status(32'h0, "after reset");
+    check_hold_status(1'b0, "after reset");
+    group_end();
+  endtask
+
+  // a whole test, in whose course MBIST_STATUS shows only BUSY and HELD, whatever the test before left
+  task automatic mbist_whole_test(input logic [MbistMemories-1:0] flags, input string name, output int cycles);
+    mbist_raise();
+    fork
+      mbist_wait_done(2 * mbist_cycle_bound, cycles);
+      begin
+        repeat (64) @(negedge pix_clk);
+        check_mbist_status(MbistBusy | MbistHeld, {"during ", name});
+        check_hold_status(1'b1, {"during ", name});
+      end
+    join
+    check(cycles > 0 && cycles <= mbist_cycle_bound,
+          $sformatf("%s took %0d cycles from mbist_start to mbist_done, at most %0d allowed", name, cycles,
+                    mbist_cycle_bound));
+    check(mbist_fail === (flags != '0), $sformatf("mbist_fail is %b after %s, %0d memories fail", mbist_fail, name,
+                                                   $countones(flags)));
+    wait_mbist_status(mbist_result(flags), {"after ", name});
+  endtask
+
+  // the order after a test, in which mbist_start falls, the outputs and DONE clear and HELD stays
+  task automatic mbist_end_test(input string name);
+    mbist_lower();
+    repeat (8) @(negedge pix_clk);
+    mbist_hold_outputs(40, 1'b0, 1'b0, {"after mbist_start fell at the end of ", name});
+    wait_mbist_status(MbistHeld, {"after mbist_start fell at the end of ", name});
+    check_hold_status(1'b1, {"after ", name});
+  endtask
+
+  task automatic mbist_release(input string when);
+    pixel_reset_pulse();
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    wait_mbist_status(32'h0, {"after the pixel reset ", when});
+    check_hold_status(1'b0, {"after the pixel reset ", when});
+  endtask
+
+  task automatic mbist_test_mode_block();
+    group_begin("mbist: test_mode blocks a start");
+    @(negedge pix_clk);
+    test_mode = 1'b1;
+    pixel_wait(4);
+    mbist_raise();
+    mbist_hold_outputs(300, 1'b0, 1'b0, "with test_mode high");
+    mbist_status_stays(32'h0, 4, "with test_mode high");
+    check_hold_status(1'b0, "with test_mode high");
+
+    // the rise seen under test_mode is not remembered
+    @(negedge pix_clk);
+    test_mode = 1'b0;
+    mbist_hold_outputs(300, 1'b0, 1'b0, "after test_mode fell with mbist_start high");
+    mbist_status_stays(32'h0, 4, "after test_mode fell with mbist_start high");
+    mbist_lower();
+    pixel_wait(8);
+    group_end();
+  endtask
+
+  task automatic test_mbistclean();
+    int cycles;
+    mbist_settings();
+    mbist_idle_checks();
+    group_begin("mbist: clean test");
+    mbist_whole_test('0, "the clean test", cycles);
+    if (cycles > 0)
+      $display("FIGURE mbist_cycles %0d", cycles);
+    mbist_hold_outputs(40, 1'b1, 1'b0, "after the clean test with mbist_start high");
+    mbist_end_test("the clean test");
+    mbist_release("after the clean test");
+    group_end();
+  endtask
+
+  function automatic logic [31:0] command_mask(input int bit_index);
+    case (bit_index)
+      CtrlApply: return ApplyMask;
+      CtrlSnapshot: return SnapshotMask;
+      CtrlZoneRead: return ZoneReadMask;
+      default: return ZoneResetMask;
+    endcase
+  endfunction
+
+  task automatic test_mbist();
+    logic [31:0] start_counts [0:2];
+    logic [31:0] counts [0:2];
+    logic [31:0] status;
+    int idle_cycles [1:4];
+    int busy_cycles [1:4];
+    int cycles;
+    int drops;
+    longint lowered;
+    int abort_cycles;
+    string command_names [1:4];
+    command_names = '{"APPLY", "SNAPSHOT", "ZONE_READ", "ZONE_CTRL.RESET"};
+    mbist_settings();
+
+    mbist_idle_checks();
+    mbist_test_mode_block();
+
+    load_case(RepeatCase);
+    require_first_frame_events();
+    if (first_frame_events <= QueueDepth) begin
+      fail($sformatf("frame 0 of case %s raises only %0d events", case_name, first_frame_events));
+      finish_bench();
+    end
+    pixel_spacing = 1;
+
+    // the queue is left full for the test, and each request is timed while idle to compare with the test
+    group_begin("mbist: events queued before the test");
+    apply_frame_set(0);
+    for (int b = 1; b <= 4; b++)
+      measure_command(b, command_mask(b), idle_cycles[b]);
+    @(negedge pix_clk);
+    evt_ready = 1'b0;
+    monitor_mode = MonitorStrict;
+    expected.delete();
+    for (int i = 0; i < QueueDepth; i++)
+      expected.push_back({event_words[i + 1][63:8], 8'd0});
+    frames_since_reset = 0;
+    run_first_frame(1'b0);
+    drops = first_frame_events - QueueDepth;
+    take_snapshot(start_counts[0], start_counts[1], start_counts[2]);
+    check(start_counts[0] === 32'h0 && start_counts[1] === 32'(drops) && start_counts[2] === 32'd2,
+          $sformatf("snapshot gives %0d events, %0d drops, %0d frames; expected 0, %0d, 2", start_counts[0],
+                    start_counts[1], start_counts[2], drops));
+    group_end();
+
+    group_begin("mbist: clean test with requests, queued events and pixels");
+    mbist_raise();
+    fork
+      mbist_wait_done(2 * mbist_cycle_bound, cycles);
+      begin
+        repeat (64) @(negedge pix_clk);
+        check_mbist_status(MbistBusy | MbistHeld, "during the test");
+        check_hold_status(1'b1, "during the test");
+        take_snapshot(counts[0], counts[1], counts[2]);
+        check(counts[0] === start_counts[0] && counts[1] === start_counts[1] && counts[2] === start_counts[2],
+              $sformatf("snapshot in the test gives %0d events, %0d drops, %0d frames; before it %0d, %0d, %0d",
+                        counts[0], counts[1], counts[2], start_counts[0], start_counts[1], start_counts[2]));
+        for (int b = 1; b <= 4; b++) begin
+          measure_command(b, command_mask(b), busy_cycles[b]);
+          check(busy_cycles[b] <= idle_cycles[b] + 3,
+                $sformatf("%s took %0d hclk cycles in the test, %0d when idle", command_names[b], busy_cycles[b],
+                          idle_cycles[b]));
+        end
+        bus_read(RegStatus, status);
+        check((status & AllBusyMask) === 32'h0 && status[6] === 1'b1,
+              $sformatf("STATUS reads %h after the requests in the test", status));
+        mbist_status_after_fabric_reset(MbistBusy | MbistHeld, "in the test");
+        check(mbist_done === 1'b0, "the test ended before the requests did");
+        $display("mbist: APPLY, SNAPSHOT, ZONE_READ and zone reset took %0d %0d %0d %0d hclk cycles in the test",
+                 busy_cycles[1], busy_cycles[2], busy_cycles[3], busy_cycles[4]);
+      end
+      begin
+        pixel_wait(200);
+        evt_ready = 1'b1;
+        pixel_wait(100);
+        check(expected.size() == 0, $sformatf("%0d of the %0d queued events did not leave in the test",
+                                              expected.size(), QueueDepth));
+
+        // the strict monitor now expects no event at all
+        pixel_wait(blanking);
+        drive_frame(0);
+        pixel_wait(blanking);
+        drive_frame(flush_frame);
+        pixel_wait(200);
+        check(mbist_done === 1'b0, "the test ended before the pixels did");
+      end
+    join
+    check(cycles > 0 && cycles <= mbist_cycle_bound,
+          $sformatf("the clean test took %0d cycles from mbist_start to mbist_done, at most %0d allowed", cycles,
+                    mbist_cycle_bound));
+    check(mbist_fail === 1'b0, "mbist_fail is high after the clean test");
+    mbist_clean_cycles = cycles;
+    if (cycles > 0)
+      $display("FIGURE mbist_cycles %0d", cycles);
+    wait_mbist_status(mbist_result('0), "after the clean test");
+    check_hold_status(1'b1, "after the clean test");
+    mbist_hold_outputs(100, 1'b1, 1'b0, "after the clean test with mbist_start high");
+    check_snapshot(QueueDepth, drops, 2);
+    group_end();
+
+    group_begin("mbist: pixel reset with mbist_start still high after the test");
+    @(negedge pix_clk);
+    pixel_reset_pulse();
+    mbist_hold_outputs(1, 1'b0, 1'b0, "in the pixel reset");
+    wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+    wait_mbist_status(32'h0, "after the pixel reset");
+    check_hold_status(1'b0, "after the pixel reset");
+    fork
+      mbist_hold_outputs(400, 1'b0, 1'b0, "after the pixel reset with mbist_start high");
+      mbist_status_stays(32'h0, 16, "after the pixel reset with mbist_start high");
+    join
+    group_end();
+
+    // mbist_start stays high through the whole case, and no test may start
+    group_begin("mbist: workload after the test and a pixel reset");
+    load_case("workload");
+    junk_when_idle = 1'b0;
+    pixel_spacing = 0;
+    line_gap = WorkloadGap;
+    blanking = 64;
+    monitor_mode = MonitorStrict;
+    expected.delete();
+    expect_case_events();
+    frames_since_reset = 0;
+    run_frames(0, frame_total - 1);
+    drain_events();
+    check_snapshot(event_total, 0, frame_total);
+    check_mbist_status(32'h0, "after the workload");
+    mbist_lower();
+    mbist_hold_outputs(40, 1'b0, 1'b0, "after mbist_start fell without a test");
+    check_mbist_status(32'h0, "after mbist_start fell without a test");
+    junk_when_idle = 1'b1;
+    blanking = 40;
+    line_gap = 4;
+    group_end();
+
+    group_begin("mbist: mbist_start falls in mid-test");
+    mbist_raise();
+    pixel_wait(mbist_cycle_bound / 3);
+    check(mbist_done === 1'b0, "mbist_done is high in mid-test");
+    check_mbist_status(MbistBusy | MbistHeld, "in mid-test");
+    mbist_lower();
+    lowered = pix_cycles;
+    fork
+      mbist_hold_outputs(3 * MbistWords, 1'b0, 1'b0, "after mbist_start fell in mid-test");
+      begin
+        do
+          bus_read(RegMbistStatus, status);
+        while (status[0] === 1'b1 && pix_cycles - lowered < 4 * MbistWords);
+        abort_cycles = int'(pix_cycles - lowered);
+        check(status === MbistHeld, $sformatf("MBIST_STATUS reads %s after mbist_start fell in mid-test, expected %s",
+                                              mbist_text(status), mbist_text(MbistHeld)));
+        check(abort_cycles <= 2 * MbistWords + 64,
+              $sformatf("BUSY read low %0d cycles after mbist_start fell in mid-test, at most %0d allowed",
+                        abort_cycles, 2 * MbistWords + 64));
+      end
+    join
+    check_hold_status(1'b1, "after the test was cut short");
+    $display("mbist: BUSY read low %0d cycles after mbist_start fell in mid-test", abort_cycles);
+    group_end();
+
+    group_begin("mbist: whole test after one cut short");
+    mbist_whole_test('0, "the test after one cut short", cycles);
+    check(cycles == mbist_clean_cycles, $sformatf("the test after one cut short took %0d cycles, the clean test %0d",
+                                                  cycles, mbist_clean_cycles));
+    mbist_end_test("the test after one cut short");
+    group_end();
+
+    group_begin("mbist: pixel reset in mid-test");
+    mbist_raise();
+    pixel_wait(4000);
+    check_mbist_status(MbistBusy | MbistHeld, "in mid-test");
+    @(negedge pix_clk);
+    pixel_reset_pulse();
+    fork
+      mbist_hold_outputs(400, 1'b0, 1'b0, "after a pixel reset in mid-test with mbist_start high");
+      begin
+        wait_status_clear(ApplyMask | PixWaitMask, "post-reset apply");
+        wait_mbist_status(32'h0, "after a pixel reset in mid-test");
+        check_hold_status(1'b0, "after a pixel reset in mid-test");
+        mbist_status_stays(32'h0, 16, "after a pixel reset in mid-test with mbist_start high");
+      end
+    join
+    mbist_lower();
+    group_end();
+  endtask
+
+  logic [MbistMemories-1:0] fault_flags [1:MbistMaxTests];
+  int fault_tests = 1;
+
+  // the memories that +mbist_fault=MEMORY:KIND[:TEST],... makes fail in each test (the models check the kinds)
+  task automatic read_fault_request();
+    string request;
+    string entry;
+    string memory;
+    string test_text;
+    int start;
+    int first_colon;
+    int second_colon;
+    int index;
+    int test;
+    for (int t = 1; t <= MbistMaxTests; t++)
+      fault_flags[t] = '0;
+    fault_tests = 1;
+    if (!$value$plusargs("mbist_fault=%s", request)) begin
+      fail("the faults test needs +mbist_fault");
+      finish_bench();
+    end
+    start = 0;
+    for (int i = 0; i <= request.len(); i++)
+      if (i == request.len() || request.getc(i) == ",") begin
+        entry = request.substr(start, i - 1);
+        start = i + 1;
+        first_colon = -1;
+        second_colon = -1;
+        for (int c = 0; c < entry.len(); c++)
+          if (entry.getc(c) == ":") begin
+            if (first_colon < 0)
+              first_colon = c;
+            else if (second_colon < 0)
+              second_colon = c;
+          end
+        memory = first_colon > 0 ? entry.substr(0, first_colon - 1) : "";
+        test_text = second_colon > 0 ? entry.substr(second_colon + 1, entry.len() - 1) : "";
+        test = second_colon > 0 ? test_text.atoi() : 0;
+        index = -1;
+        foreach (mbist_names[m])
+          if (mbist_names[m] == memory)
+            index = m;
+        if (index < 0 || test < 0 || test > MbistMaxTests || (second_colon > 0 && test == 0)) begin
+          fail($sformatf("mbist_fault entry '%s' names no memory and test", entry));
+          finish_bench();
+        end
+        if (test > fault_tests)
+          fault_tests = test;
+        for (int t = 1; t <= MbistMaxTests; t++)
+          if (test == 0 || test == t)
+            fault_flags[t][index] = 1'b1;
+      end
+  endtask
+
+  // Each test must flag exactly the memories with a fault in it. Between the first two tests mbist_start falls
+  // without a pixel reset, so that a stale result would show, and a pixel reset comes before each later one.
+  task automatic test_mbistfaults();
+    int cycles;
+    string name;
+    read_fault_request();
+    mbist_settings();
+    mbist_idle_checks();
+    for (int t = 1; t <= fault_tests; t++) begin
+      name = $sformatf("test %0d with faults in %s", t, flag_list(fault_flags[t]));
+      group_begin({"mbist faults: ", name});
+      if (t > 2)
+        mbist_release({"before ", name});
+      mbist_whole_test(fault_flags[t], name, cycles);
+      if (t == 1)
+        mbist_status_after_fabric_reset(mbist_result(fault_flags[t]), {"after ", name});
+      mbist_hold_outputs(40, 1'b1, fault_flags[t] != '0, {"after ", name, " with mbist_start high"});
+      mbist_end_test(name);
+      $display("mbist faults: %s ended after %0d cycles", name, cycles);
+      group_end();
+    end
+    group_begin("mbist faults: pixel reset after the tests");
+    mbist_release("after the tests");
+    group_end();
+  endtask
+
   // watchdog
 
   real watchdog_us = 20000.0;
@@ -2795,33 +3309,30 @@ module reindeer_det_tb;
     finish_bench();
   end
 
-  initial begin
-    string test_name;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    case (test_name)
-      "workload": watchdog_us = 2000.0;
-      "adaptation": watchdog_us = 500.0;
-      "resets": watchdog_us = 21000.0;
-      "registers": watchdog_us = 4000.0;
-      "perframe": watchdog_us = 2000.0;
-      "applytiming": watchdog_us = 2000.0;
-      "detector": watchdog_us = 1000.0;
-      "backpressure": watchdog_us = 1000.0;
-      "zones": watchdog_us = 1500.0;
-      "postreset": watchdog_us = 6000.0;
-      "saturation": watchdog_us = 1000.0;
-      "oddlines": watchdog_us = 3000.0;
-      "ratios": watchdog_us = 8000.0;
-      default: ;
+  function automatic real test_watchdog_us(input string name);
+    case (name)
+      "workload": return 2000.0;
+      "adaptation": return 500.0;
+      "resets": return 21000.0;
+      "registers": return 4000.0;
+      "perframe": return 2000.0;
+      "applytiming": return 2000.0;
+      "detector": return 1000.0;
+      "backpressure": return 1000.0;
+      "zones": return 1500.0;
+      "postreset": return 6000.0;
+      "saturation": return 1000.0;
+      "oddlines": return 3000.0;
+      "ratios": return 8000.0;
+      "mbist": return 3000.0;
+      "mbistclean": return 800.0;
+      "mbistfaults": return 800.0 * MbistMaxTests;
+      default: return 20000.0;
     endcase
+  endfunction
 
-    power_on();
-    group_begin("identification");
-    check_id();
-    group_end();
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "adaptation": test_adaptation();
       "resets": begin
@@ -2838,8 +3349,69 @@ module reindeer_det_tb;
       "saturation": test_saturation();
       "oddlines": test_oddlines();
       "ratios": test_ratios();
-      default: fail($sformatf("unknown test %s", test_name));
+      "mbist": test_mbist();
+      "mbistclean": test_mbistclean();
+      "mbistfaults": test_mbistfaults();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // the knobs of the pixel stream and the event monitor as a run starts with them
+  task automatic restore_bench();
+    pixel_idle();
+    rng_state = 32'h2545_F491;
+    monitor_mode = MonitorOff;
+    expected.delete();
+    received.delete();
+    odd_expected.delete();
+    odd_masks.delete();
+    odd_frame_number = -1;
+    odd_thresh = 0;
+    odd_drops = 1'b0;
+    ready_random = 1'b0;
+    evt_ready = 1'b1;
+    line_gap = 4;
+    pixel_spacing = 0;
+    stall_per_256 = 0;
+    junk_when_idle = 1'b1;
+    send_now = 1'b0;
+    hold_pixels = 1'b0;
+    driven_pixels = 0;
+    line_cycles = 0;
+    frames_since_reset = 0;
+    blanking = 40;
+    mbist_start = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  // tests named together, as in +test=perframe,applytiming, run one after the other from both resets
+  initial begin
+    string test_list;
+    string tests [$];
+    int start;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        tests.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    watchdog_us = 0.0;
+    foreach (tests[i])
+      watchdog_us += test_watchdog_us(tests[i]);
+
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        $display("next test: %s", tests[i]);
+        restore_bench();
+      end
+      power_on();
+      group_begin("identification");
+      check_id();
+      group_end();
+      run_test(tests[i]);
+    end
     finish_bench();
   end
 
