@@ -157,6 +157,35 @@ done; \
 [ $$failed -eq 0 ]
 endef
 
+# the testbench's clean memory test and its test with faults on netlist $(1), with the bench's SRAM models in
+# place of the kit's, one log a run in $(2)
+MBIST_SIM_OPTIONS = --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+    $(addprefix -v ,$(CELL_MODELS)) $(MBIST_MODELS)
+
+define run_mbist_netlist
+@mkdir -p $(2)
+@if [ ! -f "$(1)" ]; then echo "mbist-netlist: FAIL, no netlist $(1)"; exit 1; fi; \
+failed=0; \
+for run in clean faults; do \
+    if [ $$run = clean ]; then words="+test=mbistclean"; \
+    else words="+test=mbistfaults +mbist_fault=$(MBIST_NETLIST_FAULTS)"; fi; \
+    log=$(2)/$$run.log; \
+    start=$$(date +%s.%N); \
+    $(SIM) sim $(MBIST_SIM_OPTIONS) $(1) tb/reindeer_det_tb.sv --top $(BENCH_TOP) $$words \
+        +period_ns=$(PIXEL_PERIOD) > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+        echo "mbist-netlist $$run: pass on $(1) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
+        grep -hE '^FIGURE mbist_cycles|^mbist faults: test .* ended' $$log; \
+    else \
+        echo "mbist-netlist $$run: FAIL on $(1) (exit $$status, $$log)"; \
+        grep -hE '^error|^ERROR|%Error|watchdog' $$log | head -8; \
+        failed=$$((failed + 1)); \
+    fi; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
 # netlist $(1) through a memory test, with the switching activity of its nets inside the test written to $(2)
 define run_test_power_sim
 $(SIM) sim $(GATE_SIM_OPTIONS) $(1) tb/power/test_power_tb.sv --top test_power_tb \
