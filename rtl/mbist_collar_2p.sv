@@ -32,11 +32,13 @@ module mbist_collar_2p #(
   endfunction
 
   // the collar clock runs from the test start until the guard has closed
+  // It also runs in reset, so that every collar flop takes its reset at a clock edge in a simulation that starts
+  // with the synchronized reset already low and so never sees it fall.
   logic collar_clk;
 
   clock_gate u_collar_gate (
     .clk     (clk),
-    .enable  (mbist_active | bist_sel),
+    .enable  (mbist_active | bist_sel | ~rst_n),
     .scan_en (scan_en),
     .gclk    (collar_clk)
   );
