@@ -272,10 +272,11 @@ M1 to M5, each with a failing case. No requirement was eased.
      - Port B is tested by its writes, read back on port A. The comparison
        covers the bits that the function reads, in the capture flops, and
        the specification lists what is not tested (Memory test).
-     - the memory test fault run (a port B write that never lands, and a
+     - bench ``test=mbistfaults`` (a port B write that never lands, and a
        bit stuck at 0 and at 1 among the compared bits, each found with its
-       memory named in ``MBIST_STATUS``)
-     - open: bench runs of release 1.1
+       memory named in ``MBIST_STATUS``), and ``make mbist-netlist`` on the
+       routed netlist
+     - closed (runs 020, 022)
    * - M2
      - With ``mbist_start`` held high after done, the pixel reset that must
        follow cleared done, fail and the flags. On release the start
@@ -285,9 +286,9 @@ M1 to M5, each with a failing case. No requirement was eased.
      - The rise detector's last-value flop resets to 1, so ``mbist_start``
        must be seen low before a test can start. The order of use is read
        the result, lower ``mbist_start``, then reset the pixel domain.
-     - a run with a pixel reset while ``mbist_start`` is held high after
-       done (no test starts)
-     - open: bench runs of release 1.1
+     - bench ``test=mbist``: a pixel reset while ``mbist_start`` is held
+       high after done starts no test
+     - closed (runs 020, 022)
    * - M3
      - In the kit's Liberty, ``A_DOUT`` and ``B_DOUT`` have arcs only from
        ``A_CLK`` and ``B_CLK``, and ``BIST_EN`` has no check. With the BIST
@@ -298,10 +299,10 @@ M1 to M5, each with a failing case. No requirement was eased.
      - Each BIST clock pin is on the net of its port's functional clock pin,
        and the paths to ``BIST_EN`` get a one-period ``set_max_delay``, with
        the reason given in the constraints.
-     - ``timing report`` (every ``BIST_EN`` pin a constrained endpoint with
-       its slack), ``clock report`` (the two clock pins of each port on one
-       net)
-     - open: layout of release 1.1
+     - ``make clock-report``: every ``BIST_EN`` pin a timed endpoint
+       (5.41 to 5.86 ns of slack at the slow corner) and the two clock pins
+       of each of the eleven ports on one net
+     - closed (run 022)
    * - M4
      - With ``MBIST_STATUS`` taken after a synchronized done, ``BUSY`` always
        read 0, a second test showed the previous result as finished, and
@@ -311,9 +312,10 @@ M1 to M5, each with a failing case. No requirement was eased.
      - ``busy`` and ``done`` cross as synchronized levels. The flags are
        loaded while the synchronized done is high and cleared while it is
        low.
-     - runs that read ``MBIST_STATUS`` during a test, across two tests and
-       after an ``hresetn``
-     - open: bench runs of release 1.1
+     - bench ``test=mbist``: ``MBIST_STATUS`` read during a test, across two
+       tests and after an ``hresetn``; ``test=mbistfaults`` lowers
+       ``mbist_start`` between tests without a pixel reset
+     - closed (runs 020, 022)
    * - M5
      - With a column mux of 2, vertical neighbours are words a and a+2, so a
        background inverted on alternate addresses gave them equal values, and
@@ -326,5 +328,6 @@ M1 to M5, each with a failing case. No requirement was eased.
        the arrangement that is taken (Memory test, Data backgrounds).
      - the table of physical neighbours in the specification (Memory test,
        Data backgrounds), and a coupling fault between physical neighbours
-       in the memory test fault run
-     - table written; open: bench runs of release 1.1
+       in bench ``test=mbistfaults`` (row and column neighbours)
+     - closed (runs 020, 022); the arrangement itself rests on the
+       datasheet as read

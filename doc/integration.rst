@@ -36,6 +36,11 @@ Clocks and resets
      - north
      - released synchronously to ``hclk`` by the bus, timed as an AHB-Lite
        input
+   * - ``mbist_start``
+     - each level at least three ``pix_clk`` periods
+     - south
+     - asynchronous level, synchronized inside, like ``pix_rst_n`` bounded
+       to 8.333 ns of wire
 
 The two clocks may run at any periods within these bounds, either one faster,
 because every crossing is a four-phase handshake of levels with its data held
@@ -96,6 +101,10 @@ clock insertion delays are in the Liberty views.
      - 8 ns
      - 8 ns
      - north
+   * - ``mbist_done``, ``mbist_fail``
+     -
+     - 3.75 ns
+     - south
 
 Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
 10 fF load. Every pixel and event-link port has its own register at the pin.
@@ -128,14 +137,16 @@ Pins
      - 84
      - Metal2
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 18
+     - ``scan_en``, ``test_mode``, ``mbist_start``, ``mbist_done``,
+       ``mbist_fail``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 21
      - Metal2
 
 The west pins lie within 60 um near the south end of the edge. The south pins
 are spaced evenly from west to east in the order ``scan_in[0]``,
 ``scan_out[0]`` and so on to ``scan_out[6]``, then ``scan_en``,
-``test_mode``, ``scan_in[7]``, ``scan_out[7]``. Within each of the other
+``test_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
+``scan_in[7]``, ``scan_out[7]``. Within each of the other
 edges the router sets the order of the pins.
 
 Power
@@ -144,7 +155,7 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 82.7 mW the block draws about 69 mA from each rail.
+inside. At the workload's 82.3 mW (run 022) the block draws about 69 mA from each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
 the chip's. The block's share is 1% and the chip's 2%, both of the slow
@@ -155,8 +166,9 @@ The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
 same net. The pairs must be at most 328.9 um apart, and the outermost pairs
 at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block drops 1.72 mV
-(run 014, final layout).
+the farthest placement that this allows, at which the block of release 1.1
+drops 1.55 mV on VDD and 1.64 mV on VSS at the workload's power (run 022;
+1.72 mV for release 1.0, run 014).
 
 .. list-table::
    :header-rows: 1
@@ -174,10 +186,10 @@ the farthest placement that this allows, at which the block drops 1.72 mV
      - 23.68 + 75.6 k, k = 0 to 25
      - 104
 
-The block's drop rises to 2.29 mV at twice that pitch and to 5.4 mV with a
-pair along each edge only. A strap fed from one end only drops 17.5 mV, more
-than the block's share, so every strap must be fed at both ends or more
-often.
+The block's drop rises to 2.38 mV at twice that pitch and to 5.7 mV with a
+pair along each edge only (run 022). A strap fed from one end only dropped
+17.5 mV in release 1.0 (run 014), more than the block's share, so every strap
+must be fed at both ends or more often.
 
 Fill
 ====
@@ -287,32 +299,59 @@ Test
      - 0
      - 1
      - flops take their functional inputs, ``pix_rst_n`` reaches the
-       pixel-domain flops directly, every SRAM enable is held low
+       pixel-domain flops directly, every SRAM enable and BIST enable is
+       held low
    * - scan shift
      - 1
      - 1
      - both clocks at 40 ns, eight chains shift
 
 Every flop is a scan flop. The chains run from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 6 shift on ``pix_clk`` and hold 653 or 654 flops
-each, and chain 7 shifts on ``hclk`` and holds 941. Every chain ends on a flop
+``scan_out[k]``. Chains 0 to 6 shift on ``pix_clk`` and hold 698 flops
+each, and chain 7 shifts on ``hclk`` and holds 956. Every chain ends on a flop
 with a reset, so ``scan_out`` is known once the resets have acted. The chains
 are traced from the final netlist and shifted in simulation by
 ``make scan-sim``, and ``make test-mode`` shows in simulation of the RTL and
 of the final netlist that ``test_mode`` passes ``pix_rst_n`` to every
-pixel-domain reset pin without a clock and keeps every SRAM enable low.
+pixel-domain reset pin without a clock, keeps every SRAM enable and BIST
+enable low and blocks the memory test.
 
 Memory test
 -----------
 
-The seven SRAM arrays have no production test path. The BIST ports of every
-macro are tied inactive inside the block, and ``test_mode`` holds every SRAM
-enable low, so scan neither writes nor reads the arrays. The chip's test of
-the memories would need either the BIST ports of each macro brought to the
-block's pins through a test multiplexer (clock, enable, read and write
-enables, address, data, mask and the read data of each of the two macro
-types), or a memory BIST controller inside the block with its own test
-ports. Either is an RTL change, which release 1.0 does not make.
+The block tests its seven SRAMs with a built-in self-test on ``pix_clk``
+(specification, Memory test). The tester runs it in the functional mode,
+with ``scan_en`` and ``test_mode`` low and both clocks running:
+
+#. Release both resets and wait at least three ``pix_clk`` cycles with
+   ``mbist_start`` low.
+#. Raise ``mbist_start`` and hold it high.
+#. Wait for ``mbist_done`` to rise. A test takes 28,843 ``pix_clk`` cycles
+   from the rise of ``mbist_start`` (FIGURE mbist_cycles, run 022), 240 us at
+   8.333 ns. Allow 29,500 cycles before calling the block failed.
+#. Read ``mbist_fail``. 0 means that every compared bit of every memory read
+   back as written in every element. ``MBIST_STATUS`` (0x3C) gives one flag a
+   memory (LB, CF0, CF1, CF2, RL0, RL1, CS) and can be read over AHB-Lite at
+   any time.
+#. Lower ``mbist_start``, which clears ``mbist_done`` and ``mbist_fail``.
+#. Assert ``pix_rst_n``. The SRAM contents are undefined after a test, and
+   the block drops every pixel until this reset.
+
+A rise of ``mbist_start`` is taken only while ``test_mode`` is low, and after
+a pixel reset ``mbist_start`` must be seen low before it can start a test.
+Lowering ``mbist_start`` before ``mbist_done`` aborts the test within about
+1,100 cycles without a result. The test is March C- with a solid and a
+checkerboard background and a bit-mask element, writing first on port A and
+then on port B, with every read on port A. It does not test the port B read
+path of the 2P macros, the bits that the function never reads (LB 31:24,
+RL0 31:30, RL1 31:20, CS 31:21, CF2 63:16), the functional address, data and
+enable paths into the macros, retention, or speed beyond 120 MHz.
+
+During a test the block draws about 21 mW at the typical corner (23.4 mW
+allowing for the power script's 11% under the sign-off), less than a third of
+the workload's, and drops 0.87 mV on VDD and 0.91 mV on VSS with the feed plan
+under `Power`_ (run 021). ``make mbist-netlist`` runs the clean test and a test
+with one fault in each memory on the final netlist.
 
 Spare cells and ECO
 ===================
@@ -374,7 +413,9 @@ the name of the script that wrote it and the commit of the layout's sources.
      - ``reindeer_det_slow.lib``, ``reindeer_det_fast.lib``
      - every setup, hold and clock-to-output arc within 10 ps of static
        timing of the routed block at the same corner, at three table points,
-       and the clock pin capacitances within 1 fF
+       each clock's ``minimum_period`` and minimum pulse widths and each
+       input's ``max_transition`` within 10 ps, and the clock pin
+       capacitances within 1 fF
    * - netlist
      - ``reindeer_det.v``
      - written with the final database, scan chains stitched, spares
@@ -392,12 +433,17 @@ the name of the script that wrote it and the commit of the layout's sources.
 Each Liberty view is written in a session with only its own corner loaded.
 Its setup and hold arcs carry the block's 5% derates, while its
 clock-to-output arcs are nominal, so the chip's own derates apply to them as
-to other cell delays. No clock uncertainty is included. ``pix_rst_n``,
-``scan_en`` and ``test_mode`` have no timing arc. ``pix_rst_n`` is
-asynchronous, and its wire to the block is bounded by the SDC's
-``set_max_delay`` of 8.333 ns without clock latency. The Liberty check does
-not compare ``minimum_period``, pulse widths, maximum transitions or the
-capacitances of inputs other than the clocks.
+to other cell delays. No clock uncertainty is included in the arcs, while
+``minimum_period`` keeps the block's uncertainty and derates. The minimum
+pulse widths leave out the credit for clock reconvergence, so they lie 28 to
+138 ps above what the sign-off's timing gives. ``pix_rst_n``,
+``mbist_start``, ``scan_en`` and ``test_mode`` have no timing arc.
+``pix_rst_n`` and ``mbist_start`` are asynchronous, and their wires to the
+block are bounded by the SDC's ``set_max_delay`` of 8.333 ns without clock
+latency. The Liberty check does not compare the outputs' maximum transitions
+and capacitances, the clock tree path tables or the capacitances of inputs
+other than the clocks. It fails on a fast view written with both corners
+loaded, which differs only in ``minimum_period`` (run 016, make view-faults).
 
 Each SDC stands alone. It sources no file and uses no variable. Port delays
 are the budgets above, set with ``-reference_pin`` on the register nearest
@@ -536,7 +582,11 @@ and the runs that read them are:
 Known limits
 ============
 
-* The seven SRAM arrays have no production test path (`Memory test`_).
+* The memory test leaves the port B read path of the 2P macros, the bits
+  that the function does not read and the functional paths into the SRAMs
+  untested (`Memory test`_).
+* The power during a memory test comes from the project's own script, which
+  reads 11% under the sign-off on the workload, for a cause not found.
 * The block carries no metal or active fill. The kit's fill generator at its
   defaults leaves Metal1 to Metal5 under their density minimum, and a denser
   metal fill in its place meets the rules, but the kit's extra DRC rules were

@@ -1,6 +1,116 @@
-================================
-Reindeer-DET release 1.0 notes
-================================
+==========================
+Reindeer-DET release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 adds a memory built-in self-test of the seven SRAMs to the block
+of release 1.0, in the same frozen outline and with the same pixel function,
+modes, clocks and port budgets. It is an RTL change after release, made for
+the review of the memory test plan (findings M1 to M5). The layout and the
+views were built from the sources of commit 7a3a89c.
+
+Changes since 1.0
+-----------------
+
+* Three ports on the south edge: ``mbist_start`` (asynchronous, synchronized
+  inside), ``mbist_done`` and ``mbist_fail`` (registered on ``pix_clk``, with
+  the event link's output budget of 3.75 ns).
+* ``MBIST_STATUS`` at 0x3C (busy, done, fail, held and a flag for each SRAM)
+  and ``STATUS`` bit 6, ``MBIST_HOLD``. Unused bits still read 0, and ``ID``
+  is unchanged.
+* A test is March C- with a solid and a checkerboard background and a
+  bit-mask element in two phases, writing on port A and then on port B, and
+  takes 28,843 ``pix_clk`` cycles. The block takes no pixel from the start of
+  a test until the next pixel reset.
+* 32,237 logic cells (30,638), 5,842 flops (5,518), starting utilization
+  55.5% (54.1%) in the unchanged outline.
+* The testbench's SRAM models carry faults chosen by a plusarg, and the
+  sign-off uses them as the macros' models. Two pairs of release 1.0's tests
+  share a run each, to keep twelve runs.
+* New checks: ``make mbist-netlist`` (run by ``make signoff``) and
+  ``make test-power``. The four-state and test-mode runs include the memory
+  test, the floorplan check covers the new pins and the collars' flops, the
+  clock report shows each port's two clock pins on one net and every BIST_EN
+  pin timed, and the Liberty check also compares ``minimum_period``, pulse
+  widths and input transition limits.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - File
+     - Bytes
+     - Check (run 022)
+   * - ``reindeer_det.lef``
+     - 96,807
+     - pins equal to the routed DEF and the Liberty
+   * - ``reindeer_det_slow.lib``, ``reindeer_det_fast.lib``
+     - 590,364, 587,462
+     - 2,142 arc values a corner within 8.7 ps of static timing, 98 limit
+       values within 0.01 ps
+   * - ``reindeer_det.v``
+     - 5,199,844
+     - the final netlist
+   * - ``reindeer_det_func.sdc``, ``reindeer_det_scan_shift.sdc``
+     - 9,765, 7,253
+     - same slack in every path group as the project's constraints
+   * - ``reindeer_det.gds``
+     - 50,402,114
+     - the sign-off's DRC and LVS
+   * - ``reindeer_det_slow.spef``, ``reindeer_det_fast.spef``
+     - 42,686,369, 42,708,338
+     - extracted from the routed DEF
+
+::
+
+    e1905e0fe7b45b299e902e8c00f20cfe8d11847b0915b9b307bc6c7d98570407  reindeer_det.gds
+    0ca8f2cccb8dd834e09e0b4c665dcfa6eef9eee4c6895f4ffbe28fe39920a964  reindeer_det_slow.spef
+    f77a2ad9f86ac7549fe6e7aeffb8b226d9537e70494855b4665250e156f20ecd  reindeer_det_fast.spef
+
+Sign-off
+--------
+
+The whole sign-off of the final layout (run 022) ended in SIGNOFF PASS with
+nothing pending, and the project's own checks passed on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of both modes and all corners
+     - +1.076 ns
+   * - Hold slack, fast corner
+     - +0.055 ns
+   * - Power, workload
+     - 82.3 mW
+   * - Power during a memory test (own script, run 021)
+     - about 21 mW
+   * - Static IR drop, fed along every strap (sign-off)
+     - 0.08%
+   * - Static IR drop, feed plan of the integration notes
+     - 1.64 mV, and 0.91 mV during a memory test (run 021)
+   * - Coverage, lines and branches
+     - 99.8%, 99.7%
+   * - Mutants caught, all and control
+     - 30 of 30, 18 of 20
+
+Open items
+----------
+
+Nothing is on a pending list. The memory test leaves the port B read path of
+the 2P SRAMs, the bits that the function never reads and the functional paths
+into the SRAMs untested. The other known limits of release 1.0 stand, apart
+from the missing test path of the SRAMs, and are listed in the integration
+notes, section Known limits.
+
+Release 1.0
+===========
 
 Release 1.0 delivers ``reindeer_det``, one channel of the defect detector, as
 a flat IHP SG13G2 hard macro of 1959.36 x 1315.44 um with seven SRAMs, 30,638
@@ -11,7 +121,7 @@ tool settings or design.json. The function is frozen at the RTL of commit
 f3d817c.
 
 Views
-=====
+-----
 
 The text views are committed in views/. Each names its generator and the
 commit of its sources in its header. The GDS and the SPEF files are built by
@@ -67,7 +177,7 @@ those just built (its rebuilt check). How integration reads each view is in
 *Reindeer-DET integration notes*, section Hand-off views.
 
 Sign-off
-========
+--------
 
 The release sign-off (run 019) ran from a clean checkout of commit 9e8188c
 with ``make signoff SIGNOFF_ARGS=--release`` and took 664 s, the rebuild from
@@ -107,7 +217,7 @@ The kit's extra DRC rules, which a release of over 10,000 cells leaves out,
 passed in the whole sign-off of run 018.
 
 Tools
-=====
+-----
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +240,7 @@ Tools
      - IHP SG13G2 as installed under ``$PDK_ROOT``
 
 Open items
-==========
+----------
 
 Nothing is on a pending list. These limits are known and stand in the
 integration notes, section Known limits:

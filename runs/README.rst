@@ -189,3 +189,30 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 673,269
+   * - `020 <020-memory-test.rst>`_
+     - 919e687 to 7a3a89c
+     - memory test RTL, testbench, coverage and mutants
+     - -0.763 (estimate)
+     - -55.2 (estimate)
+     - not judged
+     - not run
+     - not run
+     - 33,250 cells
+   * - `021 <021-memory-test-layout.rst>`_
+     - 7a3a89c
+     - layout with collars, power and drop during a test
+     - +1.14 (router)
+     - 0.000
+     - +0.08 (router)
+     - none
+     - 0 router markers
+     - 58% cell utilization
+   * - `022 <022-signoff-release-1-1.rst>`_
+     - 9976823
+     - whole sign-off of the release 1.1 layout, SIGNOFF PASS
+     - +1.076
+     - 0.000
+     - +0.055 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 703,864
