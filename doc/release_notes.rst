@@ -8,8 +8,9 @@ Release 1.1
 Release 1.1 adds a memory built-in self-test of the seven SRAMs to the block
 of release 1.0, in the same frozen outline and with the same pixel function,
 modes, clocks and port budgets. It is an RTL change after release, made for
-the review of the memory test plan (findings M1 to M5). The layout and the
-views were built from the sources of commit 7a3a89c.
+the review of the memory test plan (findings M1 to M5). It is commit
+cb30026 of the repository, and its layout and views were built from the
+sources of commit 7a3a89c.
 
 Changes since 1.0
 -----------------
@@ -76,7 +77,11 @@ Sign-off
 --------
 
 The whole sign-off of the final layout (run 022) ended in SIGNOFF PASS with
-nothing pending, and the project's own checks passed on the same layout.
+nothing pending, and the project's own checks passed on the same layout. The
+release sign-off (run 023) ran from a clean checkout of commit cb30026 with
+``make signoff SIGNOFF_ARGS=--release`` and took 609 s, the rebuild from
+synthesis included: SIGNOFF PASS, 32 checks passed, all 17 faults caught,
+every recorded figure met again, and 0 of the project's own steps failed.
 
 .. list-table::
    :header-rows: 1

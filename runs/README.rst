@@ -216,3 +216,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 703,864
+   * - `023 <023-release-1-1-signoff.rst>`_
+     - cb30026
+     - release sign-off from a clean checkout, SIGNOFF PASS
+     - +1.076
+     - 0.000
+     - +0.055 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 703,864
