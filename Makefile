@@ -1,5 +1,10 @@
 TOP := reindeer_det
 CONFIG := signoff/$(TOP).toml
+# the 150 MHz grade, signed off on the same layout, which is closed at its period
+GRADE_CONFIG := signoff/$(TOP)_150.toml
+GRADE_DESIGN := designs/$(TOP)_150.json
+GRADE_PERIOD := 6.667
+GRADE_SDC := constraints/func_150.sdc
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PIXEL_PERIOD := 8.333
@@ -22,7 +27,7 @@ PLACED_NETLIST := $(PNR)/6_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all synth floorplan place early floorplan-check bench equiv check ci clean tool-versions FORCE
-.PHONY: place-report picture cts eco route gds views clock-report signoff
+.PHONY: place-report picture cts eco route gds views clock-report signoff check-150
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates
@@ -35,7 +40,8 @@ endef
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl constraints/func.sdc constraints/crossings.sdc
+FUNC_SDC := constraints/functional.sdc constraints/crossings.sdc $(GRADE_SDC)
+SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl $(FUNC_SDC)
 
 build/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
@@ -44,7 +50,7 @@ $(SYNTH_NETLIST): build/synth/inputs.sha256
 	$(run_synthesis)
 
 # layout stages, each from the database of the one before
-LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc constraints/crossings.sdc
+LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC)
 
 floorplan: $(PNR)/3_pdn.odb
 
@@ -153,7 +159,7 @@ $(GDS): $(ROUTED_DEF) flow/stream.py
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and the SDC of each mode
 VIEWS := $(PNR)/views
 FINAL_DB := $(PNR)/11_final.odb
-VIEW_MODES := func scan_shift
+VIEW_MODES := func func_150 scan_shift
 TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(VIEW_MODES:%=$(TOP)_%.sdc)
 LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
 
@@ -315,6 +321,16 @@ clock-report: $(ROUTED_DEF)
 # checks of the placed design
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+	signoff run $(GRADE_CONFIG) --early $(PLACED_DEF) --out build/signoff-early-150
+
+# the grade's design description is written from design.json and must follow it
+.PHONY: grade-design grade-design-check
+
+grade-design:
+	python3 scripts/grade_design.py --period $(GRADE_PERIOD) --sdc $(GRADE_SDC) $(GRADE_DESIGN)
+
+grade-design-check:
+	python3 scripts/grade_design.py --check --period $(GRADE_PERIOD) --sdc $(GRADE_SDC) $(GRADE_DESIGN)
 
 floorplan-check: $(PLACED_DEF)
 	$(run_floorplan_check)
@@ -393,6 +409,7 @@ test-mode:
 # the layout flow.
 MBIST_NETLIST = $(if $(filter command line,$(origin GATE_NETLIST)),$(GATE_NETLIST),$(ROUTED_NETLIST))
 MBIST_NETLIST_DIR ?= build/dft/mbist
+MBIST_PERIOD ?= $(GRADE_PERIOD)
 MBIST_NETLIST_FAULTS ?= lb:port_b,cf0:stuck0,cf1:alias,cf2:mask,rl0:row_coupling,rl1:column_coupling,cs:stuck1
 MBIST_MODELS := tb/models/sram_2p_fault.sv tb/models/sram_1p_fault.sv \
     $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,2P_core_behavioral_bm_bist_ideal.v 1P_core_behavioral_bm_bist.v)
@@ -426,7 +443,11 @@ mutant-proof:
 check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-check
 
-CI_STEPS := check cases-check synth floorplan place early floorplan-check equiv
+# the grade's bench runs at its period; coverage and mutants do not depend on it
+check-150:
+	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
+
+CI_STEPS := check grade-design-check check-150 cases-check synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open
@@ -435,6 +456,8 @@ SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbis
 signoff: $(GDS) views
 	@failed=0; \
 	nice signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
+	nice signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full-150 \
+	    || { failed=$$((failed + 1)); echo "signoff: sign-off of the 150 MHz grade failed"; }; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if ! $(MAKE) --no-print-directory $$step CHECK_DEF=$(ROUTED_DEF) GATE_NETLIST=$(ROUTED_NETLIST); then \
 	        failed=$$((failed + 1)); echo "signoff: $$step failed"; \
@@ -453,7 +476,8 @@ ci: tool-versions
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-early build/dft
+	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-check-150 build/signoff-early \
+	    build/signoff-early-150 build/dft
 
 # metal-only ECO: a change file mapped onto free spare gates, in a copy of the routed folder so that the
 # released layout stays as it is

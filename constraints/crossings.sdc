@@ -11,7 +11,7 @@ set capture [get_cells {
     u_config_sync.u_sync_zone_read_req.first_stage$* u_config_sync.u_sync_zone_reset_req.first_stage$*
     u_config_sync.next_set[* u_config_sync.zone_rd_zone[* u_config_sync.zone_rd_tap[*
 }]
-set_max_delay 8.333 -ignore_clock_latency -from $launch -to $capture
+set_max_delay $crossing_bound -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
 # pix_clk to hclk
@@ -35,5 +35,5 @@ set capture [get_cells {
     u_config_sync.u_sync_mbist_busy.first_stage$* u_config_sync.u_sync_mbist_done.first_stage$*
     u_config_sync.u_sync_mbist_held.first_stage$* u_config_sync.flags_h[*
 }]
-set_max_delay 8.333 -ignore_clock_latency -from $launch -to $capture
+set_max_delay $crossing_bound -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture

@@ -52,4 +52,6 @@ set_output_delay {*}$fabric_side -max 16.0 $fabric_outputs
 set_output_delay {*}$fabric_side -min 0.0 $fabric_outputs
 
 # clock domain crossings
+# bounded as in the 120 MHz functional mode
+set crossing_bound 8.333
 source [file join [file dirname [info script]] crossings.sdc]
