@@ -41,7 +41,7 @@ if {[llength $gates] == 0} {
 }
 set_dont_touch $gates
 
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+read_sdc -read_dir /opt/signoff $root/constraints/func_150.sdc
 
 synthesize -stages $out/stages
 

@@ -172,7 +172,7 @@ for run in clean faults; do \
     log=$(2)/$$run.log; \
     start=$$(date +%s.%N); \
     $(SIM) sim $(MBIST_SIM_OPTIONS) $(1) tb/reindeer_det_tb.sv --top $(BENCH_TOP) $$words \
-        +period_ns=$(PIXEL_PERIOD) > $$log 2>&1; \
+        +period_ns=$(MBIST_PERIOD) > $$log 2>&1; \
     status=$$?; \
     if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
         echo "mbist-netlist $$run: pass on $(1) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
