@@ -1,5 +1,6 @@
 # 120 MHz grade
-# the pixel period and the budgets that scale with it; the rest is common to both grades
+# the pixel period and the budgets that scale with it. The outcomes of a fabric reset during an open handshake
+# hold while the pix_clk period is at most the hclk period less the 8.333 ns crossing bound.
 set pixel_period 8.333
 set pixel_uncertainty 0.25
 set pixel_input_budget 5.417
