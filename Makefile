@@ -550,6 +550,7 @@ ir-feed:
 # at that power with the chip's feed plan
 TEST_POWER_DIR ?= build/test-power
 TEST_POWER_FROM_NS ?= 20000
+TEST_POWER_PERIOD ?= $(GRADE_PERIOD)
 
 .PHONY: test-power
 

@@ -15,7 +15,7 @@ read_db $results/11_final.odb
 read_spef $results/final.spef
 
 # the hand-off SDC names the slow library, so only the clocks are set here
-create_clock -name pix_clk -period 8.333 [get_ports pix_clk]
+create_clock -name pix_clk -period $::env(POWER_PERIOD) [get_ports pix_clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 

@@ -2,7 +2,6 @@
 
 module test_power_tb;
 
-  localparam real PixelPeriod = 8.333;
   localparam real HclkPeriod = 20.0;
   localparam int StartCycle = 200;
 
@@ -51,7 +50,14 @@ module test_power_tb;
     .mbist_fail  (mbist_fail)
   );
 
-  always #(PixelPeriod / 2) pix_clk = ~pix_clk;
+  // either grade's period, 8.333 ns unless given
+  real pixel_period = 8.333;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", pixel_period));
+    forever #(pixel_period / 2) pix_clk = ~pix_clk;
+  end
+
   always #(HclkPeriod / 2) hclk = ~hclk;
 
   // the activity window is set by the simulator's options, inside the test
