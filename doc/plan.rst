@@ -691,6 +691,53 @@ The two clocks are asynchronous. The setup uncertainty is 3% of the period.
 Every path is timed at the slow corner (1.08 V, 125 C) with a 5% derate, and
 hold also at the fast corner.
 
+Speed grades
+------------
+
+The same layout is signed off as two speed grades. The 120 MHz grade is the
+block as specified above. The 150 MHz grade serves a sensor line rate of
+281 kHz, still 512 pixels in every 533-cycle line. Only the pixel period and
+the budgets that are shares of it differ. The function, the ports, the
+registers, the modes, ``hclk``, the scan chains and the memory test are the
+same in both. A layout closed at 150 MHz meets 120 MHz with room in every
+budget, because each port budget is a share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 120 MHz
+     - 150 MHz
+   * - ``pix_clk`` period
+     - 8.333 ns
+     - 6.667 ns
+   * - ``pix_clk`` setup and hold uncertainty
+     - 0.25 ns, 0.05 ns
+     - 0.2 ns, 0.05 ns
+   * - pixel inputs, input delay (65%)
+     - 5.417 ns
+     - 4.333 ns
+   * - event link in and out, memory test outputs (45%)
+     - 3.75 ns
+     - 3.0 ns
+   * - AHB-Lite in and out (40% of ``hclk``)
+     - 8 ns
+     - 8 ns
+   * - one-period bounds (crossings, ``mbist_start``, BIST enables)
+     - 8.333 ns
+     - 6.667 ns
+   * - line rate at 533 cycles a line
+     - 225 kHz
+     - 281 kHz
+   * - functional constraints
+     - ``func.sdc``
+     - ``func_150.sdc``
+
+``hclk`` stays at 20 ns with 0.6 ns of setup uncertainty, and the scan shift
+mode at 40 ns for both clocks, in both grades. Both functional files set the
+period and the budgets and share the rest of the constraints.
+
 Crossings
 ---------
 
@@ -740,10 +787,11 @@ are taken while the synchronized done level is high (see `Status crossing`_).
 The hold set, the held zone selection and the pixel side's snapshot and zone
 data registers have no asynchronous reset, so a reset of one side can never
 change them while the other side may be taking them. Every crossing path gets
-``set_max_delay -ignore_clock_latency 8.333`` and ``set_false_path -hold``. The
-data are stable for at least two cycles of the receiving clock before they are
-taken, so only the skew between the bits of one bus matters, and one
-``pix_clk`` period bounds it.
+``set_max_delay -ignore_clock_latency`` of one ``pix_clk`` period (8.333 ns,
+or 6.667 ns in the 150 MHz grade) and ``set_false_path -hold``. The data are
+stable for at least two cycles of the receiving clock before they are taken,
+so only the skew between the bits of one bus matters, and one ``pix_clk``
+period bounds it.
 
 Clock ratio
 -----------
@@ -752,10 +800,10 @@ The handshakes do not depend on the ratio of the two clocks. Every request and
 acknowledge is a level that stays until the other side has answered it, and
 the data of a handshake are held from its start until it closes, so neither
 side has to catch a pulse of the other. Data are taken at least two periods of
-the receiving clock after they are launched, which covers the 8.333 ns
-crossing delay at any allowed period. The ``pix_clk`` period may therefore be
-any value from 8.333 ns and the ``hclk`` period any value from 20 ns, in either
-order. A slower clock only makes the handshakes longer. Every handshake passes
+the receiving clock after they are launched, which covers the crossing delay
+at any allowed period. The ``pix_clk`` period may therefore be any value from
+the grade's period (8.333 ns, or 6.667 ns in the 150 MHz grade) and the
+``hclk`` period any value from 20 ns, in either order. A slower clock only makes the handshakes longer. Every handshake passes
 four levels through synchronizers, and each pass takes two to three periods of
 the receiving clock.
 
@@ -771,9 +819,10 @@ Two reset rules depend on the periods:
   the pixel domain in reset to abandon its requests.
 * The outcomes of a fabric reset during an open handshake, as the interface
   lists them under Collisions, need two ``pix_clk`` periods and two crossing
-  delays (8.333 ns each at most) to fit into two ``hclk`` periods. The
-  ``pix_clk`` period must then be at most the ``hclk`` period less 8.333 ns
-  (11.67 ns at an ``hclk`` of 20 ns). The pixel side can act on a withdrawn
+  delays (one crossing bound each at most) to fit into two ``hclk`` periods.
+  The ``pix_clk`` period must then be at most the ``hclk`` period less the
+  crossing bound, which is 8.333 ns in the 120 MHz grade (11.67 ns at an
+  ``hclk`` of 20 ns) and 6.667 ns in the 150 MHz grade (13.33 ns). The pixel side can act on a withdrawn
   request until two ``pix_clk`` edges after the last edge that saw it high.
   Its acknowledge must reach the fabric side before the second ``hclk`` edge
   after the assertion, because that edge decides whether the next handshake
@@ -827,10 +876,10 @@ no later than 24 ``pix_clk`` cycles after the release, so a frame whose
 ``pix_sof`` comes later is accepted. An earlier frame is lost whole (finding
 R7). The bound adds up the worst case of each step, counting one extra edge
 wherever a synchronizer's first stage can go metastable: four ``pix_clk`` edges
-until ``pix_alive`` rises, one crossing path of 8.333 ns, four ``hclk`` edges
-through the synchronizer and to the request, another crossing path, and four
-``pix_clk`` edges through the synchronizer and to the load. This is 163 ns, or
-19.6 cycles.
+until ``pix_alive`` rises, one crossing path of one period, four ``hclk``
+edges through the synchronizer and to the request, another crossing path, and
+four ``pix_clk`` edges through the synchronizer and to the load. This is
+163 ns, or 19.6 cycles, at 120 MHz, and 147 ns, or 22.0 cycles, at 150 MHz.
 
 Fabric reset alone
 ------------------
@@ -903,7 +952,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 8.333 ns
+     - 8.333 ns (6.667 ns)
      - 20 ns
      - normal operation and the memory test
    * - ``scan_shift``
@@ -1403,7 +1452,8 @@ In the kit's Liberty, ``A_DOUT`` and ``B_DOUT`` have timing arcs only from
 ``A_CLK`` and ``B_CLK``, and ``BIST_EN`` has no setup or hold check. The
 wrapper therefore puts ``A_BIST_CLK`` and ``B_BIST_CLK`` on its clock, the net
 of ``A_CLK`` and ``B_CLK``, so that the ``A_CLK`` arc times a BIST read. The
-paths to every ``BIST_EN`` pin get a one-period ``set_max_delay`` (8.333 ns),
+paths to every ``BIST_EN`` pin get a one-period ``set_max_delay`` (8.333 ns,
+or 6.667 ns in the 150 MHz grade),
 because without it they would have no endpoint and no check for unconstrained
 endpoints would find them (finding M3 of the design review).
 Every new flop is a scan flop on the chains of its clock.
