@@ -521,8 +521,10 @@ not at the ZONE_READ write. It returns the set as stored in CF, which is the
 zone's last write-back. A zone that is being used, or that is fresh and has not
 been swapped in since, therefore reads its last stored coefficients. The read
 uses a cycle in which the predictor does not access CF, so it also completes
-while no pixels arrive. ``ZONE_DATA`` holds the result when ``ZONE_READ_BUSY``
-reads 0.
+while no pixels arrive. The word read is registered at the CF outputs and the
+tap is selected in the next ``pix_clk`` cycle, so the coefficient is ready two
+``pix_clk`` cycles after the CF read. ``ZONE_DATA`` holds the result when
+``ZONE_READ_BUSY`` reads 0.
 
 ``ZONE_CTRL.RESET`` arms a zone reset in the pixel domain, which marks all 32
 zones fresh when the first pixel of the next frame is accepted, as the

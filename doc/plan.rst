@@ -332,7 +332,9 @@ E0 at that ``advance`` edge.
    * - 0
      - swap-in: the active bank becomes the retiring bank, and the prefetched
        set (or ``ZONE_INIT`` if the zone is fresh) becomes active. The fresh
-       flag is cleared.
+       flag is cleared. The swap and the fresh flag of the zone that swaps in
+       are registered one edge earlier, as the pixel enters W, and the copy
+       of the flag also follows a zone reset in a stalled cycle.
    * - 1 to 4
      - the last four updates of the old zone land in the retiring bank
    * - 6
@@ -345,9 +347,10 @@ A zone's set is therefore in CF from the ``advance`` edge at which the pixel at
 offset 6 of the following zone enters E0.
 
 A zone read-back from the register interface reads CF in any ``pix_clk`` cycle
-in which the predictor does not access it, stalls included. The tap is selected
-from the macro outputs and captured at the next clock edge. A tap of ``TAPS``
-or more returns 0. The read returns the set as stored in CF, which is the
+in which the predictor does not access it, stalls included. The set is captured
+from the macro outputs at the next clock edge, and the tap is selected from the
+captured set and registered at the edge after that, which also acknowledges the
+read. A tap of ``TAPS`` or more returns 0. The read returns the set as stored in CF, which is the
 zone's last write-back, and never the active or retiring bank.
 
 Residual lines
@@ -586,7 +589,9 @@ it from the stage in the After column.
    * - W
      - ``line_buffer``
      - pixel and its taps, zeroed outside the frame, after L1 (the LB read
-       of column x+2 in flight) and L2 (the read word captured)
+       of column x+2 in flight) and L2 (the read word captured). The live bit
+       and column of the L2 pixel give the pixel's swap and the fresh flag of
+       its zone, registered as it enters W
      - P1
      - 3
    * - E0
@@ -612,7 +617,10 @@ it from the stage in the After column.
      - 1
    * - E4
      - ``predictor``
-     - update add and saturation, written into the bank
+     - update add and saturation, written into the bank that the registered
+       ``hit_active`` and ``hit_retiring`` choose. They are formed at the edge
+       that moves E3 to E4 and W to E0, from the tags of those two pixels and
+       the retiring zone after that edge
      - E3
      - 1
    * - R

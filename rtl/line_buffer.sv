@@ -14,6 +14,9 @@ module line_buffer #(
   input  logic [7:0]         p1_frame,
   input  logic               p1_sof,
 
+  output logic               l2_live,
+  output logic [8:0]         l2_col,
+
   output logic               w_live,
   output logic [11:0]        w_pixel,
   output logic [TAPS*12-1:0] w_taps,
@@ -96,9 +99,7 @@ module line_buffer #(
   );
 
   // LB word: [11:0] line y-1, [23:12] line y-2
-  logic        l2_live;
   logic [11:0] l2_pixel;
-  logic [8:0]  l2_col;
   logic [11:0] l2_line;
   logic [7:0]  l2_frame;
   logic        l2_sof;

@@ -7,6 +7,12 @@ module predictor #(
   input  logic               test_mode,
   input  logic               advance,
 
+  input  logic               l2_live,
+  // only the zone of the L2 pixel is used
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [8:0]         l2_col,
+  // verilator lint_on UNUSEDSIGNAL
+
   input  logic               w_live,
   input  logic [11:0]        w_pixel,
   input  logic [TAPS*12-1:0] w_taps,
@@ -76,6 +82,8 @@ module predictor #(
   logic e4_clk;
   logic readback_clk;
   logic readback_capture;
+  logic select_clk;
+  logic readback_select;
 
   clock_gate u_e0_gate (
     .clk     (clk),
@@ -126,6 +134,13 @@ module predictor #(
     .gclk    (readback_clk)
   );
 
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (readback_select),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
   // E0 window
   logic                  e0_live;
   logic [11:0]           e0_pixel;
@@ -152,28 +167,44 @@ module predictor #(
   end
 
   // zone swap
+  logic [4:0] l2_zone;
   logic [4:0] w_zone;
   logic [4:0] e0_zone;
   logic       swap;
 
+  assign l2_zone = l2_col[8:4];
   assign w_zone = w_col[8:4];
   assign e0_zone = e0_col[8:4];
-  assign swap = w_live & (~e0_live | (w_zone != e0_zone));
+
+  // swap of the W pixel, formed while it is in L2
+  always_ff @(posedge e0_clk or negedge rst_n) begin
+    if (!rst_n)
+      swap <= 1'b0;
+    else
+      swap <= l2_live & (~w_live | (l2_zone != w_zone));
+  end
 
   logic [31:0] fresh;
+  logic        w_fresh;
 
+  // w_fresh is the fresh flag of the W pixel's zone in every cycle. It runs on the free clock with the flags,
+  // because a zone reset can come in a stalled cycle, and it clears at a swap edge if the next W pixel stays in
+  // the zone that swaps in.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       fresh <= '1;
-    else if (zone_reset)
+      w_fresh <= 1'b1;
+    end else if (zone_reset) begin
       fresh <= '1;
-    else if (advance && swap)
-      fresh[w_zone] <= 1'b0;
+      w_fresh <= 1'b1;
+    end else if (advance) begin
+      if (swap)
+        fresh[w_zone] <= 1'b0;
+      w_fresh <= fresh[l2_zone] & ~(swap & (l2_zone == w_zone));
+    end
   end
 
   // E4 registers, declared here for the updaters
-  logic                  e4_live;
-  logic [4:0]            e4_zone;
   logic                  e4_negative;
   logic                  e4_nonzero;
   logic [3:0]            e4_step;
@@ -189,10 +220,28 @@ module predictor #(
   logic                  hit_active;
   logic                  hit_retiring;
   logic                  write_back_due;
+  logic [4:0]            r_zone;
+  logic [4:0]            next_retiring_zone;
+  logic                  next_retiring_pending;
+  logic                  next_hit_active;
 
-  assign hit_active = e4_live & e0_live & (e4_zone == e0_zone);
-  assign hit_retiring = e4_live & retiring_pending & ~hit_active & (e4_zone == retiring_zone);
   assign write_back_due = w_live & (w_col[3:0] == WRITE_BACK_SLOT) & retiring_pending;
+  assign next_retiring_zone = swap ? e0_zone : retiring_zone;
+  assign next_retiring_pending = swap ? e0_live : retiring_pending & ~write_back_due;
+
+  // bank choice of the next E4 update, from the pixels that enter E4 and E0
+  assign r_zone = r_col[8:4];
+  assign next_hit_active = r_live & w_live & (r_zone == w_zone);
+
+  always_ff @(posedge e4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_active <= 1'b0;
+      hit_retiring <= 1'b0;
+    end else begin
+      hit_active <= next_hit_active;
+      hit_retiring <= r_live & next_retiring_pending & ~next_hit_active & (r_zone == next_retiring_zone);
+    end
+  end
 
   // E4 updaters
   for (genvar t = 0; t < TAPS; t++) begin : updater
@@ -223,7 +272,7 @@ module predictor #(
       // ZONE_INIT is taken from the frame set without a copy of its own. The frame set changes when a frame's first
       // pixel enters P1, and the old frame's pixels still ahead of E0 are then columns 509 to 511, which start no
       // zone.
-      active <= fresh[w_zone] ? zone_init : prefetch_set;
+      active <= w_fresh ? zone_init : prefetch_set;
       retiring <= hit_active ? updated : active;
     end else begin
       if (hit_active)
@@ -237,11 +286,9 @@ module predictor #(
     if (!rst_n) begin
       retiring_zone <= 5'd0;
       retiring_pending <= 1'b0;
-    end else if (swap) begin
-      retiring_zone <= e0_zone;
-      retiring_pending <= e0_live;
-    end else if (write_back_due) begin
-      retiring_pending <= 1'b0;
+    end else begin
+      retiring_zone <= next_retiring_zone;
+      retiring_pending <= next_retiring_pending;
     end
   end
 
@@ -260,12 +307,15 @@ module predictor #(
   logic                prefetch_capture;
   logic [SET_BITS-1:0] retiring_bits;
   logic [SET_BITS-1:0] prefetch_bits;
+  // bits above the set are not read back
+  // verilator lint_off UNUSEDSIGNAL
   logic [CF_WIDTH-1:0] raw_word;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign cf_write = advance & write_back_due;
   assign prefetch_read = advance & w_live & (w_col[3:0] == PREFETCH_SLOT);
   assign predictor_access = cf_write | prefetch_read;
-  assign readback_read = zone_rd_req & ~zone_rd_ack & ~readback_capture & ~predictor_access;
+  assign readback_read = zone_rd_req & ~zone_rd_ack & ~readback_capture & ~readback_select & ~predictor_access;
   assign cf_enable = predictor_access | readback_read;
 
   always_comb begin
@@ -462,11 +512,13 @@ module predictor #(
     if (!rst_n) begin
       prefetch_capture <= 1'b0;
       readback_capture <= 1'b0;
+      readback_select <= 1'b0;
       zone_rd_ack <= 1'b0;
     end else begin
       prefetch_capture <= prefetch_read;
       readback_capture <= readback_read;
-      if (readback_capture)
+      readback_select <= readback_capture;
+      if (readback_select)
         zone_rd_ack <= 1'b1;
       else if (!zone_rd_req)
         zone_rd_ack <= 1'b0;
@@ -474,16 +526,23 @@ module predictor #(
   end
 
   // zone read-back
-  logic [17:0] readback_word;
+  // The set is captured at the macro outputs and the tap selected a cycle later, because the select does not
+  // fit behind the macro's read time at 150 MHz.
+  logic [SET_BITS-1:0] readback_bits;
+  logic [17:0]         readback_word;
+
+  always_ff @(posedge readback_clk) begin
+    readback_bits <= raw_word[SET_BITS-1:0];
+  end
 
   always_comb begin
     readback_word = 18'd0;
     for (int t = 0; t < TAPS; t++)
       if (zone_rd_tap == 4'(t))
-        readback_word = raw_word[18 * t +: 18];
+        readback_word = readback_bits[18 * t +: 18];
   end
 
-  always_ff @(posedge readback_clk) begin
+  always_ff @(posedge select_clk) begin
     zone_rd_data <= readback_word;
   end
 
@@ -610,18 +669,13 @@ module predictor #(
 
   // E4 sign, step and window copies for the updaters
   always_ff @(posedge e4_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      e4_live <= 1'b0;
+    if (!rst_n)
       e4_step <= 4'd0;
-    end else begin
-      e4_live <= r_live;
-      if (r_live && r_sof)
-        e4_step <= step;
-    end
+    else if (r_live && r_sof)
+      e4_step <= step;
   end
 
   always_ff @(posedge e4_clk) begin
-    e4_zone <= r_col[8:4];
     e4_negative <= r_res[9];
     e4_nonzero <= |r_res;
     e4_taps <= e3_taps;

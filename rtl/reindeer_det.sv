@@ -245,6 +245,8 @@ module reindeer_det #(
   );
 
   // line buffer
+  logic               l2_live;
+  logic [8:0]         l2_col;
   logic               w_live;
   logic [11:0]        w_pixel;
   logic [TAPS*12-1:0] w_taps;
@@ -267,6 +269,8 @@ module reindeer_det #(
     .p1_line           (p1_line),
     .p1_frame          (p1_frame),
     .p1_sof            (p1_sof),
+    .l2_live           (l2_live),
+    .l2_col            (l2_col),
     .w_live            (w_live),
     .w_pixel           (w_pixel),
     .w_taps            (w_taps),
@@ -299,6 +303,8 @@ module reindeer_det #(
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .advance            (advance),
+    .l2_live            (l2_live),
+    .l2_col             (l2_col),
     .w_live             (w_live),
     .w_pixel            (w_pixel),
     .w_taps             (w_taps),
