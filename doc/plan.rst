@@ -636,22 +636,26 @@ it from the stage in the After column.
      - 3
    * - S
      - ``matched_filter``
-     - class sums, then products and the six-term sum (``MF_STAGES`` = 2)
+     - class sums, then the products with the sums of three of them for
+       each signature, then the score (``MF_STAGES`` = 3)
      - M
-     - 2
+     - 3
    * - Q
      - ``noise_estimator``
-     - squares with the CS read, captured sum and write-back of the new sum,
-       window energy, then six root stages of two steps each
-       (``NE_STAGES`` = 9)
+     - squares with the CS read, change of the sum with the captured word
+       and write-back of the new sum, the five column sums of the window,
+       window energy, then five root stages of four, two, two, two and two
+       steps (``NE_STAGES`` = 9)
      - M
      - 9
    * - D
      - ``detector``
-     - scores delayed by seven stages (``NE_STAGES`` - ``MF_STAGES``) to meet
-       the noise level, then one compare stage holding both event words
+     - scores delayed by six stages (``NE_STAGES`` - ``MF_STAGES``) to meet
+       the noise level, the last of them also holding the score magnitudes,
+       then one compare stage holding THRESH times the noise level, the
+       compare and both event words
      - S, Q
-     - 8 after S, 1 after Q
+     - 7 after S, 1 after Q
    * - total
      -
      - window in D, its events pushed

@@ -1,5 +1,5 @@
 module detector #(
-  parameter int MF_STAGES = 2,
+  parameter int MF_STAGES = 3,
   parameter int NE_STAGES = 9
 ) (
   input  logic        clk,
@@ -45,6 +45,10 @@ module detector #(
   assign stage_score0[0] = s_score0;
   assign stage_score1[0] = s_score1;
 
+  // magnitudes, formed into the last stage only
+  logic [20:0] aligned_magnitude0;
+  logic [20:0] aligned_magnitude1;
+
   for (genvar d = 1; d <= SCORE_DELAY; d++) begin : delay
     logic        gclk;
     logic        live;
@@ -68,6 +72,19 @@ module detector #(
     assign stage_live[d] = live;
     assign stage_score0[d] = score0;
     assign stage_score1[d] = score1;
+
+    if (d == SCORE_DELAY) begin : last
+      logic [20:0] magnitude0;
+      logic [20:0] magnitude1;
+
+      always_ff @(posedge gclk) begin
+        magnitude0 <= 21'(stage_score0[d-1][21] ? -stage_score0[d-1] : stage_score0[d-1]);
+        magnitude1 <= 21'(stage_score1[d-1][21] ? -stage_score1[d-1] : stage_score1[d-1]);
+      end
+
+      assign aligned_magnitude0 = magnitude0;
+      assign aligned_magnitude1 = magnitude1;
+    end
   end
 
   logic        aligned_live;
@@ -102,13 +119,9 @@ module detector #(
 
   // event rule
   // the tags give the newest pixel of the window, whose centre lies two columns and two lines back
-  logic [20:0] magnitude0;
-  logic [20:0] magnitude1;
   logic [19:0] limit;
   logic        scored;
 
-  assign magnitude0 = 21'(aligned_score0[21] ? -aligned_score0 : aligned_score0);
-  assign magnitude1 = 21'(aligned_score1[21] ? -aligned_score1 : aligned_score1);
   assign limit = used_thresh * q_noise;
   assign scored = q_live && used_det_en && (q_col >= 9'd4) && (q_line >= 12'd4);
 
@@ -129,8 +142,8 @@ module detector #(
       active_det_en <= 1'b0;
       active_thresh <= 8'd0;
     end else begin
-      c1_push0 <= scored && ({magnitude0, 4'd0} >= 25'(limit));
-      c1_push1 <= scored && ({magnitude1, 4'd0} >= 25'(limit));
+      c1_push0 <= scored && ({aligned_magnitude0, 4'd0} >= 25'(limit));
+      c1_push1 <= scored && ({aligned_magnitude1, 4'd0} >= 25'(limit));
       active_det_en <= used_det_en;
       active_thresh <= used_thresh;
     end

@@ -109,7 +109,9 @@ module event_queue (
 
   // counters
   // transfers and drops are counted one cycle late to keep evt_ready and the pushes off the 32-bit adders
+  // the upper half of the event count steps on a registered carry, so that recent_transfer starts a 16-bit chain only
   logic       recent_transfer;
+  logic       event_carry;
   logic [1:0] recent_drops;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,11 +119,16 @@ module event_queue (
       event_count <= 32'd0;
       drop_count <= 32'd0;
       recent_transfer <= 1'b0;
+      event_carry <= 1'b0;
       recent_drops <= 2'd0;
     end else begin
       recent_transfer <= transfer;
-      if (recent_transfer)
-        event_count <= event_count + 32'd1;
+      if (recent_transfer) begin
+        event_count[15:0] <= event_count[15:0] + 16'd1;
+        if (event_carry)
+          event_count[31:16] <= event_count[31:16] + 16'd1;
+        event_carry <= event_count[15:0] == 16'hfffe;
+      end
       recent_drops <= dropped;
       drop_count <= drop_count + 32'(recent_drops);
     end

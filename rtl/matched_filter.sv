@@ -33,9 +33,11 @@ module matched_filter (
 
   logic gclk_f1;
   logic gclk_f2;
+  logic gclk_f3;
 
   clock_gate u_gate_f1 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_f1));
   clock_gate u_gate_f2 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_f2));
+  clock_gate u_gate_f3 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_f3));
 
   // centred window, residual[2+j][2+i] = e(cx+i, cy+j)
   logic signed [12:0] residual [5][5];
@@ -81,11 +83,11 @@ module matched_filter (
     end
   end
 
-  // f2, scores
+  // f2, partial scores
   logic               f2_live;
   pixel_tag_t         f2_tag;
-  logic signed [21:0] f2_score0;
-  logic signed [21:0] f2_score1;
+  logic signed [21:0] f2_part0 [2];
+  logic signed [21:0] f2_part1 [2];
   logic signed [20:0] product0 [6];
   logic signed [20:0] product1 [6];
 
@@ -105,16 +107,37 @@ module matched_filter (
 
   always_ff @(posedge gclk_f2) begin
     f2_tag <= f1_tag;
-    f2_score0 <= ((product0[0] + product0[1]) + (product0[2] + product0[3])) + (product0[4] + product0[5]);
-    f2_score1 <= ((product1[0] + product1[1]) + (product1[2] + product1[3])) + (product1[4] + product1[5]);
+    f2_part0[0] <= (product0[0] + product0[1]) + product0[2];
+    f2_part1[0] <= (product1[0] + product1[1]) + product1[2];
+    f2_part0[1] <= (product0[3] + product0[4]) + product0[5];
+    f2_part1[1] <= (product1[3] + product1[4]) + product1[5];
   end
 
-  assign s_live = f2_live;
-  assign s_score0 = f2_score0;
-  assign s_score1 = f2_score1;
-  assign s_col = f2_tag.col;
-  assign s_line = f2_tag.line;
-  assign s_frame = f2_tag.frame;
-  assign s_sof = f2_tag.sof;
+  // f3, scores
+  logic               f3_live;
+  pixel_tag_t         f3_tag;
+  logic signed [21:0] f3_score0;
+  logic signed [21:0] f3_score1;
+
+  always_ff @(posedge gclk_f3 or negedge rst_n) begin
+    if (!rst_n)
+      f3_live <= 1'b0;
+    else
+      f3_live <= f2_live;
+  end
+
+  always_ff @(posedge gclk_f3) begin
+    f3_tag <= f2_tag;
+    f3_score0 <= f2_part0[0] + f2_part0[1];
+    f3_score1 <= f2_part1[0] + f2_part1[1];
+  end
+
+  assign s_live = f3_live;
+  assign s_score0 = f3_score0;
+  assign s_score1 = f3_score1;
+  assign s_col = f3_tag.col;
+  assign s_line = f3_tag.line;
+  assign s_frame = f3_tag.frame;
+  assign s_sof = f3_tag.sof;
 
 endmodule

@@ -26,6 +26,8 @@ module noise_estimator (
   output logic        mbist_error_cs
 );
 
+  // the first root stage takes the four narrow steps, so that the window energy gets a stage of its own
+  localparam int ROOT_FIRST_ITERATIONS = 4;
   localparam int ROOT_ITERATIONS_PER_STAGE = 2;
 
   typedef struct packed {
@@ -38,25 +40,19 @@ module noise_estimator (
   logic gclk_n1;
   logic gclk_n2;
   logic gclk_n3;
+  logic gclk_n4;
 
   clock_gate u_gate_n1 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n1));
   clock_gate u_gate_n2 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n2));
   clock_gate u_gate_n3 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n3));
+  clock_gate u_gate_n4 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n4));
 
-  // change of the column sum
+  // n1, squares, with the column sum read in flight
   // lines 0 to 4 subtract nothing, because the line five above lies outside the frame
-  logic signed [19:0] new_square;
-  logic signed [19:0] old_square;
-  logic signed [19:0] square_change;
-
-  assign new_square = $signed(n_new) * $signed(n_new);
-  assign old_square = (n_line <= 12'd4) ? 20'sd0 : $signed(n_old) * $signed(n_old);
-  assign square_change = new_square - old_square;
-
-  // n1, column sum read
   logic               n1_live;
   pixel_tag_t         n1_tag;
-  logic signed [19:0] n1_change;
+  logic signed [19:0] n1_new_square;
+  logic signed [19:0] n1_old_square;
 
   always_ff @(posedge gclk_n1 or negedge rst_n) begin
     if (!rst_n)
@@ -67,12 +63,14 @@ module noise_estimator (
 
   always_ff @(posedge gclk_n1) begin
     n1_tag <= '{sof: n_sof, frame: n_frame, line: n_line, col: n_col};
-    n1_change <= square_change;
+    n1_new_square <= $signed(n_new) * $signed(n_new);
+    n1_old_square <= (n_line <= 12'd4) ? 20'sd0 : $signed(n_old) * $signed(n_old);
   end
 
   // n2, column sum captured
   logic               n2_live;
   pixel_tag_t         n2_tag;
+  logic               n2_first_line;
   logic signed [19:0] n2_change;
 
   always_ff @(posedge gclk_n2 or negedge rst_n) begin
@@ -84,7 +82,8 @@ module noise_estimator (
 
   always_ff @(posedge gclk_n2) begin
     n2_tag <= n1_tag;
-    n2_change <= n1_change;
+    n2_first_line <= n1_tag.line == 12'd0;
+    n2_change <= n1_new_square - n1_old_square;
   end
 
   // column sum update
@@ -96,7 +95,7 @@ module noise_estimator (
   logic [20:0] stored_sum;
   logic [20:0] column_sum;
 
-  assign stored_sum = (n2_tag.line == 12'd0) ? 21'd0 : cs_rd_data[20:0];
+  assign stored_sum = n2_first_line ? 21'd0 : cs_rd_data[20:0];
   assign column_sum = stored_sum + 21'(n2_change);
 
   logic        bist_sel;
@@ -160,11 +159,10 @@ module noise_estimator (
     .bist_b_wen     (bist_b_wen)
   );
 
-  // n3, window energy
+  // n3, column sums of the window
   logic             n3_live;
   pixel_tag_t       n3_tag;
-  logic [3:0][20:0] earlier_sums;
-  logic [22:0]      energy;
+  logic [4:0][20:0] window_sums;
 
   always_ff @(posedge gclk_n3 or negedge rst_n) begin
     if (!rst_n)
@@ -175,9 +173,25 @@ module noise_estimator (
 
   always_ff @(posedge gclk_n3) begin
     n3_tag <= n2_tag;
-    earlier_sums <= {earlier_sums[2:0], column_sum};
-    energy <= ((23'(earlier_sums[0]) + 23'(earlier_sums[1])) + (23'(earlier_sums[2]) + 23'(earlier_sums[3])))
-              + 23'(column_sum);
+    window_sums <= {window_sums[3:0], column_sum};
+  end
+
+  // n4, window energy
+  logic        n4_live;
+  pixel_tag_t  n4_tag;
+  logic [22:0] energy;
+
+  always_ff @(posedge gclk_n4 or negedge rst_n) begin
+    if (!rst_n)
+      n4_live <= 1'b0;
+    else
+      n4_live <= n3_live;
+  end
+
+  always_ff @(posedge gclk_n4) begin
+    n4_tag <= n3_tag;
+    energy <= ((23'(window_sums[0]) + 23'(window_sums[1])) + (23'(window_sums[2]) + 23'(window_sums[3])))
+              + 23'(window_sums[4]);
   end
 
   // noise level
@@ -185,15 +199,16 @@ module noise_estimator (
 
   sqrt_nonrestoring #(
     .TAG_WIDTH            ($bits(pixel_tag_t)),
+    .FIRST_ITERATIONS     (ROOT_FIRST_ITERATIONS),
     .ITERATIONS_PER_STAGE (ROOT_ITERATIONS_PER_STAGE)
   ) u_sqrt (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .advance  (advance),
-    .in_live  (n3_live),
+    .in_live  (n4_live),
     .radicand (energy),
-    .in_tag   (n3_tag),
+    .in_tag   (n4_tag),
     .out_live (q_live),
     .root     (q_noise),
     .out_tag  (root_tag)

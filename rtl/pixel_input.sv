@@ -61,7 +61,9 @@ module pixel_input (
   end
 
   // P1 tagged pixel
+  // the upper half of the frame count steps on a registered carry, so that port_sof starts a 16-bit chain only
   logic p1_clk;
+  logic frame_carry;
 
   clock_gate u_p1_gate (
     .clk     (clk),
@@ -78,6 +80,7 @@ module pixel_input (
       p1_line <= 12'd0;
       p1_frame <= 8'd0;
       frame_count <= 32'd0;
+      frame_carry <= 1'b0;
     end else begin
       p1_live <= 1'b1;
       p1_sof <= port_sof;
@@ -85,7 +88,10 @@ module pixel_input (
         p1_col <= 9'd0;
         p1_line <= 12'd0;
         p1_frame <= frame_count[7:0];
-        frame_count <= frame_count + 32'd1;
+        frame_count[15:0] <= frame_count[15:0] + 16'd1;
+        if (frame_carry)
+          frame_count[31:16] <= frame_count[31:16] + 16'd1;
+        frame_carry <= frame_count[15:0] == 16'hfffe;
       end else if (port_sol) begin
         p1_col <= 9'd0;
         p1_line <= p1_line + 12'd1;

@@ -1,5 +1,6 @@
 module sqrt_nonrestoring #(
   parameter int TAG_WIDTH = 30,
+  parameter int FIRST_ITERATIONS = 2,
   parameter int ITERATIONS_PER_STAGE = 2
 ) (
   input  logic                 clk,
@@ -22,7 +23,7 @@ module sqrt_nonrestoring #(
 
   for (genvar k = 1; k <= 12; k++) begin : step
     localparam int REST = 24 - 2 * k;
-    localparam bit REGISTERED = (k % ITERATIONS_PER_STAGE) == 0;
+    localparam bit REGISTERED = k >= FIRST_ITERATIONS && (k - FIRST_ITERATIONS) % ITERATIONS_PER_STAGE == 0;
 
     logic [1:0]           pair;
     // the last step only needs the sign
