@@ -87,30 +87,96 @@ proc tree_taps {clock} {
 }
 
 # SRAM clock pins on early taps
-# each SRAM gets its own buffer beside its clock pins, fed from a buffer of the free tree, so that
-# its pins lead the register mean by about 0.6 ns at the slow corner. That leaves the 6.6 ns read
-# room at its capture flop. The delay from a tap to the SRAM is only guessed from the distance,
-# so the twelve taps that the guess ranks best are each tried and the measured best is kept.
-set lead 0.6
+# Each SRAM gets its own buffer beside its clock pins, fed across the core by a feed buffer that sits
+# at a buffer of the free tree, so that its pins lead the register mean at the slow corner. The feed
+# buffer keeps the long wire off the tree, which would otherwise slow every register below the tap.
+# A 2P read takes 6.95 ns with the derate, longer than the period, so a 2P macro (one with a B_CLK
+# pin) leads by 1.0 to 1.05 ns and the step fails below 0.90. A 1P macro keeps about 0.6 ns, because
+# an earlier CF clock would take the small margin of CF2 A_MEN. The delay from a tap is only guessed
+# from the distance, so the twelve taps that the guess ranks best are each tried, the latest one that
+# is not late is kept, and delay cells ahead of the SRAM buffer take up the rest.
+set lead_2p 1.0
+set least_lead_2p 0.90
+set lead_1p 0.57
+set band 0.05
 set trials 12
 set ::clock_tree_built 1
-set target [expr {[mean_clock_arrival $sram_clock slow] - $lead}]
 set taps [tree_taps $sram_clock]
+
+proc lead_of {inst} {
+    expr {[$inst findITerm B_CLK] ne "NULL" ? $::lead_2p : $::lead_1p}
+}
+
+# flops that capture a macro's read word
+proc capture_clocks {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set other [$load getInst]
+            if {[$load isInputSignal] && [[$other getMaster] isSequential]} {
+                lappend pins [pin_of [$other findITerm CLK]]
+            }
+        }
+    }
+    return $pins
+}
+
+# time by which an SRAM's clock pins are ahead of their target, negative when late
+# A 2P read is timed to its earliest capture flop, which can lie 0.2 ns ahead of the register mean,
+# so a 2P macro leads that flop by the same time wherever it is clocked before the mean.
+proc early_of {inst} {
+    set reference [mean_clock_arrival $::sram_clock slow]
+    if {[$inst findITerm B_CLK] ne "NULL"} {
+        foreach pin [dict get $::capture_pins $inst] {
+            set reference [expr {min($reference, [slow_arrival $pin])}]
+        }
+    }
+    set pin [pin_of [lindex [dict get $::sram_pins $inst] 0]]
+    expr {$reference - [lead_of $inst] - [slow_arrival $pin]}
+}
+
+proc connect_input {inst net} {
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
 set sram_buffers [dict create]
+set feeds [dict create]
 set candidates [dict create]
+set register_mean [mean_clock_arrival $sram_clock slow]
+set capture_pins [dict create]
 dict for {inst iterms} $sram_pins {
+    dict set capture_pins $inst [capture_clocks $inst]
+    set target [expr {$register_mean - [lead_of $inst]}]
     lassign [centre_of $iterms] x y
     set index [dict size $sram_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_net_$index]
-    $net setSigType CLOCK
+    set net [clock_net sram_clock_net_$index]
     [$buffer findITerm X] connect $net
     foreach iterm $iterms {
         $iterm connect $net
     }
     dict set sram_buffers $inst $buffer
+
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_feed_$index]
+    $feed setPlacementStatus PLACED
+    [$feed findITerm X] connect [clock_net sram_clock_feed_net_$index]
+    connect_input $buffer [[$feed findITerm X] getNet]
+    dict set feeds $inst $feed
 
     set ranked {}
     foreach tap $taps {
@@ -119,63 +185,124 @@ dict for {inst iterms} $sram_pins {
             continue
         }
         set length [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
-        set guess [expr {$arrival + 0.13 + 0.0003 * $length}]
-        lappend ranked [list [expr {abs($guess - $target) + 0.0002 * $length}] $net]
+        set guess [expr {$arrival + 0.25 + 0.0003 * $length}]
+        lappend ranked [list [expr {abs($guess - $target) + 0.0002 * $length}] $net $place]
     }
-    dict set candidates $inst [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] { lindex $item 1 }]
+    dict set candidates $inst [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
+        lrange $item 1 2
+    }]
 }
 
-proc feed {buffer net} {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    $input connect $net
+# the feed buffer stands at its tap's driver
+proc feed_from {feed tap} {
+    lassign $tap net place
+    $feed setLocation {*}$place
+    connect_input $feed $net
 }
 
-# tap trials
+# tap trials, where a tap that is too early can still be trimmed but a late one cannot
 set results_of [dict create]
 for {set trial 0} {$trial < $trials} {incr trial} {
-    dict for {inst buffer} $sram_buffers {
-        set net [lindex [dict get $candidates $inst] $trial]
-        if {$net ne ""} {
-            feed $buffer $net
+    dict for {inst feed} $feeds {
+        set tap [lindex [dict get $candidates $inst] $trial]
+        if {$tap ne ""} {
+            feed_from $feed $tap
         }
     }
     estimate_parasitics -placement
-    dict for {inst buffer} $sram_buffers {
-        set net [[$buffer findITerm A] getNet]
-        set miss [expr {abs([slow_arrival [pin_of [lindex [dict get $sram_pins $inst] 0]]] - $target)}]
-        dict lappend results_of $inst [list $miss $net]
+    dict for {inst feed} $feeds {
+        set early [early_of $inst]
+        set miss [expr {$early >= 0 ? $early : 10.0 - $early}]
+        dict lappend results_of $inst [list $miss [lindex [dict get $candidates $inst] $trial]]
     }
 }
 
 # the best tap of each SRAM that still has room for one more load under the fanout limit of 8
-dict for {inst buffer} $sram_buffers {
-    [$buffer findITerm A] disconnect
+dict for {inst feed} $feeds {
+    [$feed findITerm A] disconnect
 }
-dict for {inst buffer} $sram_buffers {
+dict for {inst feed} $feeds {
     set chosen ""
     foreach result [lsort -real -index 0 [dict get $results_of $inst]] {
-        set net [lindex $result 1]
-        if {[llength [$net getITerms]] <= 8} {
-            set chosen $net
+        set tap [lindex $result 1]
+        if {[llength [[lindex $tap 0] getITerms]] <= 8} {
+            set chosen $tap
             break
         }
     }
     if {$chosen eq ""} {
-        error "no tap with room for the clock buffer of [$inst getName]"
+        error "no tap with room for the clock feed of [$inst getName]"
     }
-    feed $buffer $chosen
+    feed_from $feed $chosen
 }
+
+# delay trims ahead of each SRAM buffer, the longest cell first and a shorter one wherever it overshoots
+set trims {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set trial_trim [dict create]
+set finished [dict create]
+set count 0
+for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {inst buffer} $sram_buffers {
+        if {[dict exists $finished $inst]} {
+            continue
+        }
+        set early [early_of $inst]
+        if {[dict exists $trial_trim $inst]} {
+            lassign [dict get $trial_trim $inst] trim size
+            dict unset trial_trim $inst
+            if {$early < 0} {
+                set changed 1
+                if {$size + 1 < [llength $trims]} {
+                    incr size
+                    $trim swapMaster [[ord::get_db] findMaster [lindex $trims $size]]
+                    dict set trial_trim $inst [list $trim $size]
+                } else {
+                    set output [[$trim findITerm X] getNet]
+                    connect_input $buffer [[$trim findITerm A] getNet]
+                    odb::dbInst_destroy $trim
+                    odb::dbNet_destroy $output
+                    dict set finished $inst 1
+                }
+                continue
+            }
+        }
+        if {$early <= $band} {
+            dict set finished $inst 1
+            continue
+        }
+        set trim [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trims 0]] sram_clock_trim_$count]
+        $trim setLocation {*}[$buffer getLocation]
+        $trim setPlacementStatus PLACED
+        connect_input $trim [[$buffer findITerm A] getNet]
+        set net [clock_net sram_clock_trim_net_$count]
+        [$trim findITerm X] connect $net
+        connect_input $buffer $net
+        dict set trial_trim $inst [list $trim 0]
+        incr count
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+}
+
 estimate_parasitics -placement
 set mean [mean_clock_arrival $sram_clock slow]
+set short {}
 dict for {inst iterms} $sram_pins {
     foreach iterm $iterms {
         set arrival [slow_arrival [pin_of $iterm]]
         puts [format "cts: %-45s %+.3f ns from the register mean at the slow corner" \
             "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$arrival - $mean}]]
+        if {[$inst findITerm B_CLK] ne "NULL" && $mean - $arrival < $least_lead_2p} {
+            lappend short [$inst getName]/[[$iterm getMTerm] getName]
+        }
     }
+}
+if {[llength $short]} {
+    error "2P clock pins lead the registers by less than $least_lead_2p ns: $short"
 }
 
 # port budgets follow the tree from here on

@@ -6,12 +6,14 @@ set report_file $reports/eco.rpt
 # targets
 # Hold is aimed at 0.035 ns at the fast corner. This session's own extraction reads the hold slack of near-critical
 # endpoints up to 29 ps higher than sign-off does, and flat timing at the top reads a block's hold up to 6 ps worse.
-# Setup is aimed at 0.08 ns at the slow corner, because the SRAM capture paths read up to 72 ps better here.
+# Setup is aimed at 0.07 ns at the slow corner. At 120 MHz the SRAM capture paths read up to 72 ps better here than
+# at sign-off, and 0.08 was kept. At 150 MHz the 2P clock pins lead by about 1 ns, and on the first layout closed at
+# that period this session read the worst setup slack 41 ps lower than sign-off (+0.074 against +0.115 ns).
 set hold_margin 0.035
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set setup_margin 0.08
+set setup_margin 0.07
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
 }

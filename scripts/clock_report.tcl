@@ -9,6 +9,7 @@ if {[info exists ::env(CLOCK_REPORT)]} {
     set report [file normalize $::env(CLOCK_REPORT)]
 }
 set corners {slow fast}
+set least_lead_2p 0.90
 
 proc lib_cell_is {master property} {
     set cells [get_lib_cells -quiet */[$master getName]]
@@ -79,6 +80,37 @@ proc arrival {clock corner name} {
     expr {($early + $late) / 2.0}
 }
 
+# register pins behind a predictor stage's clock gate (u_predictor.u_e1_gate for e1)
+proc stage_pins {stage pin} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[string match "u_predictor.u_${stage}_gate.*" [$inst getName]] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] != 1} {
+        error "[llength $gates] clock gates found for predictor stage $stage"
+    }
+    set pins {}
+    set pending [list [[[lindex $gates 0] findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                lappend pins [get_pins "[$inst getName]/$pin"]
+            } elseif {[lib_cell_is $master is_buffer] || [lib_cell_is $master is_inverter]} {
+                lappend pending [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
 proc statistics {values} {
     set count [llength $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
@@ -91,6 +123,7 @@ proc measure {} {
     read_libraries
     read_physical_libraries
     read_def $def
+    set_routing_layers -signal $::signal_layers -clock $::signal_layers
     set block [ord::get_db_block]
 
     # constraints with the tree built, so that clocks are propagated and port budgets follow it
@@ -142,8 +175,61 @@ proc measure {} {
         }
     }
 
-    # BIST clock pins on the nets of the functional clock pins
+    # 2P clock pins ahead of the register mean, since a 2P read with the derate is longer than the period
     set failed 0
+    set sinks [clock_sinks pix_clk]
+    set registers [concat [dict get $sinks register] [dict get $sinks gated]]
+    set mean [lindex [statistics [lmap pin $registers { arrival pix_clk slow $pin }]] 2]
+    set leads 0
+    lappend lines ""
+    lappend lines [format "2P clock pins ahead of the pix_clk register mean at the slow corner, at least %.2f ns:" \
+        $::least_lead_2p]
+    foreach pin [dict get $sinks macro] {
+        lassign [split $pin /] name port
+        if {[[$block findInst $name] findITerm B_CLK] eq "NULL"} {
+            continue
+        }
+        incr leads
+        set lead [expr {$mean - [arrival pix_clk slow $pin]}]
+        set pass [expr {$lead >= $::least_lead_2p}]
+        if {!$pass} {
+            incr failed
+        }
+        lappend lines [format "%-4s %-50s %.3f ns" [expr {$pass ? "pass" : "FAIL"}] $pin $lead]
+    }
+    if {!$leads} {
+        incr failed
+        lappend lines "FAIL no 2P clock pin on the pix_clk tree"
+    }
+
+    # predictor loop stages, each the latest path into a stage's registers from the stage before
+    # The five stages share five periods less setup, so clock skew between them only moves slack
+    # from one stage to another and the loop total stays.
+    lappend lines ""
+    lappend lines "Predictor loop, worst setup slack of each stage at the slow corner:"
+    set stages {bank e1 e2 e3 e4}
+    set total 0.0
+    foreach from $stages to [concat [lrange $stages 1 end] [lindex $stages 0]] {
+        set launch [stage_pins $from CLK]
+        set capture [stage_pins $to D]
+        set paths [find_timing_paths -path_delay max -scenes slow -from $launch -to $capture]
+        if {![llength $launch] || ![llength $capture] || ![llength $paths]} {
+            incr failed
+            lappend lines [format "FAIL %-5s to %-5s no timed path" $from $to]
+            continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+        if {$slack < 0} {
+            incr failed
+        }
+        lappend lines [format "%-4s %-5s to %-5s %+.3f ns, %s to %s" [expr {$slack < 0 ? "FAIL" : "pass"}] $from $to \
+            $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    lappend lines [format "     loop total %+.3f ns" $total]
+
+    # BIST clock pins on the nets of the functional clock pins
     set macros [find_macros $block]
     lappend lines ""
     lappend lines "SRAM clock pins by port, each BIST clock pin on the net of its port's functional clock pin:"
@@ -209,7 +295,7 @@ if {[catch measure failed]} {
     exit 1
 }
 if {$failed} {
-    puts "clock report of $def: FAIL, $failed SRAM pins failed, written to $report"
+    puts "clock report of $def: FAIL, $failed SRAM pins or loop stages failed, written to $report"
     exit 1
 }
 puts "clock report of $def: written to $report"
