@@ -32,7 +32,41 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
 
+# reference register of each clock's port delays, as the constraints chose it or as a view names it, with its
+# arrival at each corner midway between early and late
+proc arrival_at {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set references [dict create]
+if {[info exists ::pixel_side] || [info exists ::fabric_side]} {
+    foreach name {pixel_side fabric_side} {
+        if {[info exists ::$name] && [dict exists [set ::$name] -reference_pin]} {
+            dict set references [dict get [set ::$name] -clock] [get_full_name [dict get [set ::$name] -reference_pin]]
+        }
+    }
+} else {
+    set channel [open $::env(CHECK_SDC)]
+    set text [read $channel]
+    close $channel
+    foreach {match clock label} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set references $clock $label
+    }
+}
+if {![dict size $references]} {
+    error "no reference register found for the port delays of $::env(CHECK_SDC)"
+}
+
 set out [open $::env(CHECK_OUT) w]
+dict for {clock label} $references {
+    foreach corner $corners {
+        puts $out "reference $clock $corner $label [arrival_at [get_pins $label] $corner]"
+    }
+}
 with_output_to_variable report {check_setup -verbose}
 foreach line [split [string trim $report] \n] {
     puts $out "check_setup $line"
