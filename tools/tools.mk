@@ -208,3 +208,18 @@ define run_mutant_proof
 python3 tools/prove_mutant.py --synth $(SYNTH) --equiv $(EQUIV) \
     --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --threads $(PROOF_THREADS) --budget 1800 $(1)
 endef
+
+# the unit bench of the two 32-bit counters on sources $(1), with its log in $(2)
+define run_unit_counters
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps $(1) --top counter_carry_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "UNIT PASS" ]; then \
+    echo "unit-counters: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(2)))"; \
+else \
+    echo "unit-counters: FAIL (exit $$status, $(2))"; \
+    grep -hE 'mismatch|stopped at|carries not|watchdog|^ERROR|error:|%Error' $(2) | head -8; \
+    exit 1; \
+fi
+endef
