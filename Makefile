@@ -428,6 +428,18 @@ CASES_DIR ?= build/cases
 cases-check:
 	python3 scripts/check_cases.py --out $(CASES_DIR)
 
+# both 32-bit counters from reset across two carries of their lower halves, against a plain count; a mutated
+# copy of either unit may stand in for its file
+UNIT_RTL_PIXEL_INPUT ?= rtl/pixel_input.sv
+UNIT_RTL_EVENT_QUEUE ?= rtl/event_queue.sv
+UNIT_COUNTERS_LOG ?= build/units/counters.log
+
+.PHONY: unit-counters
+
+unit-counters:
+	$(call run_unit_counters,rtl/clock_gate.sv $(UNIT_RTL_PIXEL_INPUT) $(UNIT_RTL_EVENT_QUEUE) \
+	    tb/models/sg13g2_slgcp_1.v tb/units/counter_carry_tb.sv,$(UNIT_COUNTERS_LOG))
+
 # mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_SOURCE ?= rtl/booth_partial_products.sv
@@ -450,11 +462,12 @@ check:
 check-150:
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
 
-CI_STEPS := check grade-design-check check-150 cases-check synth floorplan place early floorplan-check equiv
+CI_STEPS := check grade-design-check check-150 cases-check unit-counters synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open
-SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check
+SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check \
+    unit-counters
 
 signoff: $(GDS) views
 	@failed=0; \
@@ -531,7 +544,8 @@ IR_DIR ?= build/pnr-power-ir
 IR_POWER_REPORT ?= build/signoff/full/power/instances.tsv
 IR_LIMIT_MV ?= 10.8
 IR_CASES ?= 4 2 1 ends south along
-IR_POWER_MW ?= $$(awk -F, '$$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+IR_NAME ?= reindeer_det
+IR_POWER_MW ?= $$(awk -F, -v name=$(IR_NAME) '$$1 == name && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 
 .PHONY: ir-feed
 

@@ -217,6 +217,13 @@ patch = "tests/faults/cases_event_word.patch"
 command = "make cases-check"
 says = "detector/events.hex: differs"
 
+# the counters' unit bench, which reaches carries that the testbench cannot
+[[fault]]
+name = "event_carry_stuck"
+patch = "tests/faults/event_carry_stuck.patch"
+command = "make unit-counters"
+says = "event_count mismatch"
+
 # test mode and the mutant proof
 [[fault]]
 name = "reset_bypass_rtl"

@@ -110,7 +110,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=6.667"
 
 # the outline frozen with the RTL: 54% starting utilization at 1.5:1 for the frozen netlist; the locked
 # limits bound its area, and these its sides
@@ -209,6 +209,13 @@ name = "case_event_word"
 patch = "tests/faults/cases_event_word.patch"
 command = "make cases-check"
 says = "detector/events.hex: differs"
+
+# the counters' unit bench, which reaches carries that the testbench cannot
+[[fault]]
+name = "event_carry_stuck"
+patch = "tests/faults/event_carry_stuck.patch"
+command = "make unit-counters"
+says = "event_count mismatch"
 
 # test mode and the mutant proof
 [[fault]]
