@@ -1,5 +1,5 @@
 # reindeer_det constraints, func_150 mode
-# written by flow/sdc_views.tcl from constraints/func_150.sdc of commit a9c123a4aef6b24b7571e63d418b28071410c1ac
+# written by flow/sdc_views.tcl from constraints/func_150.sdc of commit ca0186db0d4e69122e1fff97c917add3caf1167e
 # port delays count from the clock arrival at the named reference register, the one nearest the
 # mean arrival of its clock at both corners
 
