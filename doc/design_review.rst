@@ -331,3 +331,65 @@ M1 to M5, each with a failing case. No requirement was eased.
        in bench ``test=mbistfaults`` (row and column neighbours)
      - closed (runs 020, 022); the arrangement itself rests on the
        datasheet as read
+
+The review of the speed grade plan of release 1.2, made with the requirements,
+the whole plan, the kit's SRAM Liberty and the slow-corner timing of the
+release 1.1 layout shifted to 6.667 ns, found three faults, S1 to S3, each
+with a failing case. The 150 MHz limits were not eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The plan took a lead of the 2P clock pins of 0.626 ns as enough. A
+       2P read takes 6.95 ns with the derate, longer than the period, and
+       with that lead every 2P read failed at 150 MHz (CS -0.248, LB -0.238,
+       RL0 -0.180, RL1 -0.159 ns on the release 1.1 layout).
+     - high
+     - The clock tree step finds the 2P macros by their ``B_CLK`` pin and
+       leads their clock pins by 1.0 to 1.05 ns on their own clock nets,
+       measured from the earlier of the register mean and the macro's
+       earliest capture flop, and stops below 0.90 ns. The CF clocks keep
+       about 0.6 ns.
+     - ``make clock-report`` (each 2P clock pin's lead, at least 0.90 ns)
+       and the 150 MHz sign-off's slack on every ``rd_data`` capture
+     - closed (runs 024, 025): leads 0.942 to 1.115 ns, reads +0.115 to
+       +0.198 ns
+   * - S2
+     - The plan moved the CF address a stage earlier, where the path already
+       passed. The failing path was ``A_DOUT`` through the tap select into
+       ``u_predictor.zone_rd_data`` (CF1 -0.097 ns), and an earlier CF clock
+       is blocked by CF2 ``A_MEN``.
+     - medium
+     - The coefficient set is captured in ``readback_bits`` at the macro
+       outputs and the tap is selected a cycle later. The acknowledge comes
+       one ``pix_clk`` cycle later, inside ``ZONE_READ_BUSY``, and the
+       interface states it.
+     - bench ``test=zones`` (zone reads, also across a write-back) at both
+       periods, and the 150 MHz slack on the read-back
+     - closed (runs 024, 025): +0.421 ns into ``readback_bits``
+   * - S3
+     - Four failing classes had no fix: the swap-in select from
+       ``u_line_buffer.w_col`` into the active bank (-0.412 ns) and
+       ``u_pixel_input.frame_count`` from ``port_sof`` (-0.177 ns) were not
+       listed, and the detector's compare (-0.182 ns) and the event counter
+       (-0.032 ns) had none. The detector cannot take a stage at a latency of
+       21.
+     - medium
+     - The swap and the fresh flag of the zone that swaps in are registered
+       from the L2 pixel's tags. The detector's last delay stage holds the
+       score magnitudes, so its compare stage holds only THRESH times the
+       noise level and the compare. The upper halves of both counters step on
+       a registered carry.
+     - the bench at both periods, ``make unit-counters`` (both counters
+       across two carries of their lower halves), and the 150 MHz slack by
+       class
+     - closed (runs 024, 025): no path from ``w_col`` into the active bank,
+       detector +0.697 ns, counters +1.778 ns or more

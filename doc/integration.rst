@@ -8,6 +8,13 @@ side east-west, about 1.96 x 1.32 mm, frozen at RTL freeze. The function, the
 floorplan and the derivation of the budgets below are in *Reindeer-DET
 specification*, and the ports and registers in *Reindeer-DET interface*.
 
+One layout serves two speed grades, which differ only in the pixel clock and
+the budgets that are shares of its period (specification, Speed grades). The
+120 MHz grade takes 512 pixels in every 533-cycle line at a line rate of
+225 kHz, and the 150 MHz grade at 281 kHz. Both are signed off on the same
+layout. The chip integrates the block at the grade it runs, with that grade's
+SDC view.
+
 Clocks and resets
 =================
 
@@ -20,7 +27,7 @@ Clocks and resets
      - Edge
      - Notes
    * - ``pix_clk``
-     - 8.333 ns or slower
+     - 8.333 ns or slower (6.667 ns in the 150 MHz grade)
      - west
      - pixel pipeline and event link
    * - ``hclk``
@@ -40,15 +47,16 @@ Clocks and resets
      - each level at least three ``pix_clk`` periods
      - south
      - asynchronous level, synchronized inside, like ``pix_rst_n`` bounded
-       to 8.333 ns of wire
+       to one ``pix_clk`` period of wire
 
 The two clocks may run at any periods within these bounds, either one faster,
 because every crossing is a four-phase handshake of levels with its data held
 until it closes (specification, Clock ratio). The block is timed at 8.333 ns
-and 20 ns. One rule depends on the ratio: the outcomes that the interface
-lists for ``hresetn`` during an open command hold only while the ``pix_clk``
-period is at most the ``hclk`` period less 8.333 ns (11.67 ns at an ``hclk``
-of 20 ns). With a slower ``pix_clk`` the first command after such a fabric
+(or 6.667 ns) and 20 ns. One rule depends on the ratio: the outcomes that the
+interface lists for ``hresetn`` during an open command hold only while the
+``pix_clk`` period is at most the ``hclk`` period less the grade's crossing
+bound, 8.333 ns at 120 MHz (11.67 ns at an ``hclk`` of 20 ns) and 6.667 ns at
+150 MHz (13.33 ns). With a slower ``pix_clk`` the first command after such a fabric
 reset can be answered by the withdrawn one, so the chip should not assert
 ``hresetn`` while a command is open in that case. The testbench runs the
 handshakes with ``hclk`` at twelve ``pix_clk`` periods and at a quarter of
@@ -86,24 +94,24 @@ clock insertion delays are in the Liberty views.
    :widths: 30 20 20 30
 
    * - Interface
-     - Input delay
-     - Output delay
+     - 120 MHz, in and out
+     - 150 MHz, in and out
      - Edge
    * - ``pix_valid``, ``pix_sol``, ``pix_sof``, ``pix_data``
-     - 5.417 ns
-     -
+     - 5.417 ns in
+     - 4.333 ns in
      - west
    * - ``evt_valid``, ``evt_ready``, ``evt_data``
-     - 3.75 ns
-     - 3.75 ns
+     - 3.75 ns, 3.75 ns
+     - 3 ns, 3 ns
      - east
    * - AHB-Lite, ``hresetn`` included
-     - 8 ns
-     - 8 ns
+     - 8 ns, 8 ns
+     - 8 ns, 8 ns
      - north
    * - ``mbist_done``, ``mbist_fail``
-     -
-     - 3.75 ns
+     - 3.75 ns out
+     - 3 ns out
      - south
 
 Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
@@ -155,7 +163,8 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 82.3 mW (run 022) the block draws about 69 mA from each rail.
+inside. At the workload's 84.8 mW at 120 MHz and 105.1 mW at 150 MHz (run 025)
+the block draws about 71 mA and 88 mA from each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
 the chip's. The block's share is 1% and the chip's 2%, both of the slow
@@ -166,9 +175,11 @@ The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
 same net. The pairs must be at most 328.9 um apart, and the outermost pairs
 at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block of release 1.1
-drops 1.55 mV on VDD and 1.64 mV on VSS at the workload's power (run 022;
-1.72 mV for release 1.0, run 014).
+the farthest placement that this allows, at which the block of release 1.2
+drops 2.62 mV on VDD and 1.91 mV on VSS at the 150 MHz workload's power, and
+2.10 mV and 1.53 mV at 120 MHz (run 025; 1.64 mV for release 1.1 at
+120 MHz, run 022). The worst drop lies near the clock root on the west edge,
+where the SRAM clock feeds start.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +197,8 @@ drops 1.55 mV on VDD and 1.64 mV on VSS at the workload's power (run 022;
      - 23.68 + 75.6 k, k = 0 to 25
      - 104
 
-The block's drop rises to 2.38 mV at twice that pitch and to 5.7 mV with a
-pair along each edge only (run 022). A strap fed from one end only dropped
+At 150 MHz the block's drop rises to 3.05 mV at twice that pitch and to
+6.86 mV with a pair along each edge only (run 025). A strap fed from one end only dropped
 17.5 mV in release 1.0 (run 014), more than the block's share, so every strap
 must be fed at both ends or more often.
 
@@ -327,8 +338,9 @@ with ``scan_en`` and ``test_mode`` low and both clocks running:
    ``mbist_start`` low.
 #. Raise ``mbist_start`` and hold it high.
 #. Wait for ``mbist_done`` to rise. A test takes 28,843 ``pix_clk`` cycles
-   from the rise of ``mbist_start`` (FIGURE mbist_cycles, run 022), 240 us at
-   8.333 ns. Allow 29,500 cycles before calling the block failed.
+   from the rise of ``mbist_start`` (FIGURE mbist_cycles, run 025), 240 us at
+   8.333 ns and 192 us at 6.667 ns. Allow 29,500 cycles before calling the
+   block failed.
 #. Read ``mbist_fail``. 0 means that every compared bit of every memory read
    back as written in every element. ``MBIST_STATUS`` (0x3C) gives one flag a
    memory (LB, CF0, CF1, CF2, RL0, RL1, CS) and can be read over AHB-Lite at
@@ -345,12 +357,14 @@ checkerboard background and a bit-mask element, writing first on port A and
 then on port B, with every read on port A. It does not test the port B read
 path of the 2P macros, the bits that the function never reads (LB 31:24,
 RL0 31:30, RL1 31:20, CS 31:21, CF2 63:16), the functional address, data and
-enable paths into the macros, retention, or speed beyond 120 MHz.
+enable paths into the macros, retention, or speed beyond the grade's
+clock.
 
-During a test the block draws about 21 mW at the typical corner (23.4 mW
-allowing for the power script's 11% under the sign-off), less than a third of
-the workload's, and drops 0.87 mV on VDD and 0.91 mV on VSS with the feed plan
-under `Power`_ (run 021). ``make mbist-netlist`` runs the clean test and a test
+During a test at 150 MHz the block draws about 26.3 mW at the typical corner
+(29.5 mW allowing for the power script's 11% under the sign-off in release
+1.1), about a quarter of the workload's, and drops 1.91 mV on VDD and 1.22 mV
+on VSS with the feed plan under `Power`_ (run 025). At 120 MHz it drew about
+21 mW in release 1.1 (run 021). ``make mbist-netlist`` runs the clean test and a test
 with one fault in each memory on the final netlist.
 
 Spare cells and ECO
@@ -380,12 +394,13 @@ Timing repair after routing is a stage of the flow (``make eco``). It
 extracts the routed block, times both modes at the slow corner for setup,
 slew, capacitance and fanout and at the fast corner for hold, and repairs a
 class only when it falls short of its target, by sizing and buffering. The
-targets are a setup slack of 0.08 ns and a hold slack of 0.035 ns. The
+targets are a setup slack of 0.07 ns and a hold slack of 0.035 ns. The
 stage's own timing reads hold up to 29 ps higher than the sign-off on
 near-critical endpoints, and flat timing at the chip reads a block's hold up
 to 6 ps worse than the block alone, and the hold target covers both. On the
-delivered layout no class fell short, so the hand-off database is the routed
-one unchanged (run 011).
+layout of release 1.2 the stage's own timing read the worst setup slack 41 ps
+lower than the sign-off, and it resized one cell to take setup from
++0.052 ns to +0.072 ns (run 024).
 
 Hand-off views
 ==============
@@ -421,7 +436,8 @@ the name of the script that wrote it and the commit of the layout's sources.
      - written with the final database, scan chains stitched, spares
        included
    * - SDC
-     - ``reindeer_det_func.sdc``, ``reindeer_det_scan_shift.sdc``
+     - ``reindeer_det_func.sdc`` (120 MHz), ``reindeer_det_func_150.sdc``
+       (150 MHz), ``reindeer_det_scan_shift.sdc``
      - read in the router on the routed block, with ``check_setup`` as clean
        as with the project's constraints and the same worst slack in every
        path group
@@ -439,8 +455,10 @@ pulse widths leave out the credit for clock reconvergence, so they lie 28 to
 138 ps above what the sign-off's timing gives. ``pix_rst_n``,
 ``mbist_start``, ``scan_en`` and ``test_mode`` have no timing arc.
 ``pix_rst_n`` and ``mbist_start`` are asynchronous, and their wires to the
-block are bounded by the SDC's ``set_max_delay`` of 8.333 ns without clock
-latency. The Liberty check does not compare the outputs' maximum transitions
+block are bounded by the SDC's ``set_max_delay`` of one ``pix_clk`` period
+(8.333 or 6.667 ns) without clock latency. The Liberty views are the same for
+both grades, because the arcs do not depend on the period, and
+``minimum_period`` gives the block's own limit. The Liberty check does not compare the outputs' maximum transitions
 and capacitances, the clock tree path tables or the capacitances of inputs
 other than the clocks. It fails on a fast view written with both corners
 loaded, which differs only in ``minimum_period`` (run 016, make view-faults).
@@ -595,7 +613,8 @@ Known limits
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.
 * A fabric reset during an open command needs the ``pix_clk`` period to be at
-  most the ``hclk`` period less 8.333 ns (`Clocks and resets`_).
+  most the ``hclk`` period less the grade's crossing bound, 8.333 or
+  6.667 ns (`Clocks and resets`_).
 * The edge at which a zone read that waits across an ``hresetn`` edge starts
   is not specified, and the testbench accepts either selection.
 * Lines that are not 512 pixels give undefined scores until the frame start
@@ -603,5 +622,6 @@ Known limits
 * The metal-only ECO script supports inversions only, and its result is not
   proved equal to a changed RTL by the flow.
 * The SDC views were not read in flat timing of a chip. Their one-corner
-  timing differs from the project's constraints by up to 9 ps at the fast
-  corner, because the reference register differs.
+  timing differs from the project's constraints by up to 56 ps (scan shift,
+  slow corner, hold) and 19 ps in the functional modes, because the
+  reference register differs (run 025).

@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - pixel clock, 8.333 ns
+     - pixel clock, 8.333 ns (6.667 ns in the 150 MHz grade)
    * - ``pix_rst_n``
      - in
      - 1
@@ -162,10 +162,11 @@ Ports
      - a memory failed, valid while ``mbist_done`` is high, registered
 
 The two clocks are asynchronous. ``pix_clk`` may run at any period from
-8.333 ns and ``hclk`` at any period from 20 ns, faster or slower than each
-other. ``pix_rst_n`` must be low for at least three ``hclk`` periods. The
-outcomes of ``hresetn`` during an open handshake under `Collisions`_ hold while
-the ``pix_clk`` period is at most the ``hclk`` period less 8.333 ns
+8.333 ns (6.667 ns in the 150 MHz grade) and ``hclk`` at any period from
+20 ns, faster or slower than each other. ``pix_rst_n`` must be low for at
+least three ``hclk`` periods. The outcomes of ``hresetn`` during an open
+handshake under `Collisions`_ hold while the ``pix_clk`` period is at most the
+``hclk`` period less the grade's crossing bound, 8.333 or 6.667 ns
 (specification, Clock ratio).
 
 ``mbist_start`` is taken through a two-flop synchronizer on ``pix_clk``, so

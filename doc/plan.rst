@@ -1866,8 +1866,9 @@ Timing budgets
 ==============
 
 The target for every path is 8.333 ns at the slow corner with the 5% derate and
-0.25 ns uncertainty, with about 1 ns left for wires. The figures below are
-estimates from the kit's Liberty files and datasheets.
+0.25 ns uncertainty, with about 1 ns left for wires, and 6.667 ns with 0.2 ns
+in the 150 MHz grade. The figures below are estimates from the kit's Liberty
+files and datasheets.
 
 SRAM read
 ---------
@@ -1879,39 +1880,69 @@ SRAM read
    * - Item
      - 2P 512x32
      - 1P 64x64
+     - 2P, 150 MHz
+     - 1P, 150 MHz
    * - period
      - 8.333
      - 8.333
+     - 6.667
+     - 6.667
    * - SRAM clock ahead of the register leaves
      - +0.60
+     - +0.60
+     - +1.00
      - +0.60
    * - setup uncertainty
      - -0.25
      - -0.25
+     - -0.20
+     - -0.20
    * - capture flop setup
+     - -0.32
+     - -0.32
      - -0.32
      - -0.32
    * - clock to DOUT, slow corner
      - 6.62
      - 5.20
+     - 6.62
+     - 5.20
    * - clock to DOUT with 5% derate
+     - -6.95
+     - -5.46
      - -6.95
      - -5.46
    * - one multiplexer after DOUT
      - 
      - -0.25
+     - 
+     - 
    * - wire from DOUT to the capture flop
+     - -0.10
+     - -0.10
      - -0.10
      - -0.10
    * - slack (ns)
      - 1.3
      - 2.5
+     - 0.1
+     - 1.2
 
 The 2P figure is the kit datasheet's slow-corner clock-to-DOUT. The 1P figure is
 the slow-corner Liberty value at a 0.11 ns clock slew and a 5 fF load. The
 largest value in that table is 5.46 ns. Without the early SRAM clock the 2P
 read keeps only 0.7 ns, so nothing but the capture flop may follow a 2P DOUT. A
-1P DOUT may go through one multiplexer.
+1P DOUT may go through one multiplexer at 120 MHz.
+
+At 150 MHz a 2P read with the derate is longer than the period, so the 2P
+clock pins lead the register mean by 1.0 to 1.05 ns and never less than
+0.90 ns (finding S1). The lead is measured from the earlier of the register
+mean and the macro's earliest capture flop. The CF clocks keep 0.6 ns,
+because an earlier CF clock would take the small margin of CF2 ``A_MEN``, and
+the zone read-back captures the CF word before its tap select (finding S2).
+The SRAM input pins have room for the longer lead. Their worst setup slack
+at 150 MHz was +0.969 ns (CS ``B_DIN``) in the sign-off of run 025, and hold
+at them only improves.
 
 Advance enable
 --------------

@@ -2,6 +2,140 @@
 Reindeer-DET release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 adds a 150 MHz speed grade. One RTL and one layout, in the frozen
+outline of release 1.0, are signed off as two grades: ``reindeer_det`` with
+the requirements' limits at 120 MHz, unchanged, and ``reindeer_det_150`` with
+the grade's limits at 6.667 ns. The grade serves a sensor line rate of
+281 kHz, 512 pixels in every 533-cycle line. The function, the ports, the
+registers, the modes, ``hclk``, the scan chains and the memory test are those
+of release 1.1, and the layout and views were built from the sources of
+commit ca0186d. The review of the grade's plan found S1 to S3, and each is
+closed by a run.
+
+Changes since 1.1
+-----------------
+
+* Constraints: ``constraints/functional.sdc`` holds the functional
+  constraints with the pixel period, its uncertainty and the pixel and event
+  budgets as variables. ``func.sdc`` sets them for 120 MHz and
+  ``func_150.sdc`` for 150 MHz (4.333 ns pixel inputs, 3 ns event link and
+  memory test outputs, 0.2 ns uncertainty, one-period bounds of 6.667 ns).
+  ``scan_shift`` is unchanged.
+* RTL, each change from a class of the 150 MHz report and bit-exact:
+  ``MF_STAGES`` 3 with the detector's score delay at six stages, the noise
+  estimator's stages rebalanced within ``NE_STAGES`` 9, the E4 bank choice
+  and the swap-in select registered a stage earlier, the CF read-back
+  captured at the macro outputs with the tap selected a cycle later, the
+  score magnitudes carried in the detector's last delay stage, and the upper
+  halves of ``FRAME_COUNT`` and ``EVENT_COUNT`` stepping on a registered
+  carry. The latency stays 21 and the adaptation distance 5.
+* The zone read's coefficient is ready one ``pix_clk`` cycle later, inside
+  ``ZONE_READ_BUSY`` as before (interface, Commands).
+* 33,158 logic cells (32,237), 6,089 flops (5,842), starting utilization
+  56.25% (55.5%).
+* The clock tree step leads the 2P clock pins by 0.94 to 1.12 ns (about
+  0.63 ns in 1.1) and keeps the CF clocks at about 0.6 ns. The ECO stage
+  aims at 0.07 ns of setup (0.08 ns).
+* New checks: the clock report gives each 2P clock pin's lead and each
+  predictor loop stage's slack, ``make unit-counters`` takes both counters
+  across the carry of their lower halves, and the SDC view check measures
+  the reference registers. ``make signoff`` runs both configurations, and
+  the netlist memory test and the test power run at 6.667 ns.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - File
+     - Bytes
+     - Check (run 025)
+   * - ``reindeer_det.lef``
+     - 95,692
+     - pins equal to the routed DEF and the Liberty
+   * - ``reindeer_det_slow.lib``, ``reindeer_det_fast.lib``
+     - 588,564, 580,643
+     - 2,142 arc values a corner within 7.5 ps of static timing at the slow
+       corner, limit values within 0.01 ps
+   * - ``reindeer_det.v``
+     - 5,322,385
+     - the final netlist
+   * - ``reindeer_det_func.sdc``, ``reindeer_det_func_150.sdc``,
+       ``reindeer_det_scan_shift.sdc``
+     - 9,874, 10,060, 7,245
+     - same slack in every path group as the project's constraints with
+       both corners loaded
+   * - ``reindeer_det.gds``
+     - 52,131,312
+     - the sign-off's DRC and LVS
+   * - ``reindeer_det_slow.spef``, ``reindeer_det_fast.spef``
+     - 43,856,934, 43,879,550
+     - extracted from the routed DEF
+
+::
+
+    db995b27c925c27ee0204a6a64567635405b02ba6f0f35d30e3f907fdf0998b9  reindeer_det.gds
+    3afe076c877705104d81f0143ec43febd88e1c0268d5dbc605109f73ca4f0272  reindeer_det_slow.spef
+    07b11c969024a3094d0482aa3ae91df81e2a0599a05e203fc8b2dbd0010941ce  reindeer_det_fast.spef
+
+Sign-off
+--------
+
+The whole sign-off of the final layout under both configurations (run 025)
+ended in SIGNOFF PASS each, with nothing pending, and the project's own checks
+passed on the same layout. The release sign-off of both from a clean checkout
+(run 026) follows the commit that records run 025.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz
+     - 120 MHz
+   * - Setup slack, worst of both modes and all corners
+     - +0.115 ns
+     - +1.408 ns
+   * - Hold slack, fast corner
+     - +0.082 ns
+     - +0.082 ns
+   * - Power, workload
+     - 105.1 mW
+     - 84.8 mW
+   * - Power during a memory test (own script)
+     - 26.3 mW
+     - not measured
+   * - Static IR drop, fed along every strap (sign-off)
+     - 0.13%
+     - 0.10%
+   * - Static IR drop, feed plan of the integration notes
+     - 2.62 mV, and 1.91 mV during a memory test
+     - 2.10 mV
+   * - 2P clock lead (S1)
+     - 0.942 to 1.115 ns
+     - the same layout
+   * - Coverage, lines and branches
+     - 99.4%, 99.2%
+     - 99.4%, 99.2%
+   * - Mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+Open items
+----------
+
+Nothing is on a pending list. Mutant 29 (the event count's carry stuck at 0)
+survives the testbench, which this release keeps as it was and which cannot
+reach 65,536 events, and the counters' unit bench catches it. The predictor
+loop closed without the planned placement region, net sizing or useful skew,
+and the region, when tried, cost CS its 2P clock lead. The other known limits
+stand and are listed in the integration notes, section Known limits, and in
+the README.
+
 Release 1.1
 ===========
 

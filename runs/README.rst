@@ -225,3 +225,21 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 703,864
+   * - `024 <024-speed-grade-150.rst>`_
+     - 65ae82b to ca0186d
+     - 150 MHz RTL, 2P clock lead, trial layouts
+     - -0.540 before, +0.115 after (150 MHz)
+     - -84.8 before, 0.000 after
+     - +0.082 (fast)
+     - 8 edges over the adjusted capacity, with free tracks
+     - 0 router markers
+     - 33,993 cells (synthesis)
+   * - `025 <025-signoff-release-1-2.rst>`_
+     - ca0186d
+     - whole sign-off of both grades, SIGNOFF PASS each
+     - +0.115 (150 MHz), +1.408 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 729,267
