@@ -11,8 +11,8 @@ the requirements' limits at 120 MHz, unchanged, and ``reindeer_det_150`` with
 the grade's limits at 6.667 ns. The grade serves a sensor line rate of
 281 kHz, 512 pixels in every 533-cycle line. The function, the ports, the
 registers, the modes, ``hclk``, the scan chains and the memory test are those
-of release 1.1, and the layout and views were built from the sources of
-commit ca0186d. The review of the grade's plan found S1 to S3, and each is
+of release 1.1. It is commit 22f5179 of the repository, and its layout and
+views were built from the sources of commit ca0186d. The review of the grade's plan found S1 to S3, and each is
 closed by a run.
 
 Changes since 1.1
@@ -88,8 +88,11 @@ Sign-off
 
 The whole sign-off of the final layout under both configurations (run 025)
 ended in SIGNOFF PASS each, with nothing pending, and the project's own checks
-passed on the same layout. The release sign-off of both from a clean checkout
-(run 026) follows the commit that records run 025.
+passed on the same layout. The release sign-off of both (run 026) ran from a
+clean checkout of commit 22f5179 with ``make signoff SIGNOFF_ARGS=--release``
+in about 25 minutes, the rebuild from synthesis included: SIGNOFF PASS under
+each configuration, all 18 faults caught, every recorded figure met again,
+and 0 of the project's own steps failed.
 
 .. list-table::
    :header-rows: 1

@@ -243,3 +243,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 729,267
+   * - `026 <026-release-1-2-signoff.rst>`_
+     - 22f5179
+     - release sign-off of both grades from a clean checkout, SIGNOFF PASS each
+     - +0.115 (150 MHz), +1.408 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 729,267
