@@ -279,8 +279,8 @@ later APPLY sends.
      - ``ID``
      - 32
      - RO
-     - ``{16'h5244, 8'(TAPS), 8'h01}``
-     - identity, 0x52440801 for TAPS = 8
+     - ``{16'h5244, 8'(TAPS), 8'h02}``
+     - identity, 0x52440802 for TAPS = 8; bits 7:0 give the revision
    * - 0x04
      - ``CTRL``
      - 4
@@ -359,7 +359,8 @@ later APPLY sends.
      - 32
      - RO
      - 0
-     - last snapshot of the events dropped since the pixel reset
+     - last snapshot of the events dropped since the pixel reset, held at
+       0x80000000 or 0x80000001 once bit 31 is set
    * - 0x38
      - ``FRAME_COUNT``
      - 32
@@ -381,7 +382,14 @@ later APPLY sends.
 
 Each signature byte is a signed 8-bit coefficient. ``ZONE_INITk`` stores bits
 17:0 and reads them sign-extended to 32 bits. For k of ``TAPS`` or more it
-reads 0 and ignores writes. The counts are 32 bits and wrap.
+reads 0 and ignores writes. ``EVENT_COUNT`` and ``FRAME_COUNT`` are 32 bits
+and wrap. The live drop count adds no drop while its bit 31 is set, so it stops
+at 0x80000000 after a single drop or at 0x80000001 after a double drop, and
+never wraps. A ``DROP_COUNT`` with bit 31 set means at least 2^31 drops.
+
+The revision in ``ID[7:0]`` is 0x01 for releases 1.0 to 1.2 and 0x02 for
+release 1.3, whose drop count stops as above. In releases 1.0 to 1.2 the drop
+count wraps.
 
 .. list-table:: ``CTRL``
    :header-rows: 1

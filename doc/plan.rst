@@ -506,7 +506,9 @@ transfer on the link frees its entry for the next cycle, not for the same one.
 decision directly. ``evt_valid`` stays high and ``evt_data`` stable until the
 transfer, which is a rising edge of ``pix_clk`` with ``evt_valid`` and
 ``evt_ready`` both high. The event count counts transfers. The event, drop and
-frame counts are 32 bits, wrap, and are cleared by the pixel reset. The event
+frame counts are 32 bits and are cleared by the pixel reset. The event and
+frame counts wrap. The drop count adds no drop while its bit 31 is set, so it
+stops at 0x8000_0000 or 0x8000_0001 and never wraps. The event
 and drop counts change one ``pix_clk`` cycle after the transfer or drop that
 they count, and the frame count changes at the edge that accepts the frame's
 first pixel.

@@ -160,6 +160,17 @@ def check_square_root_sweep(checks, fault=None, chunk=1 << 20):
                         f"isqrt {math.isqrt(radicand)}", count=int(wrong.size))
 
 
+def drop_count_step(count, step):
+    """The live drop count after a cycle that drops step events.
+
+    A step is not added while bit 31 is set, so the count stops at 0x8000_0000
+    or 0x8000_0001 and never wraps.
+    """
+    if count & 0x8000_0000:
+        return count
+    return count + step
+
+
 def queue_occupancy(event_pixels, cycles_per_pixel=1, depth=QUEUE_DEPTH):
     """Peak occupancy and drop count with evt_ready held high.
 
@@ -178,11 +189,13 @@ def queue_occupancy(event_pixels, cycles_per_pixel=1, depth=QUEUE_DEPTH):
             occupancy = max(0, occupancy - (cycle - previous - 1))
         popped = 1 if occupancy else 0
         accepted = 0
+        step = 0
         for _ in range(pushes[pixel]):
             if occupancy + accepted < depth:
                 accepted += 1
             else:
-                drops += 1
+                step += 1
+        drops = drop_count_step(drops, step)
         peak = max(peak, occupancy + accepted)
         occupancy += accepted - popped
         previous = cycle

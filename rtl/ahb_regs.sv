@@ -40,7 +40,7 @@ module ahb_regs #(
   input  logic [17:0]          zone_data
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5244, 8'(TAPS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5244, 8'(TAPS), 8'h02};
 
   assign hreadyout = 1'b1;
   assign hresp = 1'b0;

@@ -110,6 +110,7 @@ module event_queue (
   // counters
   // transfers and drops are counted one cycle late to keep evt_ready and the pushes off the 32-bit adders
   // the upper half of the event count steps on a registered carry, so that recent_transfer starts a 16-bit chain only
+  // the drop count stops once bit 31 is set, at 0x8000_0000 or 0x8000_0001, and so never wraps
   logic       recent_transfer;
   logic       event_carry;
   logic [1:0] recent_drops;
@@ -130,7 +131,8 @@ module event_queue (
         event_carry <= event_count[15:0] == 16'hfffe;
       end
       recent_drops <= dropped;
-      drop_count <= drop_count + 32'(recent_drops);
+      if (!drop_count[31])
+        drop_count <= drop_count + 32'(recent_drops);
     end
   end
 

@@ -521,7 +521,7 @@ module reindeer_det_tb;
     logic [31:0] value;
     value = shadow[word];
     case (word)
-      0: return {16'h5244, 8'(design_taps), 8'h01};
+      0: return {16'h5244, 8'(design_taps), 8'h02};
       1: return value & 32'h1;
       4: return value & 32'hF;
       5: return value & 32'hFF;
@@ -693,7 +693,7 @@ module reindeer_det_tb;
     logic [31:0] id;
     bus_read(RegId, id);
     design_taps = int'(id[15:8]);
-    check(id[31:16] === 16'h5244 && id[7:0] === 8'h01 && design_taps >= 6 && design_taps <= 10,
+    check(id[31:16] === 16'h5244 && id[7:0] === 8'h02 && design_taps >= 6 && design_taps <= 10,
           $sformatf("ID reads %h", id));
   endtask
 
