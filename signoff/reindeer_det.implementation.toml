@@ -1,0 +1,263 @@
+# the routed die holds about 120,000 cells with the fillers, and the decks take time by core area
+patience = 2
+
+# a trial layout is judged with -D pnr=FOLDER
+[vars]
+pnr = "build/pnr"
+
+[files]
+synth = "build/synth/reindeer_det.v"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# ports without a budget of the specification
+[[timing.port]]
+name = ["pix_clk", "hclk", "pix_rst_n", "scan_en", "test_mode", "mbist_start"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync on pix_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_config_sync.apply_req", "u_config_sync.snapshot_req", "u_config_sync.zone_read_req", "u_config_sync.zone_reset_req",
+    "u_config_sync.apply_ack", "u_config_sync.snapshot_ack", "u_config_sync.zone_read_ack", "u_config_sync.zone_reset_ack",
+    "u_config_sync.pix_alive", "u_config_sync.cfg_ready",
+]
+reason = "four-phase request and acknowledge levels and the pixel-domain status flags, each through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "asynchronous level from outside, through sync_2ff on pix_clk into the memory test sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sequencer.busy", "u_mbist_sequencer.done", "u_mbist_sequencer.held"]
+reason = "memory test status levels, each through sync_2ff into hclk for MBIST_STATUS and STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.hold_set", "u_config_sync.zone_sel_hold"]
+reason = "held stable while the apply or zone read handshake is open, and taken on pix_clk by enables that follow the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_config_sync.pix_event_count", "u_config_sync.pix_drop_count", "u_config_sync.pix_frame_count",
+    "u_config_sync.pix_zone_data",
+]
+reason = "held stable while the snapshot or zone read handshake is open, and taken on hclk by enables that follow the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_sequencer.flags"]
+reason = "loaded on pix_clk only as done rises and then held, and taken on hclk only while the synchronized done is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave has no wait states and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are taken alike, so only htrans[1] is decoded"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/sram_2p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# the outline frozen with the RTL: 54% starting utilization at 1.5:1 for the frozen netlist; the locked
+# limits bound its area, and these its sides
+[[goal]]
+figure = "die_width_um"
+min = 1959.35
+max = 1959.37
+
+[[goal]]
+figure = "die_height_um"
+min = 1315.43
+max = 1315.45
+
+# hand-off views: the committed copies must equal those that make views has just built, and the
+# sums of GDS and SPEF stand in for the files
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$pnr/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$pnr/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.v"
+built = "$pnr/views/*.v"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$pnr/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "$pnr/views/SHA256SUMS"
+
+# faults of the project's own checks, whose commands run on files already built. make's -o keeps the
+# copy from rebuilding the layout that those files come from.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 scripts/scan_shift.py cut build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v scan-sim GATE_NETLIST=build/pnr/final.v"
+says = "breaks after"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "scan_enable_held"
+build = "python3 scripts/scan_shift.py hold build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v scan-sim GATE_NETLIST=build/pnr/final.v"
+says = "scan-sim: FAIL"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "evt_valid_without_reset"
+build = "python3 scripts/four_state.py build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v four-state GATE_NETLIST=build/pnr/final.v FOUR_STATE_VIEWS=netlist FOUR_STATE_SEEDS=1"
+says = "evt_valid unknown"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "cf1_flipped"
+build = "python3 tests/faults/flip_macro.py build/pnr/6_place.def u_predictor.u_cf1.u_macro"
+command = "make -o build/pnr/6_place.def floorplan-check"
+says = "FAIL  macro        CF1"
+needs = ["build/pnr/6_place.def"]
+
+[[fault]]
+name = "clock_report_without_tree"
+build = "cp build/pnr/6_place.def build/pnr/final.def"
+command = "make -o build/pnr/final.def clock-report"
+says = "has no clock tree"
+needs = ["build/pnr/final.def", "build/pnr/6_place.def"]
+
+[[fault]]
+name = "stream_without_tech_lef"
+patch = "tests/faults/stream_without_tech_lef.patch"
+command = "rm -f build/pnr/final.gds && make -o build/pnr/final.def build/pnr/final.gds"
+says = "stream: FAIL"
+needs = ["build/pnr/final.def"]
+
+# model and vectors
+[[fault]]
+name = "model_column_sum_mask"
+patch = "tests/faults/model_column_sum_mask.patch"
+command = "make cases-check"
+says = "window energy"
+
+[[fault]]
+name = "model_root_choice"
+patch = "tests/faults/model_root_choice.patch"
+command = "make cases-check"
+says = "root sweep"
+
+[[fault]]
+name = "case_event_word"
+patch = "tests/faults/cases_event_word.patch"
+command = "make cases-check"
+says = "detector/events.hex: differs"
+
+# the counters' unit bench, which reaches carries that the testbench cannot
+[[fault]]
+name = "event_carry_stuck"
+patch = "tests/faults/event_carry_stuck.patch"
+command = "make unit-counters"
+says = "event_count mismatch"
+
+# test mode and the mutant proof
+[[fault]]
+name = "reset_bypass_rtl"
+patch = "tests/faults/reset_sync_no_bypass.patch"
+command = "make test-mode TEST_MODE_VIEWS=rtl"
+says = "test-mode rtl: FAIL"
+
+[[fault]]
+name = "reset_bypass_netlist"
+build = "python3 tests/faults/drop_test_mode_bypass.py build/pnr/final.v"
+command = "make test-mode TEST_MODE_VIEWS=netlist GATE_NETLIST=build/pnr/final.v"
+says = "test-mode netlist: FAIL"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "booth_lost_carry"
+patch = "tests/faults/booth_lost_carry.patch"
+command = "make mutant-proof"
+says = "forward: different"
+
+# hand-off view checks, each on a view damaged in place; the checks have no prerequisites and read
+# the routed database and the views' SPEF files
+[[fault]]
+name = "liberty_arc_shifted"
+build = "python3 scripts/view_faults.py liberty build/pnr/views/reindeer_det_slow.lib build/pnr/views/reindeer_det_slow.lib"
+command = "make check-liberty"
+says = "check_liberty: FAIL"
+needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+release = true
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 scripts/view_faults.py lef build/pnr/views/reindeer_det.lef build/pnr/views/reindeer_det.lef"
+command = "make check-lef"
+says = "check_lef: FAIL"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "sdc_view_budget"
+build = "python3 scripts/view_faults.py sdc build/pnr/views/reindeer_det_func.sdc build/pnr/views/reindeer_det_func.sdc"
+command = "make check-sdc-views"
+says = "func both FAIL"
+needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+release = true
+
+[[fault]]
+name = "gds_byte_flipped"
+build = "python3 scripts/view_faults.py byte build/pnr/views/reindeer_det.gds build/pnr/views/flipped.gds && mv build/pnr/views/flipped.gds build/pnr/views/reindeer_det.gds"
+command = "make view-sums"
+says = "reindeer_det.gds differs"
+needs = ["build/pnr/views/reindeer_det.gds", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+
+# the post-route ECO stage must fail, and save nothing, when a target is out of reach
+[[fault]]
+name = "eco_unreachable_target"
+patch = "tests/faults/eco_unreachable_target.patch"
+command = "make -o build/pnr/9_route.odb eco"
+says = "ECO failed: setup below target"
+needs = ["build/pnr/9_route.odb"]
+release = true
