@@ -1,8 +1,7 @@
 Run 023: release sign-off of release 1.1
 ========================================
 
-The release sign-off ran from a clean clone of commit cb30026 beside the
-project's shared folder, with an empty build folder and an empty HOME, as
+The release sign-off ran from a fresh clone of commit cb30026, with an empty build folder and an empty HOME, as
 ``make signoff SIGNOFF_ARGS=--release``. It rebuilt everything from synthesis
 and took 609 s, the project's own checks included::
 

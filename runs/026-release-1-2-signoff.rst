@@ -1,8 +1,7 @@
 Run 026: release sign-off of release 1.2
 ========================================
 
-The release sign-off ran from a clean clone of commit 22f5179 beside the
-project's shared folder, with an empty build folder and an empty HOME, as
+The release sign-off ran from a fresh clone of commit 22f5179, with an empty build folder and an empty HOME, as
 ``make signoff SIGNOFF_ARGS=--release``. It rebuilt everything from synthesis,
 signed off both configurations and ran the project's own checks, in about
 25 minutes::
