@@ -495,6 +495,58 @@ clean:
 	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-check-150 build/signoff-early \
 	    build/signoff-early-150 build/dft
 
+# release 1.2, the base layout of every metal revision. It is rebuilt in a worktree of its own sources with
+# that commit's own flow, never from rtl/, and it is that layout only if its GDS and SPEF sums equal those
+# committed with the release.
+BASE_COMMIT := ca0186d
+BASE_RELEASE := 22f5179
+BASE_DIR ?= build/base
+BASE_SOURCES = $(BASE_DIR)/src
+BASE_PNR = $(BASE_SOURCES)/build/pnr
+BASE_PATCH ?=
+BASE_REUSE ?=
+
+.PHONY: base base-sources base-check base-fault
+
+base: base-sources
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCES) views
+	$(MAKE) --no-print-directory base-check
+
+# a worktree at the base commit with no change is reused, since its own make reruns only what changed
+base-sources:
+	@for commit in $(BASE_COMMIT) $(BASE_RELEASE); do \
+	    git cat-file -e "$$commit^{commit}" 2>/dev/null || { \
+	        echo "base: commit $$commit is not in this clone's history, so release 1.2 cannot be rebuilt"; \
+	        echo "base: a shallow clone needs 'git fetch --unshallow' first"; exit 1; }; \
+	done
+	@if [ -n "$(BASE_PATCH)" ] || [ "$$(git -C $(BASE_SOURCES) rev-parse HEAD 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ] \
+	    || [ -n "$$(git -C $(BASE_SOURCES) status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
+	    rm -rf $(BASE_SOURCES); git worktree prune; \
+	    mkdir -p $(BASE_DIR); git worktree add --quiet --detach $(BASE_SOURCES) $(BASE_COMMIT) || exit 1; \
+	fi
+	$(if $(BASE_REUSE),cp -a $(BASE_REUSE)/src/build $(BASE_SOURCES)/)
+	$(if $(BASE_PATCH),git -C $(BASE_SOURCES) apply $(abspath $(BASE_PATCH)))
+
+# the sums are read from the release commit, since views/ holds the views of the current release
+base-check:
+	@mkdir -p $(BASE_DIR)
+	git show $(BASE_RELEASE):views/SHA256SUMS > $(BASE_DIR)/SHA256SUMS.release
+	python3 scripts/view_sums.py check $(BASE_DIR)/SHA256SUMS.release $(BASE_PNR)/views
+
+# a base with one changed script must fail the check; it starts from the stages of the base in build/base
+BASE_FAULT_DIR := build/base-fault
+
+base-fault:
+	@test -f $(BASE_PNR)/views/SHA256SUMS || { echo "base-fault: build the base first (make base)"; exit 1; }
+	@if $(MAKE) --no-print-directory base BASE_DIR=$(BASE_FAULT_DIR) BASE_REUSE=$(BASE_DIR) \
+	    BASE_PATCH=tests/faults/base_spef_factor.patch > $(BASE_FAULT_DIR).log 2>&1; then \
+	    echo "base-fault: the base check passed a base rebuilt with a changed script"; exit 1; \
+	elif grep -q "reindeer_det_slow.spef differs" $(BASE_FAULT_DIR).log; then \
+	    echo "base-fault: the base check rejects it:"; grep "^view_sums:" $(BASE_FAULT_DIR).log; \
+	else \
+	    echo "base-fault: the changed base failed without a sum mismatch ($(BASE_FAULT_DIR).log)"; exit 1; \
+	fi
+
 # metal-only ECO: a change file mapped onto free spare gates, in a copy of the routed folder so that the
 # released layout stays as it is
 ECO_DIR ?= $(PNR)-metal-eco
