@@ -454,6 +454,38 @@ mutant-proof:
 	    --module $(basename $(notdir $(MUTANT_SOURCE))) --line $(MUTANT_LINE) --old "$(MUTANT_OLD)" \
 	    --new "$(MUTANT_NEW)" $(MUTANT_COMPARE))
 
+# each registered flag of the predictor against the release 1.1 term it replaced, by k-induction from reset.
+# Only a finished induction passes, so a counterexample, an undecided induction or a tool error fails.
+FLAG_PROOF_DIR ?= build/flag-proof
+FLAG_PROOF_SBY := tb/formal/predictor_flags.sby
+FLAG_PROOFS := hit_active hit_retiring swap w_fresh
+
+.PHONY: flag-proof
+
+flag-proof:
+	@mkdir -p $(FLAG_PROOF_DIR)
+	@depth=$$(awk '$$1 == "depth" { print $$2 }' $(FLAG_PROOF_SBY)); \
+	failed=0; \
+	for flag in $(FLAG_PROOFS); do \
+	    log=$(FLAG_PROOF_DIR)/$$flag.log; \
+	    start=$$(date +%s.%N); \
+	    sby -f -d $(FLAG_PROOF_DIR)/$$flag $(FLAG_PROOF_SBY) $$flag > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	    if [ $$status -eq 0 ] && grep -q 'successful proof by k-induction' $$log; then \
+	        echo "flag-proof $$flag: proved, k-induction to depth $$depth steps, $$seconds s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        reason=$$(sed -n 's/.*failed assertion .*\.\([a-z_]*\) at .* step \([0-9]*\)$$/\1 fails at step \2/p' $$log \
+	            | head -n 1); \
+	        if [ -z "$$reason" ] && grep -q 'DONE (UNKNOWN' $$log; then reason="undecided at depth $$depth"; fi; \
+	        [ -n "$$reason" ] || reason=$$(grep -o 'DONE (.*)' $$log || echo "sby exit $$status"); \
+	        echo "flag-proof $$flag: FAIL, $$reason, $$seconds s ($$log)"; \
+	    fi; \
+	done; \
+	echo "flag-proof: $$(( $(words $(FLAG_PROOFS)) - failed )) proved, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # sign-off checks that need no layout: mutants since the testbench passed, coverage since the RTL freeze
 check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-check
@@ -462,7 +494,7 @@ check:
 check-150:
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
 
-CI_STEPS := check grade-design-check check-150 cases-check unit-counters synth floorplan place early floorplan-check equiv
+CI_STEPS := check grade-design-check check-150 cases-check unit-counters flag-proof synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open

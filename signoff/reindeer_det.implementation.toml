@@ -221,6 +221,13 @@ patch = "tests/faults/booth_lost_carry.patch"
 command = "make mutant-proof"
 says = "forward: different"
 
+# the predictor's registered flags against the release 1.1 terms
+[[fault]]
+name = "swap_from_e0_zone"
+patch = "tests/faults/swap_from_e0_zone.patch"
+command = "make flag-proof"
+says = "flag-proof swap: FAIL, swap_equal fails"
+
 # hand-off view checks, each on a view damaged in place; the checks have no prerequisites and read
 # the routed database and the views' SPEF files
 [[fault]]
