@@ -223,3 +223,18 @@ else \
     exit 1; \
 fi
 endef
+
+# the unit bench of the drop count's stop on sources $(1), with its log in $(2)
+define run_unit_drop_count
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps $(1) --top drop_count_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "UNIT PASS" ]; then \
+    echo "unit-drop-count: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(2)))"; \
+else \
+    echo "unit-drop-count: FAIL (exit $$status, $(2))"; \
+    grep -hE 'mismatch|after the stop|passed the stop|stopped at|events held|dropped [0-9]+ events|not stopped|still busy|read 0x|watchdog|^ERROR|error:|%Error' $(2) | head -8; \
+    exit 1; \
+fi
+endef
