@@ -440,6 +440,16 @@ unit-counters:
 	$(call run_unit_counters,rtl/clock_gate.sv $(UNIT_RTL_PIXEL_INPUT) $(UNIT_RTL_EVENT_QUEUE) \
 	    tb/models/sg13g2_slgcp_1.v tb/units/counter_carry_tb.sv,$(UNIT_COUNTERS_LOG))
 
+# the drop count from just below 2^31 to its stop, through drops of both sizes and snapshots read over AHB, with
+# the queue's file taken from UNIT_RTL_EVENT_QUEUE as above
+UNIT_DROP_COUNT_LOG ?= build/units/drop_count.log
+
+.PHONY: unit-drop-count
+
+unit-drop-count:
+	$(call run_unit_drop_count,rtl/clock_gate.sv rtl/sync_2ff.sv rtl/ahb_regs.sv rtl/config_sync.sv \
+	    $(UNIT_RTL_EVENT_QUEUE) tb/models/sg13g2_slgcp_1.v tb/units/drop_count_tb.sv,$(UNIT_DROP_COUNT_LOG))
+
 # mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_SOURCE ?= rtl/booth_partial_products.sv
@@ -494,12 +504,13 @@ check:
 check-150:
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
 
-CI_STEPS := check grade-design-check check-150 cases-check unit-counters flag-proof synth floorplan place early floorplan-check equiv
+CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count flag-proof synth floorplan \
+    place early floorplan-check equiv
 
 # the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check \
-    unit-counters
+    unit-counters unit-drop-count
 
 signoff: $(GDS) views
 	@failed=0; \

@@ -200,6 +200,13 @@ patch = "tests/faults/event_carry_stuck.patch"
 command = "make unit-counters"
 says = "event_count mismatch"
 
+# the drop count's stop, which only a unit bench reaches
+[[fault]]
+name = "drop_stop_removed"
+patch = "tests/faults/drop_stop_removed.patch"
+command = "make unit-drop-count"
+says = "drop_count moved after the stop"
+
 # test mode and the mutant proof
 [[fault]]
 name = "reset_bypass_rtl"
