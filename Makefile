@@ -634,6 +634,45 @@ eco-metal-trial:
 	    echo "eco-metal-trial: the frozen check failed to run on the moved spare ($(ECO_DIR)-moved/signoff.log)"; exit 1; \
 	fi
 
+# layers whose flattened geometry differs between the base GDS and the ECO's, where only metal and via
+# layers may differ
+MASK_BASE ?= $(BASE_PNR)/final.gds
+MASK_ECO ?= build/eco/final.gds
+MASK_DIFF_DIR ?= build/mask-diff
+MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: mask-diff mask-diff-fault
+
+# no prerequisite on either GDS, which would start the layout flow
+mask-diff:
+	@mkdir -p $(MASK_DIFF_DIR)
+	python3 scripts/compare_masks.py --layers $(MASK_LAYERS) --out $(MASK_DIFF_DIR)/layers.txt $(MASK_BASE) $(MASK_ECO)
+
+# the comparison must reject a copy of the base with one spare moved by two sites, and a truncated copy
+MASK_FAULTS := $(MASK_DIFF_DIR)/faults
+MASK_MOVED ?= spare_13_inv0
+
+mask-diff-fault:
+	@test -f $(MASK_BASE) || { echo "mask-diff-fault: no base GDS $(MASK_BASE)"; exit 1; }
+	@mkdir -p $(MASK_FAULTS)
+	python3 tests/eco/move_instance.py $(MASK_BASE) $(MASK_FAULTS)/moved.gds $(MASK_MOVED) --shift 0.96
+	head -c 1000000 $(MASK_BASE) > $(MASK_FAULTS)/truncated.gds
+	@expect_failure() { \
+	    log=$(MASK_FAULTS)/$$1.log; \
+	    if $(MAKE) --no-print-directory mask-diff MASK_ECO=$(MASK_FAULTS)/$$1.gds MASK_DIFF_DIR=$(MASK_FAULTS)/$$1 \
+	        > $$log 2>&1; then \
+	        echo "mask-diff-fault: mask-diff passed the $$1 copy"; return 1; \
+	    elif grep -q "$$2" $$log; then \
+	        echo "mask-diff-fault: mask-diff rejects the $$1 copy: $$(grep -m 1 "$$2" $$log)"; \
+	    else \
+	        echo "mask-diff-fault: mask-diff failed on the $$1 copy without '$$2' ($$log)"; return 1; \
+	    fi; \
+	}; \
+	status=0; \
+	expect_failure moved "FAIL, base layers differ: Activ.drawing" || status=1; \
+	expect_failure truncated "FAIL, cannot read $(MASK_FAULTS)/truncated.gds" || status=1; \
+	exit $$status
+
 # power feed and fill trials, each on copies of the routed layout in a folder of its own
 IR_DIR ?= build/pnr-power-ir
 IR_POWER_REPORT ?= build/signoff/full/power/instances.tsv
