@@ -15,11 +15,15 @@ The RTL changes are in commits 65ae82b (predictor and line buffer) and
 7943283 (matched filter, noise estimator, detector, counters), each named with
 the path and slack it fixes. The testbench passed at 8.333 and 6.667 ns after
 each, and the cases check passed. The four registered flags of the predictor
-(``hit_active``, ``hit_retiring``, ``swap``, ``w_fresh``) were shown equal to
-the combinational terms they replace by a bounded check to depth 40 and
-k-induction to depth 12 on a scratch copy with the old terms kept beside the
-new, outside the repository. Four broken versions were caught by the same
-check. The read-back change rests on the testbench alone. Synthesis at
+(``hit_active``, ``hit_retiring``, ``swap``, ``w_fresh``) are proved equal to
+the combinational terms they replace by ``make flag-proof``, added in release
+1.3: one k-induction a flag from reset, on the predictor alone for the bank
+choice and on the line buffer with the predictor for the swap-in select, each
+closing in about 2 s. The planted fault ``swap_from_e0_zone`` (the swap
+registered against the wrong zone) fails it. A first proof of the same
+property, run for this record on a scratch copy that is not kept, is
+withdrawn in favour of that target. The read-back change rests on the
+testbench alone. Synthesis at
 150 MHz gives 33,993 cells and 6,089 flops (34,212 and 5,842 before the
 changes, at the same constraints).
 
