@@ -229,11 +229,12 @@ CHECK_SESSION = taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads
 
 # with both corners loaded the project's constraints pick the same reference registers as the views,
 # so every group slack must be equal. One corner at a time, as sign-off times, they may pick another
-# register of that corner. A group's slack may then move by the difference of the two registers'
-# arrivals, which the check measures, and by the rest of the two clock paths' timing against the
-# capturing registers (early and late arrivals, reconvergence credit), which was not measured. That
-# rest reached 56 ps on the 150 MHz layout (scan_shift hold at the slow corner, two registers 0.4 ps
-# apart in mean arrival), so 60 ps is allowed for it.
+# register of that corner. The sessions then also time every group with reconvergence credit off, where
+# only the two registers' early and late arrivals may differ, and with the credit on a group may differ
+# by that and by its measured change in credit. On the release 1.2 layout the credit made the rest of
+# the difference: the scan_shift hold check of evt_data[8] at the slow corner shares the pixel clock tree
+# down to clkbuf_leaf_17_pix_clk with the view's register and only down to clkbuf_2_0_0_pix_clk with the
+# project's, for 134.1 ps of credit against 78.4 ps, so its slack differs by 55.7 ps and 0.4 ps of arrival.
 SDC_VIEW_DIR ?= $(VIEWS)
 
 check-sdc-views:
@@ -247,8 +248,8 @@ check-sdc-views:
 	        FINAL_DB=$(FINAL_DB) $(CHECK_SESSION) scripts/check_sdc.tcl > $$out.log 2>&1 \
 	            || { tail -5 $$out.log; rm -f $$out.txt; }; \
 	    done; \
-	    limit=0.060; [ $$corner != both ] || limit=0; \
-	    python3 scripts/check_sdc.py --label "$$mode $$corner" --limit $$limit \
+	    scope=--one-corner; [ $$corner != both ] || scope=; \
+	    python3 scripts/check_sdc.py --label "$$mode $$corner" $$scope \
 	        $(VIEW_CHECKS)/sdc_$${mode}_$${corner}_project.txt $(VIEW_CHECKS)/sdc_$${mode}_$${corner}_view.txt \
 	        || failed=$$((failed + 1)); \
 	done; done; \

@@ -33,13 +33,13 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # reference register of each clock's port delays, as the constraints chose it or as a view names it, with its
-# arrival at each corner midway between early and late
+# early and late arrival at each corner
 proc arrival_at {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
     if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin] at $corner"
     }
-    expr {($early + $late) / 2.0}
+    list $early $late
 }
 
 set references [dict create]
@@ -64,7 +64,7 @@ if {![dict size $references]} {
 set out [open $::env(CHECK_OUT) w]
 dict for {clock label} $references {
     foreach corner $corners {
-        puts $out "reference $clock $corner $label [arrival_at [get_pins $label] $corner]"
+        puts $out "reference $clock $corner $label [join [arrival_at [get_pins $label] $corner]]"
     }
 }
 with_output_to_variable report {check_setup -verbose}
@@ -73,30 +73,40 @@ foreach line [split [string trim $report] \n] {
 }
 
 # worst slack of each path group, late and early, at each corner
-foreach corner $corners {
-    foreach side {max min} {
-        with_output_to_variable report {
-            report_checks -path_delay $side -scene $corner -group_path_count 1 -digits 4
-        }
-        set group ""
-        set found 0
-        foreach line [split $report \n] {
-            if {[regexp {^Path Group: (\S+)} $line -> group]} {
-                continue
+proc write_slacks {out word} {
+    foreach corner $::corners {
+        foreach side {max min} {
+            with_output_to_variable report {
+                report_checks -path_delay $side -scene $corner -group_path_count 1 -digits 4
             }
-            if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
-                if {$group eq ""} {
-                    error "slack without a path group in the $side report at $corner"
+            set group ""
+            set found 0
+            foreach line [split $report \n] {
+                if {[regexp {^Path Group: (\S+)} $line -> group]} {
+                    continue
                 }
-                puts $out "slack $side $corner $group $slack"
-                set group ""
-                incr found
+                if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+                    if {$group eq ""} {
+                        error "slack without a path group in the $side report at $corner"
+                    }
+                    puts $out "$word $side $corner $group $slack"
+                    set group ""
+                    incr found
+                }
             }
-        }
-        if {$found == 0} {
-            error "no $side path reported at $corner"
+            if {$found == 0} {
+                error "no $side path reported at $corner"
+            }
         }
     }
 }
+
+write_slacks $out slack
+
+# again with reconvergence credit off. The credit depends on where each port register's clock path leaves the
+# reference register's, so only without it do two reference registers differ by their arrivals alone.
+set ::sta_crpr_enabled 0
+write_slacks $out uncredited
+
 close $out
 puts "check_sdc: $::env(CHECK_SDC) at $corners"
