@@ -65,10 +65,13 @@ proc centre_of {iterms} {
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-# buffers of the free tree, before any clock gate, with their output arrival and place
+# the clock port and the buffers of the free tree, before any clock gate, with their arrival and place
+# The port's own net is a tap too, because a feed from the root buffer's output to the far corner of the
+# core can miss the 2P lead by about the root buffer's delay.
 proc tree_taps {clock} {
-    set taps {}
-    set pending [list [[$::block findBTerm $clock] getNet]]
+    set port [$::block findBTerm $clock]
+    set taps [list [list [$port getNet] [slow_arrival [get_ports $clock]] [centre_of [list $port]]]]
+    set pending [list [$port getNet]]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
@@ -88,8 +91,9 @@ proc tree_taps {clock} {
 
 # SRAM clock pins on early taps
 # Each SRAM gets its own buffer beside its clock pins, fed across the core by a feed buffer that sits
-# at a buffer of the free tree, so that its pins lead the register mean at the slow corner. The feed
-# buffer keeps the long wire off the tree, which would otherwise slow every register below the tap.
+# at the clock port or at a buffer of the free tree, so that its pins lead the register mean at the slow
+# corner. The feed buffer keeps the long wire off the tree, which would otherwise slow every register
+# below the tap.
 # A 2P read takes 6.95 ns with the derate, longer than the period, so a 2P macro (one with a B_CLK
 # pin) leads by 1.0 to 1.05 ns and the step fails below 0.90. A 1P macro keeps about 0.6 ns, because
 # an earlier CF clock would take the small margin of CF2 A_MEN. The delay from a tap is only guessed
