@@ -186,23 +186,6 @@ done; \
 [ $$failed -eq 0 ]
 endef
 
-# netlist $(1) through a memory test, with the switching activity of its nets inside the test written to $(2)
-define run_test_power_sim
-$(SIM) sim $(GATE_SIM_OPTIONS) $(1) tb/power/test_power_tb.sv --top test_power_tb \
-    --activity $(2)/test.saif --activity-scope test_power_tb.dut --activity-from $(TEST_POWER_FROM_NS) \
-    +period_ns=$(TEST_POWER_PERIOD) > $(2)/sim.log 2>&1; \
-    status=$$?; grep -h '^memory test\|^window' $(2)/sim.log; \
-    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(2)/sim.log)" != "TEST POWER RUN PASS" ]; then \
-        echo "test-power: the simulation failed ($(2)/sim.log)"; exit 1; fi
-endef
-
-# power from activity $(1) of scope $(2), per instance, in folder $(3)
-define run_test_power
-POWER_ACTIVITY=$(1) POWER_SCOPE=$(2) POWER_DIR=$(3) POWER_PERIOD=$(TEST_POWER_PERIOD) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash \
-    -threads 4 -exit scripts/test_power.tcl > $(3)/power.log 2>&1; \
-    status=$$?; cat $(3)/power.txt 2>/dev/null || tail -20 $(3)/power.log; exit $$status
-endef
-
 # a source mutant against its unmutated module, by synthesis and the equivalence checker
 define run_mutant_proof
 python3 tools/prove_mutant.py --synth $(SYNTH) --equiv $(EQUIV) \
