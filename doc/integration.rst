@@ -360,12 +360,14 @@ RL0 31:30, RL1 31:20, CS 31:21, CF2 63:16), the functional address, data and
 enable paths into the macros, retention, or speed beyond the grade's
 clock.
 
-During a test at 150 MHz the block draws about 26.3 mW at the typical corner
-(29.5 mW allowing for the power script's 11% under the sign-off in release
-1.1), about a quarter of the workload's, and drops 1.91 mV on VDD and 1.22 mV
-on VSS with the feed plan under `Power`_ (run 025). At 120 MHz it drew about
-21 mW in release 1.1 (run 021). ``make mbist-netlist`` runs the clean test and a test
-with one fault in each memory on the final netlist.
+During a test at 150 MHz the block draws 31.2 mW at the typical corner, under
+a third of the workload's, and drops 1.97 mV on VDD and 1.32 mV on VSS with
+the feed plan under `Power`_ (run 027). The power is the sign-off's, taken
+over the clean test of the testbench's ``+test=mbist`` run with
+signoff/reindeer_det_mbist.toml, and ``make test-power`` takes the drop with
+the feed plan from it. The test was not measured at 120 MHz.
+``make mbist-netlist`` runs the clean test and a test with one fault in each
+memory on the final netlist.
 
 Spare cells and ECO
 ===================
@@ -603,8 +605,6 @@ Known limits
 * The memory test leaves the port B read path of the 2P macros, the bits
   that the function does not read and the functional paths into the SRAMs
   untested (`Memory test`_).
-* The power during a memory test comes from the project's own script, which
-  reads 11% under the sign-off on the workload, for a cause not found.
 * The block carries no metal or active fill. The kit's fill generator at its
   defaults leaves Metal1 to Metal5 under their density minimum, and a denser
   metal fill in its place meets the rules, but the kit's extra DRC rules were

@@ -252,3 +252,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 729,267
+   * - `027 <027-memory-test-power.rst>`_
+     - bb35659 (working tree), sources of 22f5179
+     - power and drop during a memory test at 150 MHz, sign-off
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 31.19 mW, 1.97 mV with the feed plan

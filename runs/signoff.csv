@@ -1,6 +1,8 @@
 name,figure,value
 reindeer_det,bench_adaptation_pixels,5
 reindeer_det,bench_mbist_cycles,28843
+reindeer_det,bench_mbist_end_ns,320042
+reindeer_det,bench_mbist_start_ns,79665
 reindeer_det,bench_pixels_per_cycle,0.9606
 reindeer_det,cell_area_um2,729267
 reindeer_det,core_area_um2,2.50692e+06
@@ -17,6 +19,8 @@ reindeer_det,timed_endpoints,27864
 reindeer_det,wire_length_um,2.36697e+06
 reindeer_det_150,bench_adaptation_pixels,5
 reindeer_det_150,bench_mbist_cycles,28843
+reindeer_det_150,bench_mbist_end_ns,256531
+reindeer_det_150,bench_mbist_start_ns,64207
 reindeer_det_150,bench_pixels_per_cycle,0.9606
 reindeer_det_150,cell_area_um2,729267
 reindeer_det_150,core_area_um2,2.50692e+06

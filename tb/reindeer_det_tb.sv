@@ -3078,6 +3078,7 @@ module reindeer_det_tb;
 
     group_begin("mbist: clean test with requests, queued events and pixels");
     mbist_raise();
+    $display("FIGURE mbist_start_ns %0d", $rtoi($ceil($realtime)));
     fork
       mbist_wait_done(2 * mbist_cycle_bound, cycles);
       begin
@@ -3118,6 +3119,7 @@ module reindeer_det_tb;
         check(mbist_done === 1'b0, "the test ended before the pixels did");
       end
     join
+    $display("FIGURE mbist_end_ns %0d", $rtoi($realtime));
     check(cycles > 0 && cycles <= mbist_cycle_bound,
           $sformatf("the clean test took %0d cycles from mbist_start to mbist_done, at most %0d allowed", cycles,
                     mbist_cycle_bound));
