@@ -167,6 +167,7 @@ LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
 # documents aside), so that a commit of the views, documents or other targets leaves their headers alone
 VIEW_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk design.json
 VIEW_COMMIT = $(shell git log -1 --format=%H -- $(VIEW_SOURCES))
+NETLIST_GENERATOR ?= flow/finish.tcl
 STAMP = python3 flow/stamp_view.py --commit "$(VIEW_COMMIT)"
 
 # the headers are rewritten whenever that commit changes
@@ -188,7 +189,7 @@ $(VIEWS)/$(TOP).gds: $(GDS) flow/stamp_view.py
 
 $(VIEWS)/$(TOP).v: $(ROUTED_DEF) flow/stamp_view.py $(VIEWS)/sources.commit
 	@mkdir -p $(@D)
-	$(STAMP) --view netlist --generator flow/finish.tcl $(ROUTED_NETLIST) $@
+	$(STAMP) --view netlist --generator $(NETLIST_GENERATOR) $(ROUTED_NETLIST) $@
 
 # the router has no adjust_rc, so OpenROAD extracts each corner from the routed DEF
 $(VIEWS)/$(TOP)_%.spef: $(ROUTED_DEF) flow/spef.tcl flow/stamp_view.py
@@ -336,7 +337,9 @@ grade-design:
 grade-design-check:
 	python3 scripts/grade_design.py --check --period $(GRADE_PERIOD) --sdc $(GRADE_SDC) $(GRADE_DESIGN)
 
-floorplan-check: $(PLACED_DEF)
+CHECK_DEF ?= $(PLACED_DEF)
+
+floorplan-check: $(CHECK_DEF)
 	$(run_floorplan_check)
 
 # simulation of the testbench runs
@@ -508,18 +511,45 @@ check-150:
 CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count flag-proof synth floorplan \
     place early floorplan-check equiv
 
-# the whole sign-off of the routed layout, then the project's own checks of it; SIGNOFF_ARGS=--release
+# release 1.3 is the metal-only ECO of the release 1.2 base, made in a folder of its own and judged by both
+# configurations. The flow from synthesis in $(PNR) starts the next all-layer revision and is not signed off.
+RELEASE_CHANGE := flow/release_1_3.change
+RELEASE_DIR := build/eco
+RELEASE_INPUTS = $(BASE_PNR)/11_final.odb $(BASE_PNR)/final.def $(RELEASE_CHANGE) flow/eco_metal.tcl flow/setup.tcl \
+    flow/stream.py
+
+# make's -o keeps the ECO folder's files from the rules of the flow from synthesis
+RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_DIR)/final.def -o $(RELEASE_DIR)/final.gds \
+    -o $(RELEASE_DIR)/final.v -o $(RELEASE_DIR)/11_final.odb PNR=$(RELEASE_DIR) NETLIST_GENERATOR=flow/eco_metal.tcl
+
+.PHONY: release-layout release-views
+
+# the ECO is made again only when the base, the change file or the scripts that apply it change
+release-layout: base
+	@sha256sum $(RELEASE_INPUTS) > $(RELEASE_DIR).inputs.new
+	@if cmp -s $(RELEASE_DIR).inputs.new $(RELEASE_DIR).inputs && test -f $(RELEASE_DIR)/final.gds; then \
+	    rm $(RELEASE_DIR).inputs.new; echo "release-layout: $(RELEASE_DIR) is up to date"; \
+	else \
+	    rm -f $(RELEASE_DIR).inputs; \
+	    $(MAKE) --no-print-directory eco-metal ECO_START=$(BASE_PNR) ECO_DIR=$(RELEASE_DIR) ECO_CHANGE=$(RELEASE_CHANGE) \
+	        && mv $(RELEASE_DIR).inputs.new $(RELEASE_DIR).inputs; \
+	fi
+
+release-views: release-layout
+	$(RELEASE_MAKE) views
+
+# the whole sign-off of the ECO layout under both grades, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check \
     unit-counters unit-drop-count
 
-signoff: $(GDS) views
+signoff: release-views $(SYNTH_NETLIST)
 	@failed=0; \
 	nice signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
 	nice signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full-150 \
 	    || { failed=$$((failed + 1)); echo "signoff: sign-off of the 150 MHz grade failed"; }; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if ! $(MAKE) --no-print-directory $$step CHECK_DEF=$(ROUTED_DEF) GATE_NETLIST=$(ROUTED_NETLIST); then \
+	    if ! $(RELEASE_MAKE) $$step CHECK_DEF=$(RELEASE_DIR)/final.def GATE_NETLIST=$(RELEASE_DIR)/final.v; then \
 	        failed=$$((failed + 1)); echo "signoff: $$step failed"; \
 	    fi; \
 	done; \
@@ -591,23 +621,26 @@ base-fault:
 	    echo "base-fault: the changed base failed without a sum mismatch ($(BASE_FAULT_DIR).log)"; exit 1; \
 	fi
 
-# metal-only ECO: a change file mapped onto free spare gates, in a copy of the routed folder so that the
-# released layout stays as it is
+# metal-only ECO: a change file mapped onto free spare gates, in a copy of a routed folder (ECO_START, by default
+# the release 1.2 base) so that the start stays as it is
+ECO_START ?= $(BASE_PNR)
 ECO_DIR ?= $(PNR)-metal-eco
 ECO_SIGNOFF ?= build/signoff-metal-eco
-ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-.PHONY: eco-metal eco-metal-route eco-metal-trial
+.PHONY: eco-metal eco-metal-route eco-metal-trial eco-metal-refusals
 
 # the change starts from the routed layout as it stands, which is never rebuilt for it
 eco-metal:
 	@test -n "$(ECO_CHANGE)" || { echo "eco-metal: name the change file with ECO_CHANGE"; exit 1; }
-	@test -f $(ROUTED_DEF) || { echo "eco-metal: no routed layout in $(PNR)"; exit 1; }
+	@test -f $(ECO_CHANGE) || { echo "eco-metal: no change file $(ECO_CHANGE)"; exit 1; }
+	@test -f $(ECO_START)/11_final.odb -a -f $(ECO_START)/final.def \
+	    || { echo "eco-metal: no routed layout (11_final.odb, final.def) in $(ECO_START)"; exit 1; }
+	@test "$(abspath $(ECO_DIR))" != "$(abspath $(ECO_START))" || { echo "eco-metal: ECO_DIR must differ from ECO_START"; exit 1; }
 	@test "$(abspath $(ECO_DIR))" != "$(abspath $(PNR))" || { echo "eco-metal: ECO_DIR must differ from PNR"; exit 1; }
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)/reports
-	cp $(PNR)/11_final.odb $(ECO_DIR)/start.odb
-	cp $(ROUTED_DEF) $(ECO_DIR)/start.def
+	cp $(ECO_START)/11_final.odb $(ECO_DIR)/start.odb
+	cp $(ECO_START)/final.def $(ECO_DIR)/start.def
 	$(MAKE) --no-print-directory eco-metal-route PNR=$(ECO_DIR) ECO_CHANGE=$(abspath $(ECO_CHANGE))
 
 # only for a folder that eco-metal has prepared, since the script reads its start.odb
@@ -617,15 +650,39 @@ eco-metal-route:
 	    || { tail -20 $(PNR)/stream.log; exit 1; }
 	@tail -n 1 $(PNR)/stream.log
 
-# the trial must keep the base layers, and a copy of it with the used spare moved by two sites must not
+# the script must refuse each bad change file for its own reason, before any edit, and write no layout
+ECO_REFUSAL_DIR ?= build/eco-refusals
+
+eco-metal-refusals:
+	@mkdir -p $(ECO_REFUSAL_DIR)
+	@expect_refusal() { \
+	    log=$(ECO_REFUSAL_DIR)/$$1.log; dir=$(ECO_REFUSAL_DIR)/$$1; \
+	    if $(MAKE) --no-print-directory eco-metal ECO_START=$(ECO_START) ECO_DIR=$$dir \
+	        ECO_CHANGE=tests/eco/$$1.change > $$log 2>&1; then \
+	        echo "eco-metal-refusals: $$1.change passed"; return 1; \
+	    elif ! grep -q "$$2" $$dir/eco_metal.log; then \
+	        echo "eco-metal-refusals: $$1.change failed without '$$2' ($$log, $$dir/eco_metal.log)"; return 1; \
+	    elif grep -q "no edit has been made yet" $$dir/eco_metal.log || [ -e $$dir/final.def ]; then \
+	        echo "eco-metal-refusals: $$1.change was refused only after the edits began ($$dir/eco_metal.log)"; return 1; \
+	    else \
+	        echo "eco-metal-refusals: $$1.change refused: $$(grep -m 1 -o "eco_metal: .*" $$dir/eco_metal.log)"; \
+	    fi; \
+	}; \
+	status=0; \
+	expect_refusal scan_load "refused: .*/SCD is the scan data pin (SCD) of scan flop" || status=1; \
+	expect_refusal unreadable "cannot read 'spare drop0_step nor2 beside _35497_/B'" || status=1; \
+	exit $$status
+
+# the trial must keep the base layers of its start, which the configuration names as the base, and a copy of
+# it with the used spare moved by two sites must not
 eco-metal-trial:
 	$(MAKE) --no-print-directory eco-metal ECO_CHANGE=flow/eco_trial.change
-	signoff run $(ECO_CONFIG) -D pnr=$(ECO_DIR) --only frozen --out $(ECO_SIGNOFF)
+	signoff run $(CONFIG) -D pnr=$(ECO_DIR) --only frozen --out $(ECO_SIGNOFF)
 	rm -rf $(ECO_DIR)-moved
 	mkdir -p $(ECO_DIR)-moved
 	cp $(ECO_DIR)/start.def $(ECO_DIR)/final.gds $(ECO_DIR)-moved/
 	python3 tests/eco/move_spare.py $(ECO_DIR)/final.def $(ECO_DIR)-moved/final.def eco_metal_0 960
-	@if signoff run $(ECO_CONFIG) -D pnr=$(ECO_DIR)-moved --only frozen --out $(ECO_SIGNOFF)-moved \
+	@if signoff run $(CONFIG) -D pnr=$(ECO_DIR)-moved --only frozen --out $(ECO_SIGNOFF)-moved \
 	    > $(ECO_DIR)-moved/signoff.log 2>&1; then \
 	    echo "eco-metal-trial: the frozen check passed a moved spare"; exit 1; \
 	elif grep -q '^FAIL  frozen' $(ECO_DIR)-moved/signoff.log; then \
@@ -638,7 +695,7 @@ eco-metal-trial:
 # layers whose flattened geometry differs between the base GDS and the ECO's, where only metal and via
 # layers may differ
 MASK_BASE ?= $(BASE_PNR)/final.gds
-MASK_ECO ?= build/eco/final.gds
+MASK_ECO ?= $(RELEASE_DIR)/final.gds
 MASK_DIFF_DIR ?= build/mask-diff
 MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -674,6 +731,37 @@ mask-diff-fault:
 	expect_failure truncated "FAIL, cannot read $(MASK_FAULTS)/truncated.gds" || status=1; \
 	exit $$status
 
+# worst setup (slow corner) and hold (fast corner) slack in mode func through named nets of a routed DEF, at each
+# grade, as the sign-off's slack check times it; one OpenROAD session a grade and corner. The files are not
+# prerequisites, so that a run never starts the layout flow: give the SPEF of each corner extracted from that DEF
+# (make $(VIEWS)/$(TOP)_slow.spef, or the sign-off's parasitics). CONE_BEFORE names the folder of an earlier run
+# to compare with.
+CONE_DEF ?= $(ROUTED_DEF)
+CONE_SPEF_SLOW ?= $(VIEWS)/$(TOP)_slow.spef
+CONE_SPEF_FAST ?= $(VIEWS)/$(TOP)_fast.spef
+CONE_DIR ?= $(PNR)/cone-slack
+CONE_BEFORE ?=
+CONE_NETS ?= u_event_queue.recent_drops[0] u_event_queue.recent_drops[1] u_event_queue.drop_count[31] \
+    u_ahb_regs.sel_id hrdata[0] hrdata[1]
+CONE_GRADES := 120:constraints/func.sdc 150:constraints/func_150.sdc
+
+.PHONY: cone-slack
+
+cone-slack:
+	@mkdir -p $(CONE_DIR)
+	@rm -f $(CONE_DIR)/*.tsv
+	@for grade in $(CONE_GRADES); do for corner in slow fast; do \
+	    spef=$(CONE_SPEF_SLOW); [ $$corner = slow ] || spef=$(CONE_SPEF_FAST); \
+	    stem=$(CONE_DIR)/$${grade%%:*}_$$corner; \
+	    ( CONE_DEF=$(CONE_DEF) CONE_SPEF=$$spef CONE_SDC=$${grade#*:} CONE_CORNER=$$corner CONE_NETS='$(CONE_NETS)' \
+	      CONE_OUT=$$stem.tsv taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash -threads 1 \
+	      -exit scripts/cone_slack.tcl > $$stem.log 2>&1 \
+	      || { echo "cone-slack: FAIL at grade $${grade%%:*}, $$corner corner ($$stem.log):"; \
+	           grep -h 'cone_slack:\|^Error\|ERROR' $$stem.log | tail -3; } ) & \
+	done; done; wait
+	@python3 scripts/cone_table.py $(CONE_DIR) $(CONE_NETS) $(if $(CONE_BEFORE),--before $(CONE_BEFORE)) \
+	    > $(CONE_DIR)/table.txt; status=$$?; cat $(CONE_DIR)/table.txt; exit $$status
+
 # power feed and fill trials, each on copies of the routed layout in a folder of its own
 IR_DIR ?= build/pnr-power-ir
 IR_POWER_REPORT ?= build/signoff/full/power/instances.tsv
@@ -698,21 +786,21 @@ ir-feed:
 	    -exit scripts/ir_feed.tcl > $(IR_DIR)/ir_feed.log 2>&1; \
 	    status=$$?; cat $(IR_DIR)/ir_feed.txt 2>/dev/null || tail -20 $(IR_DIR)/ir_feed.log; exit $$status
 
-# power of the routed block during a memory test, from a netlist simulation of the test, and the static drop
-# at that power with the chip's feed plan
+# static drop with the chip's feed plan during a memory test at 150 MHz, at the power that the sign-off
+# measured over the test with signoff/reindeer_det_mbist.toml on the same layout
 TEST_POWER_DIR ?= build/test-power
-TEST_POWER_FROM_NS ?= 20000
-TEST_POWER_PERIOD ?= $(GRADE_PERIOD)
+TEST_POWER_SIGNOFF ?= build/signoff-mbist
 
 .PHONY: test-power
 
 test-power:
-	@test -f $(ROUTED_NETLIST) || { echo "test-power: no routed netlist in $(PNR)"; exit 1; }
-	@mkdir -p $(TEST_POWER_DIR)
-	$(call run_test_power_sim,$(ROUTED_NETLIST),$(TEST_POWER_DIR))
-	$(call run_test_power,$(TEST_POWER_DIR)/test.saif,test_power_tb/dut,$(TEST_POWER_DIR))
-	$(MAKE) --no-print-directory ir-feed IR_DIR=$(TEST_POWER_DIR)/ir IR_POWER_REPORT=$(TEST_POWER_DIR)/instances.tsv \
-	    IR_POWER_MW=$$(awk '/^power:/ { print $$2 }' $(TEST_POWER_DIR)/power.txt)
+	@test -f $(ROUTED_DEF) || { echo "test-power: no routed layout in $(PNR)"; exit 1; }
+	@test -f $(TEST_POWER_SIGNOFF)/report.json || { echo "test-power: no sign-off run in $(TEST_POWER_SIGNOFF)"; exit 1; }
+	@grep -q "$$(sha256sum < $(ROUTED_DEF) | cut -d ' ' -f 1)" $(TEST_POWER_SIGNOFF)/report.json \
+	    || { echo "test-power: the sign-off run in $(TEST_POWER_SIGNOFF) judged another layout than $(ROUTED_DEF)"; exit 1; }
+	$(MAKE) --no-print-directory ir-feed IR_DIR=$(TEST_POWER_DIR) IR_POWER_REPORT=$(TEST_POWER_SIGNOFF)/power/instances.tsv \
+	    IR_POWER_MW=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(TEST_POWER_SIGNOFF)/report.json)
 
 # fill of a copy of the routed GDS by the kit's own generator, its density rules and DRC, and the timing
 # of the routed block with every wire capacitance raised by the largest share that the fill adds
