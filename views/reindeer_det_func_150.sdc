@@ -1,5 +1,5 @@
 # reindeer_det constraints, func_150 mode
-# written by flow/sdc_views.tcl from constraints/func_150.sdc of commit ca0186db0d4e69122e1fff97c917add3caf1167e
+# written by flow/sdc_views.tcl from constraints/func_150.sdc of commit 95fe434abf545b1381651b7530ef1595ce3d755b
 # port delays count from the clock arrival at the named reference register, the one nearest the
 # mean arrival of its clock at both corners
 
@@ -48,10 +48,10 @@ set_output_delay -clock pix_clk -reference_pin [get_pins {u_event_queue.slot[5].
 
 # AHB-Lite, north
 # hresetn is released by the bus on hclk, so it is timed like the other inputs (recovery and removal).
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {hreadyout hresp hrdata[*]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {hreadyout hresp hrdata[*]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # scan ports
 # chains 0 to 6 shift on pix_clk and chain 7 on hclk. Here they take the budget of the functional interface on the
@@ -60,10 +60,10 @@ set_input_delay -clock pix_clk -reference_pin [get_pins {u_event_queue.slot[5].w
 set_input_delay -clock pix_clk -reference_pin [get_pins {u_event_queue.slot[5].word[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay -clock pix_clk -reference_pin [get_pins {u_event_queue.slot[5].word[21]$_DFF_P_/CLK}] -max 3.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock pix_clk -reference_pin [get_pins {u_event_queue.slot[5].word[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # memory test, south
 # mbist_start is asynchronous and only enters the start synchronizer on pix_clk, so like pix_rst_n its wire is

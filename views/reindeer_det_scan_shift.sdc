@@ -1,5 +1,5 @@
 # reindeer_det constraints, scan_shift mode
-# written by flow/sdc_views.tcl from constraints/scan_shift.sdc of commit ca0186db0d4e69122e1fff97c917add3caf1167e
+# written by flow/sdc_views.tcl from constraints/scan_shift.sdc of commit 95fe434abf545b1381651b7530ef1595ce3d755b
 # port delays count from the clock arrival at the named reference register, the one nearest the
 # mean arrival of its clock at both corners
 
@@ -49,10 +49,10 @@ set_output_delay -clock pix_clk -reference_pin [get_pins {u_event_queue.slot[5].
 }]
 
 # fabric domain ports and chain 7
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig0[25]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.sig1[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
 
 # clock domain crossings
 # bounded as in the 120 MHz functional mode
