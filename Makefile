@@ -541,7 +541,7 @@ release-views: release-layout
 # the whole sign-off of the ECO layout under both grades, then the project's own checks of it; SIGNOFF_ARGS=--release
 # applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check \
-    unit-counters unit-drop-count
+    unit-counters unit-drop-count cone-slack mask-diff
 
 signoff: release-views $(SYNTH_NETLIST)
 	@failed=0; \

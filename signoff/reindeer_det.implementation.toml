@@ -17,10 +17,6 @@ start = "$base/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "release 1.3 rewires spare gates of the release 1.2 layout on metal and via layers only"
 
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
 # ports without a budget of the specification
 [[timing.port]]
 name = ["pix_clk", "hclk", "pix_rst_n", "scan_en", "test_mode", "mbist_start"]

@@ -5,6 +5,10 @@ design = "designs/reindeer_det_150.json"
 name = "func"
 sdc = ["constraints/func_150.sdc"]
 
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
 # ports without a budget of the specification, which share the event link's at this grade
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
