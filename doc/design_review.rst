@@ -393,3 +393,82 @@ with a failing case. The 150 MHz limits were not eased.
        class
      - closed (runs 024, 025): no path from ``w_col`` into the active bank,
        detector +0.697 ns, counters +1.778 ns or more
+
+The review of the metal ECO plan of release 1.3, made with the requirements,
+the whole plan, the released RTL of the event queue, the configuration
+synchronizer and the register block, the netlist view, the spare placement
+and metal ECO scripts and the sign-off configurations, found five faults, E1
+to E5, each with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The plan did not say which layout and which design each
+       configuration judges. A configuration that judged the rebuilt 1.2
+       layout while design.json named the patched RTL would fail rtl on
+       ``drop_count`` and ``hrdata[1:0]``, equiv against the patched
+       synthesis, and gatesim on the testbench's ID check.
+     - high
+     - Both grade configurations judge the ECO layout in build/eco, with
+       design.json naming the patched RTL, ``files.synth`` its synthesis
+       netlist and a ``[frozen]`` section whose start is the rebuilt 1.2
+       DEF. No configuration judges the base.
+     - the whole sign-off of the ECO layout under both grades, with
+       ``frozen``, ``equiv`` and ``rtl``
+     - closed (run 029)
+   * - E2
+     - Changed RTL in place would let ``make`` place and route a new layout
+       from the patched netlist, whose sums cannot equal release 1.2's, and
+       a testbench locked with the new ID would fail release 1.2's own
+       sign-off.
+     - high
+     - ``make base`` builds the base from the sources and flow of commit
+       ca0186d in a worktree of the build, never from rtl/. The testbench
+       leaves the lock for this release, and its SRAM models and vectors
+       stay locked.
+     - ``make base-check`` (GDS and SPEF sums against views/SHA256SUMS at
+       22f5179), and ``make base-fault`` (a base with one changed script
+       fails)
+     - closed (run 028)
+   * - E3
+     - One views/ folder was to hold both the 1.2 sums that prove the base
+       and the 1.3 views, so a check of the base against views/ would fail
+       and the 1.2 sums would be overwritten.
+     - medium
+     - views/ holds release 1.3. The base check reads views/SHA256SUMS from
+       commit 22f5179 in the history.
+     - ``make base-check`` and ``make base-fault``
+     - closed (run 028)
+   * - E4
+     - ``recent_drops[0]``, ``recent_drops[1]`` and ``sel_id`` each also
+       drive the SCD pin of the next flop in a scan chain. Moving every load
+       of those nets would gate the chains by ``drop_count[31]`` in shift,
+       while equiv and rtl, which hold ``scan_en`` at 0, and frozen still
+       pass.
+     - high
+     - The change file names each functional load pin, and the script
+       refuses a scan flop's SCD or SCE pin.
+     - the scan shift simulation of the ECO netlist, and
+       ``make eco-metal-refusals`` (an SCD pin and an unreadable line
+       refused before any edit)
+     - closed (runs 028, 029)
+   * - E5
+     - Diode insertion and the resizing ECO stage change base layers, which
+       the frozen check fails.
+     - medium
+     - The metal ECO script refuses every sizing, buffering, placement and
+       repair command, diode insertion included, and stops on any router
+       marker or antenna violation. A timing or antenna fix after the patch
+       can only reroute or use spare inverters. None was needed.
+     - the frozen check with ``base_layers``, and the layer comparison of
+       the 1.2 and 1.3 GDS (``make mask-diff``), which lists only metal and
+       via layers
+     - closed (runs 028, 029)

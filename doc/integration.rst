@@ -163,7 +163,7 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 84.8 mW at 120 MHz and 105.1 mW at 150 MHz (run 025)
+inside. At the workload's 84.8 mW at 120 MHz and 105.1 mW at 150 MHz (run 029)
 the block draws about 71 mA and 88 mA from each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
@@ -175,10 +175,10 @@ The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
 same net. The pairs must be at most 328.9 um apart, and the outermost pairs
 at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block of release 1.2
+the farthest placement that this allows, at which the block of release 1.3
 drops 2.62 mV on VDD and 1.91 mV on VSS at the 150 MHz workload's power, and
-2.10 mV and 1.53 mV at 120 MHz (run 025; 1.64 mV for release 1.1 at
-120 MHz, run 022). The worst drop lies near the clock root on the west edge,
+2.10 mV and 1.53 mV at 120 MHz (run 029, the same as release 1.2 in run 025;
+1.64 mV for release 1.1 at 120 MHz, run 022). The worst drop lies near the clock root on the west edge,
 where the SRAM clock feeds start.
 
 .. list-table::
@@ -362,7 +362,8 @@ clock.
 
 During a test at 150 MHz the block draws 31.2 mW at the typical corner, under
 a third of the workload's, and drops 1.97 mV on VDD and 1.32 mV on VSS with
-the feed plan under `Power`_ (run 027). The power is the sign-off's, taken
+the feed plan under `Power`_ (runs 027 and 029, on the layouts of releases
+1.2 and 1.3). The power is the sign-off's, taken
 over the clean test of the testbench's ``+test=mbist`` run with
 signoff/reindeer_det_mbist.toml, and ``make test-power`` takes the drop with
 the feed plan from it. The test was not measured at 120 MHz.
@@ -378,19 +379,82 @@ The block carries 675 spare gates for metal-only fixes, in 75 clusters on a
 ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1`` and one ``sg13g2_a22oi_1``, whose
 inputs are tied low through three ``sg13g2_tielo``. A spare is named
 ``spare_<cluster>_<kind><n>`` and is free while its output is on no net. The
-spares have no loads and are ``dont_touch``, and the chip's netlist and
-layout steps must keep them. There are no spare flip-flops, because a plain
-flop fails the project's scan check and a scan flop outside the chains would
-change their lengths.
+spares are ``dont_touch``, and the chip's netlist and layout steps must keep
+them. There are no spare flip-flops, because a plain flop fails the
+project's scan check and a scan flop outside the chains would change their
+lengths.
 
-A fix after the base layers are made is written as a change file and applied
-with ``make eco-metal PNR=<routed folder> ECO_CHANGE=<file>``, which works on a
-copy of the routed layout and changes only connections and wires. Only
-inversions (``invert port NAME``, ``invert pin INSTANCE/PIN``) are supported.
-The result must pass the sign-off's frozen check of
-``signoff/reindeer_det_eco.toml`` against the unchanged layout (run 012). Its
-netlist must also be proved equal to the changed RTL, which the flow does not
-do yet.
+Release 1.3 is the block's first metal revision. It is the routed layout of
+release 1.2 with six spares wired on metal and via layers, and it reads
+revision 0x02 in ``ID[7:0]``. Its base layers, pins and outline are those of
+release 1.2. Two registers changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``ID`` (0x00)
+     - 0x52440801 at TAPS 8
+     - 0x52440802
+   * - ``DROP_COUNT`` (0x34)
+     - counts every drop and wraps
+     - stops at 0x80000000 or 0x80000001 once bit 31 is set
+
+The spares used and the masks that changed (run 028):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - drop count stop, ``recent_drops[i] & ~drop_count[31]`` at the adder
+     - ``spare_64_inv0``, ``spare_64_inv1``, ``spare_64_nor20``,
+       ``spare_64_nor21``
+   * - ``hrdata[0]`` without ``sel_id``
+     - ``spare_54_nand21``
+   * - ``hrdata[1]`` with ``sel_id``
+     - ``spare_55_a21oi0``
+
+The masks of Metal1 to Metal5 and Via1 to Via4 changed. TopVia1, TopMetal1
+and every base layer are those of release 1.2. Spares left, by kind: 148
+inverters, 149 NAND2, 148 NOR2, 75 MUX2, 74 A21OI and 75 A22OI. Cluster 64
+has no free inverter or NOR2 left, and cluster 55 no A21OI.
+
+The next metal revision starts from the routed layout of release 1.3, which
+is release 1.2's base with this change applied. The steps are:
+
+#. Change the RTL, and synthesize it for the equivalence check's reference.
+#. Read the slack of the cones that the change touches (``make cone-slack``
+   with the nets in ``CONE_NETS``) and the nets that it needs in the routed
+   netlist.
+#. Write a change file like flow/release_1_3.change. Each spare is a block
+   that starts ``spare LABEL KIND near INSTANCE/PIN``, followed by one line
+   for each signal input of the kind (``PIN net NAME``, ``PIN spare LABEL``
+   for the output of another new spare, or ``PIN low``), and one
+   ``load INSTANCE/PIN`` line for each functional pin to move onto the
+   spare's output, a new net ``eco_LABEL``. KIND is ``inv``, ``nand2``,
+   ``nor2``, ``mux2``, ``a21oi`` or ``a22oi``.
+#. Run ``make eco-metal ECO_START=<routed folder> ECO_DIR=<new folder>
+   ECO_CHANGE=<file>``. The script takes the nearest free spare of each kind,
+   frees its inputs from the tie net, moves only the named pins, and routes
+   the touched nets again. It reads the whole file before the first edit and
+   refuses a scan flop's SCD or SCE pin, an unknown name and a line it cannot
+   read. It refuses every command that sizes, buffers, places or inserts
+   diodes, and stops on a router marker, an antenna violation, a moved cell
+   or a slew, capacitance or fanout violation on a touched net. Its report
+   lists each spare, its cluster and distance to each load, and each net
+   routed again.
+#. Prove the netlist equal to the new RTL's synthesis (``make equiv``), run
+   the scan shift simulation, compare the masks (``make mask-diff``) and run
+   the sign-off with a ``[frozen]`` section against the start.
+
+Each group of a change must be exact register by register, because the
+equivalence check compares at the registers and does not know that, for
+example, the register selects are one-hot. A scan data pin must never move,
+because the chain would then change in shift while the functional checks
+still pass.
 
 Timing repair after routing is a stage of the flow (``make eco``). It
 extracts the routed block, times both modes at the slow corner for setup,
@@ -472,6 +536,21 @@ clock arrival. The ``scan_shift`` SDC holds ``scan_en``, ``test_mode`` and
 both resets high by case analysis. The driving cell (``sg13g2_buf_4``) and
 load (10 fF) lines serve the block's own timing, and chip timing replaces
 them with its own. The SDCs were not read in flat timing of a chip.
+
+Timed one corner at a time, as the sign-off times, the SDC views can name
+another reference register than the project's constraints choose at that
+corner. A port path then gets another clock reconvergence credit, because the
+credit covers only the part of the clock tree that the port's register shares
+with the reference register. On the release 1.2 layout the views read port
+slacks up to 56 ps higher than the project's constraints, at the ``evt_data``
+hold check in ``scan_shift`` at the slow corner (19 ps in the functional
+modes), and at most 0.5 ps of that comes from the registers' arrivals. With
+both corners loaded the two are equal. ``make check-sdc-views`` allows each
+path group exactly its measured arrival difference and change of credit.
+
+In release 1.3 the views name ``u_ahb_regs.sig1[19]`` in place of
+``u_ahb_regs.sig0[25]`` as the ``hclk`` reference register. The budgets are
+unchanged.
 
 Reference model and vectors
 ===========================
@@ -619,9 +698,11 @@ Known limits
   is not specified, and the testbench accepts either selection.
 * Lines that are not 512 pixels give undefined scores until the frame start
   at which a zone reset acts after a full line (interface, Pixel input).
-* The metal-only ECO script supports inversions only, and its result is not
-  proved equal to a changed RTL by the flow.
+* The metal-only ECO leaves the gates that it replaced in place with no
+  load (``_28376_``, ``_28620_``). Spare flip-flops do not exist, so a
+  change that needs a register cannot be made on metal.
 * The SDC views were not read in flat timing of a chip. Their one-corner
-  timing differs from the project's constraints by up to 56 ps (scan shift,
-  slow corner, hold) and 19 ps in the functional modes, because the
-  reference register differs (run 025).
+  timing reads port slacks up to 56 ps higher than the project's
+  constraints (scan shift, slow corner, hold) and 19 ps in the functional
+  modes, from the reconvergence credit of another reference register
+  (`Hand-off views`_, run 029).

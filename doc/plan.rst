@@ -1766,13 +1766,25 @@ floorplan check (every flop must be a scan flop), and a scan flop outside the
 chains would fail its chain count. A ``dont_touch`` flop would also stop the
 clock tree builder.
 
-A metal-only change is written as a change file, one change a line, and
-mapped by ``flow/eco_metal.tcl`` onto the nearest free spare in a copy of the
-routed layout. Only inversions are supported so far (``invert port NAME``,
-``invert pin INSTANCE/PIN``). Only connections and wires change. The change
-must then pass the sign-off's frozen check against the unchanged layout
-(``signoff/reindeer_det_eco.toml``, ``keep = ["base_layers", "pins",
-"outline"]``).
+A metal-only change is written as a change file and mapped by
+``flow/eco_metal.tcl`` onto the nearest free spare of each named kind, in a
+copy of the routed layout. The file names each spare's kind, the pin it must
+stand near, its inputs by net, and each functional load pin that moves to its
+output. Scan data and scan enable pins are never moved, and the script
+refuses them. Only connections and wires change. The change must pass the
+sign-off's frozen check against its start (``keep = ["base_layers", "pins",
+"outline"]``) and be proved equal to the changed RTL's synthesis.
+
+Release 1.3 is the first such change, on the routed layout of release 1.2.
+Its revision reads 0x02 in ``ID[7:0]``, and the live drop count adds no step
+while its bit 31 is set (`Event queue`_). Each step bit reaches the adder as
+``recent_drops[i] & ~drop_count[31]``, on two inverters and two NOR2 of
+cluster 64. ``hrdata[0]`` loses ``sel_id`` through a NAND2 of cluster 54 that
+replaces the A21OI where it entered, and ``hrdata[1]`` gains it through an
+A21OI of cluster 55 that replaces a NAND2 of its read mux. Six of the 675
+spares are used, and 669 are left (148 inverters, 149 NAND2, 148 NOR2,
+75 MUX2, 74 A21OI, 75 A22OI). Only the Metal1 to Metal5 and Via1 to Via4
+masks change (run 028).
 
 Clock plan
 ==========
@@ -1877,7 +1889,7 @@ SRAM read
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 15 15 15 15
 
    * - Item
      - 2P 512x32

@@ -2,6 +2,146 @@
 Reindeer-DET release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 is the block's first metal revision. Two registers change, and
+the change is wired on six spare gates of the release 1.2 layout, on metal
+and via layers only. Every cell, its place, the pins, the outline and every
+base layer stay those of release 1.2, and both grades are signed off on the
+new layout as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``ID`` (0x00)
+     - 0x52440801 at TAPS 8, revision 0x01
+     - 0x52440802, revision 0x02
+   * - ``DROP_COUNT`` (0x34)
+     - counts every drop and wraps at 2^32
+     - adds no drop while bit 31 of the live count is set, so it stops at
+       0x80000000 or 0x80000001 and never wraps
+
+A value of ``DROP_COUNT`` with bit 31 set means at least 2^31 drops. The
+snapshot and the register read are unchanged. ``EVENT_COUNT``,
+``FRAME_COUNT`` and every other register, the event function, the ports and
+pins, the modes, the clocks, the scan chains, the memory test and the outline
+are those of release 1.2.
+
+Changes since 1.2
+-----------------
+
+* RTL, model, specification and interface carry the two register changes.
+  The testbench differs from release 1.2 only in the ID that it expects and
+  in two FIGURE lines that give the memory test's window.
+* Layout: the rebuilt release 1.2 layout with the change file
+  flow/release_1_3.change applied. The drop count's step bits reach the
+  adder through two inverters and two NOR2 of cluster 64, ``hrdata[0]``
+  loses ``sel_id`` through a NAND2 of cluster 54 and ``hrdata[1]`` gains it
+  through an A21OI of cluster 55. Twenty nets were routed again (run 028).
+* Changed masks: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3
+  and Via4. TopVia1, TopMetal1 and every base layer are unchanged
+  (``make mask-diff``, runs 028 and 029).
+* The base: ``make base`` rebuilds the release 1.2 layout from the sources
+  and flow of commit ca0186d, and ``make base-check`` finds its GDS and SPEF
+  sums equal to those committed at 22f5179.
+* New checks: the drop count's unit bench (``make unit-drop-count``), the
+  proofs of the predictor's four registered flags (``make flag-proof``), the
+  refusals of the metal ECO script (``make eco-metal-refusals``), the layer
+  comparison (``make mask-diff``, ``make mask-diff-fault``), the base sum
+  check and its fault (``make base-fault``), and the slack of the patched
+  cones (``make cone-slack``).
+* The SDC view check allows each path group its measured change of clock
+  reconvergence credit and reference arrival, in place of a flat 60 ps.
+* The memory test's power and drop come from the sign-off's own power and
+  ir checks (signoff/reindeer_det_mbist.toml). The own power script, which
+  read 11% under the sign-off because the router costs the scan flops'
+  clock pins from their conditioned tables only, is retired (run 027).
+* Both grade configurations take their shared implementation part from
+  signoff/reindeer_det.implementation.toml.
+* The flow from synthesis runs on the patched RTL to a routed layout, as the
+  start of the next all-layer revision, with the clock port as a possible
+  feed for a 2P SRAM's clock (run 028). That layout is not the release.
+
+Views
+-----
+
+The LEF differs from release 1.2 only in its header. The SDC views differ
+only in their header and in the ``hclk`` reference register
+(``u_ahb_regs.sig1[19]`` in place of ``sig0[25]``), with the same budgets.
+The Liberty views and the netlist are those of the ECO layout, and the
+Liberty check passes at both corners (worst arc difference 7.5 ps at the slow
+corner). The SHA-256 sums of the GDS and SPEF of release 1.3::
+
+    2b0afd4af89361dc757711a913755fde21e263964be53230d0c338604978b431  reindeer_det.gds
+    ae4d7761d060a7c6667c08d9bb3e54fd08d8de442676eea33823ccbdf61d21fd  reindeer_det_slow.spef
+    833c3eee1b412b3a28d84742faf923780ea579df6cc69777887da6db1a5f5a40  reindeer_det_fast.spef
+
+Sign-off
+--------
+
+The whole sign-off of the ECO layout under both configurations (run 029)
+ended in SIGNOFF PASS each, with nothing pending, and the project's own checks
+passed on the same layout. ``equiv`` compares the ECO netlist with the
+patched RTL's synthesis, ``rtl`` with the patched RTL, and ``frozen`` keeps
+the base layers, pins and outline of the rebuilt release 1.2 layout, whose
+sums equal those of release 1.2 (run 028).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz
+     - 120 MHz
+   * - Setup slack, worst of both modes and all corners
+     - +0.115 ns
+     - +1.408 ns
+   * - Hold slack, fast corner
+     - +0.082 ns
+     - +0.082 ns
+   * - Patched cones, setup (before the change)
+     - +0.632 ns (+1.028 ns)
+     - +2.248 ns (+2.644 ns)
+   * - Power, workload
+     - 105.1 mW
+     - 84.8 mW
+   * - Power during a memory test (sign-off)
+     - 31.19 mW
+     - not measured
+   * - Static IR drop, fed along every strap (sign-off)
+     - 0.13%, and 0.095% during a memory test
+     - 0.10%
+   * - Static IR drop, feed plan of the integration notes
+     - 2.62 mV, and 1.97 mV during a memory test
+     - 2.10 mV
+   * - Spares used and left
+     - 6, 669
+     - the same layout
+   * - Nets routed again, changed masks
+     - 20; Metal1 to Metal5, Via1 to Via4
+     - the same layout
+   * - DRC, LVS
+     - 0 markers, clean
+     - 0 markers, clean
+   * - Coverage, lines and branches
+     - 99.4%, 99.0%
+     - 99.4%, 99.0%
+   * - Mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+Open items
+----------
+
+Nothing is on a pending list. The A21OI and NAND2 that the change replaced
+stay in the layout with no load. The flow from synthesis on the patched RTL
+was judged by the sign-off's slack check only, and it is not the release. The
+other known limits stand and are listed in the integration notes, section
+Known limits, and in the README.
+
 Release 1.2
 ===========
 

@@ -261,3 +261,22 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - not judged
      - 31.19 mW, 1.97 mV with the feed plan
+   * - `028 <028-metal-eco-release-1-3.rst>`_
+     - 1243991 to 95fe434
+     - release 1.2 base rebuilt, metal-only ECO of release 1.3, flow from
+       synthesis on the patched RTL
+     - +0.115 (150 MHz), +1.408 (120 MHz); cones +0.632 and +2.248
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0 router markers
+     - die 2,577,420.5; 6 spares wired, 20 nets routed again
+   * - `029 <029-signoff-release-1-3.rst>`_
+     - 9aa5acb
+     - whole sign-off of the ECO layout at both grades, SIGNOFF PASS each
+     - +0.115 (150 MHz), +1.408 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 729,267

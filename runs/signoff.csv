@@ -12,11 +12,11 @@ reindeer_det,exceptions,15
 reindeer_det,hold_slack_ns,0.081997
 reindeer_det,max_delays_ns,8.333
 reindeer_det,period_ns,8.333
-reindeer_det,power_mw,84.7781
+reindeer_det,power_mw,84.7786
 reindeer_det,setup_slack_ns,1.40808
-reindeer_det,synth_cells,33993
+reindeer_det,synth_cells,34153
 reindeer_det,timed_endpoints,27864
-reindeer_det,wire_length_um,2.36697e+06
+reindeer_det,wire_length_um,2.36778e+06
 reindeer_det_150,bench_adaptation_pixels,5
 reindeer_det_150,bench_mbist_cycles,28843
 reindeer_det_150,bench_mbist_end_ns,256531
@@ -32,6 +32,6 @@ reindeer_det_150,max_delays_ns,15
 reindeer_det_150,period_ns,6.667
 reindeer_det_150,power_mw,105.064
 reindeer_det_150,setup_slack_ns,0.114614
-reindeer_det_150,synth_cells,33993
+reindeer_det_150,synth_cells,34153
 reindeer_det_150,timed_endpoints,27864
-reindeer_det_150,wire_length_um,2.36697e+06
+reindeer_det_150,wire_length_um,2.36778e+06
