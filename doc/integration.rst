@@ -471,8 +471,8 @@ lower than the sign-off, and it resized one cell to take setup from
 Hand-off views
 ==============
 
-The views are built by ``make views`` from the routed block and committed in
-views/, except the GDS and the SPEF, whose SHA-256 sums are committed in
+The views of release 1.3 are built by ``make release-views`` from the ECO
+layout and committed in views/, except the GDS and the SPEF, whose SHA-256 sums are committed in
 views/SHA256SUMS and listed in the release notes. Each text view starts with
 the name of the script that wrote it and the commit of the layout's sources.
 ``make view-checks`` repeats the checks of the table on a build, and
@@ -505,8 +505,9 @@ the name of the script that wrote it and the commit of the layout's sources.
      - ``reindeer_det_func.sdc`` (120 MHz), ``reindeer_det_func_150.sdc``
        (150 MHz), ``reindeer_det_scan_shift.sdc``
      - read in the router on the routed block, with ``check_setup`` as clean
-       as with the project's constraints and the same worst slack in every
-       path group
+       as with the project's constraints, the same worst slack in every path
+       group with both corners loaded, and one corner at a time the same
+       within the measured arrival and credit difference
    * - GDS, SPEF
      - ``reindeer_det.gds``, ``reindeer_det_slow.spef``,
        ``reindeer_det_fast.spef``
