@@ -5,7 +5,8 @@ Reindeer-DET release notes
 Release 1.3
 ===========
 
-Release 1.3 is the block's first metal revision. Two registers change, and
+Release 1.3 is the block's first metal revision, commit a1602ea of the
+repository. Two registers change, and
 the change is wired on six spare gates of the release 1.2 layout, on metal
 and via layers only. Every cell, its place, the pins, the outline and every
 base layer stay those of release 1.2, and both grades are signed off on the
@@ -88,7 +89,12 @@ ended in SIGNOFF PASS each, with nothing pending, and the project's own checks
 passed on the same layout. ``equiv`` compares the ECO netlist with the
 patched RTL's synthesis, ``rtl`` with the patched RTL, and ``frozen`` keeps
 the base layers, pins and outline of the rebuilt release 1.2 layout, whose
-sums equal those of release 1.2 (run 028).
+sums equal those of release 1.2 (run 028). The release sign-off of both
+(run 030) ran from a fresh clone of commit a1602ea with
+``make signoff SIGNOFF_ARGS=--release`` in about 29 minutes, the base, the ECO
+and the views included: SIGNOFF PASS under each configuration, all 20 faults
+caught, every recorded figure met again, and 0 of the project's own steps
+failed.
 
 .. list-table::
    :header-rows: 1

@@ -280,3 +280,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 729,267
+   * - `030 <030-release-1-3-signoff.rst>`_
+     - a1602ea
+     - release sign-off of both grades from a fresh clone, SIGNOFF PASS each
+     - +0.115 (150 MHz), +1.408 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 729,267
