@@ -27,7 +27,7 @@ PLACED_NETLIST := $(PNR)/6_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all synth floorplan place early floorplan-check bench equiv check ci clean tool-versions FORCE
-.PHONY: place-report picture cts eco route gds views clock-report signoff check-150
+.PHONY: place-report picture cts fill eco route gds views clock-report signoff check-150
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates
@@ -126,35 +126,63 @@ $(PNR)/9_route.sha256: $(PNR)/8_grt.odb FORCE
 $(PNR)/9_route.odb: $(PNR)/9_route.sha256
 	$(call run_router,route,9_route,ROUTE_STEP=detailed)
 
-# sizing and buffering where the extracted layout falls below target, or else a copy of the routed database
-eco: $(PNR)/10_eco.odb
+# metal fill of the routed layout, in the database
+fill: $(PNR)/10_fill.odb
+
+$(PNR)/10_fill.sha256: $(PNR)/9_route.odb FORCE
+	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) flow/fill.tcl flow/fill_procs.tcl flow/fill.json)
+
+$(PNR)/10_fill.odb: $(PNR)/10_fill.sha256
+	$(call run_router,fill,10_fill)
+
+# repair rounds on the filled layout, each sizing and buffering where the extraction with the fill falls below
+# target, or else a copy of the database before it, with a clock report of the round's layout
+ECO_ROUNDS := 1 2 3
+ECO_LAST := $(PNR)/10_eco_$(lastword $(ECO_ROUNDS)).odb
+
+eco: $(ECO_LAST)
 
 # margins given on make's command line (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) count as inputs too
-$(PNR)/10_eco.sha256: $(PNR)/9_route.odb FORCE
-	@mkdir -p $(@D)
-	@echo "setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)" > $(PNR)/10_eco.margins
-	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) constraints/scan_shift.sdc flow/eco.tcl $(PNR)/10_eco.margins)
+define eco_round
+$(PNR)/10_eco_$(1).sha256: $(PNR)/$(2) FORCE
+	@mkdir -p $$(@D)
+	@echo "setup $$(ECO_SETUP_MARGIN) hold $$(ECO_HOLD_MARGIN)" > $(PNR)/10_eco_$(1).margins
+	$$(call content_stamp,$(PNR)/$(2) $$(LAYOUT_COMMON) constraints/scan_shift.sdc flow/eco.tcl flow/fill_procs.tcl \
+	    flow/fill.json $(PNR)/10_eco_$(1).margins)
 
-$(PNR)/10_eco.odb: $(PNR)/10_eco.sha256
-	$(call run_router,eco,10_eco)
+$(PNR)/10_eco_$(1).odb: $(PNR)/10_eco_$(1).sha256 scripts/clock_report.tcl
+	$$(call run_router,eco,10_eco_$(1),ECO_START=$(2) ECO_ROUND=$(1))
+	CLOCK_DEF=$(PNR)/10_eco_$(1).def CLOCK_REPORT=$(PNR)/reports/clock_10_eco_$(1).rpt $$(run_clock_report)
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),10_fill.odb,10_eco_$(shell expr $(round) - 1).odb))))
 
 route: $(ROUTED_DEF)
 
-$(PNR)/11_final.sha256: $(PNR)/10_eco.odb FORCE
-	$(call content_stamp,$(PNR)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl)
+$(PNR)/11_final.sha256: $(ECO_LAST) FORCE
+	$(call content_stamp,$(ECO_LAST) $(LAYOUT_COMMON) flow/finish.tcl)
 
 $(ROUTED_DEF): $(PNR)/11_final.sha256
-	$(call run_router,finish,11_final)
+	$(call run_router,finish,11_final,FINISH_START=$(notdir $(ECO_LAST)))
 
 $(ROUTED_NETLIST): $(ROUTED_DEF)
 
-# GDS streamed from the routed DEF with the kit's cell layouts
+# GDS streamed from the routed DEF with the kit's cell layouts, the database's metal fill among its wiring, the
+# Activ fill added outside every instance outline, and the no-fill markers that keep the chip's fill off every
+# layer that the block fills, and off GatPoly
+STREAMED_GDS := $(PNR)/streamed.gds
+
 gds: $(GDS)
 
-$(GDS): $(ROUTED_DEF) flow/stream.py
+$(STREAMED_GDS): $(ROUTED_DEF) flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ > $(PNR)/stream.log 2>&1 \
 	    || { tail -20 $(PNR)/stream.log; exit 1; }
 	@tail -n 1 $(PNR)/stream.log
+
+$(GDS): $(STREAMED_GDS) scripts/fill_activ.py scripts/fill_markers.py
+	taskset -c $(ROUTER_CPUS) klayout -zz -r scripts/fill_activ.py -rd input_gds=$< -rd output_gds=$(PNR)/activ.gds \
+	    -rd threads=4 > $(PNR)/fill_activ.log 2>&1 || { tail -20 $(PNR)/fill_activ.log; exit 1; }
+	@tail -n 1 $(PNR)/fill_activ.log
+	python3 scripts/fill_markers.py add $(PNR)/activ.gds $@
 
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and the SDC of each mode
 VIEWS := $(PNR)/views
@@ -511,45 +539,18 @@ check-150:
 CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count flag-proof synth floorplan \
     place early floorplan-check equiv
 
-# release 1.3 is the metal-only ECO of the release 1.2 base, made in a folder of its own and judged by both
-# configurations. The flow from synthesis in $(PNR) starts the next all-layer revision and is not signed off.
-RELEASE_CHANGE := flow/release_1_3.change
-RELEASE_DIR := build/eco
-RELEASE_INPUTS = $(BASE_PNR)/11_final.odb $(BASE_PNR)/final.def $(RELEASE_CHANGE) flow/eco_metal.tcl flow/setup.tcl \
-    flow/stream.py
-
-# make's -o keeps the ECO folder's files from the rules of the flow from synthesis
-RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_DIR)/final.def -o $(RELEASE_DIR)/final.gds \
-    -o $(RELEASE_DIR)/final.v -o $(RELEASE_DIR)/11_final.odb PNR=$(RELEASE_DIR) NETLIST_GENERATOR=flow/eco_metal.tcl
-
-.PHONY: release-layout release-views
-
-# the ECO is made again only when the base, the change file or the scripts that apply it change
-release-layout: base
-	@sha256sum $(RELEASE_INPUTS) > $(RELEASE_DIR).inputs.new
-	@if cmp -s $(RELEASE_DIR).inputs.new $(RELEASE_DIR).inputs && test -f $(RELEASE_DIR)/final.gds; then \
-	    rm $(RELEASE_DIR).inputs.new; echo "release-layout: $(RELEASE_DIR) is up to date"; \
-	else \
-	    rm -f $(RELEASE_DIR).inputs; \
-	    $(MAKE) --no-print-directory eco-metal ECO_START=$(BASE_PNR) ECO_DIR=$(RELEASE_DIR) ECO_CHANGE=$(RELEASE_CHANGE) \
-	        && mv $(RELEASE_DIR).inputs.new $(RELEASE_DIR).inputs; \
-	fi
-
-release-views: release-layout
-	$(RELEASE_MAKE) views
-
-# the whole sign-off of the ECO layout under both grades, then the project's own checks of it; SIGNOFF_ARGS=--release
-# applies the release bars, with nothing open
+# the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
+# SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check \
-    unit-counters unit-drop-count cone-slack mask-diff
+    unit-counters unit-drop-count density mbist-power
 
-signoff: release-views $(SYNTH_NETLIST)
+signoff: views $(SYNTH_NETLIST)
 	@failed=0; \
 	nice signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
 	nice signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full-150 \
 	    || { failed=$$((failed + 1)); echo "signoff: sign-off of the 150 MHz grade failed"; }; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if ! $(RELEASE_MAKE) $$step CHECK_DEF=$(RELEASE_DIR)/final.def GATE_NETLIST=$(RELEASE_DIR)/final.v; then \
+	    if ! $(MAKE) --no-print-directory $$step CHECK_DEF=$(ROUTED_DEF) GATE_NETLIST=$(ROUTED_NETLIST); then \
 	        failed=$$((failed + 1)); echo "signoff: $$step failed"; \
 	    fi; \
 	done; \
@@ -569,65 +570,12 @@ clean:
 	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-check-150 build/signoff-early \
 	    build/signoff-early-150 build/dft
 
-# release 1.2, the base layout of every metal revision. It is rebuilt in a worktree of its own sources with
-# that commit's own flow, never from rtl/, and it is that layout only if its GDS and SPEF sums equal those
-# committed with the release.
-BASE_COMMIT := ca0186d
-BASE_RELEASE := 22f5179
-BASE_DIR ?= build/base
-BASE_SOURCES = $(BASE_DIR)/src
-BASE_PNR = $(BASE_SOURCES)/build/pnr
-BASE_PATCH ?=
-BASE_REUSE ?=
-
-.PHONY: base base-sources base-check base-fault
-
-base: base-sources
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCES) views
-	$(MAKE) --no-print-directory base-check
-
-# a worktree at the base commit with no change is reused, since its own make reruns only what changed
-base-sources:
-	@for commit in $(BASE_COMMIT) $(BASE_RELEASE); do \
-	    git cat-file -e "$$commit^{commit}" 2>/dev/null || { \
-	        echo "base: commit $$commit is not in this clone's history, so release 1.2 cannot be rebuilt"; \
-	        echo "base: a shallow clone needs 'git fetch --unshallow' first"; exit 1; }; \
-	done
-	@if [ -n "$(BASE_PATCH)" ] || [ "$$(git -C $(BASE_SOURCES) rev-parse HEAD 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ] \
-	    || [ -n "$$(git -C $(BASE_SOURCES) status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
-	    rm -rf $(BASE_SOURCES); git worktree prune; \
-	    mkdir -p $(BASE_DIR); git worktree add --quiet --detach $(BASE_SOURCES) $(BASE_COMMIT) || exit 1; \
-	fi
-	$(if $(BASE_REUSE),cp -a $(BASE_REUSE)/src/build $(BASE_SOURCES)/)
-	$(if $(BASE_PATCH),git -C $(BASE_SOURCES) apply $(abspath $(BASE_PATCH)))
-
-# the sums are read from the release commit, since views/ holds the views of the current release
-base-check:
-	@mkdir -p $(BASE_DIR)
-	git show $(BASE_RELEASE):views/SHA256SUMS > $(BASE_DIR)/SHA256SUMS.release
-	python3 scripts/view_sums.py check $(BASE_DIR)/SHA256SUMS.release $(BASE_PNR)/views
-
-# a base with one changed script must fail the check; it starts from the stages of the base in build/base
-BASE_FAULT_DIR := build/base-fault
-
-base-fault:
-	@test -f $(BASE_PNR)/views/SHA256SUMS || { echo "base-fault: build the base first (make base)"; exit 1; }
-	@if $(MAKE) --no-print-directory base BASE_DIR=$(BASE_FAULT_DIR) BASE_REUSE=$(BASE_DIR) \
-	    BASE_PATCH=tests/faults/base_spef_factor.patch > $(BASE_FAULT_DIR).log 2>&1; then \
-	    echo "base-fault: the base check passed a base rebuilt with a changed script"; exit 1; \
-	elif grep -q "reindeer_det_slow.spef differs" $(BASE_FAULT_DIR).log; then \
-	    echo "base-fault: the base check rejects it:"; grep "^view_sums:" $(BASE_FAULT_DIR).log; \
-	else \
-	    echo "base-fault: the changed base failed without a sum mismatch ($(BASE_FAULT_DIR).log)"; exit 1; \
-	fi
-
-# metal-only ECO: a change file mapped onto free spare gates, in a copy of a routed folder (ECO_START, by default
-# the release 1.2 base) so that the start stays as it is
-ECO_START ?= $(BASE_PNR)
+# metal-only ECO: a change file mapped onto free spare gates, in a copy of a routed folder (ECO_START) so that the
+# start stays as it is. Release 1.3 was made so from the release 1.2 layout, which has no fill.
+ECO_START ?= $(PNR)
 ECO_DIR ?= $(PNR)-metal-eco
-ECO_SIGNOFF ?= build/signoff-metal-eco
 
-.PHONY: eco-metal eco-metal-route eco-metal-trial eco-metal-refusals
+.PHONY: eco-metal eco-metal-route eco-metal-refusals
 
 # the change starts from the routed layout as it stands, which is never rebuilt for it
 eco-metal:
@@ -673,29 +621,10 @@ eco-metal-refusals:
 	expect_refusal unreadable "cannot read 'spare drop0_step nor2 beside _35497_/B'" || status=1; \
 	exit $$status
 
-# the trial must keep the base layers of its start, which the configuration names as the base, and a copy of
-# it with the used spare moved by two sites must not
-eco-metal-trial:
-	$(MAKE) --no-print-directory eco-metal ECO_CHANGE=flow/eco_trial.change
-	signoff run $(CONFIG) -D pnr=$(ECO_DIR) --only frozen --out $(ECO_SIGNOFF)
-	rm -rf $(ECO_DIR)-moved
-	mkdir -p $(ECO_DIR)-moved
-	cp $(ECO_DIR)/start.def $(ECO_DIR)/final.gds $(ECO_DIR)-moved/
-	python3 tests/eco/move_spare.py $(ECO_DIR)/final.def $(ECO_DIR)-moved/final.def eco_metal_0 960
-	@if signoff run $(CONFIG) -D pnr=$(ECO_DIR)-moved --only frozen --out $(ECO_SIGNOFF)-moved \
-	    > $(ECO_DIR)-moved/signoff.log 2>&1; then \
-	    echo "eco-metal-trial: the frozen check passed a moved spare"; exit 1; \
-	elif grep -q '^FAIL  frozen' $(ECO_DIR)-moved/signoff.log; then \
-	    echo "eco-metal-trial: the frozen check rejects the moved spare:"; \
-	    sed -n '/^FAIL  frozen/,/^SIGNOFF/p' $(ECO_DIR)-moved/signoff.log | sed '$$d'; \
-	else \
-	    echo "eco-metal-trial: the frozen check failed to run on the moved spare ($(ECO_DIR)-moved/signoff.log)"; exit 1; \
-	fi
-
 # layers whose flattened geometry differs between the base GDS and the ECO's, where only metal and via
 # layers may differ
-MASK_BASE ?= $(BASE_PNR)/final.gds
-MASK_ECO ?= $(RELEASE_DIR)/final.gds
+MASK_BASE ?=
+MASK_ECO ?= $(GDS)
 MASK_DIFF_DIR ?= build/mask-diff
 MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -791,7 +720,12 @@ ir-feed:
 TEST_POWER_DIR ?= build/test-power
 TEST_POWER_SIGNOFF ?= build/signoff-mbist
 
-.PHONY: test-power
+.PHONY: test-power mbist-power
+
+# the sign-off's power and drop over the memory test of the bench, then the drop with the feed plan at that power
+mbist-power:
+	signoff run signoff/reindeer_det_mbist.toml --only power,ir --out $(TEST_POWER_SIGNOFF)
+	$(MAKE) --no-print-directory test-power
 
 test-power:
 	@test -f $(ROUTED_DEF) || { echo "test-power: no routed layout in $(PNR)"; exit 1; }
@@ -956,3 +890,150 @@ fill-final-drc:
 
 fill-final-timing:
 	$(MAKE) --no-print-directory fill-timing FILL_DIR=$(FILL_FINAL_DIR) FILL_TIMING_DIR=$(FILL_FINAL_DIR)-timing
+
+# the same routed and filled layout extracted as the sign-off extracts it: without its fill, with the fill as the
+# database's fill objects, and with the fill as special wiring on every layer and on each layer alone. The release
+# carries its fill as special wiring, so that form must be seen.
+FILL_EXTRACTION_DEF ?= $(PNR)/10_fill.def
+FILL_EXTRACTION_DIR ?= $(PNR)/fill-extraction
+FILL_EXTRACTION_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_EXTRACTION_CASES := none:none objects:objects wires:wires $(FILL_EXTRACTION_LAYERS:%=wires:%)
+
+.PHONY: fill-extraction
+
+fill-extraction:
+	@test -f $(FILL_EXTRACTION_DEF) || { echo "fill-extraction: no filled DEF $(FILL_EXTRACTION_DEF)"; exit 1; }
+	@mkdir -p $(FILL_EXTRACTION_DIR)
+	@rm -f $(FILL_EXTRACTION_DIR)/*.spef
+	@start=$$(date +%s); \
+	for case in $(FILL_EXTRACTION_CASES); do \
+	    form=$${case%%:*}; layer=$${case#*:}; [ $$layer != $$form ] || layer=; \
+	    stem=$(FILL_EXTRACTION_DIR)/$${form}$${layer:+_$$layer}; \
+	    ( FILL_DEF=$(FILL_EXTRACTION_DEF) FILL_FORM=$$form FILL_LAYER=$$layer FILL_SPEF=$$stem.spef \
+	      taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash -threads 1 -exit scripts/fill_extraction.tcl \
+	      > $$stem.log 2>&1 || { echo "fill-extraction: FAIL, $$stem.log"; tail -3 $$stem.log; rm -f $$stem.spef; } ) & \
+	done; \
+	wait; \
+	echo "fill-extraction: $(words $(FILL_EXTRACTION_CASES)) extractions in $$(( $$(date +%s) - start )) s"
+	python3 scripts/fill_extraction.py $(FILL_EXTRACTION_DIR)/none.spef \
+	    objects=$(FILL_EXTRACTION_DIR)/objects.spef wires=$(FILL_EXTRACTION_DIR)/wires.spef \
+	    $(foreach layer,$(FILL_EXTRACTION_LAYERS),$(layer)=$(FILL_EXTRACTION_DIR)/wires_$(layer).spef) \
+	    --expect wires=seen > $(FILL_EXTRACTION_DIR)/table.txt; status=$$?; cat $(FILL_EXTRACTION_DIR)/table.txt; exit $$status
+
+# own Activ fill of the routed GDS, outside every instance outline
+ACTIV_FILL_INPUT ?= $(STREAMED_GDS)
+ACTIV_FILL_DIR ?= build/activ-fill
+ACTIV_FILLED := $(ACTIV_FILL_DIR)/filled.gds
+FILL_THREADS ?= 4
+
+.PHONY: activ-fill activ-fill-drc density
+
+# no prerequisite on the input, which would start the layout flow in $(PNR)
+activ-fill:
+	@test -f $(ACTIV_FILL_INPUT) || { echo "activ-fill: no $(ACTIV_FILL_INPUT)"; exit 1; }
+	mkdir -p $(ACTIV_FILL_DIR)
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) klayout -zz -r scripts/fill_activ.py -rd input_gds=$(ACTIV_FILL_INPUT) \
+	    -rd output_gds=$(ACTIV_FILLED) -rd threads=$(FILL_THREADS) > $(ACTIV_FILL_DIR)/fill_activ.log 2>&1; \
+	status=$$?; cat $(ACTIV_FILL_DIR)/fill_activ.log; \
+	echo "activ-fill: took $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && test -f $(ACTIV_FILLED) || { rm -f $(ACTIV_FILLED); exit 1; }
+
+# The main deck's Activ:filler table runs on the whole filled GDS. The extra deck runs on a copy
+# that holds only the layers its Activ:filler rules read (AFil.a, AFil.a1, AFil.b, AFil.i, GFil.j),
+# since on the whole GDS it takes over an hour.
+ACTIV_RULE_LAYERS := 1/22 5/22 26/0 46/21
+
+activ-fill-drc:
+	@test -f $(ACTIV_FILLED) || { echo "activ-fill-drc: no $(ACTIV_FILLED)"; exit 1; }
+	rm -rf $(ACTIV_FILL_DIR)/drc-table $(ACTIV_FILL_DIR)/drc-extra
+	mkdir -p $(ACTIV_FILL_DIR)/drc-table $(ACTIV_FILL_DIR)/drc-extra
+	python3 scripts/keep_layers.py $(ACTIV_FILLED) $(ACTIV_FILL_DIR)/fill_layers.gds $(ACTIV_RULE_LAYERS)
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(ACTIV_FILLED)) --topcell=$(TOP) \
+	    --run_dir=$(abspath $(ACTIV_FILL_DIR))/drc-table --table=activfiller --density_thr=$(FILL_THREADS) \
+	    > $(ACTIV_FILL_DIR)/drc-table.log 2>&1; \
+	echo "activ-fill-drc: Activ:filler table took $$(( $$(date +%s) - start )) s"; \
+	start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(ACTIV_FILL_DIR))/fill_layers.gds --topcell=$(TOP) \
+	    --run_dir=$(abspath $(ACTIV_FILL_DIR))/drc-extra --no_density --mp=$(FILL_THREADS) --density_thr=1 \
+	    > $(ACTIV_FILL_DIR)/drc-extra.log 2>&1; \
+	echo "activ-fill-drc: whole deck on the fill layers took $$(( $$(date +%s) - start )) s"
+	@grep -qs "maximum ruleSet completed" $(ACTIV_FILL_DIR)/drc-extra/*_sg13g2_maximal.log \
+	    && grep -qs "<name>'\?AFil.b'\?</name>" $(ACTIV_FILL_DIR)/drc-extra/*.lyrdb \
+	    || { echo "activ-fill-drc: the extra deck did not finish"; exit 1; }
+	@failed=0; \
+	for run in drc-table drc-extra; do \
+	    python3 scripts/fill_report.py drc $(ACTIV_FILL_DIR)/$$run || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# the kit's density deck on any GDS, with every window measured here
+DENSITY_GDS ?= $(GDS)
+DENSITY_DIR ?= build/density
+
+density:
+	@test -f $(DENSITY_GDS) || { echo "density: no $(DENSITY_GDS)"; exit 1; }
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)/deck
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(DENSITY_GDS)) --topcell=$(TOP) \
+	    --run_dir=$(abspath $(DENSITY_DIR))/deck --density_only --density_thr=$(FILL_THREADS) \
+	    > $(DENSITY_DIR)/deck.log 2>&1; \
+	echo "density: the deck took $$(( $$(date +%s) - start )) s"
+	taskset -c $(ROUTER_CPUS) python3 scripts/density_report.py $(DENSITY_GDS) $(DENSITY_DIR)/deck $(DENSITY_DIR) \
+	    --threads $(FILL_THREADS)
+
+# test frame for the chip's fill step: the block is placed with a margin in a frame of its own, the kit's
+# generator fills the frame, and the fill and the kit's main deck are judged on the result
+FRAME_GDS ?= $(GDS)
+FRAME_KEEPOUT ?= 1
+FRAME_MARGIN ?= 50
+FRAME_DIR ?= build/fill-frame-$(if $(filter 1,$(FRAME_KEEPOUT)),keepout,open)
+
+.PHONY: fill-frame
+
+fill-frame:
+	@test -f $(FRAME_GDS) || { echo "fill-frame: no block GDS $(FRAME_GDS)"; exit 1; }
+	rm -rf $(FRAME_DIR)
+	mkdir -p $(FRAME_DIR)
+	cp $(FRAME_GDS) $(FRAME_DIR)/block.gds
+	python3 scripts/fill_markers.py $(if $(filter 1,$(FRAME_KEEPOUT)),add --if-missing,remove) \
+	    $(FRAME_DIR)/block.gds $(FRAME_DIR)/marked.gds
+	python3 scripts/fill_frame.py build $(FRAME_DIR)/marked.gds $(FRAME_DIR)/frame.gds --margin $(FRAME_MARGIN)
+	python3 scripts/fill_ring.py add $(FRAME_DIR)/frame.gds $(FRAME_DIR)/frame_ring.gds
+	@start=$$(date +%s); \
+	PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(KIT_KLAYOUT) taskset -c $(ROUTER_CPUS) \
+	    klayout -n sg13g2 -zz -r $(KIT_FILLER) -rd output_file=$(abspath $(FRAME_DIR))/filled_ring.gds \
+	    $(abspath $(FRAME_DIR))/frame_ring.gds > $(FRAME_DIR)/filler.log 2>&1 \
+	    || { tail -20 $(FRAME_DIR)/filler.log; exit 1; }; \
+	echo "fill-frame: fill generator took $$(( $$(date +%s) - start )) s"
+	python3 scripts/fill_ring.py remove $(FRAME_DIR)/filled_ring.gds $(FRAME_DIR)/filled.gds
+	@python3 scripts/fill_frame.py fill $(FRAME_DIR)/filled.gds --before $(FRAME_DIR)/frame.gds > $(FRAME_DIR)/fill.txt; \
+	    status=$$?; cat $(FRAME_DIR)/fill.txt; exit $$status
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FRAME_DIR))/filled.gds \
+	    --run_dir=$(abspath $(FRAME_DIR))/drc --mp=4 --density_thr=1 --no_density --disable_extra_rules \
+	    > $(FRAME_DIR)/drc.log 2>&1; \
+	echo "fill-frame: main deck took $$(( $$(date +%s) - start )) s"
+	@python3 scripts/fill_frame.py drc $(FRAME_DIR)/drc --log $(FRAME_DIR)/drc.log --frame $(FRAME_DIR)/filled.gds \
+	    > $(FRAME_DIR)/drc.txt; status=$$?; cat $(FRAME_DIR)/drc.txt; exit $$status
+
+# the kit's whole deck, extra rules included, on the block's outline and no-fill markers alone, since no rule
+# of either deck relates the markers to other layers
+MARKERS_DIR ?= build/fill-markers
+MARKERS_ARGS ?=
+
+.PHONY: fill-markers-drc
+
+fill-markers-drc:
+	@test -f $(FRAME_GDS) || { echo "fill-markers-drc: no block GDS $(FRAME_GDS)"; exit 1; }
+	rm -rf $(MARKERS_DIR)
+	mkdir -p $(MARKERS_DIR)
+	python3 scripts/fill_markers.py add --alone --if-missing $(MARKERS_ARGS) $(FRAME_GDS) $(MARKERS_DIR)/markers.gds
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(MARKERS_DIR))/markers.gds \
+	    --run_dir=$(abspath $(MARKERS_DIR))/drc --mp=4 --density_thr=1 --no_density > $(MARKERS_DIR)/drc.log 2>&1; \
+	echo "fill-markers-drc: whole deck took $$(( $$(date +%s) - start )) s"
+	@python3 scripts/fill_frame.py drc $(MARKERS_DIR)/drc --log $(MARKERS_DIR)/drc.log > $(MARKERS_DIR)/drc.txt; \
+	    status=$$?; cat $(MARKERS_DIR)/drc.txt; exit $$status

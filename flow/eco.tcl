@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/fill_procs.tcl
 
+# one repair round on the filled layout, from the database of the stage before
+set start_stage $::env(ECO_START)
+set round $::env(ECO_ROUND)
+set stage 10_eco_$round
 set reports $results/reports
-set report_file $reports/eco.rpt
+set report_file $reports/eco_$round.rpt
 
 # targets
 # Hold is aimed at 0.035 ns at the fast corner. This session's own extraction reads the hold slack of near-critical
@@ -29,7 +34,7 @@ dict for {corner files} $corner_libraries {
         read_liberty $file
     }
 }
-read_db $results/9_route.odb
+read_db $results/$start_stage
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -37,7 +42,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # scaled, slow x1.12 and fast x0.88, which is how sign-off reads the same rules.
 proc read_parasitics {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    set nominal $::results/10_eco_nominal.spef
+    set nominal $::results/${::stage}_nominal.spef
     write_spef $nominal
     set channel [open $nominal]
     set text [read $channel]
@@ -46,7 +51,7 @@ proc read_parasitics {} {
         if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled] != 1} {
             error "no capacitance unit of 1 PF in $nominal"
         }
-        set file $::results/10_eco_$corner.spef
+        set file $::results/${::stage}_$corner.spef
         set channel [open $file w]
         puts -nonewline $channel $scaled
         close $channel
@@ -105,6 +110,16 @@ proc class_figures {} {
         fanout [limit_figures max_fanout] \
         setup [timing_figures max $::slow_scenes $::setup_margin] \
         hold [timing_figures min $::fast_scenes $::hold_margin]
+}
+
+# the worst endpoints of a check, with their slack and start point
+proc worst_paths {side scene count} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count $count -endpoint_path_count 1 \
+        -sort_by_slack]
+    lmap path [lrange $paths 0 [expr {$count - 1}]] {
+        format "%8.3f  %-50s from %s" [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]]
+    }
 }
 
 proc failing_classes {figures} {
@@ -211,16 +226,17 @@ proc differences {before after} {
 }
 
 set before [class_figures]
+set paths_before [list [worst_paths max func_slow 5] [worst_paths min func_fast 5]]
 set failing [failing_classes $before]
 set changes {}
 set markers 0
 set antennas 0
 
 if {![llength $failing]} {
-    # The routed database is taken as it is. The copy keeps the date of its source, so it is dated now, or make
+    # The database is taken as it is. The copy keeps the date of its source, so it is dated now, or make
     # would find it older than its stamp and run the stage again.
-    file copy -force $results/9_route.odb $results/10_eco.odb
-    file mtime $results/10_eco.odb [clock seconds]
+    file copy -force $results/$start_stage $results/$stage.odb
+    file mtime $results/$stage.odb [clock seconds]
     set after $before
 } else {
     set cells_before [cell_states]
@@ -272,8 +288,6 @@ if {![llength $failing]} {
         $inst setPlacementStatus $status
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    check_placement -verbose
-    global_connect
 
     # nets whose pins changed or moved are routed again
     set cells_after [cell_states]
@@ -299,19 +313,40 @@ if {![llength $failing]} {
         }
     }
     set reroute [lsort -unique $reroute]
+
+    # Fill comes off the new and changed cells and off the pin boxes of the nets to be routed again, and is
+    # drawn again there once they are routed. Nets that leave their box route round the fill that stays.
+    set fill_reroute_space 2.0
+    set fill_routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+    set units [$block getDefUnits]
+    set cleared {}
+    foreach name [concat $added $resized $moved] {
+        set box [[$block findInst $name] getBBox]
+        lappend cleared [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]
+    }
+    foreach name $reroute {
+        set box [[$block findNet $name] getTermBBox]
+        lappend cleared [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]
+    }
+    set fill_removed [remove_fill_in_rects $cleared $fill_reroute_space $fill_routing_layers]
+    check_placement -verbose
+    global_connect
+
     foreach name $reroute {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt
+    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    set fill_added [refill_rects [lmap rect $cleared { lmap value $rect sign {-1 -1 1 1} {
+        expr {$value + $sign * $fill_reroute_space} } }]]
 
-    set channel [open $reports/eco_drc.rpt]
+    set channel [open $reports/${stage}_drc.rpt]
     set markers [regexp -all -line {^violation type:} [read $channel]]
     close $channel
-    set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
+    set antennas [check_antennas -report_file $reports/antenna_$stage.rpt]
 
     # extraction refuses shorts, so the figures after the repairs need clean routing
     set after {}
@@ -322,13 +357,14 @@ if {![llength $failing]} {
     set rewired [lindex [differences $wires_before [wire_states]] 0]
     set changes [list \
         "cells added" [llength $added] "cells resized" [llength $resized] "cells moved" [llength $moved] \
-        "cells removed" [llength $removed] "nets rerouted" [llength $reroute] "nets with new wires" [llength $rewired]]
+        "cells removed" [llength $removed] "nets rerouted" [llength $reroute] "nets with new wires" [llength $rewired] \
+        "fill shapes removed" $fill_removed "fill shapes added" $fill_added]
 }
 
 # report
 set failed [expr {[llength $after] ? [failing_classes $after] : {}}]
 set channel [open $report_file w]
-puts $channel "ECO stage from 9_route.odb"
+puts $channel "repair round $round from $start_stage"
 puts $channel [format "targets: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner, slew, capacitance\
     and fanout within their limits at the slow corner" $setup_margin $hold_margin]
 puts $channel ""
@@ -347,7 +383,7 @@ foreach {class unit} {slew ns capacitance pF fanout loads setup ns hold ns} {
 }
 puts $channel ""
 if {![llength $failing]} {
-    puts $channel "no class is below its target, so nothing was changed and 10_eco.odb is a copy of 9_route.odb"
+    puts $channel "no class is below its target, so nothing was changed and $stage.odb is a copy of $start_stage"
 } else {
     puts $channel "repaired: [join $failing {, }]"
     foreach {name count} $changes {
@@ -364,6 +400,15 @@ if {![llength $failing]} {
     }
     dict for {kind count} $kinds {
         puts $channel [format "%-60s %d" $kind $count]
+    }
+}
+puts $channel ""
+foreach {title side scene index} {"worst setup, func slow" max func_slow 0 "worst hold, func fast" min func_fast 1} {
+    puts $channel "$title, before:"
+    puts $channel [join [lindex $paths_before $index] \n]
+    if {[llength $after]} {
+        puts $channel "$title, after:"
+        puts $channel [join [worst_paths $side $scene 5] \n]
     }
 }
 set reasons [lmap class $failed { string cat "$class below target" }]
@@ -387,5 +432,6 @@ if {[llength $reasons]} {
     error "ECO failed: [join $reasons {, }]"
 }
 if {[llength $failing]} {
-    save_stage 10_eco.odb
+    save_stage $stage.odb
 }
+write_def $results/$stage.def

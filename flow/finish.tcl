@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-open_stage 10_eco.odb
+open_stage $::env(FINISH_START)
 set_propagated_clock [all_clocks]
 set reports $results/reports
 

@@ -1,21 +1,15 @@
 # the routed die holds about 120,000 cells with the fillers, and the decks take time by core area
 patience = 2
 
-# release 1.3 is the metal-only ECO of the release 1.2 layout, which make base rebuilds from its own
-# commit; the synthesis netlist is that of the patched RTL. Another layout is judged with -D pnr=FOLDER.
+# release 1.4 is the flow from synthesis with the block's own fill in its layout. Another layout is judged
+# with -D pnr=FOLDER.
 [vars]
-pnr = "build/eco"
-base = "build/base/src/build/pnr"
+pnr = "build/pnr"
 
 [files]
 synth = "build/synth/reindeer_det.v"
 def = "$pnr/final.def"
 gds = "$pnr/final.gds"
-
-[frozen]
-start = "$base/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.3 rewires spare gates of the release 1.2 layout on metal and via layers only"
 
 # ports without a budget of the specification
 [[timing.port]]
@@ -136,46 +130,46 @@ built = "$pnr/views/SHA256SUMS"
 # copy from rebuilding the layout that those files come from.
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 scripts/scan_shift.py cut build/eco/final.v build/eco/final.v"
-command = "make -o build/eco/final.v scan-sim GATE_NETLIST=build/eco/final.v"
+build = "python3 scripts/scan_shift.py cut build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v scan-sim GATE_NETLIST=build/pnr/final.v"
 says = "breaks after"
-needs = ["build/eco/final.v"]
+needs = ["build/pnr/final.v"]
 
 [[fault]]
 name = "scan_enable_held"
-build = "python3 scripts/scan_shift.py hold build/eco/final.v build/eco/final.v"
-command = "make -o build/eco/final.v scan-sim GATE_NETLIST=build/eco/final.v"
+build = "python3 scripts/scan_shift.py hold build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v scan-sim GATE_NETLIST=build/pnr/final.v"
 says = "scan-sim: FAIL"
-needs = ["build/eco/final.v"]
+needs = ["build/pnr/final.v"]
 
 [[fault]]
 name = "evt_valid_without_reset"
-build = "python3 scripts/four_state.py build/eco/final.v build/eco/final.v"
-command = "make -o build/eco/final.v four-state GATE_NETLIST=build/eco/final.v FOUR_STATE_VIEWS=netlist FOUR_STATE_SEEDS=1"
+build = "python3 scripts/four_state.py build/pnr/final.v build/pnr/final.v"
+command = "make -o build/pnr/final.v four-state GATE_NETLIST=build/pnr/final.v FOUR_STATE_VIEWS=netlist FOUR_STATE_SEEDS=1"
 says = "evt_valid unknown"
-needs = ["build/eco/final.v"]
+needs = ["build/pnr/final.v"]
 release = true
 
 [[fault]]
 name = "cf1_flipped"
-build = "python3 tests/faults/flip_macro.py build/eco/final.def u_predictor.u_cf1.u_macro"
-command = "make -o build/eco/final.def floorplan-check PNR=build/eco CHECK_DEF=build/eco/final.def"
+build = "python3 tests/faults/flip_macro.py build/pnr/final.def u_predictor.u_cf1.u_macro"
+command = "make -o build/pnr/final.def floorplan-check PNR=build/pnr CHECK_DEF=build/pnr/final.def"
 says = "FAIL  macro        CF1"
-needs = ["build/eco/final.def"]
+needs = ["build/pnr/final.def"]
 
 [[fault]]
 name = "clock_report_without_tree"
-build = "cp build/base/src/build/pnr/6_place.def build/eco/final.def"
-command = "make -o build/eco/final.def clock-report PNR=build/eco"
+build = "cp build/pnr/6_place.def build/pnr/final.def"
+command = "make -o build/pnr/final.def clock-report PNR=build/pnr"
 says = "has no clock tree"
-needs = ["build/eco/final.def", "build/base/src/build/pnr/6_place.def"]
+needs = ["build/pnr/final.def", "build/pnr/6_place.def"]
 
 [[fault]]
 name = "stream_without_tech_lef"
 patch = "tests/faults/stream_without_tech_lef.patch"
-command = "rm -f build/eco/final.gds && make -o build/eco/final.def build/eco/final.gds PNR=build/eco"
+command = "rm -f build/pnr/final.gds build/pnr/streamed.gds && make -o build/pnr/final.def build/pnr/final.gds PNR=build/pnr"
 says = "stream: FAIL"
-needs = ["build/eco/final.def"]
+needs = ["build/pnr/final.def"]
 
 # model and vectors
 [[fault]]
@@ -219,10 +213,10 @@ says = "test-mode rtl: FAIL"
 
 [[fault]]
 name = "reset_bypass_netlist"
-build = "python3 tests/faults/drop_test_mode_bypass.py build/eco/final.v"
-command = "make test-mode TEST_MODE_VIEWS=netlist GATE_NETLIST=build/eco/final.v"
+build = "python3 tests/faults/drop_test_mode_bypass.py build/pnr/final.v"
+command = "make test-mode TEST_MODE_VIEWS=netlist GATE_NETLIST=build/pnr/final.v"
 says = "test-mode netlist: FAIL"
-needs = ["build/eco/final.v"]
+needs = ["build/pnr/final.v"]
 release = true
 
 [[fault]]
@@ -242,39 +236,41 @@ says = "flag-proof swap: FAIL, swap_equal fails"
 # the routed database and the views' SPEF files
 [[fault]]
 name = "liberty_arc_shifted"
-build = "python3 scripts/view_faults.py liberty build/eco/views/reindeer_det_slow.lib build/eco/views/reindeer_det_slow.lib"
-command = "make check-liberty PNR=build/eco"
+build = "python3 scripts/view_faults.py liberty build/pnr/views/reindeer_det_slow.lib build/pnr/views/reindeer_det_slow.lib"
+command = "make check-liberty PNR=build/pnr"
 says = "check_liberty: FAIL"
-needs = ["build/eco/11_final.odb", "build/eco/views/reindeer_det_slow.spef", "build/eco/views/reindeer_det_fast.spef"]
+needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
 release = true
 
 [[fault]]
 name = "lef_pin_moved"
-build = "python3 scripts/view_faults.py lef build/eco/views/reindeer_det.lef build/eco/views/reindeer_det.lef"
-command = "make check-lef PNR=build/eco"
+build = "python3 scripts/view_faults.py lef build/pnr/views/reindeer_det.lef build/pnr/views/reindeer_det.lef"
+command = "make check-lef PNR=build/pnr"
 says = "check_lef: FAIL"
-needs = ["build/eco/final.def"]
+needs = ["build/pnr/final.def"]
 
 [[fault]]
 name = "sdc_view_budget"
-build = "python3 scripts/view_faults.py sdc build/eco/views/reindeer_det_func.sdc build/eco/views/reindeer_det_func.sdc"
-command = "make check-sdc-views PNR=build/eco"
+build = "python3 scripts/view_faults.py sdc build/pnr/views/reindeer_det_func.sdc build/pnr/views/reindeer_det_func.sdc"
+command = "make check-sdc-views PNR=build/pnr"
 says = "func both FAIL"
-needs = ["build/eco/11_final.odb", "build/eco/views/reindeer_det_slow.spef", "build/eco/views/reindeer_det_fast.spef"]
+needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
 release = true
 
 [[fault]]
 name = "gds_byte_flipped"
-build = "python3 scripts/view_faults.py byte build/eco/views/reindeer_det.gds build/eco/views/flipped.gds && mv build/eco/views/flipped.gds build/eco/views/reindeer_det.gds"
-command = "make view-sums PNR=build/eco"
+build = "python3 scripts/view_faults.py byte build/pnr/views/reindeer_det.gds build/pnr/views/flipped.gds && mv build/pnr/views/flipped.gds build/pnr/views/reindeer_det.gds"
+command = "make view-sums PNR=build/pnr"
 says = "reindeer_det.gds differs"
-needs = ["build/eco/views/reindeer_det.gds", "build/eco/views/reindeer_det_slow.spef", "build/eco/views/reindeer_det_fast.spef"]
+needs = ["build/pnr/views/reindeer_det.gds", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
 
-# the post-route ECO stage must fail, and save nothing, when a target is out of reach
+# a repair round must fail, and save nothing, when a target is out of reach; it starts from a copy of the filled
+# database in a folder of its own
 [[fault]]
 name = "eco_unreachable_target"
 patch = "tests/faults/eco_unreachable_target.patch"
-command = "make -o build/base/src/build/pnr/9_route.odb eco PNR=build/base/src/build/pnr"
+build = "mkdir -p build/eco-fault && cp build/pnr/10_fill.odb build/eco-fault/"
+command = "make -o build/eco-fault/10_fill.odb build/eco-fault/10_eco_1.odb PNR=build/eco-fault"
 says = "ECO failed: setup below target"
-needs = ["build/base/src/build/pnr/9_route.odb"]
+needs = ["build/pnr/10_fill.odb"]
 release = true
