@@ -44,6 +44,9 @@ write_timing_model -library_name reindeer_det_$corner -cell_name reindeer_det $v
 
 # every layer from Metal1 to TopMetal1 is blocked over the whole block, so that the chip routes
 # nothing through it and reaches the pins only from outside
+# the fill's net would be written as a ground pin, so it leaves the session first; the blocked layers
+# cover its shapes
 if {$corner eq "slow"} {
+    odb::dbNet_destroy [[ord::get_db_block] findNet FILL]
     write_abstract_lef -bloat_occupied_layers $views/raw/reindeer_det.lef
 }

@@ -127,7 +127,9 @@ def main():
             top.shapes(layout.layer(layer, NO_FILL)).insert(db.Region(source_top.begin_shapes_rec(index)))
 
     {"add": add, "remove": remove}[args.action](layout, top, args)
-    layout.write(args.output)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
 
 
 if __name__ == "__main__":
