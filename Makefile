@@ -55,7 +55,7 @@ LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC)
 floorplan: $(PNR)/3_pdn.odb
 
 $(PNR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl)
+	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.txt)
 
 $(PNR)/1_floorplan.odb: $(PNR)/1_floorplan.sha256
 	$(call run_router,floorplan,1_floorplan)
@@ -348,6 +348,19 @@ view-faults:
 	expect_failure view-sums SUMS_DIR=$(VIEW_FAULTS) "$(TOP).gds differs" || status=1; \
 	exit $$status
 
+# the signal pins of release 1.3, which every later release keeps: the list is written from that release's
+# abstract, and the abstract of the views must equal it
+PIN_RELEASE := a1602ea
+
+.PHONY: pin-list pin-check
+
+pin-list:
+	git show $(PIN_RELEASE):views/$(TOP).lef | python3 scripts/pin_list.py - --write flow/pins.txt \
+	    --source "the abstract of release 1.3 (views/$(TOP).lef at commit $(PIN_RELEASE))"
+
+pin-check:
+	python3 scripts/pin_list.py $(CHECK_LEF) --check flow/pins.txt
+
 clock-report: $(ROUTED_DEF)
 	$(run_clock_report)
 
@@ -541,8 +554,8 @@ CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-dr
 
 # the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
-SIGNOFF_STEPS := clock-report floorplan-check scan-sim four-state test-mode mbist-netlist view-checks cases-check \
-    unit-counters unit-drop-count density mbist-power
+SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
+    cases-check unit-counters unit-drop-count density mbist-power
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \

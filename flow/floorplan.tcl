@@ -117,7 +117,7 @@ place_role RL1 $east_x $rl1_y R0
 # no rows inside the halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# pins by edge, each kept clear of the macros next to that edge
+# every port belongs to an edge
 set grouped 0
 foreach {side patterns} $pin_sides {
     set ports($side) [lmap port [get_ports $patterns] { get_full_name $port }]
@@ -127,34 +127,25 @@ if {$grouped != [llength [get_ports *]]} {
     error "pin sides hold $grouped ports of [llength [get_ports *]]"
 }
 
-set lb_top [expr {$core_y0 + [macro_size LB y]}]
-set west_from [expr {$lb_top + $halo}]
-set west_to [expr {$west_from + 60.0}]
-set east_from [expr {$rl1_y + [macro_size RL1 y] + $halo}]
-set east_to [expr {$cs_y - $halo}]
-set north_from [expr {$bank_x + [macro_size CF0 x] + $halo}]
-set north_to [expr {$east_x - $halo}]
-set south_from [expr {$west_x + [macro_size LB x] + $halo}]
-set south_to [expr {$east_x - $halo}]
-
-# scan pins in index order from west to east, with scan_en, test_mode and the memory test pins
-# between the domains, so that each chain ends next to its own pins
-set test_pins {}
-for {set i 0} {$i < 8} {incr i} {
-    lappend test_pins "scan_in\[$i\]" "scan_out\[$i\]"
+# pins exactly where release 1.3 has them, from the list written from its abstract, so that a chip built
+# round that release takes this one unchanged
+set listed {}
+set channel [open $flow_dir/pins.txt]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line port layer x0 y0 x1 y1
+    if {[get_ports -quiet $port] eq ""} {
+        error "listed pin $port is no port of the design"
+    }
+    place_pin -pin_name $port -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    lappend listed $port
 }
-set test_pins [linsert $test_pins 14 scan_en test_mode mbist_start mbist_done mbist_fail]
-set spacing [expr {($south_to - $south_from) / [llength $test_pins]}]
-set x [expr {$south_from + $spacing / 2}]
-foreach port $test_pins {
-    place_pin -pin_name $port -layer Metal2 -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + $spacing}]
+close $channel
+if {[llength [lsort -unique $listed]] != [llength [get_ports *]]} {
+    error "the pin list holds [llength [lsort -unique $listed]] pins of [llength [get_ports *]] ports"
 }
-
-set_io_pin_constraint -pin_names $ports(west) -region left:$west_from-$west_to
-set_io_pin_constraint -pin_names $ports(east) -region right:$east_from-$east_to
-set_io_pin_constraint -pin_names $ports(north) -region top:$north_from-$north_to
-set_io_pin_constraint -pin_names $ports(south) -region bottom:$south_from-$south_to
-place_pins -hor_layers Metal3 -ver_layers Metal2
 
 save_stage 1_floorplan.odb

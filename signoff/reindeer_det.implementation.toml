@@ -258,6 +258,21 @@ needs = ["build/pnr/11_final.odb", "build/pnr/views/reindeer_det_slow.spef", "bu
 release = true
 
 [[fault]]
+name = "pin_moved"
+build = "python3 scripts/view_faults.py lef build/pnr/views/reindeer_det.lef build/pnr/views/reindeer_det.lef"
+command = "make pin-check"
+says = "evt_ready is at"
+needs = ["build/pnr/views/reindeer_det.lef"]
+
+# the block's own fill: the density report must fail on the GDS without its Activ fill
+[[fault]]
+name = "activ_fill_left_out"
+build = "cp build/pnr/streamed.gds build/pnr/final.gds"
+command = "make density DENSITY_GDS=build/pnr/final.gds"
+says = "density_report: outside the rules: Activ"
+needs = ["build/pnr/final.gds", "build/pnr/streamed.gds"]
+
+[[fault]]
 name = "gds_byte_flipped"
 build = "python3 scripts/view_faults.py byte build/pnr/views/reindeer_det.gds build/pnr/views/flipped.gds && mv build/pnr/views/flipped.gds build/pnr/views/reindeer_det.gds"
 command = "make view-sums PNR=build/pnr"
