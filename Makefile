@@ -933,6 +933,23 @@ fill-extraction:
 	    $(foreach layer,$(FILL_EXTRACTION_LAYERS),$(layer)=$(FILL_EXTRACTION_DIR)/wires_$(layer).spef) \
 	    --expect wires=seen > $(FILL_EXTRACTION_DIR)/table.txt; status=$$?; cat $(FILL_EXTRACTION_DIR)/table.txt; exit $$status
 
+# the sign-off's slack of the routed layout with its fill left out, at both grades, against the whole sign-off
+# of the same layout with the fill in (build/signoff/full and full-150)
+NOFILL_DIR ?= $(PNR)-nofill
+
+.PHONY: fill-cost
+
+fill-cost:
+	@test -f $(ROUTED_DEF) -a -f $(GDS) || { echo "fill-cost: no routed layout in $(PNR)"; exit 1; }
+	@mkdir -p $(NOFILL_DIR)
+	STRIP_DEF=$(ROUTED_DEF) STRIP_OUT=$(NOFILL_DIR)/final.def taskset -c $(ROUTER_CPUS) openroad -no_init -no_splash \
+	    -threads 1 -exit scripts/strip_fill.tcl > $(NOFILL_DIR)/strip.log 2>&1 || { tail -5 $(NOFILL_DIR)/strip.log; exit 1; }
+	@grep '^strip_fill:' $(NOFILL_DIR)/strip.log
+	cp $(GDS) $(NOFILL_DIR)/final.gds
+	signoff run $(CONFIG) -D pnr=$(NOFILL_DIR) --only slack --out build/signoff-nofill
+	signoff run $(GRADE_CONFIG) -D pnr=$(NOFILL_DIR) --only slack --out build/signoff-nofill-150
+	python3 scripts/fill_cost.py build/signoff/full build/signoff-nofill build/signoff/full-150 build/signoff-nofill-150
+
 # own Activ fill of the routed GDS, outside every instance outline
 ACTIV_FILL_INPUT ?= $(STREAMED_GDS)
 ACTIV_FILL_DIR ?= build/activ-fill

@@ -286,18 +286,25 @@ proc check_design {} {
     result pins [expr {![llength $problems]}] \
         "mbist_start, mbist_done and mbist_fail on the south edge among the scan pins[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 
-    # supply pins on TopMetal1, TopMetal2 free
+    # supply pins on TopMetal1, TopMetal2 free; the fill's net has no pins and only fill shapes
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
             continue
         }
         set layers {}
+        set types {}
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
                 if {![$shape isVia]} {
                     lappend layers [[$shape getTechLayer] getName]
                 }
+                lappend types [$shape getWireShapeType]
             }
+        }
+        if {![llength [$net getBTerms]] && ![llength [$net getITerms]] && [lsort -unique $types] eq "DRCFILL"} {
+            result fill [expr {"TopMetal2" ni $layers}] \
+                "[$net getName]: [llength $types] fill shapes on {[lsort -unique $layers]}, no pins"
+            continue
         }
         set pin_layers {}
         foreach bterm [$net getBTerms] {

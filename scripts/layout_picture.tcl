@@ -17,8 +17,14 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
 
+# a part of the die only, given as x0 y0 x1 y1 in um
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+
 # cells and macros over the TopMetal1 straps, without rails, wires and names
-save_image -width $width \
+save_image -width $width {*}$area \
     -display_option {Layers/Metal1 false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
