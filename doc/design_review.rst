@@ -472,3 +472,78 @@ to E5, each with a failing case.
        the 1.2 and 1.3 GDS (``make mask-diff``), which lists only metal and
        via layers
      - closed (runs 028, 029)
+
+The review of the fill plan of release 1.4, made by reading the requirements,
+the plan, the fill trial and the release 1.3 runs, the fill and density
+sections of the integration notes, the sign-off configurations and limits,
+the sign-off's rules for decks, timing and closing, and the kit's density
+deck, rule values and fill generator, found five faults, F1 to F5, each with
+a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The sign-off's density check applies TM2.c (at least 25% TopMetal2)
+       to the block, which leaves TopMetal2 to the chip, so the check could
+       never pass.
+     - high
+     - The limits keep the density check off and are unchanged. The project
+       runs the kit's density deck on the block's GDS and reports every
+       layer and window, with TopMetal2 listed as the chip's.
+     - ``make density`` (every layer the block owns within its rule, and the
+       same report failing on the unfilled layout), in ``make signoff``
+     - closed (runs 032, 035)
+   * - F2
+     - Fill drawn after the post-route ECO stage leaves no stage to repair
+       what it costs at 150 MHz, where the routed layout had +0.135 ns
+       (run 028).
+     - high
+     - The fill stage follows detailed routing, and three repair rounds
+       extract and repair the filled layout, each taking the fill off what
+       it changes and drawing it again, with a clock report after each
+       round.
+     - the sign-off's 150 MHz setup slack with the fill in, and the clock
+       report of each round
+     - closed (runs 033, 035)
+   * - F3
+     - The kit's Activ and GatPoly generator keeps out only by layer
+       spacing, so it draws inside cell and SRAM outlines, where the
+       sign-off allows no device layer; clipped, the Activ fill could fall
+       under 35%.
+     - high
+     - The Activ fill is the project's own (scripts/fill_activ.py), with
+       every instance outline as its keep-out. GatPoly, at 21.7%, gets no
+       fill.
+     - the density report for Activ, and the kit's Activ:filler rules of
+       the main and extra decks (``make activ-fill-drc``)
+     - closed (run 032)
+   * - F4
+     - One no-fill marker over the whole 1,959 x 1,315 um outline fails
+       GFil.i (a GatPoly no-fill shape over 400 um), and the generator's
+       all-layer keep-outs would also stop TopMetal2 fill.
+     - medium
+     - No-fill markers on Activ, GatPoly, Metal1 to Metal5 and TopMetal1,
+       never TopMetal2, in 5 x 4 tiles of at most 391.475 x 328.485 um with
+       0.5 um gaps (scripts/fill_markers.py).
+     - ``make fill-frame`` (the kit's generator and main deck on a test
+       frame, with and without the markers) and ``make fill-markers-drc``
+       (the whole deck on the markers)
+     - closed (run 034)
+   * - F5
+     - If the sign-off's extraction ignores fill in the database, SIGNOFF
+       PASS comes from timing without it.
+     - high
+     - Measured first: the database's fill objects are not seen, special
+       wiring of a pinless ground net is. The fill is carried in that form
+       (``SHAPE DRCFILL``), so both grades are timed with it.
+     - ``make fill-extraction`` (each form and each layer), and the
+       sign-off's own extraction with and without the fill
+     - closed (runs 031, 035)
