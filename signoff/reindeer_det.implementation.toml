@@ -284,8 +284,7 @@ needs = ["build/pnr/views/reindeer_det.gds", "build/pnr/views/reindeer_det_slow.
 [[fault]]
 name = "eco_unreachable_target"
 patch = "tests/faults/eco_unreachable_target.patch"
-build = "mkdir -p build/eco-fault && cp build/pnr/10_fill.odb build/eco-fault/"
-command = "make -o build/eco-fault/10_fill.odb build/eco-fault/10_eco_1.odb PNR=build/eco-fault"
+command = "mkdir -p build/eco-fault && cp build/pnr/10_fill.odb build/eco-fault/ && make -o build/eco-fault/10_fill.odb build/eco-fault/10_eco_1.odb PNR=build/eco-fault"
 says = "ECO failed: setup below target"
 needs = ["build/pnr/10_fill.odb"]
 release = true
