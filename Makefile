@@ -180,7 +180,7 @@ $(STREAMED_GDS): $(ROUTED_DEF) flow/stream.py
 
 $(GDS): $(STREAMED_GDS) scripts/fill_activ.py scripts/fill_markers.py
 	taskset -c $(ROUTER_CPUS) klayout -zz -r scripts/fill_activ.py -rd input_gds=$< -rd output_gds=$(PNR)/activ.gds \
-	    -rd threads=4 > $(PNR)/fill_activ.log 2>&1 || { tail -20 $(PNR)/fill_activ.log; exit 1; }
+	    -rd threads=1 > $(PNR)/fill_activ.log 2>&1 || { tail -20 $(PNR)/fill_activ.log; exit 1; }
 	@tail -n 1 $(PNR)/fill_activ.log
 	python3 scripts/fill_markers.py add $(PNR)/activ.gds $@
 

@@ -133,10 +133,14 @@ def main():
             tile = pya.Box(left, bottom, left + step, bottom + step) & area
             tiles.append((tile.left, tile.bottom, tile.right, tile.top))
 
-    # workers fork after the read, so each shares the parent's layout
+    # Workers fork after the read, so each shares the parent's layout. A worker that dies leaves the pool
+    # waiting for ever, which happened once in a release run, so the flow's GDS stage fills in one process.
     threads = int(globals().get("threads", 4))
-    with multiprocessing.get_context("fork").Pool(threads) as pool:
-        results = pool.map(fill_tile, tiles, chunksize=2)
+    if threads > 1:
+        with multiprocessing.get_context("fork").Pool(threads) as pool:
+            results = pool.map(fill_tile, tiles, chunksize=2)
+    else:
+        results = [fill_tile(tile) for tile in tiles]
 
     added = pya.Region()
     for result in results:
