@@ -398,7 +398,8 @@ The review of the metal ECO plan of release 1.3, made with the requirements,
 the whole plan, the released RTL of the event queue, the configuration
 synchronizer and the register block, the netlist view, the spare placement
 and metal ECO scripts and the sign-off configurations, found five faults, E1
-to E5, each with a failing case.
+to E5, each with a failing case. The base and release-layout targets that
+cover them are those of release 1.3, at its commit a1602ea.
 
 .. list-table::
    :header-rows: 1

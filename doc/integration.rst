@@ -163,7 +163,7 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 84.8 mW at 120 MHz and 105.1 mW at 150 MHz (run 029)
+inside. At the workload's 85.2 mW at 120 MHz and 105.7 mW at 150 MHz (run 035)
 the block draws about 71 mA and 88 mA from each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
@@ -175,11 +175,12 @@ The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
 same net. The pairs must be at most 328.9 um apart, and the outermost pairs
 at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block of release 1.3
-drops 2.62 mV on VDD and 1.91 mV on VSS at the 150 MHz workload's power, and
-2.10 mV and 1.53 mV at 120 MHz (run 029, the same as release 1.2 in run 025;
-1.64 mV for release 1.1 at 120 MHz, run 022). The worst drop lies near the clock root on the west edge,
-where the SRAM clock feeds start.
+the farthest placement that this allows, at which the block of release 1.4
+drops 1.70 mV on VDD and 2.00 mV on VSS at the 150 MHz workload's power, and
+1.36 mV and 1.61 mV at 120 MHz (run 035; 2.62 mV and 1.91 mV at 150 MHz for
+releases 1.2 and 1.3, runs 025 and 029). The worst drop lies at the clock
+tree's buffers in the eastern half of the core (VDD at 1,352 x 703 um, VSS
+at 1,264 x 344 um).
 
 .. list-table::
    :header-rows: 1
@@ -197,99 +198,183 @@ where the SRAM clock feeds start.
      - 23.68 + 75.6 k, k = 0 to 25
      - 104
 
-At 150 MHz the block's drop rises to 3.05 mV at twice that pitch and to
-6.86 mV with a pair along each edge only (run 025). A strap fed from one end only dropped
+At 150 MHz the block's drop rises to 3.04 mV at twice that pitch and to
+7.12 mV with a pair along each edge only (run 035). A strap fed from one end only dropped
 17.5 mV in release 1.0 (run 014), more than the block's share, so every strap
 must be fed at both ends or more often.
 
 Fill
 ====
 
-The block carries filler cells in every free site but no metal or active
-fill, and its GDS and LEF block no fill. The chip's fill step must fill the
-block's free area together with the rest of the die. The kit's fill
-generator at its defaults is enough for Activ, GatPoly and both top metals,
-with the TopMetal2 fill kept clear of the chip's own straps. On Metal1 to
-Metal5 it is not, because its 1 um squares at a 2.5 um pitch leave the block
-under the 35% minimum and under 25% in some 800 um windows of Metal2 to
-Metal5.
+The block carries its own fill, and the chip must add none inside its
+outline except on TopMetal2. The block's timing views and its sign-off at
+both grades are made with this fill in the layout.
 
-A denser metal fill in place of the generator's meets every density rule
-over the block. It was drawn on a copy of the final GDS with these sizes and
-spacings:
+.. list-table::
+   :header-rows: 1
 
-* Fill pieces lie at least 0.42 um from drawn metal and inside a 5 um
-  lattice, with a gap of 1.0 um on Metal2 and Metal3 and 1.5 um on Metal1,
-  Metal4 and Metal5.
-* Pieces are at least 1 um and at most 4 um wide.
-* The SRAM arrays carry no fill on Metal1 to Metal4.
+   * - Layer
+     - Filled by
+     - Form in the GDS
+   * - Activ
+     - the block, outside every instance outline
+     - Activ:filler (1/22)
+   * - GatPoly
+     - nobody (21.7% without fill, against a 15% minimum)
+     - none
+   * - Metal1 to Metal5, TopMetal1
+     - the block
+     - drawn metal (x/0), from the special net ``FILL`` of the DEF
+   * - TopMetal2
+     - the chip
+     - the chip's fill
+
+The metal fill is part of the routed database. It is the special wiring of
+a net ``FILL`` with ``USE GROUND``, no pins and shapes of type ``DRCFILL``,
+so that extraction from the DEF sees it and the placement check does not
+take it for a blockage. Pieces are 1 to 5 um wide on Metal1 to Metal5 and 5
+to 8 um on TopMetal1, at least 0.5 um apart (3.5 um on TopMetal1). They keep
+0.8 um from other metal on Metal1, Metal3 and Metal4, 0.6 um on Metal2,
+1.5 um on Metal5 and 3.0 um on TopMetal1, 2.0 um from clock wires on their
+own layer and the layers next to it, and 2.0 um from the block's pins. Over the SRAMs only Metal5 and TopMetal1 are
+filled. The abstract is unchanged: it blocks Metal1 to TopMetal1 over the
+whole outline, and ``FILL`` is no pin of it.
+
+The Activ fill is drawn into the GDS alone, on a 5.5 um lattice with 1.0 um
+gaps, outside every cell, filler cell and SRAM outline, and at least 0.5 um
+inside the outline.
+
+Densities
+---------
+
+The kit's density deck on the block's GDS (``make density``) gives, over the
+outline and in its worst 800 um window:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Without fill
-     - Kit's generator
-     - Generator with the denser metal fill
+     - With the block's fill
+     - Worst window
+     - Windows touching the outline's edge
      - Rule
    * - Activ
-     - 33.1%
-     - 35.8%
-     - 35.8%
-     - 35% to 55%
+     - 33.31%
+     - 38.67%
+     - 36.37%
+     - 36.37% to 40.04%
+     - 35% to 55%, window 25% to 65%
    * - GatPoly
-     - 22.2%
-     - 23.9%
-     - 23.9%
+     - 21.70%
+     - 21.70%
+     - -
+     - -
      - at least 15%
    * - Metal1
-     - 26.1%
-     - 29.5%
-     - 40.5%
-     - 35% to 60%
+     - 26.75%
+     - 39.67%
+     - 36.99%
+     - 36.99% to 40.98%
+     - 35% to 60%, window 25% to 75%
    * - Metal2
-     - 15.7%
-     - 25.4%
-     - 43.6%
-     - 35% to 60%
+     - 16.08%
+     - 38.45%
+     - 27.33%
+     - 31.34% to 40.71%
+     - 35% to 60%, window 25% to 75%
    * - Metal3
-     - 18.5%
-     - 26.5%
-     - 45.1%
-     - 35% to 60%
+     - 18.80%
+     - 38.30%
+     - 25.46%
+     - 29.09% to 41.77%
+     - 35% to 60%, window 25% to 75%
    * - Metal4
-     - 17.7%
-     - 28.1%
-     - 43.8%
-     - 35% to 60%
+     - 18.61%
+     - 40.39%
+     - 28.06%
+     - 30.91% to 43.96%
+     - 35% to 60%, window 25% to 75%
    * - Metal5
-     - 11.7%
-     - 23.1%
-     - 44.5%
-     - 35% to 60%
+     - 12.25%
+     - 40.25%
+     - 28.25%
+     - 28.25% to 44.14%
+     - 35% to 60%, window 25% to 75%
    * - TopMetal1
-     - 5.8%
-     - 38.6%
-     - 38.6%
+     - 5.84%
+     - 36.14%
+     - -
+     - -
      - 25% to 70%
    * - TopMetal2
      - 0%
-     - 47.1%
-     - 47.1%
-     - 25% to 70%
+     - 0%
+     - -
+     - -
+     - the chip's
 
-With the denser fill no 800 um window of Metal1 to Metal5 falls under 25%
-or rises over 75%. The kit's main DRC deck finds no marker that the fill
-adds. Its extra rules, which hold the fill's width, space and TRANS
-spacing, were not run on the filled copy.
+The worst Metal2, Metal3 and Metal4 windows lie in the middle of the block,
+(400, 400) to (1200, 1200) um, where the standard cells are densest. Every
+window that touches the outline's edge is above 28% on every metal, so a
+chip window that straddles the edge needs no more than the 25% minimum from
+the chip's own part. The figures are from run 032.
 
-Fill adds capacitance to the block's wires. With every wire capacitance
-raised by 32.8%, the largest share that the denser fill adds to a metal
-(Metal5), the worst setup slack at the slow corner falls from +1.114 to
-+0.625 ns and the worst hold slack at the fast corner rises from +0.040 to
-+0.052 ns.
+Keeping the chip's fill out
+---------------------------
 
-The figures are from run 015, on a copy of the final GDS.
+The block's GDS carries the kit's no-fill markers (datatype 23) on Activ,
+GatPoly, Metal1 to Metal5 and TopMetal1 over its outline, and none on
+TopMetal2. Each layer's marker is cut into 5 x 4 tiles of at most
+391.475 x 328.485 um with gaps of 0.5 um, because GFil.i fails a GatPoly
+no-fill shape over 400 um and touching tiles merge. No fill cell of the
+kit's generator fits in a gap. The chip's fill step must honour the
+markers, and needs no keep-out of its own. The kit's density deck does not
+read the markers, so the chip's density counts the block as drawn.
+
+On a test frame that holds the block with 50 um round it (``make
+fill-frame``), the kit's generator added nothing on the block's layers inside
+its outline, filled TopMetal2 over 47.65% of it, and the kit's main DRC deck
+found no marker outside the SRAM macros (3,072 ``metal1_pin_Offgrid``
+markers lie inside the kit's 1P SRAM layouts, which the sign-off treats as
+black boxes). Without the markers the generator filled every one of those
+layers inside the outline and the target failed (run 034). The block's fill
+keeps 0.5 um (Activ) and over 3 um (TopMetal1) from its outline, so the
+chip's fill against the outline meets the fill-to-fill spacings of the
+kit's extra rules.
+
+Cost of the fill
+----------------
+
+The sign-off's extraction adds 8.3% to the capacitance of the nets that run
+beside the fill (runs 031 and 035). The fill went inside the closure loop, so both
+grades are signed off with it. Timed by the sign-off on the final layout
+with the fill and with it left out (``make fill-cost``, run 035):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup slack with fill
+     - Without fill
+     - Hold slack with fill
+     - Without fill
+   * - 120 MHz (8.333 ns)
+     - +1.383 ns
+     - +1.446 ns
+     - +0.082 ns
+     - +0.058 ns
+   * - 150 MHz (6.667 ns)
+     - +0.120 ns
+     - +0.116 ns
+     - +0.082 ns
+     - +0.058 ns
+
+The fill costs 63 ps of setup at 120 MHz. At 150 MHz the repair rounds sized
+the paths that the fill made tight, so the layout with its fill is 4 ps
+better than the same layout without it, and the fill raises hold slack by
+23 ps at both grades. Without the rounds the fill took 55 ps from the worst
+150 MHz path in the router's timing (run 033).
 
 Test
 ====
@@ -360,13 +445,13 @@ RL0 31:30, RL1 31:20, CS 31:21, CF2 63:16), the functional address, data and
 enable paths into the macros, retention, or speed beyond the grade's
 clock.
 
-During a test at 150 MHz the block draws 31.2 mW at the typical corner, under
-a third of the workload's, and drops 1.97 mV on VDD and 1.32 mV on VSS with
-the feed plan under `Power`_ (runs 027 and 029, on the layouts of releases
-1.2 and 1.3). The power is the sign-off's, taken
+During a test at 150 MHz the block draws 31.1 mW at the typical corner, under
+a third of the workload's, and drops 1.74 mV on VDD and 1.31 mV on VSS with
+the feed plan under `Power`_ (run 035, on the filled layout of release 1.4).
+The power is the sign-off's, taken
 over the clean test of the testbench's ``+test=mbist`` run with
-signoff/reindeer_det_mbist.toml, and ``make test-power`` takes the drop with
-the feed plan from it. The test was not measured at 120 MHz.
+signoff/reindeer_det_mbist.toml, and ``make mbist-power`` runs it and takes
+the drop with the feed plan from it. The test was not measured at 120 MHz.
 ``make mbist-netlist`` runs the clean test and a test with one fault in each
 memory on the final netlist.
 
@@ -384,58 +469,29 @@ them. There are no spare flip-flops, because a plain flop fails the
 project's scan check and a scan flop outside the chains would change their
 lengths.
 
-Release 1.3 is the block's first metal revision. It is the routed layout of
-release 1.2 with six spares wired on metal and via layers, and it reads
-revision 0x02 in ``ID[7:0]``. Its base layers, pins and outline are those of
-release 1.2. Two registers changed:
+In release 1.4 every spare is free, because the change of release 1.3 now
+sits in the synthesized logic. Spares by kind: 150 inverters, 150 NAND2,
+150 NOR2, 75 MUX2, 75 A21OI and 75 A22OI.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Release 1.2
-     - Release 1.3
-   * - ``ID`` (0x00)
-     - 0x52440801 at TAPS 8
-     - 0x52440802
-   * - ``DROP_COUNT`` (0x34)
-     - counts every drop and wraps
-     - stops at 0x80000000 or 0x80000001 once bit 31 is set
-
-The spares used and the masks that changed (run 028):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-   * - drop count stop, ``recent_drops[i] & ~drop_count[31]`` at the adder
-     - ``spare_64_inv0``, ``spare_64_inv1``, ``spare_64_nor20``,
-       ``spare_64_nor21``
-   * - ``hrdata[0]`` without ``sel_id``
-     - ``spare_54_nand21``
-   * - ``hrdata[1]`` with ``sel_id``
-     - ``spare_55_a21oi0``
-
-The masks of Metal1 to Metal5 and Via1 to Via4 changed. TopVia1, TopMetal1
-and every base layer are those of release 1.2. Spares left, by kind: 148
-inverters, 149 NAND2, 148 NOR2, 75 MUX2, 74 A21OI and 75 A22OI. Cluster 64
-has no free inverter or NOR2 left, and cluster 55 no A21OI.
-
-The next metal revision starts from the routed layout of release 1.3, which
-is release 1.2's base with this change applied. The steps are:
+A metal revision wires spares on metal and via layers only. Release 1.3 was
+made so from the routed layout of release 1.2 (run 028), by the steps below.
+A metal revision of release 1.4 must also take the fill off round every net
+that it routes again and draw it again there, as the repair rounds do with
+the procedures of flow/fill_procs.tcl. flow/eco_metal.tcl does not do this
+yet, so it serves layouts without fill only.
 
 #. Change the RTL, and synthesize it for the equivalence check's reference.
 #. Read the slack of the cones that the change touches (``make cone-slack``
    with the nets in ``CONE_NETS``) and the nets that it needs in the routed
    netlist.
-#. Write a change file like flow/release_1_3.change. Each spare is a block
+#. Write a change file. Each spare is a block
    that starts ``spare LABEL KIND near INSTANCE/PIN``, followed by one line
    for each signal input of the kind (``PIN net NAME``, ``PIN spare LABEL``
    for the output of another new spare, or ``PIN low``), and one
    ``load INSTANCE/PIN`` line for each functional pin to move onto the
    spare's output, a new net ``eco_LABEL``. KIND is ``inv``, ``nand2``,
-   ``nor2``, ``mux2``, ``a21oi`` or ``a22oi``.
+   ``nor2``, ``mux2``, ``a21oi`` or ``a22oi``. The change file of release
+   1.3 is flow/release_1_3.change at its commit a1602ea.
 #. Run ``make eco-metal ECO_START=<routed folder> ECO_DIR=<new folder>
    ECO_CHANGE=<file>``. The script takes the nearest free spare of each kind,
    frees its inputs from the tie net, moves only the named pins, and routes
@@ -456,24 +512,28 @@ example, the register selects are one-hot. A scan data pin must never move,
 because the chain would then change in shift while the functional checks
 still pass.
 
-Timing repair after routing is a stage of the flow (``make eco``). It
-extracts the routed block, times both modes at the slow corner for setup,
-slew, capacitance and fanout and at the fast corner for hold, and repairs a
-class only when it falls short of its target, by sizing and buffering. The
-targets are a setup slack of 0.07 ns and a hold slack of 0.035 ns. The
-stage's own timing reads hold up to 29 ps higher than the sign-off on
-near-critical endpoints, and flat timing at the chip reads a block's hold up
-to 6 ps worse than the block alone, and the hold target covers both. On the
-layout of release 1.2 the stage's own timing read the worst setup slack 41 ps
-lower than the sign-off, and it resized one cell to take setup from
-+0.052 ns to +0.072 ns (run 024).
+Timing repair after routing and fill is a stage of the flow (``make eco``),
+run as three rounds on the filled layout. Each round extracts the block with
+its fill, times both modes at the slow corner for setup, slew, capacitance
+and fanout and at the fast corner for hold, and repairs a class only when it
+falls short of its target, by sizing and buffering. It then takes the fill
+off the changed cells and the nets routed again, routes them, and fills that
+area again. The targets are a setup slack of 0.07 ns and a hold slack of
+0.035 ns. The stage's own timing reads hold up to 29 ps higher than the
+sign-off on near-critical endpoints, and flat timing at the chip reads a
+block's hold up to 6 ps worse than the block alone, and the hold target
+covers both. In release 1.4 the first round sized 20 cells up and the other
+two found nothing to repair (run 033).
 
 Hand-off views
 ==============
 
-The views of release 1.3 are built by ``make release-views`` from the ECO
-layout and committed in views/, except the GDS and the SPEF, whose SHA-256 sums are committed in
-views/SHA256SUMS and listed in the release notes. Each text view starts with
+The views of release 1.4 are built by ``make views`` from the filled layout
+and committed in views/, except the GDS and the SPEF, whose SHA-256 sums are
+committed in views/SHA256SUMS and listed in the release notes. The GDS holds
+the block's metal and Activ fill and its no-fill markers, the SPEF files are
+extracted from the DEF with the fill, and the abstract's pins and
+obstructions are those of release 1.3. Each text view starts with
 the name of the script that wrote it and the commit of the layout's sources.
 ``make view-checks`` repeats the checks of the table on a build, and
 ``make view-faults`` shows each check failing on a damaged copy (run 016).
@@ -489,7 +549,8 @@ the name of the script that wrote it and the commit of the layout's sources.
      - ``reindeer_det.lef``
      - pins (layer, rectangle, direction) equal to the routed DEF and the
        Liberty, Metal1 to TopMetal1 blocked over the whole outline outside
-       the pins
+       the pins, and every signal pin where release 1.3 has it
+       (``make pin-check``)
    * - Liberty
      - ``reindeer_det_slow.lib``, ``reindeer_det_fast.lib``
      - every setup, hold and clock-to-output arc within 10 ps of static
@@ -549,9 +610,12 @@ modes), and at most 0.5 ps of that comes from the registers' arrivals. With
 both corners loaded the two are equal. ``make check-sdc-views`` allows each
 path group exactly its measured arrival difference and change of credit.
 
-In release 1.3 the views name ``u_ahb_regs.sig1[19]`` in place of
-``u_ahb_regs.sig0[25]`` as the ``hclk`` reference register. The budgets are
-unchanged.
+In release 1.4 the views' reference registers are
+``u_event_queue.evt_data[20]`` for ``pix_clk`` and
+``u_ahb_regs.zone_init[0][10]`` for ``hclk``. One corner at a time the
+project's constraints choose registers within 0.5 ps of them, and the
+largest group difference that the view check allows is 14.5 ps (scan shift,
+slow corner). The budgets are unchanged.
 
 Reference model and vectors
 ===========================
@@ -685,10 +749,12 @@ Known limits
 * The memory test leaves the port B read path of the 2P macros, the bits
   that the function does not read and the functional paths into the SRAMs
   untested (`Memory test`_).
-* The block carries no metal or active fill. The kit's fill generator at its
-  defaults leaves Metal1 to Metal5 under their density minimum, and a denser
-  metal fill in its place meets the rules, but the kit's extra DRC rules were
-  not run on that fill (`Fill`_).
+* The block's fill is timed as grounded metal, which overstates the
+  coupling of floating fill. Metal3 meets its 25% window minimum by 0.46
+  points in the middle of the block (`Fill`_).
+* A metal revision of release 1.4 must redraw the fill round the nets that
+  it routes again, which flow/eco_metal.tcl does not do (`Spare cells and
+  ECO`_).
 * The feed plan and the block's drop under `Power`_ were analysed with ideal
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.
@@ -699,11 +765,10 @@ Known limits
   is not specified, and the testbench accepts either selection.
 * Lines that are not 512 pixels give undefined scores until the frame start
   at which a zone reset acts after a full line (interface, Pixel input).
-* The metal-only ECO leaves the gates that it replaced in place with no
-  load (``_28376_``, ``_28620_``). Spare flip-flops do not exist, so a
-  change that needs a register cannot be made on metal.
+* Spare flip-flops do not exist, so a change that needs a register cannot
+  be made on metal.
 * The SDC views were not read in flat timing of a chip. Their one-corner
   timing reads port slacks up to 56 ps higher than the project's
-  constraints (scan shift, slow corner, hold) and 19 ps in the functional
-  modes, from the reconvergence credit of another reference register
-  (`Hand-off views`_, run 029).
+  constraints on the release 1.2 layout (scan shift, slow corner, hold) and
+  19 ps in the functional modes, from the reconvergence credit of another
+  reference register (`Hand-off views`_).

@@ -1837,7 +1837,10 @@ connect to the macro pins and to TopMetal1 where they cross. ``VDDARRAY!`` of
 every SRAM joins VDD. A 1P macro's ``VDD!`` pins span less than 40 um of its
 height and its ``VDDARRAY!`` pins less than 19 um, so the 15 um pitch crosses
 both in either orientation. The TopMetal1 straps cover about 6% of the layer,
-below its 25% minimum density, so the layer needs fill.
+below its 25% minimum density, so the layer needs fill. From release 1.4 the
+block draws that fill itself, with its fill of Activ and Metal1 to Metal5,
+and leaves only TopMetal2 to the chip (*Reindeer-DET integration notes*,
+Fill).
 
 Static drop
 -----------

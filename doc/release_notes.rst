@@ -2,6 +2,120 @@
 Reindeer-DET release notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 is an all-layer revision of the block with the function of
+release 1.3, commit 0c52a48 of the repository. ``ID`` still reads
+0x52440802, and the RTL, the register map, the interface, the pins, the
+outline, the power grid and the testbench are those of release 1.3. The
+block now carries its own fill and is signed off at both grades with that
+fill in its layout, so its timing no longer moves when a chip is filled.
+
+Changes since 1.3
+-----------------
+
+* Layout: the flow from synthesis on the release 1.3 RTL, in place of the
+  metal ECO of the release 1.2 layout. The floorplan, the grid and the spare
+  cell mix are unchanged, and every signal pin is placed where release 1.3
+  has it (flow/pins.txt, written from the release 1.3 abstract). The spare
+  gates and the two unloaded gates of the 1.3 ECO are gone, since the change
+  now sits in the synthesized logic.
+* Fill: Metal1 to Metal5 and TopMetal1 fill in the layout database (238,025
+  shapes), the project's own Activ fill in the GDS outside every instance
+  outline (7,652 shapes), no GatPoly fill and nothing on TopMetal2. Every
+  layer that the block owns meets the kit's density rules over the outline
+  and in every window (run 032).
+* Closure: the fill is drawn after detailed routing and three repair rounds
+  follow on the filled layout. The first round sized 20 cells up (run 033).
+* No-fill markers on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 keep the
+  chip's fill off the block; TopMetal2 is left to the chip (run 034).
+* Every mask layer is new.
+* Configurations: the ``[frozen]`` section, the rebuild of the release 1.2
+  base and the ECO layout are gone from both grades and from
+  ``make signoff``. The 150 MHz grade's design, modes and scan port budgets
+  are in one file that both the grade and the memory-test power
+  configuration include. The lock holds the limits of both grades.
+* New checks: the density report (``make density``), the extraction with
+  and without fill (``make fill-extraction``), the cost of the fill
+  (``make fill-cost``), the Activ filler rules (``make activ-fill-drc``),
+  the test frame for the chip's fill (``make fill-frame``) and the markers'
+  DRC (``make fill-markers-drc``), and the pin check against release 1.3
+  (``make pin-check``).
+
+Views
+-----
+
+The views are built from the sources of commit 30d4527 and committed in
+views/. The GDS and SPEF files are given by their SHA-256 sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+     - Notes
+   * - ``reindeer_det.gds``
+     - ede6cc4b5bd9f0af4cd2ba716f4efafe7fc2fda5c8eeb5eeb16c575105ec2efb
+     - with the metal and Activ fill and the no-fill markers
+   * - ``reindeer_det_slow.spef``
+     - 01bbd96864cf4b47df794b6dcf2297a84e09eedbe6699731c078a64c8b5a472b
+     - extracted from the DEF with the fill, capacitance times 1.12
+   * - ``reindeer_det_fast.spef``
+     - 2ae142e5d9f9b676f4b8d6923ebb7946c1ef00a5a9c56a5e1de1838e238adfff
+     - extracted from the DEF with the fill, capacitance times 0.88
+
+The abstract (``reindeer_det.lef``) keeps the pins and obstructions of
+release 1.3: every signal pin on the same layer and rectangle, and Metal1 to
+TopMetal1 blocked over the whole outline. Only the pins' antenna areas and
+the source commit in its header changed. The Liberty views at both corners,
+the netlist and the three SDC views are rebuilt from the new layout. The SDC
+views name ``u_event_queue.evt_data[20]`` and ``u_ahb_regs.zone_init[0][10]``
+as reference registers, with the budgets unchanged.
+
+Signed off
+----------
+
+The filled layout gives SIGNOFF PASS under signoff/reindeer_det.toml and
+signoff/reindeer_det_150.toml in a whole sign-off that ran the kit's extra
+DRC rules (run 035), and in the release sign-off from a fresh clone
+(run 036).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 150 MHz
+   * - Setup slack with the fill
+     - +1.383 ns
+     - +0.120 ns
+   * - Same layout without its fill
+     - +1.446 ns
+     - +0.116 ns
+   * - Hold slack, fast corner, with and without the fill
+     - +0.082, +0.058 ns
+     - +0.082, +0.058 ns
+   * - Power, workload
+     - 85.2 mW
+     - 105.7 mW
+   * - Static drop, every strap; feed plan
+     - 0.080%; 1.36, 1.61 mV
+     - 0.099%; 1.70, 2.00 mV
+   * - Memory test at 150 MHz, power and drop
+     - not measured
+     - 31.06 mW; 0.094%, 1.74 mV
+   * - 2P SRAM clock lead
+     - 0.987 to 1.016 ns
+     - the same layout
+   * - DRC, main and extra rules; LVS
+     - 0 markers; clean
+     - 0 markers; clean
+
+Open items are listed in the README. The extraction counts the fill as
+grounded metal, and Metal3 meets its window minimum by 0.46 points (run
+032).
+
 Release 1.3
 ===========
 

@@ -102,3 +102,8 @@ strap, and 1.97 mV on VDD and 1.32 mV on VSS with the chip's feed plan
 
 Not run: the kit's extra DRC rules, which the release bars leave out, and a
 memory test at 120 MHz.
+
+Correction (release 1.4): this run was a whole sign-off, not a release one,
+so its DRC ran the kit's extra rules as well (862 KLayout rules, 1,314 s and
+1,230 s, against 590 rules in about 530 s in the release run 030). The
+sentence above that calls them not run is wrong.

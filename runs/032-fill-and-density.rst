@@ -37,7 +37,9 @@ final layout holds:
      - 3.0
 
 The GDS stage streams the DEF, adds the Activ fill (scripts/fill_activ.py,
-7,652 shapes, 138,097 um2, 42 s on four processes; a second build gave the same bytes)
+7,652 shapes, 138,097 um2, 42 s on four processes and 54 s in one, with the
+same bytes; the flow now runs it in one process, since a worker of the pool
+died once in a release run and left the pool waiting)
 and the no-fill markers of run 034. The Activ fill keeps off every instance
 outline, 0.42 um from Activ, 1.1 um from GatPoly and Cont, 1.0 um from
 NWell, nBuLay and TRANS, 1.5 um from PWell:block, and 0.5 um from the die

@@ -289,3 +289,57 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 729,267
+   * - `031 <031-extraction-with-fill.rst>`_
+     - 30d4527
+     - extraction with and without fill in five forms; sign-off trials of two
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 (trials, with extra rules)
+     - nets beside fill +8.39%
+   * - `032 <032-fill-and-density.rst>`_
+     - 30d4527
+     - fill stage, Activ fill, density report
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 Activ:filler markers
+     - fill 238,025 metal and 7,652 Activ shapes
+   * - `033 <033-closure-with-fill.rst>`_
+     - 30d4527
+     - repair rounds on the filled layout
+     - +0.120 (150 MHz), +1.383 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0 router markers
+     - 20 cells sized up
+   * - `034 <034-chip-fill-frame.rst>`_
+     - 30d4527
+     - test frame of the chip's fill, with and without the markers
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 outside the SRAMs
+     - TopMetal2 fill 47.65%
+   * - `035 <035-signoff-release-1-4.rst>`_
+     - a2bd492
+     - whole sign-off of the filled layout at both grades, SIGNOFF PASS each
+     - +0.120 (150 MHz), +1.383 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,577,420.5; cells 729,050
+   * - `036 <036-release-1-4-signoff.rst>`_
+     - 0c52a48
+     - release sign-off of both grades from a fresh clone, SIGNOFF PASS each
+     - +0.120 (150 MHz), +1.383 (120 MHz)
+     - 0.000
+     - +0.082 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 729,050
