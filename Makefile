@@ -728,17 +728,21 @@ ir-feed:
 	    -exit scripts/ir_feed.tcl > $(IR_DIR)/ir_feed.log 2>&1; \
 	    status=$$?; cat $(IR_DIR)/ir_feed.txt 2>/dev/null || tail -20 $(IR_DIR)/ir_feed.log; exit $$status
 
-# static drop with the chip's feed plan during a memory test at 150 MHz, at the power that the sign-off
-# measured over the test with signoff/reindeer_det_mbist.toml on the same layout
+# static drop with the chip's feed plan during a memory test, at the power that the sign-off measured over
+# the test with signoff/reindeer_det_mbist.toml (150 MHz) or reindeer_det_mbist_120.toml on the same layout
 TEST_POWER_DIR ?= build/test-power
 TEST_POWER_SIGNOFF ?= build/signoff-mbist
 
 .PHONY: test-power mbist-power
 
-# the sign-off's power and drop over the memory test of the bench, then the drop with the feed plan at that power
+# the sign-off's power and drop over the memory test of the bench at each grade, then the drop with the feed
+# plan at that power
 mbist-power:
-	signoff run signoff/reindeer_det_mbist.toml --only power,ir --out $(TEST_POWER_SIGNOFF)
-	$(MAKE) --no-print-directory test-power
+	signoff run signoff/reindeer_det_mbist.toml --only power,ir --out build/signoff-mbist
+	$(MAKE) --no-print-directory test-power TEST_POWER_SIGNOFF=build/signoff-mbist TEST_POWER_DIR=build/test-power
+	signoff run signoff/reindeer_det_mbist_120.toml --only power,ir --out build/signoff-mbist-120
+	$(MAKE) --no-print-directory test-power TEST_POWER_SIGNOFF=build/signoff-mbist-120 \
+	    TEST_POWER_DIR=build/test-power-120
 
 test-power:
 	@test -f $(ROUTED_DEF) || { echo "test-power: no routed layout in $(PNR)"; exit 1; }
@@ -748,6 +752,29 @@ test-power:
 	$(MAKE) --no-print-directory ir-feed IR_DIR=$(TEST_POWER_DIR) IR_POWER_REPORT=$(TEST_POWER_SIGNOFF)/power/instances.tsv \
 	    IR_POWER_MW=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(TEST_POWER_SIGNOFF)/report.json)
+
+# a sign-off run's power split by group, unit, register bank, clock class and clock tree level, in the sign-off's
+# reading and in the router's on the same inputs
+SIGNOFF_POWER ?= build/signoff/full
+POWER_DIR ?= build/power/$(notdir $(SIGNOFF_POWER))
+POWER_LAYOUT ?= $(PNR)/11_final.odb
+
+.PHONY: power-split power-router load-rates
+
+power-split:
+	python3 scripts/power_split.py $(SIGNOFF_POWER) --out $(POWER_DIR)/signoff --label "sign-off"
+
+power-router:
+	$(call run_power_router,$(POWER_LAYOUT),$(SIGNOFF_POWER),$(POWER_DIR)/router/instances.tsv)
+	python3 scripts/power_split.py $(SIGNOFF_POWER) --power $(POWER_DIR)/router/instances.tsv --out $(POWER_DIR)/router \
+	    --label "router"
+
+# cycles in which each register bank loads, in a testbench run at PIXEL_PERIOD
+LOAD_RATE_DIR ?= build/load-rates
+LOAD_RATE_TEST ?= workload
+
+load-rates:
+	$(call run_load_rates,$(LOAD_RATE_DIR)/$(LOAD_RATE_TEST)-$(PIXEL_PERIOD).log,$(LOAD_RATE_TEST))
 
 # fill of a copy of the routed GDS by the kit's own generator, its density rules and DRC, and the timing
 # of the routed block with every wire capacitance raised by the largest share that the fill adds

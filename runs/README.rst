@@ -343,3 +343,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 729,050
+   * - `037 <037-power-baseline.rst>`_
+     - 0c52a48
+     - power of release 1.4 split by group, bank, clock class and tree level, both readings; memory test at 120 MHz
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 85.24 mW (120 MHz), 105.70 mW (150 MHz)
