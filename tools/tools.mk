@@ -221,3 +221,33 @@ else \
     exit 1; \
 fi
 endef
+
+# the testbench's run $(2) with the load-rate probe beside it as a second top, its log in $(1)
+define run_load_rates
+@mkdir -p $(dir $(1))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 1 --timescale 1ns/1ps -f tb/bench.f tests/power/load_rate_probe.sv --top $(BENCH_TOP) \
+    --top load_rate_probe +test=$(2) +period_ns=$(PIXEL_PERIOD) > $(1) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1) && grep -q '^LOAD run of' $(1); then \
+    sed -n 's/^LOAD //p' $(1); \
+    echo "load-rates: $(2) at $(PIXEL_PERIOD) ns in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s, $(1)"; \
+else \
+    echo "load-rates: FAIL on $(2) at $(PIXEL_PERIOD) ns (exit $$status, $(1))"; \
+    grep -hE '^error|^ERROR|%Error|error:|BENCH FAIL|watchdog' $(1) | head -8; \
+    exit 1; \
+fi
+endef
+
+# the router's per-instance power of layout $(1) on the activity, parasitics and port loads of sign-off run $(2),
+# written to $(3), on one thread
+define run_power_router
+@mkdir -p $(dir $(3))
+@start=$$(date +%s.%N); \
+POWER_SIGNOFF=$(2) POWER_LAYOUT=$(1) POWER_TABLE=$(3) $(ROUTER) -no_init -no_splash -threads 1 -exit \
+    scripts/power_router.tcl > $(3:.tsv=.log) 2>&1; \
+status=$$?; \
+grep -h '^power-router' $(3:.tsv=.log); \
+if [ $$status -ne 0 ]; then tail -3 $(3:.tsv=.log) | grep -v "^power-router"; exit $$status; fi; \
+echo "power-router: $(1) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"
+endef
