@@ -1803,6 +1803,142 @@ wrappers, of the eleven SRAM enables. It reaches tens of gates instead of
 thousands of flops, and is buffered as a planned tree from the west port
 registers.
 
+Clock gating
+============
+
+A register bank that loads only on a condition is clocked through a clock gate
+of its own (``clock_gate``, one ``sg13g2_slgcp_1`` with ``scan_en`` on its SCE
+pin) and has no hold multiplexer. The enable of each gate is exactly the
+condition on which its bank loads, a synchronous reset term included, so every
+flop takes the same value at the same edge as a flop that holds through a
+multiplexer. Flops with an asynchronous reset keep it. Each enable is formed
+from registers of the gate's own clock that a reset clears, so it is low while
+either reset is asserted. In scan shift every gate is open.
+
+Unless a row says otherwise, an enable is combinational. A registered enable
+would load its bank one edge late. The APPLY bit is seen only in the data phase
+of its ``CTRL`` write, so the pending set would load after ``apply_start`` had
+copied the old pending set into the hold set, and the new set would be lost.
+The next set would load one edge after ``cfg_ready`` rose, and a frame start at
+that edge would take the reset values into the frame set. Every enable is timed
+as a clock gating check at its gate in both speed grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 22 18
+
+   * - Instance
+     - Clock
+     - Enable
+     - Flops
+     - Opens
+   * - ``u_config_sync.u_pending_set_gate``
+     - ``hclk``
+     - ``cmd_apply``, ``sel_ctrl & write_lanes[0] & hwdata[1]``
+     - 253, ``pending_set``
+     - at a ``CTRL`` write with APPLY set
+   * - ``u_config_sync.u_hold_set_gate``
+     - ``hclk``
+     - ``hold_load``, ``hold_reset | apply_start & apply_pending``
+     - 253, ``hold_set``
+     - at the start of an apply with an APPLY pending, and once after a fabric
+       reset for the reset values
+   * - ``u_config_sync.u_snapshot_gate``
+     - ``hclk``
+     - ``snapshot_load``, ``snapshot_req & snapshot_ack_sync``
+     - 96, ``snapshot_event_count``, ``snapshot_drop_count``,
+       ``snapshot_frame_count``
+     - for one cycle as the synchronized snapshot acknowledge rises
+   * - ``u_config_sync.u_zone_data_gate``
+     - ``hclk``
+     - ``zone_data_load``, ``zone_read_req & zone_read_ack_sync``
+     - 18, ``zone_data``
+     - for one cycle as the synchronized zone read acknowledge rises
+   * - ``u_config_sync.u_zone_sel_hold_gate``
+     - ``hclk``
+     - ``zone_read_start``
+     - 9, ``zone_sel_hold``
+     - as a zone read starts
+   * - ``u_config_sync.u_next_set_gate``
+     - ``pix_clk``
+     - ``apply_take``, ``apply_req_sync & ~apply_ack``
+     - 254, ``next_set`` and ``cfg_ready``
+     - as the pixel side takes an apply request
+   * - ``u_config_sync.u_frame_set_gate``
+     - ``pix_clk``
+     - ``frame_start``, ``advance & port_sof``
+     - 253, ``frame_set``
+     - as the first pixel of a frame is accepted
+   * - ``u_config_sync.u_pix_count_gate``
+     - ``pix_clk``
+     - ``snapshot_take``, ``snapshot_req_sync & ~snapshot_ack``
+     - 96, ``pix_event_count``, ``pix_drop_count``, ``pix_frame_count``
+     - as the pixel side takes a snapshot request
+   * - ``u_config_sync.u_zone_rd_select_gate``
+     - ``pix_clk``
+     - ``zone_read_take``, ``zone_read_req_sync & ~zone_read_ack &
+       ~zone_rd_req``
+     - 9, ``zone_rd_zone``, ``zone_rd_tap``
+     - as the pixel side takes a zone read request
+   * - ``u_config_sync.u_pix_zone_data_gate``
+     - ``pix_clk``
+     - ``zone_read_answer``, ``zone_rd_req & zone_rd_ack & zone_read_live &
+       zone_read_req_sync``
+     - 18, ``pix_zone_data``
+     - as the CF read of a zone read that is still requested returns
+   * - ``u_ahb_regs.u_detect_en_gate``
+     - ``hclk``
+     - ``detect_en_write``, ``sel_ctrl & write_lanes[0]``
+     - 1, ``detect_en``
+     - at a write of ``CTRL`` byte 0
+   * - ``u_ahb_regs.u_step_gate``
+     - ``hclk``
+     - ``step_write``, ``sel_step & write_lanes[0]``
+     - 4, ``step``
+     - at a write of ``STEP`` byte 0
+   * - ``u_ahb_regs.u_thresh_gate``
+     - ``hclk``
+     - ``thresh_write``, ``sel_thresh & write_lanes[0]``
+     - 8, ``thresh``
+     - at a write of ``THRESH`` byte 0
+   * - ``u_ahb_regs.u_zone_gate``
+     - ``hclk``
+     - ``zone_write``, ``sel_zone_sel & write_lanes[0]``
+     - 5, ``zone``
+     - at a write of ``ZONE_SEL`` byte 0
+   * - ``u_ahb_regs.u_tap_gate``
+     - ``hclk``
+     - ``tap_write``, ``sel_zone_sel & write_lanes[1]``
+     - 4, ``tap``
+     - at a write of ``ZONE_SEL`` byte 1
+   * - ``u_ahb_regs.sig_byte[b].u_sig0_gate``, six gates (b from 0 to 5)
+     - ``hclk``
+     - ``sig0_write``, ``sel_sig0_a & write_lanes[b]`` for b up to 3,
+       ``sel_sig0_b & write_lanes[b - 4]`` for b of 4 and 5
+     - 8 each, ``sig_byte[b].sig0_value`` (``SIG0`` bits 8b+7 to 8b)
+     - at a write of that byte of ``SIG0_A`` or ``SIG0_B``
+   * - ``u_ahb_regs.sig_byte[b].u_sig1_gate``, six gates (b from 0 to 5)
+     - ``hclk``
+     - ``sig1_write``, as ``sig0_write`` with ``sel_sig1_a`` and
+       ``sel_sig1_b``
+     - 8 each, ``sig_byte[b].sig1_value``
+     - at a write of that byte of ``SIG1_A`` or ``SIG1_B``
+   * - ``u_ahb_regs.zone_init_tap[k].u_byte0_gate``, TAPS gates
+     - ``hclk``
+     - ``byte0_write``, ``sel_zone_init[k] & write_lanes[0]``
+     - 8 each, ``zone_init_tap[k].byte0`` (``ZONE_INITk`` bits 7:0)
+     - at a write of ``ZONE_INITk`` byte 0
+   * - ``u_ahb_regs.zone_init_tap[k].u_byte1_gate``, TAPS gates
+     - ``hclk``
+     - ``byte1_write``, ``sel_zone_init[k] & write_lanes[1]``
+     - 8 each, ``zone_init_tap[k].byte1`` (bits 15:8)
+     - at a write of ``ZONE_INITk`` byte 1
+   * - ``u_ahb_regs.zone_init_tap[k].u_byte2_gate``, TAPS gates
+     - ``hclk``
+     - ``byte2_write``, ``sel_zone_init[k] & write_lanes[2]``
+     - 2 each, ``zone_init_tap[k].byte2`` (bits 17:16)
+     - at a write of ``ZONE_INITk`` byte 2
+
 Power grid
 ==========
 
@@ -1930,10 +2066,10 @@ SRAM read
      - -6.95
      - -5.46
    * - one multiplexer after DOUT
-     - 
+     -
      - -0.25
-     - 
-     - 
+     -
+     -
    * - wire from DOUT to the capture flop
      - -0.10
      - -0.10

@@ -3,6 +3,7 @@ module ahb_regs #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 hsel,
   input  logic                 hwrite,
@@ -134,55 +135,140 @@ module ahb_regs #(
   logic [3:0]  tap;
   logic [17:0] zone_init [TAPS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // every lane that a write loads has a clock gate of its own
+  logic detect_en_write;
+  logic step_write;
+  logic thresh_write;
+  logic zone_write;
+  logic tap_write;
+  logic detect_en_clk;
+  logic step_clk;
+  logic thresh_clk;
+  logic zone_clk;
+  logic tap_clk;
+
+  assign detect_en_write = sel_ctrl & write_lanes[0];
+  assign step_write = sel_step & write_lanes[0];
+  assign thresh_write = sel_thresh & write_lanes[0];
+  assign zone_write = sel_zone_sel & write_lanes[0];
+  assign tap_write = sel_zone_sel & write_lanes[1];
+
+  clock_gate u_detect_en_gate (.clk(clk), .enable(detect_en_write), .scan_en(scan_en), .gclk(detect_en_clk));
+  clock_gate u_step_gate (.clk(clk), .enable(step_write), .scan_en(scan_en), .gclk(step_clk));
+  clock_gate u_thresh_gate (.clk(clk), .enable(thresh_write), .scan_en(scan_en), .gclk(thresh_clk));
+  clock_gate u_zone_gate (.clk(clk), .enable(zone_write), .scan_en(scan_en), .gclk(zone_clk));
+  clock_gate u_tap_gate (.clk(clk), .enable(tap_write), .scan_en(scan_en), .gclk(tap_clk));
+
+  always_ff @(posedge detect_en_clk or negedge rst_n) begin
+    if (!rst_n)
       detect_en <= 1'b0;
-      step <= 4'd8;
-      thresh <= 8'h40;
-      sig0 <= '0;
-      sig1 <= '0;
-      zone <= '0;
-      tap <= '0;
-    end else begin
-      if (sel_ctrl && write_lanes[0])
-        detect_en <= hwdata[0];
-      if (sel_step && write_lanes[0])
-        step <= hwdata[3:0];
-      if (sel_thresh && write_lanes[0])
-        thresh <= hwdata[7:0];
-      for (int b = 0; b < 4; b++) begin
-        if (sel_sig0_a && write_lanes[b])
-          sig0[8*b +: 8] <= hwdata[8*b +: 8];
-        if (sel_sig1_a && write_lanes[b])
-          sig1[8*b +: 8] <= hwdata[8*b +: 8];
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (sel_sig0_b && write_lanes[b])
-          sig0[32+8*b +: 8] <= hwdata[8*b +: 8];
-        if (sel_sig1_b && write_lanes[b])
-          sig1[32+8*b +: 8] <= hwdata[8*b +: 8];
-      end
-      if (sel_zone_sel && write_lanes[0])
-        zone <= hwdata[4:0];
-      if (sel_zone_sel && write_lanes[1])
-        tap <= hwdata[11:8];
-    end
+    else
+      detect_en <= hwdata[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < TAPS; k++)
-        zone_init[k] <= (k == 0) ? 18'h10000 : 18'h00000;
-    end else begin
-      for (int k = 0; k < TAPS; k++) begin
-        if (sel_zone_init[k] && write_lanes[0])
-          zone_init[k][7:0] <= hwdata[7:0];
-        if (sel_zone_init[k] && write_lanes[1])
-          zone_init[k][15:8] <= hwdata[15:8];
-        if (sel_zone_init[k] && write_lanes[2])
-          zone_init[k][17:16] <= hwdata[17:16];
-      end
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n)
+      step <= 4'd8;
+    else
+      step <= hwdata[3:0];
+  end
+
+  always_ff @(posedge thresh_clk or negedge rst_n) begin
+    if (!rst_n)
+      thresh <= 8'h40;
+    else
+      thresh <= hwdata[7:0];
+  end
+
+  always_ff @(posedge zone_clk or negedge rst_n) begin
+    if (!rst_n)
+      zone <= '0;
+    else
+      zone <= hwdata[4:0];
+  end
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n)
+      tap <= '0;
+    else
+      tap <= hwdata[11:8];
+  end
+
+  // SIG0 and SIG1 bytes 0 to 3 from the low word, 4 and 5 from the high word
+  for (genvar b = 0; b < 6; b++) begin : sig_byte
+    logic       sig0_write;
+    logic       sig1_write;
+    logic       sig0_clk;
+    logic       sig1_clk;
+    logic [7:0] sig0_value;
+    logic [7:0] sig1_value;
+
+    assign sig0_write = (b < 4 ? sel_sig0_a : sel_sig0_b) & write_lanes[b % 4];
+    assign sig1_write = (b < 4 ? sel_sig1_a : sel_sig1_b) & write_lanes[b % 4];
+
+    clock_gate u_sig0_gate (.clk(clk), .enable(sig0_write), .scan_en(scan_en), .gclk(sig0_clk));
+    clock_gate u_sig1_gate (.clk(clk), .enable(sig1_write), .scan_en(scan_en), .gclk(sig1_clk));
+
+    always_ff @(posedge sig0_clk or negedge rst_n) begin
+      if (!rst_n)
+        sig0_value <= '0;
+      else
+        sig0_value <= hwdata[8*(b%4) +: 8];
     end
+
+    always_ff @(posedge sig1_clk or negedge rst_n) begin
+      if (!rst_n)
+        sig1_value <= '0;
+      else
+        sig1_value <= hwdata[8*(b%4) +: 8];
+    end
+
+    assign sig0[8*b +: 8] = sig0_value;
+    assign sig1[8*b +: 8] = sig1_value;
+  end
+
+  // ZONE_INIT bytes, the third holding bits 17:16
+  for (genvar k = 0; k < TAPS; k++) begin : zone_init_tap
+    logic       byte0_write;
+    logic       byte1_write;
+    logic       byte2_write;
+    logic       byte0_clk;
+    logic       byte1_clk;
+    logic       byte2_clk;
+    logic [7:0] byte0;
+    logic [7:0] byte1;
+    logic [1:0] byte2;
+
+    assign byte0_write = sel_zone_init[k] & write_lanes[0];
+    assign byte1_write = sel_zone_init[k] & write_lanes[1];
+    assign byte2_write = sel_zone_init[k] & write_lanes[2];
+
+    clock_gate u_byte0_gate (.clk(clk), .enable(byte0_write), .scan_en(scan_en), .gclk(byte0_clk));
+    clock_gate u_byte1_gate (.clk(clk), .enable(byte1_write), .scan_en(scan_en), .gclk(byte1_clk));
+    clock_gate u_byte2_gate (.clk(clk), .enable(byte2_write), .scan_en(scan_en), .gclk(byte2_clk));
+
+    always_ff @(posedge byte0_clk or negedge rst_n) begin
+      if (!rst_n)
+        byte0 <= '0;
+      else
+        byte0 <= hwdata[7:0];
+    end
+
+    always_ff @(posedge byte1_clk or negedge rst_n) begin
+      if (!rst_n)
+        byte1 <= '0;
+      else
+        byte1 <= hwdata[15:8];
+    end
+
+    always_ff @(posedge byte2_clk or negedge rst_n) begin
+      if (!rst_n)
+        byte2 <= (k == 0) ? 2'b01 : 2'b00;
+      else
+        byte2 <= hwdata[17:16];
+    end
+
+    assign zone_init[k] = {byte2, byte1, byte0};
   end
 
   // DETECT_EN is passed through during its own write, so that an APPLY in the same CTRL write carries the new value.

@@ -44,7 +44,9 @@ module config_sync #(
   input  logic                 mbist_busy,
   input  logic                 mbist_done,
   input  logic                 mbist_held,
-  input  logic [6:0]           mbist_flags
+  input  logic [6:0]           mbist_flags,
+
+  input  logic                 scan_en
 );
 
   localparam int SET_WIDTH = 1 + 8 + 48 + 48 + 4 + TAPS * 18;
@@ -153,14 +155,10 @@ module config_sync #(
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      pending_set <= RESET_SET;
       apply_pending <= 1'b0;
       apply_req <= 1'b0;
       hold_reset_due <= 1'b1;
     end else begin
-      if (cmd_apply)
-        pending_set <= staged_set;
-
       if (cmd_apply)
         apply_pending <= 1'b1;
       else if (apply_start)
@@ -178,12 +176,40 @@ module config_sync #(
     end
   end
 
+  // The enable comes straight from the decoded write, because the APPLY bit is only seen in the data phase. A
+  // registered enable would load the pending set one edge late, after apply_start has copied the old one.
+  logic pending_set_clk;
+
+  clock_gate u_pending_set_gate (
+    .clk     (hclk),
+    .enable  (cmd_apply),
+    .scan_en (scan_en),
+    .gclk    (pending_set_clk)
+  );
+
+  always_ff @(posedge pending_set_clk or negedge hresetn) begin
+    if (!hresetn)
+      pending_set <= RESET_SET;
+    else
+      pending_set <= staged_set;
+  end
+
+  // hold set
+  logic hold_load;
+  logic hold_set_clk;
+
+  assign hold_load = hold_reset | (apply_start & apply_pending);
+
+  clock_gate u_hold_set_gate (
+    .clk     (hclk),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_set_clk)
+  );
+
   // no asynchronous reset, because the pixel side may be taking the hold set when hresetn is asserted
-  always_ff @(posedge hclk) begin
-    if (hold_reset)
-      hold_set <= RESET_SET;
-    else if (apply_start && apply_pending)
-      hold_set <= pending_set;
+  always_ff @(posedge hold_set_clk) begin
+    hold_set <= hold_reset ? RESET_SET : pending_set;
   end
 
   // snapshot, fabric side
@@ -196,9 +222,6 @@ module config_sync #(
     if (!hresetn) begin
       snapshot_pending <= 1'b0;
       snapshot_req <= 1'b0;
-      snapshot_event_count <= '0;
-      snapshot_drop_count <= '0;
-      snapshot_frame_count <= '0;
     end else begin
       if (pix_down)
         snapshot_pending <= 1'b0;
@@ -213,12 +236,30 @@ module config_sync #(
         snapshot_req <= 1'b1;
       else if (snapshot_ack_sync)
         snapshot_req <= 1'b0;
+    end
+  end
 
-      if (snapshot_req && snapshot_ack_sync) begin
-        snapshot_event_count <= pix_event_count;
-        snapshot_drop_count <= pix_drop_count;
-        snapshot_frame_count <= pix_frame_count;
-      end
+  logic snapshot_load;
+  logic snapshot_clk;
+
+  assign snapshot_load = snapshot_req & snapshot_ack_sync;
+
+  clock_gate u_snapshot_gate (
+    .clk     (hclk),
+    .enable  (snapshot_load),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      snapshot_event_count <= '0;
+      snapshot_drop_count <= '0;
+      snapshot_frame_count <= '0;
+    end else begin
+      snapshot_event_count <= pix_event_count;
+      snapshot_drop_count <= pix_drop_count;
+      snapshot_frame_count <= pix_frame_count;
     end
   end
 
@@ -232,7 +273,6 @@ module config_sync #(
     if (!hresetn) begin
       zone_read_pending <= 1'b0;
       zone_read_req <= 1'b0;
-      zone_data <= '0;
     end else begin
       if (pix_down)
         zone_read_pending <= 1'b0;
@@ -247,15 +287,39 @@ module config_sync #(
         zone_read_req <= 1'b1;
       else if (zone_read_ack_sync)
         zone_read_req <= 1'b0;
-
-      if (zone_read_req && zone_read_ack_sync)
-        zone_data <= pix_zone_data;
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (zone_read_start)
-      zone_sel_hold <= {zone_sel_tap, zone_sel_zone};
+  logic zone_data_load;
+  logic zone_data_clk;
+
+  assign zone_data_load = zone_read_req & zone_read_ack_sync;
+
+  clock_gate u_zone_data_gate (
+    .clk     (hclk),
+    .enable  (zone_data_load),
+    .scan_en (scan_en),
+    .gclk    (zone_data_clk)
+  );
+
+  always_ff @(posedge zone_data_clk or negedge hresetn) begin
+    if (!hresetn)
+      zone_data <= '0;
+    else
+      zone_data <= pix_zone_data;
+  end
+
+  logic zone_sel_hold_clk;
+
+  clock_gate u_zone_sel_hold_gate (
+    .clk     (hclk),
+    .enable  (zone_read_start),
+    .scan_en (scan_en),
+    .gclk    (zone_sel_hold_clk)
+  );
+
+  always_ff @(posedge zone_sel_hold_clk) begin
+    zone_sel_hold <= {zone_sel_tap, zone_sel_zone};
   end
 
   // zone reset, fabric side
@@ -387,22 +451,46 @@ module config_sync #(
   assign apply_take = apply_req_sync & ~apply_ack;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+    if (!pix_rst_n)
       apply_ack <= 1'b0;
+    else
+      apply_ack <= apply_req_sync;
+  end
+
+  // Both set enables stay combinational. A next set loaded one edge after cfg_ready rises would let a frame start
+  // in that cycle take the reset set into the frame set.
+  logic next_set_clk;
+  logic frame_set_clk;
+
+  clock_gate u_next_set_gate (
+    .clk     (pix_clk),
+    .enable  (apply_take),
+    .scan_en (scan_en),
+    .gclk    (next_set_clk)
+  );
+
+  always_ff @(posedge next_set_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
       cfg_ready <= 1'b0;
       next_set <= RESET_SET;
-      frame_set <= RESET_SET;
     end else begin
-      apply_ack <= apply_req_sync;
-
-      if (apply_take) begin
-        next_set <= hold_set;
-        cfg_ready <= 1'b1;
-      end
-
-      if (frame_start)
-        frame_set <= next_set;
+      cfg_ready <= 1'b1;
+      next_set <= hold_set;
     end
+  end
+
+  clock_gate u_frame_set_gate (
+    .clk     (pix_clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (frame_set_clk)
+  );
+
+  always_ff @(posedge frame_set_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n)
+      frame_set <= RESET_SET;
+    else
+      frame_set <= next_set;
   end
 
   assign {det_en, thresh, sig0, sig1, step, zone_init} = frame_set;
@@ -419,12 +507,19 @@ module config_sync #(
       snapshot_ack <= snapshot_req_sync;
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (snapshot_take) begin
-      pix_event_count <= event_count;
-      pix_drop_count <= drop_count;
-      pix_frame_count <= frame_count;
-    end
+  logic pix_count_clk;
+
+  clock_gate u_pix_count_gate (
+    .clk     (pix_clk),
+    .enable  (snapshot_take),
+    .scan_en (scan_en),
+    .gclk    (pix_count_clk)
+  );
+
+  always_ff @(posedge pix_count_clk) begin
+    pix_event_count <= event_count;
+    pix_drop_count <= drop_count;
+    pix_frame_count <= frame_count;
   end
 
   // zone reset, pixel side
@@ -462,18 +557,13 @@ module config_sync #(
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       zone_rd_req <= 1'b0;
-      zone_rd_zone <= '0;
-      zone_rd_tap <= '0;
       zone_read_live <= 1'b0;
       zone_read_ack <= 1'b0;
     end else begin
-      if (zone_read_take) begin
+      if (zone_read_take)
         zone_rd_req <= 1'b1;
-        zone_rd_zone <= zone_sel_hold[4:0];
-        zone_rd_tap <= zone_sel_hold[8:5];
-      end else if (zone_read_done) begin
+      else if (zone_read_done)
         zone_rd_req <= 1'b0;
-      end
 
       if (zone_read_take)
         zone_read_live <= 1'b1;
@@ -487,9 +577,35 @@ module config_sync #(
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (zone_read_answer)
-      pix_zone_data <= (zone_rd_tap < 4'(TAPS)) ? zone_rd_data : 18'd0;
+  logic zone_rd_select_clk;
+  logic pix_zone_data_clk;
+
+  clock_gate u_zone_rd_select_gate (
+    .clk     (pix_clk),
+    .enable  (zone_read_take),
+    .scan_en (scan_en),
+    .gclk    (zone_rd_select_clk)
+  );
+
+  always_ff @(posedge zone_rd_select_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      zone_rd_zone <= '0;
+      zone_rd_tap <= '0;
+    end else begin
+      zone_rd_zone <= zone_sel_hold[4:0];
+      zone_rd_tap <= zone_sel_hold[8:5];
+    end
+  end
+
+  clock_gate u_pix_zone_data_gate (
+    .clk     (pix_clk),
+    .enable  (zone_read_answer),
+    .scan_en (scan_en),
+    .gclk    (pix_zone_data_clk)
+  );
+
+  always_ff @(posedge pix_zone_data_clk) begin
+    pix_zone_data <= (zone_rd_tap < 4'(TAPS)) ? zone_rd_data : 18'd0;
   end
 
 endmodule

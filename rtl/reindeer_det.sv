@@ -136,6 +136,7 @@ module reindeer_det #(
   ) u_ahb_regs (
     .clk                  (hclk),
     .rst_n                (hresetn),
+    .scan_en              (scan_en),
     .hsel                 (hsel),
     .hwrite               (hwrite),
     .hready               (hready),
@@ -211,7 +212,8 @@ module reindeer_det #(
     .mbist_busy           (mbist_busy),
     .mbist_done           (mbist_done),
     .mbist_held           (mbist_held),
-    .mbist_flags          (mbist_flags)
+    .mbist_flags          (mbist_flags),
+    .scan_en              (scan_en)
   );
 
   // pixel input

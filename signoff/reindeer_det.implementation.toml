@@ -204,6 +204,13 @@ patch = "tests/faults/drop_stop_removed.patch"
 command = "make unit-drop-count"
 says = "drop_count moved after the stop"
 
+# the pending set's clock gate on a registered APPLY, which the apply tests of the testbench see as a lost set
+[[fault]]
+name = "pending_set_enable_late"
+patch = "tests/faults/pending_set_enable_late.patch"
+command = "make bench"
+says = "bench test=perframe,applytiming: FAIL"
+
 # test mode and the mutant proof
 [[fault]]
 name = "reset_bypass_rtl"

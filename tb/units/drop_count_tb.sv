@@ -82,6 +82,7 @@ module drop_count_tb;
   ) u_ahb_regs (
     .clk                  (hclk),
     .rst_n                (hresetn),
+    .scan_en              (1'b0),
     .hsel                 (hsel),
     .hwrite               (hwrite),
     .hready               (hready),
@@ -131,6 +132,7 @@ module drop_count_tb;
   ) u_config_sync (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .scan_en              (1'b0),
     .staged_det_en        (staged_det_en),
     .staged_thresh        (staged_thresh),
     .staged_sig0          (staged_sig0),
