@@ -27,7 +27,7 @@ PLACED_NETLIST := $(PNR)/6_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all synth floorplan place early floorplan-check bench equiv check ci clean tool-versions FORCE
-.PHONY: place-report picture cts fill eco route gds views clock-report signoff check-150
+.PHONY: place-report picture cts recover fill eco route gds views clock-report signoff check-150
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates
@@ -126,11 +126,21 @@ $(PNR)/9_route.sha256: $(PNR)/8_grt.odb FORCE
 $(PNR)/9_route.odb: $(PNR)/9_route.sha256
 	$(call run_router,route,9_route,ROUTE_STEP=detailed)
 
+# sizing recovery of the routed layout, cells off the critical paths made smaller ahead of the fill
+recover: $(PNR)/9_recover.odb
+
+$(PNR)/9_recover.sha256: $(PNR)/9_route.odb FORCE
+	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) constraints/scan_shift.sdc tools/tools.mk \
+	    flow/recover.tcl flow/eco_session.tcl)
+
+$(PNR)/9_recover.odb: $(PNR)/9_recover.sha256
+	$(call run_router,recover,9_recover)
+
 # metal fill of the routed layout, in the database
 fill: $(PNR)/10_fill.odb
 
-$(PNR)/10_fill.sha256: $(PNR)/9_route.odb FORCE
-	$(call content_stamp,$(PNR)/9_route.odb $(LAYOUT_COMMON) flow/fill.tcl flow/fill_procs.tcl flow/fill.json)
+$(PNR)/10_fill.sha256: $(PNR)/9_recover.odb FORCE
+	$(call content_stamp,$(PNR)/9_recover.odb $(LAYOUT_COMMON) flow/fill.tcl flow/fill_procs.tcl flow/fill.json)
 
 $(PNR)/10_fill.odb: $(PNR)/10_fill.sha256
 	$(call run_router,fill,10_fill)
@@ -147,8 +157,8 @@ define eco_round
 $(PNR)/10_eco_$(1).sha256: $(PNR)/$(2) FORCE
 	@mkdir -p $$(@D)
 	@echo "setup $$(ECO_SETUP_MARGIN) hold $$(ECO_HOLD_MARGIN)" > $(PNR)/10_eco_$(1).margins
-	$$(call content_stamp,$(PNR)/$(2) $$(LAYOUT_COMMON) constraints/scan_shift.sdc flow/eco.tcl flow/fill_procs.tcl \
-	    flow/fill.json $(PNR)/10_eco_$(1).margins)
+	$$(call content_stamp,$(PNR)/$(2) $$(LAYOUT_COMMON) constraints/scan_shift.sdc flow/eco.tcl flow/eco_session.tcl \
+	    flow/fill_procs.tcl flow/fill.json $(PNR)/10_eco_$(1).margins)
 
 $(PNR)/10_eco_$(1).odb: $(PNR)/10_eco_$(1).sha256 scripts/clock_report.tcl
 	$$(call run_router,eco,10_eco_$(1),ECO_START=$(2) ECO_ROUND=$(1))

@@ -31,25 +31,6 @@ if {![dict size $sram_pins] || ![llength [get_clocks -quiet $sram_clock]]} {
     error "no SRAM clock pin found on a clock net"
 }
 
-# clock trees, at most 8 sinks a leaf for the kit's fanout limit
-estimate_parasitics -placement
-set cts_args {-sink_clustering_size 8 -sink_clustering_max_diameter 60}
-if {[info exists ::env(CTS_ARGS)]} {
-    set cts_args $::env(CTS_ARGS)
-}
-clock_tree_synthesis {*}$cts_args
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# arrival at a pin at the slow corner, midway between early and late
-proc slow_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
-
 proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -63,6 +44,141 @@ proc centre_of {iterms} {
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# clock gates beside their registers
+# Placement leaves a gate near its enable logic, up to about 660 um from the registers that it clocks. The
+# tree treats each gate as a branch point, so every gate is moved to the centre of its own clock pins first,
+# and the subtree below it starts among its registers. The gates stay FIRM while the tree is built, because
+# the tree builder otherwise moved them up to 500 um back toward the trunk.
+proc gated_pins {gate} {
+    set pins {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+                lappend pins $iterm
+            } elseif {[$master getName] ne "sg13g2_antennanp"} {
+                lappend pending [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc distance_to {inst x y} {
+    set box [$inst getBBox]
+    expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($::dbu)}
+}
+
+set gate_moves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [$inst isFixed]} {
+        continue
+    }
+    set pins [gated_pins $inst]
+    if {![llength $pins]} {
+        continue
+    }
+    lassign [centre_of $pins] x y
+    lappend gate_moves $inst $x $y [distance_to $inst $x $y]
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+}
+detailed_placement
+foreach {inst x y before} $gate_moves {
+    puts [format "cts: clock gate %-55s %6.1f um from the centre of its registers, %5.1f um after the move" \
+        [$inst getName] $before [distance_to $inst $x $y]]
+    $inst setPlacementStatus FIRM
+}
+
+# clock trees, with leaves of sg13g2_buf_2 and clusters of up to 8 sinks within 100 um (see the specification)
+estimate_parasitics -placement
+set cts_args {-sink_clustering_size 8 -sink_clustering_max_diameter 100 -sink_clustering_buffer sg13g2_buf_2
+    -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+if {[info exists ::env(CTS_ARGS)]} {
+    set cts_args $::env(CTS_ARGS)
+}
+clock_tree_synthesis {*}$cts_args
+foreach {inst x y before} $gate_moves {
+    $inst setPlacementStatus PLACED
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# root delay of the pixel clock
+# The 2P leads count from the register mean, and the CS feed already starts at the port's net, so a tree
+# that reaches the registers earlier than release 1.4's takes the CS lead under its floor. With the gates
+# beside their registers the tree is about 0.4 ns shorter. Delay cells between the port and the root
+# buffer make that up for every register at once. Each new cell is the shortest that brings the mean into
+# a window of 0.1 ns above release 1.4's, or else the longest that stays below it, and another follows.
+set release_mean 2.0547
+set root_window 0.1
+set root_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::clock_tree_built 1
+set port_net [[$block findBTerm $sram_clock] getNet]
+set root_count 0
+while {[mean_clock_arrival $sram_clock slow] < $release_mean} {
+    if {$root_count == 4} {
+        error "four root delay cells leave the pix_clk register mean below $release_mean ns"
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $root_delays 0]] root_delay_$root_count]
+    set net [clock_net root_delay_net_$root_count]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            set location [[$iterm getInst] getLocation]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm X] connect $net
+    set kept [lindex $root_delays 0]
+    foreach master $root_delays {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival $sram_clock slow]
+        if {$mean > $release_mean + $root_window} {
+            break
+        }
+        set kept $master
+        if {$mean >= $release_mean} {
+            break
+        }
+    }
+    if {[[$delay getMaster] getName] ne $kept} {
+        $delay swapMaster [[ord::get_db] findMaster $kept]
+        estimate_parasitics -placement
+    }
+    puts [format "cts: root delay %s, %s, register mean %.3f ns" [$delay getName] $kept \
+        [mean_clock_arrival $sram_clock slow]]
+    incr root_count
+}
+
+# arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
 }
 
 # the clock port and the buffers of the free tree, before any clock gate, with their arrival and place
@@ -104,7 +220,6 @@ set least_lead_2p 0.90
 set lead_1p 0.57
 set band 0.05
 set trials 12
-set ::clock_tree_built 1
 set taps [tree_taps $sram_clock]
 
 proc lead_of {inst} {
@@ -148,12 +263,6 @@ proc connect_input {inst net} {
         $input disconnect
     }
     $input connect $net
-}
-
-proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    $net setSigType CLOCK
-    return $net
 }
 
 set sram_buffers [dict create]
@@ -307,6 +416,12 @@ dict for {inst iterms} $sram_pins {
 }
 if {[llength $short]} {
     error "2P clock pins lead the registers by less than $least_lead_2p ns: $short"
+}
+
+# register mean against release 1.4, on placement estimates
+puts [format "cts: pix_clk register mean %.3f ns at the slow corner, release 1.4 %.3f ns" $mean $release_mean]
+if {$mean < $release_mean} {
+    error [format "the pix_clk register mean of %.3f ns is below release 1.4's %.3f ns" $mean $release_mean]
 }
 
 # port budgets follow the tree from here on

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/fill_procs.tcl
 
 set ::clock_tree_built 1
-open_stage 9_route.odb
+open_stage 9_recover.odb
 set reports $results/reports
 
 set start [clock milliseconds]

@@ -352,3 +352,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - not judged
      - not run
      - 85.24 mW (120 MHz), 105.70 mW (150 MHz)
+   * - `038 <038-lean-clock-tree.rst>`_
+     - c3c95c2 (RTL)
+     - leaner clock tree and sizing recovery on the release 1.4 netlist, to the final database; power, slack, electrical and clocks checks
+     - +0.114 (150 MHz), +1.127 (120 MHz)
+     - 0.000
+     - +0.060 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; components 121,727

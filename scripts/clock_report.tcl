@@ -11,6 +11,15 @@ if {[info exists ::env(CLOCK_REPORT)]} {
 set corners {slow fast}
 set least_lead_2p 0.90
 
+# release 1.4's pix_clk register mean at the slow corner, by this report on its final layout
+set release_mean 1.9395
+
+# clock power of each instance from a sign-off power table (instance, cell, internal, switching, leakage, total)
+set power_file ""
+if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
+    set power_file [file normalize $::env(CLOCK_POWER)]
+}
+
 proc lib_cell_is {master property} {
     set cells [get_lib_cells -quiet */[$master getName]]
     expr {[llength $cells] && [get_property [lindex $cells 0] $property]}
@@ -111,6 +120,84 @@ proc stage_pins {stage pin} {
     return $pins
 }
 
+# clock cells of a clock by level from its port, each a list of name, cell, kind (buffer, leaf or gate) and the
+# sinks that a leaf drives
+# A leaf is a buffer whose loads are only registers, clock gates or SRAM clock pins.
+proc tree_levels {clock} {
+    set levels [dict create]
+    set pending [list [[$::block findBTerm $clock] getNet] 1]
+    while {[llength $pending]} {
+        set pending [lassign $pending net level]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                dict lappend levels $level [list [$inst getName] [$master getName] gate 0]
+                lappend pending [[$inst findITerm GCLK] getNet] [expr {$level + 1}]
+                continue
+            }
+            if {[$master isSequential]} {
+                continue
+            }
+            set out [[$inst getFirstOutput] getNet]
+            set sinks 0
+            set inner 0
+            foreach load [$out getITerms] {
+                set other [[$load getInst] getMaster]
+                if {![$load isInputSignal] || [$other getName] eq "sg13g2_antennanp"} {
+                    continue
+                }
+                if {[$other isBlock] || [$other isSequential] || [$other findMTerm GCLK] ne "NULL"} {
+                    incr sinks
+                } else {
+                    incr inner
+                }
+            }
+            set kind [expr {$inner == 0 && $sinks > 0 ? "leaf" : "buffer"}]
+            dict lappend levels $level [list [$inst getName] [$master getName] $kind $sinks]
+            lappend pending $out [expr {$level + 1}]
+        }
+    }
+    return $levels
+}
+
+proc per_leaf {sinks leaves} {
+    if {!$leaves} {
+        return -
+    }
+    format %.2f [expr {double($sinks) / $leaves}]
+}
+
+proc milliwatts {power watts} {
+    if {![llength $power]} {
+        return -
+    }
+    format %.3f [expr {$watts * 1e3}]
+}
+
+proc read_power {file} {
+    set channel [open $file]
+    set header [split [gets $channel] \t]
+    if {[lrange $header 0 1] ne {instance cell} || [lsearch $header total_w] < 0} {
+        close $channel
+        error "$file is no power table of instances"
+    }
+    set column [lsearch $header total_w]
+    set power [dict create]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        dict set power [lindex $fields 0] [lindex $fields $column]
+    }
+    close $channel
+    return $power
+}
+
 proc statistics {values} {
     set count [llength $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
@@ -181,6 +268,13 @@ proc measure {} {
     set registers [concat [dict get $sinks register] [dict get $sinks gated]]
     set mean [lindex [statistics [lmap pin $registers { arrival pix_clk slow $pin }]] 2]
     set leads 0
+    set pass [expr {$mean >= $::release_mean}]
+    if {!$pass} {
+        incr failed
+    }
+    lappend lines ""
+    lappend lines [format "%-4s pix_clk register mean %.4f ns at the slow corner, release 1.4 %.4f ns" \
+        [expr {$pass ? "pass" : "FAIL"}] $mean $::release_mean]
     lappend lines ""
     lappend lines [format "2P clock pins ahead of the pix_clk register mean at the slow corner, at least %.2f ns:" \
         $::least_lead_2p]
@@ -200,6 +294,62 @@ proc measure {} {
     if {!$leads} {
         incr failed
         lappend lines "FAIL no 2P clock pin on the pix_clk tree"
+    }
+
+    # clock cells by level, with the sign-off power of each level where a power table is given
+    set power {}
+    if {$::power_file ne ""} {
+        set power [read_power $::power_file]
+    }
+    foreach clock {pix_clk hclk} {
+        lappend lines ""
+        lappend lines "Clock cells of $clock by level from the port, sinks per leaf buffer[expr {[llength $power] ?
+            ", and total power in mW from $::env(CLOCK_POWER)" : ""}]:"
+        lappend lines [format "%5s %7s %6s %6s %5s %8s  %s" level buffers leaves sinks gates power cells]
+        set totals {0 0 0 0 0.0}
+        set missing 0
+        dict for {level cells} [tree_levels $clock] {
+            set buffers 0
+            set leaves 0
+            set sinks 0
+            set gates 0
+            set watts 0.0
+            set kinds [dict create]
+            foreach cell $cells {
+                lassign $cell name master kind count
+                if {$kind eq "gate"} {
+                    incr gates
+                } else {
+                    incr buffers
+                    dict incr kinds $master
+                }
+                if {$kind eq "leaf"} {
+                    incr leaves
+                    incr sinks $count
+                }
+                if {[llength $power]} {
+                    set key [string map {\\ ""} $name]
+                    if {[dict exists $power $key]} {
+                        set watts [expr {$watts + [dict get $power $key]}]
+                    } else {
+                        incr missing
+                    }
+                }
+            }
+            set totals [lmap total $totals value [list $buffers $leaves $sinks $gates $watts] { expr {$total + $value} }]
+            set kinds [join [lmap {master count} [lsort -stride 2 -index 0 $kinds] {
+                string cat "[regsub ^sg13g2_ $master {}] $count"
+            }] ", "]
+            lappend lines [format "%5d %7d %6d %6s %5d %8s  %s" $level $buffers $leaves [per_leaf $sinks $leaves] \
+                $gates [milliwatts $power $watts] $kinds]
+        }
+        lassign $totals buffers leaves sinks gates watts
+        lappend lines [format "%5s %7d %6d %6s %5d %8s" all $buffers $leaves [per_leaf $sinks $leaves] $gates \
+            [milliwatts $power $watts]]
+        if {$missing} {
+            incr failed
+            lappend lines "FAIL $missing clock cells of $clock have no row in $::power_file"
+        }
     }
 
     # predictor loop stages, each the latest path into a stage's registers from the stage before
@@ -295,7 +445,7 @@ if {[catch measure failed]} {
     exit 1
 }
 if {$failed} {
-    puts "clock report of $def: FAIL, $failed SRAM pins or loop stages failed, written to $report"
+    puts "clock report of $def: FAIL, $failed checks failed, written to $report"
     exit 1
 }
 puts "clock report of $def: written to $report"
