@@ -39,8 +39,14 @@ $(3) taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init -no_splash -threads 8 -exit fl
     || { tail -30 $(PNR)/$(2).log; exit 1; }
 endef
 
-# the router's tree builder spends skew on setup slack unless -max_skew bounds it
-export CTS_ARGS := -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+# the router's tree builder spends skew on setup slack unless -max_skew bounds it, and takes inverters too
+# once a leaf cell is named unless -buf_list keeps it to buffers; -max_slew is its leaf slew aim
+export CTS_ARGS := -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+    -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_2 \
+    -max_slew 0.150 -max_skew 0.15
+
+# the router's recovery would otherwise also move cells, the clock tree's among them
+export RECOVER_ARGS := -skip_cell_moves
 
 # clock skew and insertion delay of the routed design, in the router's Tcl
 define run_clock_report
