@@ -172,6 +172,41 @@ while {[mean_clock_arrival $sram_clock slow] < $release_mean} {
     incr root_count
 }
 
+# root buffers of the fabric clock
+# With gates on hclk, the tree builder left the port driving its first-level buffers and three gates
+# directly, 10 loads against the fanout limit of 8, which no later repair touches on a clock net. The loads
+# are split west to east among equal buffers on the port's net.
+foreach clock_port [list hclk] {
+    set port_net [[$block findBTerm $clock_port] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads [list [lindex [centre_of [list $iterm]] 0] $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lmap item [lsort -integer -index 0 $loads] { lindex $item 1 }]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set index 0} {$index < $groups} {incr index} {
+        set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] root_buffer_${clock_port}_$index]
+        set net [clock_net root_buffer_net_${clock_port}_$index]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $root setLocation {*}[centre_of $group]
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $port_net
+        [$root findITerm X] connect $net
+        puts "cts: root buffer [$root getName] for [llength $group] loads of $clock_port"
+    }
+}
+estimate_parasitics -placement
+
 # arrival at a pin at the slow corner, midway between early and late
 proc slow_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
@@ -215,9 +250,12 @@ proc tree_taps {clock} {
 # an earlier CF clock would take the small margin of CF2 A_MEN. The delay from a tap is only guessed
 # from the distance, so the twelve taps that the guess ranks best are each tried, the latest one that
 # is not late is kept, and delay cells ahead of the SRAM buffer take up the rest.
-set lead_2p 1.0
+# With buf_2 leaves the placement estimate reads the register mean 0.127 ns later than the extracted
+# routed layout does, while the SRAM feeds agree within 6 ps, so both leads are aimed 0.12 ns higher here.
+set estimate_offset 0.12
+set lead_2p [expr {1.0 + $estimate_offset}]
 set least_lead_2p 0.90
-set lead_1p 0.57
+set lead_1p [expr {0.57 + $estimate_offset}]
 set band 0.05
 set trials 12
 set taps [tree_taps $sram_clock]

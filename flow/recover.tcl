@@ -7,10 +7,11 @@ set reports $results/reports
 set report_file $reports/recover.rpt
 
 # margins
-# The fill adds 8.3 % to the capacitance of 22,544 nets and cost the worst 150 MHz path 55 ps. Recovery therefore
-# keeps the rounds' setup target of 0.07 ns plus 0.07 ns for the fill at the slow corner, because a path left at
-# +0.03 ns would end near -0.03 ns once filled and the rounds would size it up again. Hold keeps the rounds' target.
-set setup_margin 0.14
+# Recovery keeps the rounds' setup target of 0.07 ns plus what the fill costs the worst 150 MHz path, because a
+# path left at +0.03 ns would end below zero once filled and the rounds would size it up again. The fill cost
+# 55 ps on release 1.4 and 0.12 ns on the gated layout (0.143 ns before the fill, 0.022 ns after, predictor
+# e0 to e1), so the margin is 0.19 ns. Hold keeps the rounds' target.
+set setup_margin 0.19
 set hold_margin 0.035
 
 source $flow_dir/eco_session.tcl
