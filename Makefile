@@ -188,6 +188,18 @@ $(STREAMED_GDS): $(ROUTED_DEF) flow/stream.py
 	    || { tail -20 $(PNR)/stream.log; exit 1; }
 	@tail -n 1 $(PNR)/stream.log
 
+# the same stream with the metal fill on the filler datatype (x/22), which the kit's filler rules read
+FILLER_GDS := $(PNR)/filler_streamed.gds
+
+.PHONY: filler-gds
+
+filler-gds: $(FILLER_GDS)
+
+$(FILLER_GDS): $(ROUTED_DEF) flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ -rd fill_datatype=filler \
+	    > $(PNR)/filler_stream.log 2>&1 || { tail -20 $(PNR)/filler_stream.log; exit 1; }
+	@tail -n 1 $(PNR)/filler_stream.log
+
 $(GDS): $(STREAMED_GDS) scripts/fill_activ.py scripts/fill_markers.py
 	taskset -c $(ROUTER_CPUS) klayout -zz -r scripts/fill_activ.py -rd input_gds=$< -rd output_gds=$(PNR)/activ.gds \
 	    -rd threads=1 > $(PNR)/fill_activ.log 2>&1 || { tail -20 $(PNR)/fill_activ.log; exit 1; }
@@ -1034,6 +1046,61 @@ activ-fill-drc:
 	    python3 scripts/fill_report.py drc $(ACTIV_FILL_DIR)/$$run || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The kit's filler rules on the metal fill (x/22). MFil.c, MFil.a2, TM1Fil.c and TM1Fil.a1 are main-deck tables and
+# run on the whole GDS. M1Fil to M5Fil a1, b and d and TM1Fil a, b and d are extra rules, which read only the filler
+# layers and TRANS, so the whole deck runs on a copy with those layers alone.
+FILL_RULES_GDS ?= $(FILLER_GDS)
+FILL_RULES_DIR ?= build/fill-rules
+FILL_RULE_LAYERS := 8/22 10/22 30/22 50/22 67/22 126/22 26/0
+
+.PHONY: fill-rules-drc
+
+fill-rules-drc:
+	@test -f $(FILL_RULES_GDS) || { echo "fill-rules-drc: no $(FILL_RULES_GDS)"; exit 1; }
+	rm -rf $(FILL_RULES_DIR)
+	mkdir -p $(FILL_RULES_DIR)/drc-table $(FILL_RULES_DIR)/drc-extra
+	python3 scripts/keep_layers.py $(FILL_RULES_GDS) $(FILL_RULES_DIR)/fill_layers.gds $(FILL_RULE_LAYERS)
+	@start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FILL_RULES_GDS)) --topcell=$(TOP) \
+	    --run_dir=$(abspath $(FILL_RULES_DIR))/drc-table --table=metalnfiller --table=topmetal1filler \
+	    > $(FILL_RULES_DIR)/drc-table.log 2>&1; \
+	echo "fill-rules-drc: Metaln:filler and TopMetal1:filler tables took $$(( $$(date +%s) - start )) s"; \
+	start=$$(date +%s); \
+	taskset -c $(ROUTER_CPUS) python3 $(KIT_DRC) --path=$(abspath $(FILL_RULES_DIR))/fill_layers.gds --topcell=$(TOP) \
+	    --run_dir=$(abspath $(FILL_RULES_DIR))/drc-extra --no_density --mp=1 \
+	    > $(FILL_RULES_DIR)/drc-extra.log 2>&1; \
+	echo "fill-rules-drc: whole deck on the filler layers took $$(( $$(date +%s) - start )) s"
+	@grep -qs "<name>'\?M3Fil.a2'\?</name>" $(FILL_RULES_DIR)/drc-table/*.lyrdb \
+	    && grep -qs "<name>'\?TM1Fil.c'\?</name>" $(FILL_RULES_DIR)/drc-table/*.lyrdb \
+	    || { echo "fill-rules-drc: the Metaln:filler and TopMetal1:filler tables did not finish"; exit 1; }
+	@grep -qs "maximum ruleSet completed" $(FILL_RULES_DIR)/drc-extra/*_sg13g2_maximal.log \
+	    && grep -qs "<name>'\?M5Fil.d'\?</name>" $(FILL_RULES_DIR)/drc-extra/*.lyrdb \
+	    && grep -qs "<name>'\?TM1Fil.b'\?</name>" $(FILL_RULES_DIR)/drc-extra/*.lyrdb \
+	    || { echo "fill-rules-drc: the extra deck did not finish"; exit 1; }
+	@failed=0; \
+	for run in drc-table drc-extra; do \
+	    python3 scripts/fill_report.py drc $(FILL_RULES_DIR)/$$run || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# the target must fail on a small GDS with one fault for each filler rule, and name every rule
+FILL_RULE_FAULTS := M1Fil.a2 M2Fil.b M3Fil.a1 M4Fil.c M5Fil.d TM1Fil.a TM1Fil.b TM1Fil.c
+
+.PHONY: fill-rules-fault
+
+fill-rules-fault:
+	@mkdir -p $(FILL_RULES_DIR)-fault
+	python3 tests/faults/fill_rule_faults.py $(FILL_RULES_DIR)-fault/faults.gds $(TOP)
+	@log=$(FILL_RULES_DIR)-fault/fill-rules-drc.log; \
+	if $(MAKE) --no-print-directory fill-rules-drc FILL_RULES_GDS=$(FILL_RULES_DIR)-fault/faults.gds \
+	    FILL_RULES_DIR=$(FILL_RULES_DIR)-fault/run > $$log 2>&1; then \
+	    echo "fill-rules-fault: fill-rules-drc passed the faults"; exit 1; \
+	fi; \
+	missed=""; \
+	for rule in $(FILL_RULE_FAULTS); do grep -q "^DRC marker: $$rule " $$log || missed="$$missed $$rule"; done; \
+	if [ -n "$$missed" ]; then echo "fill-rules-fault: no marker for$$missed ($$log)"; exit 1; fi; \
+	echo "fill-rules-fault: fill-rules-drc rejects the faults, with markers of $(FILL_RULE_FAULTS)"
 
 # the kit's density deck on any GDS, with every window measured here
 DENSITY_GDS ?= $(GDS)

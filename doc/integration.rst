@@ -240,6 +240,24 @@ own layer and the layers next to it, and 2.0 um from the block's pins. Over the 
 filled. The abstract is unchanged: it blocks Metal1 to TopMetal1 over the
 whole outline, and ``FILL`` is no pin of it.
 
+The release GDS carries the metal fill as drawn metal, because the sign-off
+holds every wire of the database to the drawn layers of the GDS, and the
+database must keep the fill as wiring of ``FILL`` for the sign-off's
+extraction to see it. The chip therefore receives the fill as floating
+drawn shapes. With the fill on the kit's filler datatype (Metal1 8/22,
+Metal2 10/22, Metal3 30/22, Metal4 50/22, Metal5 67/22, TopMetal1 126/22),
+the sign-off's LVS finds the 244,134 fill shapes missing from the drawn
+layers (run 039). ``make filler-gds`` streams the same layout with the fill
+on the filler datatype, from a copy of the DEF in which the wiring of
+``FILL`` is written as DEF fill, and stops unless every fill rectangle
+arrives there. The two GDS hold the same metal, layer by layer. ``make
+fill-rules-drc`` runs the kit's filler rules on that form: the main deck's
+Metaln:filler and TopMetal1:filler tables (MFil.a2, MFil.c, TM1Fil.a1,
+TM1Fil.c) on the whole GDS, and the extra rules M1Fil.a1 to M5Fil.d and
+TM1Fil.a, b and d on a copy that holds only the filler layers and TRANS,
+which is all that they read. ``make fill-rules-fault`` shows the target
+failing on a small GDS with one fault for each rule.
+
 The Activ fill is drawn into the GDS alone, on a 5.5 um lattice with 1.0 um
 gaps, outside every cell, filler cell and SRAM outline, and at least 0.5 um
 inside the outline.
@@ -315,10 +333,15 @@ outline and in its worst 800 um window:
      - the chip's
 
 The worst Metal2, Metal3 and Metal4 windows lie in the middle of the block,
-(400, 400) to (1200, 1200) um, where the standard cells are densest. Every
-window that touches the outline's edge is above 28% on every metal, so a
-chip window that straddles the edge needs no more than the 25% minimum from
-the chip's own part. The figures are from run 032.
+(400, 400) to (1200, 1200) um, where the standard cells are densest. There
+the space to signal wires and the keep-outs round clock wires leave little
+room for fill, and the fill lattice already takes nearly all that is left,
+so a finer lattice cannot add the 1.5 points that Metal3 lacks to reach 27%.
+Metal3 fill 0.6 um from other metal, as on Metal2, gives 27.85%, but costs
+the first repair round 2.5 ps of its setup target (run 039). Every window
+that touches the outline's edge is above 28% on every metal, so a chip
+window that straddles the edge needs no more than the 25% minimum from the
+chip's own part. The figures are from run 032.
 
 Keeping the chip's fill out
 ---------------------------
@@ -475,10 +498,10 @@ sits in the synthesized logic. Spares by kind: 150 inverters, 150 NAND2,
 
 A metal revision wires spares on metal and via layers only. Release 1.3 was
 made so from the routed layout of release 1.2 (run 028), by the steps below.
-A metal revision of release 1.4 must also take the fill off round every net
-that it routes again and draw it again there, as the repair rounds do with
-the procedures of flow/fill_procs.tcl. flow/eco_metal.tcl does not do this
-yet, so it serves layouts without fill only.
+On a filled layout the script takes the fill off the pin box of every net
+that it routes again, 2 um wider, on Metal1 to Metal5, and fills that area
+again once the nets are routed, with the procedures of the repair rounds.
+Its fill changes are on the metal layers too.
 
 #. Change the RTL, and synthesize it for the equivalence check's reference.
 #. Read the slack of the cones that the change touches (``make cone-slack``
@@ -505,6 +528,13 @@ yet, so it serves layouts without fill only.
 #. Prove the netlist equal to the new RTL's synthesis (``make equiv``), run
    the scan shift simulation, compare the masks (``make mask-diff``) and run
    the sign-off with a ``[frozen]`` section against the start.
+
+The change file tests/eco/trial.change has no intended function. It names
+only ports and registers, so it reads on any layout built from the same
+RTL, and it serves to try the steps on a new layout before a real change::
+
+   make eco-metal ECO_START=build/pnr ECO_DIR=build/pnr-metal-eco ECO_CHANGE=tests/eco/trial.change
+   make mask-diff MASK_BASE=build/pnr/streamed.gds MASK_ECO=build/pnr-metal-eco/final.gds
 
 Each group of a change must be exact register by register, because the
 equivalence check compares at the registers and does not know that, for
@@ -752,9 +782,6 @@ Known limits
 * The block's fill is timed as grounded metal, which overstates the
   coupling of floating fill. Metal3 meets its 25% window minimum by 0.46
   points in the middle of the block (`Fill`_).
-* A metal revision of release 1.4 must redraw the fill round the nets that
-  it routes again, which flow/eco_metal.tcl does not do (`Spare cells and
-  ECO`_).
 * The feed plan and the block's drop under `Power`_ were analysed with ideal
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.

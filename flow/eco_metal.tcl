@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/fill_procs.tcl
 
 # the routed layout, copied into this folder as start.odb, is never written back
 # The whole change file is read and its spares chosen before the first edit, so that a refused line leaves
@@ -445,6 +446,9 @@ foreach object $kept_flags {
     $object setDoNotTouch 1
 }
 
+# fill off the touched nets, as in the repair rounds, and drawn again once they are routed
+lassign [clear_fill_for_routing {} [lmap net [dict keys $touched] { $net getName }]] cleared fill_removed
+
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -453,6 +457,7 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_metal_congestion.rpt
 detailed_route -output_drc $reports/eco_metal_drc.rpt -droute_end_iter 64 -verbose 1
+set fill_added [refill_after_routing $cleared]
 
 # new diodes would be new cells, so any marker or antenna violation stops the change, as does any cell that is
 # not where it stood, and any touched net with two pins or more that has no wire
@@ -549,6 +554,8 @@ puts $channel "nets rerouted: [llength $rerouted]"
 foreach name $rerouted {
     puts $channel "    $name"
 }
+puts $channel "fill shapes removed: $fill_removed"
+puts $channel "fill shapes added: $fill_added"
 puts $channel "routing markers: $markers"
 puts $channel "antenna violations: $antennas"
 puts $channel "cells added, removed or moved: [llength $changed]"

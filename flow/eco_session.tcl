@@ -276,21 +276,8 @@ proc finish_changes {with_fill} {
     set fill_removed 0
     set fill_added 0
     if {$with_fill} {
-        # Fill comes off the new and changed cells and off the pin boxes of the nets to be routed again, and is
-        # drawn again there once they are routed. Nets that leave their box route round the fill that stays.
-        set fill_reroute_space 2.0
-        set fill_routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-        set units [$block getDefUnits]
-        set cleared {}
-        foreach name [concat $added $resized $moved] {
-            set box [[$block findInst $name] getBBox]
-            lappend cleared [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]
-        }
-        foreach name $reroute {
-            set box [[$block findNet $name] getTermBBox]
-            lappend cleared [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]
-        }
-        set fill_removed [remove_fill_in_rects $cleared $fill_reroute_space $fill_routing_layers]
+        # fill off the new and changed cells and the rerouted nets
+        lassign [clear_fill_for_routing [concat $added $resized $moved] $reroute] cleared fill_removed
     }
     check_placement -verbose
     global_connect
@@ -304,8 +291,7 @@ proc finish_changes {with_fill} {
     global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt
     detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
     if {$with_fill} {
-        set fill_added [refill_rects [lmap rect $cleared { lmap value $rect sign {-1 -1 1 1} {
-            expr {$value + $sign * $fill_reroute_space} } }]]
+        set fill_added [refill_after_routing $cleared]
     }
 
     set channel [open $reports/${stage}_drc.rpt]

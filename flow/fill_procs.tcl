@@ -347,6 +347,28 @@ proc remove_fill_near_nets {nets distance} {
     remove_fill $keepouts
 }
 
+# Repair rounds and metal-only changes take the fill off the given cells and off the pin boxes of the nets to
+# be routed again, on the routing layers, and draw it again there once the nets are routed. Nets that leave
+# their box route round the fill that stays. Returns the cleared rectangles in um and the shapes removed.
+set fill_reroute_space 2.0
+set fill_routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+proc clear_fill_for_routing {inst_names net_names} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set boxes [concat [lmap name $inst_names { [$block findInst $name] getBBox }] \
+        [lmap name $net_names { [$block findNet $name] getTermBBox }]]
+    set cleared [lmap box $boxes {
+        lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }
+    }]
+    list $cleared [remove_fill_in_rects $cleared $::fill_reroute_space $::fill_routing_layers]
+}
+
+proc refill_after_routing {cleared} {
+    refill_rects [lmap rect $cleared { lmap value $rect sign {-1 -1 1 1} {
+        expr {$value + $sign * $::fill_reroute_space} } }]
+}
+
 # Fill that stays is special wiring, so the placer keeps the signal distance from it as from any wire.
 proc refill_rects {rects} {
     set before [fill_shape_count]

@@ -1,5 +1,6 @@
 import collections
 import os
+import re
 import sys
 
 import pya
@@ -39,12 +40,89 @@ config.map_file = os.path.join(pdk, "libs.tech", "klayout", "tech", "sg13g2.map"
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 
+# With -rd fill_datatype=filler the fill net's special wiring goes to the GDS as DEF fill, which the kit's map
+# puts on the filler datatype (x/22). The release streams it as drawn metal, because the sign-off holds every
+# wire of the database to the drawn layers, and the database must keep the fill as wiring for the extraction.
+fill_net = "FILL"
+wire_point = r"\( (-?\d+|\*) (-?\d+|\*) \)"
+fill_wire = re.compile(r"(?:\+ ROUTED|NEW) (\w+) (\d+) \+ SHAPE DRCFILL %s %s(?: ;)?" % (wire_point, wire_point))
+
+
+def fill_rectangles(lines):
+    rectangles = []
+    for line in lines:
+        match = fill_wire.fullmatch(line.strip())
+        if not match:
+            fail("unread wiring of net %s: %s" % (fill_net, line.strip()))
+        layer, width, x1, y1, x2, y2 = match.groups()
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        if int(width) % 2:
+            fail("odd width of net %s: %s" % (fill_net, line.strip()))
+        x1, y1, x2, y2, half = int(x1), int(y1), int(x2), int(y2), int(width) // 2
+        if x1 == x2:
+            rectangles.append((layer, x1 - half, min(y1, y2), x1 + half, max(y1, y2)))
+        elif y1 == y2:
+            rectangles.append((layer, min(x1, x2), y1 - half, max(x1, x2), y1 + half))
+        else:
+            fail("diagonal wiring of net %s: %s" % (fill_net, line.strip()))
+    return rectangles
+
+
+fill_datatype = globals().get("fill_datatype", "drawn")
+if fill_datatype not in ("drawn", "filler"):
+    fail("fill_datatype is drawn or filler, not %s" % fill_datatype)
+stream_def = def_file
+fills = []
+if fill_datatype == "filler":
+    stream_def = os.path.splitext(gds_file)[0] + "_stream.def"
+    with open(def_file) as channel:
+        lines = channel.read().split("\n")
+    if any(line.startswith("FILLS ") for line in lines):
+        fail("%s has a FILLS section already" % def_file)
+    first = next((number for number, line in enumerate(lines) if line.strip().startswith("- %s " % fill_net)), None)
+    fills = []
+    if first is not None:
+        last = first
+        while not lines[last].rstrip().endswith(";"):
+            last += 1
+        if not re.fullmatch(r"- %s \+ USE GROUND" % fill_net, lines[first].strip()):
+            fail("net %s is not a pinless ground net: %s" % (fill_net, lines[first].strip()))
+        fills = fill_rectangles(lines[first + 1:last + 1])
+        del lines[first:last + 1]
+        start = next(number for number, line in enumerate(lines) if line.startswith("SPECIALNETS "))
+        count = int(lines[start].split()[1])
+        lines[start:start + 1] = ["FILLS %d ;" % len(fills)] + [
+            "    - LAYER %s RECT ( %d %d ) ( %d %d ) ;" % fill for fill in fills
+        ] + ["END FILLS", "", "SPECIALNETS %d ;" % (count - 1)]
+    with open(stream_def, "w") as channel:
+        channel.write("\n".join(lines))
+
 layout = pya.Layout()
-layout.read(def_file, options)
+layout.read(stream_def, options)
 top = layout.top_cells()
 if len(top) != 1:
     fail("the DEF gives %d top cells" % len(top))
 top = top[0]
+
+if fill_datatype == "filler":
+    # the reader puts DEF fill into a cell of its own, which is flattened into the top cell
+    fill_cell = layout.cell(top.name + "_DEF_FILL")
+    if fill_cell is not None:
+        for index in layout.layer_indexes():
+            top.shapes(index).insert(fill_cell.shapes(index))
+        fill_cell.delete()
+
+    # every fill rectangle of the DEF must come through on its layer's filler datatype
+    fill_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
+    expected = collections.Counter(fill[0] for fill in fills)
+    unknown = sorted(set(expected) - set(fill_layers))
+    if unknown:
+        fail("fill of net %s on %s, which has no filler datatype here" % (fill_net, ", ".join(unknown)))
+    for name, number in fill_layers.items():
+        found = top.shapes(layout.layer(number, 22)).size()
+        if found != expected[name]:
+            fail("%d fill rectangles on %s in the DEF, %d shapes on %d/22" % (expected[name], name, found, number))
 
 # every via that the router placed must come through, counted by name in the DEF's nets and in
 # the layout, before the kit's cells are merged
@@ -84,4 +162,5 @@ if empty:
     fail("no layout for %s" % ", ".join(empty[:10]))
 
 layout.write(gds_file)
-print("stream: %s, %d masters, %d routed vias" % (gds_file, len(masters), sum(streamed.values())))
+print("stream: %s, %d masters, %d routed vias, %d fill shapes" % (gds_file, len(masters), sum(streamed.values()),
+                                                                  len(fills)))

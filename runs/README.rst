@@ -361,3 +361,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; components 121,727
+   * - `039 <039-fill-datatype-and-density.rst>`_
+     - working tree on c3c95c2
+     - fill on x/22, Metal3 trial at 0.6 um, metal ECO with fill; sign-off LVS fails on x/22
+     - +0.120 (150 MHz, Metal3 trial)
+     - 0.000
+     - +0.084 (fast, Metal3 trial)
+     - none
+     - 0 filler markers; 16 in the kit's 1P SRAM cell
+     - Metal3 worst window 25.46%, trial 27.85%
