@@ -1803,6 +1803,72 @@ wrappers, of the eleven SRAM enables. It reaches tens of gates instead of
 thousands of flops, and is buffered as a planned tree from the west port
 registers.
 
+Every clock gate is a branch point of the tree. Placement leaves a gate near
+its enable logic, up to about 660 um from the registers it clocks, so each
+gate is moved to the centre of its own clock pins before the tree is built
+and held there while the tree is built. The leaves below the gates are then
+filled toward the kit's fanout limit, and their buffers are sized for the
+clock slew limit instead of the largest cell that fits. The settings are
+derived in the table below from the kit's Liberty (slow and typical corners),
+the sign-off clock slew limit and the spread of the registers behind each
+gate on the release 1.4 placement. The same settings serve ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Setting
+     - Value
+     - Reason
+   * - Sinks per leaf
+     - at most 8
+     - Liberty's ``default_max_fanout`` of 8, which the sign-off holds on
+       clock nets too.
+   * - Leaf slew aim
+     - 150 ps at the slow corner
+     - The sign-off limit is 150 ps at the typical corner. A buffer's output
+       slew is 1.54 times slower at the slow corner (231 ps). The largest slew
+       of a tree lies 1.22 times over its aim (101.9 ps against 83.6 ps on
+       release 1.4), and the fill adds 8.3% of capacitance, about 7% of slew.
+       An aim of 150 ps then gives about 127 ps at typical, 15% under the
+       limit. A register's clock-pin energy changes by less than 1% between
+       19 ps and 174 ps of slew, so the slower edge costs the flops nothing.
+   * - Leaf cell
+     - ``sg13g2_buf_2``
+     - A full leaf is 8 clock pins of 2.75 fF and about 150 um of wire at
+       0.145 fF/um, 44 fF in all. ``sg13g2_buf_2`` drives that in 153 ps at
+       the slow corner and ``sg13g2_buf_1`` in 288 ps. ``sg13g2_buf_4``
+       takes 1.8 times the internal energy of ``sg13g2_buf_2``.
+   * - Leaf span
+     - 100 um
+     - Behind one gate the nearest register lies 9.5 um away (median), and the
+       eight nearest registers span 67 um (median) to 88 um (75th
+       percentile), counted as half the perimeter of their box. At the aim
+       ``sg13g2_buf_2`` can drive 25 fF of wire besides the pins, about
+       170 um, which a leaf of 8 sinks reaches at a span of about 110 um.
+   * - Tree cells
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+     - Buffers only, so that every way from a port to its registers is made of
+       the same family of cells.
+   * - Skew bound
+     - 0.15 ns
+     - As in release 1.4.
+
+Leaner leaves alone do not lower the insertion delay, but gates beside their
+registers do. With them the tree reaches the registers about 0.4 ns earlier
+than in release 1.4. The 2P clock lead is the register mean less a fixed feed
+delay, and the CS feed already starts at the clock port's net, so a shorter
+tree takes the CS lead under its 0.90 ns floor (see `SRAM read`_). Delay cells
+are therefore placed between the ``pix_clk`` port and the root buffer until
+the register mean at the slow corner is at least that of release 1.4
+(2.055 ns at the tree step on placement estimates, 1.940 ns on the extracted
+final layout). Each delay cell is the shortest that brings the mean into a
+window of 0.1 ns above that value, or else the longest that stays below it.
+The tree step and the clock report both fail when the mean falls below
+release 1.4's.
+
+Clock gating
+============
 
 A register bank that loads only on a condition is clocked through a clock gate
 of its own (``clock_gate``, one ``sg13g2_slgcp_1`` with ``scan_en`` on its SCE
@@ -1936,73 +2002,69 @@ as a clock gating check at its gate in both speed grades.
      - ``byte2_write``, ``sel_zone_init[k] & write_lanes[2]``
      - 2 each, ``zone_init_tap[k].byte2`` (bits 17:16)
      - at a write of ``ZONE_INITk`` byte 2
-=======
-Every clock gate is a branch point of the tree. Placement leaves a gate near
-its enable logic, up to about 660 um from the registers it clocks, so each
-gate is moved to the centre of its own clock pins before the tree is built
-and held there while the tree is built. The leaves below the gates are then
-filled toward the kit's fanout limit, and their buffers are sized for the
-clock slew limit instead of the largest cell that fits. The settings are
-derived in the table below from the kit's Liberty (slow and typical corners),
-the sign-off clock slew limit and the spread of the registers behind each
-gate on the release 1.4 placement. The same settings serve ``hclk``.
+   * - ``u_pixel_input.u_line_gate``
+     - ``pix_clk``
+     - ``line_load``: ``advance`` and (``port_sof`` or ``port_sol``)
+     - 12: ``p1_line``
+     - at the first pixel of every line
+   * - ``u_pixel_input.u_frame_gate``
+     - ``pix_clk``
+     - ``frame_start``: ``advance`` and ``port_sof``
+     - 25: ``frame_count_lower`` (16), ``p1_frame`` (8), ``frame_carry``
+     - at the first pixel of every frame
+   * - ``u_pixel_input.u_frame_upper_gate``
+     - ``pix_clk``
+     - ``frame_upper_load``: ``frame_start`` and ``frame_carry``
+     - 16: ``frame_count_upper``
+     - at a frame start that carries into the upper half, once in 65,536
+       frames
+   * - ``u_predictor.u_retiring_gate``
+     - ``pix_clk``
+     - ``retiring_load``: ``advance`` and (``swap`` or ``hit_retiring``)
+     - 144: ``retiring``
+     - at every swap-in and at the four updates of the old zone after it
+       (5 of 16 pixels)
+   * - ``u_predictor.u_retiring_zone_gate``
+     - ``pix_clk``
+     - ``retiring_zone_load``: ``advance`` and ``swap``
+     - 5: ``retiring_zone``
+     - at every swap-in (1 of 16 pixels)
+   * - ``u_predictor.u_step_gate``
+     - ``pix_clk``
+     - ``step_load``: ``advance`` and ``r_live`` and ``r_sof``
+     - 4: ``e4_step``
+     - when the first pixel of a frame enters E4
+   * - ``u_matched_filter.u_signature_gate``
+     - ``pix_clk``
+     - ``signature_load``: ``advance`` and ``m_live`` and ``m_sof``
+     - 96: ``active_sig0``, ``active_sig1``
+     - when the first pixel of a frame enters the class sum stage
+   * - ``u_detector.u_threshold_gate``
+     - ``pix_clk``
+     - ``threshold_load``: ``advance`` and ``frame_first`` (``q_live`` and
+       ``q_sof``)
+     - 9: ``active_thresh``, ``active_det_en``
+     - when the first pixel of a frame enters the compare stage
+   * - ``u_event_queue.u_event_gate``
+     - ``pix_clk``
+     - ``recent_transfer``: a transfer in the cycle before
+     - 17: ``event_count_lower`` (16), ``event_carry``
+     - one cycle after every transfer on the event link
+   * - ``u_event_queue.u_event_upper_gate``
+     - ``pix_clk``
+     - ``event_upper_load``: ``recent_transfer`` and ``event_carry``
+     - 16: ``event_count_upper``
+     - one cycle after a transfer that carries into the upper half
+   * - ``u_event_queue.u_drop_gate``
+     - ``pix_clk``
+     - ``drop_load``: ``recent_drops`` not 0 and ``drop_count[31]`` low
+     - 32: ``drop_count``
+     - one cycle after every cycle with a drop, until the count stops
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
+Each half of the frame and event counts has its own gate. The upper half opens
+only on the registered carry, so both halves keep their 16-bit adders. The stop
+of the drop count is part of its enable, and the register has no hold term.
 
-   * - Setting
-     - Value
-     - Reason
-   * - Sinks per leaf
-     - at most 8
-     - Liberty's ``default_max_fanout`` of 8, which the sign-off holds on
-       clock nets too.
-   * - Leaf slew aim
-     - 150 ps at the slow corner
-     - The sign-off limit is 150 ps at the typical corner. A buffer's output
-       slew is 1.54 times slower at the slow corner (231 ps). The largest slew
-       of a tree lies 1.22 times over its aim (101.9 ps against 83.6 ps on
-       release 1.4), and the fill adds 8.3% of capacitance, about 7% of slew.
-       An aim of 150 ps then gives about 127 ps at typical, 15% under the
-       limit. A register's clock-pin energy changes by less than 1% between
-       19 ps and 174 ps of slew, so the slower edge costs the flops nothing.
-   * - Leaf cell
-     - ``sg13g2_buf_2``
-     - A full leaf is 8 clock pins of 2.75 fF and about 150 um of wire at
-       0.145 fF/um, 44 fF in all. ``sg13g2_buf_2`` drives that in 153 ps at
-       the slow corner and ``sg13g2_buf_1`` in 288 ps. ``sg13g2_buf_4``
-       takes 1.8 times the internal energy of ``sg13g2_buf_2``.
-   * - Leaf span
-     - 100 um
-     - Behind one gate the nearest register lies 9.5 um away (median), and the
-       eight nearest registers span 67 um (median) to 88 um (75th
-       percentile), counted as half the perimeter of their box. At the aim
-       ``sg13g2_buf_2`` can drive 25 fF of wire besides the pins, about
-       170 um, which a leaf of 8 sinks reaches at a span of about 110 um.
-   * - Tree cells
-     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
-     - Buffers only, so that every way from a port to its registers is made of
-       the same family of cells.
-   * - Skew bound
-     - 0.15 ns
-     - As in release 1.4.
-
-Leaner leaves alone do not lower the insertion delay, but gates beside their
-registers do. With them the tree reaches the registers about 0.4 ns earlier
-than in release 1.4. The 2P clock lead is the register mean less a fixed feed
-delay, and the CS feed already starts at the clock port's net, so a shorter
-tree takes the CS lead under its 0.90 ns floor (see `SRAM read`_). Delay cells
-are therefore placed between the ``pix_clk`` port and the root buffer until
-the register mean at the slow corner is at least that of release 1.4
-(2.055 ns at the tree step on placement estimates, 1.940 ns on the extracted
-final layout). Each delay cell is the shortest that brings the mean into a
-window of 0.1 ns above that value, or else the longest that stays below it.
-The tree step and the clock report both fail when the mean falls below
-release 1.4's.
-
-Clock gating
-=====
 Power grid
 ==========
 

@@ -112,10 +112,25 @@ module detector #(
   logic [7:0] active_thresh;
   logic       used_det_en;
   logic [7:0] used_thresh;
+  logic       threshold_load;
+  logic       threshold_clk;
 
   assign frame_first = q_live && q_sof;
   assign used_det_en = frame_first ? det_en : active_det_en;
   assign used_thresh = frame_first ? thresh : active_thresh;
+  assign threshold_load = advance & frame_first;
+
+  clock_gate u_threshold_gate (.clk(clk), .enable(threshold_load), .scan_en(scan_en), .gclk(threshold_clk));
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_det_en <= 1'b0;
+      active_thresh <= 8'd0;
+    end else begin
+      active_det_en <= det_en;
+      active_thresh <= thresh;
+    end
+  end
 
   // event rule
   // the tags give the newest pixel of the window, whose centre lies two columns and two lines back
@@ -139,13 +154,9 @@ module detector #(
     if (!rst_n) begin
       c1_push0 <= 1'b0;
       c1_push1 <= 1'b0;
-      active_det_en <= 1'b0;
-      active_thresh <= 8'd0;
     end else begin
       c1_push0 <= scored && ({aligned_magnitude0, 4'd0} >= 25'(limit));
       c1_push1 <= scored && ({aligned_magnitude1, 4'd0} >= 25'(limit));
-      active_det_en <= used_det_en;
-      active_thresh <= used_thresh;
     end
   end
 

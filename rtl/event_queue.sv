@@ -109,31 +109,68 @@ module event_queue (
 
   // counters
   // transfers and drops are counted one cycle late to keep evt_ready and the pushes off the 32-bit adders
-  // the upper half of the event count steps on a registered carry, so that recent_transfer starts a 16-bit chain only
-  // the drop count stops once bit 31 is set, at 0x8000_0000 or 0x8000_0001, and so never wraps
   logic       recent_transfer;
-  logic       event_carry;
   logic [1:0] recent_drops;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_count <= 32'd0;
-      drop_count <= 32'd0;
       recent_transfer <= 1'b0;
-      event_carry <= 1'b0;
       recent_drops <= 2'd0;
     end else begin
       recent_transfer <= transfer;
-      if (recent_transfer) begin
-        event_count[15:0] <= event_count[15:0] + 16'd1;
-        if (event_carry)
-          event_count[31:16] <= event_count[31:16] + 16'd1;
-        event_carry <= event_count[15:0] == 16'hfffe;
-      end
       recent_drops <= dropped;
-      if (!drop_count[31])
-        drop_count <= drop_count + 32'(recent_drops);
     end
+  end
+
+  // event count
+  // the upper half steps on a registered carry, so that recent_transfer starts a 16-bit chain only
+  logic        event_clk;
+  logic        event_carry;
+  logic [15:0] event_count_lower;
+  logic [15:0] event_count_upper;
+
+  clock_gate u_event_gate (.clk(clk), .enable(recent_transfer), .scan_en(scan_en), .gclk(event_clk));
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count_lower <= 16'd0;
+      event_carry <= 1'b0;
+    end else begin
+      event_count_lower <= event_count_lower + 16'd1;
+      event_carry <= event_count_lower == 16'hfffe;
+    end
+  end
+
+  logic event_upper_load;
+  logic event_upper_clk;
+
+  assign event_upper_load = recent_transfer & event_carry;
+
+  clock_gate u_event_upper_gate (.clk(clk), .enable(event_upper_load), .scan_en(scan_en), .gclk(event_upper_clk));
+
+  always_ff @(posedge event_upper_clk or negedge rst_n) begin
+    if (!rst_n)
+      event_count_upper <= 16'd0;
+    else
+      event_count_upper <= event_count_upper + 16'd1;
+  end
+
+  assign event_count = {event_count_upper, event_count_lower};
+
+  // drop count
+  // the count stops once bit 31 is set, at 0x8000_0000 or 0x8000_0001, and so never wraps
+  logic drop_load;
+  logic drop_clk;
+
+  assign drop_load = (recent_drops != 2'd0) & ~drop_count[31];
+
+  clock_gate u_drop_gate (.clk(clk), .enable(drop_load), .scan_en(scan_en), .gclk(drop_clk));
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n)
+      drop_count <= 32'd0;
+    else
+      drop_count <= drop_count + 32'(recent_drops);
   end
 
 endmodule

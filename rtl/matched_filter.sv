@@ -60,12 +60,9 @@ module matched_filter (
   assign class_sum[5] = (residual[0][0] + residual[0][4]) + (residual[4][0] + residual[4][4]);
 
   // f1, class sums
-  // signatures switch with the first pixel of a frame, so the last frame's tail keeps its own
   logic               f1_live;
   pixel_tag_t         f1_tag;
   logic signed [12:0] f1_class_sum [6];
-  logic [47:0]        active_sig0;
-  logic [47:0]        active_sig1;
 
   always_ff @(posedge gclk_f1 or negedge rst_n) begin
     if (!rst_n)
@@ -77,10 +74,21 @@ module matched_filter (
   always_ff @(posedge gclk_f1) begin
     f1_tag <= '{sof: m_sof, frame: m_frame, line: m_line, col: m_col};
     f1_class_sum <= class_sum;
-    if (m_live && m_sof) begin
-      active_sig0 <= sig0;
-      active_sig1 <= sig1;
-    end
+  end
+
+  // signatures switch with the first pixel of a frame, so the last frame's tail keeps its own
+  logic [47:0] active_sig0;
+  logic [47:0] active_sig1;
+  logic        signature_load;
+  logic        signature_clk;
+
+  assign signature_load = advance & m_live & m_sof;
+
+  clock_gate u_signature_gate (.clk(clk), .enable(signature_load), .scan_en(scan_en), .gclk(signature_clk));
+
+  always_ff @(posedge signature_clk) begin
+    active_sig0 <= sig0;
+    active_sig1 <= sig1;
   end
 
   // f2, partial scores

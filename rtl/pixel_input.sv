@@ -61,9 +61,7 @@ module pixel_input (
   end
 
   // P1 tagged pixel
-  // the upper half of the frame count steps on a registered carry, so that port_sof starts a 16-bit chain only
   logic p1_clk;
-  logic frame_carry;
 
   clock_gate u_p1_gate (
     .clk     (clk),
@@ -77,32 +75,87 @@ module pixel_input (
       p1_live <= 1'b0;
       p1_sof <= 1'b0;
       p1_col <= 9'd0;
-      p1_line <= 12'd0;
-      p1_frame <= 8'd0;
-      frame_count <= 32'd0;
-      frame_carry <= 1'b0;
     end else begin
       p1_live <= 1'b1;
       p1_sof <= port_sof;
-      if (port_sof) begin
+      if (port_sof || port_sol)
         p1_col <= 9'd0;
-        p1_line <= 12'd0;
-        p1_frame <= frame_count[7:0];
-        frame_count[15:0] <= frame_count[15:0] + 16'd1;
-        if (frame_carry)
-          frame_count[31:16] <= frame_count[31:16] + 16'd1;
-        frame_carry <= frame_count[15:0] == 16'hfffe;
-      end else if (port_sol) begin
-        p1_col <= 9'd0;
-        p1_line <= p1_line + 12'd1;
-      end else begin
+      else
         p1_col <= p1_col + 9'd1;
-      end
     end
   end
 
   always_ff @(posedge p1_clk) begin
     p1_pixel <= port_data;
   end
+
+  // line tag
+  logic line_load;
+  logic line_clk;
+
+  assign line_load = advance & (port_sof | port_sol);
+
+  clock_gate u_line_gate (
+    .clk     (clk),
+    .enable  (line_load),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n)
+      p1_line <= 12'd0;
+    else if (port_sof)
+      p1_line <= 12'd0;
+    else
+      p1_line <= p1_line + 12'd1;
+  end
+
+  // frame tag and count
+  // the upper half of the frame count steps on a registered carry, so that port_sof starts a 16-bit chain only
+  logic        frame_clk;
+  logic        frame_carry;
+  logic [15:0] frame_count_lower;
+  logic [15:0] frame_count_upper;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_frame <= 8'd0;
+      frame_count_lower <= 16'd0;
+      frame_carry <= 1'b0;
+    end else begin
+      p1_frame <= frame_count_lower[7:0];
+      frame_count_lower <= frame_count_lower + 16'd1;
+      frame_carry <= frame_count_lower == 16'hfffe;
+    end
+  end
+
+  logic frame_upper_load;
+  logic frame_upper_clk;
+
+  assign frame_upper_load = frame_start & frame_carry;
+
+  clock_gate u_frame_upper_gate (
+    .clk     (clk),
+    .enable  (frame_upper_load),
+    .scan_en (scan_en),
+    .gclk    (frame_upper_clk)
+  );
+
+  always_ff @(posedge frame_upper_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_count_upper <= 16'd0;
+    else
+      frame_count_upper <= frame_count_upper + 16'd1;
+  end
+
+  assign frame_count = {frame_count_upper, frame_count_lower};
 
 endmodule

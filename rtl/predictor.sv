@@ -273,23 +273,55 @@ module predictor #(
       // pixel enters P1, and the old frame's pixels still ahead of E0 are then columns 509 to 511, which start no
       // zone.
       active <= w_fresh ? zone_init : prefetch_set;
-      retiring <= hit_active ? updated : active;
-    end else begin
-      if (hit_active)
-        active <= updated;
-      if (hit_retiring)
-        retiring <= updated;
+    end else if (hit_active) begin
+      active <= updated;
     end
   end
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // retiring bank
+  logic retiring_load;
+  logic retiring_clk;
+
+  assign retiring_load = advance & (swap | hit_retiring);
+
+  clock_gate u_retiring_gate (
+    .clk     (clk),
+    .enable  (retiring_load),
+    .scan_en (scan_en),
+    .gclk    (retiring_clk)
+  );
+
+  always_ff @(posedge retiring_clk) begin
+    if (swap && !hit_active)
+      retiring <= active;
+    else
+      retiring <= updated;
+  end
+
+  logic retiring_zone_load;
+  logic retiring_zone_clk;
+
+  assign retiring_zone_load = advance & swap;
+
+  clock_gate u_retiring_zone_gate (
+    .clk     (clk),
+    .enable  (retiring_zone_load),
+    .scan_en (scan_en),
+    .gclk    (retiring_zone_clk)
+  );
+
+  always_ff @(posedge retiring_zone_clk or negedge rst_n) begin
+    if (!rst_n)
       retiring_zone <= 5'd0;
+    else
+      retiring_zone <= e0_zone;
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n)
       retiring_pending <= 1'b0;
-    end else begin
-      retiring_zone <= next_retiring_zone;
+    else
       retiring_pending <= next_retiring_pending;
-    end
   end
 
   // CF port
@@ -668,10 +700,22 @@ module predictor #(
   end
 
   // E4 sign, step and window copies for the updaters
-  always_ff @(posedge e4_clk or negedge rst_n) begin
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = advance & r_live & r_sof;
+
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (step_load),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n)
       e4_step <= 4'd0;
-    else if (r_live && r_sof)
+    else
       e4_step <= step;
   end
 
