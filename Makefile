@@ -517,6 +517,17 @@ unit-drop-count:
 	$(call run_unit_drop_count,rtl/clock_gate.sv rtl/sync_2ff.sv rtl/ahb_regs.sv rtl/config_sync.sv \
 	    $(UNIT_RTL_EVENT_QUEUE) tb/models/sg13g2_slgcp_1.v tb/units/drop_count_tb.sv,$(UNIT_DROP_COUNT_LOG))
 
+# every gated register of the register file and the pending set, written lane by lane over AHB, each held up to
+# the edge that ends its write's data phase and loaded at it; a mutated copy of the register file may stand in
+UNIT_RTL_AHB_REGS ?= rtl/ahb_regs.sv
+UNIT_REGISTER_EDGE_LOG ?= build/units/register_edge.log
+
+.PHONY: unit-register-edge
+
+unit-register-edge:
+	$(call run_unit_register_edge,rtl/clock_gate.sv rtl/sync_2ff.sv $(UNIT_RTL_AHB_REGS) rtl/config_sync.sv \
+	    tb/models/sg13g2_slgcp_1.v tb/units/register_edge_tb.sv,$(UNIT_REGISTER_EDGE_LOG))
+
 # mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_SOURCE ?= rtl/booth_partial_products.sv
@@ -571,13 +582,13 @@ check:
 check-150:
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
 
-CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count flag-proof synth floorplan \
-    place early floorplan-check equiv
+CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count unit-register-edge flag-proof \
+    synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
-    cases-check unit-counters unit-drop-count density mbist-power
+    cases-check unit-counters unit-drop-count unit-register-edge density mbist-power
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \

@@ -197,12 +197,25 @@ patch = "tests/faults/event_carry_stuck.patch"
 command = "make unit-counters"
 says = "event_count mismatch"
 
+[[fault]]
+name = "frame_carry_bit12_stuck"
+patch = "tests/faults/frame_carry_bit12_stuck.patch"
+command = "make unit-counters"
+says = "frame_count mismatch"
+
 # the drop count's stop, which only a unit bench reaches
 [[fault]]
 name = "drop_stop_removed"
 patch = "tests/faults/drop_stop_removed.patch"
 command = "make unit-drop-count"
 says = "drop_count moved after the stop"
+
+# a register bank that loads half a cycle early, which the testbench cannot see
+[[fault]]
+name = "zone_init_gate_inverted"
+patch = "tests/faults/zone_init_gate_inverted.patch"
+command = "make unit-register-edge"
+says = "staged_zone_init moved before the load edge"
 
 # the pending set's clock gate on a registered APPLY, which the apply tests of the testbench see as a lost set
 [[fault]]
