@@ -228,6 +228,21 @@ else \
 fi
 endef
 
+# the unit bench of the register file's load edges on sources $(1), with its log in $(2)
+define run_unit_register_edge
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps $(1) --top register_edge_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "UNIT PASS" ]; then \
+    echo "unit-register-edge: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(2)))"; \
+else \
+    echo "unit-register-edge: FAIL (exit $$status, $(2))"; \
+    grep -hE 'before the load edge|missed the load edge|after the load edge|never loaded|stopped after|watchdog|^ERROR|error:|%Error' $(2) | head -8; \
+    exit 1; \
+fi
+endef
+
 # the testbench's run $(2) with the load-rate probe beside it as a second top, its log in $(1)
 define run_load_rates
 @mkdir -p $(dir $(1))
