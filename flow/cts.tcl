@@ -173,9 +173,10 @@ while {[mean_clock_arrival $sram_clock slow] < $release_mean} {
 }
 
 # root buffers of the fabric clock
-# With gates on hclk, the tree builder left the port driving its first-level buffers and three gates
-# directly, 10 loads against the fanout limit of 8, which no later repair touches on a clock net. The loads
-# are split west to east among equal buffers on the port's net.
+# With gates on hclk, the tree builder leaves the port driving its first-level buffers and some gates
+# directly, across the block and up to 10 loads against the fanout limit of 8, which no later repair touches
+# on a clock net. The port's loads are therefore moved behind root buffers, at most 8 on each, split west to
+# east.
 foreach clock_port [list hclk] {
     set port_net [[$block findBTerm $clock_port] getNet]
     set loads {}
@@ -183,9 +184,6 @@ foreach clock_port [list hclk] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
             lappend loads [list [lindex [centre_of [list $iterm]] 0] $iterm]
         }
-    }
-    if {[llength $loads] <= 8} {
-        continue
     }
     set loads [lmap item [lsort -integer -index 0 $loads] { lindex $item 1 }]
     set groups [expr {([llength $loads] + 7) / 8}]
