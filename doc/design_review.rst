@@ -548,3 +548,71 @@ a failing case.
      - ``make fill-extraction`` (each form and each layer), and the
        sign-off's own extraction with and without the fill
      - closed (runs 031, 035)
+
+The review of the power plan of release 1.5, made by reading the plan, release
+1.4's per-instance power report and its clock tree, found five faults, P1 to
+P5, each with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A leaner tree shortens the register mean's insertion delay, and the
+       2P lead at CS and RL0 (0.987 and 0.988 ns) falls under 0.90 ns,
+       because CS is fed from the clock port's own net.
+     - medium
+     - Leaves are filled and sized below the branch points, gates stand
+       beside their registers, and delay cells between the ``pix_clk`` port
+       and the root keep the register mean at or above release 1.4's. The
+       tree step and the clock report fail below it.
+     - the clock report of each repair round and of the final layout
+       (register mean against 1.940 ns, each 2P lead), and the failing
+       copies of run 038
+     - closed: mean 2.161 ns, leads 1.080 to 1.349 ns (runs 038, 040, 041)
+   * - P2
+     - Sizing recovery judged on the unfilled layout gives its savings back
+       to the fill, whose repairs then upsize the same paths.
+     - medium
+     - Recovery runs before the fill with the rounds' target plus the
+       fill's measured cost (0.19 ns, after 0.12 ns was measured on the
+       gated layout), and lists what it resized, as each round does.
+     - the resized lists of recovery and each round, and the power of the
+       filled layout by the sign-off
+     - closed: recovery resized no cell on the final layout, and the rounds
+       none; its saving is nil (runs 038, 040)
+   * - P3
+     - An enable registered for timing moves a load one cycle late, and the
+       apply path loses a set (the pending set after ``apply_start``, or the
+       reset set taken into the frame set).
+     - medium
+     - Every gate opens on exactly the load condition of its cycle. The
+       enables from ``cmd_apply``, ``apply_take``, ``frame_start`` and
+       ``snapshot_take`` stay combinational and are timed as gate enables.
+     - the testbench's register and reset runs, and the planted fault
+       ``pending_set_enable_late``
+     - closed (runs 040, 041)
+   * - P4
+     - Most of the flop saving rests on the sign-off's reading of the
+       Liberty, which charges the unconditioned clock pin table at every
+       edge.
+     - medium
+     - Every before and after figure is given in the sign-off's reading
+       and, beside it, in the router's reading of the same layout, activity
+       and parasitics (``make power-router``).
+     - run 037 (release 1.4) and run 040 (release 1.5), both grades
+     - closed: saving 11.24 and 13.40 mW in the sign-off's reading, 7.93
+       and 9.51 mW in the router's (run 040)
+   * - P5
+     - Power figures in the plan that no run gives.
+     - low
+     - Release 1.4 was measured again at both grades by group, unit, bank,
+       clock class and tree level, with the load rate of each bank.
+     - ``make power-split``, ``make load-rates``
+     - closed (run 037)

@@ -163,8 +163,8 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 85.2 mW at 120 MHz and 105.7 mW at 150 MHz (run 035)
-the block draws about 71 mA and 88 mA from each rail.
+inside. At the workload's 74.0 mW at 120 MHz and 92.3 mW at 150 MHz (runs 040
+and 041) the block draws about 62 mA and 77 mA from each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
 the chip's. The block's share is 1% and the chip's 2%, both of the slow
@@ -175,12 +175,12 @@ The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
 same net. The pairs must be at most 328.9 um apart, and the outermost pairs
 at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block of release 1.4
-drops 1.70 mV on VDD and 2.00 mV on VSS at the 150 MHz workload's power, and
-1.36 mV and 1.61 mV at 120 MHz (run 035; 2.62 mV and 1.91 mV at 150 MHz for
-releases 1.2 and 1.3, runs 025 and 029). The worst drop lies at the clock
-tree's buffers in the eastern half of the core (VDD at 1,352 x 703 um, VSS
-at 1,264 x 344 um).
+the farthest placement that this allows, at which the block of release 1.5
+drops 3.27 mV on VDD and 2.99 mV on VSS at the 150 MHz workload's power, and
+2.61 mV and 2.39 mV at 120 MHz (run 041; 1.70 and 2.00 mV at 150 MHz for
+release 1.4, run 035). The worst drop lies at the ``pix_clk`` port on the
+west edge (VDD at 11 x 265 um), where the root delay cells and the SRAM
+clock feeds stand west of the first TopMetal1 strap.
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +198,74 @@ at 1,264 x 344 um).
      - 23.68 + 75.6 k, k = 0 to 25
      - 104
 
-At 150 MHz the block's drop rises to 3.04 mV at twice that pitch and to
-7.12 mV with a pair along each edge only (run 035). A strap fed from one end only dropped
+At 150 MHz the block's drop rises to 3.55 mV at twice that pitch and to
+6.49 mV with a pair along each edge only (run 041). A strap fed from one end only dropped
 17.5 mV in release 1.0 (run 014), more than the block's share, so every strap
 must be fed at both ends or more often.
+
+Workload power
+--------------
+
+The figures are the sign-off's, at the typical corner (1.2 V, 25 C) on the
+testbench's workload run, which accepts 0.96 pixels a cycle and sends 49
+events. The sign-off's power check charges a flop's clock pin with the
+Liberty's unconditioned internal power table at every edge, besides the table
+whose condition holds. The router's own power report charges only the
+conditioned table, and reads a quiet flop at about half (run 027). Both
+readings of the same layout, activity and parasitics are given, release 1.4
+beside release 1.5 (runs 037 and 040).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - 120 MHz, 1.4
+     - 120 MHz, 1.5
+     - 150 MHz, 1.4
+     - 150 MHz, 1.5
+   * - SRAM macros
+     - 37.96
+     - 37.96
+     - 47.39
+     - 47.39
+   * - Flops
+     - 27.50
+     - 20.74
+     - 33.83
+     - 25.85
+   * - Clock buffers
+     - 12.11
+     - 7.45
+     - 14.92
+     - 9.26
+   * - Clock gates
+     - 0.23
+     - 0.30
+     - 0.29
+     - 0.36
+   * - Other logic and buffers
+     - 7.43
+     - 7.57
+     - 9.28
+     - 9.44
+   * - Total, sign-off
+     - 85.24
+     - 74.00
+     - 105.70
+     - 92.31
+   * - Total, router's reading
+     - 75.41
+     - 67.48
+     - 93.69
+     - 84.19
+
+The SRAMs take half of the power and are set by the architecture: each of the
+four 2P macros is read and written once per valid pixel. Of the release 1.5
+saving, the flops give 6.8 and 8.0 mW in the sign-off's reading and 3.5 and
+4.1 mW in the router's, and the clock tree 4.7 and 5.7 mW in both. A chip
+budget should allow for the spread between the two readings, 6.5 and 8.1 mW.
+The power scales with the pixel rate and the event rate of the chip's own
+traffic, which the workload only samples.
 
 Fill
 ====
@@ -272,56 +336,56 @@ outline and in its worst 800 um window:
    :header-rows: 1
 
    * - Layer
-     - Without fill
+     - Without fill (release 1.4)
      - With the block's fill
      - Worst window
      - Windows touching the outline's edge
      - Rule
    * - Activ
      - 33.31%
-     - 38.67%
-     - 36.37%
-     - 36.37% to 40.04%
+     - 38.45%
+     - 36.01%
+     - 36.01% to 39.95%
      - 35% to 55%, window 25% to 65%
    * - GatPoly
      - 21.70%
-     - 21.70%
+     - 22.00%
      - -
      - -
      - at least 15%
    * - Metal1
      - 26.75%
-     - 39.67%
-     - 36.99%
-     - 36.99% to 40.98%
+     - 39.70%
+     - 37.00%
+     - 37.00% to 41.02%
      - 35% to 60%, window 25% to 75%
    * - Metal2
      - 16.08%
-     - 38.45%
-     - 27.33%
-     - 31.34% to 40.71%
+     - 39.67%
+     - 29.44%
+     - 32.67% to 40.88%
      - 35% to 60%, window 25% to 75%
    * - Metal3
      - 18.80%
-     - 38.30%
-     - 25.46%
-     - 29.09% to 41.77%
+     - 40.85%
+     - 29.12%
+     - 32.88% to 43.17%
      - 35% to 60%, window 25% to 75%
    * - Metal4
      - 18.61%
-     - 40.39%
-     - 28.06%
-     - 30.91% to 43.96%
+     - 40.99%
+     - 29.65%
+     - 32.14% to 42.87%
      - 35% to 60%, window 25% to 75%
    * - Metal5
      - 12.25%
-     - 40.25%
-     - 28.25%
-     - 28.25% to 44.14%
+     - 41.04%
+     - 30.14%
+     - 30.14% to 44.17%
      - 35% to 60%, window 25% to 75%
    * - TopMetal1
      - 5.84%
-     - 36.14%
+     - 35.96%
      - -
      - -
      - 25% to 70%
@@ -335,13 +399,13 @@ outline and in its worst 800 um window:
 The worst Metal2, Metal3 and Metal4 windows lie in the middle of the block,
 (400, 400) to (1200, 1200) um, where the standard cells are densest. There
 the space to signal wires and the keep-outs round clock wires leave little
-room for fill, and the fill lattice already takes nearly all that is left,
-so a finer lattice cannot add the 1.5 points that Metal3 lacks to reach 27%.
-Metal3 fill 0.6 um from other metal, as on Metal2, gives 27.85%, but costs
-the first repair round 2.5 ps of its setup target (run 039). Every window
-that touches the outline's edge is above 28% on every metal, so a chip
-window that straddles the edge needs no more than the 25% minimum from the
-chip's own part. The figures are from run 032.
+room for fill, and the fill lattice already takes nearly all that is left.
+Metal3 fill therefore keeps 0.6 um from other metal, as Metal2 does, in
+place of 0.8 um, which left that window at 25.46% in release 1.4 (runs 032
+and 039). Every window that touches the outline's edge is above 30% on every
+metal, so a chip window that straddles the edge needs no more than the 25%
+minimum from the chip's own part. The figures are from run 041, on the
+final GDS of release 1.5.
 
 Keeping the chip's fill out
 ---------------------------
@@ -372,7 +436,8 @@ Cost of the fill
 The sign-off's extraction adds 8.3% to the capacitance of the nets that run
 beside the fill (runs 031 and 035). The fill went inside the closure loop, so both
 grades are signed off with it. Timed by the sign-off on the final layout
-with the fill and with it left out (``make fill-cost``, run 035):
+of release 1.5 with the fill and with it left out (``make fill-cost``, run
+041):
 
 .. list-table::
    :header-rows: 1
@@ -383,21 +448,21 @@ with the fill and with it left out (``make fill-cost``, run 035):
      - Hold slack with fill
      - Without fill
    * - 120 MHz (8.333 ns)
-     - +1.383 ns
-     - +1.446 ns
-     - +0.082 ns
-     - +0.058 ns
+     - +1.227 ns
+     - +1.271 ns
+     - +0.053 ns
+     - +0.029 ns
    * - 150 MHz (6.667 ns)
-     - +0.120 ns
-     - +0.116 ns
-     - +0.082 ns
-     - +0.058 ns
+     - +0.203 ns
+     - +0.239 ns
+     - +0.053 ns
+     - +0.029 ns
 
-The fill costs 63 ps of setup at 120 MHz. At 150 MHz the repair rounds sized
-the paths that the fill made tight, so the layout with its fill is 4 ps
-better than the same layout without it, and the fill raises hold slack by
-23 ps at both grades. Without the rounds the fill took 55 ps from the worst
-150 MHz path in the router's timing (run 033).
+The fill costs 44 ps of setup at 120 MHz and 36 ps at 150 MHz, and raises
+hold slack by 24 ps at both grades. The recovery stage keeps 0.19 ns ahead of
+the fill, because on this layout the fill took 0.12 ns from the worst
+150 MHz path in the router's timing (run 040), against 55 ps on release 1.4
+(run 033).
 
 Test
 ====
@@ -468,13 +533,14 @@ RL0 31:30, RL1 31:20, CS 31:21, CF2 63:16), the functional address, data and
 enable paths into the macros, retention, or speed beyond the grade's
 clock.
 
-During a test at 150 MHz the block draws 31.1 mW at the typical corner, under
-a third of the workload's, and drops 1.74 mV on VDD and 1.31 mV on VSS with
-the feed plan under `Power`_ (run 035, on the filled layout of release 1.4).
-The power is the sign-off's, taken
+During a test the block draws 21.98 mW at 150 MHz and 17.65 mW at 120 MHz
+at the typical corner, under a quarter of the workload's, and drops 3.02 mV
+on VDD and 2.81 mV on VSS at 150 MHz with the feed plan under `Power`_ (run
+041; 31.06 mW at 150 MHz in release 1.4). The power is the sign-off's, taken
 over the clean test of the testbench's ``+test=mbist`` run with
-signoff/reindeer_det_mbist.toml, and ``make mbist-power`` runs it and takes
-the drop with the feed plan from it. The test was not measured at 120 MHz.
+signoff/reindeer_det_mbist.toml (150 MHz) and
+signoff/reindeer_det_mbist_120.toml (120 MHz), and ``make mbist-power`` runs
+both and takes the drop with the feed plan from each.
 ``make mbist-netlist`` runs the clean test and a test with one fault in each
 memory on the final netlist.
 
@@ -780,8 +846,10 @@ Known limits
   that the function does not read and the functional paths into the SRAMs
   untested (`Memory test`_).
 * The block's fill is timed as grounded metal, which overstates the
-  coupling of floating fill. Metal3 meets its 25% window minimum by 0.46
-  points in the middle of the block (`Fill`_).
+  coupling of floating fill, and the GDS carries it as drawn metal, not on
+  the kit's filler datatype (`Fill`_).
+* The workload power is given in two readings of the Liberty that differ by
+  6.5 mW at 120 MHz and 8.1 mW at 150 MHz (`Workload power`_).
 * The feed plan and the block's drop under `Power`_ were analysed with ideal
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.

@@ -2,6 +2,124 @@
 Reindeer-DET release notes
 ==========================
 
+Release 1.5
+===========
+
+Release 1.5 is an all-layer revision with the function of release 1.4,
+in its release sign-off (run 042). ``ID`` still reads 0x52440802, and the
+register map, the interface, the pins, the outline, the power grid, the fill
+and the testbench are unchanged. The workload's power falls from 85.24 to
+74.00 mW at 120 MHz and from 105.70 to 92.31 mW at 150 MHz, by the
+sign-off's power check.
+
+Changes since 1.4
+-----------------
+
+* RTL: 62 clock gates in place of hold multiplexers, on every bank that
+  loads on an enable and seldom does: the configuration sets, snapshots and
+  zone read of ``config_sync``, the register file's byte lanes, the
+  predictor's retiring bank, the frame copies of the step, signatures and
+  threshold, the line tag and the frame, event and drop counts. 1,897 flops
+  are behind them. Each gate opens on exactly its bank's load condition, and
+  the enables from ``cmd_apply``, ``apply_take``, ``frame_start`` and
+  ``snapshot_take`` stay combinational (specification, Clock gating).
+* Clock tree: gates placed at the centre of their registers, leaves of
+  ``sg13g2_buf_2`` with up to 8 sinks within 100 um, aimed at the clock slew
+  limit, delay cells at the ``pix_clk`` root that keep the register mean at
+  or above release 1.4's, and root buffers on the ``hclk`` port
+  (specification, Clock plan). ``pix_clk`` has 1,503 tree cells in place of
+  1,708, and the trees take 7.7 mW at 120 MHz in place of 12.3 mW.
+* Flow: a sizing recovery stage ahead of the fill, keeping 0.19 ns of setup
+  for the fill and the rounds. It resized no cell on this layout (run 040).
+  Recovery and every repair round list the cells that they resize.
+* Fill: Metal3 fill 0.6 um from other metal, as Metal2, so that every
+  metal's worst 800 um window is above 27% (Metal3 29.12%). The metal ECO
+  script takes the fill off round the nets that it routes again and fills
+  there again.
+* New checks: the power split by group, bank, clock class and tree level
+  (``make power-split``), the router's reading (``make power-router``), the
+  load rates of the banks (``make load-rates``), the kit's filler rules on
+  the fill streamed to its filler datatype (``make filler-gds
+  fill-rules-drc``), the register file's load edge (``make
+  unit-register-edge``), the power and drop of a memory test at 120 MHz
+  (signoff/reindeer_det_mbist_120.toml, in ``make mbist-power``), and power
+  goals of 77.0 and 95.0 mW in the grade configurations.
+* Every mask layer is new.
+
+Views
+-----
+
+The views are built from the sources of commit af6ea0f and committed in
+views/. The GDS and SPEF files are given by their SHA-256 sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+     - Notes
+   * - ``reindeer_det.gds``
+     - d5307e365bfed616023880c75e4f9a4aabedcd658f3d4c387e497118d1f0cfdb
+     - with the metal and Activ fill and the no-fill markers
+   * - ``reindeer_det_slow.spef``
+     - c9457f8848e87502422eb0fa23f0b5ce7366142604a65e0dc54a3fdad69c7238
+     - extracted from the DEF with the fill, capacitance times 1.12
+   * - ``reindeer_det_fast.spef``
+     - 5035c9cc6c5e1adfc6bc9886d171d0d496c6795ee8dc935636c0ecad15b97b57
+     - extracted from the DEF with the fill, capacitance times 0.88
+
+The abstract keeps the pins and obstructions of release 1.4. Only the pins'
+antenna areas and the source commit in its header changed, and ``make
+pin-check`` passes. The Liberty views at both corners, the netlist and the
+three SDC views are rebuilt. The SDC views now name
+``u_noise_estimator.u_sqrt.step[4].tag_out[11]`` and
+``u_config_sync.pending_set[65]`` as reference registers, with the budgets
+unchanged. The register file's flops are renamed by byte lane
+(``u_ahb_regs.zone_init_tap[k].byte0`` and so on).
+
+Signed off
+----------
+
+The layout gives SIGNOFF PASS under signoff/reindeer_det.toml and
+signoff/reindeer_det_150.toml in a whole sign-off with the kit's extra DRC
+rules (run 041), and in the release sign-off from a fresh clone (run 042).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 150 MHz
+   * - Power, workload, sign-off (release 1.4)
+     - 74.00 mW (85.24)
+     - 92.31 mW (105.70)
+   * - Power, workload, router's reading (release 1.4)
+     - 67.48 mW (75.41)
+     - 84.19 mW (93.69)
+   * - Setup slack with the fill
+     - +1.227 ns
+     - +0.203 ns
+   * - Hold slack, fast corner
+     - +0.053 ns
+     - +0.053 ns
+   * - Static drop, every strap; feed plan, VDD and VSS
+     - 0.163%; 2.61, 2.39 mV
+     - 0.204%; 3.27, 2.99 mV
+   * - Memory test, power; drop with the feed plan
+     - 17.65 mW; 2.42, 2.25 mV
+     - 21.98 mW (31.06 in release 1.4); 3.02, 2.81 mV
+   * - 2P SRAM clock lead
+     - 1.080 to 1.349 ns
+     - the same layout
+   * - DRC, main and extra rules; LVS
+     - 0 markers; clean
+     - 0 markers; clean
+
+The static drop rose although the power fell, because the root delay cells
+and the SRAM clock feeds stand together at the ``pix_clk`` port, west of the
+first TopMetal1 strap. It stays under a third of the block's 10.8 mV share.
+Open items are listed in the README.
+
 Release 1.4
 ===========
 

@@ -370,3 +370,21 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0 filler markers; 16 in the kit's 1P SRAM cell
      - Metal3 worst window 25.46%, trial 27.85%
+   * - `040 <040-gated-layout-power.rst>`_
+     - af6ea0f
+     - gated RTL, leaner tree and recovery to the final database; power in both readings, metal ECO trial
+     - +0.203 (150 MHz), +1.227 (120 MHz)
+     - 0.000
+     - +0.053 (fast)
+     - none
+     - 0 (metal, via and filler tables on the ECO trial)
+     - 74.00 mW (120 MHz), 92.31 mW (150 MHz)
+   * - `041 <041-signoff-release-1-5.rst>`_
+     - e884417
+     - whole sign-off of the gated layout at both grades, SIGNOFF PASS each
+     - +0.203 (150 MHz), +1.227 (120 MHz)
+     - 0.000
+     - +0.053 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,577,420.5; cells 694,306
