@@ -6,7 +6,7 @@ Release 1.5
 ===========
 
 Release 1.5 is an all-layer revision with the function of release 1.4,
-in its release sign-off (run 042). ``ID`` still reads 0x52440802, and the
+commit a34f57a of the repository. ``ID`` still reads 0x52440802, and the
 register map, the interface, the pins, the outline, the power grid, the fill
 and the testbench are unchanged. The workload's power falls from 85.24 to
 74.00 mW at 120 MHz and from 105.70 to 92.31 mW at 150 MHz, by the

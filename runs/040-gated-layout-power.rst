@@ -90,6 +90,34 @@ drive 1.
      - 0.988, 0.988, 1.010, 1.016
      - 1.349, 1.156, 1.133, 1.080
 
+The clock report with the sign-off's per-instance power at 120 MHz
+(``make clock-report CLOCK_POWER=build/so-power-120/power/instances.tsv``)
+gives the tree by level::
+
+   Clock cells of pix_clk by level from the port, sinks per leaf buffer, and total power in mW from build/so-power-120/power/instances.tsv:
+   level buffers leaves  sinks gates    power  cells
+       1       1      0      -     0    0.007  buf_1 1
+       2       4      0      -     0    0.136  buf_8 3, dlygate4sd2_1 1
+       3       4      1   4.00     0    0.070  buf_16 1, buf_8 1, dlygate4sd2_1 2
+       4       6      2   4.00     0    0.158  buf_8 6
+       5       8      1   4.00     0    0.199  buf_16 3, buf_8 3, dlygate4sd1_1 2
+       6      10      5   3.80    10    0.334  buf_16 4, buf_8 6
+       7      18      1   1.00    35    0.608  buf_16 5, buf_4 1, buf_8 12
+       8     106      4   1.00    22    1.152  buf_1 13, buf_16 1, buf_2 15, buf_4 11, buf_8 66
+       9     469    276   5.49     6    2.389  buf_1 55, buf_2 315, buf_4 25, buf_8 74
+      10     859    846   4.20     0    2.415  buf_1 11, buf_2 848
+      11      18     18   3.83     0    0.099  buf_2 18
+     all    1503   1154   4.48    73    7.566
+
+   Clock cells of hclk by level from the port, sinks per leaf buffer, and total power in mW from build/so-power-120/power/instances.tsv:
+   level buffers leaves  sinks gates    power  cells
+       1       1      0      -     0    0.009  buf_8 1
+       2       3      1   6.00     3    0.031  buf_4 1, buf_8 2
+       3       9      3   3.67    12    0.054  buf_1 2, buf_16 5, buf_8 2
+       4      36      1   2.00    20    0.037  buf_1 5, buf_2 6, buf_4 6, buf_8 19
+       5     196    196   4.74    11    0.045  buf_2 191, buf_4 5
+     all     245    201   4.72    46    0.176
+
 The ``hclk`` tree has more buffers than before because each of its 46 gates
 starts a subtree among its registers, but they are quiet while the gates are
 closed. The density of the final GDS (``make density``) is Metal2 29.44%,

@@ -388,3 +388,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, extra rules included
      - die 2,577,420.5; cells 694,306
+   * - `042 <042-release-1-5-signoff.rst>`_
+     - a34f57a
+     - release sign-off of both grades from a fresh clone, SIGNOFF PASS each
+     - +0.203 (150 MHz), +1.227 (120 MHz)
+     - 0.000
+     - +0.053 (fast)
+     - none
+     - 0
+     - die 2,577,420.5; cells 694,306
