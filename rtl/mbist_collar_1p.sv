@@ -1,5 +1,7 @@
 module mbist_collar_1p #(
-  parameter int COMPARE_BITS = 64
+  parameter int                ADDR_BITS = 6,
+  parameter int                COMPARE_BITS = 64,
+  parameter logic [63:0]       COMPARE_MASK = '1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -14,7 +16,7 @@ module mbist_collar_1p #(
   input  logic [COMPARE_BITS-1:0] rd_data,
   output logic                    bist_sel,
   output logic                    bist_en,
-  output logic [5:0]              bist_addr,
+  output logic [ADDR_BITS-1:0]    bist_addr,
   output logic [63:0]             bist_data,
   output logic [63:0]             bist_mask,
   output logic                    bist_a_men,
@@ -23,7 +25,7 @@ module mbist_collar_1p #(
 );
 
   localparam int WIDTH = 64;
-  localparam logic [5:0] LAST_ADDRESS = 6'd63;
+  localparam logic [ADDR_BITS-1:0] LAST_ADDRESS = '1;
 
   function automatic logic descending(input logic [2:0] code);
     return code == 3'd3 || code == 3'd4 || code == 3'd5;
@@ -108,12 +110,12 @@ module mbist_collar_1p #(
   // address walk, one operation a cycle
   logic       running;
   logic       second;
-  logic [5:0] address;
+  logic [ADDR_BITS-1:0] address;
   logic       address_end;
   logic       reading;
   logic       writing;
 
-  assign address_end = descending(element) ? address == 6'd0 : address == LAST_ADDRESS;
+  assign address_end = descending(element) ? address == '0 : address == LAST_ADDRESS;
   assign reading = running & (read_first ^ second);
   assign writing = running & ~(read_first ^ second);
 
@@ -121,20 +123,20 @@ module mbist_collar_1p #(
     if (!rst_n) begin
       running <= 1'b0;
       second <= 1'b0;
-      address <= 6'd0;
+      address <= '0;
     end else if (start) begin
       running <= 1'b1;
       second <= 1'b0;
-      address <= descending(mbist_element) ? LAST_ADDRESS : 6'd0;
+      address <= descending(mbist_element) ? LAST_ADDRESS : '0;
     end else if (running) begin
       second <= paired & ~second;
       if (!paired || second) begin
         if (address_end)
           running <= 1'b0;
         else if (descending(element))
-          address <= address - 6'd1;
+          address <= address - 1'b1;
         else
-          address <= address + 6'd1;
+          address <= address + 1'b1;
       end
     end
   end
@@ -149,7 +151,7 @@ module mbist_collar_1p #(
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_addr <= 6'd0;
+      bist_addr <= '0;
       bist_a_men <= 1'b0;
       bist_a_wen <= 1'b0;
       bist_a_ren <= 1'b0;
@@ -198,7 +200,8 @@ module mbist_collar_1p #(
     end
   end
 
-  assign mismatch = |(rd_data ^ expected);
+  // bits that the function never reads are left out of the compare
+  assign mismatch = |((rd_data ^ expected) & COMPARE_MASK[COMPARE_BITS-1:0]);
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -92,18 +92,6 @@ model = ["tb/models/sram_2p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sra
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-# the outline frozen with the RTL: 54% starting utilization at 1.5:1 for the frozen netlist; the locked
-# limits bound its area, and these its sides
-[[goal]]
-figure = "die_width_um"
-min = 1959.35
-max = 1959.37
-
-[[goal]]
-figure = "die_height_um"
-min = 1315.43
-max = 1315.45
-
 # hand-off views: the committed copies must equal those that make views has just built, and the
 # sums of GDS and SPEF stand in for the files
 [[rebuilt]]

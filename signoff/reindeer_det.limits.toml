@@ -58,8 +58,8 @@ min = 0.96
 figure = "bench_adaptation_pixels"
 max = 5
 
-# the outline frozen with the RTL: 54% starting utilization at 1.5:1, a 1959.36 x 1315.44 um die
+# a bound on the outline of release 2.0, until the outline frozen with its RTL (54% starting utilization
+# at 1.5:1) takes its place
 [[goal]]
 figure = "die_area_um2"
-min = 2577420
-max = 2577421
+max = 2400000

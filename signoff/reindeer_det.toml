@@ -5,7 +5,7 @@ include = ["signoff/reindeer_det.limits.toml", "signoff/reindeer_det.implementat
 mode = "func"
 workload = "test=workload"
 
-# release 1.5's power target of the workload at 120 MHz, a goal of the project and not a limit of the specification
+# release 2.0's power target of the workload at 120 MHz, a goal of the project and not a limit of the specification
 [[goal]]
 figure = "power_mw"
-max = 77.0
+max = 68.0

@@ -5,7 +5,7 @@ include = ["signoff/reindeer_det_150.limits.toml", "signoff/reindeer_det.impleme
 mode = "func"
 workload = "test=workload,period_ns=6.667"
 
-# release 1.5's power target of the workload at 150 MHz, a goal of the project and not a limit of the specification
+# release 2.0's power target of the workload at 150 MHz, a goal of the project and not a limit of the specification
 [[goal]]
 figure = "power_mw"
-max = 95.0
+max = 85.0
