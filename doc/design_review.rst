@@ -616,3 +616,49 @@ P5, each with a failing case.
        clock class and tree level, with the load rate of each bank.
      - ``make power-split``, ``make load-rates``
      - closed (run 037)
+
+The review of the single-port line memory plan of release 2.0, made by reading
+the requirements, the plan, this specification, the interface, the RTL of the
+line memories, the column sums, the memory test and the SRAM wrappers, the
+testbench's file list and cases, and the kit's Liberty, LEF and behavioral
+model of the 1P 256x64 macro, found two faults. Nothing was run in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The testbench's file list has fault models only of the 2P 512x32 and
+       the 1P 64x64 macro, so the design does not elaborate with the 1P
+       256x64 macro, and the memory test runs plant ``lb:port_b`` and
+       ``cs:port_b``, which a single port cannot have. No case has a line
+       that ends on an even column, which leaves a word unwritten and puts
+       word w+1 in the capture flops at the next line's start.
+     - medium
+     - The testbench, the 1P 64x64 model and the cases stay as they are. A
+       fault model of the 1P 256x64 macro joins the file list, and the fault
+       requests use single-port kinds. A block-level test sends a line of
+       301 pixels inside a frame, and a unit test drives each memory's
+       schedule through gaps, lines of 511 to 513 pixels, a pixel reset and
+       a memory test start in each slot parity.
+     - the memory test runs of the testbench, the block-level and schedule
+       tests with their planted faults
+     - open
+   * - D2
+     - With CS kept in the north-east corner, the north edge between the CF
+       column's halo and CS's shrinks to 141 um, against about 370 um for
+       the 84 AHB pins, ``ahb_regs``, ``config_sync`` and the CF channel's
+       east mouth.
+     - low
+     - CS leaves the north edge and joins RL0 and RL1 on the east edge,
+       below the north-east corner and beside the noise estimator and the
+       event pins.
+     - the floorplan runs, with a trial global route of the CF channel's
+       east mouth
+     - open

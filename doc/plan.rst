@@ -62,11 +62,11 @@ Units
    * - ``mbist_sequencer``
      - memory test start, element sequence and result
      -
-   * - ``mbist_collar_2p``, ``mbist_collar_1p``
+   * - ``mbist_collar_1p``
      - memory test of one SRAM, placed beside it
      - one collar for each SRAM
    * - wrappers
-     - ``sram_2p_512x32``, ``sram_1p_64x64``, ``clock_gate``, ``sync_2ff``,
+     - ``sram_1p_256x64``, ``sram_1p_64x64``, ``clock_gate``, ``sync_2ff``,
        ``reset_sync``
      -
 
@@ -82,9 +82,9 @@ Memories
      - Contents
      - Access per accepted pixel
    * - LB
-     - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - pixels of lines y-1 and y-2 (24 of 32 bits)
-     - read column x+2 on port A, write column x on port B
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - pixels of lines y-1 and y-2 (24 of 32 bits a column)
+     - one slot at P1
    * - CF0, CF1, CF2
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - one coefficient set per zone at addresses 0 to 31, TAPS x 18 bits
@@ -92,21 +92,87 @@ Memories
        of 8 or more)
      - one prefetch read and one write-back per zone, plus register read-back
    * - RL0, RL1
-     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
      - residual lines y-1 to y-3 (RL0) and y-4, y-5 (RL1), 10 bits each
-     - read and write back shifted by one line
+     - one slot at the second stage of M
    * - CS
-     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 21-bit column sums
-     - read, then written back with the new sum
+     - one slot at the second stage of Q
 
 Every SRAM sits behind its wrapper. The wrapper connects the BIST inputs to the
-memory test collar of its SRAM, ties ``A_DLY``, ``B_DLY`` high, holds every
-memory enable and BIST enable low while ``test_mode`` is high, and captures DOUT
-in a flop placed at the macro pins. A 2P macro reads on port A and writes on
-port B with all bit-mask bits set. A macro's DOUT keeps its
-last read value while it is not read. No SRAM content survives a pixel reset
-into a result (see `Resets`_).
+memory test collar of its SRAM, ties ``A_DLY`` high, holds every memory enable
+and BIST enable low while ``test_mode`` is high, and captures DOUT in a flop
+placed at the macro pins. Every macro is written with all bit-mask bits set. A
+write is made with REN low, so DOUT keeps the last word read until the next
+read. No SRAM content survives a pixel reset into a result (see `Resets`_).
+
+Line memory words
+~~~~~~~~~~~~~~~~~
+
+LB, RL0, RL1 and CS hold 512 columns in 256 words of 64 bits. Word w holds
+column 2w in bits 31:0 and column 2w+1 in bits 63:32, and each half has the
+layout of one column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Memory
+     - Column half, as read by line y
+   * - LB
+     - line y-1 in bits 11:0, line y-2 in bits 23:12, bits 31:24 zero
+   * - RL0
+     - e(x, y-1), e(x, y-2), e(x, y-3) in bits 9:0, 19:10, 29:20
+   * - RL1
+     - e(x, y-4), e(x, y-5) in bits 9:0, 19:10
+   * - CS
+     - the column sum in bits 20:0
+
+Each memory serves one stream of pipeline elements, and each element gives it
+exactly one access slot, at the ``advance`` edge that moves the element out of
+the memory's slot stage. An element at an even column 2k reads word k+1, and an
+element at an odd column 2w+1 writes word w, which both its columns now
+complete. The port therefore never sees two requests at one edge, whatever the
+pattern of ``pix_valid``, and the schedule needs no state beyond the column's
+parity and the stream's own pipeline. The address is the column's upper eight
+bits, plus one for a read, modulo 256, so column 510 reads word 0.
+
+The capture flops take DOUT at the ``advance`` edge after a read. They then
+hold word k+1 while the elements at columns 2k+2 and 2k+3 are in the stage that
+uses the read data, and the column's parity selects the half. The read word is
+thus used one word after it is read, and the write has no lag: its even half
+is still in the pipeline, one stage behind the writing element, so no staging
+register is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 20 54
+
+   * - Memory
+     - Slot stage
+     - Read data used at
+     - Write data of word w
+   * - LB
+     - P1
+     - L2, as column x+2
+     - pixels of columns 2w (L1) and 2w+1 (P1), and line y-1 of both columns
+       from the captured word w
+   * - RL0, RL1
+     - M, second stage
+     - the same stage, as column x
+     - the new column of 2w in the window's newest column (third stage of
+       M) and the new column of 2w+1 (second stage)
+   * - CS
+     - Q, second stage
+     - the same stage, as CS[x]
+     - the new sum of 2w (third stage of Q) and of 2w+1 (second stage)
+
+The read of word w for line y must come after the write of word w for line
+y-1. In a line of 512 pixels the write of word w comes at column 2w+1 and its
+next read at column 2w-2 of the next line, at least 508 elements later. The
+first word of a line is read at column 510 of the line before, and the second
+at column 0 of the line itself.
 
 Pixel stream
 ============
@@ -171,6 +237,14 @@ of a long line beyond the 512th take columns 0, 1 and so on of the same line.
 LB, RL0, RL1 and CS are addressed by these tags, and a pixel's zone is its
 tagged column divided by 16.
 
+A line that ends on an even column 2w leaves word w of each line memory
+unwritten, because no element at column 2w+1 follows, and its last element
+reads word w+1 ahead. The first two elements of the next line then find word
+w+1 in the capture flops instead of word 0 (a line of 301 pixels leaves word
+150 unwritten, and the next line's columns 0 and 1 read word 151). This is one
+of the ways in which the line memories and column sums hold lines that do not
+match the tags, as below.
+
 A frame with such a line is exact up to the first pixel of that line. Every
 window whose newest pixel comes before it gives the events of the reference
 model. From that pixel on, the zones are swapped out of order, an update for a
@@ -191,7 +265,9 @@ pixels. The last pixels of that line are still in the predictor when the frame
 starts, and only after a full line do they all belong to zone 31, whose set the
 zone reset discards. The line memories and column sums need no reset, because
 taps above line 0 read 0, the column sums restart at line 0 and only complete
-windows are scored. A zone read returns the model's coefficients again once
+windows are scored. Line 0 writes every word of each line memory, and its
+column 510 reads word 0 for line 1, so a word left unwritten by a line that
+ended on an even column is replaced before it is read again. A zone read returns the model's coefficients again once
 the zone has been written back after that frame start. A frame start without a
 zone reset ends nothing, since the coefficients carry over from frame to frame.
 
@@ -357,10 +433,11 @@ Residual lines
 ==============
 
 The residual plane e(x, y) is formed per frame. RL0 and RL1 hold the five
-previous residual lines. For each accepted residual at column x they are read
-at column x and written back with the lines shifted by one, so that the newest
-column of the 5x5 window (lines y-4 to y) and the residual e(x, y-5) for the
-noise estimator are available together.
+previous residual lines. For each accepted residual at column x the word of
+column x is read and written back with the lines shifted by one, on the
+schedule of `Line memory words`_, so that the newest column of the 5x5 window
+(lines y-4 to y) and the residual e(x, y-5) for the noise estimator are
+available together.
 
 A window centre (cx, cy) is scored when cx is in 2 to 509, cy is at least 2,
 and the pixel (cx+2, cy+2) exists in the same frame (so cy is at most H-3). The
@@ -590,8 +667,8 @@ it from the stage in the After column.
      - 1
    * - W
      - ``line_buffer``
-     - pixel and its taps, zeroed outside the frame, after L1 (the LB read
-       of column x+2 in flight) and L2 (the read word captured). The live bit
+     - pixel and its taps, zeroed outside the frame, after L1 (an LB read
+       in flight) and L2 (the read word captured, giving column x+2). The live bit
        and column of the L2 pixel give the pixel's swap and the fresh flag of
        its zone, registered as it enters W
      - P1
@@ -634,6 +711,7 @@ it from the stage in the After column.
      - ``residual_lines``
      - 5x5 window of the newest column, e(x, y) and e(x, y-5), after one
        stage with the RL reads in flight and one with the read words captured
+       and the RL slot
      - R
      - 3
    * - S
@@ -644,8 +722,8 @@ it from the stage in the After column.
      - 3
    * - Q
      - ``noise_estimator``
-     - squares with the CS read, change of the sum with the captured word
-       and write-back of the new sum, the five column sums of the window,
+     - squares with the CS read in flight, change of the sum with the
+       captured word and the CS slot, the five column sums of the window,
        window energy, then five root stages of four, two, two, two and two
        steps (``NE_STAGES`` = 9)
      - M
@@ -1037,7 +1115,7 @@ Abort, resets and test mode
 
 A fall of ``mbist_start`` before ``done`` rises aborts the test. No further
 element starts. The element in progress runs to its end, which takes at most
-1,024 operation cycles and the element overhead, then the exit guard runs and
+512 operation cycles and the element overhead, then the exit guard runs and
 ``busy`` falls. ``done`` does not rise, ``mbist_fail`` stays 0 and ``held``
 stays set. A later rise of ``mbist_start`` starts a new test from the first
 element. A rise that comes while ``busy`` is still high is ignored and not
@@ -1122,45 +1200,22 @@ Codes 0 to 5 are March C-. Code 6 inverts the even bits of the stored word and
 code 7 the odd ones, so a mask bit that does not mask shows up in one of the
 two reads.
 
-The sequencer runs 32 elements, codes 0 to 7 for each background and each write
-port, in this order:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 50
-
-   * - Elements
-     - Writes on port
-     - Background
-   * - 0 to 7
-     - A
-     - solid
-   * - 8 to 15
-     - A
-     - checkerboard
-   * - 16 to 23
-     - B
-     - solid
-   * - 24 to 31
-     - B
-     - checkerboard
-
-Every read is made on port A. Writes are made on the port of the element, so
-port B of a 2P macro is tested by its writes and read back on port A. A 1P
-collar reports its port B elements finished at once.
+The sequencer runs 16 elements, codes 0 to 7 for the solid background
+(elements 0 to 7) and then for the checkerboard (elements 8 to 15). Every
+memory has a single port, which makes every read and write.
 
 Data backgrounds
 ----------------
 
 The solid background is D(a) = 0. The checkerboard follows from the
 Organization given in the Physical Layout section of the two datasheets. Both
-macros have a column mux of 2, so each row holds two words, and their left and
+macros have 64-bit words and a column mux of 2, so each row holds two words, and their left and
 right sub-arrays are mirrored about the row decoder. The Y-address scrambling
 inverts the row address, which reverses the order of the rows but not their
 adjacency. The datasheets do not make the arrangement of the bits clear. Their
 formula from physical to topological addresses mirrors the bits with d < 12,
-which fits neither a 32-bit nor a 64-bit word. The following arrangement is
-therefore taken for both macros, with W the word width (32 or 64):
+which does not fit a 64-bit word. The following arrangement is
+therefore taken for both macros, with W = 64 the word width:
 
 * word a lies in row a >> 1,
 * within a row, bit d of the even word and bit d of the odd word lie in
@@ -1183,14 +1238,14 @@ row and column neighbours. The inverted lower half keeps the pattern
 alternating across the mirror, so the two cells beside the row decoder differ
 as well.
 
-The tables below show this for row 0 of a 2P macro, which holds words 0
+The tables below show this for row 0 of a macro, which holds words 0
 (p = 0) and 1 (p = 1), and for the column of bit 0 of the even words. The
 cells are listed from left to right and from row 0 upwards, with rows counted
 as a >> 1 (the scrambling reverses their physical order). The last column gives
 a background that is only inverted on alternate addresses, 0x5555... at even
 addresses and 0xAAAA... at odd ones, for comparison.
 
-.. list-table:: Row 0 of a 2P macro, at the left edge and at the row decoder
+.. list-table:: Row 0 of a macro, at the left edge and at the row decoder
    :header-rows: 1
    :widths: 20 16 16 24 24
 
@@ -1220,47 +1275,47 @@ addresses and 0xAAAA... at odd ones, for comparison.
      - 1
      - 0
    * - left of the decoder
-     - 14
+     - 30
      - 1
      - 0
      - 0
    * -
-     - 14
+     - 30
      - 0
      - 1
      - 1
    * -
-     - 15
+     - 31
      - 1
      - 0
      - 1
    * -
-     - 15
+     - 31
      - 0
      - 1
      - 0
    * - right of the decoder
-     - 16
+     - 32
      - 0
      - 0
      - 1
    * -
-     - 16
+     - 32
      - 1
      - 1
      - 0
    * -
-     - 17
+     - 33
      - 0
      - 0
      - 0
    * -
-     - 17
+     - 33
      - 1
      - 1
      - 1
 
-.. list-table:: Column of bit 0 of the even words in a 2P macro
+.. list-table:: Column of bit 0 of the even words in a macro
    :header-rows: 1
    :widths: 16 16 16 24 28
 
@@ -1293,16 +1348,17 @@ addresses and 0xAAAA... at odd ones, for comparison.
 Under the checkerboard every pair of neighbours in both tables differs. Under
 the alternate-address background the column reads 1 in every row, so no
 vertical neighbours differ, and along the row the pairs between bits 0 and 1,
-14 and 15, and 16 and 17 are equal (finding M5 of the design review). The 1P
-macro has the same arrangement with 64-bit words, 32 rows and the row decoder
-between bits 31 and 32.
+30 and 31, and 32 and 33 are equal (finding M5 of the design review). The 256-word
+macro has 128 rows and the 64-word macro 32, both with the row decoder between
+bits 31 and 32.
 
 Compared bits
 -------------
 
 Each collar compares exactly the bits that the function reads from its SRAM, in
-the wrapper's existing capture flops. The other bits are written and read like
-the compared ones but are not checked.
+the wrapper's capture flops, as given by its ``COMPARE_MASK``. The other bits
+are written and read like the compared ones but are not checked, and synthesis
+removes their capture flops.
 
 .. list-table::
    :header-rows: 1
@@ -1314,8 +1370,8 @@ the compared ones but are not checked.
      - Not compared
    * - LB
      - ``u_mbist_lb`` in ``line_buffer``
-     - 23:0
-     - 31:24
+     - 55:32, 23:0
+     - 63:56, 31:24
    * - CF0
      - ``u_mbist_cf0`` in ``predictor``
      - 63:0
@@ -1330,62 +1386,62 @@ the compared ones but are not checked.
      - 63:16
    * - RL0
      - ``u_mbist_rl0`` in ``residual_lines``
-     - 29:0
-     - 31:30
+     - 61:32, 29:0
+     - 63:62, 31:30
    * - RL1
      - ``u_mbist_rl1`` in ``residual_lines``
-     - 19:0
-     - 31:20
+     - 51:32, 19:0
+     - 63:52, 31:20
    * - CS
      - ``u_mbist_cs`` in ``noise_estimator``
-     - 20:0
-     - 31:21
+     - 52:32, 20:0
+     - 63:53, 31:21
 
 The CF rows are for TAPS = 8. For any ``TAPS`` the compared CF bits are the
 first TAPS x 18 bits of a coefficient set, counted over CF0, CF1 and CF2 in
 turn, and CF2 with its collar exists only for TAPS of 8 or more. At TAPS = 8
-the collars compare 239 bits, and 81 bits that port A reads are not compared.
+the collars compare 334 bits, and 114 bits of the seven words are not
+compared.
 
 Test length
 -----------
 
 The sequencer starts an element only when every collar has finished the
-previous one, so the 2P macros set the length. The test takes
+previous one, so the 256-word macros set the length. The test takes
 
 ::
 
-   N = 2 x 2 x 14 x 512 + 32 x E + S = 28,672 + 32 x 5 + 12 = 28,844
+   N = 2 x 14 x 256 + 16 x E + S = 7,168 + 16 x 5 + 12 = 7,260
 
 ``pix_clk`` cycles from the rising edge of ``mbist_start`` at its pin to the
-rise of ``mbist_done``. The first term counts the operation cycles of the 2P
-macros over two write ports and two backgrounds, with 14 operations per address
-for codes 0 to 7. E = 5 is the overhead of one element (the go pulse, the
-three-cycle compare pipeline of its last read and the return of the finished
-flags), and S = 12 covers the start synchronizer, the rise detector, the
-four-cycle entry guard and the loading of the result. The exit guard follows
-the rise of ``mbist_done`` and is not counted. The 1P macros need
-2 x 14 x 64 = 1,792 operation cycles and wait for the 2P macros between
-elements. At 120 MHz a test takes 0.240 ms.
+rise of ``mbist_done``. The first term counts the operation cycles of the
+256-word macros over two backgrounds, with 14 operations per address for codes
+0 to 7. E = 5 is the overhead of one element (the go pulse, the three-cycle
+compare pipeline of its last read and the return of the finished flags), and
+S = 12 covers the start synchronizer, the rise detector, the four-cycle entry
+guard and the loading of the result. The exit guard follows the rise of
+``mbist_done`` and is not counted. The 64-word macros need 2 x 14 x 64 = 1,792
+operation cycles and wait for the others between elements. At 120 MHz a test
+takes 0.061 ms.
 
-The testbench requires N to be at most 29,500 cycles (0.246 ms), and the clean
-run prints the count it measured.
+The testbench bounds N by its ``mbist_cycle_bound`` setting (29,500 cycles
+by default), and the clean run prints the count it measured.
 
 Not tested
 ----------
 
 The test leaves these parts of the SRAMs and their paths untested:
 
-* the port B read path of the 2P macros (``B_DOUT``, 128 bits of LB, RL0, RL1
-  and CS), which the function never reads,
 * the bits that are not compared (see `Compared bits`_),
 * the functional address, data and enable paths into the macros, since only
   the BIST pins are driven (the macro's internal selection of the BIST pins
   is exercised),
-* the ``A_DLY`` and ``B_DLY`` pins,
+* the ``A_DLY`` pins,
+* DOUT held through a write with REN low, on which the line memory schedule
+  relies (the testbench sees it through the function),
 * write-through,
 * retention,
-* operation faster than 120 MHz,
-* conflicts between ports A and B in the same cycle.
+* operation faster than 120 MHz.
 
 Structure
 ---------
@@ -1396,10 +1452,10 @@ loop, the ``busy``, ``held``, ``done`` and fail flops and the flags, and drives
 ``mbist_done`` and ``mbist_fail``. A central controller would need wide data
 and mask buses to seven macros spread over the die. Each SRAM therefore has a
 collar beside it, in the unit that holds its wrapper (see `Compared bits`_).
-``mbist_collar_2p`` and ``mbist_collar_1p`` hold the address counter, the
-background generator, the comparator with its sticky error flop and the
-registers at the BIST pins. The parameter ``COMPARE_BITS`` sets the compared
-width. The sequencer reaches every collar on a few wires driven by its flops and
+``mbist_collar_1p`` holds the address counter, the background generator, the
+comparator with its sticky error flop and the registers at the BIST pins. Its
+parameters set the address width (``ADDR_BITS``, 8 or 6) and the compared bits
+(``COMPARE_BITS`` and ``COMPARE_MASK``). The sequencer reaches every collar on a few wires driven by its flops and
 passed through the unit ports.
 
 .. list-table::
@@ -1428,10 +1484,6 @@ passed through the unit ports.
      - 1
      - to collars
      - background, 0 for solid and 1 for checkerboard
-   * - ``mbist_port_b``
-     - 1
-     - to collars
-     - writes on port B
    * - ``mbist_finished_<mem>``
      - 1
      - from a collar
@@ -1458,14 +1510,14 @@ a gate with ``not test_mode``.
 
 A read issued at collar edge k is sampled by the macro at k+1, captured by the
 wrapper's capture flop at k+2 and compared at k+3 into the sticky error flop.
-Nothing but the capture flop may follow a 2P DOUT (see `SRAM read`_), so the
+Nothing but the capture flop may follow a DOUT (see `SRAM read`_), so the
 comparison uses the capture flops. The collar delays the address, a read-valid
 bit and the expected polarity, and forms the expected word at the compare.
 
-In the kit's Liberty, ``A_DOUT`` and ``B_DOUT`` have timing arcs only from
-``A_CLK`` and ``B_CLK``, and ``BIST_EN`` has no setup or hold check. The
-wrapper therefore puts ``A_BIST_CLK`` and ``B_BIST_CLK`` on its clock, the net
-of ``A_CLK`` and ``B_CLK``, so that the ``A_CLK`` arc times a BIST read. The
+In the kit's Liberty, ``A_DOUT`` has timing arcs only from ``A_CLK``, and
+``BIST_EN`` has no setup or hold check. The wrapper therefore puts
+``A_BIST_CLK`` on its clock, the net of ``A_CLK``, so that the ``A_CLK`` arc
+times a BIST read. The
 paths to every ``BIST_EN`` pin get a one-period ``set_max_delay`` (8.333 ns,
 or 6.667 ns in the 150 MHz grade),
 because without it they would have no endpoint and no check for unconstrained
