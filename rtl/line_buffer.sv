@@ -29,7 +29,6 @@ module line_buffer #(
   input  logic               mbist_go,
   input  logic [2:0]         mbist_element,
   input  logic               mbist_checker,
-  input  logic               mbist_port_b,
   output logic               mbist_finished_lb,
   output logic               mbist_error_lb
 );
@@ -98,49 +97,60 @@ module line_buffer #(
     .gclk    (w_clk)
   );
 
-  // LB word: [11:0] line y-1, [23:12] line y-2
+  // LB word w: columns 2w (31:0) and 2w+1 (63:32), each [11:0] line y-1 and [23:12] line y-2
   logic [11:0] l2_pixel;
   logic [11:0] l2_line;
   logic [7:0]  l2_frame;
   logic        l2_sof;
-  logic [8:0]  read_addr;
-  logic        write_en;
-  logic [31:0] write_word;
-  // the top byte of the LB word is never written
+  logic        l1_live;
+  logic [11:0] l1_pixel;
+  logic [8:0]  l1_col;
+  logic        access;
+  logic        write;
+  logic [7:0]  address;
+  logic        capture;
+  logic [63:0] write_word;
+  // the top byte of each column is never written
   // verilator lint_off UNUSEDSIGNAL
-  logic [31:0] read_word;
+  logic [63:0] read_word;
   // verilator lint_on UNUSEDSIGNAL
+  logic [23:0] next_column;
   logic [11:0] above [ABOVE_DEPTH];
   logic [11:0] second [SECOND_DEPTH];
   logic [11:0] left_second;
 
-  // Column x+2 is read for the pixel at column x. The last two reads of a line wrap to columns 0 and 1, which
-  // already hold the line just written, so they serve the first pixels of the next line.
-  assign read_addr = p1_col + 9'd2;
-  assign write_en = advance & l2_live;
-  assign write_word = {8'd0, above[1], l2_pixel};
+  // one access per pixel as it leaves P1
+  // An even column 2k reads word k+1, one word ahead, and an odd column 2w+1 writes word w. The address wraps, and
+  // column 510 reads word 0 for the first two pixels of the next line.
+  assign access = advance & p1_live;
+  assign write = p1_col[0];
+  assign address = p1_col[8:1] + {7'd0, ~p1_col[0]};
+
+  // The captured word still holds word w while column 2w+1 is in P1, and gives the line above of both columns.
+  assign write_word = {8'd0, read_word[43:32], p1_pixel, 8'd0, read_word[11:0], l1_pixel};
+
+  // capture at the advance after a read only
+  // A write holds REN low and DOUT keeps the word read, so the capture flops need not load again for the odd column.
+  assign capture = advance & l1_live & ~l1_col[0];
 
   logic        bist_sel;
   logic        bist_en;
-  logic [8:0]  bist_addr;
-  logic [31:0] bist_data;
-  logic [31:0] bist_mask;
+  logic [7:0]  bist_addr;
+  logic [63:0] bist_data;
+  logic [63:0] bist_mask;
   logic        bist_a_men;
   logic        bist_a_wen;
   logic        bist_a_ren;
-  logic        bist_b_men;
-  logic        bist_b_wen;
 
-  sram_2p_512x32 u_lb (
+  sram_1p_256x64 u_lb (
     .clk        (clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .rd_en      (advance),
-    .rd_addr    (read_addr),
-    .capture_en (advance),
-    .wr_en      (write_en),
-    .wr_addr    (l2_col),
+    .en         (access),
+    .we         (write),
+    .addr       (address),
     .wr_data    (write_word),
+    .capture_en (capture),
     .rd_data    (read_word),
     .bist_sel   (bist_sel),
     .bist_en    (bist_en),
@@ -149,14 +159,14 @@ module line_buffer #(
     .bist_mask  (bist_mask),
     .bist_a_men (bist_a_men),
     .bist_a_wen (bist_a_wen),
-    .bist_a_ren (bist_a_ren),
-    .bist_b_men (bist_b_men),
-    .bist_b_wen (bist_b_wen)
+    .bist_a_ren (bist_a_ren)
   );
 
   // memory test, on the bits that the window reads
-  mbist_collar_2p #(
-    .COMPARE_BITS (24)
+  mbist_collar_1p #(
+    .ADDR_BITS    (8),
+    .COMPARE_BITS (56),
+    .COMPARE_MASK (64'h00FF_FFFF_00FF_FFFF)
   ) u_mbist_lb (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -165,10 +175,9 @@ module line_buffer #(
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (mbist_port_b),
     .mbist_finished (mbist_finished_lb),
     .mbist_error    (mbist_error_lb),
-    .rd_data        (read_word[23:0]),
+    .rd_data        (read_word[55:0]),
     .bist_sel       (bist_sel),
     .bist_en        (bist_en),
     .bist_addr      (bist_addr),
@@ -176,15 +185,10 @@ module line_buffer #(
     .bist_mask      (bist_mask),
     .bist_a_men     (bist_a_men),
     .bist_a_wen     (bist_a_wen),
-    .bist_a_ren     (bist_a_ren),
-    .bist_b_men     (bist_b_men),
-    .bist_b_wen     (bist_b_wen)
+    .bist_a_ren     (bist_a_ren)
   );
 
-  // L1 read in flight
-  logic        l1_live;
-  logic [11:0] l1_pixel;
-  logic [8:0]  l1_col;
+  // L1 access in flight
   logic [11:0] l1_line;
   logic [7:0]  l1_frame;
   logic        l1_sof;
@@ -220,6 +224,9 @@ module line_buffer #(
     l2_sof <= l1_sof;
   end
 
+  // column x+2 from the half that the parity selects
+  assign next_column = l2_col[0] ? read_word[55:32] : read_word[23:0];
+
   // window, zeroed outside the frame
   logic [TAPS-1:0][11:0] window;
 
@@ -236,7 +243,7 @@ module line_buffer #(
     end else if (DY == 0) begin : second_previous_pixel
       assign source = left_second;
     end else if (DY == -1 && DX == 2) begin : read_column
-      assign source = read_word[11:0];
+      assign source = next_column[11:0];
     end else if (DY == -1) begin : line_above
       assign source = above[1 - DX];
     end else begin : second_line
@@ -278,10 +285,10 @@ module line_buffer #(
 
   // column history
   always_ff @(posedge w_clk) begin
-    above[0] <= read_word[11:0];
+    above[0] <= next_column[11:0];
     for (int k = 1; k < ABOVE_DEPTH; k++)
       above[k] <= above[k - 1];
-    second[0] <= read_word[23:12];
+    second[0] <= next_column[23:12];
     for (int k = 1; k < SECOND_DEPTH; k++)
       second[k] <= second[k - 1];
     left_second <= w_pixel;

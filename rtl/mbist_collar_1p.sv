@@ -10,7 +10,6 @@ module mbist_collar_1p #(
   input  logic                    mbist_go,
   input  logic [2:0]              mbist_element,
   input  logic                    mbist_checker,
-  input  logic                    mbist_port_b,
   output logic                    mbist_finished,
   output logic                    mbist_error,
   input  logic [COMPARE_BITS-1:0] rd_data,
@@ -54,18 +53,15 @@ module mbist_collar_1p #(
     end
   end
 
-  // element taken at go, and the elements for port b end at once
-  logic       start;
+  // element taken at go
   logic [2:0] element;
   logic       checkerboard;
-
-  assign start = mbist_go & ~mbist_port_b;
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
       checkerboard <= 1'b0;
-    end else if (start) begin
+    end else if (mbist_go) begin
       element <= mbist_element;
       checkerboard <= mbist_checker;
     end
@@ -124,7 +120,7 @@ module mbist_collar_1p #(
       running <= 1'b0;
       second <= 1'b0;
       address <= '0;
-    end else if (start) begin
+    end else if (mbist_go) begin
       running <= 1'b1;
       second <= 1'b0;
       address <= descending(mbist_element) ? LAST_ADDRESS : '0;
@@ -213,7 +209,7 @@ module mbist_collar_1p #(
       else if (read_valid[1] && mismatch)
         mbist_error <= 1'b1;
 
-      if (start)
+      if (mbist_go)
         mbist_finished <= 1'b0;
       else
         mbist_finished <= ~running & ~bist_a_ren & ~(|read_valid);

@@ -9,7 +9,6 @@ module mbist_sequencer (
   output logic       mbist_go,
   output logic [2:0] mbist_element,
   output logic       mbist_checker,
-  output logic       mbist_port_b,
   output logic       mbist_busy,
   output logic       mbist_held,
   output logic       mbist_done,
@@ -22,7 +21,7 @@ module mbist_sequencer (
   localparam logic [1:0] RUN = 2'd2;
   localparam logic [1:0] TAIL = 2'd3;
 
-  localparam logic [4:0] LAST_ELEMENT = 5'd31;
+  localparam logic [3:0] LAST_ELEMENT = 4'd15;
 
   // start synchronizer and rise detector
   logic       start_sync;
@@ -56,7 +55,7 @@ module mbist_sequencer (
   // element loop
   logic [1:0] state;
   logic [2:0] wait_count;
-  logic [4:0] element;
+  logic [3:0] element;
   logic       go;
   logic       active;
   logic       held;
@@ -70,7 +69,7 @@ module mbist_sequencer (
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 3'd0;
-      element <= 5'd0;
+      element <= 4'd0;
       go <= 1'b0;
       active <= 1'b0;
       busy <= 1'b0;
@@ -94,7 +93,7 @@ module mbist_sequencer (
             wait_count <= 3'd0;
             if (start_sync) begin
               state <= RUN;
-              element <= 5'd0;
+              element <= 4'd0;
               go <= 1'b1;
             end else begin
               state <= TAIL;
@@ -105,7 +104,7 @@ module mbist_sequencer (
         RUN: begin
           if (element_end) begin
             if (start_sync && element != LAST_ELEMENT) begin
-              element <= element + 5'd1;
+              element <= element + 4'd1;
               go <= 1'b1;
             end else begin
               state <= TAIL;
@@ -151,7 +150,6 @@ module mbist_sequencer (
   assign mbist_go = go;
   assign mbist_element = element[2:0];
   assign mbist_checker = element[3];
-  assign mbist_port_b = element[4];
   assign mbist_busy = busy;
   assign mbist_held = held;
   assign mbist_done = done;

@@ -21,7 +21,6 @@ module noise_estimator (
   input  logic        mbist_go,
   input  logic [2:0]  mbist_element,
   input  logic        mbist_checker,
-  input  logic        mbist_port_b,
   output logic        mbist_finished_cs,
   output logic        mbist_error_cs
 );
@@ -143,7 +142,7 @@ module noise_estimator (
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (mbist_port_b),
+    .mbist_port_b   (1'b0),
     .mbist_finished (mbist_finished_cs),
     .mbist_error    (mbist_error_cs),
     .rd_data        (cs_rd_data[20:0]),

@@ -51,7 +51,6 @@ module reindeer_det #(
   logic       mbist_go;
   logic [2:0] mbist_element;
   logic       mbist_checker;
-  logic       mbist_port_b;
   logic       mbist_busy;
   logic       mbist_held;
   logic [6:0] mbist_flags;
@@ -83,7 +82,6 @@ module reindeer_det #(
     .mbist_go      (mbist_go),
     .mbist_element (mbist_element),
     .mbist_checker (mbist_checker),
-    .mbist_port_b  (mbist_port_b),
     .mbist_busy    (mbist_busy),
     .mbist_held    (mbist_held),
     .mbist_done    (mbist_done),
@@ -284,7 +282,6 @@ module reindeer_det #(
     .mbist_go          (mbist_go),
     .mbist_element     (mbist_element),
     .mbist_checker     (mbist_checker),
-    .mbist_port_b      (mbist_port_b),
     .mbist_finished_lb (mbist_finished_lb),
     .mbist_error_lb    (mbist_error_lb)
   );
@@ -332,7 +329,6 @@ module reindeer_det #(
     .mbist_go           (mbist_go),
     .mbist_element      (mbist_element),
     .mbist_checker      (mbist_checker),
-    .mbist_port_b       (mbist_port_b),
     .mbist_finished_cf0 (mbist_finished_cf0),
     .mbist_error_cf0    (mbist_error_cf0),
     .mbist_finished_cf1 (mbist_finished_cf1),
@@ -385,7 +381,6 @@ module reindeer_det #(
     .mbist_go           (mbist_go),
     .mbist_element      (mbist_element),
     .mbist_checker      (mbist_checker),
-    .mbist_port_b       (mbist_port_b),
     .mbist_finished_rl0 (mbist_finished_rl0),
     .mbist_error_rl0    (mbist_error_rl0),
     .mbist_finished_rl1 (mbist_finished_rl1),
@@ -455,7 +450,6 @@ module reindeer_det #(
     .mbist_go          (mbist_go),
     .mbist_element     (mbist_element),
     .mbist_checker     (mbist_checker),
-    .mbist_port_b      (mbist_port_b),
     .mbist_finished_cs (mbist_finished_cs),
     .mbist_error_cs    (mbist_error_cs)
   );

@@ -24,8 +24,7 @@ module bank_choice_harness #(
   input logic               mbist_active,
   input logic               mbist_go,
   input logic [2:0]         mbist_element,
-  input logic               mbist_checker,
-  input logic               mbist_port_b
+  input logic               mbist_checker
 );
 
   // The predictor stands alone with every input free, the window pixel included, because the bank choice

@@ -21,8 +21,7 @@ module swap_in_harness #(
   input logic               mbist_active,
   input logic               mbist_go,
   input logic [2:0]         mbist_element,
-  input logic               mbist_checker,
-  input logic               mbist_port_b
+  input logic               mbist_checker
 );
 
   // The swap-in flags are formed from the L2 pixel, so the line buffer feeds the predictor as in the top
