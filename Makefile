@@ -419,8 +419,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # scan shift and four-state simulations of a netlist
 GATE_NETLIST ?= $(PLACED_NETLIST)
 CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
-SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,2P_512x32_c2_bm_bist.v \
-    2P_core_behavioral_bm_bist_ideal.v 1P_256x64_c2_bm_bist.v 1P_64x64_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x64_c2_bm_bist.v 1P_64x64_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
 SCAN_DIR ?= build/dft/scan
 SCAN_SEED ?= 1
 FOUR_STATE_DIR ?= build/dft/four_state
@@ -482,9 +481,8 @@ MBIST_NETLIST_DIR ?= build/dft/mbist
 MBIST_PERIOD ?= $(GRADE_PERIOD)
 MBIST_NETLIST_FAULTS ?= lb:alias,cf0:stuck0,cf1:alias,cf2:mask,rl0:row_coupling,rl1:column_coupling,cs:stuck1
 # the kit's model stands in for the fault model of the 1P 256x64 macro, so the LB fault is not injected yet
-MBIST_MODELS := tb/models/sram_2p_fault.sv tb/models/sram_1p_fault.sv \
-    $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,2P_core_behavioral_bm_bist_ideal.v 1P_256x64_c2_bm_bist.v \
-    1P_core_behavioral_bm_bist.v)
+MBIST_MODELS := tb/models/sram_1p_fault.sv \
+    $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x64_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
 
 .PHONY: mbist-netlist
 

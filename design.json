@@ -4,11 +4,9 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/sram_2p_512x32.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_64x64.sv",
     "rtl/mbist_sequencer.sv",
-    "rtl/mbist_collar_2p.sv",
     "rtl/mbist_collar_1p.sv",
     "rtl/pixel_input.sv",
     "rtl/line_buffer.sv",
@@ -73,14 +71,13 @@
       "+test=saturation",
       "+test=oddlines",
       "+test=ratios",
-      "+test=mbist +mbist_cycle_bound=16000",
-      "+test=mbistfaults +mbist_cycle_bound=16000 +mbist_fault=lb:alias:1,cf2:mask:1,rl0:row_coupling:1,cs:alias:1,cf0:column_coupling:2,cf2:stuck1:2,rl1:stuck0:2,cs:column_coupling:2,cf1:row_coupling:3,rl0:stuck1:3,rl1:mask:3,cs:stuck0:3"
+      "+test=mbist +mbist_cycle_bound=10500",
+      "+test=mbistfaults +mbist_cycle_bound=10500 +mbist_fault=lb:alias:1,cf2:mask:1,rl0:row_coupling:1,cs:alias:1,cf0:column_coupling:2,cf2:stuck1:2,rl1:stuck0:2,cs:column_coupling:2,cf1:row_coupling:3,rl0:stuck1:3,rl1:mask:3,cs:stuck0:3"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/reindeer_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],

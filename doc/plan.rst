@@ -1115,7 +1115,7 @@ Abort, resets and test mode
 
 A fall of ``mbist_start`` before ``done`` rises aborts the test. No further
 element starts. The element in progress runs to its end, which takes at most
-512 operation cycles and the element overhead, then the exit guard runs and
+768 operation cycles and the element overhead, then the exit guard runs and
 ``busy`` falls. ``done`` does not rise, ``mbist_fail`` stays 0 and ``held``
 stays set. A later rise of ``mbist_start`` starts a new test from the first
 element. A rise that comes while ``busy`` is still high is ignored and not
@@ -1144,8 +1144,9 @@ test and is held low with ``test_mode``.
 Algorithm
 ---------
 
-The test is March C- with two data backgrounds, followed in each background by
-a bit-mask element in two phases. An element runs over every address of a
+The test is March C- with a read after every write of its middle elements
+(March C+), with two data backgrounds, followed in each background by a
+bit-mask element in two phases. An element runs over every address of a
 memory in increasing (up) or decreasing (down) order, with one or two
 operations per address. The operations of an address run in consecutive
 cycles, one per cycle, and the next address follows with no gap. In the table,
@@ -1167,20 +1168,20 @@ bits are written.
      - 1
    * - 1
      - up
-     - r0, w1
-     - 2
+     - r0, w1, r1
+     - 3
    * - 2
      - up
-     - r1, w0
-     - 2
+     - r1, w0, r0
+     - 3
    * - 3
      - down
-     - r0, w1
-     - 2
+     - r0, w1, r1
+     - 3
    * - 4
      - down
-     - r1, w0
-     - 2
+     - r1, w0, r0
+     - 3
    * - 5
      - down
      - r0
@@ -1196,7 +1197,9 @@ bits are written.
        expect not D(a)
      - 2
 
-Codes 0 to 5 are March C-. Code 6 inverts the even bits of the stored word and
+Codes 0 to 5 are March C+. The read after each write catches a cell that a
+single port's write leaves weak or a read disturbs, and it makes the test
+outlast the pixels that the testbench offers during it. Code 6 inverts the even bits of the stored word and
 code 7 the odd ones, so a mask bit that does not mask shows up in one of the
 two reads.
 
@@ -1411,21 +1414,25 @@ previous one, so the 256-word macros set the length. The test takes
 
 ::
 
-   N = 2 x 14 x 256 + 16 x E + S = 7,168 + 16 x 5 + 12 = 7,260
+   N = 2 x 18 x 256 + 97 = 9,313
 
 ``pix_clk`` cycles from the rising edge of ``mbist_start`` at its pin to the
-rise of ``mbist_done``. The first term counts the operation cycles of the
-256-word macros over two backgrounds, with 14 operations per address for codes
-0 to 7. E = 5 is the overhead of one element (the go pulse, the three-cycle
-compare pipeline of its last read and the return of the finished flags), and
-S = 12 covers the start synchronizer, the rise detector, the four-cycle entry
-guard and the loading of the result. The exit guard follows the rise of
-``mbist_done`` and is not counted. The 64-word macros need 2 x 14 x 64 = 1,792
-operation cycles and wait for the others between elements. At 120 MHz a test
-takes 0.061 ms.
+rise of ``mbist_done``, as the testbench measures it at both periods. The
+first term counts the operation cycles of the 256-word macros over two
+backgrounds, with 18 operations per address for codes 0 to 7. The other 97
+cycles are the overhead of the 16 elements (the go pulse, the three-cycle
+compare pipeline of each element's last read and the return of the finished
+flags), the start synchronizer, the rise detector, the four-cycle entry guard
+and the loading of the result. The exit guard follows the rise of
+``mbist_done`` and is not counted. The 64-word macros need 2 x 18 x 64 =
+2,304 operation cycles and wait for the others between elements. At 120 MHz a
+test takes 0.078 ms, and at 150 MHz 0.062 ms.
 
 The testbench bounds N by its ``mbist_cycle_bound`` setting (29,500 cycles
-by default), and the clean run prints the count it measured.
+by default), and its memory test runs set 10,500. It checks that a test is
+still running a third of the bound after its start, and that the clean test
+outlasts the two frames of pixels that it offers during the test, about
+8,800 cycles after the start.
 
 Not tested
 ----------

@@ -7,7 +7,7 @@ import pya
 
 pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-sram_cells = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
+sram_cells = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 
 lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),

@@ -68,33 +68,36 @@ module mbist_collar_1p #(
   end
 
   // element table, pairs are {odd bits, even bits}
-  logic       paired;
+  // A read-first element reads, writes and reads the written word again at each address (March C+).
+  logic [1:0] last_step;
   logic       read_first;
   logic [1:0] write_invert;
   logic [1:0] write_mask;
   logic [1:0] read_invert;
 
   always_comb begin
-    paired = 1'b1;
+    last_step = 2'd2;
     read_first = 1'b1;
     write_invert = 2'b00;
     write_mask = 2'b11;
     read_invert = 2'b00;
     case (element)
       3'd0: begin
-        paired = 1'b0;
+        last_step = 2'd0;
         read_first = 1'b0;
       end
       3'd1, 3'd3: write_invert = 2'b11;
       3'd2, 3'd4: read_invert = 2'b11;
-      3'd5: paired = 1'b0;
+      3'd5: last_step = 2'd0;
       3'd6: begin
+        last_step = 2'd1;
         read_first = 1'b0;
         write_invert = 2'b11;
         write_mask = 2'b01;
         read_invert = 2'b01;
       end
       default: begin
+        last_step = 2'd1;
         read_first = 1'b0;
         write_invert = 2'b10;
         write_mask = 2'b10;
@@ -104,35 +107,39 @@ module mbist_collar_1p #(
   end
 
   // address walk, one operation a cycle
-  logic       running;
-  logic       second;
+  logic                 running;
+  logic [1:0]           step;
   logic [ADDR_BITS-1:0] address;
-  logic       address_end;
-  logic       reading;
-  logic       writing;
+  logic                 address_end;
+  logic                 reading;
+  logic                 writing;
+  logic [1:0]           step_invert;
 
   assign address_end = descending(element) ? address == '0 : address == LAST_ADDRESS;
-  assign reading = running & (read_first ^ second);
-  assign writing = running & ~(read_first ^ second);
+  assign reading = running & (read_first ? step != 2'd1 : step == 2'd1);
+  assign writing = running & ~reading;
+  assign step_invert = (read_first && step == 2'd2) ? write_invert : read_invert;
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      second <= 1'b0;
+      step <= 2'd0;
       address <= '0;
     end else if (mbist_go) begin
       running <= 1'b1;
-      second <= 1'b0;
+      step <= 2'd0;
       address <= descending(mbist_element) ? LAST_ADDRESS : '0;
     end else if (running) begin
-      second <= paired & ~second;
-      if (!paired || second) begin
+      if (step == last_step) begin
+        step <= 2'd0;
         if (address_end)
           running <= 1'b0;
         else if (descending(element))
           address <= address - 1'b1;
         else
           address <= address + 1'b1;
+      end else begin
+        step <= step + 2'd1;
       end
     end
   end
@@ -142,6 +149,7 @@ module mbist_collar_1p #(
   logic [1:0] data_upper;
   logic [1:0] data_lower;
   logic [1:0] mask_bits;
+  logic [1:0] pin_invert;
 
   assign pattern = checkerboard & (address[1] ^ address[0]);
 
@@ -154,8 +162,10 @@ module mbist_collar_1p #(
       data_upper <= 2'b00;
       data_lower <= 2'b00;
       mask_bits <= 2'b00;
+      pin_invert <= 2'b00;
     end else begin
       bist_addr <= address;
+      pin_invert <= step_invert;
       bist_a_men <= reading | writing;
       bist_a_wen <= writing;
       bist_a_ren <= reading;
@@ -175,6 +185,7 @@ module mbist_collar_1p #(
   // read compare, two edges behind the read on the pins
   logic [1:0]              read_valid;
   logic [1:0]              read_pattern;
+  logic [1:0]              read_polarity [2];
   logic [COMPARE_BITS-1:0] expected;
   logic                    mismatch;
 
@@ -182,17 +193,21 @@ module mbist_collar_1p #(
     if (!rst_n) begin
       read_valid <= 2'b00;
       read_pattern <= 2'b00;
+      read_polarity[0] <= 2'b00;
+      read_polarity[1] <= 2'b00;
     end else begin
       read_valid <= {read_valid[0], bist_a_ren};
       read_pattern <= {read_pattern[0], checkerboard & (bist_addr[1] ^ bist_addr[0])};
+      read_polarity[0] <= pin_invert;
+      read_polarity[1] <= read_polarity[0];
     end
   end
 
   for (genvar d = 0; d < COMPARE_BITS; d++) begin : expected_bit
     if (d >= WIDTH / 2) begin : upper
-      assign expected[d] = read_pattern[1] ^ read_invert[d % 2];
+      assign expected[d] = read_pattern[1] ^ read_polarity[1][d % 2];
     end else begin : lower
-      assign expected[d] = read_pattern[1] ^ checkerboard ^ read_invert[d % 2];
+      assign expected[d] = read_pattern[1] ^ checkerboard ^ read_polarity[1][d % 2];
     end
   end
 

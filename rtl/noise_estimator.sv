@@ -46,7 +46,7 @@ module noise_estimator (
   clock_gate u_gate_n3 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n3));
   clock_gate u_gate_n4 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n4));
 
-  // n1, squares, with the column sum read in flight
+  // n1, squares
   // lines 0 to 4 subtract nothing, because the line five above lies outside the frame
   logic               n1_live;
   pixel_tag_t         n1_tag;
@@ -66,7 +66,7 @@ module noise_estimator (
     n1_old_square <= (n_line <= 12'd4) ? 20'sd0 : $signed(n_old) * $signed(n_old);
   end
 
-  // n2, column sum captured
+  // n2, slot stage of the column sums
   logic               n2_live;
   pixel_tag_t         n2_tag;
   logic               n2_first_line;
@@ -85,78 +85,25 @@ module noise_estimator (
     n2_change <= n1_new_square - n1_old_square;
   end
 
-  // column sum update
+  // column sum update, from the half of the captured word that holds this column
   // line 0 starts every column from zero, whatever the memory holds from the last frame
-  // bits 31 to 21 of the column sum word stay zero
+  // bits 63 to 53 and 31 to 21 of the column sum word stay zero
   // verilator lint_off UNUSEDSIGNAL
-  logic [31:0] cs_rd_data;
+  logic [63:0] cs_rd_data;
   // verilator lint_on UNUSEDSIGNAL
   logic [20:0] stored_sum;
   logic [20:0] column_sum;
 
-  assign stored_sum = n2_first_line ? 21'd0 : cs_rd_data[20:0];
+  always_comb begin
+    if (n2_first_line)
+      stored_sum = 21'd0;
+    else if (n2_tag.col[0])
+      stored_sum = cs_rd_data[52:32];
+    else
+      stored_sum = cs_rd_data[20:0];
+  end
+
   assign column_sum = stored_sum + 21'(n2_change);
-
-  logic        bist_sel;
-  logic        bist_en;
-  logic [8:0]  bist_addr;
-  logic [31:0] bist_data;
-  logic [31:0] bist_mask;
-  logic        bist_a_men;
-  logic        bist_a_wen;
-  logic        bist_a_ren;
-  logic        bist_b_men;
-  logic        bist_b_wen;
-
-  sram_2p_512x32 u_cs (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .rd_en      (advance & n_live),
-    .rd_addr    (n_col),
-    .capture_en (advance),
-    .wr_en      (advance & n2_live),
-    .wr_addr    (n2_tag.col),
-    .wr_data    ({11'd0, column_sum}),
-    .rd_data    (cs_rd_data),
-    .bist_sel   (bist_sel),
-    .bist_en    (bist_en),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_mask  (bist_mask),
-    .bist_a_men (bist_a_men),
-    .bist_a_wen (bist_a_wen),
-    .bist_a_ren (bist_a_ren),
-    .bist_b_men (bist_b_men),
-    .bist_b_wen (bist_b_wen)
-  );
-
-  // memory test, on the bits of the column sum
-  mbist_collar_2p #(
-    .COMPARE_BITS (21)
-  ) u_mbist_cs (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .mbist_active   (mbist_active),
-    .mbist_go       (mbist_go),
-    .mbist_element  (mbist_element),
-    .mbist_checker  (mbist_checker),
-    .mbist_port_b   (1'b0),
-    .mbist_finished (mbist_finished_cs),
-    .mbist_error    (mbist_error_cs),
-    .rd_data        (cs_rd_data[20:0]),
-    .bist_sel       (bist_sel),
-    .bist_en        (bist_en),
-    .bist_addr      (bist_addr),
-    .bist_data      (bist_data),
-    .bist_mask      (bist_mask),
-    .bist_a_men     (bist_a_men),
-    .bist_a_wen     (bist_a_wen),
-    .bist_a_ren     (bist_a_ren),
-    .bist_b_men     (bist_b_men),
-    .bist_b_wen     (bist_b_wen)
-  );
 
   // n3, column sums of the window
   logic             n3_live;
@@ -174,6 +121,76 @@ module noise_estimator (
     n3_tag <= n2_tag;
     window_sums <= {window_sums[3:0], column_sum};
   end
+
+  // column sum memory, two columns a word
+  // A pixel leaving n2 at an even column reads the word of the next column pair, and one at an odd column writes
+  // its own pair. The even column of that pair has just moved to n3, so its sum is taken from window_sums[0].
+  logic       cs_enable;
+  logic       cs_write;
+  logic [7:0] cs_address;
+  logic       cs_capture;
+
+  assign cs_enable = advance & n2_live;
+  assign cs_write = n2_tag.col[0];
+  assign cs_address = n2_tag.col[8:1] + {7'd0, ~n2_tag.col[0]};
+
+  // the captured word changes only at the advance after a read, which an even column at n3 marks
+  assign cs_capture = advance & n3_live & ~n3_tag.col[0];
+
+  logic        bist_sel;
+  logic        bist_en;
+  logic [7:0]  bist_addr;
+  logic [63:0] bist_data;
+  logic [63:0] bist_mask;
+  logic        bist_a_men;
+  logic        bist_a_wen;
+  logic        bist_a_ren;
+
+  sram_1p_256x64 u_cs (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .en         (cs_enable),
+    .we         (cs_write),
+    .addr       (cs_address),
+    .wr_data    ({11'd0, column_sum, 11'd0, window_sums[0]}),
+    .capture_en (cs_capture),
+    .rd_data    (cs_rd_data),
+    .bist_sel   (bist_sel),
+    .bist_en    (bist_en),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_mask  (bist_mask),
+    .bist_a_men (bist_a_men),
+    .bist_a_wen (bist_a_wen),
+    .bist_a_ren (bist_a_ren)
+  );
+
+  // memory test, on the bits of the column sums
+  mbist_collar_1p #(
+    .ADDR_BITS    (8),
+    .COMPARE_BITS (53),
+    .COMPARE_MASK (64'h001F_FFFF_001F_FFFF)
+  ) u_mbist_cs (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_active   (mbist_active),
+    .mbist_go       (mbist_go),
+    .mbist_element  (mbist_element),
+    .mbist_checker  (mbist_checker),
+    .mbist_finished (mbist_finished_cs),
+    .mbist_error    (mbist_error_cs),
+    .rd_data        (cs_rd_data[52:0]),
+    .bist_sel       (bist_sel),
+    .bist_en        (bist_en),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_a_men     (bist_a_men),
+    .bist_a_wen     (bist_a_wen),
+    .bist_a_ren     (bist_a_ren)
+  );
 
   // n4, window energy
   logic        n4_live;

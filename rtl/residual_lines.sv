@@ -67,7 +67,7 @@ module residual_lines (
     l0_tag <= '{sof: r_sof, frame: r_frame, line: r_line, col: r_col};
   end
 
-  // l1, read in flight
+  // l1
   logic       l1_live;
   logic [9:0] l1_res;
   pixel_tag_t l1_tag;
@@ -84,7 +84,7 @@ module residual_lines (
     l1_tag <= l0_tag;
   end
 
-  // l2, read data captured
+  // l2, slot stage of both line memories
   logic       l2_live;
   logic [9:0] l2_res;
   pixel_tag_t l2_tag;
@@ -101,20 +101,25 @@ module residual_lines (
     l2_tag <= l1_tag;
   end
 
-  // new window column
+  // new window column, from the half of the captured word that holds this column
   // rows above the frame still hold the last frame, which only unscored windows can see
-  // the top bits of both words stay zero
+  // the top bits of each half stay zero
   // verilator lint_off UNUSEDSIGNAL
-  logic [31:0]     rl0_rd_data;
-  logic [31:0]     rl1_rd_data;
+  logic [63:0]     rl0_rd_data;
+  logic [63:0]     rl1_rd_data;
   // verilator lint_on UNUSEDSIGNAL
+  logic [29:0]     rl0_above;
+  logic [19:0]     rl1_above;
   logic [4:0][9:0] new_column;
 
+  assign rl0_above = l2_tag.col[0] ? rl0_rd_data[61:32] : rl0_rd_data[29:0];
+  assign rl1_above = l2_tag.col[0] ? rl1_rd_data[51:32] : rl1_rd_data[19:0];
+
   assign new_column[0] = l2_res;
-  assign new_column[1] = rl0_rd_data[9:0];
-  assign new_column[2] = rl0_rd_data[19:10];
-  assign new_column[3] = rl0_rd_data[29:20];
-  assign new_column[4] = rl1_rd_data[9:0];
+  assign new_column[1] = rl0_above[9:0];
+  assign new_column[2] = rl0_above[19:10];
+  assign new_column[3] = rl0_above[29:20];
+  assign new_column[4] = rl1_above[9:0];
 
   // l3, window[dy][dx] = e(x-dx, y-dy)
   logic                 l3_live;
@@ -131,7 +136,7 @@ module residual_lines (
 
   always_ff @(posedge gclk_l3) begin
     l3_tag <= l2_tag;
-    l3_old <= rl1_rd_data[19:10];
+    l3_old <= rl1_above[19:10];
     for (int dy = 0; dy < 5; dy++) begin
       window[dy][0] <= new_column[dy];
       for (int dx = 1; dx < 5; dx++)
@@ -139,44 +144,54 @@ module residual_lines (
     end
   end
 
-  // line memories, rl0 for lines y-1 to y-3 and rl1 for y-4 and y-5
-  logic [31:0] rl0_wr_data;
-  logic [31:0] rl1_wr_data;
+  // line memories, rl0 for lines y-1 to y-3 and rl1 for y-4 and y-5, two columns a word
+  // A pixel leaving l2 at an even column reads the word of the next column pair, and one at an odd column writes
+  // its own pair. The even column of that pair has just moved to l3, so its new column is taken from window[*][0].
+  logic       rl_enable;
+  logic       rl_write;
+  logic [7:0] rl_address;
+  logic       rl_capture;
 
-  assign rl0_wr_data = {2'd0, window[2][0], window[1][0], window[0][0]};
-  assign rl1_wr_data = {12'd0, window[4][0], window[3][0]};
+  assign rl_enable = advance & l2_live;
+  assign rl_write = l2_tag.col[0];
+  assign rl_address = l2_tag.col[8:1] + {7'd0, ~l2_tag.col[0]};
+
+  // the captured word changes only at the advance after a read, which an even column at l3 marks
+  assign rl_capture = advance & l3_live & ~l3_tag.col[0];
+
+  logic [63:0] rl0_wr_data;
+  logic [63:0] rl1_wr_data;
+
+  assign rl0_wr_data = {2'd0, new_column[2], new_column[1], new_column[0],
+                        2'd0, window[2][0], window[1][0], window[0][0]};
+  assign rl1_wr_data = {12'd0, new_column[4], new_column[3], 12'd0, window[4][0], window[3][0]};
 
   logic        rl0_bist_sel;
   logic        rl0_bist_en;
-  logic [8:0]  rl0_bist_addr;
-  logic [31:0] rl0_bist_data;
-  logic [31:0] rl0_bist_mask;
+  logic [7:0]  rl0_bist_addr;
+  logic [63:0] rl0_bist_data;
+  logic [63:0] rl0_bist_mask;
   logic        rl0_bist_a_men;
   logic        rl0_bist_a_wen;
   logic        rl0_bist_a_ren;
-  logic        rl0_bist_b_men;
-  logic        rl0_bist_b_wen;
   logic        rl1_bist_sel;
   logic        rl1_bist_en;
-  logic [8:0]  rl1_bist_addr;
-  logic [31:0] rl1_bist_data;
-  logic [31:0] rl1_bist_mask;
+  logic [7:0]  rl1_bist_addr;
+  logic [63:0] rl1_bist_data;
+  logic [63:0] rl1_bist_mask;
   logic        rl1_bist_a_men;
   logic        rl1_bist_a_wen;
   logic        rl1_bist_a_ren;
-  logic        rl1_bist_b_men;
-  logic        rl1_bist_b_wen;
 
-  sram_2p_512x32 u_rl0 (
+  sram_1p_256x64 u_rl0 (
     .clk        (clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .rd_en      (advance & l0_live),
-    .rd_addr    (l0_tag.col),
-    .capture_en (advance),
-    .wr_en      (advance & l3_live),
-    .wr_addr    (l3_tag.col),
+    .en         (rl_enable),
+    .we         (rl_write),
+    .addr       (rl_address),
     .wr_data    (rl0_wr_data),
+    .capture_en (rl_capture),
     .rd_data    (rl0_rd_data),
     .bist_sel   (rl0_bist_sel),
     .bist_en    (rl0_bist_en),
@@ -185,21 +200,18 @@ module residual_lines (
     .bist_mask  (rl0_bist_mask),
     .bist_a_men (rl0_bist_a_men),
     .bist_a_wen (rl0_bist_a_wen),
-    .bist_a_ren (rl0_bist_a_ren),
-    .bist_b_men (rl0_bist_b_men),
-    .bist_b_wen (rl0_bist_b_wen)
+    .bist_a_ren (rl0_bist_a_ren)
   );
 
-  sram_2p_512x32 u_rl1 (
+  sram_1p_256x64 u_rl1 (
     .clk        (clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .rd_en      (advance & l0_live),
-    .rd_addr    (l0_tag.col),
-    .capture_en (advance),
-    .wr_en      (advance & l3_live),
-    .wr_addr    (l3_tag.col),
+    .en         (rl_enable),
+    .we         (rl_write),
+    .addr       (rl_address),
     .wr_data    (rl1_wr_data),
+    .capture_en (rl_capture),
     .rd_data    (rl1_rd_data),
     .bist_sel   (rl1_bist_sel),
     .bist_en    (rl1_bist_en),
@@ -208,14 +220,14 @@ module residual_lines (
     .bist_mask  (rl1_bist_mask),
     .bist_a_men (rl1_bist_a_men),
     .bist_a_wen (rl1_bist_a_wen),
-    .bist_a_ren (rl1_bist_a_ren),
-    .bist_b_men (rl1_bist_b_men),
-    .bist_b_wen (rl1_bist_b_wen)
+    .bist_a_ren (rl1_bist_a_ren)
   );
 
   // memory test, on the bits that the window reads
-  mbist_collar_2p #(
-    .COMPARE_BITS (30)
+  mbist_collar_1p #(
+    .ADDR_BITS    (8),
+    .COMPARE_BITS (62),
+    .COMPARE_MASK (64'h3FFF_FFFF_3FFF_FFFF)
   ) u_mbist_rl0 (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -224,10 +236,9 @@ module residual_lines (
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (1'b0),
     .mbist_finished (mbist_finished_rl0),
     .mbist_error    (mbist_error_rl0),
-    .rd_data        (rl0_rd_data[29:0]),
+    .rd_data        (rl0_rd_data[61:0]),
     .bist_sel       (rl0_bist_sel),
     .bist_en        (rl0_bist_en),
     .bist_addr      (rl0_bist_addr),
@@ -235,13 +246,13 @@ module residual_lines (
     .bist_mask      (rl0_bist_mask),
     .bist_a_men     (rl0_bist_a_men),
     .bist_a_wen     (rl0_bist_a_wen),
-    .bist_a_ren     (rl0_bist_a_ren),
-    .bist_b_men     (rl0_bist_b_men),
-    .bist_b_wen     (rl0_bist_b_wen)
+    .bist_a_ren     (rl0_bist_a_ren)
   );
 
-  mbist_collar_2p #(
-    .COMPARE_BITS (20)
+  mbist_collar_1p #(
+    .ADDR_BITS    (8),
+    .COMPARE_BITS (52),
+    .COMPARE_MASK (64'h000F_FFFF_000F_FFFF)
   ) u_mbist_rl1 (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -250,10 +261,9 @@ module residual_lines (
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (1'b0),
     .mbist_finished (mbist_finished_rl1),
     .mbist_error    (mbist_error_rl1),
-    .rd_data        (rl1_rd_data[19:0]),
+    .rd_data        (rl1_rd_data[51:0]),
     .bist_sel       (rl1_bist_sel),
     .bist_en        (rl1_bist_en),
     .bist_addr      (rl1_bist_addr),
@@ -261,9 +271,7 @@ module residual_lines (
     .bist_mask      (rl1_bist_mask),
     .bist_a_men     (rl1_bist_a_men),
     .bist_a_wen     (rl1_bist_a_wen),
-    .bist_a_ren     (rl1_bist_a_ren),
-    .bist_b_men     (rl1_bist_b_men),
-    .bist_b_wen     (rl1_bist_b_wen)
+    .bist_a_ren     (rl1_bist_a_ren)
   );
 
   // outputs

@@ -36,7 +36,7 @@ if {[file extension $layout] eq ".odb"} {
 } else {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    foreach cell {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    foreach cell {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
         read_lef $kit/sg13g2_sram/lef/$cell.lef
     }
     read_def $layout

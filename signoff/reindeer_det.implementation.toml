@@ -84,10 +84,6 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are taken alike, so only htrans[1] is decoded"
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/sram_2p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
 # the kit's model stands in until the fault model of this macro is in tb/models
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

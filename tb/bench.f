@@ -2,11 +2,9 @@
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
-rtl/sram_2p_512x32.sv
 rtl/sram_1p_256x64.sv
 rtl/sram_1p_64x64.sv
 rtl/mbist_sequencer.sv
-rtl/mbist_collar_2p.sv
 rtl/mbist_collar_1p.sv
 rtl/pixel_input.sv
 rtl/line_buffer.sv
@@ -24,8 +22,6 @@ rtl/event_queue.sv
 rtl/ahb_regs.sv
 rtl/config_sync.sv
 rtl/reindeer_det.sv
-tb/models/sram_2p_fault.sv
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 tb/models/sram_1p_fault.sv
 // the fault model of the 1P 256x64 macro replaces the kit model below
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v

@@ -395,8 +395,6 @@ module four_state_enable_probe #(
 
 endmodule
 
-bind RM_IHPSG13_2P_512x32_c2_bm_bist four_state_enable_probe #(.Pins(2)) u_four_state_probe (
-  .men({B_MEN, A_MEN}), .bist_en({B_BIST_EN, A_BIST_EN}), .bist_men({B_BIST_MEN, A_BIST_MEN}));
 bind RM_IHPSG13_1P_256x64_c2_bm_bist four_state_enable_probe #(.Pins(1)) u_four_state_probe (
   .men(A_MEN), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN));
 bind RM_IHPSG13_1P_64x64_c2_bm_bist four_state_enable_probe #(.Pins(1)) u_four_state_probe (

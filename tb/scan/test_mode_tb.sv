@@ -439,8 +439,6 @@ module test_mode_enable_probe #(
 
 endmodule
 
-bind RM_IHPSG13_2P_512x32_c2_bm_bist test_mode_enable_probe #(.Pins(2)) u_test_mode_probe (
-  .men({B_MEN, A_MEN}), .bist_en({B_BIST_EN, A_BIST_EN}), .bist_men({B_BIST_MEN, A_BIST_MEN}));
 bind RM_IHPSG13_1P_256x64_c2_bm_bist test_mode_enable_probe #(.Pins(1)) u_test_mode_probe (
   .men(A_MEN), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN));
 bind RM_IHPSG13_1P_64x64_c2_bm_bist test_mode_enable_probe #(.Pins(1)) u_test_mode_probe (
@@ -467,7 +465,6 @@ bind noise_estimator test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind detector test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind event_queue test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind mbist_sequencer test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
-bind mbist_collar_2p test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind mbist_collar_1p test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind sync_2ff test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
 bind ahb_regs test_mode_reset_probe u_test_mode_probe (.reset_n(rst_n));
