@@ -75,10 +75,10 @@ set_output_delay {*}$pixel_side -max $event_budget $test_outputs
 set_output_delay {*}$pixel_side -min 0.0 $test_outputs
 
 # memory BIST enables
-# The kit's Liberty has no setup or hold check on A_BIST_EN and B_BIST_EN, so these pins would be no endpoint at all.
+# The kit's Liberty has no setup or hold check on A_BIST_EN, so these pins would be no endpoint at all.
 # Each is bounded to one pixel period with the launch clock's latency counted, which covers the macro's early clock,
 # and the collar keeps the macro idle for a cycle on either side of an enable change in place of a hold check.
-set_max_delay $pixel_period -to [get_pins {*.u_macro/A_BIST_EN *.u_macro/B_BIST_EN}]
+set_max_delay $pixel_period -to [get_pins {*.u_macro/A_BIST_EN}]
 
 # clock domain crossings
 set crossing_bound $pixel_period
