@@ -528,6 +528,34 @@ unit-register-edge:
 	$(call run_unit_register_edge,rtl/clock_gate.sv rtl/sync_2ff.sv $(UNIT_RTL_AHB_REGS) rtl/config_sync.sv \
 	    tb/models/sg13g2_slgcp_1.v tb/units/register_edge_tb.sv,$(UNIT_REGISTER_EDGE_LOG))
 
+# the block and unit tests of the memory schedule compile every file of RTL_DIR, so that a reworked tree can stand in
+# for rtl/
+RTL_DIR ?= rtl
+SCHEDULE_RTL = $(wildcard $(RTL_DIR)/*.sv)
+SCHEDULE_MODELS := tb/models/sg13g2_slgcp_1.v $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,1P_64x64_c2_bm_bist.v \
+    1P_256x64_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
+
+# a frame with a line that ends on an even column: the model's events up to that line, every later window by its
+# tags, the counts, and the model again from the frame start that resets the zones
+BLOCK_EVENLINE_LOG ?= build/block/evenline.log
+
+.PHONY: block-evenline
+
+block-evenline:
+	$(call run_block_evenline,$(SCHEDULE_RTL) $(SCHEDULE_MODELS) tb/block/evenline_tb.sv,$(BLOCK_EVENLINE_LOG))
+
+# line_buffer, residual_lines and noise_estimator side by side on one stream with gaps, lines of 511 to 513 pixels,
+# pixel resets and memory tests: their outputs against a reference, and at each 1P macro one request per slot edge
+# with the word layout; PORT_B runs the outputs alone on units with two-port macros
+UNIT_SCHEDULE_DEFINES ?=
+UNIT_SCHEDULE_LOG ?= build/units/memory_schedule.log
+
+.PHONY: unit-schedule
+
+unit-schedule:
+	$(call run_unit_schedule,$(UNIT_SCHEDULE_DEFINES) $(SCHEDULE_RTL) $(SCHEDULE_MODELS) \
+	    tb/units/memory_schedule_tb.sv,$(UNIT_SCHEDULE_LOG))
+
 # mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_SOURCE ?= rtl/booth_partial_products.sv
@@ -582,13 +610,13 @@ check:
 check-150:
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
 
-CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count unit-register-edge flag-proof \
-    synth floorplan place early floorplan-check equiv
+CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count unit-register-edge \
+    unit-schedule block-evenline flag-proof synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
-    cases-check unit-counters unit-drop-count unit-register-edge density mbist-power
+    cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline density mbist-power
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \

@@ -838,6 +838,14 @@ and the runs that read them are:
      - replayed with ``hclk`` at twelve ``pix_clk`` periods and at a quarter
        of one, four phases each, with an APPLY, a zone reset, a snapshot and
        zone reads in mid-frame
+   * - ``evenline``
+     - ``make block-evenline``, a bench of its own
+     - a 301-pixel line in mid-frame, so that the line ends on an even
+       column, then a frame without a zone reset and a recovery frame with
+       one, all three at ``THRESH`` 0; the events before the short line and
+       every event of the recovery frame are exact, the others are checked by
+       their tags and the counters, once with ``evt_ready`` high and once
+       with it low from the short line into the next frame
 
 Known limits
 ============

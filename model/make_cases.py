@@ -274,6 +274,32 @@ def oddlines_case(rng):
     return frames
 
 
+EVEN_LINE = (6, 301)
+EVEN_HEIGHT = 10
+
+
+def evenline_case(rng):
+    config = FrameConfig(detect_en=1, thresh=0x90, step=8, sig0=PIT, sig1=BUMP, zone_init=PLANAR)
+    image = speckle(rng, 8, 1800, 0.06, 2.5, 8)
+    add_defects(rng, image, 3, (3, 6), 300)
+    frames = [Frame(quantize(image), config)]
+
+    # THRESH 0 makes every window that the tags complete raise both signatures
+    config = replace(config, thresh=0)
+    line, length = EVEN_LINE
+    image = quantize(speckle(rng, EVEN_HEIGHT, 1800, 0.06, 2.5, 8))
+    image[line] = image[line][:length]
+    frames.append(Frame(image, config))
+    frames.append(Frame(quantize(speckle(rng, 8, 1800, 0.06, 2.5, 8)), config, apply=False))
+
+    # the recovery frame keeps THRESH 0, so that every one of its windows is compared in score and noise
+    config = replace(config, zone_init=HALF)
+    image = speckle(rng, 8, 1800, 0.06, 2.5, 8)
+    frames.append(Frame(quantize(image), config, zone_reset=True))
+    frames.append(flush(config, apply=False))
+    return frames
+
+
 CASES = {
     "workload": workload_case,
     "adaptation": adaptation_case,
@@ -285,10 +311,11 @@ CASES = {
     "zones": zones_case,
     "saturation": saturation_case,
     "oddlines": oddlines_case,
+    "evenline": evenline_case,
 }
 SEEDS = {"workload": 1000, "adaptation": 1001, "perframe": 1002, "detector": 1003,
          "backpressure": 1004, "zones": 1005, "registers": 1006, "applytiming": 1007,
-         "saturation": 1008, "oddlines": 1009}
+         "saturation": 1008, "oddlines": 1009, "evenline": 1010}
 
 
 # case checks
@@ -434,6 +461,26 @@ def check_oddlines(model, frames, zones):
         raise CheckFailure("oddlines: the model does not recover at frame 2")
 
 
+def check_evenline(model, frames, zones):
+    line, length = EVEN_LINE
+    lengths = [frame.line_lengths for frame in frames]
+    if [frame.first_odd_line for frame in frames] != [None, line, None, None, None] or length % 2 == 0:
+        raise CheckFailure(f"evenline: frame 1 alone must hold a line of odd length at line {line}")
+    if lengths[1][-1] != WIDTH or frames[2].zone_reset or frames[2].apply or not frames[3].zone_reset:
+        raise CheckFailure("evenline: frame 2 must run on without a zone reset, and frame 3 must reset the zones")
+    if any(frame.config.thresh for frame in frames[1:4]) or frames[3].config.zone_init == frames[1].config.zone_init:
+        raise CheckFailure("evenline: frames 1 to 3 need THRESH 0, and frame 3 a new ZONE_INIT")
+    defined = frame_events(model.events, 1)
+    if len(defined) != 2 * (WIDTH - 4) * (line - 4) or frame_events(model.events, 2):
+        raise CheckFailure(f"evenline: frames 1 and 2 give {len(defined)} and "
+                           f"{len(frame_events(model.events, 2))} events")
+    recovered = frame_events(model.events, 3)
+    if model.recoveries != 1 or not frame_events(model.events, 0) or len(recovered) != 2 * (WIDTH - 4) * (
+            frames[3].height - 4):
+        raise CheckFailure(f"evenline: frame 0 must raise events and frame 3 one per signature and window, "
+                           f"and the model must recover at frame 3 ({len(recovered)} events)")
+
+
 CASE_CHECKS = {
     "workload": check_workload,
     "adaptation": check_adaptation,
@@ -443,6 +490,7 @@ CASE_CHECKS = {
     "zones": check_zones,
     "saturation": check_saturation,
     "oddlines": check_oddlines,
+    "evenline": check_evenline,
 }
 
 
@@ -558,6 +606,21 @@ def case_notes(name, model, zones):
                  "Frame 2 resets the zones after a full line and brings a new ZONE_INIT, so it is "
                  "exact again. zones.hex holds the coefficient store after the flush frame, ten "
                  "words per zone in zone order, with taps from TAPS on reading 0."]
+        return notes, {}
+
+    if name == "evenline":
+        line, length = EVEN_LINE
+        notes = [f"Line {line} of frame 1 has {length} pixels, so its last column ({length - 1}) is even. "
+                 f"lines.hex gives the length of every line of every frame. Frames 1 to 3 have "
+                 f"THRESH 0, so every centre that the tags complete raises both signatures.",
+                 f"events.hex holds the events of frame 0, those of frame 1 whose window ends before "
+                 f"line {line} (centre lines 2 to {line - 3}), and those of frame 3. The other events of "
+                 f"frames 1 and 2 are undefined in score and noise, and follow the tags. Frame 2 "
+                 f"brings no zone reset, so it ends nothing.",
+                 "Frame 3 resets the zones after a full line and brings a new ZONE_INIT, so it is "
+                 "exact again, and every one of its windows gives both events of the model. zones.hex "
+                 "holds the coefficient store after the flush frame, ten words per zone in zone order, "
+                 "with taps from TAPS on reading 0."]
         return notes, {}
 
     if name == "saturation":

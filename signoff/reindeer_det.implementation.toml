@@ -213,6 +213,39 @@ patch = "tests/faults/pending_set_enable_late.patch"
 command = "make bench"
 says = "bench test=perframe,applytiming: FAIL"
 
+# the line memories' schedule, at the 1P macro pins and the units' outputs
+[[fault]]
+name = "lb_read_one_word_late"
+patch = "tests/faults/lb_read_one_word_late.patch"
+command = "make unit-schedule"
+says = "LB: read of word 0 at the slot of column 0 line 0 frame 0, expected a read of word 1"
+
+[[fault]]
+name = "rl_write_on_even_column"
+patch = "tests/faults/rl_write_on_even_column.patch"
+command = "make unit-schedule"
+says = "RL0: write of word 1 at the slot of column 0 line 0 frame 0, expected a read of word 1"
+
+[[fault]]
+name = "cs_write_halves_swapped"
+patch = "tests/faults/cs_write_halves_swapped.patch"
+command = "make unit-schedule"
+says = "CS: word 0 written as"
+
+# the block after a line that ends on an even column
+[[fault]]
+name = "lb_slot_parity_toggle"
+patch = "tests/faults/lb_slot_parity_toggle.patch"
+command = "make block-evenline"
+says = "events of frame 3:"
+
+# the evenline case's generator
+[[fault]]
+name = "evenline_line_ends_odd"
+patch = "tests/faults/evenline_line_ends_odd.patch"
+command = "make cases-check"
+says = "evenline: self-check failed"
+
 # test mode and the mutant proof
 [[fault]]
 name = "reset_bypass_rtl"
