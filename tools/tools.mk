@@ -243,6 +243,40 @@ else \
 fi
 endef
 
+# the block bench of a line that ends on an even column on sources $(1), with its log in $(2)
+define run_block_evenline
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps +define+FUNCTIONAL $(1) --top evenline_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BLOCK PASS" ]; then \
+    echo "block-evenline: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(2)))"; \
+    grep -h '^evt_ready' $(2); \
+else \
+    echo "block-evenline: FAIL (exit $$status, $(2))"; \
+    grep -h '^events of frame' $(2); \
+    grep -hE '^error|watchdog|^ERROR|error:|%Error' $(2) | head -6; \
+    exit 1; \
+fi
+endef
+
+# the unit bench of the memory schedule on sources $(1), with its log in $(2)
+define run_unit_schedule
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps +define+FUNCTIONAL $(1) --top memory_schedule_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "UNIT PASS" ]; then \
+    echo "unit-schedule: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
+    grep -hE '^checked|^macro pins' $(2); \
+else \
+    echo "unit-schedule: FAIL (exit $$status, $(2))"; \
+    grep -h 'output errors' $(2); \
+    grep -hE '^error|watchdog|^ERROR|error:|%Error' $(2) | head -6; \
+    exit 1; \
+fi
+endef
+
 # the testbench's run $(2) with the load-rate probe beside it as a second top, its log in $(1)
 define run_load_rates
 @mkdir -p $(dir $(1))
