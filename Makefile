@@ -370,15 +370,13 @@ view-faults:
 	expect_failure view-sums SUMS_DIR=$(VIEW_FAULTS) "$(TOP).gds differs" || status=1; \
 	exit $$status
 
-# the signal pins of release 1.3, which every later release keeps: the list is written from that release's
-# abstract, and the abstract of the views must equal it
-PIN_RELEASE := a1602ea
+# the signal pins of the committed plan, which is written for the outline of the last floorplan run in $(PNR)
+# and keeps each pin on its edge and in its order along it. The abstract of the views must equal the plan.
+.PHONY: pin-plan pin-check
 
-.PHONY: pin-list pin-check
-
-pin-list:
-	git show $(PIN_RELEASE):views/$(TOP).lef | python3 scripts/pin_list.py - --write flow/pins.txt \
-	    --source "the abstract of release 1.3 (views/$(TOP).lef at commit $(PIN_RELEASE))"
+pin-plan:
+	@test -f $(PNR)/reports/floorplan.txt || { echo "pin-plan: no floorplan in $(PNR) (make floorplan)"; exit 1; }
+	python3 scripts/pin_plan.py $(PNR)/reports/floorplan.txt --order flow/pins.txt --write flow/pins.txt
 
 pin-check:
 	python3 scripts/pin_list.py $(CHECK_LEF) --check flow/pins.txt

@@ -6,13 +6,13 @@ set dbu [$block getDefUnits]
 
 # the SRAM clock pins leave the tree, which would balance them with the registers
 # Each BIST clock pin must stay on the net of its port's functional clock pin, because the macro's
-# read arcs start only at A_CLK and B_CLK. A BIST read is then timed from the right arrival.
+# read arcs start only at A_CLK. A BIST read is then timed from the right arrival.
 set sram_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    foreach {name bist_name} {A_CLK A_BIST_CLK B_CLK B_BIST_CLK} {
+    foreach {name bist_name} {A_CLK A_BIST_CLK} {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
@@ -121,56 +121,7 @@ foreach {inst x y before} $gate_moves {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# root delay of the pixel clock
-# The 2P leads count from the register mean, and the CS feed already starts at the port's net, so a tree
-# that reaches the registers earlier than release 1.4's takes the CS lead under its floor. With the gates
-# beside their registers the tree is about 0.4 ns shorter. Delay cells between the port and the root
-# buffer make that up for every register at once. Each new cell is the shortest that brings the mean into
-# a window of 0.1 ns above release 1.4's, or else the longest that stays below it, and another follows.
-set release_mean 2.0547
-set root_window 0.1
-set root_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set ::clock_tree_built 1
-set port_net [[$block findBTerm $sram_clock] getNet]
-set root_count 0
-while {[mean_clock_arrival $sram_clock slow] < $release_mean} {
-    if {$root_count == 4} {
-        error "four root delay cells leave the pix_clk register mean below $release_mean ns"
-    }
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $root_delays 0]] root_delay_$root_count]
-    set net [clock_net root_delay_net_$root_count]
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-            set location [[$iterm getInst] getLocation]
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    $delay setLocation {*}$location
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $port_net
-    [$delay findITerm X] connect $net
-    set kept [lindex $root_delays 0]
-    foreach master $root_delays {
-        $delay swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set mean [mean_clock_arrival $sram_clock slow]
-        if {$mean > $release_mean + $root_window} {
-            break
-        }
-        set kept $master
-        if {$mean >= $release_mean} {
-            break
-        }
-    }
-    if {[[$delay getMaster] getName] ne $kept} {
-        $delay swapMaster [[ord::get_db] findMaster $kept]
-        estimate_parasitics -placement
-    }
-    puts [format "cts: root delay %s, %s, register mean %.3f ns" [$delay getName] $kept \
-        [mean_clock_arrival $sram_clock slow]]
-    incr root_count
-}
 
 # root buffers of the fabric clock
 # With gates on hclk, the tree builder leaves the port driving its first-level buffers and some gates
@@ -216,7 +167,7 @@ proc slow_arrival {pin} {
 
 # the clock port and the buffers of the free tree, before any clock gate, with their arrival and place
 # The port's own net is a tap too, because a feed from the root buffer's output to the far corner of the
-# core can miss the 2P lead by about the root buffer's delay.
+# core can miss the lead by about the root buffer's delay.
 proc tree_taps {clock} {
     set port [$::block findBTerm $clock]
     set taps [list [list [$port getNet] [slow_arrival [get_ports $clock]] [centre_of [list $port]]]]
@@ -243,54 +194,23 @@ proc tree_taps {clock} {
 # at the clock port or at a buffer of the free tree, so that its pins lead the register mean at the slow
 # corner. The feed buffer keeps the long wire off the tree, which would otherwise slow every register
 # below the tap.
-# A 2P read takes 6.95 ns with the derate, longer than the period, so a 2P macro (one with a B_CLK
-# pin) leads by 1.0 to 1.05 ns and the step fails below 0.90. A 1P macro keeps about 0.6 ns, because
-# an earlier CF clock would take the small margin of CF2 A_MEN. The delay from a tap is only guessed
+# A 1P read takes 5.46 ns with the derate, so every macro leads by about 0.6 ns. The lead takes up most
+# of the hold that its inputs need at the slow corner (0.95 ns at A_DIN) and leaves the read 1.2 ns at
+# 6.667 ns, while an earlier CF clock would take the small margin of CF2 A_MEN. The delay from a tap is only guessed
 # from the distance, so the twelve taps that the guess ranks best are each tried, the latest one that
 # is not late is kept, and delay cells ahead of the SRAM buffer take up the rest.
 # With buf_2 leaves the placement estimate reads the register mean 0.127 ns later than the extracted
-# routed layout does, while the SRAM feeds agree within 6 ps, so both leads are aimed 0.12 ns higher here.
+# routed layout does, while the SRAM feeds agree within 6 ps, so the lead is aimed 0.12 ns higher here.
 set estimate_offset 0.12
-set lead_2p [expr {1.0 + $estimate_offset}]
-set least_lead_2p 0.90
-set lead_1p [expr {0.57 + $estimate_offset}]
+set lead [expr {0.57 + $estimate_offset}]
 set band 0.05
 set trials 12
 set taps [tree_taps $sram_clock]
 
-proc lead_of {inst} {
-    expr {[$inst findITerm B_CLK] ne "NULL" ? $::lead_2p : $::lead_1p}
-}
-
-# flops that capture a macro's read word
-proc capture_clocks {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            set other [$load getInst]
-            if {[$load isInputSignal] && [[$other getMaster] isSequential]} {
-                lappend pins [pin_of [$other findITerm CLK]]
-            }
-        }
-    }
-    return $pins
-}
-
 # time by which an SRAM's clock pins are ahead of their target, negative when late
-# A 2P read is timed to its earliest capture flop, which can lie 0.2 ns ahead of the register mean,
-# so a 2P macro leads that flop by the same time wherever it is clocked before the mean.
 proc early_of {inst} {
-    set reference [mean_clock_arrival $::sram_clock slow]
-    if {[$inst findITerm B_CLK] ne "NULL"} {
-        foreach pin [dict get $::capture_pins $inst] {
-            set reference [expr {min($reference, [slow_arrival $pin])}]
-        }
-    }
     set pin [pin_of [lindex [dict get $::sram_pins $inst] 0]]
-    expr {$reference - [lead_of $inst] - [slow_arrival $pin]}
+    expr {[mean_clock_arrival $::sram_clock slow] - $::lead - [slow_arrival $pin]}
 }
 
 proc connect_input {inst net} {
@@ -305,10 +225,8 @@ set sram_buffers [dict create]
 set feeds [dict create]
 set candidates [dict create]
 set register_mean [mean_clock_arrival $sram_clock slow]
-set capture_pins [dict create]
 dict for {inst iterms} $sram_pins {
-    dict set capture_pins $inst [capture_clocks $inst]
-    set target [expr {$register_mean - [lead_of $inst]}]
+    set target [expr {$register_mean - $lead}]
     lassign [centre_of $iterms] x y
     set index [dict size $sram_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_$index]
@@ -439,26 +357,13 @@ for {set round 0} {$round < 40} {incr round} {
 
 estimate_parasitics -placement
 set mean [mean_clock_arrival $sram_clock slow]
-set short {}
 dict for {inst iterms} $sram_pins {
     foreach iterm $iterms {
-        set arrival [slow_arrival [pin_of $iterm]]
         puts [format "cts: %-45s %+.3f ns from the register mean at the slow corner" \
-            "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$arrival - $mean}]]
-        if {[$inst findITerm B_CLK] ne "NULL" && $mean - $arrival < $least_lead_2p} {
-            lappend short [$inst getName]/[[$iterm getMTerm] getName]
-        }
+            "[$inst getName]/[[$iterm getMTerm] getName]" [expr {[slow_arrival [pin_of $iterm]] - $mean}]]
     }
 }
-if {[llength $short]} {
-    error "2P clock pins lead the registers by less than $least_lead_2p ns: $short"
-}
-
-# register mean against release 1.4, on placement estimates
-puts [format "cts: pix_clk register mean %.3f ns at the slow corner, release 1.4 %.3f ns" $mean $release_mean]
-if {$mean < $release_mean} {
-    error [format "the pix_clk register mean of %.3f ns is below release 1.4's %.3f ns" $mean $release_mean]
-}
+puts [format "cts: pix_clk register mean %.3f ns at the slow corner" $mean]
 
 # port budgets follow the tree from here on
 # scan_en is left free so that hold is repaired on the shift paths too, and sign-off holds it by

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core outline, 1.5:1 at 54 percent
+# core outline, 1.5:1 at 54 percent, in whole rows and sites
 set utilization 0.54
 set aspect 1.5
 set site_width 0.48
@@ -38,17 +38,10 @@ set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, 54%% at 1.5:1 gives %d sites by %d rows" \
-    $cell_area $macro_area $sites $rows]
-
-# the outline was frozen at release 1.0, at the size that the rule above gave that netlist, so later
-# netlists are placed in the same core whatever their area
-set sites 4040
-set rows 342
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: frozen core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, 54%% at 1.5:1 gives %d sites by %d rows" \
+    $cell_area $macro_area $sites $rows]
 
 # margins of whole sites and whole rows keep the cells on the track grid
 set margin_x [expr {21 * $site_width}]
@@ -57,8 +50,13 @@ set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
+set die_width [expr {$core_x1 + $margin_x}]
+set die_height [expr {$core_y1 + $margin_y}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, die_area_um2 %.0f, utilization %.2f%%" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -92,7 +90,7 @@ set back_gap 5.04
 set halo 20.0
 
 set west_x $core_x0
-set east_x [snap [expr {$core_x1 - [macro_size CS x]}] $site_width]
+set east_x [snap [expr {$core_x1 - [macro_size RL0 x]}] $site_width]
 
 place_role LB $west_x $core_y0 MX
 
@@ -108,14 +106,31 @@ place_role CF0 $bank_x $cf0_y R0
 place_role CF1 $bank_x $cf1_y MX
 place_role CF2 $bank_x $cf2_y R0
 
-set cs_y [snap [expr {$core_y1 - [macro_size CS y]}] 0.42]
+# The column sums stand back to back on RL1 with their pins up, so that the north edge east of the
+# coefficient banks stays free for the AHB pins and the east mouth of the coefficient channel. With a
+# 140 um channel between RL1 and the column sums instead, global routing overflowed on 18 gcell edges.
 set rl1_y [snap [expr {$core_y0 + [macro_size RL0 y] + $channel}] 0.42]
-place_role CS $east_x $cs_y R0
+set cs_y [expr {$rl1_y + ceil(([macro_size RL1 y] + $back_gap) / 0.42 - 1e-9) * 0.42}]
 place_role RL0 $east_x $core_y0 MX
 place_role RL1 $east_x $rl1_y R0
+place_role CS $east_x $cs_y MX
 
 # no rows inside the halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# outline and macro boxes for the pin plan
+set outline [open $results/reports/floorplan.txt w]
+puts $outline [format "die 0 0 %.3f %.3f" $die_width $die_height]
+puts $outline [format "core %.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+puts $outline [format "halo %.3f" $halo]
+foreach role $macro_roles {
+    set inst [dict get $macros $role]
+    set box [$inst getBBox]
+    puts $outline [format "macro %s %s %s %.3f %.3f %.3f %.3f" $role [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $outline
 
 # every port belongs to an edge
 set grouped 0
@@ -127,8 +142,9 @@ if {$grouped != [llength [get_ports *]]} {
     error "pin sides hold $grouped ports of [llength [get_ports *]]"
 }
 
-# pins exactly where release 1.3 has them, from the list written from its abstract, so that a chip built
-# round that release takes this one unchanged
+# pins from the committed plan, which is written for one outline
+# A list planned for another outline leaves pins off the die edge, so each pin must touch the edge
+# of its side.
 set listed {}
 set channel [open $flow_dir/pins.txt]
 foreach line [split [read $channel] \n] {
@@ -138,6 +154,17 @@ foreach line [split [read $channel] \n] {
     lassign $line port layer x0 y0 x1 y1
     if {[get_ports -quiet $port] eq ""} {
         error "listed pin $port is no port of the design"
+    }
+    set side ""
+    foreach {candidate names} [array get ports] {
+        if {$port in $names} {
+            set side $candidate
+        }
+    }
+    set edge [dict get [list west [expr {abs($x0) < 1e-3}] east [expr {abs($x1 - $die_width) < 1e-3}] \
+        south [expr {abs($y0) < 1e-3}] north [expr {abs($y1 - $die_height) < 1e-3}]] $side]
+    if {!$edge} {
+        error "listed pin $port does not reach the $side edge of a die of [format {%.2f x %.2f} $die_width $die_height] um, so the list is for another outline (make pin-plan)"
     }
     place_pin -pin_name $port -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
         -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]

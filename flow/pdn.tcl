@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
-# VDD! covers under 40 um of a 1P bank's height and VDDARRAY! under 19 um, so the straps
-# repeat every 15 um to cross both in either orientation
+# VDD! covers under 40 um of a 1P macro's height, and VDDARRAY! 73 um of a 256x64 and under 19 um
+# of a 64x64, so the straps repeat every 15 um to cross both in either orientation
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo 2.0
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

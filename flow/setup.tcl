@@ -18,7 +18,12 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
-set_thread_count 8
+# a trial on shared cores may ask for fewer threads
+set threads 8
+if {[info exists ::env(ROUTER_THREADS)]} {
+    set threads $::env(ROUTER_THREADS)
+}
+set_thread_count $threads
 
 proc read_libraries {} {
     define_corners slow fast

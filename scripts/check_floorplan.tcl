@@ -6,21 +6,21 @@ if {[info exists ::env(CHECK_DEF)]} {
 }
 
 # targets
-# the outline was frozen at 54% for release 1.0, and the memory test of release 1.1 adds about two points
-set target_utilization 56.0
-set frozen_core {1939.20 1292.76}
-set frozen_die {1959.36 1315.44}
+set target_utilization 54.0
 set utilization_tolerance 1.0
 set target_aspect 1.5
+set margin_sites 21
+set margin_rows 3
 set halo 20.0
 set channel_range {120.0 160.0}
+set bank_corridor 60.0
 set west_pin_reach 100.0
 set layout {
     LB  {MX south west}
     CF0 {R0 north west}
     CF1 {MX north west}
     CF2 {R0 north west}
-    CS  {R0 north east}
+    CS  {MX south east}
     RL0 {MX south east}
     RL1 {R0 south east}
 }
@@ -111,13 +111,23 @@ proc check_design {} {
         [format "core %.2f x %.2f um, %.3f:1 against %.1f:1" $core_width $core_height $aspect $::target_aspect]
     set die_width [microns [expr {[lindex $die 2] - [lindex $die 0]}]]
     set die_height [microns [expr {[lindex $die 3] - [lindex $die 1]}]]
-    lassign $::frozen_core frozen_width frozen_height
-    lassign $::frozen_die frozen_die_width frozen_die_height
-    result frozen [expr {abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005
-            && abs($die_width - $frozen_die_width) < 0.005 && abs($die_height - $frozen_die_height) < 0.005}] \
-        [format "core %.2f x %.2f um in a die of %.2f x %.2f um, against the frozen %.2f x %.2f in %.2f x %.2f" \
-            $core_width $core_height $die_width $die_height $frozen_width $frozen_height \
-            $frozen_die_width $frozen_die_height]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+    set sites [expr {double([lindex $core 2] - [lindex $core 0]) / $site}]
+    set rows [expr {double([lindex $core 3] - [lindex $core 1]) / $row_pitch}]
+    set margins [list [expr {double([lindex $core 0] - [lindex $die 0]) / $site}] \
+        [expr {double([lindex $die 2] - [lindex $core 2]) / $site}] \
+        [expr {double([lindex $core 1] - [lindex $die 1]) / $row_pitch}] \
+        [expr {double([lindex $die 3] - [lindex $core 3]) / $row_pitch}]]
+    set whole [expr {abs($sites - round($sites)) < 1e-6 && abs($rows - round($rows)) < 1e-6}]
+    foreach margin $margins expected [list $::margin_sites $::margin_sites $::margin_rows $::margin_rows] {
+        if {abs($margin - $expected) > 1e-6} {
+            set whole 0
+        }
+    }
+    result outline $whole [format "core of %.2f sites by %.2f rows in a die of %.2f x %.2f um, margins {%s} against %d sites and %d rows" \
+        $sites $rows $die_width $die_height [join [lmap margin $margins { format %.2f $margin }]] \
+        $::margin_sites $::margin_rows]
     set netlist_area 0.0
     set placed_area 0.0
     foreach inst [$block getInsts] {
@@ -156,9 +166,16 @@ proc check_design {} {
             [format "%-4s %s %s, %s-%s%s" $role [$inst getName] [$inst getOrient] $found_vertical \
                 $found_horizontal [expr {$inside ? "" : ", outside the core"}]]
     }
-    foreach {role edge} {CF0 north CS north LB south RL0 south} {
+    foreach {role edge} {CF0 north LB south RL0 south} {
         set gap [expr {$edge eq "north" ? [lindex $core 3] - [lindex $b($role) 3] : [lindex $b($role) 1] - [lindex $core 1]}]
         result macro [expr {[microns $gap] < $row}] [format "%-4s %.2f um from the %s core edge" $role [microns $gap] $edge]
+    }
+    set site_um [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+    foreach {role edge offset} [list LB west 0 CF0 west $::bank_corridor CF1 west $::bank_corridor CF2 west $::bank_corridor \
+            CS east 0 RL0 east 0 RL1 east 0] {
+        set gap [microns [expr {$edge eq "west" ? [lindex $b($role) 0] - [lindex $core 0] : [lindex $core 2] - [lindex $b($role) 2]}]]
+        result macro [expr {$gap >= $offset && $gap < $offset + $site_um}] \
+            [format "%-4s %.2f um from the %s core edge against %.0f um" $role $gap $edge $offset]
     }
     foreach {upper lower} {CF0 CF1 RL1 RL0} {
         set gap [microns [expr {[lindex $b($upper) 1] - [lindex $b($lower) 3]}]]
@@ -168,6 +185,8 @@ proc check_design {} {
     }
     set gap [microns [expr {[lindex $b(CF1) 1] - [lindex $b(CF2) 3]}]]
     result channel [expr {$gap >= 0 && $gap < $halo}] [format "CF2 back to back under CF1, %.2f um apart" $gap]
+    set gap [microns [expr {[lindex $b(CS) 1] - [lindex $b(RL1) 3]}]]
+    result channel [expr {$gap >= 0 && $gap < $halo}] [format "CS back to back over RL1, %.2f um apart" $gap]
     set roles [dict keys $macros]
     foreach role $roles {
         foreach other [lrange $roles [expr {[lsearch $roles $role] + 1}] end] {

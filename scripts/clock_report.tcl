@@ -9,10 +9,9 @@ if {[info exists ::env(CLOCK_REPORT)]} {
     set report [file normalize $::env(CLOCK_REPORT)]
 }
 set corners {slow fast}
-set least_lead_2p 0.90
-
-# release 1.4's pix_clk register mean at the slow corner, by this report on its final layout
-set release_mean 1.9395
+# The SRAM clock pins lead the registers by about 0.6 ns, which takes up most of the inputs' hold at the
+# slow corner. A lead under 0.4 ns would leave the hold repair hundreds of SRAM inputs.
+set least_lead 0.40
 
 # clock power of each instance from a sign-off power table (instance, cell, internal, switching, leakage, total)
 set power_file ""
@@ -262,30 +261,21 @@ proc measure {} {
         }
     }
 
-    # 2P clock pins ahead of the register mean, since a 2P read with the derate is longer than the period
+    # SRAM clock pins ahead of the register mean
     set failed 0
     set sinks [clock_sinks pix_clk]
     set registers [concat [dict get $sinks register] [dict get $sinks gated]]
     set mean [lindex [statistics [lmap pin $registers { arrival pix_clk slow $pin }]] 2]
     set leads 0
-    set pass [expr {$mean >= $::release_mean}]
-    if {!$pass} {
-        incr failed
-    }
     lappend lines ""
-    lappend lines [format "%-4s pix_clk register mean %.4f ns at the slow corner, release 1.4 %.4f ns" \
-        [expr {$pass ? "pass" : "FAIL"}] $mean $::release_mean]
+    lappend lines [format "pix_clk register mean %.4f ns at the slow corner" $mean]
     lappend lines ""
-    lappend lines [format "2P clock pins ahead of the pix_clk register mean at the slow corner, at least %.2f ns:" \
-        $::least_lead_2p]
+    lappend lines [format "SRAM clock pins ahead of the pix_clk register mean at the slow corner, at least %.2f ns:" \
+        $::least_lead]
     foreach pin [dict get $sinks macro] {
-        lassign [split $pin /] name port
-        if {[[$block findInst $name] findITerm B_CLK] eq "NULL"} {
-            continue
-        }
         incr leads
         set lead [expr {$mean - [arrival pix_clk slow $pin]}]
-        set pass [expr {$lead >= $::least_lead_2p}]
+        set pass [expr {$lead >= $::least_lead}]
         if {!$pass} {
             incr failed
         }
@@ -293,7 +283,7 @@ proc measure {} {
     }
     if {!$leads} {
         incr failed
-        lappend lines "FAIL no 2P clock pin on the pix_clk tree"
+        lappend lines "FAIL no SRAM clock pin on the pix_clk tree"
     }
 
     # clock cells by level, with the sign-off power of each level where a power table is given

@@ -25,7 +25,7 @@ KINDS = (
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z"}
 MACRO_OUTPUT = re.compile(r"[AB]_DOUT$")
-MACRO_CLOCK_PINS = {"A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
+MACRO_CLOCK_PINS = {"A_CLK", "A_BIST_CLK"}
 
 GROUPS = (
     ("macros", "SRAM macros"),
