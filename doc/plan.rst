@@ -1567,52 +1567,49 @@ every flop at the area of its scan flop, and the macros over the core:
    height    = width / 1.5
 
 The height is rounded to whole rows (3.78 um) and the width to whole sites
-(0.48 um). The plan estimated the cell area, and the trial synthesis at TAPS 8
-set it.
+(0.48 um). Release 1.0 froze the outline that its trial synthesis gave
+(4,040 sites by 342 rows, a die of 1,959.36 x 1,315.44 um), and releases 1.1
+to 1.5 kept it. Release 2.0 applies the rule again to its own netlist, with
+the smaller line memory macros.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Plan estimate
-     - Trial synthesis
-   * - 2P 512x32 macro (kit LEF)
-     - 685.49 x 219.77 um = 150,650 um\ :sup:`2`
-     - same
+     - Release 1.0
+     - Release 2.0
+   * - line memory macro (kit LEF)
+     - 2P 512x32, 685.49 x 219.77 um = 150,650 um\ :sup:`2`
+     - 1P 256x64, 784.48 x 118.78 um = 93,180 um\ :sup:`2`
    * - 1P 64x64 macro (kit LEF)
      - 784.48 x 64.36 um = 50,489 um\ :sup:`2`
      - same
-   * - macro area, 4 x 2P + 3 x 1P
+   * - macro area, 4 line memories + 3 x 1P 64x64
      - 754,068 um\ :sup:`2`
-     - 754,068 um\ :sup:`2`
-   * - logic cells
-     - 31,000
-     - 30,638
+     - 524,190 um\ :sup:`2`
    * - cell area with scan flops
-     - 630,000 um\ :sup:`2`
      - 602,491 um\ :sup:`2`
+     - 644,997 um\ :sup:`2`
    * - core area
-     - 2,563,089 um\ :sup:`2`
      - 2,512,146 um\ :sup:`2`
-   * - core width x height
-     - 1,960.8 x 1,307.2 um
-     - 1,941.2 x 1,294.1 um
+     - 2,165,161 um\ :sup:`2`
    * - core in whole sites and rows
-     -
      - 1,939.20 x 1,292.76 um (4,040 sites, 342 rows)
+     - 1,802.88 x 1,202.04 um (3,756 sites, 318 rows)
+   * - die
+     - 1,959.36 x 1,315.44 um
+     - 1,823.04 x 1,224.72 um = 2,232,714 um\ :sup:`2`
    * - starting utilization
-     - 54%
      - 54.11%
+     - 53.95%
 
-The trial synthesis column is the netlist of runs 001 and 003. Release 1.1
-keeps this outline, so the cells of the memory test raise the starting
-utilization (to about 56% by the plan's estimate). The die adds a margin of
-21 sites (10.08 um) on the west and east and three rows (11.34 um) on the
-south and north, which keeps the core on whole sites and rows, and
-measures 1,959.36 x 1,315.44 um. There is no power ring. The floorplan step
-applies the same rules to the netlist it is given, so the outline follows the
-netlist until it is frozen at RTL freeze.
+The release 2.0 column is the synthesis netlist of run 043. The die adds a
+margin of 21 sites (10.08 um) on the west and east and three rows (11.34 um)
+on the south and north, which keeps the core on whole sites and rows. There is
+no power ring. The floorplan step applies the rule to the netlist it is given
+and writes the outline to its report, and the pin plan is written for that
+outline (see `Pins`_).
 
 Choice of TAPS
 --------------
@@ -1678,14 +1675,14 @@ a halo of 20 um, in which the rows are cut, so no cell is placed there.
      - R0
      - back to back with CF1, about 5 um below it
      - south, the predictor
-   * - CS
-     - R0
-     - north-east corner
-     - south, the noise estimator
    * - RL1
      - R0
      - east edge, 140 um above RL0
      - south, the RL channel
+   * - CS
+     - MX
+     - east edge, back to back with RL1, about 5 um above it
+     - north, the noise estimator
    * - RL0
      - MX
      - south-east corner
@@ -1702,10 +1699,16 @@ and 3 (run 002). The RL channel is as wide for the same reason. It holds the
 capture flops of RL0 and RL1 and the residual window registers.
 
 Data flow from west to east. The predictor sits between LB and CF2 in the west
-column, in about 700 um of height between their halos. The AHB-Lite slave and
-``config_sync`` sit in the north of the middle column, the matched filter below
-them, and the noise estimator, detector and queue in the east between CS and
-RL1. The residual crosses from the predictor to the east half through one
+column, in about 700 um of height between their halos. CS stands on the east
+edge above RL1, so that the whole north edge east of the CF column is free for
+the AHB-Lite pins, ``ahb_regs``, ``config_sync`` and the CF channel's east
+mouth (finding D2). With CS in the north-east corner, as in release 1.5, that
+edge would have been 141 um wide. The matched filter sits in the middle, and
+the noise estimator, detector and queue in the east above CS, beside the event
+pins. A trial global route of the placed design on a stand-in of the release
+2.0 netlist found no overflow at the CF channel's east mouth, and its tightest
+spot at the north-west corner of CS (run 044). A trial with CS facing down
+over a channel of its own above RL1 routed worse. The residual crosses from the predictor to the east half through one
 pipeline register.
 
 Pins
@@ -1723,23 +1726,29 @@ Pins
      - ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sol``, ``pix_sof``,
        ``pix_data``
      - 17
-     - 20 to 80 um above LB
+     - centred 50 um above LB, at a pitch of 2.52 um (160.0 to 200.3 um)
    * - east
      - ``evt_valid``, ``evt_ready``, ``evt_data``
      - 66
-     - between the RL1 and CS halos, about 460 um
+     - centred on the edge above the CS halo, at 3.36 um (764.0 to 982.4 um)
    * - north
      - ``hclk``, ``hresetn`` and every AHB-Lite port
      - 84
-     - between the CF0 and CS halos, about 380 um
+     - centred on the edge east of the CF0 halo, at 1.92 um (1,264.3 to
+       1,423.7 um)
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
        ``mbist_start``, ``mbist_done``, ``mbist_fail``
      - 21
-     - between the LB and RL0 halos, about 540 um
+     - spread evenly between the LB and RL0 halos (819.4 to 1,003.7 um)
 
-Pins are placed on Metal3 on the west and east edges and on Metal2 on the north
-and south edges. The south pins are spaced evenly from west to east in this
+The spans are for the outline of release 2.0, and ``scripts/pin_plan.py``
+(``make pin-plan``) writes the pin list from the floorplan's report, keeping
+each pin on its edge and in its order along it. The pixel pins stand beside
+their port registers and the clock root, so their input wire is short against
+the 65% budget. The event and AHB-Lite pins face the logic that drives them,
+with the pitch that their counts allow. Pins are placed on Metal3 on the west
+and east edges and on Metal2 on the north and south edges. The south pins are spaced evenly from west to east in this
 order: ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_in[6]``,
 ``scan_out[6]``, then ``scan_en``, ``test_mode``, ``scan_in[7]``,
 ``scan_out[7]``. The three memory test pins are placed on the same edge
@@ -1849,16 +1858,15 @@ Clock plan
 ==========
 
 One ``pix_clk`` tree enters on the west edge just above LB. It serves about
-4,600 flops, 49 clock gates and the eleven SRAM clock pins (two on each 2P
-macro, one on each 1P macro). Each BIST clock pin shares the net of the
-functional clock pin of its port (see `Structure`_), so the tree still ends on
-eleven SRAM clock nets. The SRAM clock pins are planned about 0.6 ns ahead of
-the register leaves for the long 2P read, and the port registers sit near the
-mean arrival. One ``hclk`` tree from the north edge serves about 940 flops in
+4,700 flops, 119 clock gates with those of ``hclk``, and the seven SRAM clock
+pins. Each BIST clock pin shares the net of the functional clock pin (see
+`Structure`_), so the tree ends on seven SRAM clock nets. The SRAM clock pins
+are fed about 0.6 ns ahead of the register leaves for the hold of the SRAM
+inputs (see `SRAM read`_), and the port registers sit near the mean arrival. One ``hclk`` tree from the north edge serves about 940 flops in
 the north of the middle column.
 
 ``advance`` is the clock-gate enable of every pipeline stage and, through the
-wrappers, of the eleven SRAM enables. It reaches tens of gates instead of
+wrappers, of the seven SRAM enables. It reaches tens of gates instead of
 thousands of flops, and is buffered as a planned tree from the west port
 registers.
 
@@ -1914,17 +1922,17 @@ gate on the release 1.4 placement. The same settings serve ``hclk``.
      - As in release 1.4.
 
 Leaner leaves alone do not lower the insertion delay, but gates beside their
-registers do. With them the tree reaches the registers about 0.4 ns earlier
-than in release 1.4. The 2P clock lead is the register mean less a fixed feed
-delay, and the CS feed already starts at the clock port's net, so a shorter
-tree takes the CS lead under its 0.90 ns floor (see `SRAM read`_). Delay cells
-are therefore placed between the ``pix_clk`` port and the root buffer until
-the register mean at the slow corner is at least that of release 1.4
-(2.055 ns at the tree step on placement estimates, 1.940 ns on the extracted
-final layout). Each delay cell is the shortest that brings the mean into a
-window of 0.1 ns above that value, or else the longest that stays below it.
-The tree step and the clock report both fail when the mean falls below
-release 1.4's.
+registers do. Release 1.5 put delay cells between the ``pix_clk`` port and the
+root buffer to keep the 2P clock lead, which counts from the register mean,
+above its floor. Release 2.0 has no 2P macro, and its SRAMs need only the
+0.6 ns lead, which each macro's feed buffer sets from a tap of the free tree.
+The delay cells are left out. In trial trees on a stand-in of the release 2.0
+netlist the SRAM leads (0.71 to 0.79 ns), the setup and hold slack and the
+number of hold buffers were the same with and without them, while the register
+mean fell from 2.10 to 1.75 ns (run 044). They had also doubled the static
+drop at the west port in release 1.5. The clock report gives the register mean
+and the lead of every SRAM clock pin after the tree step and on the final
+layout, and fails on a lead under 0.40 ns.
 
 Clock gating
 ============
@@ -2157,7 +2165,11 @@ would block the via stacks of the other net. Over the SRAMs the Metal5 straps
 connect to the macro pins and to TopMetal1 where they cross. ``VDDARRAY!`` of
 every SRAM joins VDD. A 1P macro's ``VDD!`` pins span less than 40 um of its
 height and its ``VDDARRAY!`` pins less than 19 um, so the 15 um pitch crosses
-both in either orientation. The TopMetal1 straps cover about 6% of the layer,
+both in either orientation. The 1P 256x64 macro has the same pins over its
+full height of 118.78 um, and each is crossed by eight straps of each net.
+The grid needs no other change for the release 2.0 outline: the same pitch
+covers the smaller core, and every VDD and VSS shape of the seven macros is
+connected (run 044). The TopMetal1 straps cover about 6% of the layer,
 below its 25% minimum density, so the layer needs fill. From release 1.4 the
 block draws that fill itself, with its fill of Activ and Metal1 to Metal5,
 and leaves only TopMetal2 to the chip (*Reindeer-DET integration notes*,
@@ -2167,9 +2179,10 @@ Static drop
 -----------
 
 The limit is 3% per rail, taken at 1.08 V (32 mV). The current is a planning
-estimate of 100 mW (83 mA at 1.2 V). About 44 mW are the 2P reads and writes,
-from the kit datasheets' 47.6 uW/MHz per access at two accesses per pixel on
-four macros. The CF macros add about 3 mW, and the cells about 55 mW. Power
+estimate of 100 mW (83 mA at 1.2 V). About 44 mW were the 2P reads and writes
+of release 1.5, from the kit datasheets' 47.6 uW/MHz per access at two accesses
+per pixel on four macros, and release 2.0's single-port words need about a
+quarter less. The CF macros add about 3 mW, and the cells about 55 mW. Power
 from the workload's activity replaces this figure at sign-off. The sheet and
 via resistances are the kit's (TopMetal1 0.021 ohm per square, 20 ohms per cut
 from Via1 to Via4).
@@ -2185,7 +2198,7 @@ from Via1 to Via4).
      - below 0.1 mV
    * - via stack from Metal1 to TopMetal1
      - 0.5 mV
-   * - Metal5 strap over a 2P macro
+   * - Metal5 strap over a line memory macro
      - below 0.1 mV
    * - TopMetal1 strap, 1,300 um, twice the mean share (6.4 mA), fed at both
        ends
@@ -2216,10 +2229,10 @@ SRAM read
    :widths: 40 15 15 15 15
 
    * - Item
-     - 2P 512x32
+     - 1P 256x64
      - 1P 64x64
-     - 2P, 150 MHz
-     - 1P, 150 MHz
+     - 1P 256x64, 150 MHz
+     - 1P 64x64, 150 MHz
    * - period
      - 8.333
      - 8.333
@@ -2228,7 +2241,7 @@ SRAM read
    * - SRAM clock ahead of the register leaves
      - +0.60
      - +0.60
-     - +1.00
+     - +0.60
      - +0.60
    * - setup uncertainty
      - -0.25
@@ -2241,14 +2254,14 @@ SRAM read
      - -0.32
      - -0.32
    * - clock to DOUT, slow corner
-     - 6.62
      - 5.20
-     - 6.62
+     - 5.20
+     - 5.20
      - 5.20
    * - clock to DOUT with 5% derate
-     - -6.95
      - -5.46
-     - -6.95
+     - -5.46
+     - -5.46
      - -5.46
    * - one multiplexer after DOUT
      -
@@ -2261,26 +2274,28 @@ SRAM read
      - -0.10
      - -0.10
    * - slack (ns)
-     - 1.3
+     - 2.8
      - 2.5
-     - 0.1
+     - 1.2
      - 1.2
 
-The 2P figure is the kit datasheet's slow-corner clock-to-DOUT. The 1P figure is
-the slow-corner Liberty value at a 0.11 ns clock slew and a 5 fF load. The
-largest value in that table is 5.46 ns. Without the early SRAM clock the 2P
-read keeps only 0.7 ns, so nothing but the capture flop may follow a 2P DOUT. A
-1P DOUT may go through one multiplexer at 120 MHz.
+Both macros have the same slow-corner clock-to-DOUT table, 5.15 to 5.46 ns
+over its slews and loads; 5.20 ns is the value at a 0.11 ns clock slew and a
+5 fF load, and 5.46 ns its largest. Nothing but the capture flop follows a
+DOUT at 150 MHz. A 1P 64x64 DOUT may go through one multiplexer at 120 MHz.
 
-At 150 MHz a 2P read with the derate is longer than the period, so the 2P
-clock pins lead the register mean by 1.0 to 1.05 ns and never less than
-0.90 ns (finding S1). The lead is measured from the earlier of the register
-mean and the macro's earliest capture flop. The CF clocks keep 0.6 ns,
-because an earlier CF clock would take the small margin of CF2 ``A_MEN``, and
-the zone read-back captures the CF word before its tap select (finding S2).
-The SRAM input pins have room for the longer lead. Their worst setup slack
-at 150 MHz was +0.969 ns (CS ``B_DIN``) in the sign-off of run 025, and hold
-at them only improves.
+The read itself needs no lead: without one it keeps 2.2 ns at 120 MHz and
+0.6 ns at 150 MHz. The lead is for the SRAM inputs, whose hold requirement
+reaches 1.38 ns at the slow corner (``A_ADDR``) and 0.91 ns at ``A_MEN`` and
+``A_WEN``, against register launches that reach the pins about 0.8 ns after
+the register clock. Without a lead the hold at the slow corner was about
+-0.6 ns at every SRAM's inputs in a trial tree on a stand-in of the release
+2.0 netlist, and the 0.6 ns lead takes that up without hold buffers on
+hundreds of inputs (run 044). The lead is measured from the register mean. The
+CF clocks cannot lead further, because an earlier CF clock would take the
+small margin of CF2 ``A_MEN``, and the zone read-back captures the CF word
+before its tap select (finding S2). Release 1.2 to 1.5 led the 2P clock pins
+by 1.0 ns at 150 MHz (finding S1), which no macro of release 2.0 needs.
 
 Advance enable
 --------------
@@ -2300,12 +2315,12 @@ is 0.6 ns early.
      - -0.60
    * - setup uncertainty
      - -0.25
-   * - ``A_MEN`` setup, 2P slow corner
-     - -0.41
+   * - ``A_MEN`` setup, 1P slow corner
+     - -0.85
    * - ``pix_valid`` port register, clock to Q
      - -0.45
    * - remaining, after the 5% derate
-     - 6.3
+     - 5.9
 
 The enable is estimated to need about 2.4 ns to reach the farthest SRAM (CS,
 about 2.2 mm from the west port registers). The clock gates have more room,
