@@ -1946,6 +1946,14 @@ multiplexer. Flops with an asynchronous reset keep it. Each enable is formed
 from registers of the gate's own clock that a reset clears, so it is low while
 either reset is asserted. In scan shift every gate is open.
 
+The gates of the fresh flags and of the memory test collars are also open
+while the pixel reset is asserted. A two-state simulation can start with the
+synchronized reset already low, so it sees no falling edge of it, and a flop
+behind a closed gate then keeps its start value until the gate first opens.
+The fresh flags reset to ones, so from a start of zeros no zone would be fresh
+in the first frame, and from a random start the collars would report false
+fails.
+
 Unless a row says otherwise, an enable is combinational. A registered enable
 would load its bank one edge late. The APPLY bit is seen only in the data phase
 of its ``CTRL`` write, so the pending set would load after ``apply_start`` had
@@ -2096,6 +2104,13 @@ as a clock gating check at its gate in both speed grades.
      - ``retiring_zone_load``: ``advance`` and ``swap``
      - 5: ``retiring_zone``
      - at every swap-in (1 of 16 pixels)
+   * - ``u_predictor.u_fresh_gate``
+     - ``pix_clk``
+     - ``fresh_load``: not ``rst_n``, or ``zone_reset``, or ``advance`` and
+       ``swap``
+     - 32: ``fresh``
+     - at every swap-in (1 of 16 pixels), at a zone reset and while the
+       pixel reset is asserted
    * - ``u_predictor.u_step_gate``
      - ``pix_clk``
      - ``step_load``: ``advance`` and ``r_live`` and ``r_sof``

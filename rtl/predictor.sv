@@ -185,22 +185,38 @@ module predictor #(
 
   logic [31:0] fresh;
   logic        w_fresh;
+  logic        fresh_load;
+  logic        fresh_clk;
 
-  // w_fresh is the fresh flag of the W pixel's zone in every cycle. It runs on the free clock with the flags,
-  // because a zone reset can come in a stalled cycle, and it clears at a swap edge if the next W pixel stays in
-  // the zone that swaps in.
+  // The gate is also open while the pixel reset is asserted. A two-state simulator can start the synchronized reset
+  // low, so it sees no falling edge, and the flags would keep their start value until the first swap.
+  assign fresh_load = ~rst_n | zone_reset | advance & swap;
+
+  clock_gate u_fresh_gate (
+    .clk     (clk),
+    .enable  (fresh_load),
+    .scan_en (scan_en),
+    .gclk    (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
+    if (!rst_n)
+      fresh <= '1;
+    else if (zone_reset)
+      fresh <= '1;
+    else
+      fresh[w_zone] <= 1'b0;
+  end
+
+  // w_fresh is the fresh flag of the W pixel's zone in every cycle. It runs on the free clock, because a zone reset
+  // can come in a stalled cycle, and it clears at a swap edge if the next W pixel stays in the zone that swaps in.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fresh <= '1;
+    if (!rst_n)
       w_fresh <= 1'b1;
-    end else if (zone_reset) begin
-      fresh <= '1;
+    else if (zone_reset)
       w_fresh <= 1'b1;
-    end else if (advance) begin
-      if (swap)
-        fresh[w_zone] <= 1'b0;
+    else if (advance)
       w_fresh <= fresh[l2_zone] & ~(swap & (l2_zone == w_zone));
-    end
   end
 
   // E4 registers, declared here for the updaters
