@@ -477,10 +477,9 @@ test-mode:
 MBIST_NETLIST = $(if $(filter command line,$(origin GATE_NETLIST)),$(GATE_NETLIST),$(ROUTED_NETLIST))
 MBIST_NETLIST_DIR ?= build/dft/mbist
 MBIST_PERIOD ?= $(GRADE_PERIOD)
-MBIST_NETLIST_FAULTS ?= lb:alias,cf0:stuck0,cf1:alias,cf2:mask,rl0:row_coupling,rl1:column_coupling,cs:stuck1
-# the kit's model stands in for the fault model of the 1P 256x64 macro, so the LB fault is not injected yet
-MBIST_MODELS := tb/models/sram_1p_fault.sv \
-    $(addprefix $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x64_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
+MBIST_NETLIST_FAULTS ?= lb:stuck0,cf0:stuck0,cf1:alias,cf2:mask,rl0:row_coupling,rl1:column_coupling,cs:stuck1
+MBIST_MODELS := tb/models/sram_1p256_fault.sv tb/models/sram_1p_fault.sv \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: mbist-netlist
 
@@ -554,6 +553,23 @@ unit-schedule:
 	$(call run_unit_schedule,$(UNIT_SCHEDULE_DEFINES) $(SCHEDULE_RTL) $(SCHEDULE_MODELS) \
 	    tb/units/memory_schedule_tb.sv,$(UNIT_SCHEDULE_LOG))
 
+# the memory test on the 1P 256x64 fault model in four memories, with each bit that the function reads compared:
+# one clean test, then one test for each fault kind in every memory; a mutated copy of the 1P collar may stand in
+UNIT_RTL_COLLAR_1P ?= rtl/mbist_collar_1p.sv
+comma := ,
+space := $() $()
+UNIT_MBIST_1P256_KINDS := stuck0 stuck1 alias row_coupling column_coupling mask
+UNIT_MBIST_1P256_FAULTS ?= $(subst $(space),$(comma),$(foreach memory,lb rl0 rl1 cs,$(join \
+    $(addprefix $(memory):,$(UNIT_MBIST_1P256_KINDS)),$(addprefix :,2 3 4 5 6 7))))
+UNIT_MBIST_1P256_LOG ?= build/units/mbist_1p256.log
+
+.PHONY: unit-mbist-1p256
+
+unit-mbist-1p256:
+	$(call run_unit_mbist_1p256,rtl/clock_gate.sv rtl/sync_2ff.sv rtl/mbist_sequencer.sv $(UNIT_RTL_COLLAR_1P) \
+	    rtl/sram_1p_256x64.sv tb/models/sram_1p256_fault.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    tb/models/sg13g2_slgcp_1.v tb/units/mbist_1p256_tb.sv,$(UNIT_MBIST_1P256_FAULTS),$(UNIT_MBIST_1P256_LOG))
+
 # mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_SOURCE ?= rtl/booth_partial_products.sv
@@ -609,12 +625,13 @@ check-150:
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
 
 CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count unit-register-edge \
-    unit-schedule block-evenline flag-proof synth floorplan place early floorplan-check equiv
+    unit-schedule block-evenline unit-mbist-1p256 flag-proof synth floorplan place early floorplan-check equiv
 
 # the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
-    cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline density mbist-power
+    cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline unit-mbist-1p256 density \
+    mbist-power
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \

@@ -84,10 +84,9 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are taken alike, so only htrans[1] is decoded"
 
-# the kit's model stands in until the fault model of this macro is in tb/models
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+model = ["tb/models/sram_1p256_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -198,6 +197,13 @@ name = "drop_stop_removed"
 patch = "tests/faults/drop_stop_removed.patch"
 command = "make unit-drop-count"
 says = "drop_count moved after the stop"
+
+# the memory test of the 1P 256x64 macro, whose fault model puts every fault but alias on the highest compared bit
+[[fault]]
+name = "collar_1p_top_bit_dropped"
+patch = "tests/faults/collar_1p_top_bit_dropped.patch"
+command = "make unit-mbist-1p256"
+says = "collar errors in none, expected in lb rl0 rl1 cs"
 
 # a register bank that loads half a cycle early, which the testbench cannot see
 [[fault]]

@@ -22,9 +22,8 @@ rtl/event_queue.sv
 rtl/ahb_regs.sv
 rtl/config_sync.sv
 rtl/reindeer_det.sv
+tb/models/sram_1p256_fault.sv
 tb/models/sram_1p_fault.sv
-// the fault model of the 1P 256x64 macro replaces the kit model below
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 tb/models/sg13g2_slgcp_1.v
 tb/reindeer_det_tb.sv
