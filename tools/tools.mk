@@ -277,6 +277,23 @@ else \
 fi
 endef
 
+# the unit bench of the 1P 256x64 memory test on sources $(1) with fault request $(2), its log in $(3)
+define run_unit_mbist_1p256
+@mkdir -p $(dir $(3))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps $(1) --top mbist_1p256_tb +mbist_fault=$(2) > $(3) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "UNIT PASS" ]; then \
+    grep -h '^test [0-9]' $(3); \
+    echo "unit-mbist-1p256: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(3)))"; \
+else \
+    grep -h '^test [0-9]' $(3); \
+    echo "unit-mbist-1p256: FAIL (exit $$status, $(3))"; \
+    grep -hE 'collar errors|sequencer flags|mbist_fail|did not rise|DOUT moved|no write|mbist_fault|has no|no test clean|checks failed|watchdog|^ERROR|error:|%Error' $(3) | head -8; \
+    exit 1; \
+fi
+endef
+
 # the testbench's run $(2) with the load-rate probe beside it as a second top, its log in $(1)
 define run_load_rates
 @mkdir -p $(dir $(1))
