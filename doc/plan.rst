@@ -1590,10 +1590,10 @@ the smaller line memory macros.
      - 524,190 um\ :sup:`2`
    * - cell area with scan flops
      - 602,491 um\ :sup:`2`
-     - 644,997 um\ :sup:`2`
+     - 644,050 um\ :sup:`2`
    * - core area
      - 2,512,146 um\ :sup:`2`
-     - 2,165,161 um\ :sup:`2`
+     - 2,163,407 um\ :sup:`2`
    * - core in whole sites and rows
      - 1,939.20 x 1,292.76 um (4,040 sites, 342 rows)
      - 1,802.88 x 1,202.04 um (3,756 sites, 318 rows)
@@ -1602,9 +1602,12 @@ the smaller line memory macros.
      - 1,823.04 x 1,224.72 um = 2,232,714 um\ :sup:`2`
    * - starting utilization
      - 54.11%
-     - 53.95%
+     - 53.91%
 
-The release 2.0 column is the synthesis netlist of run 043. The die adds a
+The release 2.0 column is the synthesis netlist of the RTL freeze of release
+2.0 (run 043), and the outline was frozen with it: later netlists are placed
+in the same core whatever their area, and an RTL change from then on needs a
+reason from a report, a review or a failing test. The die adds a
 margin of 21 sites (10.08 um) on the west and east and three rows (11.34 um)
 on the south and north, which keeps the core on whole sites and rows. There is
 no power ring. The floorplan step applies the rule to the netlist it is given

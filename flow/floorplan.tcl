@@ -43,6 +43,13 @@ set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, 54%% at 1.5:1 gives %d sites by %d rows" \
     $cell_area $macro_area $sites $rows]
 
+# The outline was frozen with the RTL of release 2.0, at the size that the rule above gave its netlist, so
+# that later netlists are placed in the same core whatever their area.
+set sites 3756
+set rows 318
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
 # margins of whole sites and whole rows keep the cells on the track grid
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]

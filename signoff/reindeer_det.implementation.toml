@@ -92,6 +92,18 @@ model = ["tb/models/sram_1p256_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
+# the outline frozen with the RTL of release 2.0: 54% starting utilization at 1.5:1 for the frozen netlist;
+# the locked limits bound its area, and these its sides
+[[goal]]
+figure = "die_width_um"
+min = 1823.03
+max = 1823.05
+
+[[goal]]
+figure = "die_height_um"
+min = 1224.71
+max = 1224.73
+
 # hand-off views: the committed copies must equal those that make views has just built, and the
 # sums of GDS and SPEF stand in for the files
 [[rebuilt]]
