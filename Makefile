@@ -101,6 +101,14 @@ picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
 
+# a trial global route of the placed design, with its congestion map over the die and at the CF channel's east mouth
+.PHONY: congestion-picture
+
+congestion-picture: $(PLACED_DEF) scripts/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/congestion_picture.tcl \
+	    > $(PNR)/congestion_picture.log 2>&1 || { tail -20 $(PNR)/congestion_picture.log; exit 1; }
+	@grep -E '^Total|GRT-0018' $(PNR)/congestion_picture.log
+
 # clock trees, routing, the post-route ECO and the final database, each from the database of the one before
 ROUTED_DEF := $(PNR)/final.def
 ROUTED_NETLIST := $(PNR)/final.v
