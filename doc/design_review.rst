@@ -649,7 +649,9 @@ model of the 1P 256x64 macro, found two faults. Nothing was run in the review.
        a memory test start in each slot parity.
      - the memory test runs of the testbench, the block-level and schedule
        tests with their planted faults
-     - open
+     - closed: the fault model's six kinds each fail the memory test, and the
+       block and schedule benches pass and fail on their planted faults
+       (run 043)
    * - D2
      - With CS kept in the north-east corner, the north edge between the CF
        column's halo and CS's shrinks to 141 um, against about 370 um for
@@ -661,4 +663,5 @@ model of the 1P 256x64 macro, found two faults. Nothing was run in the review.
        event pins.
      - the floorplan runs, with a trial global route of the CF channel's
        east mouth
-     - open
+     - closed: the north edge east of the CF column is free for 938 um, and
+       the trial global route found no overflow there (run 044)

@@ -157,6 +157,38 @@ are spaced evenly from west to east in the order ``scan_in[0]``,
 ``scan_in[7]``, ``scan_out[7]``. Within each of the other
 edges the router sets the order of the pins.
 
+Release 2.0, in work, keeps every pin on its edge and in its order along it
+on a smaller die of 1,823.04 x 1,224.72 um, so its pins move:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Edge
+     - Pins
+     - Span in release 2.0
+     - Pitch
+   * - west
+     - 17
+     - 160.0 to 200.3 um from the south-west corner
+     - 2.52 um
+   * - east
+     - 66
+     - 764.0 to 982.4 um
+     - 3.36 um
+   * - north
+     - 84
+     - 1,264.3 to 1,423.7 um from the north-west corner
+     - 1.92 um
+   * - south
+     - 21
+     - 819.4 to 1,003.7 um
+     - evenly spread
+
+flow/pins.txt lists every pin's rectangle and is written by
+``scripts/pin_plan.py`` (``make pin-plan``) from the floorplan's outline. The
+abstract of the release 2.0 views will follow it.
+
 Power
 =====
 
