@@ -20,7 +20,6 @@ module mbist_1p256_tb;
   logic       mbist_go;
   logic [2:0] mbist_element;
   logic       mbist_checker;
-  logic       mbist_port_b;
   logic       mbist_busy;
   logic       mbist_held;
   logic       mbist_done;
@@ -49,7 +48,6 @@ module mbist_1p256_tb;
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (mbist_port_b),
     .mbist_finished (memory_finished[0]),
     .mbist_error    (memory_error[0])
   );
@@ -64,7 +62,6 @@ module mbist_1p256_tb;
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (mbist_port_b),
     .mbist_finished (memory_finished[1]),
     .mbist_error    (memory_error[1])
   );
@@ -79,7 +76,6 @@ module mbist_1p256_tb;
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (mbist_port_b),
     .mbist_finished (memory_finished[2]),
     .mbist_error    (memory_error[2])
   );
@@ -94,7 +90,6 @@ module mbist_1p256_tb;
     .mbist_go       (mbist_go),
     .mbist_element  (mbist_element),
     .mbist_checker  (mbist_checker),
-    .mbist_port_b   (mbist_port_b),
     .mbist_finished (memory_finished[3]),
     .mbist_error    (memory_error[3])
   );
@@ -274,7 +269,6 @@ module mbist_1p256_memory #(
   input  logic       mbist_go,
   input  logic [2:0] mbist_element,
   input  logic       mbist_checker,
-  input  logic       mbist_port_b,
   output logic       mbist_finished,
   output logic       mbist_error
 );
