@@ -72,7 +72,7 @@
       "+test=oddlines +period_ns=6.667",
       "+test=ratios +period_ns=6.667",
       "+test=mbist +mbist_cycle_bound=10500 +period_ns=6.667",
-      "+test=mbistfaults +mbist_cycle_bound=10500 +mbist_fault=lb:alias:1,cf2:mask:1,rl0:row_coupling:1,cs:alias:1,cf0:column_coupling:2,cf2:stuck1:2,rl1:stuck0:2,cs:column_coupling:2,cf1:row_coupling:3,rl0:stuck1:3,rl1:mask:3,cs:stuck0:3 +period_ns=6.667"
+      "+test=mbistfaults +mbist_cycle_bound=10500 +mbist_fault=lb:column_coupling:1,cf2:mask:1,rl0:row_coupling:1,cs:alias:1,cf0:column_coupling:2,cf2:stuck1:2,rl1:stuck0:2,cs:mask:2,cf1:row_coupling:3,rl0:stuck1:3,rl1:mask:3,cs:stuck0:3 +period_ns=6.667"
     ]
   },
   "spec": "doc/plan.rst",

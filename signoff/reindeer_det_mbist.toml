@@ -5,6 +5,6 @@ include = ["signoff/reindeer_det_150.limits.toml", "signoff/reindeer_det.impleme
 
 [power]
 mode = "func"
-workload = "test=mbist,period_ns=6.667"
+workload = "test=mbist,mbist_cycle_bound=10500,period_ns=6.667"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"

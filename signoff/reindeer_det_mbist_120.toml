@@ -5,6 +5,6 @@ include = ["signoff/reindeer_det.limits.toml", "signoff/reindeer_det.implementat
 
 [power]
 mode = "func"
-workload = "test=mbist"
+workload = "test=mbist,mbist_cycle_bound=10500"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
