@@ -397,3 +397,30 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0
      - die 2,577,420.5; cells 694,306
+   * - `043 <043-release-2-0-rtl.rst>`_
+     - 0caf685 to d9fecf3
+     - release 2.0 RTL on 1P 256x64 line memories, its tests and synthesis; RTL freeze
+     - +0.04 (synthesis estimate, 150 MHz)
+     - not recorded
+     - not judged
+     - not run
+     - not run
+     - 31,240 cells; 553,765 cells and 524,190 macros
+   * - `044 <044-release-2-0-floorplan.rst>`_
+     - 6857c09 to d9fecf3
+     - 2.0 floorplan, pin plan and clock lead, stand-in trials, flow to the filled GDS
+     - +0.348 (150 MHz), +0.880 (120 MHz), first layout
+     - 0.000
+     - +0.077 (fast)
+     - 0 (trial global route)
+     - not run
+     - die 2,232,714
+   * - `045 <045-release-2-0-signoff.rst>`_
+     - d9fecf3
+     - first whole sign-off of release 2.0 at both grades, SIGNOFF FAIL each (views, record, 150 MHz die goal)
+     - +0.409 (150 MHz), +1.347 (120 MHz)
+     - 0.000
+     - +0.092 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,232,714; cells 705,671
