@@ -1861,7 +1861,7 @@ Clock plan
 ==========
 
 One ``pix_clk`` tree enters on the west edge just above LB. It serves about
-4,700 flops, 119 clock gates with those of ``hclk``, and the seven SRAM clock
+5,256 flops, 74 clock gates and the seven SRAM clock
 pins. Each BIST clock pin shares the net of the functional clock pin (see
 `Structure`_), so the tree ends on seven SRAM clock nets. The SRAM clock pins
 are fed about 0.6 ns ahead of the register leaves for the hold of the SRAM
