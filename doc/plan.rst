@@ -1860,7 +1860,7 @@ masks change (run 028).
 Clock plan
 ==========
 
-One ``pix_clk`` tree enters on the west edge just above LB. It serves about
+One ``pix_clk`` tree enters on the west edge just above LB. It serves
 5,256 flops, 74 clock gates and the seven SRAM clock
 pins. Each BIST clock pin shares the net of the functional clock pin (see
 `Structure`_), so the tree ends on seven SRAM clock nets. The SRAM clock pins
