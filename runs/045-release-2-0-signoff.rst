@@ -50,8 +50,14 @@ Failures by class
        at least), while release 2.0's outline follows the 54% rule (2,232,714
        um2) under the 120 MHz limits' bound of 2,400,000 um2
 
-Each is now a row of tb/pending, which lists it as open. The sign-off was
-not run again with those rows. The 150 MHz bench ran on a grade design file that still named
+Each is now a row of tb/pending. Both configurations ran again on the same
+layout at commit 70e9778, side by side on five cores each (build/signoff/open
+and open-150, about 40 minutes), and every row matched its failure::
+
+   SIGNOFF OPEN reindeer_det (not signed off): 29 passed; open: rebuilt, faults, record; not applicable: frozen, levels
+   SIGNOFF OPEN reindeer_det_150 (not signed off): 28 passed; open: rebuilt, goals, faults, record; not applicable: frozen, levels
+
+with DRC again 0 markers (1,874 and 1,897 s). The 150 MHz bench ran on a grade design file that still named
 the earlier fault request (``lb:alias:1``, ``cs:column_coupling:2``), which
 ``make grade-design`` then brought in line; both requests pass the testbench
 (run 043). The own steps: 15 of 17 passed; ``view-checks`` failed at its
@@ -210,10 +216,13 @@ test mode, memory test on the routed netlist at 6.667 ns, cases check, the
 unit benches and the even-line block bench, density and, on its rerun, the
 memory test's power and drop.
 
+``make fill-frame`` on the final GDS (generator 541 s, main deck 904 s): the
+chip's fill keeps off the block's layers and covers 47.66% of TopMetal2 over
+it, and no DRC marker lies outside the SRAM macros.
+
 Not run
 -------
 
-The release bars (``--release``) were not applied, and the fill test frame
-(``make fill-frame``) and the kit's fill rules on the x/22 stream were not
-run on this layout. The hand-off views were built for the view checks but
+The release bars (``--release``) were not applied, and the kit's fill rules
+on the x/22 stream were not run on this layout. The hand-off views were built for the view checks but
 not committed.

@@ -417,7 +417,7 @@ synthesis use ideal clocks, so hold is not judged there.
      - die 2,232,714
    * - `045 <045-release-2-0-signoff.rst>`_
      - d9fecf3
-     - first whole sign-off of release 2.0 at both grades, SIGNOFF FAIL each (views, record, 150 MHz die goal)
+     - first whole sign-off of release 2.0 at both grades, SIGNOFF FAIL each, then OPEN with the pending rows (views, record, 150 MHz die goal)
      - +0.409 (150 MHz), +1.347 (120 MHz)
      - 0.000
      - +0.092 (fast)
