@@ -58,8 +58,8 @@ min = 0.96
 figure = "bench_adaptation_pixels"
 max = 5
 
-# a bound on the outline of release 2.0, until the outline frozen with its RTL (54% starting utilization
-# at 1.5:1) takes its place
+# the outline frozen with the RTL of release 2.0: a die of 1,823.04 x 1,224.72 um (2,232,713.5488 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 2400000
+min = 2232713
+max = 2232714

@@ -65,7 +65,8 @@ min = 0.96
 figure = "bench_adaptation_pixels"
 max = 5
 
+# the outline frozen with the RTL of release 2.0: a die of 1,823.04 x 1,224.72 um (2,232,713.5488 um2)
 [[goal]]
 figure = "die_area_um2"
-min = 2577420
-max = 2577421
+min = 2232713
+max = 2232714
