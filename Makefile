@@ -94,8 +94,11 @@ $(PLACED_DEF): $(PNR)/6_place.sha256
 
 $(PLACED_NETLIST): $(PLACED_DEF)
 
+# one summary for each grade's constraints
 place-report: $(PLACED_DEF)
-	$(call run_router,place_report,6_report)
+	$(call run_router,place_report,6_report_func,PNR_SDC=constraints/func.sdc)
+	$(call run_router,place_report,6_report_func_150,PNR_SDC=$(GRADE_SDC))
+	@grep -h -A5 '^constraints' $(PNR)/reports/place_summary_func.rpt $(PNR)/reports/place_summary_func_150.rpt
 
 picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \

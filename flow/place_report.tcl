@@ -4,8 +4,9 @@ open_stage 6_place.odb
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set summary [open $results/reports/place_summary.rpt w]
-set details $results/reports/place_timing.rpt
+set mode [file rootname [file tail $sdc_file]]
+set summary [open $results/reports/place_summary_$mode.rpt w]
+set details $results/reports/place_timing_$mode.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} \
     -digits 3 > $details
 
@@ -25,9 +26,21 @@ foreach clock {pix_clk hclk} {
         error "the SDC gives $clock no setup uncertainty"
     }
 }
-set channel [open $sdc_file]
-set sdc_text [read $channel]
-close $channel
+# the top SDC of a grade sets its period and sources the shared constraints, which hold the derates
+proc sdc_with_sources {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    foreach {line name} [regexp -all -inline -line {^\s*source\s.*?([A-Za-z0-9_.]+\.sdc)\]?\s*$} $text] {
+        set sourced [file join [file dirname $path] $name]
+        if {![file exists $sourced]} {
+            error "the SDC sources $name, which is not beside it"
+        }
+        append text \n [sdc_with_sources $sourced]
+    }
+    return $text
+}
+set sdc_text [sdc_with_sources $sdc_file]
 if {![regexp {set_timing_derate[^\n]*-late} $sdc_text] || ![regexp {set_timing_derate[^\n]*-early} $sdc_text]} {
     error "the SDC sets no early and late derates"
 }
@@ -48,6 +61,8 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts $summary "Placed at the slow corner with ideal clocks. The SRAM clock pins' planned early"
 puts $summary "arrival is not applied, so the SRAM read paths carry no credit for it."
+puts $summary [format "constraints %s, pix_clk period %.3f ns" [file tail $sdc_file] \
+    [get_property [get_clocks pix_clk] period]]
 puts $summary ""
 puts $summary [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
     [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $cell_area $macro_area \
