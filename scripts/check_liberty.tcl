@@ -252,27 +252,40 @@ foreach slew $clock_slews {
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
-# every arc at each point
+# every arc at each point. The model takes each input's setup with every other input at its transition
+# limit and its hold with the others at no transition, since their slews merge into shared gates (the
+# AHB select inputs by up to 13 ps at the slow corner), so each input is measured alone in that setting.
+set data_ports [lmap port [all_inputs] {expr {$port in $clock_ports ? [continue] : $port}}]
+proc other_inputs {side} {
+    foreach port $::data_ports {
+        set limit [dict get $::transitions [get_full_name $port]]
+        set_input_transition [expr {$side eq "setup" && $limit ne "none" ? $limit : 0}] $port
+    }
+}
 foreach point $points {
     lassign $point clock_slew data_slew load
     set_input_transition $clock_slew $clock_ports
-    set_input_transition $data_slew [lmap name $inputs {dict get $port_objects $name}]
     puts $out "point $clock_slew $data_slew $load"
+    set measured [dict create]
+    foreach {side properties} {setup {slack_max_rise slack_max_fall} hold {slack_min_rise slack_min_fall}} {
+        other_inputs $side
+        foreach name $inputs {
+            set port [dict get $port_objects $name]
+            set period [get_property [get_clocks [dict get $port_clocks $name]] period]
+            set_input_transition $data_slew $port
+            foreach property $properties {
+                set slack [value $port $property]
+                dict lappend measured $name [expr {$slack eq "none" ? "none" : $side eq "setup" ? $period - $slack : -$slack}]
+            }
+            set limit [dict get $transitions $name]
+            set_input_transition [expr {$side eq "setup" && $limit ne "none" ? $limit : 0}] $port
+        }
+    }
     foreach name $inputs {
-        set port [dict get $port_objects $name]
-        set period [get_property [get_clocks [dict get $port_clocks $name]] period]
-        set measured {}
-        foreach property {slack_max_rise slack_max_fall} {
-            set slack [value $port $property]
-            lappend measured [expr {$slack eq "none" ? "none" : $period - $slack}]
-        }
-        foreach property {slack_min_rise slack_min_fall} {
-            set slack [value $port $property]
-            lappend measured [expr {$slack eq "none" ? "none" : -$slack}]
-        }
-        puts $out "input $name [dict get $port_clocks $name] $measured"
+        puts $out "input $name [dict get $port_clocks $name] [dict get $measured $name]"
     }
 }
+set_input_transition $data_slew [lmap name $inputs {dict get $port_objects $name}]
 
 foreach type {-cell_delay -net_delay} {
     set_timing_derate -early $type 1.0
