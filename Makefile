@@ -112,6 +112,20 @@ congestion-picture: $(PLACED_DEF) scripts/congestion_picture.tcl
 	    > $(PNR)/congestion_picture.log 2>&1 || { tail -20 $(PNR)/congestion_picture.log; exit 1; }
 	@grep -E '^Total|GRT-0018' $(PNR)/congestion_picture.log
 
+# markers of the first detailed routing pass and detours of the final routes, in the congestion map's hot bands
+.PHONY: route-bands
+
+BANDS_STEPS ?= violations detours
+
+route-bands:
+	@mkdir -p $(PNR)/reports
+	@for step in $(BANDS_STEPS); do \
+	    BANDS_STEP=$$step BANDS_OUT=$(PNR)/reports/route_$$step.txt taskset -c $(ROUTER_CPUS) $(ROUTER) -no_init \
+	        -no_splash -threads 8 -exit scripts/route_bands.tcl \
+	        > $(PNR)/route_$$step.log 2>&1 || { tail -5 $(PNR)/route_$$step.log; exit 1; }; \
+	    cat $(PNR)/reports/route_$$step.txt; \
+	done
+
 # clock trees, routing, the post-route ECO and the final database, each from the database of the one before
 ROUTED_DEF := $(PNR)/final.def
 ROUTED_NETLIST := $(PNR)/final.v
