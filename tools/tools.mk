@@ -323,3 +323,21 @@ grep -h '^power-router' $(3:.tsv=.log); \
 if [ $$status -ne 0 ]; then tail -3 $(3:.tsv=.log) | grep -v "^power-router"; exit $$status; fi; \
 echo "power-router: $(1) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"
 endef
+
+# the testbench's workload in source tree $(1) with defines $(2), the memory access probe beside it as a second top,
+# at period $(3), its log in $(4)
+define run_sram_access
+@mkdir -p $(dir $(4))
+@start=$$(date +%s.%N); \
+cd $(1) && $(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps $(2) -f tb/bench.f \
+    $(abspath tb/units/sram_access_probe.sv) --top $(BENCH_TOP) --top sram_access_probe +test=$(SRAM_WORKLOAD) \
+    +period_ns=$(3) > $(abspath $(4)) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(abspath $(4)) && grep -q '^SRAM run' $(abspath $(4)); then \
+    echo "sram-access: $(4) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
+else \
+    echo "sram-access: FAIL (exit $$status, $(4))"; \
+    grep -hE '^error|^ERROR|%Error|error:|BENCH FAIL|watchdog' $(abspath $(4)) | head -8; \
+    exit 1; \
+fi
+endef
