@@ -877,6 +877,38 @@ LOAD_RATE_TEST ?= workload
 load-rates:
 	$(call run_load_rates,$(LOAD_RATE_DIR)/$(LOAD_RATE_TEST)-$(PIXEL_PERIOD).log,$(LOAD_RATE_TEST))
 
+# SRAM power of the workload in release 1.5 and this release at both grades, from the enable states counted at
+# each macro clock edge and the typical Liberty, beside the sign-off runs' figures
+SRAM_POWER_DIR ?= build/sram-power
+SRAM_WORKLOAD := workload
+SRAM_BASE_RELEASE := a34f57a
+SRAM_SIGNOFF ?= build/signoff/full
+SRAM_SIGNOFF_150 ?= build/signoff/full-150
+# the whole sign-off of release 1.5, made by make signoff in a clone of its commit
+SRAM_BASE_SIGNOFF ?= build/signoff/release-1.5/full
+SRAM_BASE_SIGNOFF_150 ?= build/signoff/release-1.5/full-150
+power_goal = $(shell python3 -c 'import tomllib; print(next(goal["max"] for goal in tomllib.load(open("$(1)", "rb"))["goal"] if goal["figure"] == "power_mw"))')
+SRAM_LIBERTY := $(foreach cell,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+    RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
+SRAM_BASE_TREE := $(SRAM_POWER_DIR)/release-1.5
+
+.PHONY: sram-power-account
+
+sram-power-account:
+	rm -rf $(SRAM_BASE_TREE)
+	mkdir -p $(SRAM_BASE_TREE)
+	git archive $(SRAM_BASE_RELEASE) rtl tb tests/cases | tar -x -C $(SRAM_BASE_TREE)
+	$(call run_sram_access,$(SRAM_BASE_TREE),+define+LINE_MEMORIES_2P,$(PIXEL_PERIOD),$(SRAM_POWER_DIR)/1.5-$(PIXEL_PERIOD).log)
+	$(call run_sram_access,$(SRAM_BASE_TREE),+define+LINE_MEMORIES_2P,$(GRADE_PERIOD),$(SRAM_POWER_DIR)/1.5-$(GRADE_PERIOD).log)
+	$(call run_sram_access,.,,$(PIXEL_PERIOD),$(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log)
+	$(call run_sram_access,.,,$(GRADE_PERIOD),$(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log)
+	python3 scripts/sram_power_account.py --liberty $(SRAM_LIBERTY) --out $(SRAM_POWER_DIR)/account.txt \
+	    --run 1.5 "120 MHz" $(SRAM_POWER_DIR)/1.5-$(PIXEL_PERIOD).log $(SRAM_BASE_SIGNOFF) \
+	    --run 2.0 "120 MHz" $(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log $(SRAM_SIGNOFF) \
+	    --run 1.5 "150 MHz" $(SRAM_POWER_DIR)/1.5-$(GRADE_PERIOD).log $(SRAM_BASE_SIGNOFF_150) \
+	    --run 2.0 "150 MHz" $(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log $(SRAM_SIGNOFF_150) \
+	    --goal "120 MHz" $(call power_goal,$(CONFIG)) --goal "150 MHz" $(call power_goal,$(GRADE_CONFIG))
+
 # fill of a copy of the routed GDS by the kit's own generator, its density rules and DRC, and the timing
 # of the routed block with every wire capacitance raised by the largest share that the fill adds
 FILL_DIR ?= build/fill

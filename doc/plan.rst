@@ -2231,6 +2231,129 @@ drop adds to this and is shared out at the chip level. The whole sign-off of
 run 005 measured 82.7 mW on the workload and a static drop of 0.0755% (0.9
 mV), with every strap taken as fed along its whole length.
 
+SRAM power
+----------
+
+Every macro draws nearly all of its power at the rising edge of its clock pin,
+by an energy that the typical Liberty gives for each state of MEN, WEN and REN
+at that edge. The workload (37,888 pixels in 39,924 ``pix_clk`` cycles at 120
+MHz) gives the counts and energies below. A 2P line memory reads on port A and
+writes on port B at each pixel, and a 1P line memory makes half a read and half
+a write. While a memory is deselected its wrapper holds WEN or REN high, so the
+clock still costs the small energy of that state, not the zero of MEN, WEN and
+REN all low. Leakage is below 0.4 uW per macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 20 13 13 13 13
+
+   * - Memory
+     - Reads, writes, deselected edges per pixel, 1.5
+     - Same, 2.0
+     - mW, 1.5, 120 MHz
+     - mW, 2.0, 120 MHz
+     - mW, 1.5, 150 MHz
+     - mW, 2.0, 150 MHz
+   * - LB
+     - 1.00, 1.00, 0.11
+     - 0.50, 0.50, 0.05
+     - 8.92
+     - 6.44
+     - 11.14
+     - 8.04
+   * - RL0
+     - 1.00, 1.00, 0.11
+     - 0.50, 0.50, 0.05
+     - 8.92
+     - 6.44
+     - 11.14
+     - 8.04
+   * - RL1
+     - 1.00, 1.00, 0.11
+     - 0.50, 0.50, 0.05
+     - 8.92
+     - 6.44
+     - 11.14
+     - 8.04
+   * - CS
+     - 1.00, 1.00, 0.11
+     - 0.50, 0.50, 0.05
+     - 8.92
+     - 6.44
+     - 11.14
+     - 8.04
+   * - CF0
+     - 0.06, 0.06, 0.93
+     - 0.06, 0.06, 0.93
+     - 0.66
+     - 0.66
+     - 0.83
+     - 0.83
+   * - CF1
+     - 0.06, 0.06, 0.93
+     - 0.06, 0.06, 0.93
+     - 0.66
+     - 0.66
+     - 0.83
+     - 0.83
+   * - CF2
+     - 0.06, 0.06, 0.93
+     - 0.06, 0.06, 0.93
+     - 0.66
+     - 0.66
+     - 0.83
+     - 0.83
+   * - All
+     -
+     -
+     - 37.68
+     - 27.75
+     - 47.04
+     - 34.64
+
+The deselected edges of a 2P memory are those of both ports. The power
+columns hold the clock edges and leakage only. The energies are those of the
+clock pin at one edge, in pJ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Macro
+     - Read
+     - Write
+     - Deselected
+   * - 2P 512x32
+     - 36.01
+     - 42.32
+     - 0.32 on port A (REN held high), 0.54 on port B (WEN held high)
+   * - 1P 256x64
+     - 49.63
+     - 63.44
+     - 0.53 with WEN high, 0.31 with REN high
+   * - 1P 64x64
+     - 39.05
+     - 50.50
+     - 0.25 (REN held high)
+
+The counted saving of the four line memories is 9.93 mW at 120 MHz and 12.40 mW
+at 150 MHz, as the estimate from the access energies gave, so none of its terms
+was wrong by more than 0.01 mW. The sign-off measured 13.53 and 16.89 mW (run
+045) because its power check weights each state of the clock pin by the product
+of the MEN, WEN and REN duties, as if they were independent. That is exact for
+release 1.5, whose WEN and REN are tied, but in release 2.0 REN is the
+complement of WEN. About a quarter of the edges is then charged at the 72.56 pJ
+of WEN and REN both high and a quarter at the zero of both low, neither of
+which occurs, so each 2.0 line memory is read at 44.4 pJ per edge in place of
+53.7 pJ. This takes 4.54 mW (5.67 mW at 150 MHz) off the sign-off's release 2.0
+figure, and 0.94 mW (1.18 mW) more internal power on the address and data pins
+of the 64-bit ports, which the estimate left out, gives some of it back. The
+same weighting puts every CF macro 0.09 mW low in both releases. On the counted
+clock energy the release 2.0 SRAM group is about 29.2 mW at 120 MHz and 36.5 mW
+at 150 MHz, against the 24.43 and 30.50 mW of the sign-off, and the workload
+draws 65.33 mW and 81.46 mW, within the goals of 68 and 85 mW
+(``make sram-power-account``, which fails when either exceeds its goal).
+
 Timing budgets
 ==============
 
