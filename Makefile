@@ -656,7 +656,7 @@ CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-dr
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
     cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline unit-mbist-1p256 density \
-    mbist-power
+    mbist-power sram-power-check place-report
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \
@@ -892,7 +892,17 @@ SRAM_LIBERTY := $(foreach cell,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256
     RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
 SRAM_BASE_TREE := $(SRAM_POWER_DIR)/release-1.5
 
-.PHONY: sram-power-account
+.PHONY: sram-power-account sram-power-check
+
+# the same for this release alone, against the whole sign-off's power goals, where the power check's reading of
+# the 1P clock pins stands corrected
+sram-power-check:
+	$(call run_sram_access,.,,$(PIXEL_PERIOD),$(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log)
+	$(call run_sram_access,.,,$(GRADE_PERIOD),$(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log)
+	python3 scripts/sram_power_account.py --liberty $(SRAM_LIBERTY) --out $(SRAM_POWER_DIR)/check.txt \
+	    --run 2.0 "120 MHz" $(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log $(SRAM_SIGNOFF) \
+	    --run 2.0 "150 MHz" $(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log $(SRAM_SIGNOFF_150) \
+	    --goal "120 MHz" $(call power_goal,$(CONFIG)) --goal "150 MHz" $(call power_goal,$(GRADE_CONFIG))
 
 sram-power-account:
 	rm -rf $(SRAM_BASE_TREE)

@@ -408,14 +408,15 @@ def report(releases, macros, plan, goals):
                    "clock and other pins from its activity, internal and total from its instance table.")
         out.append("")
 
-    out.append("Line memory saving, mW (LB, RL0, RL1, CS)")
     rows = []
     pairs = {}
     for release in releases:
         pairs.setdefault(release["grade"], {})[release["generation"]] = release
     for grade, pair in sorted(pairs.items()):
-        if set(pair) != {"1.5", "2.0"}:
-            raise AccountError(f"grade {grade} lacks a release")
+        if "1.5" not in pair:
+            continue
+        if "2.0" not in pair:
+            raise AccountError(f"grade {grade} has release 1.5 and not 2.0")
         old, new = pair["1.5"], pair["2.0"]
 
         def lines(release, key):
@@ -435,14 +436,16 @@ def report(releases, macros, plan, goals):
         rest = measured - account - clock - pins
         rows.append([grade, f"{estimate:.2f}", f"{account:.2f}", f"{clock:+.2f}", f"{pins:+.2f}", f"{rest:+.2f}",
                      f"{measured:.2f}"])
-    out.append(table(["grade", "plan's terms", "counted account", "clock reading", "other pins", "switching",
-                      "sign-off"], rows))
-    out.append(f"Plan's terms: {plan['1.5']:.2f} pJ a pixel in 1.5 (2P read and write) and {plan['2.0']:.2f} pJ "
-               "in 2.0 (half a 1P read and half a 1P write), at the run's pixel rate. Clock reading: the sign-off's "
-               "clock pin power below the counted account, 2.0 less 1.5. Other pins: the sign-off's internal "
-               "power of the address, data and enable pins, 1.5 less 2.0. Switching: the rest of the sign-off's "
-               "difference, its net switching and leakage.")
-    out.append("")
+    if rows:
+        out.append("Line memory saving, mW (LB, RL0, RL1, CS)")
+        out.append(table(["grade", "plan's terms", "counted account", "clock reading", "other pins", "switching",
+                          "sign-off"], rows))
+        out.append(f"Plan's terms: {plan['1.5']:.2f} pJ a pixel in 1.5 (2P read and write) and {plan['2.0']:.2f} pJ "
+                   "in 2.0 (half a 1P read and half a 1P write), at the run's pixel rate. Clock reading: the "
+                   "sign-off's clock pin power below the counted account, 2.0 less 1.5. Other pins: the sign-off's "
+                   "internal power of the address, data and enable pins, 1.5 less 2.0. Switching: the rest of the "
+                   "sign-off's difference, its net switching and leakage.")
+        out.append("")
 
     # the power check charges each clock pin state by the product of the enable duties, which in this release
     # misses that REN is the complement of WEN, so the counted clock energy takes the place of its reading
@@ -464,7 +467,7 @@ def report(releases, macros, plan, goals):
         rows.append([release["grade"], f"{release['power']:.2f}", f"{read_clock:.2f}", f"{counted_clock:.2f}",
                      f"{corrected:.2f}", f"{goal:.1f}", verdict])
     out.append(table(["grade", "sign-off", "SRAM clock, s-o", "SRAM clock, counted", "corrected", "goal",
-                      "goal"], rows))
+                      "verdict"], rows))
     return "\n".join(out) + "\n", failed
 
 
