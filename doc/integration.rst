@@ -3,17 +3,26 @@ Reindeer-DET integration notes
 ================================
 
 Reindeer-DET is one flat hard macro, ``reindeer_det``, for each 512-column
-sensor tap of the readout chip. Its outline is a 1.5:1 rectangle with the long
-side east-west, about 1.96 x 1.32 mm, frozen at RTL freeze. The function, the
-floorplan and the derivation of the budgets below are in *Reindeer-DET
-specification*, and the ports and registers in *Reindeer-DET interface*.
+sensor tap of the readout chip. These notes describe release 2.0, whose
+outline is a rectangle of 1,823.04 x 1,224.72 um with the long side east-west,
+frozen with its RTL. The function, the floorplan and the derivation of the
+budgets below are in *Reindeer-DET specification*, and the ports and registers
+in *Reindeer-DET interface*.
 
 One layout serves two speed grades, which differ only in the pixel clock and
 the budgets that are shares of its period (specification, Speed grades). The
 120 MHz grade takes 512 pixels in every 533-cycle line at a line rate of
-225 kHz, and the 150 MHz grade at 281 kHz. Both are signed off on the same
+225 kHz, and the 150 MHz grade at 281 kHz. Both grades are timed on the same
 layout. The chip integrates the block at the grade it runs, with that grade's
 SDC view.
+
+Release 2.0 keeps the function, the registers, the ports, the port budgets,
+the grades and the testbench of release 1.5. It holds LB, RL0, RL1 and CS in
+single-port SRAMs of two columns a word in place of dual-port ones, and its
+die is 13.4% smaller. The outline, the pin positions and every view change,
+so release 2.0 is no drop-in replacement for release 1.5, and a chip moving to
+it must place and connect the block again. A chip that integrates release 1.5
+uses the integration notes of its release commit, a34f57a.
 
 Clocks and resets
 =================
@@ -121,82 +130,89 @@ Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
 Pins
 ====
 
+Every signal pin is a rectangle of 0.20 x 0.72 um at the edge of the outline.
+Positions are pin centres along the edge, from the south-west corner on the
+west and south edges, from the south-east corner on the east edge and from the
+north-west corner on the north edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 10 20
+   :widths: 9 41 7 11 20 12
 
    * - Edge
      - Ports
      - Pins
      - Layer
+     - Centres (um)
+     - Pitch (um)
    * - west
      - ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sol``, ``pix_sof``,
        ``pix_data[11:0]``
      - 17
      - Metal3
+     - 160.0 to 200.3
+     - 2.52
    * - east
      - ``evt_valid``, ``evt_ready``, ``evt_data[63:0]``
      - 66
      - Metal3
+     - 764.0 to 982.4
+     - 3.36
    * - north
      - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``,
        ``haddr[7:0]``, ``htrans[1:0]``, ``hsize[2:0]``, ``hwdata[31:0]``,
        ``hreadyout``, ``hresp``, ``hrdata[31:0]``
      - 84
      - Metal2
+     - 1,264.3 to 1,423.7
+     - 1.92
    * - south
      - ``scan_en``, ``test_mode``, ``mbist_start``, ``mbist_done``,
        ``mbist_fail``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 21
      - Metal2
+     - 819.4 to 1,003.7
+     - 9.12 or 9.60
 
-The west pins lie within 60 um near the south end of the edge. The south pins
-are spaced evenly from west to east in the order ``scan_in[0]``,
+Each pin keeps its edge, its layer and its order along the edge from release
+1.5. The south pins run from west to east in the order ``scan_in[0]``,
 ``scan_out[0]`` and so on to ``scan_out[6]``, then ``scan_en``,
 ``test_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
-``scan_in[7]``, ``scan_out[7]``. Within each of the other
-edges the router sets the order of the pins.
+``scan_in[7]``, ``scan_out[7]``. The pixel pins are centred 50 um above LB, so
+that their port registers stand beside LB's pins and the clock root.
 
-Release 2.0, in work, keeps every pin on its edge and in its order along it
-on a smaller die of 1,823.04 x 1,224.72 um, so its pins move:
+flow/pins.txt lists every pin's rectangle. It is written by
+``scripts/pin_plan.py`` (``make pin-plan``) from the outline and the macro
+places of the floorplan, and the floorplan stage stops on a list made for
+another outline. The abstract's pins equal the list (``make pin-check``,
+run 045).
+
+Blockages
+=========
+
+The abstract blocks every routing layer that the block uses, each with one
+rectangle over the whole outline, and leaves TopMetal2 open. The chip places
+its feed straps (`Power`_) and its fill there, and its router may cross the
+block on TopMetal2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 35 35
 
-   * - Edge
-     - Pins
-     - Span in release 2.0
-     - Pitch
-   * - west
-     - 17
-     - 160.0 to 200.3 um from the south-west corner
-     - 2.52 um
-   * - east
-     - 66
-     - 764.0 to 982.4 um
-     - 3.36 um
-   * - north
-     - 84
-     - 1,264.3 to 1,423.7 um from the north-west corner
-     - 1.92 um
-   * - south
-     - 21
-     - 819.4 to 1,003.7 um
-     - evenly spread
-
-flow/pins.txt lists every pin's rectangle and is written by
-``scripts/pin_plan.py`` (``make pin-plan``) from the floorplan's outline. The
-abstract of the release 2.0 views will follow it.
+   * - Layer
+     - Obstruction in the abstract
+   * - Metal1 to Metal5, TopMetal1
+     - (0, 0) to (1,823.04, 1,224.72) um, the whole outline, outside the pins
+   * - TopMetal2
+     - none
 
 Power
 =====
 
-The supply pins are vertical TopMetal1 straps, 2.2 um wide, in VDD and VSS
+The supply pins are vertical TopMetal1 straps, 2.2 um wide, in 24 VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 74.0 mW at 120 MHz and 92.3 mW at 150 MHz (runs 040
-and 041) the block draws about 62 mA and 77 mA from each rail.
+inside. At the workload's 60.52 mW at 120 MHz and 75.46 mW at 150 MHz (run
+045) the block draws about 50 mA and 63 mA from each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
 the chip's. The block's share is 1% and the chip's 2%, both of the slow
@@ -205,14 +221,10 @@ chip's grid 21.6 mV from the pads to the feed points, TopVia2 included.
 
 The chip feeds the block from horizontal TopMetal2 straps in VDD and VSS
 pairs, with a TopVia2 array at every crossing with a TopMetal1 strap of the
-same net. The pairs must be at most 328.9 um apart, and the outermost pairs
-at most 164.4 um inside the north and south edges. The feed points below are
-the farthest placement that this allows, at which the block of release 1.5
-drops 3.27 mV on VDD and 2.99 mV on VSS at the 150 MHz workload's power, and
-2.61 mV and 2.39 mV at 120 MHz (run 041; 1.70 and 2.00 mV at 150 MHz for
-release 1.4, run 035). The worst drop lies at the ``pix_clk`` port on the
-west edge (VDD at 11 x 265 um), where the root delay cells and the SRAM
-clock feeds stand west of the first TopMetal1 strap.
+same net. The pairs must be at most a quarter of the die height apart
+(306.2 um), and the outermost pairs at most half that (153.1 um) inside the
+north and south edges. The feed points below are the farthest placement that
+this allows.
 
 .. list-table::
    :header-rows: 1
@@ -222,18 +234,44 @@ clock feeds stand west of the first TopMetal1 strap.
      - TopMetal1 straps, from the west edge (um)
      - Feed points
    * - VDD
-     - 160.4, 489.3, 818.2, 1,147.0
-     - 29.88 + 75.6 k, k = 0 to 25
-     - 104
+     - 149.09, 455.27, 761.45, 1,067.63
+     - 29.88 + 75.6 k, k = 0 to 23
+     - 96
    * - VSS
-     - 168.4, 497.3, 826.2, 1,155.0
-     - 23.68 + 75.6 k, k = 0 to 25
-     - 104
+     - 157.09, 463.27, 769.45, 1,075.63
+     - 23.68 + 75.6 k, k = 0 to 23
+     - 96
 
-At 150 MHz the block's drop rises to 3.55 mV at twice that pitch and to
-6.49 mV with a pair along each edge only (run 041). A strap fed from one end only dropped
-17.5 mV in release 1.0 (run 014), more than the block's share, so every strap
-must be fed at both ends or more often.
+The static drop with ideal sources at these feed points, at the typical
+corner's power (run 045):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - 120 MHz, VDD and VSS
+     - 150 MHz, VDD and VSS
+     - Release 1.5 (run 041), 120 and 150 MHz, VDD and VSS
+   * - workload
+     - 1.73, 1.48 mV
+     - 2.16, 1.85 mV
+     - 2.61, 2.39 mV and 3.27, 2.99 mV
+   * - memory test
+     - 1.49, 1.40 mV
+     - 1.87, 1.75 mV
+     - 2.42, 2.25 mV and 3.02, 2.81 mV
+
+The sign-off's own drop check, which feeds every strap along its length,
+reads 0.082% at 120 MHz and 0.102% at 150 MHz (0.163% and 0.204% in release
+1.5).
+
+The worst workload drop lies at the west end of the macro stack on the east
+edge, beside CS on VDD (1,006 x 408 um) and between RL0 and RL1 on VSS. At
+150 MHz the drop rises to 2.65 mV with two pairs at twice the pitch, to
+6.15 mV with a pair along the north and south edges only, and to 14.85 mV
+with a pair along the south edge only (run 045, ``make ir-feed``). The last
+is over the block's share, so every strap must be fed at both ends or more
+often.
 
 Workload power
 --------------
@@ -244,60 +282,60 @@ events. The sign-off's power check charges a flop's clock pin with the
 Liberty's unconditioned internal power table at every edge, besides the table
 whose condition holds. The router's own power report charges only the
 conditioned table, and reads a quiet flop at about half (run 027). Both
-readings of the same layout, activity and parasitics are given, release 1.4
-beside release 1.5 (runs 037 and 040).
+readings of the same layout, activity and parasitics are given, release 1.5
+(run 040) beside release 2.0 (run 045).
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - 120 MHz, 1.4
      - 120 MHz, 1.5
-     - 150 MHz, 1.4
+     - 120 MHz, 2.0
      - 150 MHz, 1.5
+     - 150 MHz, 2.0
    * - SRAM macros
      - 37.96
-     - 37.96
+     - 24.43
      - 47.39
-     - 47.39
+     - 30.50
    * - Flops
-     - 27.50
      - 20.74
-     - 33.83
+     - 20.82
      - 25.85
+     - 25.96
    * - Clock buffers
-     - 12.11
      - 7.45
-     - 14.92
+     - 6.96
      - 9.26
+     - 8.64
    * - Clock gates
-     - 0.23
      - 0.30
      - 0.29
      - 0.36
+     - 0.36
    * - Other logic and buffers
-     - 7.43
      - 7.57
-     - 9.28
+     - 8.02
      - 9.44
+     - 10.01
    * - Total, sign-off
-     - 85.24
      - 74.00
-     - 105.70
+     - 60.52
      - 92.31
+     - 75.46
    * - Total, router's reading
-     - 75.41
      - 67.48
-     - 93.69
+     - 54.07
      - 84.19
+     - 67.42
 
-The SRAMs take half of the power and are set by the architecture: each of the
-four 2P macros is read and written once per valid pixel. Of the release 1.5
-saving, the flops give 6.8 and 8.0 mW in the sign-off's reading and 3.5 and
-4.1 mW in the router's, and the clock tree 4.7 and 5.7 mW in both. A chip
-budget should allow for the spread between the two readings, 6.5 and 8.1 mW.
-The power scales with the pixel rate and the event rate of the chip's own
-traffic, which the workload only samples.
+The saving is the SRAMs'. Each line memory now makes one 64-bit access for
+each valid pixel, a read at an even column and a write at an odd one, where
+each 2P macro of release 1.5 was read and written once. The other groups move
+by less than 0.7 mW. A chip budget should allow for the spread between the
+two readings, 6.45 and 8.04 mW, which lies in the flops. The power scales
+with the pixel rate and the event rate of the chip's own traffic, which the
+workload only samples.
 
 Fill
 ====
@@ -316,7 +354,7 @@ both grades are made with this fill in the layout.
      - the block, outside every instance outline
      - Activ:filler (1/22)
    * - GatPoly
-     - nobody (21.7% without fill, against a 15% minimum)
+     - nobody (21.90%, against a 15% minimum)
      - none
    * - Metal1 to Metal5, TopMetal1
      - the block
@@ -332,9 +370,9 @@ take it for a blockage. Pieces are 1 to 5 um wide on Metal1 to Metal5 and 5
 to 8 um on TopMetal1, at least 0.5 um apart (3.5 um on TopMetal1). They keep
 0.8 um from other metal on Metal1, Metal3 and Metal4, 0.6 um on Metal2,
 1.5 um on Metal5 and 3.0 um on TopMetal1, 2.0 um from clock wires on their
-own layer and the layers next to it, and 2.0 um from the block's pins. Over the SRAMs only Metal5 and TopMetal1 are
-filled. The abstract is unchanged: it blocks Metal1 to TopMetal1 over the
-whole outline, and ``FILL`` is no pin of it.
+own layer and the layers next to it, and 2.0 um from the block's pins. Over
+the SRAMs only Metal5 and TopMetal1 are filled. The fill leaves the abstract
+as it is (see `Blockages`_), and ``FILL`` is no pin of it.
 
 The release GDS carries the metal fill as drawn metal, because the sign-off
 holds every wire of the database to the drawn layers of the GDS, and the
@@ -342,17 +380,18 @@ database must keep the fill as wiring of ``FILL`` for the sign-off's
 extraction to see it. The chip therefore receives the fill as floating
 drawn shapes. With the fill on the kit's filler datatype (Metal1 8/22,
 Metal2 10/22, Metal3 30/22, Metal4 50/22, Metal5 67/22, TopMetal1 126/22),
-the sign-off's LVS finds the 244,134 fill shapes missing from the drawn
-layers (run 039). ``make filler-gds`` streams the same layout with the fill
-on the filler datatype, from a copy of the DEF in which the wiring of
-``FILL`` is written as DEF fill, and stops unless every fill rectangle
-arrives there. The two GDS hold the same metal, layer by layer. ``make
+the sign-off's LVS found the 244,134 fill shapes of a release 1.5 layout
+missing from the drawn layers (run 039). ``make filler-gds`` streams the same
+layout with the fill on the filler datatype, from a copy of the DEF in which
+the wiring of ``FILL`` is written as DEF fill, and stops unless every fill
+rectangle arrives there. The two GDS hold the same metal, layer by layer. ``make
 fill-rules-drc`` runs the kit's filler rules on that form: the main deck's
 Metaln:filler and TopMetal1:filler tables (MFil.a2, MFil.c, TM1Fil.a1,
 TM1Fil.c) on the whole GDS, and the extra rules M1Fil.a1 to M5Fil.d and
 TM1Fil.a, b and d on a copy that holds only the filler layers and TRANS,
 which is all that they read. ``make fill-rules-fault`` shows the target
-failing on a small GDS with one fault for each rule.
+failing on a small GDS with one fault for each rule. These filler rules have
+not yet been run on the release 2.0 layout (run 045).
 
 The Activ fill is drawn into the GDS alone, on a 5.5 um lattice with 1.0 um
 gaps, outside every cell, filler cell and SRAM outline, and at least 0.5 um
@@ -361,83 +400,60 @@ inside the outline.
 Densities
 ---------
 
-The kit's density deck on the block's GDS (``make density``) gives, over the
-outline and in its worst 800 um window:
+The kit's density deck on the block's final GDS (``make density``, run 045)
+gives, over the outline and in its worst 800 um window:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Without fill (release 1.4)
-     - With the block's fill
+     - Outline
      - Worst window
-     - Windows touching the outline's edge
      - Rule
    * - Activ
-     - 33.31%
-     - 38.45%
-     - 36.01%
-     - 36.01% to 39.95%
+     - 37.82%
+     - 36.32%
      - 35% to 55%, window 25% to 65%
    * - GatPoly
-     - 21.70%
-     - 22.00%
-     - -
+     - 21.90%
      - -
      - at least 15%
    * - Metal1
-     - 26.75%
-     - 39.70%
-     - 37.00%
-     - 37.00% to 41.02%
+     - 40.08%
+     - 37.75%
      - 35% to 60%, window 25% to 75%
    * - Metal2
-     - 16.08%
-     - 39.67%
-     - 29.44%
-     - 32.67% to 40.88%
+     - 36.55%
+     - 29.77%
      - 35% to 60%, window 25% to 75%
    * - Metal3
-     - 18.80%
-     - 40.85%
-     - 29.12%
-     - 32.88% to 43.17%
+     - 36.75%
+     - 28.52%
      - 35% to 60%, window 25% to 75%
    * - Metal4
-     - 18.61%
-     - 40.99%
-     - 29.65%
-     - 32.14% to 42.87%
+     - 38.49%
+     - 28.54%
      - 35% to 60%, window 25% to 75%
    * - Metal5
-     - 12.25%
-     - 41.04%
-     - 30.14%
-     - 30.14% to 44.17%
+     - 37.92%
+     - 27.90%
      - 35% to 60%, window 25% to 75%
    * - TopMetal1
-     - 5.84%
-     - 35.96%
-     - -
+     - 35.02%
      - -
      - 25% to 70%
    * - TopMetal2
      - 0%
-     - 0%
-     - -
      - -
      - the chip's
 
-The worst Metal2, Metal3 and Metal4 windows lie in the middle of the block,
-(400, 400) to (1200, 1200) um, where the standard cells are densest. There
-the space to signal wires and the keep-outs round clock wires leave little
-room for fill, and the fill lattice already takes nearly all that is left.
-Metal3 fill therefore keeps 0.6 um from other metal, as Metal2 does, in
-place of 0.8 um, which left that window at 25.46% in release 1.4 (runs 032
-and 039). Every window that touches the outline's edge is above 30% on every
-metal, so a chip window that straddles the edge needs no more than the 25%
-minimum from the chip's own part. The figures are from run 041, on the
-final GDS of release 1.5.
+On the earlier layouts the worst metal windows lay in the middle of the block,
+where the standard cells are densest and the space to signal wires and the
+keep-outs round clock wires leave little room for fill. Metal3 fill therefore
+keeps 0.6 um from other metal, as Metal2 does, in place of 0.8 um, which left
+the worst Metal3 window at 25.46% in release 1.4 (runs 032 and 039). Every
+window of the block, those at the outline's edge included, is at 27.90% or
+more on every metal.
 
 Keeping the chip's fill out
 ---------------------------
@@ -445,31 +461,31 @@ Keeping the chip's fill out
 The block's GDS carries the kit's no-fill markers (datatype 23) on Activ,
 GatPoly, Metal1 to Metal5 and TopMetal1 over its outline, and none on
 TopMetal2. Each layer's marker is cut into 5 x 4 tiles of at most
-391.475 x 328.485 um with gaps of 0.5 um, because GFil.i fails a GatPoly
+364.21 x 305.81 um with gaps of 0.5 um, because GFil.i fails a GatPoly
 no-fill shape over 400 um and touching tiles merge. No fill cell of the
 kit's generator fits in a gap. The chip's fill step must honour the
 markers, and needs no keep-out of its own. The kit's density deck does not
 read the markers, so the chip's density counts the block as drawn.
 
 On a test frame that holds the block with 50 um round it (``make
-fill-frame``), the kit's generator added nothing on the block's layers inside
-its outline, filled TopMetal2 over 47.65% of it, and the kit's main DRC deck
-found no marker outside the SRAM macros (3,072 ``metal1_pin_Offgrid``
-markers lie inside the kit's 1P SRAM layouts, which the sign-off treats as
-black boxes). Without the markers the generator filled every one of those
-layers inside the outline and the target failed (run 034). The block's fill
-keeps 0.5 um (Activ) and over 3 um (TopMetal1) from its outline, so the
-chip's fill against the outline meets the fill-to-fill spacings of the
-kit's extra rules.
+fill-frame``, run 045), the kit's generator added nothing on the block's
+layers inside its outline, filled TopMetal2 over 47.66% of it, and the kit's
+main DRC deck found no marker outside the SRAM macros. The 7,168
+``metal1_pin_Offgrid`` markers that it found lie inside the kit's SRAM
+layouts, which the sign-off treats as black boxes. Without the markers the
+generator filled every one of those layers inside the outline and the target
+failed (run 034, release 1.4). The block's fill keeps 0.5 um (Activ) and over
+3 um (TopMetal1) from its outline, so the chip's fill against the outline
+meets the fill-to-fill spacings of the kit's extra rules.
 
 Cost of the fill
 ----------------
 
 The sign-off's extraction adds 8.3% to the capacitance of the nets that run
-beside the fill (runs 031 and 035). The fill went inside the closure loop, so both
-grades are signed off with it. Timed by the sign-off on the final layout
-of release 1.5 with the fill and with it left out (``make fill-cost``, run
-041):
+beside the fill (runs 031 and 035). The fill is drawn inside the closure loop,
+so both grades are timed with it. Timed by the sign-off on the final layout
+of release 2.0 with the fill and with it left out (``make fill-cost``, run
+045):
 
 .. list-table::
    :header-rows: 1
@@ -480,21 +496,20 @@ of release 1.5 with the fill and with it left out (``make fill-cost``, run
      - Hold slack with fill
      - Without fill
    * - 120 MHz (8.333 ns)
-     - +1.227 ns
-     - +1.271 ns
-     - +0.053 ns
-     - +0.029 ns
+     - +1.347 ns
+     - +1.453 ns
+     - +0.092 ns
+     - +0.087 ns
    * - 150 MHz (6.667 ns)
-     - +0.203 ns
-     - +0.239 ns
-     - +0.053 ns
-     - +0.029 ns
+     - +0.409 ns
+     - +0.454 ns
+     - +0.092 ns
+     - +0.087 ns
 
-The fill costs 44 ps of setup at 120 MHz and 36 ps at 150 MHz, and raises
-hold slack by 24 ps at both grades. The recovery stage keeps 0.19 ns ahead of
-the fill, because on this layout the fill took 0.12 ns from the worst
-150 MHz path in the router's timing (run 040), against 55 ps on release 1.4
-(run 033).
+The fill costs 0.105 ns of setup at 120 MHz and 0.045 ns at 150 MHz, and
+hold slack is slightly higher with it. The recovery stage keeps 0.19 ns of
+setup ahead of the fill, because on the release 1.5 layout the fill took
+0.12 ns from the worst 150 MHz path in the router's timing (run 040).
 
 Test
 ====
@@ -523,9 +538,10 @@ Test
      - both clocks at 40 ns, eight chains shift
 
 Every flop is a scan flop. The chains run from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 6 shift on ``pix_clk`` and hold 698 flops
-each, and chain 7 shifts on ``hclk`` and holds 956. Every chain ends on a flop
-with a reset, so ``scan_out`` is known once the resets have acted. The chains
+``scan_out[k]``. Chains 0 to 6 shift on ``pix_clk`` and hold 750 flops
+(chain 0) or 751, and chain 7 shifts on ``hclk`` and holds 956. Every chain
+ends on a flop with a reset, so ``scan_out`` is known once the resets have
+acted. The chains
 are traced from the final netlist and shifted in simulation by
 ``make scan-sim``, and ``make test-mode`` shows in simulation of the RTL and
 of the final netlist that ``test_mode`` passes ``pix_rst_n`` to every
@@ -542,10 +558,9 @@ with ``scan_en`` and ``test_mode`` low and both clocks running:
 #. Release both resets and wait at least three ``pix_clk`` cycles with
    ``mbist_start`` low.
 #. Raise ``mbist_start`` and hold it high.
-#. Wait for ``mbist_done`` to rise. A test takes 28,843 ``pix_clk`` cycles
-   from the rise of ``mbist_start`` (FIGURE mbist_cycles, run 025), 240 us at
-   8.333 ns and 192 us at 6.667 ns. Allow 29,500 cycles before calling the
-   block failed.
+#. Wait for ``mbist_done`` to rise, and call the block failed if it has not
+   risen 10,500 ``pix_clk`` cycles after the rise of ``mbist_start``, the
+   bound that the testbench's memory test runs apply.
 #. Read ``mbist_fail``. 0 means that every compared bit of every memory read
    back as written in every element. ``MBIST_STATUS`` (0x3C) gives one flag a
    memory (LB, CF0, CF1, CF2, RL0, RL1, CS) and can be read over AHB-Lite at
@@ -554,32 +569,61 @@ with ``scan_en`` and ``test_mode`` low and both clocks running:
 #. Assert ``pix_rst_n``. The SRAM contents are undefined after a test, and
    the block drops every pixel until this reset.
 
+The test is March C+ with a solid and a checkerboard background, each
+followed by a bit-mask element, on every memory at once through its single
+port. Its length does not depend on the grade and its power does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz (8.333 ns)
+     - 150 MHz (6.667 ns)
+     - Release 1.5 at 120 and 150 MHz
+   * - Length, rise of ``mbist_start`` to rise of ``mbist_done``
+     - 9,313 cycles, 77.61 us
+     - 9,313 cycles, 62.09 us
+     - 28,843 cycles, 240.35 and 192.30 us
+   * - Time-out, 10,500 cycles
+     - 87.50 us
+     - 70.00 us
+     - 29,500 cycles
+   * - Power, typical corner
+     - 32.90 mW
+     - 41.02 mW
+     - 17.65 and 21.98 mW
+   * - Energy of one test
+     - 2.55 uJ
+     - 2.55 uJ
+     - 4.24 and 4.23 uJ
+
+The length is the testbench's measurement at both periods (run 043) and the
+power the sign-off's (run 045). At a slower ``pix_clk`` the time grows with
+the period. The power is about half of the workload's and twice release
+1.5's, because every line memory now makes a 64-bit access in each cycle of
+the test, but the test lasts a third as long. The drop during a test is given
+under `Power`_. The chip's test power budget must allow the figure of its
+grade.
+
 A rise of ``mbist_start`` is taken only while ``test_mode`` is low, and after
 a pixel reset ``mbist_start`` must be seen low before it can start a test.
 Lowering ``mbist_start`` before ``mbist_done`` aborts the test within about
-1,100 cycles without a result. The test is March C- with a solid and a
-checkerboard background and a bit-mask element, writing first on port A and
-then on port B, with every read on port A. It does not test the port B read
-path of the 2P macros, the bits that the function never reads (LB 31:24,
-RL0 31:30, RL1 31:20, CS 31:21, CF2 63:16), the functional address, data and
-enable paths into the macros, retention, or speed beyond the grade's
-clock.
+800 cycles without a result. The test does not check the bits that the
+function never reads (LB 63:56 and 31:24, RL0 63:62 and 31:30, RL1 63:52 and
+31:20, CS 63:53 and 31:21, CF2 63:16), the functional address, data and
+enable paths into the macros, ``DOUT`` held through a write with ``REN`` low,
+retention, or speed beyond the grade's clock.
 
-During a test the block draws 21.98 mW at 150 MHz and 17.65 mW at 120 MHz
-at the typical corner, under a quarter of the workload's, and drops 3.02 mV
-on VDD and 2.81 mV on VSS at 150 MHz with the feed plan under `Power`_ (run
-041; 31.06 mW at 150 MHz in release 1.4). The power is the sign-off's, taken
-over the clean test of the testbench's ``+test=mbist`` run with
-signoff/reindeer_det_mbist.toml (150 MHz) and
-signoff/reindeer_det_mbist_120.toml (120 MHz), and ``make mbist-power`` runs
-both and takes the drop with the feed plan from each.
-``make mbist-netlist`` runs the clean test and a test with one fault in each
-memory on the final netlist.
+The power is taken over the clean test of the testbench's ``+test=mbist`` run
+with signoff/reindeer_det_mbist.toml (150 MHz) and
+signoff/reindeer_det_mbist_120.toml (120 MHz). ``make mbist-power`` runs both
+and takes the drop with the feed plan from each. ``make mbist-netlist`` runs
+the clean test and a test with one fault in each memory on the final netlist.
 
 Spare cells and ECO
 ===================
 
-The block carries 675 spare gates for metal-only fixes, in 75 clusters on a
+The block carries 639 spare gates for metal-only fixes, in 71 clusters on a
 130 um grid over the standard-cell area. Each cluster holds two
 ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
 ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1`` and one ``sg13g2_a22oi_1``, whose
@@ -590,9 +634,9 @@ them. There are no spare flip-flops, because a plain flop fails the
 project's scan check and a scan flop outside the chains would change their
 lengths.
 
-In release 1.4 every spare is free, because the change of release 1.3 now
-sits in the synthesized logic. Spares by kind: 150 inverters, 150 NAND2,
-150 NOR2, 75 MUX2, 75 A21OI and 75 A22OI.
+In release 2.0 every spare is free: 142 inverters, 142 NAND2, 142 NOR2,
+71 MUX2, 71 A21OI and 71 A22OI. The smaller outline holds 71 clusters on
+the grid, where release 1.5 had 75.
 
 A metal revision wires spares on metal and via layers only. Release 1.3 was
 made so from the routed layout of release 1.2 (run 028), by the steps below.
@@ -656,15 +700,17 @@ two found nothing to repair (run 033).
 Hand-off views
 ==============
 
-The views of release 1.4 are built by ``make views`` from the filled layout
-and committed in views/, except the GDS and the SPEF, whose SHA-256 sums are
-committed in views/SHA256SUMS and listed in the release notes. The GDS holds
-the block's metal and Activ fill and its no-fill markers, the SPEF files are
-extracted from the DEF with the fill, and the abstract's pins and
-obstructions are those of release 1.3. Each text view starts with
-the name of the script that wrote it and the commit of the layout's sources.
-``make view-checks`` repeats the checks of the table on a build, and
-``make view-faults`` shows each check failing on a damaged copy (run 016).
+The views are built by ``make views`` from the filled layout and committed in
+views/, except the GDS and the SPEF, whose SHA-256 sums are committed in
+views/SHA256SUMS and listed in the release notes. The GDS holds the block's
+metal and Activ fill and its no-fill markers, and the SPEF files are
+extracted from the DEF with the fill. Each text view starts with the name of
+the script that wrote it and the commit of the layout's sources. ``make
+view-checks`` repeats the checks of the table on a build, and ``make
+view-faults`` shows each check failing on a damaged copy (run 016).
+
+The views of release 2.0 are built but not yet committed, and views/ still
+holds release 1.5's, whose outline and pins do not fit release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +723,8 @@ the name of the script that wrote it and the commit of the layout's sources.
      - ``reindeer_det.lef``
      - pins (layer, rectangle, direction) equal to the routed DEF and the
        Liberty, Metal1 to TopMetal1 blocked over the whole outline outside
-       the pins, and every signal pin where release 1.3 has it
-       (``make pin-check``)
+       the pins, and every signal pin on the layer and rectangle of
+       flow/pins.txt (``make pin-check``)
    * - Liberty
      - ``reindeer_det_slow.lib``, ``reindeer_det_fast.lib``
      - every setup, hold and clock-to-output arc within 10 ps of static
@@ -738,12 +784,7 @@ modes), and at most 0.5 ps of that comes from the registers' arrivals. With
 both corners loaded the two are equal. ``make check-sdc-views`` allows each
 path group exactly its measured arrival difference and change of credit.
 
-In release 1.4 the views' reference registers are
-``u_event_queue.evt_data[20]`` for ``pix_clk`` and
-``u_ahb_regs.zone_init[0][10]`` for ``hclk``. One corner at a time the
-project's constraints choose registers within 0.5 ps of them, and the
-largest group difference that the view check allows is 14.5 ps (scan shift,
-slow corner). The budgets are unchanged.
+The release notes name the reference registers of each release's SDC views.
 
 Reference model and vectors
 ===========================
@@ -882,14 +923,14 @@ and the runs that read them are:
 Known limits
 ============
 
-* The memory test leaves the port B read path of the 2P macros, the bits
-  that the function does not read and the functional paths into the SRAMs
-  untested (`Memory test`_).
+* The memory test leaves the bits that the function does not read, the
+  functional paths into the SRAMs and ``DOUT`` held through a write with
+  ``REN`` low untested (`Memory test`_).
 * The block's fill is timed as grounded metal, which overstates the
   coupling of floating fill, and the GDS carries it as drawn metal, not on
   the kit's filler datatype (`Fill`_).
 * The workload power is given in two readings of the Liberty that differ by
-  6.5 mW at 120 MHz and 8.1 mW at 150 MHz (`Workload power`_).
+  6.45 mW at 120 MHz and 8.04 mW at 150 MHz (`Workload power`_).
 * The feed plan and the block's drop under `Power`_ were analysed with ideal
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.

@@ -387,9 +387,10 @@ and wrap. The live drop count adds no drop while its bit 31 is set, so it stops
 at 0x80000000 after a single drop or at 0x80000001 after a double drop, and
 never wraps. A ``DROP_COUNT`` with bit 31 set means at least 2^31 drops.
 
-The revision in ``ID[7:0]`` is 0x01 for releases 1.0 to 1.2 and 0x02 for
-release 1.3, whose drop count stops as above. In releases 1.0 to 1.2 the drop
-count wraps.
+The revision in ``ID[7:0]`` is 0x01 for releases 1.0 to 1.2 and 0x02 from
+release 1.3 on, whose drop count stops as above. In releases 1.0 to 1.2 the
+drop count wraps. Release 2.0 reads 0x02 as well, because nothing that
+software sees has changed apart from the length and power of the memory test.
 
 .. list-table:: ``CTRL``
    :header-rows: 1
@@ -640,8 +641,35 @@ Memory test
 ===========
 
 The memory test checks the seven SRAMs through their BIST pins and runs in the
-functional mode. Its algorithm and length are given in the specification
-(Memory test). The chip uses it in this order:
+functional mode. It runs March C+ over a solid and a checkerboard background,
+each followed by a bit-mask element, on all seven memories at once
+(specification, Memory test). A test takes 9,313 ``pix_clk`` cycles from the
+rise of ``mbist_start`` at the pin to the rise of ``mbist_done``, at either
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz (8.333 ns)
+     - 150 MHz (6.667 ns)
+   * - Length of a test
+     - 77.61 us
+     - 62.09 us
+   * - Time-out, 10,500 cycles
+     - 87.50 us
+     - 70.00 us
+   * - Power during a test, typical corner (run 045)
+     - 32.90 mW
+     - 41.02 mW
+
+Software should take the block as failed when ``mbist_done`` has not risen
+10,500 ``pix_clk`` cycles after the rise of ``mbist_start``, the bound that
+the testbench applies. The times grow with a slower ``pix_clk``. In release 1.5
+a test took 28,843 cycles at 17.65 and 21.98 mW, so a time-out set for it is
+long enough for release 2.0 but waits three times longer than needed.
+
+The chip uses the test in this order:
 
 #. With ``scan_en`` and ``test_mode`` low, raise ``mbist_start``. If
    ``mbist_start`` is already high, for example after a pixel reset, lower it

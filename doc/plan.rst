@@ -1197,11 +1197,12 @@ bits are written.
        expect not D(a)
      - 2
 
-Codes 0 to 5 are March C+. The read after each write catches a cell that a
-single port's write leaves weak or a read disturbs, and it makes the test
-outlast the pixels that the testbench offers during it. Code 6 inverts the even bits of the stored word and
-code 7 the odd ones, so a mask bit that does not mask shows up in one of the
-two reads.
+Codes 0 to 5 are March C+, which is March C- with a read after the write in
+codes 1 to 4. That read checks each write at once, so a cell that a single
+port's write leaves weak or that a read disturbs is caught in the same
+element. March C+ was chosen over March C- for its length (see `Test
+length`_). Code 6 inverts the even bits of the stored word and code 7 the odd
+ones, so a mask bit that does not mask shows up in one of the two reads.
 
 The sequencer runs 16 elements, codes 0 to 7 for the solid background
 (elements 0 to 7) and then for the checkerboard (elements 8 to 15). Every
@@ -1430,9 +1431,12 @@ test takes 0.078 ms, and at 150 MHz 0.062 ms.
 
 The testbench bounds N by its ``mbist_cycle_bound`` setting (29,500 cycles
 by default), and its memory test runs set 10,500. It checks that a test is
-still running a third of the bound after its start, and that the clean test
-outlasts the two frames of pixels that it offers during the test, about
-8,800 cycles after the start.
+still running a third of the bound after its start. Its clean memory test run
+also offers two frames of pixels during the test, ends them 8,805 cycles
+after the rise of ``mbist_start``, and then checks that the test is still
+running, so the test must outlast 8,805 cycles. With every memory on a single
+port, March C- on the 256-word macros took 7,257 cycles and failed that
+check. March C+ takes 9,313 cycles and passes it (run 043).
 
 Not tested
 ----------

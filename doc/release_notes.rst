@@ -2,6 +2,148 @@
 Reindeer-DET release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.5 in which LB, RL0, RL1 and CS move
+from the dual-port 512x32 SRAM to the single-port 256x64 one. The function,
+the register map, the ports, the port budgets, the speed grades and the
+testbench are those of release 1.5, and ``ID`` still reads 0x52440802. Its
+RTL is frozen at commit d9fecf3, and the README names the release commit.
+The die is 13.4% smaller and the workload's power falls from 74.00 to
+60.52 mW at 120 MHz and from 92.31 to 75.46 mW at 150 MHz, by the sign-off's
+power check (run 045). The outline, the pin positions and the views change,
+so release 2.0 is no drop-in replacement for release 1.5.
+
+Changes since 1.5
+-----------------
+
+* Memories: LB, RL0, RL1 and CS on ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+  (784.48 x 118.78 um) in place of ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Word
+  w holds column 2w in bits 31:0 and column 2w+1 in bits 63:32. Each element
+  of a memory's stream has one access slot, in which an element at an even
+  column 2k reads word k+1 and one at an odd column 2w+1 writes word w with
+  ``REN`` low (specification, Line memory words). CF0 to CF2 stay on
+  ``RM_IHPSG13_1P_64x64_c2_bm_bist``, so no dual-port macro is left.
+* RTL: the line memories' capture flops double for the 64-bit words, and the
+  memory test collars of CF0 to CF2 gain the reads of March C+. A new clock
+  gate on the predictor's fresh flags opens while the pixel reset is
+  asserted, because a gate closed in reset left the flags unreset in the
+  sign-off's two-state build (run 043). Synthesis gives 31,240 cells, 6,212
+  registers and 120 clock gates (30,755, 6,089 and 119).
+* Outline: a core of 1,802.88 x 1,202.04 um (3,756 sites by 318 rows) in a
+  die of 1,823.04 x 1,224.72 um, 2,232,714 um2, at 53.91% starting
+  utilization (1,959.36 x 1,315.44 um, 2,577,420 um2). LB stands in the
+  south-west, CF0 to CF2 in the north-west, and RL0, RL1 and CS on the east
+  edge with CS back to back above RL1 (specification, Macros).
+* Pins: every signal pin keeps its edge, layer and order, at new positions
+  that ``scripts/pin_plan.py`` (``make pin-plan``) writes into flow/pins.txt
+  from the floorplan (integration notes, Pins). The grid keeps its TopMetal1
+  straps at the 75.6 um pitch, 24 pairs in place of 26, and the chip's feed
+  plan follows the new height (integration notes, Power).
+* Clock tree: no root delay cells at ``pix_clk``. The SRAM clocks arrive
+  0.670 to 0.783 ns ahead of the registers' mean of 1.767 ns, against
+  1.080 to 1.349 ns at the 2P clock pins and 2.161 ns in release 1.5.
+* Memory test: March C+ over 16 elements, each memory through its single
+  port, in 9,313 ``pix_clk`` cycles (77.61 us at 120 MHz, 62.09 us at
+  150 MHz), in place of March C- over 32 elements on two ports in 28,843
+  cycles. A test draws 32.90 and 41.02 mW (17.65 and 21.98 mW), or 2.55 uJ
+  at either grade against 4.2 uJ. The testbench's memory test runs bound a
+  test at 10,500 cycles, and its faults run plants ``lb:column_coupling:1``
+  and ``cs:mask:2`` in place of the port B faults.
+* Area: 30,752 logic cells, 38,396 placed cells and 705,671 um2 of cell area
+  in the sign-off (30,320, 38,318 and 694,306 um2), with 524,190 um2 of
+  macros. The block holds 639 spare gates in 71 clusters (675 in 75).
+* Power: the SRAMs draw 24.43 and 30.50 mW at 120 and 150 MHz in place of
+  37.96 and 47.39 mW. The router's reading of the workload is 54.07 and
+  67.42 mW (67.48 and 84.19 mW). The power goals of the grade configurations
+  are 68.0 and 85.0 mW.
+* New checks: the fault model of the 1P 256x64 SRAM in each line memory
+  (``make unit-mbist-1p256``), the line memories' schedules (``make
+  unit-schedule``), a frame with a 301-pixel line against the model (``make
+  block-evenline``, case ``evenline``) and the congestion map of the placed
+  design (``make congestion-picture``). ``make pin-check`` compares the
+  abstract with flow/pins.txt, and ``make place-report`` writes one summary
+  for each grade.
+* Limits: both grades hold the outline frozen with the 2.0 RTL as their
+  die-area goal.
+* Every mask layer is new.
+
+Views
+-----
+
+The views of release 2.0 are built for the view checks but not yet
+committed, and views/ still holds release 1.5's. The abstract of release 2.0
+has every signal pin on the layer and rectangle of flow/pins.txt (``make
+pin-check``, run 045) and blocks Metal1 to TopMetal1 over the whole outline,
+as before. The SHA-256 sums of the GDS and SPEF files follow with the views.
+
+Sign-off so far
+---------------
+
+The layout of commit d9fecf3 is not yet signed off. Its whole sign-off at
+both grades with the kit's extra DRC rules (run 045) ended in SIGNOFF OPEN
+under signoff/reindeer_det.toml and signoff/reindeer_det_150.toml. The open
+items are the rows of tb/pending for the rebuilt views and the
+``gds_byte_flipped`` fault, which compare with release 1.5's committed views,
+and for the record, which holds release 1.5's figures. At 150 MHz the
+die-area goal of the locked limits, which then held release 1.5's die, was
+open as well. Every other check passed, and so did the project's own steps
+apart from the view sums, which fail for the same cause as the rebuilt views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 045)
+     - 120 MHz
+     - 150 MHz
+   * - Setup slack with the fill
+     - +1.347 ns
+     - +0.409 ns
+   * - Hold slack, fast corner
+     - +0.092 ns
+     - +0.092 ns
+   * - Power, workload, sign-off (release 1.5)
+     - 60.52 mW (74.00)
+     - 75.46 mW (92.31)
+   * - Static drop, every strap; feed plan, VDD and VSS
+     - 0.082%; 1.73, 1.48 mV
+     - 0.102%; 2.16, 1.85 mV
+   * - Memory test, power; drop with the feed plan
+     - 32.90 mW; 1.49, 1.40 mV
+     - 41.02 mW; 1.87, 1.75 mV
+   * - SRAM clock lead
+     - 0.670 to 0.783 ns
+     - the same layout
+   * - DRC, main and extra rules; LVS
+     - 0 markers; clean
+     - 0 markers; clean
+   * - Coverage, lines and branches
+     - 99.56%, 99.15%
+     - the same
+   * - Mutants caught, all and control
+     - 27 of 30, 20 of 20
+     - the same
+
+Densities are within every rule (Activ 37.82%, Metal1 to TopMetal1 35.02% to
+40.08%), and the chip's fill test frame found no DRC marker outside the SRAMs,
+with TopMetal2 filled over 47.66% of the block (``make fill-frame``).
+
+Open items
+----------
+
+The list gives the state at run 045.
+
+* The hand-off views of release 2.0, the record of its figures and its
+  release sign-off from a fresh clone follow. The release bars and the kit's
+  filler rules on the filler datatype stream have not yet been run on this
+  layout.
+* From a random register start, which neither the simulator's build nor the
+  sign-off's uses, 5 of 8 starts fail in the simulator (run 043).
+* The SRAMs save 13.53 and 16.89 mW, a third more than the plan's estimate
+  of 10.0 and 12.5 mW from the Liberty's access energies. The difference has
+  not been accounted for.
+
 Release 1.5
 ===========
 
