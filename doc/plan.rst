@@ -1452,7 +1452,7 @@ The test leaves these parts of the SRAMs and their paths untested:
   relies (the testbench sees it through the function),
 * write-through,
 * retention,
-* operation faster than 120 MHz.
+* operation faster than the grade's clock (120 MHz, or 150 MHz in the 150 MHz grade).
 
 Structure
 ---------
@@ -1772,15 +1772,16 @@ Spare cells
 -----------
 
 Spare gates are placed so that a logic fix found after the base layers are
-made can be wired on metal and via layers alone. They stand in 75 clusters on
+made can be wired on metal and via layers alone. They stand in 71 clusters on
 an even grid over the core, with a pitch of 130 um in both directions. The
-grid has 15 columns and 10 rows (1,939.20 / 130 and 1,292.76 / 130, rounded).
+grid has 14 columns and 9 rows (1,802.88 / 130 and 1,202.04 / 130, rounded).
 A grid point is dropped when its cluster would overlap a macro halo grown by
 10 um, or the CF or RL channel. That leaves the rows along each halo to the
 capture flops at the macro pins and the channels to their own nets, and drops
-75 of the 150 points. Measured as Manhattan distance from the nearest cluster,
-half of the standard cells lie within 70 um and 90% within 123 um. The
-farthest, in the middle of the CF channel, are about 530 um away.
+55 of the 126 points. On release 1.5's outline, measured as Manhattan distance
+from the nearest cluster, half of the standard cells lay within 70 um and 90%
+within 123 um, and the farthest, in the middle of the CF channel, about 530 um
+away. The distances were not measured on release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1820,8 +1821,8 @@ farthest, in the middle of the CF channel, are about 530 um away.
      - ties the 20 inputs, at most 8 loads each
 
 A cluster holds 9 gates and 3 tie cells (103.4 um\ :sup:`2`). The block holds
-675 spare gates, 2.2% of the 30,638 logic cells, in 7,757 um\ :sup:`2`
-(0.31% of the core). That allows a few fixes of several gates each in any
+639 spare gates, 2.1% of the 30,752 logic cells, in 7,341 um\ :sup:`2`
+(0.34% of the core). That allows a few fixes of several gates each in any
 part of the block for little area. Every input is tied low. The kit's Liberty
 limits fanout to 8, hence three tie cells. Spares, tie cells and tie nets are
 ``dont_touch``, so that repair and the post-route ECO leave them alone.
