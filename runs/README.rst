@@ -424,3 +424,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, extra rules included
      - die 2,232,714; cells 705,671
+   * - `046 <046-release-2-0-closure.rst>`_
+     - c213625 to d2ccc5d (layout of d9fecf3)
+     - closure of release 2.0: views, whole sign-off with the record, SIGNOFF PASS at both grades; route bands, Liberty check, SRAM power account
+     - +0.409 (150 MHz), +1.347 (120 MHz)
+     - 0.000
+     - +0.092 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,232,714; cells 705,671
