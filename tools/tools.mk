@@ -341,3 +341,24 @@ else \
     exit 1; \
 fi
 endef
+
+# the testbench's runs from a random two-state start of the RTL, also with the pixel reset synchronizer started high,
+# and of netlist $(1) on the kit's cell models and the bench's SRAM models, one log a view, seed and run in $(2)
+RANDOM_START_SIM_OPTIONS = --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+    $(addprefix -v ,$(CELL_MODELS)) $(MBIST_MODELS)
+
+define run_random_start
+@while read -r view seed name words; do \
+    case $$view in \
+        netlist) sources="$(RANDOM_START_SIM_OPTIONS) $(1) tb/reindeer_det_tb.sv $(2)/netlist_probe.sv"; extra="";; \
+        rtl) sources="--threads 2 --timescale 1ns/1ps -f tb/bench.f $(2)/rtl_probe.sv"; extra="";; \
+        *) sources="--threads 2 --timescale 1ns/1ps -f tb/bench.f $(2)/rtl_probe.sv"; extra="+sync_high";; \
+    esac; \
+    start=$$(date +%s.%N); \
+    $(SIM) sim $$sources --top $(BENCH_TOP) --top random_start_probe --two-state=random:$$seed \
+        --two-state-module $(TOP) $$words $$extra +period_ns=$(PIXEL_PERIOD) \
+        > $(2)/$$view-seed$$seed-$$name.log 2>&1 < /dev/null; \
+    status=$$?; \
+    echo "$$view $$seed $$name $$status $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }")" >> $(2)/results.txt; \
+done < $(2)/jobs.txt
+endef
