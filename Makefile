@@ -511,6 +511,25 @@ MBIST_MODELS := tb/models/sram_1p256_fault.sv tb/models/sram_1p_fault.sv \
 mbist-netlist:
 	$(call run_mbist_netlist,$(MBIST_NETLIST),$(MBIST_NETLIST_DIR))
 
+# the bench from a random two-state start of the RTL and of a netlist. An RTL flop with an asynchronous reset behind a
+# closed clock gate keeps its start value when the pixel reset synchronizer starts low, since the simulator sees no
+# falling edge of the synchronized reset, so those RTL failures are expected. The target fails on any netlist failure,
+# on an RTL failure that the synchronizer started high does not clear, and where no netlist run started it low.
+RANDOM_START_DIR ?= build/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RTL_RUNS ?= workload adaptation detector,backpressure saturation mbist
+RANDOM_START_NETLIST_RUNS ?= adaptation
+RANDOM_START_NETLIST = $(if $(filter command line,$(origin GATE_NETLIST)),$(GATE_NETLIST),$(ROUTED_NETLIST))
+
+.PHONY: random-start
+
+random-start:
+	@python3 scripts/random_start.py prepare --netlist $(RANDOM_START_NETLIST) --dir $(RANDOM_START_DIR) \
+	    --seeds "$(RANDOM_START_SEEDS)" --rtl-runs "$(RANDOM_START_RTL_RUNS)" \
+	    --netlist-runs "$(RANDOM_START_NETLIST_RUNS)"
+	$(call run_random_start,$(RANDOM_START_NETLIST),$(RANDOM_START_DIR))
+	@python3 scripts/random_start.py judge --dir $(RANDOM_START_DIR)
+
 # every committed case must equal the one the model writes now
 CASES_DIR ?= build/cases
 
@@ -656,7 +675,7 @@ CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-dr
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
     cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline unit-mbist-1p256 density \
-    mbist-power sram-power-check place-report
+    mbist-power sram-power-check place-report random-start
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \
