@@ -1,5 +1,5 @@
 # reindeer_det constraints, scan_shift mode
-# written by flow/sdc_views.tcl from constraints/scan_shift.sdc of commit c213625d9cf872a491db4c9fccea88ec1bb01c35
+# written by flow/sdc_views.tcl from constraints/scan_shift.sdc of commit cefd5663804650a7cde3ff27913d768e2290fff2
 # port delays count from the clock arrival at the named reference register, the one nearest the
 # mean arrival of its clock at both corners
 
