@@ -12,8 +12,9 @@ testbench are those of release 1.5, and ``ID`` still reads 0x52440802. Its
 RTL is frozen at commit d9fecf3, and the README names the release commit.
 The die is 13.4% smaller and the workload's power falls from 74.00 to
 60.52 mW at 120 MHz and from 92.31 to 75.46 mW at 150 MHz, by the sign-off's
-power check (run 045). The outline, the pin positions and the views change,
-so release 2.0 is no drop-in replacement for release 1.5.
+power check (run 046), or to 65.33 and 81.46 mW with the SRAM clock energy
+counted (specification, SRAM power). The outline, the pin positions and the
+views change, so release 2.0 is no drop-in replacement for release 1.5.
 
 Changes since 1.5
 -----------------
@@ -42,7 +43,7 @@ Changes since 1.5
   straps at the 75.6 um pitch, 24 pairs in place of 26, and the chip's feed
   plan follows the new height (integration notes, Power).
 * Clock tree: no root delay cells at ``pix_clk``. The SRAM clocks arrive
-  0.670 to 0.783 ns ahead of the registers' mean of 1.767 ns, against
+  0.676 to 0.736 ns ahead of the registers' mean of 1.716 ns (run 046), against
   1.080 to 1.349 ns at the 2P clock pins and 2.161 ns in release 1.5.
 * Memory test: March C+ over 16 elements, each memory through its single
   port, in 9,313 ``pix_clk`` cycles (77.61 us at 120 MHz, 62.09 us at
@@ -55,7 +56,8 @@ Changes since 1.5
   in the sign-off (30,320, 38,318 and 694,306 um2), with 524,190 um2 of
   macros. The block holds 639 spare gates in 71 clusters (675 in 75).
 * Power: the SRAMs draw 24.43 and 30.50 mW at 120 and 150 MHz in place of
-  37.96 and 47.39 mW. The router's reading of the workload is 54.07 and
+  37.96 and 47.39 mW by the sign-off's reading, and 27.75 and 34.64 mW of
+  counted clock energy (37.68 and 47.04 mW in release 1.5). The router's reading of the workload is 54.07 and
   67.42 mW (67.48 and 84.19 mW). The power goals of the grade configurations
   are 68.0 and 85.0 mW.
 * New checks: the fault model of the 1P 256x64 SRAM in each line memory
@@ -63,8 +65,11 @@ Changes since 1.5
   unit-schedule``), a frame with a 301-pixel line against the model (``make
   block-evenline``, case ``evenline``) and the congestion map of the placed
   design (``make congestion-picture``). ``make pin-check`` compares the
-  abstract with flow/pins.txt, and ``make place-report`` writes one summary
-  for each grade.
+  abstract with flow/pins.txt, ``make place-report`` writes one summary
+  for each grade, ``make sram-power-check`` holds the power with the counted
+  SRAM clock energy to the goals, ``make random-start`` runs random starts of
+  the RTL and the routed netlist, and ``make route-bands`` places the route's
+  markers and detours in the congestion map's hot bands.
 * Limits: both grades hold the outline frozen with the 2.0 RTL as their
   die-area goal.
 * Every mask layer is new.
@@ -72,29 +77,25 @@ Changes since 1.5
 Views
 -----
 
-The views of release 2.0 are built for the view checks but not yet
-committed, and views/ still holds release 1.5's. The abstract of release 2.0
-has every signal pin on the layer and rectangle of flow/pins.txt (``make
-pin-check``, run 045) and blocks Metal1 to TopMetal1 over the whole outline,
-as before. The SHA-256 sums of the GDS and SPEF files follow with the views.
+The views of release 2.0 are committed in views/: the abstract, the Liberty
+of the slow and fast corners, each written in a session of its own, the
+netlist, the SDC of ``func``, ``func_150`` and ``scan_shift``, and the
+SHA-256 sums of the GDS and SPEF files. The abstract has every signal pin on
+the layer and rectangle of flow/pins.txt (``make pin-check``) and blocks
+Metal1 to TopMetal1 over the whole outline, as before.
 
-Sign-off so far
----------------
+Sign-off
+--------
 
-The layout of commit d9fecf3 is not yet signed off. Its whole sign-off at
-both grades with the kit's extra DRC rules (run 045) ended in SIGNOFF OPEN
-under signoff/reindeer_det.toml and signoff/reindeer_det_150.toml. The open
-items are the rows of tb/pending for the rebuilt views and the
-``gds_byte_flipped`` fault, which compare with release 1.5's committed views,
-and for the record, which holds release 1.5's figures. At 150 MHz the
-die-area goal of the locked limits, which then held release 1.5's die, was
-open as well. Every other check passed, and so did the project's own steps
-apart from the view sums, which fail for the same cause as the rebuilt views.
+The whole sign-off of the closed layout passed at both grades with the
+kit's extra DRC rules and recorded its figures (run 046), and nothing is
+pending. The release sign-off from a fresh clone follows, and the README
+names the release commit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 045)
+   * - Figure (run 046)
      - 120 MHz
      - 150 MHz
    * - Setup slack with the fill
@@ -103,9 +104,12 @@ apart from the view sums, which fail for the same cause as the rebuilt views.
    * - Hold slack, fast corner
      - +0.092 ns
      - +0.092 ns
-   * - Power, workload, sign-off (release 1.5)
+   * - Power, workload, sign-off's reading (release 1.5)
      - 60.52 mW (74.00)
      - 75.46 mW (92.31)
+   * - Power with the SRAM clock energy counted
+     - 65.33 mW
+     - 81.46 mW
    * - Static drop, every strap; feed plan, VDD and VSS
      - 0.082%; 1.73, 1.48 mV
      - 0.102%; 2.16, 1.85 mV
@@ -113,7 +117,7 @@ apart from the view sums, which fail for the same cause as the rebuilt views.
      - 32.90 mW; 1.49, 1.40 mV
      - 41.02 mW; 1.87, 1.75 mV
    * - SRAM clock lead
-     - 0.670 to 0.783 ns
+     - 0.676 to 0.736 ns
      - the same layout
    * - DRC, main and extra rules; LVS
      - 0 markers; clean
@@ -126,23 +130,22 @@ apart from the view sums, which fail for the same cause as the rebuilt views.
      - the same
 
 Densities are within every rule (Activ 37.82%, Metal1 to TopMetal1 35.02% to
-40.08%), and the chip's fill test frame found no DRC marker outside the SRAMs,
-with TopMetal2 filled over 47.66% of the block (``make fill-frame``).
+40.08%), the kit's filler rules pass on the fill, and the chip's fill test
+frame found no DRC marker outside the SRAMs, with TopMetal2 filled over
+47.66% of the block (``make fill-frame``, run 045).
 
 Open items
 ----------
 
-The list gives the state at run 045.
-
-* The hand-off views of release 2.0, the record of its figures and its
-  release sign-off from a fresh clone follow. The release bars and the kit's
-  filler rules on the filler datatype stream have not yet been run on this
-  layout.
-* From a random register start, which neither the simulator's build nor the
-  sign-off's uses, 5 of 8 starts fail in the simulator (run 043).
-* The SRAMs save 13.53 and 16.89 mW, a third more than the plan's estimate
-  of 10.0 and 12.5 mW from the Liberty's access energies. The difference has
-  not been accounted for.
+* The sign-off's power check reads the 1P line memories' clock pins 4.54 and
+  5.67 mW low, because it takes REN and WEN as independent where REN is the
+  complement of WEN (specification, SRAM power). ``make sram-power-check``
+  holds the corrected power to the goals. The memory test's power was not
+  corrected that way.
+* From a random two-state start of the RTL, 5 of 8 seeds fail in the
+  simulator, those whose reset synchronizer starts low, which gives the
+  synchronized reset no falling edge in simulation. The routed netlist passes
+  the same kind of start (``make random-start``, run 046).
 
 Release 1.5
 ===========

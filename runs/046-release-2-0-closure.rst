@@ -199,8 +199,19 @@ The figures equal run 045's, which judged the same layout.
      - 0 markers, 1,727 s
      - 0 markers, 1,726 s
 
+The clock report of the final layout gives a ``pix_clk`` register mean of
+1.716 ns at the slow corner and SRAM leads of 0.676 ns (CF1) to 0.736 ns
+(CS), all above the 0.40 ns floor. Run 045's table gave 1.767 ns and 0.670
+to 0.783 ns, which are the figures that run 044 gives for its layout before
+the RTL freeze.
+
 Views and own steps
 -------------------
+
+The simulator recipes of ``make sram-power-check`` and ``make random-start``
+changed the tools include, which the tree stage reads, so the flow ran again
+from the tree stage at commit cefd566. The final DEF and GDS kept their sums,
+and the views were written again with that commit in their headers.
 
 ``make views`` wrote the abstract, the Liberty of each corner in a session of
 its own, the netlist, the SDC of each mode and the sums of the GDS and SPEF,
@@ -227,6 +238,90 @@ sourced files, writes a summary for each grade (pix_clk WNS +1.397 ns at
 8.333 ns and +0.384 ns at 6.667 ns on the 2.0 placement, ideal clocks) and
 stops on an SDC without derates. It joined the own steps of ``make
 signoff``, with ``sram-power-check``.
+
+SRAM power account
+------------------
+
+A probe beside the testbench counted each macro's clock edges by the state
+of MEN, WEN and REN on the workload, in release 1.5 (a34f57a) and in this
+release, and ``make sram-power-account`` charged them at the typical
+Liberty's clock pin energies (specification, SRAM power). A 2P line memory
+makes 1.00 read, 1.00 write and 0.11 deselected edges a pixel, a 1P 256x64
+one 0.50, 0.50 and 0.05. The counted saving of the four line memories is
+9.93 mW at 120 MHz and 12.40 mW at 150 MHz, as the plan estimated (9.93 and
+12.39 mW at the run's pixel rate), so no term of the estimate was wrong. The
+sign-off's 13.53 and 16.89 mW come from its power check, which weights each
+clock pin state by the product of the enable duties: with REN the complement
+of WEN it reads each 2.0 line memory at 44.4 pJ an edge in place of the
+counted 53.7 pJ (+4.54 and +5.67 mW), and 0.94 and 1.18 mW more on the 64-bit
+ports' other pins give some back. Its terms reproduce the sign-off's
+internal power of all 28 macro instances (7 macros, 2 releases, 2 grades)
+within 0.0001 mW. ``make sram-power-check`` holds the workload power with the
+counted clock energy to the goals::
+
+   grade    sign-off  SRAM clock, s-o  SRAM clock, counted  corrected  goal  verdict
+   120 MHz     60.52            22.94                27.75      65.33  68.0  met
+   150 MHz     75.46            28.64                34.64      81.46  85.0  met
+
+and failed with a goal of 64 mW. The power check passes, so the weighting
+cannot stand in a pending row. It is listed in the README with this step as
+its stand-in.
+
+Random starts
+-------------
+
+All twelve runs of the testbench ran from random two-state starts of the RTL
+for seeds 1 to 8. Seeds 1, 2, 5, 7 and 8 fail 8, 10, 10, 10 and 10 runs, and
+they are exactly the seeds whose pixel reset synchronizer starts its second
+stage at 0, so that the testbench's reset gives ``pix_rst_n_sync`` no falling
+edge. With only the synchronizer's two stages forced high at time 0, all 96
+runs pass. A waveform compare against the forced start and single-flop
+starts named the flop behind each first testbench error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Flop
+     - Gate
+     - Start value
+     - First error
+   * - 1
+     - ``u_pixel_input.frame_count_upper``, ``u_event_queue.drop_count``
+     - ``u_frame_upper_gate``, ``u_drop_gate``
+     - 0xde1b, 0x6bb2406f
+     - snapshot frame and drop counts
+   * - 2
+     - ``u_noise_estimator.u_sqrt.step[6].live_out``
+     - ``step[6].stage.u_gate``
+     - 1
+     - spurious event at 1,821.0 ns
+   * - 5, 7, 8
+     - ``u_detector.c1_push0``
+     - ``u_detector.u_gate_c1``
+     - 1
+     - spurious event at 1,787.6 ns
+
+Every such flop has an asynchronous reset whose branch is correct, so no RTL
+change followed. The simulator's random start reaches the kit's flop models
+in the routed netlist (3,213 zeros and 3,119 ones over the 6,212 scan flops
+and 120 gate latches for seed 1), and there the flops that fail the RTL read
+0 before any clock edge, because the model clears on any input event while
+RESET_B is low. The netlist passed adaptation for seeds 1 to 8, saturation
+for 3, 9, 10 and 11, detector and backpressure for 9, workload for 1, 5 and
+9 and mbist for 9 and 10, with its synchronizer starting low in seeds 3, 9,
+10 and 11. ``make random-start`` runs the RTL and the netlist and passed
+(88 runs, 204 s on two cores); on a netlist copy with RESET_B of
+``c1_push0`` tied high it failed for six seeds with the RTL's spurious event.
+
+Fill checks on the 2.0 layout
+-----------------------------
+
+``make activ-fill-drc`` (Activ:filler table 62 s, whole deck on the fill
+layers 314 s), ``make filler-gds fill-rules-drc`` (Metaln and TopMetal1
+filler tables 47 s, whole deck 366 s) and ``make fill-markers-drc`` (39 s)
+found no marker. ``make mutant-proof`` proved the Booth survivor (28 in this
+draw) equal at its module in both directions.
 
 Not run or not checked
 ----------------------
