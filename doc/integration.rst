@@ -332,8 +332,14 @@ readings of the same layout, activity and parasitics are given, release 1.5
 The saving is the SRAMs'. Each line memory now makes one 64-bit access for
 each valid pixel, a read at an even column and a write at an odd one, where
 each 2P macro of release 1.5 was read and written once. The other groups move
-by less than 0.7 mW. A chip budget should allow for the spread between the
-two readings, 6.45 and 8.04 mW, which lies in the flops. The power scales
+by less than 0.7 mW. The sign-off's reading weights each state of an SRAM clock pin by
+the product of its enable duties, which reads the four 1P line memories low,
+because their REN is the complement of WEN. Counted edge by edge, the SRAMs
+draw 27.75 mW at 120 MHz and 34.64 mW at 150 MHz, and the sign-off's totals
+become 65.33 and 81.46 mW (*Reindeer-DET specification*, SRAM power; run
+046). A chip budget should use those totals, and allow for the spread between
+the two readings, 6.45 and 8.04 mW, which lies in the flops. The memory
+test's power below comes from the same weighting and was not counted. The power scales
 with the pixel rate and the event rate of the chip's own traffic, which the
 workload only samples.
 
