@@ -9,7 +9,7 @@ Release 2.0 is a derivative of release 1.5 in which LB, RL0, RL1 and CS move
 from the dual-port 512x32 SRAM to the single-port 256x64 one. The function,
 the register map, the ports, the port budgets, the speed grades and the
 testbench are those of release 1.5, and ``ID`` still reads 0x52440802. Its
-RTL is frozen at commit d9fecf3, and the README names the release commit.
+RTL is frozen at commit d9fecf3, and release 2.0 is commit feded92.
 The die is 13.4% smaller and the workload's power falls from 74.00 to
 60.52 mW at 120 MHz and from 92.31 to 75.46 mW at 150 MHz, by the sign-off's
 power check (run 046), or to 65.33 and 81.46 mW with the SRAM clock energy
@@ -89,8 +89,9 @@ Sign-off
 
 The whole sign-off of the closed layout passed at both grades with the
 kit's extra DRC rules and recorded its figures (run 046), and nothing is
-pending. The release sign-off from a fresh clone follows, and the README
-names the release commit.
+pending. The release sign-off from a fresh clone of commit feded92 passed
+under both configurations with the release bars, and none of the project's
+own steps failed (run 047). Release 2.0 is commit feded92.
 
 .. list-table::
    :header-rows: 1

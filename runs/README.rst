@@ -433,3 +433,12 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, extra rules included
      - die 2,232,714; cells 705,671
+   * - `047 <047-release-2-0-signoff.rst>`_
+     - feded92
+     - release sign-off of release 2.0 from a fresh clone, SIGNOFF PASS at both grades, 0 own steps failed
+     - +0.409 (150 MHz), +1.347 (120 MHz)
+     - 0.000
+     - +0.092 (fast)
+     - none
+     - 0, main rules (release bars)
+     - die 2,232,714; cells 705,671
