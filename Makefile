@@ -1,10 +1,16 @@
 TOP := reindeer_det
 CONFIG := signoff/$(TOP).toml
-# the 150 MHz grade, signed off on the same layout, which is closed at its period
-GRADE_CONFIG := signoff/$(TOP)_150.toml
-GRADE_DESIGN := designs/$(TOP)_150.json
-GRADE_PERIOD := 6.667
-GRADE_SDC := constraints/func_150.sdc
+# speed grades beside the 120 MHz base, all signed off on one layout, which is closed at the last of them. Each has
+# its configuration, design description, functional constraints and pix_clk period.
+GRADES := 150 160
+GRADE_PERIODS := 150:6.667 160:6.25
+grade_config = signoff/$(TOP)_$(1).toml
+grade_design = designs/$(TOP)_$(1).json
+grade_sdc = constraints/func_$(1).sdc
+grade_period = $(patsubst $(1):%,%,$(filter $(1):%,$(GRADE_PERIODS)))
+CLOSING_GRADE := $(lastword $(GRADES))
+CLOSING_SDC := $(call grade_sdc,$(CLOSING_GRADE))
+CLOSING_PERIOD := $(call grade_period,$(CLOSING_GRADE))
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PIXEL_PERIOD := 8.333
@@ -40,8 +46,10 @@ endef
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-FUNC_SDC := constraints/functional.sdc constraints/crossings.sdc $(GRADE_SDC)
-SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl $(FUNC_SDC)
+# synthesis keeps release 2.0's constraints (150 MHz), so that its netlist is 2.0's; the layout closes at the last grade
+SYNTH_SDC := constraints/functional.sdc constraints/crossings.sdc constraints/func_150.sdc
+FUNC_SDC := constraints/functional.sdc constraints/crossings.sdc $(CLOSING_SDC)
+SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl $(SYNTH_SDC)
 
 build/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
@@ -95,10 +103,14 @@ $(PLACED_DEF): $(PNR)/6_place.sha256
 $(PLACED_NETLIST): $(PLACED_DEF)
 
 # one summary for each grade's constraints
-place-report: $(PLACED_DEF)
-	$(call run_router,place_report,6_report_func,PNR_SDC=constraints/func.sdc)
-	$(call run_router,place_report,6_report_func_150,PNR_SDC=$(GRADE_SDC))
-	@grep -h -A5 '^constraints' $(PNR)/reports/place_summary_func.rpt $(PNR)/reports/place_summary_func_150.rpt
+PLACE_REPORTS := func $(GRADES:%=func_%)
+.PHONY: $(PLACE_REPORTS:%=place-report-%)
+
+place-report: $(PLACE_REPORTS:%=place-report-%)
+	@grep -h -A5 '^constraints' $(PLACE_REPORTS:%=$(PNR)/reports/place_summary_%.rpt)
+
+$(PLACE_REPORTS:%=place-report-%): place-report-%: $(PLACED_DEF)
+	$(call run_router,place_report,6_report_$*,PNR_SDC=constraints/$*.sdc)
 
 picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
@@ -234,7 +246,7 @@ $(GDS): $(STREAMED_GDS) scripts/fill_activ.py scripts/fill_markers.py
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist and the SDC of each mode
 VIEWS := $(PNR)/views
 FINAL_DB := $(PNR)/11_final.odb
-VIEW_MODES := func func_150 scan_shift
+VIEW_MODES := func $(GRADES:%=func_%) scan_shift
 TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(VIEW_MODES:%=$(TOP)_%.sdc)
 LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
 
@@ -412,16 +424,21 @@ clock-report: $(ROUTED_DEF)
 # checks of the placed design
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff-early
-	signoff run $(GRADE_CONFIG) --early $(PLACED_DEF) --out build/signoff-early-150
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) --early $(PLACED_DEF) \
+	    --out build/signoff-early-$(grade) &&) true
 
-# the grade's design description is written from design.json and must follow it
+# each grade's design description is written from design.json and must follow it
 .PHONY: grade-design grade-design-check
 
 grade-design:
-	python3 scripts/grade_design.py --period $(GRADE_PERIOD) --sdc $(GRADE_SDC) $(GRADE_DESIGN)
+	$(foreach grade,$(GRADES),python3 scripts/grade_design.py --period $(call grade_period,$(grade)) \
+	    --sdc $(call grade_sdc,$(grade)) $(call grade_design,$(grade)) &&) true
 
 grade-design-check:
-	python3 scripts/grade_design.py --check --period $(GRADE_PERIOD) --sdc $(GRADE_SDC) $(GRADE_DESIGN)
+	@failed=0; \
+	$(foreach grade,$(GRADES),python3 scripts/grade_design.py --check --period $(call grade_period,$(grade)) \
+	    --sdc $(call grade_sdc,$(grade)) $(call grade_design,$(grade)) || failed=1;) \
+	[ $$failed -eq 0 ]
 
 CHECK_DEF ?= $(PLACED_DEF)
 
@@ -501,7 +518,7 @@ test-mode:
 # the layout flow.
 MBIST_NETLIST = $(if $(filter command line,$(origin GATE_NETLIST)),$(GATE_NETLIST),$(ROUTED_NETLIST))
 MBIST_NETLIST_DIR ?= build/dft/mbist
-MBIST_PERIOD ?= $(GRADE_PERIOD)
+MBIST_PERIOD ?= $(CLOSING_PERIOD)
 MBIST_NETLIST_FAULTS ?= lb:stuck0,cf0:stuck0,cf1:alias,cf2:mask,rl0:row_coupling,rl1:column_coupling,cs:stuck1
 MBIST_MODELS := tb/models/sram_1p256_fault.sv tb/models/sram_1p_fault.sv \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -664,14 +681,17 @@ flag-proof:
 check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-check
 
-# the grade's bench runs at its period; coverage and mutants do not depend on it
-check-150:
-	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff-check-150
+# each grade's bench runs at its period; coverage and mutants do not depend on it
+GRADE_CHECKS := $(GRADES:%=check-%)
+.PHONY: $(GRADE_CHECKS)
 
-CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-drop-count unit-register-edge \
+$(GRADE_CHECKS): check-%:
+	signoff run $(call grade_config,$*) --only design,bench --out build/signoff-check-$*
+
+CI_STEPS := check grade-design-check $(GRADE_CHECKS) cases-check unit-counters unit-drop-count unit-register-edge \
     unit-schedule block-evenline unit-mbist-1p256 flag-proof synth floorplan place early floorplan-check equiv
 
-# the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
+# the whole sign-off of the routed and filled layout under every grade, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
     cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline unit-mbist-1p256 density \
@@ -680,8 +700,10 @@ SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \
 	nice signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || { failed=$$((failed + 1)); echo "signoff: sign-off failed"; }; \
-	nice signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full-150 \
-	    || { failed=$$((failed + 1)); echo "signoff: sign-off of the 150 MHz grade failed"; }; \
+	for grade in $(GRADES); do \
+	    nice signoff run signoff/$(TOP)_$$grade.toml $(SIGNOFF_ARGS) --out build/signoff/full-$$grade \
+	        || { failed=$$((failed + 1)); echo "signoff: sign-off of the $$grade MHz grade failed"; }; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if ! $(MAKE) --no-print-directory $$step CHECK_DEF=$(ROUTED_DEF) GATE_NETLIST=$(ROUTED_NETLIST); then \
 	        failed=$$((failed + 1)); echo "signoff: $$step failed"; \
@@ -700,8 +722,8 @@ ci: tool-versions
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check build/signoff-check-150 build/signoff-early \
-	    build/signoff-early-150 build/dft
+	rm -rf build/synth $(PNR) build/eq build/bench build/signoff-check $(GRADES:%=build/signoff-check-%) \
+	    build/signoff-early $(GRADES:%=build/signoff-early-%) build/dft
 
 # metal-only ECO: a change file mapped onto free spare gates, in a copy of a routed folder (ECO_START) so that the
 # start stays as it is. Release 1.3 was made so from the release 1.2 layout, which has no fill.
@@ -805,7 +827,7 @@ CONE_DIR ?= $(PNR)/cone-slack
 CONE_BEFORE ?=
 CONE_NETS ?= u_event_queue.recent_drops[0] u_event_queue.recent_drops[1] u_event_queue.drop_count[31] \
     u_ahb_regs.sel_id hrdata[0] hrdata[1]
-CONE_GRADES := 120:constraints/func.sdc 150:constraints/func_150.sdc
+CONE_GRADES := 120:constraints/func.sdc $(foreach grade,$(GRADES),$(grade):$(call grade_sdc,$(grade)))
 
 .PHONY: cone-slack
 
@@ -849,20 +871,27 @@ ir-feed:
 	    status=$$?; cat $(IR_DIR)/ir_feed.txt 2>/dev/null || tail -20 $(IR_DIR)/ir_feed.log; exit $$status
 
 # static drop with the chip's feed plan during a memory test, at the power that the sign-off measured over
-# the test with signoff/reindeer_det_mbist.toml (150 MHz) or reindeer_det_mbist_120.toml on the same layout
+# the test with the memory-test configuration of each grade (signoff/reindeer_det_mbist_120.toml,
+# reindeer_det_mbist.toml at 150 MHz, reindeer_det_mbist_160.toml) on the same layout
 TEST_POWER_DIR ?= build/test-power
 TEST_POWER_SIGNOFF ?= build/signoff-mbist
+MBIST_POWER_RUNS := 120:signoff/$(TOP)_mbist_120.toml:build/signoff-mbist-120:build/test-power-120 \
+    150:signoff/$(TOP)_mbist.toml:build/signoff-mbist:build/test-power \
+    160:signoff/$(TOP)_mbist_160.toml:build/signoff-mbist-160:build/test-power-160
 
 .PHONY: test-power mbist-power
 
 # the sign-off's power and drop over the memory test of the bench at each grade, then the drop with the feed
 # plan at that power
 mbist-power:
-	signoff run signoff/reindeer_det_mbist.toml --only power,ir --out build/signoff-mbist
-	$(MAKE) --no-print-directory test-power TEST_POWER_SIGNOFF=build/signoff-mbist TEST_POWER_DIR=build/test-power
-	signoff run signoff/reindeer_det_mbist_120.toml --only power,ir --out build/signoff-mbist-120
-	$(MAKE) --no-print-directory test-power TEST_POWER_SIGNOFF=build/signoff-mbist-120 \
-	    TEST_POWER_DIR=build/test-power-120
+	@failed=0; \
+	for run in $(MBIST_POWER_RUNS); do \
+	    set -- $$(echo $$run | tr ':' ' '); \
+	    signoff run $$2 --only power,ir --out $$3 \
+	        && $(MAKE) --no-print-directory test-power TEST_POWER_SIGNOFF=$$3 TEST_POWER_DIR=$$4 \
+	        || { failed=1; echo "mbist-power: FAIL at $$1 MHz"; }; \
+	done; \
+	[ $$failed -eq 0 ]
 
 test-power:
 	@test -f $(ROUTED_DEF) || { echo "test-power: no routed layout in $(PNR)"; exit 1; }
@@ -896,47 +925,33 @@ LOAD_RATE_TEST ?= workload
 load-rates:
 	$(call run_load_rates,$(LOAD_RATE_DIR)/$(LOAD_RATE_TEST)-$(PIXEL_PERIOD).log,$(LOAD_RATE_TEST))
 
-# SRAM power of the workload in release 1.5 and this release at both grades, from the enable states counted at
-# each macro clock edge and the typical Liberty, beside the sign-off runs' figures
+# SRAM power of the workload at every grade, from the enable states counted at each macro clock edge and the typical
+# Liberty, beside the power check of each grade's whole sign-off (build/signoff/full, full-150, full-160). Release
+# 1.5's column of release 2.0's account, which read a sign-off of 1.5 that no target builds, is given by run 046.
 SRAM_POWER_DIR ?= build/sram-power
 SRAM_WORKLOAD := workload
-SRAM_BASE_RELEASE := a34f57a
 SRAM_SIGNOFF ?= build/signoff/full
-SRAM_SIGNOFF_150 ?= build/signoff/full-150
-# the whole sign-off of release 1.5, made by make signoff in a clone of its commit
-SRAM_BASE_SIGNOFF ?= build/signoff/release-1.5/full
-SRAM_BASE_SIGNOFF_150 ?= build/signoff/release-1.5/full-150
 power_goal = $(shell python3 -c 'import tomllib; print(next(goal["max"] for goal in tomllib.load(open("$(1)", "rb"))["goal"] if goal["figure"] == "power_mw"))')
 SRAM_LIBERTY := $(foreach cell,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
     RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
-SRAM_BASE_TREE := $(SRAM_POWER_DIR)/release-1.5
+SRAM_PERIODS := $(PIXEL_PERIOD) $(foreach grade,$(GRADES),$(call grade_period,$(grade)))
+SRAM_RUNS := --run 2.0 "120 MHz" $(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log $(SRAM_SIGNOFF) \
+    $(foreach grade,$(GRADES),--run 2.0 "$(grade) MHz" $(SRAM_POWER_DIR)/2.0-$(call grade_period,$(grade)).log \
+    $(SRAM_SIGNOFF)-$(grade))
 
 .PHONY: sram-power-account sram-power-check
 
-# the same for this release alone, against the whole sign-off's power goals, where the power check's reading of
-# the 1P clock pins stands corrected
-sram-power-check:
-	$(call run_sram_access,.,,$(PIXEL_PERIOD),$(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log)
-	$(call run_sram_access,.,,$(GRADE_PERIOD),$(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log)
-	python3 scripts/sram_power_account.py --liberty $(SRAM_LIBERTY) --out $(SRAM_POWER_DIR)/check.txt \
-	    --run 2.0 "120 MHz" $(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log $(SRAM_SIGNOFF) \
-	    --run 2.0 "150 MHz" $(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log $(SRAM_SIGNOFF_150) \
-	    --goal "120 MHz" $(call power_goal,$(CONFIG)) --goal "150 MHz" $(call power_goal,$(GRADE_CONFIG))
+# the account alone, and the same against each whole sign-off's power goal, where the power check's reading of the
+# 1P clock pins stands corrected
+SRAM_LOGS := $(SRAM_PERIODS:%=$(SRAM_POWER_DIR)/2.0-%.log)
 
-sram-power-account:
-	rm -rf $(SRAM_BASE_TREE)
-	mkdir -p $(SRAM_BASE_TREE)
-	git archive $(SRAM_BASE_RELEASE) rtl tb tests/cases | tar -x -C $(SRAM_BASE_TREE)
-	$(call run_sram_access,$(SRAM_BASE_TREE),+define+LINE_MEMORIES_2P,$(PIXEL_PERIOD),$(SRAM_POWER_DIR)/1.5-$(PIXEL_PERIOD).log)
-	$(call run_sram_access,$(SRAM_BASE_TREE),+define+LINE_MEMORIES_2P,$(GRADE_PERIOD),$(SRAM_POWER_DIR)/1.5-$(GRADE_PERIOD).log)
-	$(call run_sram_access,.,,$(PIXEL_PERIOD),$(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log)
-	$(call run_sram_access,.,,$(GRADE_PERIOD),$(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log)
-	python3 scripts/sram_power_account.py --liberty $(SRAM_LIBERTY) --out $(SRAM_POWER_DIR)/account.txt \
-	    --run 1.5 "120 MHz" $(SRAM_POWER_DIR)/1.5-$(PIXEL_PERIOD).log $(SRAM_BASE_SIGNOFF) \
-	    --run 2.0 "120 MHz" $(SRAM_POWER_DIR)/2.0-$(PIXEL_PERIOD).log $(SRAM_SIGNOFF) \
-	    --run 1.5 "150 MHz" $(SRAM_POWER_DIR)/1.5-$(GRADE_PERIOD).log $(SRAM_BASE_SIGNOFF_150) \
-	    --run 2.0 "150 MHz" $(SRAM_POWER_DIR)/2.0-$(GRADE_PERIOD).log $(SRAM_SIGNOFF_150) \
-	    --goal "120 MHz" $(call power_goal,$(CONFIG)) --goal "150 MHz" $(call power_goal,$(GRADE_CONFIG))
+$(SRAM_LOGS): $(SRAM_POWER_DIR)/2.0-%.log: FORCE
+	$(call run_sram_access,.,,$*,$@)
+
+sram-power-account sram-power-check: $(SRAM_LOGS)
+	python3 scripts/sram_power_account.py --liberty $(SRAM_LIBERTY) --out $(SRAM_POWER_DIR)/$(@:sram-power-%=%).txt \
+	    $(SRAM_RUNS) $(if $(filter sram-power-check,$@),--goal "120 MHz" $(call power_goal,$(CONFIG)) \
+	    $(foreach grade,$(GRADES),--goal "$(grade) MHz" $(call power_goal,$(call grade_config,$(grade)))))
 
 # fill of a copy of the routed GDS by the kit's own generator, its density rules and DRC, and the timing
 # of the routed block with every wire capacitance raised by the largest share that the fill adds
@@ -1136,8 +1151,10 @@ fill-cost:
 	@grep '^strip_fill:' $(NOFILL_DIR)/strip.log
 	cp $(GDS) $(NOFILL_DIR)/final.gds
 	signoff run $(CONFIG) -D pnr=$(NOFILL_DIR) --only slack --out build/signoff-nofill
-	signoff run $(GRADE_CONFIG) -D pnr=$(NOFILL_DIR) --only slack --out build/signoff-nofill-150
-	python3 scripts/fill_cost.py build/signoff/full build/signoff-nofill build/signoff/full-150 build/signoff-nofill-150
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -D pnr=$(NOFILL_DIR) --only slack \
+	    --out build/signoff-nofill-$(grade) &&) true
+	python3 scripts/fill_cost.py build/signoff/full build/signoff-nofill \
+	    $(foreach grade,$(GRADES),build/signoff/full-$(grade) build/signoff-nofill-$(grade))
 
 # own Activ fill of the routed GDS, outside every instance outline
 ACTIV_FILL_INPUT ?= $(STREAMED_GDS)

@@ -9,7 +9,7 @@ if {[info exists ::env(PNR_DIR)]} {
 }
 file mkdir $results $results/reports
 
-set sdc_file $root/constraints/func_150.sdc
+set sdc_file $root/constraints/func_160.sdc
 if {[info exists ::env(PNR_SDC)]} {
     set sdc_file [file normalize $::env(PNR_SDC)]
 }
