@@ -235,8 +235,8 @@ $(GDS): $(STREAMED_GDS) scripts/fill_activ.py scripts/fill_markers.py
 VIEWS := $(PNR)/views
 FINAL_DB := $(PNR)/11_final.odb
 VIEW_MODES := func func_150 scan_shift
-TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(VIEW_MODES:%=$(TOP)_%.sdc)
-LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef
+TEXT_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(VIEW_MODES:%=$(TOP)_%.sdc)
+LARGE_VIEWS := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v
 
 # views name the last commit that changed what the layout is built from (the make targets and the
 # documents aside), so that a commit of the views, documents or other targets leaves their headers alone
@@ -289,7 +289,7 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 $(VIEWS)/SHA256SUMS: $(addprefix $(VIEWS)/,$(LARGE_VIEWS)) scripts/view_sums.py
 	python3 scripts/view_sums.py write $@ $(addprefix $(VIEWS)/,$(LARGE_VIEWS))
 
-# commit-ready copies: text views and the sums of GDS and SPEF
+# commit-ready copies: text views and the sums of GDS, SPEF and netlist
 view-update: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) SHA256SUMS) views/
@@ -373,7 +373,7 @@ view-faults:
 	python3 scripts/view_faults.py sdc $(VIEWS)/$(TOP)_func.sdc $(VIEW_FAULTS)/$(TOP)_func.sdc
 	cp $(VIEWS)/$(TOP)_scan_shift.sdc $(VIEW_FAULTS)/
 	python3 scripts/view_faults.py byte $(VIEWS)/$(TOP).gds $(VIEW_FAULTS)/$(TOP).gds
-	ln -f $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEW_FAULTS)/
+	ln -f $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEWS)/$(TOP).v $(VIEW_FAULTS)/
 	@expect_failure() { \
 	    log=$(VIEW_FAULTS)/$${4:-$$1}.log; \
 	    if $(MAKE) --no-print-directory $$1 $$2 > $$log 2>&1; then \
@@ -394,6 +394,32 @@ view-faults:
 	expect_failure check-sdc-views SDC_VIEW_DIR=$(VIEW_FAULTS) "func both FAIL" || status=1; \
 	expect_failure view-sums SUMS_DIR=$(VIEW_FAULTS) "$(TOP).gds differs" || status=1; \
 	exit $$status
+
+# a drop-in replacement keeps the outline, class and every pin of the release it replaces
+.PHONY: drop-in-check drop-in-fault
+
+DROP_IN_RELEASE ?= feded92
+DROP_IN_LEF := $(VIEWS)/drop_in/$(TOP)_$(DROP_IN_RELEASE).lef
+
+$(DROP_IN_LEF): FORCE
+	@mkdir -p $(@D)
+	git show $(DROP_IN_RELEASE):views/$(TOP).lef > $@
+
+drop-in-check: $(DROP_IN_LEF)
+	python3 scripts/drop_in.py $(CHECK_LEF) $(DROP_IN_LEF)
+
+# the fault moves evt_ready of the reference by one Metal3 track, so that this pin is all that differs
+drop-in-fault: $(DROP_IN_LEF)
+	@mkdir -p $(VIEW_FAULTS)/drop_in
+	python3 scripts/view_faults.py lef $(DROP_IN_LEF) $(VIEW_FAULTS)/drop_in/$(TOP).lef --pin evt_ready --distance 0.42
+	@log=$(VIEW_FAULTS)/drop_in.log; message="pin evt_ready port shapes differ"; \
+	if $(MAKE) --no-print-directory drop-in-check CHECK_LEF=$(VIEW_FAULTS)/drop_in/$(TOP).lef > $$log 2>&1; then \
+	    echo "drop-in-fault: drop-in-check passed its bad input"; exit 1; \
+	elif grep -q "$$message" $$log; then \
+	    echo "drop-in-fault: drop-in-check rejects its bad input: $$(grep -m 1 "$$message" $$log)"; \
+	else \
+	    echo "drop-in-fault: drop-in-check failed without '$$message' ($$log)"; exit 1; \
+	fi
 
 # the signal pins of the committed plan, which is written for the outline of the last floorplan run in $(PNR)
 # and keeps each pin on its edge and in its order along it. The abstract of the views must equal the plan.
@@ -673,7 +699,7 @@ CI_STEPS := check grade-design-check check-150 cases-check unit-counters unit-dr
 
 # the whole sign-off of the routed and filled layout under both grades, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
-SIGNOFF_STEPS := clock-report floorplan-check pin-check scan-sim four-state test-mode mbist-netlist view-checks \
+SIGNOFF_STEPS := clock-report floorplan-check pin-check drop-in-check scan-sim four-state test-mode mbist-netlist view-checks \
     cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline unit-mbist-1p256 density \
     mbist-power sram-power-check place-report random-start
 

@@ -130,6 +130,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--pin", default="evt_ready")
     parser.add_argument("--slow", help="slow view, whose minimum periods the both-corners fault takes")
+    parser.add_argument("--distance", type=float, default=1.0, help="distance in um that the lef fault moves the pin along y")
     arguments = parser.parse_args()
 
     if arguments.fault == "liberty":
@@ -141,7 +142,7 @@ def main():
     elif arguments.fault == "no-transition":
         drop_transition_limit(arguments.source, arguments.target, arguments.pin)
     elif arguments.fault == "lef":
-        move_lef_pin(arguments.source, arguments.target, arguments.pin, 1.0)
+        move_lef_pin(arguments.source, arguments.target, arguments.pin, arguments.distance)
     elif arguments.fault == "sdc":
         change_sdc_budget(arguments.source, arguments.target, "-max 3.75 [get_ports evt_ready]", "-max 4.75 [get_ports evt_ready]")
     else:

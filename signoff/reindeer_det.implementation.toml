@@ -105,7 +105,7 @@ min = 1224.71
 max = 1224.73
 
 # hand-off views: the committed copies must equal those that make views has just built, and the
-# sums of GDS and SPEF stand in for the files
+# sums of GDS, SPEF and netlist stand in for those files
 [[rebuilt]]
 committed = "views/*.lef"
 built = "$pnr/views/*.lef"
@@ -113,10 +113,6 @@ built = "$pnr/views/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "$pnr/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.v"
-built = "$pnr/views/*.v"
 
 [[rebuilt]]
 committed = "views/*.sdc"
