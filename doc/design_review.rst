@@ -665,3 +665,55 @@ model of the 1P 256x64 macro, found two faults. Nothing was run in the review.
        east mouth
      - closed: the north edge east of the CF column is free for 938 um, and
        the trial global route found no overflow there (run 044)
+
+The review of the 160 MHz grade plan of release 2.1 found three faults, G1 to
+G3, each with a failing case. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The loop region was to be judged against the clock report's 0.40 ns
+       floor, while the SRAM lead is sized for the hold of the SRAM inputs,
+       which need 0.85 to 1.38 ns at the slow corner.
+       ``u_noise_estimator.u_cs.u_macro/A_BIST_BM[31]`` was already the worst
+       hold endpoint before repair in run 046 (+0.032 ns). An earlier region
+       (run 024) cost CS at least 0.117 ns of lead. The same loss takes the
+       release 2.0 leads of 0.676 to 0.736 ns to 0.56 to 0.62 ns, which pass
+       the floor, and the SRAM-input hold at the slow corner to about -0.04
+       to +0.02 ns.
+     - medium
+     - A region is judged against the tree step's aim of 0.69 ns: every SRAM
+       lead at least 0.64 ns, the register mean not below release 2.0's, the
+       SRAM-input hold buffers counted against release 2.0's, and no CF clock
+       earlier (specification, Closure at 160 MHz).
+     - the clock report and the hold buffer count of each region trial,
+       against release 2.0
+     - open: closure at 160 MHz (run 049)
+   * - G2
+     - The build knew one extra grade, so adding 160 MHz would have dropped
+       150 MHz from ``make signoff`` and from CI.
+     - low
+     - The grades are a list, and ``make signoff`` runs all three
+       configurations.
+     - the three verdicts of the release sign-off, and CI's design and bench
+       checks of both grade files (``check-150``, ``check-160``)
+     - open: release sign-off (run 051)
+   * - G3
+     - A 160 MHz power goal of 91.0 mW let the closure add power that fails
+       the 120 MHz goal on the same layout. A closure that adds 3.8 mW at
+       160 MHz passes 91.0 mW but reads 68.2 mW at 120 MHz.
+     - low
+     - The goal is 90.6 mW, the 120 MHz goal scaled to 160 MHz and rounded
+       down, and the closure's allowance is stated from the 120 MHz goal
+       (specification, Power goals).
+     - ``make sram-power-check`` and the sign-off's power at all three
+       grades, before and after each fix
+     - open: closure and whole sign-off (runs 049, 050)

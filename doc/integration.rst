@@ -3,18 +3,26 @@ Reindeer-DET integration notes
 ================================
 
 Reindeer-DET is one flat hard macro, ``reindeer_det``, for each 512-column
-sensor tap of the readout chip. These notes describe release 2.0, whose
+sensor tap of the readout chip. These notes describe release 2.1, whose
 outline is a rectangle of 1,823.04 x 1,224.72 um with the long side east-west,
-frozen with its RTL. The function, the floorplan and the derivation of the
-budgets below are in *Reindeer-DET specification*, and the ports and registers
-in *Reindeer-DET interface*.
+frozen with the RTL of release 2.0. The function, the floorplan and the
+derivation of the budgets below are in *Reindeer-DET specification*, and the
+ports and registers in *Reindeer-DET interface*.
 
-One layout serves two speed grades, which differ only in the pixel clock and
+One layout serves three speed grades, which differ only in the pixel clock and
 the budgets that are shares of its period (specification, Speed grades). The
 120 MHz grade takes 512 pixels in every 533-cycle line at a line rate of
-225 kHz, and the 150 MHz grade at 281 kHz. Both grades are timed on the same
-layout. The chip integrates the block at the grade it runs, with that grade's
-SDC view.
+225 kHz, the 150 MHz grade at 281 kHz and the 160 MHz grade at 300 kHz. The
+layout is closed at 160 MHz, and all three grades are timed on it. The chip
+integrates the block at the grade it runs, with that grade's SDC view.
+
+Release 2.1 keeps the function, the registers, the ports, the modes, ``hclk``,
+the scan chains, the memory test and the testbench of release 2.0, and
+``ID[7:0]`` still reads 0x02. It adds the 160 MHz grade and replaces release
+2.0 in a chip unchanged (`Drop-in replacement`_). The figures measured on a
+layout in these notes (timing, power, the memory test's power and the static
+drop) are release 2.0's, from runs 045 and 046. Release 2.1's figures at the
+three grades are given in its entry of *Reindeer-DET release notes*.
 
 Release 2.0 keeps the function, the registers, the ports, the port budgets,
 the grades and the testbench of release 1.5. It holds LB, RL0, RL1 and CS in
@@ -36,7 +44,8 @@ Clocks and resets
      - Edge
      - Notes
    * - ``pix_clk``
-     - 8.333 ns or slower (6.667 ns in the 150 MHz grade)
+     - 8.333 ns or slower (6.667 ns in the 150 MHz grade, 6.25 ns in the
+       160 MHz grade)
      - west
      - pixel pipeline and event link
    * - ``hclk``
@@ -60,13 +69,14 @@ Clocks and resets
 
 The two clocks may run at any periods within these bounds, either one faster,
 because every crossing is a four-phase handshake of levels with its data held
-until it closes (specification, Clock ratio). The block is timed at 8.333 ns
-(or 6.667 ns) and 20 ns. One rule depends on the ratio: the outcomes that the
+until it closes (specification, Clock ratio). The block is timed at the
+grade's period and 20 ns. One rule depends on the ratio: the outcomes that the
 interface lists for ``hresetn`` during an open command hold only while the
 ``pix_clk`` period is at most the ``hclk`` period less the grade's crossing
-bound, 8.333 ns at 120 MHz (11.67 ns at an ``hclk`` of 20 ns) and 6.667 ns at
-150 MHz (13.33 ns). With a slower ``pix_clk`` the first command after such a fabric
-reset can be answered by the withdrawn one, so the chip should not assert
+bound, 8.333 ns at 120 MHz (11.67 ns at an ``hclk`` of 20 ns), 6.667 ns at
+150 MHz (13.33 ns) and 6.25 ns at 160 MHz (13.75 ns). With a slower
+``pix_clk`` the first command after such a fabric reset can be answered by the
+withdrawn one, so the chip should not assert
 ``hresetn`` while a command is open in that case. The testbench runs the
 handshakes with ``hclk`` at twelve ``pix_clk`` periods and at a quarter of
 one, at four phases each.
@@ -77,8 +87,9 @@ asserted and released in either order, and either may be asserted alone.
 #. A pixel reset clears the pipeline, the event queue and the counts. After
    its release the block drops pixels until the fabric side has sent its
    configuration again, which it does by itself. The set lands within
-   8 ``pix_clk`` periods, 4 ``hclk`` periods and 16.7 ns of the release
-   (163 ns, or 19.6 ``pix_clk`` cycles, at the timed periods). ``STATUS.PIX_WAIT``
+   8 ``pix_clk`` periods, 4 ``hclk`` periods and two crossing bounds of the
+   release (163 ns, or 19.6 ``pix_clk`` cycles, at 120 MHz and 142.5 ns, or
+   22.8 cycles, at 160 MHz, with ``hclk`` at 20 ns). ``STATUS.PIX_WAIT``
    reads 1 until then, and a frame whose ``pix_sof`` comes earlier is dropped
    whole.
 #. A fabric reset returns the registers to their reset values and leaves the
@@ -94,33 +105,67 @@ In ``scan_shift`` mode both clocks run at 40 ns.
 Port budgets
 ============
 
+Each grade has its own clock constraints and SDC view. ``hclk`` is 20 ns with
+0.6 ns of setup and 0.05 ns of hold uncertainty in every grade, and the scan
+shift mode has one view for all of them (``reindeer_det_scan_shift.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 18 32
+
+   * - Grade
+     - ``pix_clk`` period
+     - Setup uncertainty
+     - Hold uncertainty
+     - SDC view
+   * - 120 MHz
+     - 8.333 ns
+     - 0.25 ns
+     - 0.05 ns
+     - ``reindeer_det_func.sdc``
+   * - 150 MHz
+     - 6.667 ns
+     - 0.2 ns
+     - 0.05 ns
+     - ``reindeer_det_func_150.sdc``
+   * - 160 MHz
+     - 6.25 ns
+     - 0.1875 ns
+     - 0.05 ns
+     - ``reindeer_det_func_160.sdc``
+
 Budgets count from the mean clock arrival at the block's registers. The chip
 must deliver the inputs and take the outputs within the delays below. The
 clock insertion delays are in the Liberty views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 28 18 18 18 18
 
    * - Interface
      - 120 MHz, in and out
      - 150 MHz, in and out
+     - 160 MHz, in and out
      - Edge
    * - ``pix_valid``, ``pix_sol``, ``pix_sof``, ``pix_data``
      - 5.417 ns in
      - 4.333 ns in
+     - 4.0625 ns in
      - west
    * - ``evt_valid``, ``evt_ready``, ``evt_data``
      - 3.75 ns, 3.75 ns
      - 3 ns, 3 ns
+     - 2.8125 ns, 2.8125 ns
      - east
    * - AHB-Lite, ``hresetn`` included
+     - 8 ns, 8 ns
      - 8 ns, 8 ns
      - 8 ns, 8 ns
      - north
    * - ``mbist_done``, ``mbist_fail``
      - 3.75 ns out
      - 3 ns out
+     - 2.8125 ns out
      - south
 
 Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
@@ -175,9 +220,9 @@ north-west corner on the north edge.
      - 9.12 or 9.60
 
 Each pin keeps its edge, its layer and its order along the edge from release
-1.5. The south pins run from west to east in the order ``scan_in[0]``,
-``scan_out[0]`` and so on to ``scan_out[6]``, then ``scan_en``,
-``test_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
+1.5, and its place from release 2.0. The south pins run from west to east in
+the order ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[6]``, then
+``scan_en``, ``test_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
 ``scan_in[7]``, ``scan_out[7]``. The pixel pins are centred 50 um above LB, so
 that their port registers stand beside LB's pins and the clock root.
 
@@ -186,6 +231,24 @@ flow/pins.txt lists every pin's rectangle. It is written by
 places of the floorplan, and the floorplan stage stops on a list made for
 another outline. The abstract's pins equal the list (``make pin-check``,
 run 045).
+
+Drop-in replacement
+===================
+
+Release 2.1 replaces release 2.0 in a chip without a change to the chip's
+floorplan or routing. Its abstract has the size, origin and class of release
+2.0's, and every pin has release 2.0's name, direction, use, layer and
+rectangles. ``make drop-in-check`` compares the abstract of each build with
+the abstract of release 2.0, taken from views/ at commit feded92, and fails on
+any difference, naming the pin and its shapes. It is one of the project's own
+steps in ``make signoff``. ``make drop-in-fault`` moves ``evt_ready`` by one
+Metal3 track (0.42 um) in a copy of release 2.0's abstract and shows that the
+check rejects it. The comparison leaves out the obstructions and the pins'
+antenna figures, which follow the routing inside the block.
+
+Everything inside the outline may differ from release 2.0. The chip must take
+every view of release 2.1 (`Hand-off views`_), the abstract's antenna figures
+included, and time the block again at its grade.
 
 Blockages
 =========
@@ -341,14 +404,16 @@ become 65.33 and 81.46 mW (*Reindeer-DET specification*, SRAM power; run
 the two readings, 6.45 and 8.04 mW, which lies in the flops. The memory
 test's power below comes from the same weighting and was not counted. The power scales
 with the pixel rate and the event rate of the chip's own traffic, which the
-workload only samples.
+workload only samples. In release 2.1 the workload's power at each grade is
+held to that grade's goal, by the sign-off and with the SRAM clock energy
+counted (specification, Power goals).
 
 Fill
 ====
 
 The block carries its own fill, and the chip must add none inside its
 outline except on TopMetal2. The block's timing views and its sign-off at
-both grades are made with this fill in the layout.
+every grade are made with this fill in the layout.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +554,7 @@ Cost of the fill
 
 The sign-off's extraction adds 8.3% to the capacitance of the nets that run
 beside the fill (runs 031 and 035). The fill is drawn inside the closure loop,
-so both grades are timed with it. Timed by the sign-off on the final layout
+so every grade is timed with it. Timed by the sign-off on the final layout
 of release 2.0 with the fill and with it left out (``make fill-cost``, run
 045):
 
@@ -604,8 +669,9 @@ port. Its length does not depend on the grade and its power does:
      - 4.24 and 4.23 uJ
 
 The length is the testbench's measurement at both periods (run 043) and the
-power the sign-off's (run 045). At a slower ``pix_clk`` the time grows with
-the period. The power is about half of the workload's and twice release
+power the sign-off's (run 045). At 160 MHz the same 9,313 cycles take
+58.21 us and the time-out is 65.63 us. At a slower ``pix_clk`` the time grows
+with the period. The power is about half of the workload's and twice release
 1.5's, because every line memory now makes a 64-bit access in each cycle of
 the test, but the test lasts a third as long. The drop during a test is given
 under `Power`_. The chip's test power budget must allow the figure of its
@@ -621,10 +687,11 @@ enable paths into the macros, ``DOUT`` held through a write with ``REN`` low,
 retention, or speed beyond the grade's clock.
 
 The power is taken over the clean test of the testbench's ``+test=mbist`` run
-with signoff/reindeer_det_mbist.toml (150 MHz) and
-signoff/reindeer_det_mbist_120.toml (120 MHz). ``make mbist-power`` runs both
-and takes the drop with the feed plan from each. ``make mbist-netlist`` runs
-the clean test and a test with one fault in each memory on the final netlist.
+with signoff/reindeer_det_mbist_120.toml (120 MHz),
+signoff/reindeer_det_mbist.toml (150 MHz) and
+signoff/reindeer_det_mbist_160.toml (160 MHz). ``make mbist-power`` runs all
+three and takes the drop with the feed plan from each. ``make mbist-netlist``
+runs the clean test and a test with one fault in each memory on the final netlist.
 
 Spare cells and ECO
 ===================
@@ -706,17 +773,18 @@ two found nothing to repair (run 033).
 Hand-off views
 ==============
 
-The views are built by ``make views`` from the filled layout and committed in
-views/, except the GDS and the SPEF, whose SHA-256 sums are committed in
-views/SHA256SUMS and listed in the release notes. The GDS holds the block's
-metal and Activ fill and its no-fill markers, and the SPEF files are
-extracted from the DEF with the fill. Each text view starts with the name of
-the script that wrote it and the commit of the layout's sources. ``make
-view-checks`` repeats the checks of the table on a build, and ``make
-view-faults`` shows each check failing on a damaged copy (run 016).
-
-The views of release 2.0 are built but not yet committed, and views/ still
-holds release 1.5's, whose outline and pins do not fit release 2.0.
+The views are built by ``make views`` from the filled layout into
+build/pnr/views/. The abstract, the Liberty views and the SDC views are
+committed in views/. The GDS, the SPEF files and the netlist are not. Their
+SHA-256 sums are committed in views/SHA256SUMS and listed in the release
+notes, and ``make views`` builds the files themselves, the netlist as
+build/pnr/views/reindeer_det.v. Up to release 2.0 the netlist was committed in
+views/ as well. The GDS holds the block's metal and Activ fill and its no-fill
+markers, and the SPEF files are extracted from the DEF with the fill. Each
+text view starts with the name of the script that wrote it and the commit of
+the layout's sources. ``make view-checks`` repeats the checks of the table on
+a build, and ``make view-faults`` shows each check failing on a damaged copy
+(run 016). The views of each release are those of views/ at its commit.
 
 .. list-table::
    :header-rows: 1
@@ -741,10 +809,11 @@ holds release 1.5's, whose outline and pins do not fit release 2.0.
    * - netlist
      - ``reindeer_det.v``
      - written with the final database, scan chains stitched, spares
-       included
+       included; SHA-256 sum, equal in two builds of one commit
    * - SDC
      - ``reindeer_det_func.sdc`` (120 MHz), ``reindeer_det_func_150.sdc``
-       (150 MHz), ``reindeer_det_scan_shift.sdc``
+       (150 MHz), ``reindeer_det_func_160.sdc`` (160 MHz),
+       ``reindeer_det_scan_shift.sdc``
      - read in the router on the routed block, with ``check_setup`` as clean
        as with the project's constraints, the same worst slack in every path
        group with both corners loaded, and one corner at a time the same
@@ -764,8 +833,8 @@ pulse widths leave out the credit for clock reconvergence, so they lie 28 to
 ``mbist_start``, ``scan_en`` and ``test_mode`` have no timing arc.
 ``pix_rst_n`` and ``mbist_start`` are asynchronous, and their wires to the
 block are bounded by the SDC's ``set_max_delay`` of one ``pix_clk`` period
-(8.333 or 6.667 ns) without clock latency. The Liberty views are the same for
-both grades, because the arcs do not depend on the period, and
+(8.333, 6.667 or 6.25 ns) without clock latency. The Liberty views are the
+same for every grade, because the arcs do not depend on the period, and
 ``minimum_period`` gives the block's own limit. The Liberty check does not compare the outputs' maximum transitions
 and capacitances, the clock tree path tables or the capacitances of inputs
 other than the clocks. It fails on a fast view written with both corners
@@ -941,8 +1010,8 @@ Known limits
   sources at the feed points. The chip's grid, TopVia2 and the pads, and
   current density, were not analysed.
 * A fabric reset during an open command needs the ``pix_clk`` period to be at
-  most the ``hclk`` period less the grade's crossing bound, 8.333 or
-  6.667 ns (`Clocks and resets`_).
+  most the ``hclk`` period less the grade's crossing bound, 8.333, 6.667 or
+  6.25 ns (`Clocks and resets`_).
 * The edge at which a zone read that waits across an ``hresetn`` edge starts
   is not specified, and the testbench accepts either selection.
 * Lines that are not 512 pixels give undefined scores until the frame start

@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      -
-     - pixel clock, 8.333 ns (6.667 ns in the 150 MHz grade)
+     - pixel clock, 8.333 ns (6.667 ns in the 150 MHz grade, 6.25 ns in the
+       160 MHz grade)
    * - ``pix_rst_n``
      - in
      - 1
@@ -162,11 +163,11 @@ Ports
      - a memory failed, valid while ``mbist_done`` is high, registered
 
 The two clocks are asynchronous. ``pix_clk`` may run at any period from
-8.333 ns (6.667 ns in the 150 MHz grade) and ``hclk`` at any period from
+the grade's period (8.333, 6.667 or 6.25 ns) and ``hclk`` at any period from
 20 ns, faster or slower than each other. ``pix_rst_n`` must be low for at
 least three ``hclk`` periods. The outcomes of ``hresetn`` during an open
 handshake under `Collisions`_ hold while the ``pix_clk`` period is at most the
-``hclk`` period less the grade's crossing bound, 8.333 or 6.667 ns
+``hclk`` period less the grade's crossing bound, 8.333, 6.667 or 6.25 ns
 (specification, Clock ratio).
 
 ``mbist_start`` is taken through a two-flop synchronizer on ``pix_clk``, so
@@ -644,7 +645,7 @@ The memory test checks the seven SRAMs through their BIST pins and runs in the
 functional mode. It runs March C+ over a solid and a checkerboard background,
 each followed by a bit-mask element, on all seven memories at once
 (specification, Memory test). A test takes 9,313 ``pix_clk`` cycles from the
-rise of ``mbist_start`` at the pin to the rise of ``mbist_done``, at either
+rise of ``mbist_start`` at the pin to the rise of ``mbist_done``, at every
 grade.
 
 .. list-table::
@@ -653,15 +654,19 @@ grade.
    * - Figure
      - 120 MHz (8.333 ns)
      - 150 MHz (6.667 ns)
+     - 160 MHz (6.25 ns)
    * - Length of a test
      - 77.61 us
      - 62.09 us
+     - 58.21 us
    * - Time-out, 10,500 cycles
      - 87.50 us
      - 70.00 us
-   * - Power during a test, typical corner (run 045)
-     - 32.90 mW
-     - 41.02 mW
+     - 65.63 us
+   * - Power during a test, typical corner
+     - 32.90 mW (release 2.0, run 045)
+     - 41.02 mW (release 2.0, run 045)
+     - in release 2.1's entry of *Reindeer-DET release notes*
 
 Software should take the block as failed when ``mbist_done`` has not risen
 10,500 ``pix_clk`` cycles after the rise of ``mbist_start``, the bound that

@@ -786,49 +786,73 @@ hold also at the fast corner.
 Speed grades
 ------------
 
-The same layout is signed off as two speed grades. The 120 MHz grade is the
+The same layout is signed off as three speed grades. The 120 MHz grade is the
 block as specified above. The 150 MHz grade serves a sensor line rate of
-281 kHz, still 512 pixels in every 533-cycle line. Only the pixel period and
-the budgets that are shares of it differ. The function, the ports, the
-registers, the modes, ``hclk``, the scan chains and the memory test are the
-same in both. A layout closed at 150 MHz meets 120 MHz with room in every
-budget, because each port budget is a share of the period.
+281 kHz and the 160 MHz grade one of 300 kHz, still 512 pixels in every
+533-cycle line. Only the pixel period and the budgets that are shares of it
+differ. The function, the ports, the registers, the modes, ``hclk``, the scan
+chains and the memory test are the same in all three. The adaptation distance
+and the throughput are counted in pixels and cycles, so they do not change
+with the grade either.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Item
      - 120 MHz
      - 150 MHz
+     - 160 MHz
    * - ``pix_clk`` period
      - 8.333 ns
      - 6.667 ns
+     - 6.25 ns
    * - ``pix_clk`` setup and hold uncertainty
      - 0.25 ns, 0.05 ns
      - 0.2 ns, 0.05 ns
+     - 0.1875 ns, 0.05 ns
    * - pixel inputs, input delay (65%)
      - 5.417 ns
      - 4.333 ns
+     - 4.0625 ns
    * - event link in and out, memory test outputs (45%)
      - 3.75 ns
      - 3.0 ns
+     - 2.8125 ns
    * - AHB-Lite in and out (40% of ``hclk``)
+     - 8 ns
      - 8 ns
      - 8 ns
    * - one-period bounds (crossings, ``mbist_start``, BIST enables)
      - 8.333 ns
      - 6.667 ns
+     - 6.25 ns
    * - line rate at 533 cycles a line
      - 225 kHz
      - 281 kHz
+     - 300 kHz
    * - functional constraints
      - ``func.sdc``
      - ``func_150.sdc``
+     - ``func_160.sdc``
+   * - sign-off configuration
+     - ``reindeer_det.toml``
+     - ``reindeer_det_150.toml``
+     - ``reindeer_det_160.toml``
 
 ``hclk`` stays at 20 ns with 0.6 ns of setup uncertainty, and the scan shift
-mode at 40 ns for both clocks, in both grades. Both functional files set the
-period and the budgets and share the rest of the constraints.
+mode at 40 ns for both clocks, in every grade. Each functional file sets the
+period and the budgets and shares the rest of the constraints. The testbench
+runs each grade at its period (``+period_ns=6.25`` at 160 MHz).
+
+The layout is closed at 160 MHz, and the 120 and 150 MHz grades are judged on
+that same layout. A layout closed at the shortest period meets the longer ones
+with room in every budget, because each budget is a share of the period.
+Synthesis keeps the 150 MHz constraints of release 2.0, so the netlist that
+is placed is release 2.0's and the closure works on the layout alone (see
+`Closure at 160 MHz`_). Release 2.1 adds the 160 MHz grade in the outline of
+release 2.0, with its macro places and pins, so that it can replace release
+2.0 in a chip unchanged.
 
 Crossings
 ---------
@@ -879,8 +903,8 @@ are taken while the synchronized done level is high (see `Status crossing`_).
 The hold set, the held zone selection and the pixel side's snapshot and zone
 data registers have no asynchronous reset, so a reset of one side can never
 change them while the other side may be taking them. Every crossing path gets
-``set_max_delay -ignore_clock_latency`` of one ``pix_clk`` period (8.333 ns,
-or 6.667 ns in the 150 MHz grade) and ``set_false_path -hold``. The data are
+``set_max_delay -ignore_clock_latency`` of one ``pix_clk`` period of the
+grade (8.333, 6.667 or 6.25 ns) and ``set_false_path -hold``. The data are
 stable for at least two cycles of the receiving clock before they are taken,
 so only the skew between the bits of one bus matters, and one ``pix_clk``
 period bounds it.
@@ -894,7 +918,7 @@ the data of a handshake are held from its start until it closes, so neither
 side has to catch a pulse of the other. Data are taken at least two periods of
 the receiving clock after they are launched, which covers the crossing delay
 at any allowed period. The ``pix_clk`` period may therefore be any value from
-the grade's period (8.333 ns, or 6.667 ns in the 150 MHz grade) and the
+the grade's period (8.333, 6.667 or 6.25 ns) and the
 ``hclk`` period any value from 20 ns, in either order. A slower clock only makes the handshakes longer. Every handshake passes
 four levels through synchronizers, and each pass takes two to three periods of
 the receiving clock.
@@ -913,8 +937,10 @@ Two reset rules depend on the periods:
   lists them under Collisions, need two ``pix_clk`` periods and two crossing
   delays (one crossing bound each at most) to fit into two ``hclk`` periods.
   The ``pix_clk`` period must then be at most the ``hclk`` period less the
-  crossing bound, which is 8.333 ns in the 120 MHz grade (11.67 ns at an
-  ``hclk`` of 20 ns) and 6.667 ns in the 150 MHz grade (13.33 ns). The pixel side can act on a withdrawn
+  crossing bound, which is 8.333 ns in the 120 MHz grade, 6.667 ns in the
+  150 MHz grade and 6.25 ns in the 160 MHz grade. At an ``hclk`` of 20 ns the
+  ``pix_clk`` period may then be up to 11.67, 13.33 and 13.75 ns, and each
+  grade's own period lies well inside. The pixel side can act on a withdrawn
   request until two ``pix_clk`` edges after the last edge that saw it high.
   Its acknowledge must reach the fabric side before the second ``hclk`` edge
   after the assertion, because that edge decides whether the next handshake
@@ -971,7 +997,8 @@ wherever a synchronizer's first stage can go metastable: four ``pix_clk`` edges
 until ``pix_alive`` rises, one crossing path of one period, four ``hclk``
 edges through the synchronizer and to the request, another crossing path, and
 four ``pix_clk`` edges through the synchronizer and to the load. This is
-163 ns, or 19.6 cycles, at 120 MHz, and 147 ns, or 22.0 cycles, at 150 MHz.
+163 ns, or 19.6 cycles, at 120 MHz, 147 ns, or 22.0 cycles, at 150 MHz, and
+142.5 ns, or 22.8 cycles, at 160 MHz.
 
 Fabric reset alone
 ------------------
@@ -1044,7 +1071,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 8.333 ns (6.667 ns)
+     - 8.333 ns (6.667 or 6.25 ns)
      - 20 ns
      - normal operation and the memory test
    * - ``scan_shift``
@@ -1418,7 +1445,7 @@ previous one, so the 256-word macros set the length. The test takes
    N = 2 x 18 x 256 + 97 = 9,313
 
 ``pix_clk`` cycles from the rising edge of ``mbist_start`` at its pin to the
-rise of ``mbist_done``, as the testbench measures it at both periods. The
+rise of ``mbist_done``, as the testbench measures it at each grade's period. The
 first term counts the operation cycles of the 256-word macros over two
 backgrounds, with 18 operations per address for codes 0 to 7. The other 97
 cycles are the overhead of the 16 elements (the go pulse, the three-cycle
@@ -1426,8 +1453,8 @@ compare pipeline of each element's last read and the return of the finished
 flags), the start synchronizer, the rise detector, the four-cycle entry guard
 and the loading of the result. The exit guard follows the rise of
 ``mbist_done`` and is not counted. The 64-word macros need 2 x 18 x 64 =
-2,304 operation cycles and wait for the others between elements. At 120 MHz a
-test takes 0.078 ms, and at 150 MHz 0.062 ms.
+2,304 operation cycles and wait for the others between elements. A test takes
+0.078 ms at 120 MHz, 0.062 ms at 150 MHz and 0.058 ms at 160 MHz.
 
 The testbench bounds N by its ``mbist_cycle_bound`` setting (29,500 cycles
 by default), and its memory test runs set 10,500. It checks that a test is
@@ -1452,7 +1479,7 @@ The test leaves these parts of the SRAMs and their paths untested:
   relies (the testbench sees it through the function),
 * write-through,
 * retention,
-* operation faster than the grade's clock (120 MHz, or 150 MHz in the 150 MHz grade).
+* operation faster than the grade's clock (120, 150 or 160 MHz).
 
 Structure
 ---------
@@ -1529,8 +1556,8 @@ In the kit's Liberty, ``A_DOUT`` has timing arcs only from ``A_CLK``, and
 ``BIST_EN`` has no setup or hold check. The wrapper therefore puts
 ``A_BIST_CLK`` on its clock, the net of ``A_CLK``, so that the ``A_CLK`` arc
 times a BIST read. The
-paths to every ``BIST_EN`` pin get a one-period ``set_max_delay`` (8.333 ns,
-or 6.667 ns in the 150 MHz grade),
+paths to every ``BIST_EN`` pin get a one-period ``set_max_delay`` (8.333,
+6.667 or 6.25 ns in the three grades),
 because without it they would have no endpoint and no check for unconstrained
 endpoints would find them (finding M3 of the design review).
 Every new flop is a scan flop on the chains of its clock.
@@ -1611,10 +1638,11 @@ the smaller line memory macros.
 The release 2.0 column is the synthesis netlist of the RTL freeze of release
 2.0 (run 043), and the outline was frozen with it: later netlists are placed
 in the same core whatever their area, and an RTL change from then on needs a
-reason from a report, a review or a failing test. The die adds a
-margin of 21 sites (10.08 um) on the west and east and three rows (11.34 um)
-on the south and north, which keeps the core on whole sites and rows. There is
-no power ring. The floorplan step applies the rule to the netlist it is given
+reason from a report, a review or a failing test. Release 2.1 keeps this
+outline with release 2.0's macro places and pins (see `Speed grades`_). The
+die adds a margin of 21 sites (10.08 um) on the west and east and three rows
+(11.34 um) on the south and north, which keeps the core on whole sites and
+rows. There is no power ring. The floorplan step applies the rule to the netlist it is given
 and writes the outline to its report, and the pin plan is written for that
 outline (see `Pins`_).
 
@@ -1968,7 +1996,7 @@ of its ``CTRL`` write, so the pending set would load after ``apply_start`` had
 copied the old pending set into the hold set, and the new set would be lost.
 The next set would load one edge after ``cfg_ready`` rose, and a frame start at
 that edge would take the reset values into the frame set. Every enable is timed
-as a clock gating check at its gate in both speed grades.
+as a clock gating check at its gate in every speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -2356,16 +2384,52 @@ of the 64-bit ports, which the estimate left out, gives some of it back. The
 same weighting puts every CF macro 0.09 mW low in both releases. On the counted
 clock energy the release 2.0 SRAM group is about 29.2 mW at 120 MHz and 36.5 mW
 at 150 MHz, against the 24.43 and 30.50 mW of the sign-off, and the workload
-draws 65.33 mW and 81.46 mW, within the goals of 68 and 85 mW
-(``make sram-power-account``, which fails when either exceeds its goal).
+draws 65.33 mW and 81.46 mW (``make sram-power-account``).
+
+Power goals
+-----------
+
+Each grade's sign-off configuration sets a goal for the workload's power at
+the typical corner. The goal holds for the sign-off's power check and for the
+power with the SRAM clock energy counted as above (``make sram-power-check``).
+It is a goal of the configuration, not a limit of this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Grade
+     - Goal
+     - Derivation
+   * - 120 MHz
+     - 68.0 mW
+     - the goal of release 2.0
+   * - 150 MHz
+     - 85.0 mW
+     - 68.0 mW x 150/120
+   * - 160 MHz
+     - 90.6 mW
+     - 68.0 mW x 160/120 = 90.67 mW, rounded down
+
+The power of one layout grows about in step with the clock, so the goals of the
+faster grades are the 120 MHz goal scaled to their clock and rounded down. No
+grade's goal is then looser than another's. A 160 MHz goal of 91.0 mW would
+have passed a closure that adds 3.8 mW at 160 MHz, which reads 68.2 mW at
+120 MHz (finding G3 of the design review).
+
+The power that the 160 MHz closure adds is bounded by the 120 MHz goal. On the
+release 2.0 layout the counted workload power is 2.67 mW under the 120 MHz
+goal and 3.54 mW under the 150 MHz goal (65.33 and 81.46 mW, run 046). The
+closure may therefore add about 2.6 mW of counted power at 120 MHz, which is
+about 3.5 mW at 160 MHz.
 
 Timing budgets
 ==============
 
 The target for every path is 8.333 ns at the slow corner with the 5% derate and
-0.25 ns uncertainty, with about 1 ns left for wires, and 6.667 ns with 0.2 ns
-in the 150 MHz grade. The figures below are estimates from the kit's Liberty
-files and datasheets.
+0.25 ns uncertainty, with about 1 ns left for wires, 6.667 ns with 0.2 ns in
+the 150 MHz grade and 6.25 ns with 0.1875 ns in the 160 MHz grade. The figures
+below are estimates from the kit's Liberty files and datasheets.
 
 SRAM read
 ---------
@@ -2375,15 +2439,15 @@ SRAM read
    :widths: 40 15 15 15 15
 
    * - Item
-     - 1P 256x64
-     - 1P 64x64
-     - 1P 256x64, 150 MHz
-     - 1P 64x64, 150 MHz
+     - 1P 256x64, 120 MHz
+     - 1P 64x64, 120 MHz
+     - both, 150 MHz
+     - both, 160 MHz
    * - period
      - 8.333
      - 8.333
      - 6.667
-     - 6.667
+     - 6.25
    * - SRAM clock ahead of the register leaves
      - +0.60
      - +0.60
@@ -2393,7 +2457,7 @@ SRAM read
      - -0.25
      - -0.25
      - -0.20
-     - -0.20
+     - -0.19
    * - capture flop setup
      - -0.32
      - -0.32
@@ -2423,25 +2487,34 @@ SRAM read
      - 2.8
      - 2.5
      - 1.2
-     - 1.2
+     - 0.78
 
 Both macros have the same slow-corner clock-to-DOUT table, 5.15 to 5.46 ns
 over its slews and loads; 5.20 ns is the value at a 0.11 ns clock slew and a
 5 fF load, and 5.46 ns its largest. Nothing but the capture flop follows a
-DOUT at 150 MHz. A 1P 64x64 DOUT may go through one multiplexer at 120 MHz.
+DOUT at 150 and 160 MHz. A 1P 64x64 DOUT may go through one multiplexer at
+120 MHz. A BIST read is timed by the same arc (see `Structure`_) and has the
+same budget.
 
-The read itself needs no lead: without one it keeps 2.2 ns at 120 MHz and
-0.6 ns at 150 MHz. The lead is for the SRAM inputs, whose hold requirement
-reaches 1.38 ns at the slow corner (``A_ADDR``) and 0.91 ns at ``A_MEN`` and
-``A_WEN``, against register launches that reach the pins about 0.8 ns after
-the register clock. Without a lead the hold at the slow corner was about
--0.6 ns at every SRAM's inputs in a trial tree on a stand-in of the release
-2.0 netlist, and the 0.6 ns lead takes that up without hold buffers on
-hundreds of inputs (run 044). The lead is measured from the register mean. The
-CF clocks cannot lead further, because an earlier CF clock would take the
-small margin of CF2 ``A_MEN``, and the zone read-back captures the CF word
-before its tap select (finding S2). Release 1.2 to 1.5 led the 2P clock pins
-by 1.0 ns at 150 MHz (finding S1), which no macro of release 2.0 needs.
+At 6.25 ns the read keeps about 0.78 ns. Taken with the table's largest entry
+(5.73 ns with the derate), or with on-chip variation on the clock paths to the
+macro and the capture flop, it keeps about 0.5 ns. The kit's 1P Liberty gives
+a minimum pulse width of 0.4 ns on the clock pins and no minimum period, so the
+macros set no bound of their own at 6.25 ns.
+
+The read itself needs no lead: without one it keeps 2.2 ns at 120 MHz,
+0.6 ns at 150 MHz and 0.18 ns at 160 MHz. The lead is for the SRAM inputs,
+whose hold requirement reaches 1.38 ns at the slow corner (``A_ADDR``) and
+0.91 ns at ``A_MEN`` and ``A_WEN``, against register launches that reach the
+pins about 0.8 ns after the register clock. Without a lead the hold at the
+slow corner was about -0.6 ns at every SRAM's inputs in a trial tree on a
+stand-in of the release 2.0 netlist, and the 0.6 ns lead takes that up
+without hold buffers on hundreds of inputs (run 044). The lead is measured
+from the register mean. The CF clocks cannot lead further, because an earlier
+CF clock would take the small margin of CF2 ``A_MEN``, and the zone read-back
+captures the CF word before its tap select (finding S2). Release 1.2 to 1.5
+led the 2P clock pins by 1.0 ns at 150 MHz (finding S1), which no macro of
+release 2.0 needs.
 
 Advance enable
 --------------
@@ -2469,7 +2542,8 @@ is 0.6 ns early.
      - 5.9
 
 The enable is estimated to need about 2.4 ns to reach the farthest SRAM (CS,
-about 2.2 mm from the west port registers). The clock gates have more room,
+about 2.2 mm from the west port registers). At 6.25 ns with 0.1875 ns of
+uncertainty the same sum leaves about 4.0 ns. The clock gates have more room,
 because their setup is to their own clock pin, which is ahead of the leaves by
 the gate delay.
 
@@ -2516,3 +2590,38 @@ with no wait state (finding R4).
 ``mbist_start`` is asynchronous and only enters a synchronizer, as
 ``pix_rst_n`` only enters ``reset_sync``. Both have their wire bounded to one
 ``pix_clk`` period and no hold check, because no clock launches them.
+
+Closure at 160 MHz
+------------------
+
+Release 2.0 was closed at 6.667 ns, where its worst path is the predictor's E0
+to E1 stage at +0.409 ns (run 046). At 6.25 ns the period is 0.417 ns shorter
+and the setup uncertainty 0.0125 ns smaller, so on the release 2.0 layout that
+path lands near +0.005 ns before any repair. The SRAM reads still pass with
+room (`SRAM read`_), and the port budgets and one-period bounds shrink with
+the period. The closure therefore works mainly on the predictor loop, and it must
+keep the SRAM clock leads, which take up the hold of the SRAM inputs.
+
+The closure uses these means in order, and turns to the next only for the
+paths that the earlier ones leave failing:
+
+#. A placement region or bound that keeps the predictor loop's cells between
+   LB and the CF column. A region is judged against the aim of the clock tree
+   step, which places every 1P clock pin 0.69 ns ahead of the register mean in
+   its own estimate, and not against the 0.40 ns floor of the clock report
+   (finding G1 of the design review). With a region every SRAM lead must stay
+   at least 0.64 ns, the register mean must not fall below release 2.0's at
+   the same step, and no CF clock may arrive earlier than in release 2.0. The
+   hold buffers at the SRAM inputs are counted against release 2.0's.
+#. Repair targets at 6.25 ns that keep release 2.0's margin over the cost of
+   the fill.
+#. Useful skew, only at a register whose paths on both sides can give and
+   take slack. Round the predictor loop, skew only moves slack from one stage
+   to the next, so it is used there only while the sum of the stage slacks
+   over the loop's round trip stays positive.
+#. Sizing and buffering.
+#. An RTL change, only for a path that the first four leave failing. It must
+   add no cycle to the adaptation loop, whose five stages give the adaptation
+   distance (`Adaptation distance`_).
+
+The power that the closure adds is bounded under `Power goals`_.
