@@ -7,6 +7,9 @@ if {$step eq "global"} {
     # a first placement that serves only to stitch the scan chains by location
     open_stage 3_pdn.odb
     source $flow_dir/collars.tcl
+    if {[info exists ::env(LOOP_REGION)] && $::env(LOOP_REGION)} {
+        source $flow_dir/loop_region.tcl
+    }
     global_placement -density $density
     save_stage 4_global.odb
 } elseif {$step eq "final"} {
