@@ -2,6 +2,31 @@
 Reindeer-DET release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is in work. It adds a 160 MHz speed grade (6.25 ns) to the
+block of release 2.0, and one layout is to be signed off at 120, 150 and
+160 MHz. The layout stays in the frozen outline of release 2.0 with its macro
+places and pins, so release 2.1 is a drop-in replacement for release 2.0. The
+function, the registers, the ports, the modes, the scan chains, the memory
+test and the testbench are those of release 2.0. The workload power goal of
+the 160 MHz grade is 90.6 mW, and the goals of 68.0 and 85.0 mW at 120 and
+150 MHz stay. Commit 93563d5 put the grade's limits file,
+signoff/reindeer_det_160.limits.toml, in signoff/, equal to the locked one.
+Until release 2.1 is signed off, the block's figures are release 2.0's
+(commit feded92, runs 046 and 047).
+
+These are open:
+
+* Closure of the 160 MHz grade, and the sign-off of one layout at 120, 150
+  and 160 MHz.
+* The views of release 2.1, and the check that it drops in for release 2.0
+  (the outline, the macro places and the pins of release 2.0).
+* The netlist leaves views/, and only its SHA-256 sum is kept there, with
+  those of the GDS and SPEF files.
+* The release sign-off of release 2.1 from a fresh clone.
+
 Release 2.0
 ===========
 
@@ -15,6 +40,14 @@ The die is 13.4% smaller and the workload's power falls from 74.00 to
 power check (run 046), or to 65.33 and 81.46 mW with the SRAM clock energy
 counted (specification, SRAM power). The outline, the pin positions and the
 views change, so release 2.0 is no drop-in replacement for release 1.5.
+
+No RTL change followed the freeze. The sources of commits c213625, cefd566
+and feded92 build the same layout byte for byte. The specification gives
+each line memory's word layout and access schedule, the outcome of a line
+that ends on an even column, the memory test on the single-port macros and
+why March C+ replaced March C-, the outline, the macro places, the pin plan,
+how early the SRAM clocks arrive and the SRAM power account. The integration
+notes and the interface document cover release 2.0.
 
 Changes since 1.5
 -----------------
@@ -64,12 +97,18 @@ Changes since 1.5
   (``make unit-mbist-1p256``), the line memories' schedules (``make
   unit-schedule``), a frame with a 301-pixel line against the model (``make
   block-evenline``, case ``evenline``) and the congestion map of the placed
-  design (``make congestion-picture``). ``make pin-check`` compares the
-  abstract with flow/pins.txt, ``make place-report`` writes one summary
-  for each grade, ``make sram-power-check`` holds the power with the counted
-  SRAM clock energy to the goals, ``make random-start`` runs random starts of
-  the RTL and the routed netlist, and ``make route-bands`` places the route's
-  markers and detours in the congestion map's hot bands.
+  design's trial global route (``make congestion-picture``,
+  doc/images/congestion.png and congestion_cf_mouth.png, no overflow in
+  run 044). ``make pin-check`` compares the abstract with flow/pins.txt,
+  ``make place-report`` writes one summary for each grade, ``make
+  sram-power-check`` holds the power with the counted SRAM clock energy to
+  the goals, ``make random-start`` runs random starts of the RTL and the
+  routed netlist, and ``make route-bands`` places the route's markers and
+  detours in the congestion map's hot bands (run 046). ``make
+  sram-power-account`` counts the SRAM accesses of the workload in releases
+  1.5 and 2.0 and charges them at the typical Liberty's energies beside both
+  releases' sign-off readings. It needs release 1.5's whole sign-off in
+  build/signoff/release-1.5.
 * Limits: both grades hold the outline frozen with the 2.0 RTL as their
   die-area goal.
 * Every mask layer is new.
@@ -80,18 +119,24 @@ Views
 The views of release 2.0 are committed in views/: the abstract, the Liberty
 of the slow and fast corners, each written in a session of its own, the
 netlist, the SDC of ``func``, ``func_150`` and ``scan_shift``, and the
-SHA-256 sums of the GDS and SPEF files. The abstract has every signal pin on
-the layer and rectangle of flow/pins.txt (``make pin-check``) and blocks
-Metal1 to TopMetal1 over the whole outline, as before.
+SHA-256 sums of the GDS and SPEF files, which ``make views`` rebuilds byte
+for byte. The abstract has every signal pin on the layer and rectangle of
+flow/pins.txt (``make pin-check``) and blocks Metal1 to TopMetal1 over the
+whole outline, as before.
 
 Sign-off
 --------
 
 The whole sign-off of the closed layout passed at both grades with the
 kit's extra DRC rules and recorded its figures (run 046), and nothing is
-pending. The release sign-off from a fresh clone of commit feded92 passed
-under both configurations with the release bars, and none of the project's
-own steps failed (run 047). Release 2.0 is commit feded92.
+pending (tb/pending is empty). The figures are recorded in runs/signoff.csv.
+The release sign-off ran from a fresh clone of commit feded92 with an empty
+build folder and an empty HOME and took 71 minutes (run 047). It rebuilt
+everything from synthesis and built views equal to the committed ones, and
+it ended in SIGNOFF PASS under both configurations with the release bars,
+31 of 31 faults and 20 of 20 record items each. None of the twenty own steps
+failed, and every figure equals run 046's. Release 2.0 is commit feded92.
+Release 1.5's figures are in run 041.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +159,9 @@ own steps failed (run 047). Release 2.0 is commit feded92.
    * - Static drop, every strap; feed plan, VDD and VSS
      - 0.082%; 1.73, 1.48 mV
      - 0.102%; 2.16, 1.85 mV
-   * - Memory test, power; drop with the feed plan
-     - 32.90 mW; 1.49, 1.40 mV
-     - 41.02 mW; 1.87, 1.75 mV
+   * - Memory test, power; drop, every strap; feed plan
+     - 32.90 mW; 0.085%; 1.49, 1.40 mV
+     - 41.02 mW; 0.107%; 1.87, 1.75 mV
    * - SRAM clock lead
      - 0.676 to 0.736 ns
      - the same layout
@@ -135,18 +180,120 @@ Densities are within every rule (Activ 37.82%, Metal1 to TopMetal1 35.02% to
 frame found no DRC marker outside the SRAMs, with TopMetal2 filled over
 47.66% of the block (``make fill-frame``, run 045).
 
-Open items
-----------
+The sign-off's ``cells`` value of 62,000 is a ceiling, set at twice the
+planned 31,000 because synthesis settings alone move a count by half, and
+the size check's bar is 1.5 times that ceiling. It does not replace the
+planned size. The synthesis netlist holds 30,752 logic cells (31,233 with
+buffers) as the sign-off's size check counts them in run 046, against
+30,320 in release 1.5 (run 041).
 
-* The sign-off's power check reads the 1P line memories' clock pins 4.54 and
-  5.67 mW low, because it takes REN and WEN as independent where REN is the
-  complement of WEN (specification, SRAM power). ``make sram-power-check``
-  holds the corrected power to the goals. The memory test's power was not
-  corrected that way.
-* From a random two-state start of the RTL, 5 of 8 seeds fail in the
-  simulator, those whose reset synchronizer starts low, which gives the
-  synchronized reset no falling edge in simulation. The routed netlist passes
-  the same kind of start (``make random-start``, run 046).
+Known limitations
+-----------------
+
+Nothing is pending, and these limits of release 2.0 are known.
+
+* The sign-off's power check charges each state of an SRAM clock pin by the
+  product of the MEN, WEN and REN duties, as if they were independent. REN
+  is the complement of WEN in release 2.0, so the check reads the four 1P
+  line memories 4.54 mW low at 120 MHz and 5.67 mW low at 150 MHz
+  (specification, SRAM power). The power check passes, so no pending row can
+  hold this. ``make sram-power-check``, one of the own steps of ``make
+  signoff``, stands in. It counts the enable states at every macro clock
+  edge on the workload and holds the power with the counted clock energy,
+  65.33 and 81.46 mW, to the goals of 68 and 85 mW (run 046). The memory
+  test's power (32.90 and 41.02 mW, run 046) comes from the same weighting
+  and was not counted that way.
+* The predictor loop closed at 150 MHz without a placement region, net
+  sizing or useful skew. The filled layout's worst setup path at 150 MHz is
+  that loop's first stage (predictor E0 to E1, +0.409 ns), which the fill
+  costs 0.045 ns (run 045). A region for the loop was tried and dropped in
+  run 024, because the clock tree step could then bring the CS clock only
+  0.883 ns ahead of the registers.
+* The release GDS carries the metal fill as drawn metal, not on the kit's
+  filler datatype. With the fill on x/22 the sign-off's LVS fails its
+  comparison of the database's wiring with the GDS, and the fill must stay
+  wiring in the database for the sign-off's extraction (runs 031 and 039).
+  ``make filler-gds`` writes the x/22 form for the kit's filler rules
+  (``make fill-rules-drc``).
+* Every metal's worst 800 um window is above 27% (Metal5 27.90%, run 046),
+  with Metal3 fill at 0.6 um from other metal. The Activ fill keeps spacings
+  that no deck checks (pSD, nSD:block, SalBlock). The fill values that the
+  kit's tech file holds at 0.0 and the layout rules document were not read
+  (run 032).
+* The extraction takes the fill as grounded, which overstates the coupling
+  of floating fill. No extractor that reads the GDS measured the fill.
+* Three mutants of run 046's draw survive the testbench, as in release 1.5.
+  Mutant 16 (a bit of the frame carry's compare stuck) needs 65,536 frames,
+  and ``make unit-counters`` kills it (planted fault
+  ``frame_carry_bit12_stuck``), as it kills the event carry stuck at 0 of
+  earlier draws (``event_carry_stuck``). Mutant 17 (a register file gate's
+  clock inverted, so that a lane loads half a cycle early) shows at no port,
+  and ``make unit-register-edge`` kills it (``zone_init_gate_inverted``).
+  Mutant 28 is the Booth mutant (``triplet[1] & triplet[0]`` stuck at 0)
+  that ``make mutant-proof`` proves equal. For the same reason the
+  sign-off's coverage leaves the counters' upper-half steps uncovered, and
+  ``make unit-drop-count`` tests the drop count's stop at 2^31
+  (``drop_stop_removed``). The control draw kills 20 of 20. Mutants 91 and
+  93 of earlier control draws, which change the zone read's held selection,
+  are not in it (run 013).
+* From a random two-state start of the RTL the testbench fails in 5 of 8
+  seeds in the simulator, in exactly those whose pixel reset synchronizer
+  starts its second stage at 0 (run 046). The testbench's assertion of
+  ``pix_rst_n`` then gives the synchronized reset no falling edge, and a
+  flop with an asynchronous reset behind a gate that is closed in reset
+  keeps its start value until the gate first opens. These are
+  ``u_pixel_input.frame_count_upper`` (0xde1b) and
+  ``u_event_queue.drop_count`` (0x6bb2406f) behind their gates in seed 1, the
+  square root's ``step[6].live_out`` in seed 2 and ``u_detector.c1_push0``
+  behind ``u_gate_c1`` in seeds 5, 7 and 8 (each starting at 1). Every
+  failing seed passes with only the synchronizer started high, and the routed
+  netlist passes every run tried from the same kind of start, with its
+  synchronizer low or high, because the kit's flop model clears while
+  RESET_B is low. A start of zeros, as in the sign-off's build of the
+  testbench, or of unknowns, as in the simulator, is not affected. The
+  netlist ran the short runs for every seed and the long ones for a few seeds
+  only, at 8.333 ns. ``make random-start``, one of the own steps of ``make
+  signoff``, runs eight seeds of the RTL, also with the synchronizer started
+  high, and of the routed netlist (``GATE_NETLIST`` on the command line
+  chooses another) in about four minutes on two cores. It fails on a netlist
+  failure, on an RTL failure that remains with the synchronizer started high,
+  or when no netlist run starts the synchronizer low.
+* Sizing recovery saved nothing. On the final layout the router took its
+  downsizing back because it cost slack under the 0.19 ns margin (runs 038,
+  040 and 046).
+* The sign-off's rtl check rests part of its compare points on random
+  cycles (106 of 20,720 in run 046, the detector's pushes and the matched
+  filter's partial sums among them), and the equivalence job of
+  ``make equiv`` runs with three unreachable X defaults of the reference
+  taken as don't-care.
+* The memory test does not test DOUT held through a write with REN low, on
+  which the line memory schedule relies (the testbench sees it through the
+  function). It does not test the bits that the function never reads, the
+  functional paths into the SRAMs, retention or speed beyond the grade's
+  clock (specification, Memory test).
+* The sign-off's coverage leaves uncovered the abort of a test in its first
+  four cycles (two lines and one branch of ``mbist_sequencer``).
+* A fabric reset during an open command keeps its specified outcome only
+  while the ``pix_clk`` period is at most the ``hclk`` period less the
+  grade's crossing bound, 8.333 or 6.667 ns (design review C1). The reset
+  sweeps run at the timed periods only.
+* The predictor flag proofs (``make flag-proof``) cover the RTL with scan
+  held off, the pixel input stage left out and the SRAM read data free. The
+  read-back change of release 1.2 rests on the testbench alone.
+* The SDC views were not read in a chip's flat timing, and the view check
+  allows each path group its measured change of reconvergence credit and
+  reference arrival. The Liberty check measures each input's setup with the
+  other inputs at their transition limits and its hold with them at none, as
+  the model is characterized (run 046), so it does not test the model at
+  other settings of the other inputs. It does not compare the outputs'
+  transition and capacitance limits or the clock tree path tables.
+* The test frame of the chip's fill ran the kit's main deck, not its extra
+  rules, and drew no chip straps on TopMetal2 (runs 034, 041 and 045).
+* The schedule and even-line benches use the kit's SRAM model and TAPS 8
+  only. The fault model of the 1P 256x64 SRAM repeats much of the 1P 64x64
+  model, because that model is locked and cannot serve both.
+* The router does not report the places of the first detailed routing
+  pass's markers (run 046).
 
 Release 1.5
 ===========
@@ -264,7 +411,7 @@ rules (run 041), and in the release sign-off from a fresh clone (run 042).
 The static drop rose although the power fell, because the root delay cells
 and the SRAM clock feeds stand together at the ``pix_clk`` port, west of the
 first TopMetal1 strap. It stays under a third of the block's 10.8 mV share.
-Open items are listed in the README.
+Open items are listed in the README of commit a34f57a.
 
 Release 1.4
 ===========
@@ -292,6 +439,8 @@ Changes since 1.3
   and in every window (run 032).
 * Closure: the fill is drawn after detailed routing and three repair rounds
   follow on the filled layout. The first round sized 20 cells up (run 033).
+  The sign-off's own extraction sees the fill, because the database carries
+  it as special wiring of a pinless ground net (run 031).
 * No-fill markers on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 keep the
   chip's fill off the block; TopMetal2 is left to the chip (run 034).
 * Every mask layer is new.
@@ -376,9 +525,9 @@ DRC rules (run 035), and in the release sign-off from a fresh clone
      - 0 markers; clean
      - 0 markers; clean
 
-Open items are listed in the README. The extraction counts the fill as
-grounded metal, and Metal3 meets its window minimum by 0.46 points (run
-032).
+Open items are listed in the README of commit 0c52a48. The extraction
+counts the fill as grounded metal, and Metal3 meets its window minimum by
+0.46 points (run 032).
 
 Release 1.3
 ===========
@@ -524,7 +673,7 @@ Nothing is on a pending list. The A21OI and NAND2 that the change replaced
 stay in the layout with no load. The flow from synthesis on the patched RTL
 was judged by the sign-off's slack check only, and it is not the release. The
 other known limits stand and are listed in the integration notes, section
-Known limits, and in the README.
+Known limits, and in the README of commit a1602ea.
 
 Release 1.2
 ===========
@@ -661,7 +810,7 @@ reach 65,536 events, and the counters' unit bench catches it. The predictor
 loop closed without the planned placement region, net sizing or useful skew,
 and the region, when tried, cost CS its 2P clock lead. The other known limits
 stand and are listed in the integration notes, section Known limits, and in
-the README.
+the README of commit 22f5179.
 
 Release 1.1
 ===========
@@ -893,7 +1042,7 @@ Tools
    * - Sign-off
      - ``signoff`` 1.6d
    * - Synthesis, placement and routing, simulation, equivalence
-     - the versions in tools/README.rst, section Versions
+     - the versions in *Tools*, section Versions
    * - Pictures, hand-off SPEF, fill timing
      - OpenROAD 26Q2
    * - GDS merge, fill generator, kit DRC
@@ -925,3 +1074,78 @@ integration notes, section Known limits:
 * Mutants 91 and 93 survive the sign-off's mutant check, and 25 survives it
   but is proved equal at its module (runs 013 and 017).
 * The metal-only ECO script supports inversions only.
+
+Rebuilding a release
+====================
+
+Every release stays buildable from its commit. The commit is checked out
+into a fresh clone with an empty build folder, and
+``make signoff SIGNOFF_ARGS=--release`` rebuilds it and signs it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release sign-off
+   * - 2.0
+     - feded92, layout from the sources of c213625
+     - run 047
+   * - 1.5
+     - a34f57a, views from the sources of af6ea0f
+     - run 042
+   * - 1.4
+     - 0c52a48, views from the sources of 30d4527
+     - run 036
+   * - 1.3
+     - a1602ea
+     - run 030
+   * - 1.2
+     - 22f5179, layout from the sources of ca0186d
+     - run 026
+   * - 1.1
+     - cb30026, layout from the sources of 7a3a89c
+     - run 023
+   * - 1.0
+     - 9e8188c, layout from the sources of e6035b5
+     - run 019
+
+Release 1.3 rebuilds the release 1.2 base from commit ca0186d inside its own
+clone, so that clone needs the whole history. The views of each release are
+those of views/ at its commit. Each of these sign-offs passed against the
+lock of its day. Against today's lock, every release before 2.0 fails its
+lock item (`Lock history`_).
+
+Lock history
+============
+
+The lock of release 2.0 holds the testbench, the fault models of the 1P
+64x64 and 1P 256x64 SRAMs, the clock gate model, the vector cases with the
+case ``evenline``, and both limits files. The limits files hold release
+2.0's frozen outline as the die-area goal of each grade (2,232,713 to
+2,232,714 um2). ``signoff lock`` at the commit of an earlier release
+therefore fails on these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Files that fail today's lock
+     - Reason
+   * - 1.3, 1.4, 1.5
+     - both limits files, the 1P 256x64 fault model and the seven files of
+       the case ``evenline`` (ten files)
+     - the limits files now hold release 2.0's die-area goal, and the fault
+       model and the case came with release 2.0
+   * - 1.1, 1.2
+     - the ten files and the testbench
+     - the testbench there expects ``ID`` 0x01
+   * - 1.0
+     - the ten files, the testbench and the 1P 64x64 fault model
+     - the fault models came with release 1.1
+
+A release sign-off of any of them therefore fails its lock item against
+today's lock. Those sign-offs were not run again after runs 019, 023, 026,
+030, 036 and 042, which passed against the lock of their day. Commit 93563d5
+put the limits file of release 2.1's 160 MHz grade in signoff/, equal to the
+locked one.

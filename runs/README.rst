@@ -442,3 +442,62 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, main rules (release bars)
      - die 2,232,714; cells 705,671
+
+Runs by release
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Runs
+     - Whole sign-offs
+     - Release sign-off
+   * - 1.0
+     - 001 to 019
+     - 005, 010, 018
+     - 019
+   * - 1.1
+     - 020 to 023
+     - 022
+     - 023
+   * - 1.2
+     - 024 to 026
+     - 025
+     - 026
+   * - 1.3
+     - 027 to 030
+     - 029, on the ECO layout
+     - 030
+   * - 1.4
+     - 031 to 036
+     - 035
+     - 036
+   * - 1.5
+     - 037 to 042
+     - 041
+     - 042
+   * - 2.0
+     - 043 to 047
+     - 045, 046
+     - 047
+
+No run of release 2.1 is recorded yet.
+
+Release 2.0 came in five runs. Run 043 moved the RTL to four 1P 256x64 and
+three 1P 64x64 SRAMs with no 2P file left. The testbench passed unchanged in
+all twelve runs at 8.333 and 6.667 ns, and the tests of the 1P 256x64 fault
+model, the even-line block bench and the schedule unit bench passed, each
+with its planted fault. Run 044 took the flow from synthesis to the filled
+GDS on the new floorplan, and run 045 was the first whole sign-off of that
+layout. In run 046 the whole sign-off passed at both grades with its figures
+recorded in runs/signoff.csv, and the hand-off views were committed. Run 047
+was the release sign-off from a fresh clone of commit feded92.
+
+Every whole sign-off, which is a run without ``--release``, ran the kit's
+extra DRC rules. Run 029 ran them on the ECO layout of release 1.3 (862
+KLayout rules, 1,314 and 1,230 s), although its record says they were not
+run. The release sign-offs 019, 023, 026, 030 and 036 ran the main rules only
+(590 rules). Run 015 ran the kit's whole deck on filled copies of a release
+1.0 GDS, and run 031 ran the sign-off's DRC with the extra rules on two trial
+forms of the fill.
