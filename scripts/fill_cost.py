@@ -23,10 +23,11 @@ def figures(folder):
         fail("%s has no figure %s" % (path, error))
 
 
-if len(sys.argv) != 5:
+runs = sys.argv[1:]
+if not runs or len(runs) % 2:
     fail("give the runs with and without fill of each grade")
 print("%-8s %10s %10s %10s %10s %10s %10s" % ("period", "setup", "no fill", "cost", "hold", "no fill", "change"))
-for filled, bare in ((sys.argv[1], sys.argv[2]), (sys.argv[3], sys.argv[4])):
+for filled, bare in zip(runs[0::2], runs[1::2]):
     period, setup, hold = figures(filled)
     bare_period, bare_setup, bare_hold = figures(bare)
     if abs(period - bare_period) > 1e-6:
