@@ -5,27 +5,131 @@ Reindeer-DET release notes
 Release 2.1
 ===========
 
-Release 2.1 is in work. It adds a 160 MHz speed grade (6.25 ns) to the
-block of release 2.0, and one layout is to be signed off at 120, 150 and
-160 MHz. The layout stays in the frozen outline of release 2.0 with its macro
-places and pins, so release 2.1 is a drop-in replacement for release 2.0. The
-function, the registers, the ports, the modes, the scan chains, the memory
-test and the testbench are those of release 2.0. The workload power goal of
-the 160 MHz grade is 90.6 mW, and the goals of 68.0 and 85.0 mW at 120 and
-150 MHz stay. Commit 93563d5 put the grade's limits file,
-signoff/reindeer_det_160.limits.toml, in signoff/, equal to the locked one.
-Until release 2.1 is signed off, the block's figures are release 2.0's
-(commit feded92, runs 046 and 047).
+Release 2.1 adds a 160 MHz speed grade (6.25 ns) to the block of release 2.0.
+One routed and filled layout in release 2.0's outline, with its macro places
+and pins, is signed off at 120, 150 and 160 MHz, so release 2.1 replaces
+release 2.0 in a chip unchanged. The function, the registers, the ports, the
+modes, ``hclk``, the scan chains, the memory test and the testbench are those
+of release 2.0, ``ID[7:0]`` still reads 0x02, and the netlist is release
+2.0's, synthesized at the 150 MHz constraints. The layout is closed at
+160 MHz. Its sources are those of commit 6fb7a84, and its views those of
+commit 935f158.
 
-These are open:
+Changes since 2.0
+-----------------
 
-* Closure of the 160 MHz grade, and the sign-off of one layout at 120, 150
-  and 160 MHz.
-* The views of release 2.1, and the check that it drops in for release 2.0
-  (the outline, the macro places and the pins of release 2.0).
-* The netlist leaves views/, and only its SHA-256 sum is kept there, with
-  those of the GDS and SPEF files.
-* The release sign-off of release 2.1 from a fresh clone.
+* Grade: ``constraints/func_160.sdc`` (6.25 ns, 0.1875 ns of setup
+  uncertainty, pixel inputs 4.0625 ns, event link and memory test outputs
+  2.8125 ns), ``designs/reindeer_det_160.json``,
+  ``signoff/reindeer_det_160.toml`` with the locked limits and a workload
+  power goal of 90.6 mW, and ``signoff/reindeer_det_mbist_160.toml``.
+* Build: the grades are a list. Each grade has its design file and its design
+  and bench check in CI, its early sign-off, place report, sign-off folder,
+  SDC view and SRAM and memory-test power, and ``make signoff`` runs all three
+  configurations. The flow closes at the 160 MHz constraints. The memory test
+  on the routed netlist runs at 6.25 ns.
+* Layout: the same netlist placed and routed again at 160 MHz, with release
+  2.0's repair targets (run 049). No region, useful skew or RTL change was
+  needed. A placement region for the predictor loop was tried and dropped,
+  because the clock tree then left 1.03 ns of skew and 862 hold buffers.
+  ``flow/loop_region.tcl`` keeps it, off by default.
+* Views: the routed netlist is no longer committed. views/SHA256SUMS holds
+  its sum with those of the GDS and the SPEF files, and ``make views`` builds
+  it. ``make drop-in-check``, an own step of ``make signoff``, compares the
+  abstract's outline, class and every pin's shapes with release 2.0's
+  abstract at commit feded92.
+* SRAM power: ``make sram-power-account`` covers this release at every grade
+  and no longer reads release 1.5's sign-off, which no target builds. Release
+  1.5's column is in run 046.
+* Documents: the README is short, and the release history, lock history and
+  known limitations are here.
+
+Sign-off
+--------
+
+The whole sign-off of the layout under the three configurations, with
+``--record``, is run 050. Every check passed at every grade except the
+rebuilt views and the view-sum fault, which compared the built views with
+release 2.0's committed views, because the views of release 2.1 were
+committed while the run went on (commit 935f158).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 150 MHz
+     - 160 MHz
+     - Release 2.0, 120 and 150 MHz
+   * - Setup, slow corner, with the fill
+     - +1.412 ns
+     - +0.557 ns
+     - +0.152 ns
+     - +1.347, +0.409 ns
+   * - Setup without the fill
+     - +1.460 ns
+     - +0.626 ns
+     - +0.222 ns
+     - +1.453, +0.454 ns
+   * - Hold, fast corner (without the fill)
+     - +0.074 ns (+0.057)
+     - the same
+     - the same
+     - +0.092 ns (+0.087)
+   * - Output setup, recovery
+     - +2.228, +2.659 ns
+     - +1.362, +1.043 ns
+     - +1.145, +0.638 ns
+     - +2.230, +2.865 and +1.364, +1.249 ns
+   * - Workload power, sign-off
+     - 60.82 mW
+     - 75.83 mW
+     - 80.84 mW
+     - 60.52, 75.46 mW
+   * - Workload power, SRAM clock counted
+     - 65.62 mW
+     - 81.83 mW
+     - 87.24 mW
+     - 65.33, 81.46 mW
+   * - Memory test power
+     - 33.07 mW
+     - 41.23 mW
+     - 43.96 mW
+     - 32.90, 41.02 mW
+   * - Static drop, sign-off
+     - 0.108%
+     - 0.135%
+     - 0.144%
+     - 0.082%, 0.102%
+   * - Placed cells, cell area, utilization
+     - 39,133, 710,840 um2, 56.99%
+     - the same layout
+     - the same layout
+     - 38,396, 705,671 um2, 56.75%
+
+At 160 MHz the worst classes are the predictor's E0 to E1 stage (bank to sum
++0.152 ns, taps to carry +0.203 ns), the noise estimator's window sums to
+energy (+0.221 ns) and the updaters (+0.237 ns). The worst hold is at RL1's
+memory test inputs (``A_BIST_BM[39]``, +0.083 ns in func). The clock report
+of the final layout gives a register mean of 1.708 ns (release 2.0: 1.716
+ns) and SRAM clocks 0.638 to 0.755 ns ahead of it (0.676 to 0.736 ns). The
+detailed route took 295, 22, 8, 4, 4 and 0 markers by pass (267, 32, 13, 6,
+5 and 0), and after the second pass the CF east end held 1 and the RL1 and
+CS west end 2 of the 22.
+
+Known limitations
+-----------------
+
+* RL1's clock arrives 0.638 ns ahead of the register mean on the final
+  layout, 2 ps under the 0.64 ns that the tree step aims at for the SRAM
+  inputs' hold. Hold at those inputs is met at sign-off (+0.083 ns), and
+  it is the block's worst hold.
+* Hold is +0.074 ns against release 2.0's +0.092 ns, and the static drop is
+  higher than release 2.0's at equal power, both read and not analysed
+  further.
+* The loop region was priced at 160 MHz and at 120 MHz power only.
+* The limitations of release 2.0 below still hold, except that the SRAM power
+  account no longer needs release 1.5's sign-off.
 
 Release 2.0
 ===========

@@ -442,6 +442,33 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, main rules (release bars)
      - die 2,232,714; cells 705,671
+   * - `048 <048-release-2-1-baseline.rst>`_
+     - 93563d5 to 4c179fb
+     - release 2.0 read at 160 MHz: path classes within 0.5 ns at 150 MHz, the 2.0 netlist placed at 6.25 ns
+     - -0.061 (160 MHz, placed, ideal clocks)
+     - 0.061
+     - not timed
+     - none
+     - not run
+     - die 2,232,714
+   * - `049 <049-closure-at-160-mhz.rst>`_
+     - 6fb7a84
+     - closure at 160 MHz: loop region tried and dropped at the tree step; release 2.0's repair targets at 160 MHz close it
+     - +0.152 (160 MHz), +0.557 (150 MHz)
+     - 0.000
+     - +0.074 (fast)
+     - none
+     - not run
+     - die 2,232,714; cells 710,840
+   * - `050 <050-release-2-1-signoff.rst>`_
+     - 6fb7a84 (views 935f158)
+     - whole sign-off of release 2.1 at three grades with the record; SIGNOFF FAIL at each only on the rebuilt views and the view-sum fault (views committed during the run)
+     - +0.152 (160 MHz), +0.557 (150 MHz), +1.412 (120 MHz)
+     - 0.000
+     - +0.074 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,232,714; cells 710,840
 
 Runs by release
 ---------------
@@ -481,8 +508,10 @@ Runs by release
      - 043 to 047
      - 045, 046
      - 047
-
-No run of release 2.1 is recorded yet.
+   * - 2.1
+     - 048 to 051
+     - 050
+     - 051
 
 Release 2.0 came in five runs. Run 043 moved the RTL to four 1P 256x64 and
 three 1P 64x64 SRAMs with no 2P file left. The testbench passed unchanged in
