@@ -696,7 +696,9 @@ G3, each with a failing case. No requirement was eased.
        earlier (specification, Closure at 160 MHz).
      - the clock report and the hold buffer count of each region trial,
        against release 2.0
-     - open: closure at 160 MHz (run 049)
+     - closed: closure at 160 MHz (run 049). The region took the register
+       mean to 2.433 ns and added 179 hold buffers on SRAM inputs (80 in
+       release 2.0), so it was dropped
    * - G2
      - The build knew one extra grade, so adding 160 MHz would have dropped
        150 MHz from ``make signoff`` and from CI.
@@ -716,4 +718,5 @@ G3, each with a failing case. No requirement was eased.
        (specification, Power goals).
      - ``make sram-power-check`` and the sign-off's power at all three
        grades, before and after each fix
-     - open: closure and whole sign-off (runs 049, 050)
+     - closed: closure and whole sign-off (runs 049, 050). The closure added
+       0.29 mW counted at 120 MHz (65.62 mW), 87.24 mW at 160 MHz

@@ -21,8 +21,8 @@ the scan chains, the memory test and the testbench of release 2.0, and
 ``ID[7:0]`` still reads 0x02. It adds the 160 MHz grade and replaces release
 2.0 in a chip unchanged (`Drop-in replacement`_). The figures measured on a
 layout in these notes (timing, power, the memory test's power and the static
-drop) are release 2.0's, from runs 045 and 046. Release 2.1's figures at the
-three grades are given in its entry of *Reindeer-DET release notes*.
+drop) are release 2.1's, from runs 049 and 050, unless a table gives release
+2.0's beside them.
 
 Release 2.0 keeps the function, the registers, the ports, the port budgets,
 the grades and the testbench of release 1.5. It holds LB, RL0, RL1 and CS in
@@ -172,6 +172,39 @@ Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
 10 fF load. Every pixel and event-link port has its own register at the pin.
 ``evt_ready`` drives the queue's pop decision directly.
 
+The sign-off's slacks of the block at each grade, at the slow corner with the
+fill, 5% OCV and the grade's uncertainty, and hold at the fast corner (run
+050):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Check
+     - 120 MHz
+     - 150 MHz
+     - 160 MHz
+   * - Setup, register to register
+     - +1.412 ns
+     - +0.557 ns
+     - +0.152 ns
+   * - Setup, outputs
+     - +2.228 ns
+     - +1.362 ns
+     - +1.145 ns
+   * - Recovery
+     - +2.659 ns
+     - +1.043 ns
+     - +0.638 ns
+   * - Hold, func and scan shift
+     - +0.083, +0.074 ns
+     - the same
+     - the same
+   * - Removal
+     - +0.126 ns
+     - the same
+     - the same
+
 Pins
 ====
 
@@ -230,7 +263,7 @@ flow/pins.txt lists every pin's rectangle. It is written by
 ``scripts/pin_plan.py`` (``make pin-plan``) from the outline and the macro
 places of the floorplan, and the floorplan stage stops on a list made for
 another outline. The abstract's pins equal the list (``make pin-check``,
-run 045).
+run 050).
 
 Drop-in replacement
 ===================
@@ -274,8 +307,9 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in 24 VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 60.52 mW at 120 MHz and 75.46 mW at 150 MHz (run
-045) the block draws about 50 mA and 63 mA from each rail.
+inside. At the workload's 60.82 mW at 120 MHz, 75.83 mW at 150 MHz and
+80.84 mW at 160 MHz (run 050) the block draws about 51, 63 and 67 mA from
+each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
 the chip's. The block's share is 1% and the chip's 2%, both of the slow
@@ -306,7 +340,7 @@ this allows.
      - 96
 
 The static drop with ideal sources at these feed points, at the typical
-corner's power (run 045):
+corner's power (run 050, ``make ir-feed`` and ``make mbist-power``):
 
 .. list-table::
    :header-rows: 1
@@ -314,23 +348,26 @@ corner's power (run 045):
    * - Load
      - 120 MHz, VDD and VSS
      - 150 MHz, VDD and VSS
-     - Release 1.5 (run 041), 120 and 150 MHz, VDD and VSS
+     - 160 MHz, VDD and VSS
+     - Release 2.0 (run 045), 120 and 150 MHz, VDD and VSS
    * - workload
-     - 1.73, 1.48 mV
-     - 2.16, 1.85 mV
-     - 2.61, 2.39 mV and 3.27, 2.99 mV
+     - 2.25, 1.47 mV
+     - 2.82, 1.84 mV
+     - 3.00, 1.96 mV
+     - 1.73, 1.48 mV and 2.16, 1.85 mV
    * - memory test
-     - 1.49, 1.40 mV
-     - 1.87, 1.75 mV
-     - 2.42, 2.25 mV and 3.02, 2.81 mV
+     - 1.16, 1.28 mV
+     - 1.45, 1.60 mV
+     - 1.55, 1.71 mV
+     - 1.49, 1.40 mV and 1.87, 1.75 mV
 
 The sign-off's own drop check, which feeds every strap along its length,
-reads 0.082% at 120 MHz and 0.102% at 150 MHz (0.163% and 0.204% in release
-1.5).
+reads 0.108% at 120 MHz, 0.135% at 150 MHz and 0.144% at 160 MHz (0.082% and
+0.102% in release 2.0).
 
 The worst workload drop lies at the west end of the macro stack on the east
-edge, beside CS on VDD (1,006 x 408 um) and between RL0 and RL1 on VSS. At
-150 MHz the drop rises to 2.65 mV with two pairs at twice the pitch, to
+edge, beside CS and RL1 on VDD (1,008 x 378 um) and between RL0 and RL1 on
+VSS (run 050). On the release 2.0 layout at 150 MHz the drop rose to 2.65 mV with two pairs at twice the pitch, to
 6.15 mV with a pair along the north and south edges only, and to 14.85 mV
 with a pair along the south edge only (run 045, ``make ir-feed``). The last
 is over the block's share, so every strap must be fed at both ends or more
@@ -346,62 +383,74 @@ Liberty's unconditioned internal power table at every edge, besides the table
 whose condition holds. The router's own power report charges only the
 conditioned table, and reads a quiet flop at about half (run 027). Both
 readings of the same layout, activity and parasitics are given, release 1.5
-(run 040) beside release 2.0 (run 045).
+(run 045) beside release 2.1 (run 050). Release 1.5's figures are in run
+040.
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - 120 MHz, 1.5
      - 120 MHz, 2.0
-     - 150 MHz, 1.5
+     - 120 MHz, 2.1
      - 150 MHz, 2.0
+     - 150 MHz, 2.1
+     - 160 MHz, 2.1
    * - SRAM macros
-     - 37.96
      - 24.43
-     - 47.39
+     - 24.43
      - 30.50
+     - 30.50
+     - 32.52
    * - Flops
-     - 20.74
      - 20.82
-     - 25.85
+     - 20.74
      - 25.96
+     - 25.85
+     - 27.56
    * - Clock buffers
-     - 7.45
      - 6.96
-     - 9.26
+     - 7.17
      - 8.64
+     - 8.90
+     - 9.47
    * - Clock gates
-     - 0.30
      - 0.29
+     - 0.30
      - 0.36
-     - 0.36
+     - 0.37
+     - 0.39
    * - Other logic and buffers
-     - 7.57
      - 8.02
-     - 9.44
+     - 8.18
      - 10.01
+     - 10.21
+     - 10.89
    * - Total, sign-off
-     - 74.00
      - 60.52
-     - 92.31
+     - 60.82
      - 75.46
+     - 75.83
+     - 80.84
    * - Total, router's reading
-     - 67.48
      - 54.07
-     - 84.19
+     - 54.36
      - 67.42
+     - 67.78
+     - 72.27
 
-The saving is the SRAMs'. Each line memory now makes one 64-bit access for
+Release 2.1's closure at 160 MHz adds 0.30 mW at 120 MHz and 0.37 mW at
+150 MHz, in the clock buffers and the repaired logic. Against release 1.5
+the saving is the SRAMs'. Each line memory now makes one 64-bit access for
 each valid pixel, a read at an even column and a write at an odd one, where
 each 2P macro of release 1.5 was read and written once. The other groups move
 by less than 0.7 mW. The sign-off's reading weights each state of an SRAM clock pin by
 the product of its enable duties, which reads the four 1P line memories low,
 because their REN is the complement of WEN. Counted edge by edge, the SRAMs
-draw 27.75 mW at 120 MHz and 34.64 mW at 150 MHz, and the sign-off's totals
-become 65.33 and 81.46 mW (*Reindeer-DET specification*, SRAM power; run
-046). A chip budget should use those totals, and allow for the spread between
-the two readings, 6.45 and 8.04 mW, which lies in the flops. The memory
+draw 27.75 mW at 120 MHz, 34.64 mW at 150 MHz and 36.94 mW at 160 MHz, and
+the sign-off's totals become 65.62, 81.83 and 87.24 mW (*Reindeer-DET
+specification*, SRAM power; run 050). A chip budget should use those totals,
+and allow for the spread between the two readings, 6.46, 8.05 and 8.57 mW,
+which lies in the flops. The memory
 test's power below comes from the same weighting and was not counted. The power scales
 with the pixel rate and the event rate of the chip's own traffic, which the
 workload only samples. In release 2.1 the workload's power at each grade is
@@ -425,7 +474,7 @@ every grade are made with this fill in the layout.
      - the block, outside every instance outline
      - Activ:filler (1/22)
    * - GatPoly
-     - nobody (21.90%, against a 15% minimum)
+     - nobody (21.84%, against a 15% minimum)
      - none
    * - Metal1 to Metal5, TopMetal1
      - the block
@@ -471,7 +520,7 @@ inside the outline.
 Densities
 ---------
 
-The kit's density deck on the block's final GDS (``make density``, run 045)
+The kit's density deck on the block's final GDS (``make density``, run 050)
 gives, over the outline and in its worst 800 um window:
 
 .. list-table::
@@ -482,35 +531,35 @@ gives, over the outline and in its worst 800 um window:
      - Worst window
      - Rule
    * - Activ
-     - 37.82%
-     - 36.32%
+     - 37.85%
+     - 36.36%
      - 35% to 55%, window 25% to 65%
    * - GatPoly
-     - 21.90%
+     - 21.84%
      - -
      - at least 15%
    * - Metal1
-     - 40.08%
-     - 37.75%
+     - 40.11%
+     - 37.81%
      - 35% to 60%, window 25% to 75%
    * - Metal2
-     - 36.55%
-     - 29.77%
+     - 36.51%
+     - 29.69%
      - 35% to 60%, window 25% to 75%
    * - Metal3
-     - 36.75%
-     - 28.52%
+     - 36.50%
+     - 28.10%
      - 35% to 60%, window 25% to 75%
    * - Metal4
-     - 38.49%
-     - 28.54%
+     - 38.44%
+     - 29.03%
      - 35% to 60%, window 25% to 75%
    * - Metal5
-     - 37.92%
-     - 27.90%
+     - 37.69%
+     - 27.78%
      - 35% to 60%, window 25% to 75%
    * - TopMetal1
-     - 35.02%
+     - 35.19%
      - -
      - 25% to 70%
    * - TopMetal2
@@ -523,7 +572,7 @@ where the standard cells are densest and the space to signal wires and the
 keep-outs round clock wires leave little room for fill. Metal3 fill therefore
 keeps 0.6 um from other metal, as Metal2 does, in place of 0.8 um, which left
 the worst Metal3 window at 25.46% in release 1.4 (runs 032 and 039). Every
-window of the block, those at the outline's edge included, is at 27.90% or
+window of the block, those at the outline's edge included, is at 27.78% or
 more on every metal.
 
 Keeping the chip's fill out
@@ -555,8 +604,8 @@ Cost of the fill
 The sign-off's extraction adds 8.3% to the capacitance of the nets that run
 beside the fill (runs 031 and 035). The fill is drawn inside the closure loop,
 so every grade is timed with it. Timed by the sign-off on the final layout
-of release 2.0 with the fill and with it left out (``make fill-cost``, run
-045):
+of release 2.1 with the fill and with it left out (``make fill-cost``, run
+050):
 
 .. list-table::
    :header-rows: 1
@@ -567,18 +616,23 @@ of release 2.0 with the fill and with it left out (``make fill-cost``, run
      - Hold slack with fill
      - Without fill
    * - 120 MHz (8.333 ns)
-     - +1.347 ns
-     - +1.453 ns
-     - +0.092 ns
-     - +0.087 ns
+     - +1.412 ns
+     - +1.460 ns
+     - +0.074 ns
+     - +0.057 ns
    * - 150 MHz (6.667 ns)
-     - +0.409 ns
-     - +0.454 ns
-     - +0.092 ns
-     - +0.087 ns
+     - +0.557 ns
+     - +0.626 ns
+     - +0.074 ns
+     - +0.057 ns
+   * - 160 MHz (6.25 ns)
+     - +0.152 ns
+     - +0.222 ns
+     - +0.074 ns
+     - +0.057 ns
 
-The fill costs 0.105 ns of setup at 120 MHz and 0.045 ns at 150 MHz, and
-hold slack is slightly higher with it. The recovery stage keeps 0.19 ns of
+The fill costs 0.047 ns of setup at 120 MHz and 0.069 ns at 150 and 160 MHz,
+and hold slack is 0.017 ns higher with it. The recovery stage keeps 0.19 ns of
 setup ahead of the fill, because on the release 1.5 layout the fill took
 0.12 ns from the worst 150 MHz path in the router's timing (run 040).
 
@@ -650,27 +704,31 @@ port. Its length does not depend on the grade and its power does:
    * - Figure
      - 120 MHz (8.333 ns)
      - 150 MHz (6.667 ns)
+     - 160 MHz (6.25 ns)
      - Release 1.5 at 120 and 150 MHz
    * - Length, rise of ``mbist_start`` to rise of ``mbist_done``
      - 9,313 cycles, 77.61 us
      - 9,313 cycles, 62.09 us
+     - 9,313 cycles, 58.21 us
      - 28,843 cycles, 240.35 and 192.30 us
    * - Time-out, 10,500 cycles
      - 87.50 us
      - 70.00 us
+     - 65.63 us
      - 29,500 cycles
    * - Power, typical corner
-     - 32.90 mW
-     - 41.02 mW
+     - 33.07 mW
+     - 41.23 mW
+     - 43.96 mW
      - 17.65 and 21.98 mW
    * - Energy of one test
-     - 2.55 uJ
-     - 2.55 uJ
+     - 2.57 uJ
+     - 2.56 uJ
+     - 2.56 uJ
      - 4.24 and 4.23 uJ
 
-The length is the testbench's measurement at both periods (run 043) and the
-power the sign-off's (run 045). At 160 MHz the same 9,313 cycles take
-58.21 us and the time-out is 65.63 us. At a slower ``pix_clk`` the time grows
+The length is the testbench's measurement at each period and the power the
+sign-off's (run 050). Release 2.0 drew 32.90 and 41.02 mW (run 045). At a slower ``pix_clk`` the time grows
 with the period. The power is about half of the workload's and twice release
 1.5's, because every line memory now makes a 64-bit access in each cycle of
 the test, but the test lasts a third as long. The drop during a test is given
