@@ -707,7 +707,9 @@ G3, each with a failing case. No requirement was eased.
        configurations.
      - the three verdicts of the release sign-off, and CI's design and bench
        checks of both grade files (``check-150``, ``check-160``)
-     - open: release sign-off (run 051)
+     - closed: the whole sign-off (run 050) and the release sign-off (run
+       051) judged all three configurations, and CI ran ``check-150`` and
+       ``check-160``
    * - G3
      - A 160 MHz power goal of 91.0 mW let the closure add power that fails
        the 120 MHz goal on the same layout. A closure that adds 3.8 mW at

@@ -13,7 +13,8 @@ modes, ``hclk``, the scan chains, the memory test and the testbench are those
 of release 2.0, ``ID[7:0]`` still reads 0x02, and the netlist is release
 2.0's, synthesized at the 150 MHz constraints. The layout is closed at
 160 MHz. Its sources are those of commit 6fb7a84, and its views those of
-commit 935f158.
+commit 935f158. Release 2.1 is commit 1b34f83, and the later commits change
+documents only.
 
 Changes since 2.0
 -----------------
@@ -52,6 +53,12 @@ The whole sign-off of the layout under the three configurations, with
 rebuilt views and the view-sum fault, which compared the built views with
 release 2.0's committed views, because the views of release 2.1 were
 committed while the run went on (commit 935f158).
+
+The release sign-off from a fresh clone of commit 1b34f83, with an empty
+build folder and HOME (run 051), rebuilt the same layout and views byte for
+byte and gave SIGNOFF PASS under all three configurations, with 31 of 31
+faults and 20 of 20 record items each and none of the 21 own steps failing,
+in 5,036 s. CI passed 18 of 18 steps on commit 935f158.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +135,13 @@ Known limitations
   higher than release 2.0's at equal power, both read and not analysed
   further.
 * The loop region was priced at 160 MHz and at 120 MHz power only.
+* The fill checks outside ``make signoff`` (``fill-rules-drc``,
+  ``activ-fill-drc``, ``fill-frame``, ``fill-markers-drc``,
+  ``fill-extraction``) were not run on the release 2.1 layout.
+* The SRAM power account labels its tables by the memories' generation, so
+  its tables of release 2.1 read "release 2.0".
+* ``flow/loop_region.tcl`` repeats the fan-in walk of the collar script by
+  shape (duplicates report on the change).
 * The limitations of release 2.0 below still hold, except that the SRAM power
   account no longer needs release 1.5's sign-off.
 

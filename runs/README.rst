@@ -469,6 +469,15 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, extra rules included
      - die 2,232,714; cells 710,840
+   * - `051 <051-release-2-1-signoff.rst>`_
+     - 1b34f83
+     - release sign-off of release 2.1 from a fresh clone, SIGNOFF PASS at three grades, 0 own steps failed
+     - +0.152 (160 MHz), +0.557 (150 MHz), +1.412 (120 MHz)
+     - 0.000
+     - +0.074 (fast)
+     - none
+     - 0, main rules (release bars)
+     - die 2,232,714; cells 710,840
 
 Runs by release
 ---------------
