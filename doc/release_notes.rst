@@ -1267,3 +1267,24 @@ today's lock. Those sign-offs were not run again after runs 019, 023, 026,
 030, 036 and 042, which passed against the lock of their day. Commit 93563d5
 put the limits file of release 2.1's 160 MHz grade in signoff/, equal to the
 locked one.
+
+Other targets
+=============
+
+Besides the flow stages, ``make signoff`` and the view targets, the Makefile
+holds targets that leave the release alone. ``make bench`` runs the testbench
+(``PIXEL_PERIOD=6.667`` or ``6.25`` for the other grades), and ``LOOP_REGION=1
+make place PNR=build/pnr-NAME`` repeats the loop region trial of run 049.
+``make pin-plan`` writes flow/pins.txt again for a new outline (integration
+notes, Pins). The fill checks that ``make signoff`` leaves out take a few
+minutes to half an hour each: ``fill-extraction``, ``fill-cost``,
+``activ-fill-drc``, ``filler-gds fill-rules-drc``, ``fill-frame`` and
+``fill-markers-drc`` (``fill-rules-fault`` and ``FRAME_KEEPOUT=0`` show two of
+them failing). ``make eco-metal ECO_START=<routed folder> ECO_DIR=<folder>
+ECO_CHANGE=<file>`` makes a metal-only change (integration notes, Spare cells
+and ECO). ``power-split SIGNOFF_POWER=<folder>``, ``power-router``
+(``POWER_LAYOUT``), ``load-rates``, ``sram-power-account``, ``ir-feed``,
+``route-bands``, ``cone-slack``, ``mutant-proof``, ``fill-trial`` and
+``fill-final`` serve analysis. ``make clock-report
+CLOCK_POWER=build/signoff/full/power/instances.tsv`` adds the clock tree's
+power by level.
