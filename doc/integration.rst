@@ -510,8 +510,8 @@ Metaln:filler and TopMetal1:filler tables (MFil.a2, MFil.c, TM1Fil.a1,
 TM1Fil.c) on the whole GDS, and the extra rules M1Fil.a1 to M5Fil.d and
 TM1Fil.a, b and d on a copy that holds only the filler layers and TRANS,
 which is all that they read. ``make fill-rules-fault`` shows the target
-failing on a small GDS with one fault for each rule. These filler rules have
-not yet been run on the release 2.0 layout (run 045).
+failing on a small GDS with one fault for each rule. On the release 2.1
+layout they found no marker (run 052).
 
 The Activ fill is drawn into the GDS alone, on a 5.5 um lattice with 1.0 um
 gaps, outside every cell, filler cell and SRAM outline, and at least 0.5 um

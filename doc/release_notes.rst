@@ -60,6 +60,11 @@ byte and gave SIGNOFF PASS under all three configurations, with 31 of 31
 faults and 20 of 20 record items each and none of the 21 own steps failing,
 in 5,036 s. CI passed 18 of 18 steps on commit 935f158.
 
+The fill checks outside ``make signoff`` (``activ-fill-drc``,
+``fill-rules-drc``, ``fill-frame``, ``fill-markers-drc`` and
+``fill-extraction``) found no marker on the release 2.1 layout, and the
+chip's fill keeps off it (run 052).
+
 .. list-table::
    :header-rows: 1
 
@@ -135,9 +140,6 @@ Known limitations
   higher than release 2.0's at equal power, both read and not analysed
   further.
 * The loop region was priced at 160 MHz and at 120 MHz power only.
-* The fill checks outside ``make signoff`` (``fill-rules-drc``,
-  ``activ-fill-drc``, ``fill-frame``, ``fill-markers-drc``,
-  ``fill-extraction``) were not run on the release 2.1 layout.
 * The SRAM power account labels its tables by the memories' generation, so
   its tables of release 2.1 read "release 2.0".
 * ``flow/loop_region.tcl`` repeats the fan-in walk of the collar script by

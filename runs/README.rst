@@ -478,6 +478,15 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0, main rules (release bars)
      - die 2,232,714; cells 710,840
+   * - `052 <052-release-2-1-fill-checks.rst>`_
+     - 6e03554 (layout of 6fb7a84)
+     - fill checks outside make signoff on the release 2.1 layout: no marker, chip fill kept out
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 (filler rules, Activ fill, frame, markers)
+     - die 2,232,714
 
 Runs by release
 ---------------
@@ -518,7 +527,7 @@ Runs by release
      - 045, 046
      - 047
    * - 2.1
-     - 048 to 051
+     - 048 to 052
      - 050
      - 051
 
