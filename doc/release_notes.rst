@@ -300,10 +300,9 @@ Densities are within every rule (Activ 37.82%, Metal1 to TopMetal1 35.02% to
 frame found no DRC marker outside the SRAMs, with TopMetal2 filled over
 47.66% of the block (``make fill-frame``, run 045).
 
-The sign-off's ``cells`` value of 62,000 is a ceiling, set at twice the
-planned 31,000 because synthesis settings alone move a count by half, and
-the size check's bar is 1.5 times that ceiling. It does not replace the
-planned size. The synthesis netlist holds 30,752 logic cells (31,233 with
+The sign-off's ``cells`` setting is the required 31,000 cells, and the
+size check's bar is 1.5 times that setting, 46,500 cells. The synthesis
+netlist holds 30,752 logic cells (31,233 with
 buffers) as the sign-off's size check counts them in run 046, against
 30,320 in release 1.5 (run 041).
 
@@ -1268,7 +1267,8 @@ A release sign-off of any of them therefore fails its lock item against
 today's lock. Those sign-offs were not run again after runs 019, 023, 026,
 030, 036 and 042, which passed against the lock of their day. Commit 93563d5
 put the limits file of release 2.1's 160 MHz grade in signoff/, equal to the
-locked one.
+locked one. The limits files of all three grades now set ``cells`` to
+31,000, so releases 2.0 and 2.1 also fail today's lock on them.
 
 Other targets
 =============
