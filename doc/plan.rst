@@ -199,7 +199,9 @@ Every accepted pixel carries three tags.
      - 0 at the first pixel of a line, then +1 per accepted pixel
    * - line y
      - 12
-     - 0 at the first pixel of a frame, then +1 per line, wrapping
+     - 0 at the first pixel of a frame, then +1 per line, modulo 4,096; a
+       flag beside the tag is set from the line after line 4,095 to the end
+       of the frame
    * - frame
      - 8
      - 0 for the first frame accepted after a pixel reset, then +1 per accepted
@@ -224,7 +226,11 @@ where ``pix_valid_q`` and ``pix_sof_q`` are the port registers,
 ``in_frame`` is set by the first accepted pixel after a pixel reset, and
 ``mbist_hold`` is set from the start of a memory test until the next pixel
 reset. Outside the frame every pixel reads as zero: a predictor tap at a column
-below 0 or above 511, or at a line above line 0 of the current frame, is 0.
+below 0 or above 511, or at a line above the first line of the current frame,
+is 0. In this document "line 0", "y <= 4" and "line 4 or more" count the lines
+from the frame's first line and do not wrap, since the units read the tag
+together with its flag. Only the tag and the event's centre line field wrap,
+modulo 4,096.
 
 Lines of other lengths
 ----------------------
@@ -325,7 +331,8 @@ Arithmetic
 ----------
 
 For the pixel value v at (x, y), ``x_i`` is the pixel at (x+dx_i, y+dy_i) of the
-same frame, or 0 outside the frame. The coefficients ``c_i`` are signed 18-bit
+same frame, or 0 outside the frame, with y counted from the frame's first line
+without a wrap. The coefficients ``c_i`` are signed 18-bit
 values in Q2.16 (range -131072 to 131071). All sums are exact integers.
 
 ::
@@ -497,7 +504,8 @@ lines. For the residual at column x of line y:
 
 Only the stored sum is replaced in line 0. The subtracted square is masked in
 lines 0 to 4, because the rows before the frame count as zero (finding R1 of
-the design review).
+the design review). Here y counts from the frame's first line without a wrap,
+so the column sums go on across a wrap of the line tag.
 
 The window energy of centre (cx, cy) is the sum of CS[cx-2] to CS[cx+2] after
 line cy+2 has been added (23 bits). It equals the sum of the 25 squares of the
@@ -1141,7 +1149,8 @@ Abort, resets and test mode
 ---------------------------
 
 A fall of ``mbist_start`` before ``done`` rises aborts the test. No further
-element starts. The element in progress runs to its end, which takes at most
+element starts. The sequencer remembers a fall of the synchronized level while
+a test runs, so a low that is over before the next element's end still aborts. The element in progress runs to its end, which takes at most
 768 operation cycles and the element overhead, then the exit guard runs and
 ``busy`` falls. ``done`` does not rise, ``mbist_fail`` stays 0 and ``held``
 stays set. A later rise of ``mbist_start`` starts a new test from the first

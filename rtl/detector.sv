@@ -24,6 +24,7 @@ module detector #(
   input  logic [11:0] q_noise,
   input  logic [8:0]  q_col,
   input  logic [11:0] q_line,
+  input  logic        q_tall,
   input  logic [7:0]  q_frame,
   input  logic        q_sof,
   input  logic        det_en,
@@ -133,12 +134,13 @@ module detector #(
   end
 
   // event rule
-  // the tags give the newest pixel of the window, whose centre lies two columns and two lines back
+  // the tags give the newest pixel of the window, whose centre lies two columns and two lines back; after a wrap
+  // of the line tag every window is inside the frame, and the centre line field wraps with the tag
   logic [19:0] limit;
   logic        scored;
 
   assign limit = used_thresh * q_noise;
-  assign scored = q_live && used_det_en && (q_col >= 9'd4) && (q_line >= 12'd4);
+  assign scored = q_live && used_det_en && (q_col >= 9'd4) && (q_tall || q_line >= 12'd4);
 
   // c1, event words
   logic        c1_push0;

@@ -11,6 +11,7 @@ module line_buffer #(
   input  logic [11:0]        p1_pixel,
   input  logic [8:0]         p1_col,
   input  logic [11:0]        p1_line,
+  input  logic               p1_tall,
   input  logic [7:0]         p1_frame,
   input  logic               p1_sof,
 
@@ -22,6 +23,7 @@ module line_buffer #(
   output logic [TAPS*12-1:0] w_taps,
   output logic [8:0]         w_col,
   output logic [11:0]        w_line,
+  output logic               w_tall,
   output logic [7:0]         w_frame,
   output logic               w_sof,
 
@@ -100,6 +102,7 @@ module line_buffer #(
   // LB word w: columns 2w (31:0) and 2w+1 (63:32), each [11:0] line y-1 and [23:12] line y-2
   logic [11:0] l2_pixel;
   logic [11:0] l2_line;
+  logic        l2_tall;
   logic [7:0]  l2_frame;
   logic        l2_sof;
   logic        l1_live;
@@ -190,6 +193,7 @@ module line_buffer #(
 
   // L1 access in flight
   logic [11:0] l1_line;
+  logic        l1_tall;
   logic [7:0]  l1_frame;
   logic        l1_sof;
 
@@ -204,6 +208,7 @@ module line_buffer #(
     l1_pixel <= p1_pixel;
     l1_col <= p1_col;
     l1_line <= p1_line;
+    l1_tall <= p1_tall;
     l1_frame <= p1_frame;
     l1_sof <= p1_sof;
   end
@@ -220,6 +225,7 @@ module line_buffer #(
     l2_pixel <= l1_pixel;
     l2_col <= l1_col;
     l2_line <= l1_line;
+    l2_tall <= l1_tall;
     l2_frame <= l1_frame;
     l2_sof <= l1_sof;
   end
@@ -227,7 +233,7 @@ module line_buffer #(
   // column x+2 from the half that the parity selects
   assign next_column = l2_col[0] ? read_word[55:32] : read_word[23:0];
 
-  // window, zeroed outside the frame
+  // window, zeroed outside the frame; after a wrap of the line tag every line above lies inside
   logic [TAPS-1:0][11:0] window;
 
   for (genvar t = 0; t < TAPS; t++) begin : tap
@@ -259,7 +265,7 @@ module line_buffer #(
     end
 
     if (DY < 0) begin : top_edge
-      assign line_inside = l2_line >= 12'(-DY);
+      assign line_inside = l2_tall | (l2_line >= 12'(-DY));
     end else begin : same_line
       assign line_inside = 1'b1;
     end
@@ -279,6 +285,7 @@ module line_buffer #(
     w_taps <= window;
     w_col <= l2_col;
     w_line <= l2_line;
+    w_tall <= l2_tall;
     w_frame <= l2_frame;
     w_sof <= l2_sof;
   end

@@ -59,11 +59,26 @@ module mbist_sequencer (
   logic       go;
   logic       active;
   logic       held;
+  logic       aborted;
+  logic       proceed;
   logic       element_end;
   logic       test_end;
 
+  // A fall of the start level aborts the test even when the level has risen again by the next decision: aborted
+  // is set while a test runs and the level is low, and cleared while the sequencer is idle. The decisions at the
+  // end of the entry guard and at each element's end proceed only on a level that is high and has not fallen.
+  assign proceed = start_sync & ~aborted;
   assign element_end = (state == RUN) & ~go & (&finished);
-  assign test_end = element_end & start_sync & (element == LAST_ELEMENT);
+  assign test_end = element_end & proceed & (element == LAST_ELEMENT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      aborted <= 1'b0;
+    else if (state == IDLE)
+      aborted <= 1'b0;
+    else if (!start_sync)
+      aborted <= 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +106,7 @@ module mbist_sequencer (
           wait_count <= wait_count + 3'd1;
           if (wait_count == 3'd3) begin
             wait_count <= 3'd0;
-            if (start_sync) begin
+            if (proceed) begin
               state <= RUN;
               element <= 4'd0;
               go <= 1'b1;
@@ -103,7 +118,7 @@ module mbist_sequencer (
 
         RUN: begin
           if (element_end) begin
-            if (start_sync && element != LAST_ELEMENT) begin
+            if (proceed && element != LAST_ELEMENT) begin
               element <= element + 4'd1;
               go <= 1'b1;
             end else begin

@@ -9,12 +9,14 @@ module noise_estimator (
   input  logic [9:0]  n_old,
   input  logic [8:0]  n_col,
   input  logic [11:0] n_line,
+  input  logic        n_tall,
   input  logic [7:0]  n_frame,
   input  logic        n_sof,
   output logic        q_live,
   output logic [11:0] q_noise,
   output logic [8:0]  q_col,
   output logic [11:0] q_line,
+  output logic        q_tall,
   output logic [7:0]  q_frame,
   output logic        q_sof,
   input  logic        mbist_active,
@@ -29,9 +31,11 @@ module noise_estimator (
   localparam int ROOT_FIRST_ITERATIONS = 4;
   localparam int ROOT_ITERATIONS_PER_STAGE = 2;
 
+  // tall: the line tag has wrapped in this frame, so that a tag of 0 to 4 is not the top of the frame
   typedef struct packed {
     logic        sof;
     logic [7:0]  frame;
+    logic        tall;
     logic [11:0] line;
     logic [8:0]  col;
   } pixel_tag_t;
@@ -47,7 +51,7 @@ module noise_estimator (
   clock_gate u_gate_n4 (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(gclk_n4));
 
   // n1, squares
-  // lines 0 to 4 subtract nothing, because the line five above lies outside the frame
+  // the first five lines of the frame subtract nothing, because the line five above lies outside the frame
   logic               n1_live;
   pixel_tag_t         n1_tag;
   logic signed [19:0] n1_new_square;
@@ -61,9 +65,9 @@ module noise_estimator (
   end
 
   always_ff @(posedge gclk_n1) begin
-    n1_tag <= '{sof: n_sof, frame: n_frame, line: n_line, col: n_col};
+    n1_tag <= '{sof: n_sof, frame: n_frame, tall: n_tall, line: n_line, col: n_col};
     n1_new_square <= $signed(n_new) * $signed(n_new);
-    n1_old_square <= (n_line <= 12'd4) ? 20'sd0 : $signed(n_old) * $signed(n_old);
+    n1_old_square <= (!n_tall && n_line <= 12'd4) ? 20'sd0 : $signed(n_old) * $signed(n_old);
   end
 
   // n2, slot stage of the column sums
@@ -81,12 +85,12 @@ module noise_estimator (
 
   always_ff @(posedge gclk_n2) begin
     n2_tag <= n1_tag;
-    n2_first_line <= n1_tag.line == 12'd0;
+    n2_first_line <= !n1_tag.tall && n1_tag.line == 12'd0;
     n2_change <= n1_new_square - n1_old_square;
   end
 
   // column sum update, from the half of the captured word that holds this column
-  // line 0 starts every column from zero, whatever the memory holds from the last frame
+  // the first line of the frame starts every column from zero, whatever the memory holds from the last frame
   // bits 63 to 53 and 31 to 21 of the column sum word stay zero
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] cs_rd_data;
@@ -232,6 +236,7 @@ module noise_estimator (
 
   assign q_col = root_tag.col;
   assign q_line = root_tag.line;
+  assign q_tall = root_tag.tall;
   assign q_frame = root_tag.frame;
   assign q_sof = root_tag.sof;
 

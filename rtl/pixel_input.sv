@@ -20,6 +20,7 @@ module pixel_input (
   output logic [11:0] p1_pixel,
   output logic [8:0]  p1_col,
   output logic [11:0] p1_line,
+  output logic        p1_tall,
   output logic [7:0]  p1_frame,
   output logic        p1_sof,
   output logic [31:0] frame_count
@@ -89,7 +90,8 @@ module pixel_input (
     p1_pixel <= port_data;
   end
 
-  // line tag
+  // line tag, modulo 4,096, and a flag set from the line after line 4,095 to the end of the frame, so that the
+  // units can tell the first lines of a frame from the lines after a wrap of the tag
   logic line_load;
   logic line_clk;
 
@@ -103,12 +105,17 @@ module pixel_input (
   );
 
   always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       p1_line <= 12'd0;
-    else if (port_sof)
+      p1_tall <= 1'b0;
+    end else if (port_sof) begin
       p1_line <= 12'd0;
-    else
+      p1_tall <= 1'b0;
+    end else begin
       p1_line <= p1_line + 12'd1;
+      if (&p1_line)
+        p1_tall <= 1'b1;
+    end
   end
 
   // frame tag and count

@@ -18,6 +18,7 @@ module predictor #(
   input  logic [TAPS*12-1:0] w_taps,
   input  logic [8:0]         w_col,
   input  logic [11:0]        w_line,
+  input  logic               w_tall,
   input  logic [7:0]         w_frame,
   input  logic               w_sof,
 
@@ -35,6 +36,7 @@ module predictor #(
   output logic [9:0]         r_res,
   output logic [8:0]         r_col,
   output logic [11:0]        r_line,
+  output logic               r_tall,
   output logic [7:0]         r_frame,
   output logic               r_sof,
 
@@ -146,6 +148,7 @@ module predictor #(
   logic [TAPS-1:0][11:0] e0_taps;
   logic [8:0]            e0_col;
   logic [11:0]           e0_line;
+  logic                  e0_tall;
   logic [7:0]            e0_frame;
   logic                  e0_sof;
 
@@ -161,6 +164,7 @@ module predictor #(
     e0_taps <= w_taps;
     e0_col <= w_col;
     e0_line <= w_line;
+    e0_tall <= w_tall;
     e0_frame <= w_frame;
     e0_sof <= w_sof;
   end
@@ -623,6 +627,7 @@ module predictor #(
   logic [TAPS-1:0][11:0] e1_taps;
   logic [8:0]            e1_col;
   logic [11:0]           e1_line;
+  logic                  e1_tall;
   logic [7:0]            e1_frame;
   logic                  e1_sof;
 
@@ -640,6 +645,7 @@ module predictor #(
     e1_taps <= e0_taps;
     e1_col <= e0_col;
     e1_line <= e0_line;
+    e1_tall <= e0_tall;
     e1_frame <= e0_frame;
     e1_sof <= e0_sof;
   end
@@ -655,6 +661,7 @@ module predictor #(
   logic [TAPS-1:0][11:0] e2_taps;
   logic [8:0]            e2_col;
   logic [11:0]           e2_line;
+  logic                  e2_tall;
   logic [7:0]            e2_frame;
   logic                  e2_sof;
 
@@ -673,6 +680,7 @@ module predictor #(
     e2_taps <= e1_taps;
     e2_col <= e1_col;
     e2_line <= e1_line;
+    e2_tall <= e1_tall;
     e2_frame <= e1_frame;
     e2_sof <= e1_sof;
   end
@@ -706,6 +714,7 @@ module predictor #(
     r_res <= residual;
     r_col <= e2_col;
     r_line <= e2_line;
+    r_tall <= e2_tall;
     r_frame <= e2_frame;
     r_sof <= e2_sof;
     e3_taps <= e2_taps;

@@ -219,6 +219,7 @@ module reindeer_det #(
   logic [11:0] p1_pixel;
   logic [8:0]  p1_col;
   logic [11:0] p1_line;
+  logic        p1_tall;
   logic [7:0]  p1_frame;
   logic        p1_sof;
 
@@ -239,6 +240,7 @@ module reindeer_det #(
     .p1_pixel    (p1_pixel),
     .p1_col      (p1_col),
     .p1_line     (p1_line),
+    .p1_tall     (p1_tall),
     .p1_frame    (p1_frame),
     .p1_sof      (p1_sof),
     .frame_count (frame_count)
@@ -252,6 +254,7 @@ module reindeer_det #(
   logic [TAPS*12-1:0] w_taps;
   logic [8:0]         w_col;
   logic [11:0]        w_line;
+  logic               w_tall;
   logic [7:0]         w_frame;
   logic               w_sof;
 
@@ -267,6 +270,7 @@ module reindeer_det #(
     .p1_pixel          (p1_pixel),
     .p1_col            (p1_col),
     .p1_line           (p1_line),
+    .p1_tall           (p1_tall),
     .p1_frame          (p1_frame),
     .p1_sof            (p1_sof),
     .l2_live           (l2_live),
@@ -276,6 +280,7 @@ module reindeer_det #(
     .w_taps            (w_taps),
     .w_col             (w_col),
     .w_line            (w_line),
+    .w_tall            (w_tall),
     .w_frame           (w_frame),
     .w_sof             (w_sof),
     .mbist_active      (mbist_active),
@@ -291,6 +296,7 @@ module reindeer_det #(
   logic [9:0]  r_res;
   logic [8:0]  r_col;
   logic [11:0] r_line;
+  logic        r_tall;
   logic [7:0]  r_frame;
   logic        r_sof;
 
@@ -309,6 +315,7 @@ module reindeer_det #(
     .w_taps             (w_taps),
     .w_col              (w_col),
     .w_line             (w_line),
+    .w_tall             (w_tall),
     .w_frame            (w_frame),
     .w_sof              (w_sof),
     .step               (step),
@@ -323,6 +330,7 @@ module reindeer_det #(
     .r_res              (r_res),
     .r_col              (r_col),
     .r_line             (r_line),
+    .r_tall             (r_tall),
     .r_frame            (r_frame),
     .r_sof              (r_sof),
     .mbist_active       (mbist_active),
@@ -349,6 +357,7 @@ module reindeer_det #(
   logic [9:0]   n_old;
   logic [8:0]   n_col;
   logic [11:0]  n_line;
+  logic         n_tall;
   logic [7:0]   n_frame;
   logic         n_sof;
 
@@ -362,6 +371,7 @@ module reindeer_det #(
     .r_res              (r_res),
     .r_col              (r_col),
     .r_line             (r_line),
+    .r_tall             (r_tall),
     .r_frame            (r_frame),
     .r_sof              (r_sof),
     .m_live             (m_live),
@@ -375,6 +385,7 @@ module reindeer_det #(
     .n_old              (n_old),
     .n_col              (n_col),
     .n_line             (n_line),
+    .n_tall             (n_tall),
     .n_frame            (n_frame),
     .n_sof              (n_sof),
     .mbist_active       (mbist_active),
@@ -424,6 +435,7 @@ module reindeer_det #(
   logic [11:0] q_noise;
   logic [8:0]  q_col;
   logic [11:0] q_line;
+  logic        q_tall;
   logic [7:0]  q_frame;
   logic        q_sof;
 
@@ -438,12 +450,14 @@ module reindeer_det #(
     .n_old             (n_old),
     .n_col             (n_col),
     .n_line            (n_line),
+    .n_tall            (n_tall),
     .n_frame           (n_frame),
     .n_sof             (n_sof),
     .q_live            (q_live),
     .q_noise           (q_noise),
     .q_col             (q_col),
     .q_line            (q_line),
+    .q_tall            (q_tall),
     .q_frame           (q_frame),
     .q_sof             (q_sof),
     .mbist_active      (mbist_active),
@@ -477,6 +491,7 @@ module reindeer_det #(
     .q_noise   (q_noise),
     .q_col     (q_col),
     .q_line    (q_line),
+    .q_tall    (q_tall),
     .q_frame   (q_frame),
     .q_sof     (q_sof),
     .det_en    (det_en),

@@ -8,6 +8,7 @@ module residual_lines (
   input  logic [9:0]   r_res,
   input  logic [8:0]   r_col,
   input  logic [11:0]  r_line,
+  input  logic         r_tall,
   input  logic [7:0]   r_frame,
   input  logic         r_sof,
   output logic         m_live,
@@ -21,6 +22,7 @@ module residual_lines (
   output logic [9:0]   n_old,
   output logic [8:0]   n_col,
   output logic [11:0]  n_line,
+  output logic         n_tall,
   output logic [7:0]   n_frame,
   output logic         n_sof,
   input  logic         mbist_active,
@@ -33,9 +35,11 @@ module residual_lines (
   output logic         mbist_error_rl1
 );
 
+  // tall: the line tag has wrapped in this frame; only the noise path reads it
   typedef struct packed {
     logic        sof;
     logic [7:0]  frame;
+    logic        tall;
     logic [11:0] line;
     logic [8:0]  col;
   } pixel_tag_t;
@@ -64,7 +68,7 @@ module residual_lines (
 
   always_ff @(posedge gclk_l0) begin
     l0_res <= r_res;
-    l0_tag <= '{sof: r_sof, frame: r_frame, line: r_line, col: r_col};
+    l0_tag <= '{sof: r_sof, frame: r_frame, tall: r_tall, line: r_line, col: r_col};
   end
 
   // l1
@@ -287,6 +291,7 @@ module residual_lines (
   assign n_old = l3_old;
   assign n_col = l3_tag.col;
   assign n_line = l3_tag.line;
+  assign n_tall = l3_tag.tall;
   assign n_frame = l3_tag.frame;
   assign n_sof = l3_tag.sof;
 
