@@ -735,8 +735,9 @@ the test, but the test lasts a third as long. The drop during a test is given
 under `Power`_. The chip's test power budget must allow the figure of its
 grade.
 
-A rise of ``mbist_start`` is taken only while ``test_mode`` is low, and after
-a pixel reset ``mbist_start`` must be seen low before it can start a test.
+A rise of ``mbist_start`` is taken only while ``test_mode`` is low. After a
+pixel reset, ``mbist_start`` must be low for the first four ``pix_clk`` cycles
+after the release of ``pix_rst_n`` before a rise can start a test.
 Lowering ``mbist_start`` before ``mbist_done`` aborts the test within about
 800 cycles without a result. The test does not check the bits that the
 function never reads (LB 63:56 and 31:24, RL0 63:62 and 31:30, RL1 63:52 and

@@ -164,7 +164,9 @@ Ports
 
 The two clocks are asynchronous. ``pix_clk`` may run at any period from
 the grade's period (8.333, 6.667 or 6.25 ns) and ``hclk`` at any period from
-20 ns, faster or slower than each other. ``pix_rst_n`` must be low for at
+20 ns, faster or slower than each other. Either clock may change its period
+from one cycle to the next, pauses included, as long as every period keeps
+these bounds. ``pix_rst_n`` must be low for at
 least three ``hclk`` periods. The outcomes of ``hresetn`` during an open
 handshake under `Collisions`_ hold while the ``pix_clk`` period is at most the
 ``hclk`` period less the grade's crossing bound, 8.333, 6.667 or 6.25 ns
@@ -207,7 +209,8 @@ and ``evt_ready`` are both high. ``evt_valid`` and ``evt_data`` come from
 registers. Once ``evt_valid`` is high it stays high, and ``evt_data`` stays
 unchanged, until the transfer. ``evt_ready`` may be changed in any cycle and
 has no effect while ``evt_valid`` is low. At most one event is transferred per
-cycle.
+cycle. With more than one event queued, the next event is presented in the
+cycle after each transfer, so the link can transfer one event in every cycle.
 
 ``evt_data`` carries the event word, and events leave in the order, given in
 the specification (Detector and events). The queue and its drops are specified
@@ -529,8 +532,10 @@ next snapshot. The registers hold the new counts when ``SNAPSHOT_BUSY`` reads 0.
 ZONE_READ reads one coefficient of one zone into ``ZONE_DATA``. It takes the
 zone and tap from ``ZONE_SEL`` as it stands when the read's handshake starts,
 not at the ZONE_READ write. It returns the set as stored in CF, which is the
-zone's last write-back. A zone that is being used, or that is fresh and has not
-been swapped in since, therefore reads its last stored coefficients. The read
+zone's last write-back. A zone that is being used, or that a zone reset has
+made fresh and that has not been swapped in since, therefore reads its last
+stored coefficients. After a pixel reset, a zone that has not been written back
+since reads an undefined value. The read
 uses a cycle in which the predictor does not access CF, so it also completes
 while no pixels arrive. The word read is registered at the CF outputs and the
 tap is selected in the next ``pix_clk`` cycle, so the coefficient is ready two
@@ -678,7 +683,9 @@ The chip uses the test in this order:
 
 #. With ``scan_en`` and ``test_mode`` low, raise ``mbist_start``. If
    ``mbist_start`` is already high, for example after a pixel reset, lower it
-   first, because only a rise starts a test.
+   first, because only a rise starts a test. After a pixel reset,
+   ``mbist_start`` must be low for the first four ``pix_clk`` cycles after the
+   release of ``pix_rst_n`` before a rise can start a test.
 #. Keep ``mbist_start`` high and wait for ``mbist_done``.
 #. Read ``mbist_fail``, and ``MBIST_STATUS`` for the memories that failed.
 #. Lower ``mbist_start``. ``mbist_done`` and ``mbist_fail`` then clear.

@@ -980,8 +980,9 @@ the next and frame sets (to the register reset values), ``cfg_ready``,
 ``pix_alive`` and the pixel side of every handshake. All 32 fresh flags are set
 and an armed zone reset is cleared. The SRAM contents are not cleared
 and are never needed afterwards (fresh flags, zero taps outside the frame,
-masked column sums and complete windows), so an access cut short by the
-asynchronous assertion does no harm.
+masked column sums and complete windows). An access cut short by the
+asynchronous assertion can leave an SRAM word undefined. No result needs it,
+and a zone read of a zone not written back since the reset is undefined.
 
 The fabric side sees ``pix_alive`` low, abandons every open request, and clears
 the pending snapshot, zone read and zone reset. A SNAPSHOT, ZONE_READ or
@@ -1164,8 +1165,9 @@ is therefore not kept at that edge. This is allowed because the SRAM contents
 are undefined anyway and no functional access comes before ``reset_sync``
 releases the pixel domain, at least two ``pix_clk`` edges later. ``start_last``
 resets to 1, so no test starts after the release while ``mbist_start`` is still
-high. ``mbist_start`` must be seen low before a rise can start a test (finding
-M2 of the design review).
+high. After a pixel reset, ``mbist_start`` must be low for the first four
+``pix_clk`` cycles after the release of ``pix_rst_n`` before a rise can start
+a test (finding M2 of the design review).
 
 A fabric reset does not affect a running test.
 
