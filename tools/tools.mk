@@ -260,6 +260,22 @@ else \
 fi
 endef
 
+# the block bench of memory-test aborts on sources $(1), with its log in $(2)
+define run_block_mbist_abort
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps +define+FUNCTIONAL $(1) --top mbist_abort_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BLOCK PASS" ]; then \
+    echo "block-mbist-abort: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(2)))"; \
+    grep -hE 'BUSY read low|mbist_done rose|^frames' $(2); \
+else \
+    echo "block-mbist-abort: FAIL (exit $$status, $(2))"; \
+    grep -hE '^error|watchdog|^ERROR|error:|%Error' $(2) | head -8; \
+    exit 1; \
+fi
+endef
+
 # the unit bench of the memory schedule on sources $(1), with its log in $(2)
 define run_unit_schedule
 @mkdir -p $(dir $(2))
