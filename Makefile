@@ -628,6 +628,16 @@ BLOCK_EVENLINE_LOG ?= build/block/evenline.log
 block-evenline:
 	$(call run_block_evenline,$(SCHEDULE_RTL) $(SCHEDULE_MODELS) tb/block/evenline_tb.sv,$(BLOCK_EVENLINE_LOG))
 
+# memory tests aborted by a low of mbist_start that is over before the element ends, in the entry guard and in two
+# elements, each followed by a rise while BUSY is high that starts nothing, then pixels held until the pixel reset
+# and whole tests of 9,313 cycles
+BLOCK_MBIST_ABORT_LOG ?= build/block/mbist_abort.log
+
+.PHONY: block-mbist-abort
+
+block-mbist-abort:
+	$(call run_block_mbist_abort,$(SCHEDULE_RTL) $(SCHEDULE_MODELS) tb/block/mbist_abort_tb.sv,$(BLOCK_MBIST_ABORT_LOG))
+
 # line_buffer, residual_lines and noise_estimator side by side on one stream with gaps, lines of 511 to 513 pixels,
 # pixel resets and memory tests: their outputs against a reference, and at each 1P macro one request per slot edge
 # with the word layout; PORT_B runs the outputs alone on units with two-port macros
@@ -715,13 +725,14 @@ $(GRADE_CHECKS): check-%:
 	signoff run $(call grade_config,$*) --only design,bench --out build/signoff-check-$*
 
 CI_STEPS := check grade-design-check $(GRADE_CHECKS) cases-check unit-counters unit-drop-count unit-register-edge \
-    unit-schedule block-evenline unit-mbist-1p256 flag-proof synth floorplan place early floorplan-check equiv
+    unit-schedule block-evenline block-mbist-abort unit-mbist-1p256 flag-proof synth floorplan place early \
+    floorplan-check equiv
 
 # the whole sign-off of the routed and filled layout under every grade, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check drop-in-check scan-sim four-state test-mode mbist-netlist view-checks \
-    cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline unit-mbist-1p256 density \
-    mbist-power sram-power-check place-report random-start
+    cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline block-mbist-abort \
+    unit-mbist-1p256 density mbist-power sram-power-check place-report random-start
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \

@@ -1053,6 +1053,15 @@ and the runs that read them are:
        every event of the recovery frame are exact, the others are checked by
        their tags and the counters, once with ``evt_ready`` high and once
        with it low from the short line into the next frame
+   * - none
+     - ``make block-mbist-abort``, a bench of its own
+     - memory tests aborted by a low of ``mbist_start`` from cycle 600 to
+       1,000 of the test (in element 1) and by lows of three cycles in the
+       entry guard and in element 3, each followed by a rise while ``BUSY``
+       is high. ``BUSY`` must fall within the element in progress and the
+       exit guard, and neither ``mbist_done`` nor a new test may follow
+       within 12,000 cycles. Pixels stay blocked until the pixel reset, and
+       whole tests after an abort and after the reset take 9,313 cycles
 
 Known limits
 ============

@@ -213,6 +213,13 @@ patch = "tests/faults/collar_1p_top_bit_dropped.patch"
 command = "make unit-mbist-1p256"
 says = "collar errors in none, expected in lb rl0 rl1 cs"
 
+# a low of mbist_start that is over before the sequencer's next decision, which only a block bench drives
+[[fault]]
+name = "mbist_abort_forgotten"
+patch = "tests/faults/mbist_abort_forgotten.patch"
+command = "make block-mbist-abort"
+says = "the aborted test must not end"
+
 # a register bank that loads half a cycle early, which the testbench cannot see
 [[fault]]
 name = "zone_init_gate_inverted"
