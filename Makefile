@@ -667,7 +667,8 @@ unit-mbist-1p256:
 	    rtl/sram_1p_256x64.sv tb/models/sram_1p256_fault.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    tb/models/sg13g2_slgcp_1.v tb/units/mbist_1p256_tb.sv,$(UNIT_MBIST_1P256_FAULTS),$(UNIT_MBIST_1P256_LOG))
 
-# mutant 25 of the sign-off's draw, proved at its module on the sum of the rows, all that the predictor reads
+# the Booth mutant of the sign-off's draw (triplet[1] & triplet[0] stuck at 0), proved at its module on the sum of the rows,
+# all that the predictor reads
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_SOURCE ?= rtl/booth_partial_products.sv
 MUTANT_LINE ?= 30
