@@ -276,6 +276,23 @@ else \
 fi
 endef
 
+# the block bench of a frame taller than the line tag's range on sources $(1), with its log in $(2)
+define run_block_tall
+@mkdir -p $(dir $(2))
+@start=$$(date +%s.%N); \
+$(SIM) sim --threads 2 --timescale 1ns/1ps +define+FUNCTIONAL $(1) --top tall_tb > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BLOCK PASS" ]; then \
+    echo "block-tall: pass in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s ($$(grep -h '^checked' $(2)))"; \
+    grep -hE '^centre lines|^events of centre lines' $(2); \
+else \
+    echo "block-tall: FAIL (exit $$status, $(2))"; \
+    grep -hE '^centre lines|^events of centre lines' $(2); \
+    grep -hE '^error|watchdog|^ERROR|error:|%Error' $(2) | head -12; \
+    exit 1; \
+fi
+endef
+
 # the unit bench of the memory schedule on sources $(1), with its log in $(2)
 define run_unit_schedule
 @mkdir -p $(dir $(2))
