@@ -638,6 +638,15 @@ BLOCK_MBIST_ABORT_LOG ?= build/block/mbist_abort.log
 block-mbist-abort:
 	$(call run_block_mbist_abort,$(SCHEDULE_RTL) $(SCHEDULE_MODELS) tb/block/mbist_abort_tb.sv,$(BLOCK_MBIST_ABORT_LOG))
 
+# a frame taller than the line tag's range at one pixel a cycle: the event count and digest of every centre line,
+# the events around the wrap word by word, the counts and the coefficient store
+BLOCK_TALL_LOG ?= build/block/tall.log
+
+.PHONY: block-tall
+
+block-tall:
+	$(call run_block_tall,$(SCHEDULE_RTL) $(SCHEDULE_MODELS) tb/block/tall_tb.sv,$(BLOCK_TALL_LOG))
+
 # line_buffer, residual_lines and noise_estimator side by side on one stream with gaps, lines of 511 to 513 pixels,
 # pixel resets and memory tests: their outputs against a reference, and at each 1P macro one request per slot edge
 # with the word layout; PORT_B runs the outputs alone on units with two-port macros
@@ -726,14 +735,14 @@ $(GRADE_CHECKS): check-%:
 	signoff run $(call grade_config,$*) --only design,bench --out build/signoff-check-$*
 
 CI_STEPS := check grade-design-check $(GRADE_CHECKS) cases-check unit-counters unit-drop-count unit-register-edge \
-    unit-schedule block-evenline block-mbist-abort unit-mbist-1p256 flag-proof synth floorplan place early \
-    floorplan-check equiv
+    unit-schedule block-evenline block-mbist-abort block-tall unit-mbist-1p256 flag-proof synth floorplan place \
+    early floorplan-check equiv
 
 # the whole sign-off of the routed and filled layout under every grade, then the project's own checks of it;
 # SIGNOFF_ARGS=--release applies the release bars, with nothing open
 SIGNOFF_STEPS := clock-report floorplan-check pin-check drop-in-check scan-sim four-state test-mode mbist-netlist view-checks \
     cases-check unit-counters unit-drop-count unit-register-edge unit-schedule block-evenline block-mbist-abort \
-    unit-mbist-1p256 density mbist-power sram-power-check place-report random-start
+    block-tall unit-mbist-1p256 density mbist-power sram-power-check place-report random-start
 
 signoff: views $(SYNTH_NETLIST)
 	@failed=0; \

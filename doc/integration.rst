@@ -927,13 +927,13 @@ The block's function is defined bit for bit by the Python model
 ``model/reindeer_model.py``. ``model/make_cases.py`` runs it on the cases of
 the block's own testbench and writes one folder for each case under
 ``tests/cases/``. It needs Python 3 with NumPy and writes all cases in about
-7 s with ``python3 model/make_cases.py --taps 8 --out FOLDER`` (case names may
-follow to write only those). ``TAPS`` must equal the block's, which the chip
-reads from the ``ID`` register. Every run repeats the model's self-checks: the
-running column-sum energy against a direct sum of the 25 squares, the square
-root against an integer square root over all 2^23 radicands, and the widths
-of the column sums and scores. A case whose self-check fails is not
-written, and the run exits with 1.
+55 s, 46 s of it for ``tall``, with ``python3 model/make_cases.py --taps 8
+--out FOLDER`` (case names may follow to write only those). ``TAPS`` must
+equal the block's, which the chip reads from the ``ID`` register. Every run
+repeats the model's self-checks: the running column-sum energy against a
+direct sum of the 25 squares, the square root against an integer square root
+over all 2^23 radicands, and the widths of the column sums and scores. A
+case whose self-check fails is not written, and the run exits with 1.
 ``make cases-check`` regenerates every case into ``build/cases`` and fails,
 naming each file, when a committed file differs from the model's.
 
@@ -954,10 +954,13 @@ prefix.
        for a zone reset before the frame, ``ffffffff`` for none), and the
        flags (bit 0: apply this set in the blanking before the frame)
    * - ``pixels.hex``
-     - 12-bit pixels, three digits each, all frames in raster order
+     - 12-bit pixels, three digits each, all frames in raster order (in
+       ``tall`` a tile of lines, whose line y mod T gives line y of every
+       frame, T being the tile's height)
    * - ``events.hex``
      - the number of events N in 16 digits, then N 64-bit event words in
-       the order the block sends them
+       the order the block sends them (in ``tall`` only those from the
+       centre line in ``exact.hex`` on)
    * - ``zones.hex``
      - the coefficient store after the last frame, ten words for each of the
        32 zones in zone order, taps from ``TAPS`` on reading 0
@@ -970,6 +973,15 @@ prefix.
      - only in the cases of those names: the column, line and expected
        adaptation distance, and the ``SIG0_A`` word of a set that is written
        but never applied
+   * - ``digests.hex``
+     - only in ``tall``: one line for each centre line of frame 0, with the
+       number of its events in four digits and the digest d of its event
+       words in sixteen. d starts at 0 and takes each word w in link order
+       as d = d * 0x100000001b3 + w, modulo 2^64.
+   * - ``exact.hex``, ``counts.hex``
+     - only in ``tall``: the first centre line of ``events.hex``, and
+       ``EVENT_COUNT``, ``DROP_COUNT`` and ``FRAME_COUNT`` after the flush
+       frame
 
 The set of frame 0 is always applied before the frame. The last frame of
 every case is a flush frame of two lines, which raises no event and pushes
@@ -1053,6 +1065,13 @@ and the runs that read them are:
        every event of the recovery frame are exact, the others are checked by
        their tags and the counters, once with ``evt_ready`` high and once
        with it low from the short line into the next frame
+   * - ``tall``
+     - ``make block-tall``, a bench of its own
+     - a frame of 4,104 lines at one pixel a cycle with no gap, in which
+       the line tag wraps to 0 at line 4,096 and signature 1 fires in nearly
+       every window. The count and digest of every centre line's events,
+       the events of centre lines 4,088 to 4,101 word by word, the counters
+       and the coefficient store are compared with the model
    * - none
      - ``make block-mbist-abort``, a bench of its own
      - memory tests aborted by a low of ``mbist_start`` from cycle 600 to

@@ -3,6 +3,7 @@ import math
 import random
 import sys
 import time
+from collections import Counter
 from dataclasses import replace
 from pathlib import Path
 
@@ -300,6 +301,25 @@ def evenline_case(rng):
     return frames
 
 
+LINE_TAGS = 1 << 12
+TALL_HEIGHT = LINE_TAGS + 8
+TALL_TILE = 37
+TALL_EXACT = LINE_TAGS - 8
+TALL_SIGNATURE = (100, -100, 100, -100, 100, -100)
+DIGEST_PRIME = 0x100000001B3
+
+
+def tall_case(rng):
+    config = FrameConfig(detect_en=1, thresh=0x10, step=8, sig1=TALL_SIGNATURE, zone_init=LEFT)
+
+    # intensity over its mean, pressed into 1,000 to 3,000 so that no pixel clips
+    intensity = speckle(rng, TALL_TILE, 1, 1.0, 2.5, 0)
+    tile = quantize([[1000 + 2000 * value / (value + 1) + rng.gauss(0, 8) for value in row]
+                     for row in intensity])
+    return [Frame([tile[y % TALL_TILE] for y in range(height)], config, apply=index == 0)
+            for index, height in enumerate((TALL_HEIGHT, FLUSH_HEIGHT))]
+
+
 CASES = {
     "workload": workload_case,
     "adaptation": adaptation_case,
@@ -312,10 +332,11 @@ CASES = {
     "saturation": saturation_case,
     "oddlines": oddlines_case,
     "evenline": evenline_case,
+    "tall": tall_case,
 }
 SEEDS = {"workload": 1000, "adaptation": 1001, "perframe": 1002, "detector": 1003,
          "backpressure": 1004, "zones": 1005, "registers": 1006, "applytiming": 1007,
-         "saturation": 1008, "oddlines": 1009, "evenline": 1010}
+         "saturation": 1008, "oddlines": 1009, "evenline": 1010, "tall": 1011}
 
 
 # case checks
@@ -481,6 +502,22 @@ def check_evenline(model, frames, zones):
                            f"and the model must recover at frame 3 ({len(recovered)} events)")
 
 
+def check_tall(model, frames, zones):
+    if frames[0].height < LINE_TAGS + 5 or any(frame.first_odd_line is not None for frame in frames):
+        raise CheckFailure(f"tall: frame 0 must have full lines and at least {LINE_TAGS + 5} of them")
+
+    # a block that takes the wrap of the line tag for a frame start sends nothing for these centres
+    lines = Counter(event.line for event in model.events)
+    silent = [line for line in range(LINE_TAGS - 2, LINE_TAGS + 2) if lines[line] < WIDTH // 2]
+    if silent:
+        raise CheckFailure(f"tall: centre lines {silent} raise fewer than {WIDTH // 2} events")
+    peak, drops = queue_occupancy([event.pixel for event in model.events])
+    if drops:
+        raise CheckFailure(f"tall drops {drops} events at one pixel per cycle (peak {peak})")
+    if any(event.frame for event in model.events):
+        raise CheckFailure("tall: only frame 0 may raise events, since digests.hex counts its lines alone")
+
+
 CASE_CHECKS = {
     "workload": check_workload,
     "adaptation": check_adaptation,
@@ -491,6 +528,7 @@ CASE_CHECKS = {
     "saturation": check_saturation,
     "oddlines": check_oddlines,
     "evenline": check_evenline,
+    "tall": check_tall,
 }
 
 
@@ -523,10 +561,12 @@ def write_case(directory, frames, model, zones, notes, extra):
             "".join(f"{length:08x}\n" for frame in frames for length in frame.line_lengths))
     words = [word for frame in frames for word in frame_words(frame, model.taps)] + [0]
     (directory / "frames.hex").write_text("".join(f"{word:08x}\n" for word in words))
-    (directory / "pixels.hex").write_text(
-        "".join(f"{value:03x}\n" for frame in frames for row in frame.pixels for value in row))
-    (directory / "events.hex").write_text(
-        f"{len(model.events):016x}\n" + "".join(f"{event.word:016x}\n" for event in model.events))
+    if "pixels.hex" not in extra:
+        (directory / "pixels.hex").write_text(
+            "".join(f"{value:03x}\n" for frame in frames for row in frame.pixels for value in row))
+    if "events.hex" not in extra:
+        (directory / "events.hex").write_text(
+            f"{len(model.events):016x}\n" + "".join(f"{event.word:016x}\n" for event in model.events))
     (directory / "zones.hex").write_text(
         "".join(f"{(zone[k] if k < model.taps else 0) & 0xFFFFFFFF:08x}\n"
                 for zone in zones for k in range(MAX_TAPS)))
@@ -555,7 +595,43 @@ def rate_note(name, cycles):
     return f"Pixel rate: {rate} keeps the queue from dropping."
 
 
-def case_notes(name, model, zones):
+def line_digests(events, first, last):
+    counts = [0] * (last - first + 1)
+    digests = [0] * (last - first + 1)
+    for event in events:
+        index = event.line - first
+        counts[index] += 1
+        digests[index] = (digests[index] * DIGEST_PRIME + event.word) & 0xFFFFFFFFFFFFFFFF
+    return "".join(f"{count:04x}{digest:016x}\n" for count, digest in zip(counts, digests))
+
+
+def tall_files(frames, model):
+    height = frames[0].height
+    exact = [event for event in model.events if event.line >= TALL_EXACT]
+    peak, drops = queue_occupancy([event.pixel for event in model.events])
+    notes = [f"Frame 0 has {height:,} lines, so the line tag wraps from {LINE_TAGS - 1:,} to 0 at line "
+             f"{LINE_TAGS:,}, and the centre line field of an event carries its line modulo {LINE_TAGS:,}. "
+             f"Line y of every frame is line y mod {TALL_TILE} of pixels.hex, which holds {TALL_TILE} "
+             f"lines of speckle between about 1,000 and 3,000. Signature 1 raises an event for "
+             f"{100 * len(model.events) / (WIDTH - 4) / (height - 4):.1f}% of the windows, and "
+             f"signature 0 for none.",
+             f"digests.hex has one line for every centre line of frame 0, from 2 to {height - 3:,}: the "
+             f"number of its events in four digits, then the digest d of its event words in sixteen. "
+             f"d starts at 0 and takes each word w in link order as d = d * 0x{DIGEST_PRIME:x} + w, "
+             f"modulo 2^64.",
+             f"events.hex holds the event words of centre lines {TALL_EXACT:,} to {height - 3:,}, and "
+             f"exact.hex the first of these lines. counts.hex holds EVENT_COUNT, DROP_COUNT and "
+             f"FRAME_COUNT after the flush frame, and zones.hex the coefficient store, ten words per "
+             f"zone in zone order, with taps from TAPS on reading 0."]
+    files = {"pixels.hex": "".join(f"{value:03x}\n" for row in frames[0].pixels[:TALL_TILE] for value in row),
+             "events.hex": f"{len(exact):016x}\n" + "".join(f"{event.word:016x}\n" for event in exact),
+             "digests.hex": line_digests(model.events, 2, height - 3),
+             "exact.hex": f"{TALL_EXACT:08x}\n",
+             "counts.hex": "".join(f"{count:08x}\n" for count in (len(model.events), drops, len(frames)))}
+    return notes, files
+
+
+def case_notes(name, frames, model, zones):
     if name == "adaptation":
         column, line, distance = ADAPTATION_COLUMN, ADAPTATION_LINE, ADAPTATION_DISTANCE
         zone_end = column - column % ZONE_WIDTH + ZONE_WIDTH - 1
@@ -623,6 +699,9 @@ def case_notes(name, model, zones):
                  "with taps from TAPS on reading 0."]
         return notes, {}
 
+    if name == "tall":
+        return tall_files(frames, model)
+
     if name == "saturation":
         stored = sum(zone[0] == COEFFICIENT_MAX for zone in zones)
         notes = [f"Lines alternate between the levels {SATURATION_BRIGHT} and {SATURATION_DARK} with "
@@ -655,7 +734,7 @@ def make_case(name, taps, fault, out, write):
         CASE_CHECKS[name](model, frames, zones)
 
     cycles, peak = pace(model.events)
-    notes, extra = case_notes(name, model, zones)
+    notes, extra = case_notes(name, frames, model, zones)
     notes.insert(0, rate_note(name, cycles))
     if write:
         write_case(out / name, frames, model, zones, notes, extra)

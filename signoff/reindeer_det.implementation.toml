@@ -213,6 +213,14 @@ patch = "tests/faults/collar_1p_top_bit_dropped.patch"
 command = "make unit-mbist-1p256"
 says = "collar errors in none, expected in lb rl0 rl1 cs"
 
+# a frame taller than the line tag's range, which only a block bench drives; it also kills the sign-off's mutant
+# of the flag's frame-start condition
+[[fault]]
+name = "tall_flag_never_set"
+patch = "tests/faults/tall_flag_never_set.patch"
+command = "make block-tall"
+says = "differ from the model in count or digest, the first is 4094"
+
 # a low of mbist_start that is over before the sequencer's next decision, which only a block bench drives
 [[fault]]
 name = "mbist_abort_forgotten"
