@@ -1,5 +1,5 @@
 # reindeer_det constraints, func_150 mode
-# written by flow/sdc_views.tcl from constraints/func_150.sdc of commit 6fb7a84806a7fa9fc74b464715b9e36b9b3ae550
+# written by flow/sdc_views.tcl from constraints/func_150.sdc of commit df2b5ebbf0cdf1650eb5ed20d3db5101465ccaa0
 # port delays count from the clock arrival at the named reference register, the one nearest the
 # mean arrival of its clock at both corners
 
@@ -31,8 +31,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # pixel input, west
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 4.333 [get_ports {pix_valid pix_sol pix_sof pix_data[*]}]
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {pix_valid pix_sol pix_sof pix_data[*]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 4.333 [get_ports {pix_valid pix_sol pix_sof pix_data[*]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {pix_valid pix_sol pix_sof pix_data[*]}]
 
 # pixel reset
 # pix_rst_n is asynchronous and only clears reset_sync, which releases it on pix_clk. Its wire is bounded to one
@@ -41,29 +41,29 @@ set_max_delay 6.667 -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 
 # event link, east
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 3.0 [get_ports evt_ready]
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports evt_ready]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 3.0 [get_ports {evt_valid evt_data[*]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {evt_valid evt_data[*]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 3.0 [get_ports evt_ready]
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports evt_ready]
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 3.0 [get_ports {evt_valid evt_data[*]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {evt_valid evt_data[*]}]
 
 # AHB-Lite, north
 # hresetn is released by the bus on hclk, so it is timed like the other inputs (recovery and removal).
-set_input_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {hreadyout hresp hrdata[*]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {hreadyout hresp hrdata[*]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # scan ports
 # chains 0 to 6 shift on pix_clk and chain 7 on hclk. Here they take the budget of the functional interface on the
 # same clock, and scan_shift mode times them for shifting.
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 3.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 3.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # memory test, south
 # mbist_start is asynchronous and only enters the start synchronizer on pix_clk, so like pix_rst_n its wire is
@@ -71,8 +71,8 @@ set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_fr
 # event link's budget.
 set_max_delay 6.667 -ignore_clock_latency -from [get_ports mbist_start]
 set_false_path -hold -from [get_ports mbist_start]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 3.0 [get_ports {mbist_done mbist_fail}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {mbist_done mbist_fail}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 3.0 [get_ports {mbist_done mbist_fail}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {mbist_done mbist_fail}]
 
 # memory BIST enables
 # The kit's Liberty has no setup or hold check on A_BIST_EN, so these pins would be no endpoint at all.

@@ -1,5 +1,5 @@
 # reindeer_det constraints, scan_shift mode
-# written by flow/sdc_views.tcl from constraints/scan_shift.sdc of commit 6fb7a84806a7fa9fc74b464715b9e36b9b3ae550
+# written by flow/sdc_views.tcl from constraints/scan_shift.sdc of commit df2b5ebbf0cdf1650eb5ed20d3db5101465ccaa0
 # port delays count from the clock arrival at the named reference register, the one nearest the
 # mean arrival of its clock at both corners
 
@@ -31,28 +31,28 @@ set_load 0.010 [all_outputs]
 # pixel domain ports and chains 0 to 6
 # every port gets 16 ns (40% of the shift period) in and out. The functional ports are constrained too, because the
 # scan flops check setup on their data pins whatever scan_en is.
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 16.0 [get_ports {
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 16.0 [get_ports {
     pix_valid pix_sol pix_sof pix_data[*] evt_ready mbist_start
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
 }]
-set_input_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     pix_valid pix_sol pix_sof pix_data[*] evt_ready mbist_start
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
 }]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -max 16.0 [get_ports {
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -max 16.0 [get_ports {
     evt_valid evt_data[*] mbist_done mbist_fail
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
 }]
-set_output_delay -clock pix_clk -reference_pin [get_pins {u_predictor.e2_taps[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock pix_clk -reference_pin [get_pins {u_residual_lines.l3_tag[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     evt_valid evt_data[*] mbist_done mbist_fail
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
 }]
 
 # fabric domain ports and chain 7
-set_input_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_config_sync.snapshot_frame_count[18]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] scan_in[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_regs.thresh[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*] scan_out[7]}]
 
 # clock domain crossings
 # bounded as in the 120 MHz functional mode
