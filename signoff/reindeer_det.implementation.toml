@@ -348,7 +348,8 @@ name = "gds_byte_flipped"
 build = "python3 scripts/view_faults.py byte build/pnr/views/reindeer_det.gds build/pnr/views/flipped.gds && mv build/pnr/views/flipped.gds build/pnr/views/reindeer_det.gds"
 command = "make view-sums PNR=build/pnr"
 says = "reindeer_det.gds differs"
-needs = ["build/pnr/views/reindeer_det.gds", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef"]
+needs = ["build/pnr/views/reindeer_det.gds", "build/pnr/views/reindeer_det_slow.spef", "build/pnr/views/reindeer_det_fast.spef",
+         "build/pnr/views/reindeer_det.v"]
 
 # a repair round must fail, and save nothing, when a target is out of reach; it starts from a copy of the filled
 # database in a folder of its own

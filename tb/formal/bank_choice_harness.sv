@@ -13,6 +13,7 @@ module bank_choice_harness #(
   input logic [TAPS*12-1:0] w_taps,
   input logic [8:0]         w_col,
   input logic [11:0]        w_line,
+  input logic               w_tall,
   input logic [7:0]         w_frame,
   input logic               w_sof,
   input logic [3:0]         step,
@@ -35,6 +36,7 @@ module bank_choice_harness #(
   logic [9:0]  r_res;
   logic [8:0]  r_col;
   logic [11:0] r_line;
+  logic        r_tall;
   logic [7:0]  r_frame;
   logic        r_sof;
   logic        mbist_finished_cf0;

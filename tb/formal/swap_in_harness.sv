@@ -10,6 +10,7 @@ module swap_in_harness #(
   input logic [11:0]        p1_pixel,
   input logic [8:0]         p1_col,
   input logic [11:0]        p1_line,
+  input logic               p1_tall,
   input logic [7:0]         p1_frame,
   input logic               p1_sof,
   input logic [3:0]         step,
@@ -33,6 +34,7 @@ module swap_in_harness #(
   logic [TAPS*12-1:0] w_taps;
   logic [8:0]         w_col;
   logic [11:0]        w_line;
+  logic               w_tall;
   logic [7:0]         w_frame;
   logic               w_sof;
   logic               mbist_finished_lb;
@@ -43,6 +45,7 @@ module swap_in_harness #(
   logic [9:0]         r_res;
   logic [8:0]         r_col;
   logic [11:0]        r_line;
+  logic               r_tall;
   logic [7:0]         r_frame;
   logic               r_sof;
   logic               mbist_finished_cf0;

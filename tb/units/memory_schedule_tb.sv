@@ -123,6 +123,7 @@ module memory_schedule_tb;
   logic [11:0] p1_pixel;
   logic [8:0]  p1_col;
   logic [11:0] p1_line;
+  logic        p1_tall;
   logic [7:0]  p1_frame;
   logic        p1_sof;
   logic [9:0]  e3_res;
@@ -147,6 +148,7 @@ module memory_schedule_tb;
         p1_pixel <= port.pixel;
         p1_col <= 9'(port.col);
         p1_line <= 12'(port.line);
+        p1_tall <= port.line > 4095;
         p1_frame <= 8'(port.frame);
         p1_sof <= port.sof;
         e3_res <= port.res;
@@ -166,6 +168,7 @@ module memory_schedule_tb;
   logic [Taps*12-1:0] w_taps;
   logic [8:0]         w_col;
   logic [11:0]        w_line;
+  logic               w_tall;
   logic [7:0]         w_frame;
   logic               w_sof;
 
@@ -181,6 +184,7 @@ module memory_schedule_tb;
     .p1_pixel          (p1_pixel),
     .p1_col            (p1_col),
     .p1_line           (p1_line),
+    .p1_tall           (p1_tall),
     .p1_frame          (p1_frame),
     .p1_sof            (p1_sof),
     .l2_live           (l2_live),
@@ -190,6 +194,7 @@ module memory_schedule_tb;
     .w_taps            (w_taps),
     .w_col             (w_col),
     .w_line            (w_line),
+    .w_tall            (w_tall),
     .w_frame           (w_frame),
     .w_sof             (w_sof),
     .mbist_active      (mbist_active),
@@ -214,6 +219,7 @@ module memory_schedule_tb;
   logic [9:0]   n_old;
   logic [8:0]   n_col;
   logic [11:0]  n_line;
+  logic         n_tall;
   logic [7:0]   n_frame;
   logic         n_sof;
 
@@ -227,6 +233,7 @@ module memory_schedule_tb;
     .r_res              (e3_res),
     .r_col              (p1_col),
     .r_line             (p1_line),
+    .r_tall             (p1_tall),
     .r_frame            (p1_frame),
     .r_sof              (p1_sof),
     .m_live             (m_live),
@@ -240,6 +247,7 @@ module memory_schedule_tb;
     .n_old              (n_old),
     .n_col              (n_col),
     .n_line             (n_line),
+    .n_tall             (n_tall),
     .n_frame            (n_frame),
     .n_sof              (n_sof),
     .mbist_active       (mbist_active),
@@ -259,6 +267,7 @@ module memory_schedule_tb;
   logic [11:0] q_noise;
   logic [8:0]  q_col;
   logic [11:0] q_line;
+  logic        q_tall;
   logic [7:0]  q_frame;
   logic        q_sof;
 
@@ -273,12 +282,14 @@ module memory_schedule_tb;
     .n_old             (m_old),
     .n_col             (p1_col),
     .n_line            (p1_line),
+    .n_tall            (p1_tall),
     .n_frame           (p1_frame),
     .n_sof             (p1_sof),
     .q_live            (q_live),
     .q_noise           (q_noise),
     .q_col             (q_col),
     .q_line            (q_line),
+    .q_tall            (q_tall),
     .q_frame           (q_frame),
     .q_sof             (q_sof),
     .mbist_active      (mbist_active),
