@@ -487,6 +487,42 @@ synthesis use ideal clocks, so hold is not judged there.
      - none
      - 0 (filler rules, Activ fill, frame, markers)
      - die 2,232,714
+   * - `053 <053-mended-rtl-layout.rst>`_
+     - 5c8219e to ca7f81c (layout of df2b5eb)
+     - RTL mends of the line tag's wrap and the memory-test abort, new layout from synthesis, views
+     - +0.147 (160 MHz), +0.552 (150 MHz), +1.289 (120 MHz)
+     - 0.000
+     - +0.058 (fast)
+     - none
+     - 0 router markers
+     - die 2,232,714; cells 709,619
+   * - `054 <054-signoff-mended-rtl.rst>`_
+     - ca7f81c (layout of df2b5eb)
+     - whole sign-off with --record, SIGNOFF FAIL on faults only (benches without the new port)
+     - +0.147 (160 MHz), +0.552 (150 MHz), +1.289 (120 MHz)
+     - 0.000
+     - +0.058 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,232,714; cells 709,619
+   * - `055 <055-signoff-mended-rtl.rst>`_
+     - dad38c7 (layout of df2b5eb)
+     - whole sign-off, SIGNOFF PASS at three grades, 0 own steps failed
+     - +0.147 (160 MHz), +0.552 (150 MHz), +1.289 (120 MHz)
+     - 0.000
+     - +0.058 (fast)
+     - none
+     - 0, extra rules included
+     - die 2,232,714; cells 709,619
+   * - `056 <056-fill-checks-mended-rtl.rst>`_
+     - dad38c7 (layout of df2b5eb)
+     - fill checks outside make signoff on the layout of run 053: no marker, chip fill kept out
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 (filler rules, Activ fill, frame, markers)
+     - die 2,232,714
 
 Runs by release
 ---------------
@@ -530,6 +566,10 @@ Runs by release
      - 048 to 052
      - 050
      - 051
+   * - after 2.1
+     - 053 to 056
+     - 054, 055
+     - none
 
 Release 2.0 came in five runs. Run 043 moved the RTL to four 1P 256x64 and
 three 1P 64x64 SRAMs with no 2P file left. The testbench passed unchanged in
@@ -540,6 +580,13 @@ GDS on the new floorplan, and run 045 was the first whole sign-off of that
 layout. In run 046 the whole sign-off passed at both grades with its figures
 recorded in runs/signoff.csv, and the hand-off views were committed. Run 047
 was the release sign-off from a fresh clone of commit feded92.
+
+After release 2.1, run 053 mended two defects of the RTL (the line tag's wrap
+in frames of more than 4,096 lines and a memory-test abort that was lost)
+and laid the block out again from synthesis with release 2.1's flow. Run 054,
+its first whole sign-off, failed only the faults whose benches lacked the new
+flag's port, and run 055 passed at all three grades. Run 056 ran the fill
+checks outside ``make signoff`` on the same layout. No release was named.
 
 Every whole sign-off, which is a run without ``--release``, ran the kit's
 extra DRC rules. Run 029 ran them on the ECO layout of release 1.3 (862
