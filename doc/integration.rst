@@ -3,9 +3,9 @@ Reindeer-DET integration notes
 ================================
 
 Reindeer-DET is one flat hard macro, ``reindeer_det``, for each 512-column
-sensor tap of the readout chip. These notes describe release 2.1, whose
-outline is a rectangle of 1,823.04 x 1,224.72 um with the long side east-west,
-frozen with the RTL of release 2.0. The function, the floorplan and the
+sensor tap of the readout chip. These notes describe the block after release
+2.1, whose outline is a rectangle of 1,823.04 x 1,224.72 um with the long side
+east-west, frozen with the RTL of release 2.0. The function, the floorplan and the
 derivation of the budgets below are in *Reindeer-DET specification*, and the
 ports and registers in *Reindeer-DET interface*.
 
@@ -16,13 +16,17 @@ the budgets that are shares of its period (specification, Speed grades). The
 layout is closed at 160 MHz, and all three grades are timed on it. The chip
 integrates the block at the grade it runs, with that grade's SDC view.
 
-Release 2.1 keeps the function, the registers, the ports, the modes, ``hclk``,
-the scan chains, the memory test and the testbench of release 2.0, and
-``ID[7:0]`` still reads 0x02. It adds the 160 MHz grade and replaces release
-2.0 in a chip unchanged (`Drop-in replacement`_). The figures measured on a
-layout in these notes (timing, power, the memory test's power and the static
-drop) are release 2.1's, from runs 049 and 050, unless a table gives release
-2.0's beside them.
+The block after release 2.1 keeps the registers, the ports, the modes,
+``hclk``, the scan chains, the memory test and the testbench of release 2.0,
+and ``ID[7:0]`` still reads 0x02. Its RTL mends two defects of release 2.1's
+function (*Reindeer-DET release notes*, After release 2.1), and its layout,
+made again from synthesis (run 053), replaces release 2.0 or 2.1 in a chip
+unchanged (`Drop-in replacement`_). Release 2.1 added the 160 MHz grade. The
+figures measured on a layout in these notes (timing, power, the memory test's
+power and the static drop) are those of run 053's layout, from runs 054 and
+055, unless a table gives another release's beside them. A chip that
+integrates release 2.1 uses the integration notes of its release commit,
+1b34f83.
 
 Release 2.0 keeps the function, the registers, the ports, the port budgets,
 the grades and the testbench of release 1.5. It holds LB, RL0, RL1 and CS in
@@ -174,7 +178,7 @@ Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
 
 The sign-off's slacks of the block at each grade, at the slow corner with the
 fill, 5% OCV and the grade's uncertainty, and hold at the fast corner (run
-050):
+055):
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +189,23 @@ fill, 5% OCV and the grade's uncertainty, and hold at the fast corner (run
      - 150 MHz
      - 160 MHz
    * - Setup, register to register
-     - +1.412 ns
-     - +0.557 ns
-     - +0.152 ns
+     - +1.289 ns
+     - +0.552 ns
+     - +0.147 ns
    * - Setup, outputs
-     - +2.228 ns
-     - +1.362 ns
-     - +1.145 ns
+     - +2.738 ns
+     - +1.872 ns
+     - +1.655 ns
    * - Recovery
-     - +2.659 ns
-     - +1.043 ns
-     - +0.638 ns
+     - +2.907 ns
+     - +1.291 ns
+     - +0.886 ns
    * - Hold, func and scan shift
-     - +0.083, +0.074 ns
+     - +0.058, +0.058 ns
      - the same
      - the same
    * - Removal
-     - +0.126 ns
+     - +0.105 ns
      - the same
      - the same
 
@@ -263,13 +267,13 @@ flow/pins.txt lists every pin's rectangle. It is written by
 ``scripts/pin_plan.py`` (``make pin-plan``) from the outline and the macro
 places of the floorplan, and the floorplan stage stops on a list made for
 another outline. The abstract's pins equal the list (``make pin-check``,
-run 050).
+run 055).
 
 Drop-in replacement
 ===================
 
-Release 2.1 replaces release 2.0 in a chip without a change to the chip's
-floorplan or routing. Its abstract has the size, origin and class of release
+The layout replaces release 2.0 or 2.1 in a chip without a change to the
+chip's floorplan or routing. Its abstract has the size, origin and class of release
 2.0's, and every pin has release 2.0's name, direction, use, layer and
 rectangles. ``make drop-in-check`` compares the abstract of each build with
 the abstract of release 2.0, taken from views/ at commit feded92, and fails on
@@ -280,7 +284,7 @@ check rejects it. The comparison leaves out the obstructions and the pins'
 antenna figures, which follow the routing inside the block.
 
 Everything inside the outline may differ from release 2.0. The chip must take
-every view of release 2.1 (`Hand-off views`_), the abstract's antenna figures
+every view of this layout (`Hand-off views`_), the abstract's antenna figures
 included, and time the block again at its grade.
 
 Blockages
@@ -307,8 +311,8 @@ Power
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, in 24 VDD and VSS
 pairs 6.2 um apart, every 75.6 um across the whole block and over its full
 height. There is no power ring, and the SRAM array supply is joined to VDD
-inside. At the workload's 60.82 mW at 120 MHz, 75.83 mW at 150 MHz and
-80.84 mW at 160 MHz (run 050) the block draws about 51, 63 and 67 mA from
+inside. At the workload's 60.53 mW at 120 MHz, 75.47 mW at 150 MHz and
+80.47 mW at 160 MHz (run 055) the block draws about 50, 63 and 67 mA from
 each rail.
 
 The static drop of each rail is limited to 3%, and the block's drop adds to
@@ -340,7 +344,7 @@ this allows.
      - 96
 
 The static drop with ideal sources at these feed points, at the typical
-corner's power (run 050, ``make ir-feed`` and ``make mbist-power``):
+corner's power (runs 054 and 055, ``make ir-feed`` and ``make mbist-power``):
 
 .. list-table::
    :header-rows: 1
@@ -349,29 +353,31 @@ corner's power (run 050, ``make ir-feed`` and ``make mbist-power``):
      - 120 MHz, VDD and VSS
      - 150 MHz, VDD and VSS
      - 160 MHz, VDD and VSS
-     - Release 2.0 (run 045), 120 and 150 MHz, VDD and VSS
+     - Release 2.1 (run 050), 120, 150 and 160 MHz, VDD and VSS
    * - workload
-     - 2.25, 1.47 mV
-     - 2.82, 1.84 mV
-     - 3.00, 1.96 mV
-     - 1.73, 1.48 mV and 2.16, 1.85 mV
+     - 1.75, 1.53 mV
+     - 2.19, 1.92 mV
+     - 2.33, 2.04 mV
+     - 2.25, 1.47 mV; 2.82, 1.84 mV; 3.00, 1.96 mV
    * - memory test
-     - 1.16, 1.28 mV
-     - 1.45, 1.60 mV
-     - 1.55, 1.71 mV
-     - 1.49, 1.40 mV and 1.87, 1.75 mV
+     - 1.44, 1.67 mV
+     - 1.80, 2.08 mV
+     - 1.92, 2.23 mV
+     - 1.16, 1.28 mV; 1.45, 1.60 mV; 1.55, 1.71 mV
 
 The sign-off's own drop check, which feeds every strap along its length,
-reads 0.108% at 120 MHz, 0.135% at 150 MHz and 0.144% at 160 MHz (0.082% and
-0.102% in release 2.0).
+reads 0.113% at 120 MHz, 0.141% at 150 MHz and 0.151% at 160 MHz (release
+2.1: 0.108%, 0.135% and 0.144%; release 2.0: 0.082% and 0.102%).
 
 The worst workload drop lies at the west end of the macro stack on the east
-edge, beside CS and RL1 on VDD (1,008 x 378 um) and between RL0 and RL1 on
-VSS (run 050). On the release 2.0 layout at 150 MHz the drop rose to 2.65 mV with two pairs at twice the pitch, to
-6.15 mV with a pair along the north and south edges only, and to 14.85 mV
-with a pair along the south edge only (run 045, ``make ir-feed``). The last
-is over the block's share, so every strap must be fed at both ends or more
-often.
+edge, beside CS and RL1 on VDD (1,006 x 310 um) and between RL0 and RL1 on
+VSS (1,416 x 215 um), and the memory test's beside the clock buffer at
+1,408 x 219 um (runs 054 and 055). On the release 2.0 layout at 150 MHz the
+drop rose to 2.65 mV with two pairs at twice the pitch, to 6.15 mV with a
+pair along the north and south edges only, and to 14.85 mV with a pair along
+the south edge only (run 045, ``make ir-feed``), and on this layout at
+150 MHz to 2.68, 6.94 and 14.81 mV (run 055). The last is over the block's
+share, so every strap must be fed at both ends or more often.
 
 Workload power
 --------------
@@ -382,80 +388,71 @@ events. The sign-off's power check charges a flop's clock pin with the
 Liberty's unconditioned internal power table at every edge, besides the table
 whose condition holds. The router's own power report charges only the
 conditioned table, and reads a quiet flop at about half (run 027). Both
-readings of the same layout, activity and parasitics are given, release 1.5
-(run 045) beside release 2.1 (run 050). Release 1.5's figures are in run
-040.
+readings of the same layout, activity and parasitics are given (run 055),
+with release 2.1's (run 050) beside them at 120 MHz. Release 2.0's figures
+are in run 045 and release 1.5's in run 040.
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - 120 MHz, 2.0
+     - 120 MHz
+     - 150 MHz
+     - 160 MHz
      - 120 MHz, 2.1
-     - 150 MHz, 2.0
-     - 150 MHz, 2.1
-     - 160 MHz, 2.1
    * - SRAM macros
+     - 24.44
+     - 30.51
+     - 32.53
      - 24.43
-     - 24.43
-     - 30.50
-     - 30.50
-     - 32.52
    * - Flops
-     - 20.82
+     - 20.71
+     - 25.82
+     - 27.53
      - 20.74
-     - 25.96
-     - 25.85
-     - 27.56
    * - Clock buffers
-     - 6.96
+     - 6.94
+     - 8.62
+     - 9.18
      - 7.17
-     - 8.64
-     - 8.90
-     - 9.47
    * - Clock gates
-     - 0.29
      - 0.30
      - 0.36
-     - 0.37
      - 0.39
+     - 0.30
    * - Other logic and buffers
-     - 8.02
+     - 8.14
+     - 10.16
+     - 10.84
      - 8.18
-     - 10.01
-     - 10.21
-     - 10.89
    * - Total, sign-off
-     - 60.52
+     - 60.53
+     - 75.47
+     - 80.47
      - 60.82
-     - 75.46
-     - 75.83
-     - 80.84
    * - Total, router's reading
-     - 54.07
+     - 54.02
+     - 67.37
+     - 71.83
      - 54.36
-     - 67.42
-     - 67.78
-     - 72.27
 
-Release 2.1's closure at 160 MHz adds 0.30 mW at 120 MHz and 0.37 mW at
-150 MHz, in the clock buffers and the repaired logic. Against release 1.5
-the saving is the SRAMs'. Each line memory now makes one 64-bit access for
-each valid pixel, a read at an even column and a write at an odd one, where
-each 2P macro of release 1.5 was read and written once. The other groups move
-by less than 0.7 mW. The sign-off's reading weights each state of an SRAM clock pin by
-the product of its enable duties, which reads the four 1P line memories low,
-because their REN is the complement of WEN. Counted edge by edge, the SRAMs
-draw 27.75 mW at 120 MHz, 34.64 mW at 150 MHz and 36.94 mW at 160 MHz, and
-the sign-off's totals become 65.62, 81.83 and 87.24 mW (*Reindeer-DET
-specification*, SRAM power; run 050). A chip budget should use those totals,
-and allow for the spread between the two readings, 6.46, 8.05 and 8.57 mW,
-which lies in the flops. The memory
-test's power below comes from the same weighting and was not counted. The power scales
+The layout of run 053 draws 0.29 to 0.37 mW less than release 2.1's, in the
+clock buffers and the logic. Against release 1.5 the saving is the SRAMs'.
+Each line memory now makes one 64-bit access for each valid pixel, a read at
+an even column and a write at an odd one, where each 2P macro of release 1.5
+was read and written once. The sign-off's reading weights each state of an
+SRAM clock pin by the product of its enable duties, which reads the four 1P
+line memories low, because their REN is the complement of WEN. Counted edge
+by edge, the SRAMs draw 27.75 mW at 120 MHz, 34.64 mW at 150 MHz and
+36.94 mW at 160 MHz, and the sign-off's totals become 65.33, 81.47 and
+86.87 mW (*Reindeer-DET specification*, SRAM power; run 055). A chip budget
+should use those totals, and allow for the spread between the two readings,
+6.51, 8.10 and 8.64 mW, which lies in the flops. The memory test's power
+below comes from the same weighting and was not counted. The power scales
 with the pixel rate and the event rate of the chip's own traffic, which the
-workload only samples. In release 2.1 the workload's power at each grade is
-held to that grade's goal, by the sign-off and with the SRAM clock energy
-counted (specification, Power goals).
+workload only samples. The workload's power at each grade is held to that
+grade's goal, by the sign-off and with the SRAM clock energy counted
+(specification, Power goals).
 
 Fill
 ====
@@ -510,8 +507,8 @@ Metaln:filler and TopMetal1:filler tables (MFil.a2, MFil.c, TM1Fil.a1,
 TM1Fil.c) on the whole GDS, and the extra rules M1Fil.a1 to M5Fil.d and
 TM1Fil.a, b and d on a copy that holds only the filler layers and TRANS,
 which is all that they read. ``make fill-rules-fault`` shows the target
-failing on a small GDS with one fault for each rule. On the release 2.1
-layout they found no marker (run 052).
+failing on a small GDS with one fault for each rule. On the layout of run
+053 they found no marker (run 056).
 
 The Activ fill is drawn into the GDS alone, on a 5.5 um lattice with 1.0 um
 gaps, outside every cell, filler cell and SRAM outline, and at least 0.5 um
@@ -520,7 +517,7 @@ inside the outline.
 Densities
 ---------
 
-The kit's density deck on the block's final GDS (``make density``, run 050)
+The kit's density deck on the block's final GDS (``make density``, run 055)
 gives, over the outline and in its worst 800 um window:
 
 .. list-table::
@@ -531,35 +528,35 @@ gives, over the outline and in its worst 800 um window:
      - Worst window
      - Rule
    * - Activ
-     - 37.85%
-     - 36.36%
+     - 37.83%
+     - 36.31%
      - 35% to 55%, window 25% to 65%
    * - GatPoly
      - 21.84%
      - -
      - at least 15%
    * - Metal1
-     - 40.11%
-     - 37.81%
+     - 40.08%
+     - 37.76%
      - 35% to 60%, window 25% to 75%
    * - Metal2
-     - 36.51%
-     - 29.69%
+     - 36.42%
+     - 30.15%
      - 35% to 60%, window 25% to 75%
    * - Metal3
-     - 36.50%
-     - 28.10%
+     - 36.56%
+     - 29.10%
      - 35% to 60%, window 25% to 75%
    * - Metal4
-     - 38.44%
-     - 29.03%
+     - 38.59%
+     - 29.54%
      - 35% to 60%, window 25% to 75%
    * - Metal5
-     - 37.69%
-     - 27.78%
+     - 38.08%
+     - 27.64%
      - 35% to 60%, window 25% to 75%
    * - TopMetal1
-     - 35.19%
+     - 35.22%
      - -
      - 25% to 70%
    * - TopMetal2
@@ -572,7 +569,7 @@ where the standard cells are densest and the space to signal wires and the
 keep-outs round clock wires leave little room for fill. Metal3 fill therefore
 keeps 0.6 um from other metal, as Metal2 does, in place of 0.8 um, which left
 the worst Metal3 window at 25.46% in release 1.4 (runs 032 and 039). Every
-window of the block, those at the outline's edge included, is at 27.78% or
+window of the block, those at the outline's edge included, is at 27.64% or
 more on every metal.
 
 Keeping the chip's fill out
@@ -588,7 +585,7 @@ markers, and needs no keep-out of its own. The kit's density deck does not
 read the markers, so the chip's density counts the block as drawn.
 
 On a test frame that holds the block with 50 um round it (``make
-fill-frame``, run 045), the kit's generator added nothing on the block's
+fill-frame``, run 056), the kit's generator added nothing on the block's
 layers inside its outline, filled TopMetal2 over 47.66% of it, and the kit's
 main DRC deck found no marker outside the SRAM macros. The 7,168
 ``metal1_pin_Offgrid`` markers that it found lie inside the kit's SRAM
@@ -604,8 +601,7 @@ Cost of the fill
 The sign-off's extraction adds 8.3% to the capacitance of the nets that run
 beside the fill (runs 031 and 035). The fill is drawn inside the closure loop,
 so every grade is timed with it. Timed by the sign-off on the final layout
-of release 2.1 with the fill and with it left out (``make fill-cost``, run
-050):
+of run 053 with the fill and with it left out (``make fill-cost``, run 054):
 
 .. list-table::
    :header-rows: 1
@@ -616,25 +612,26 @@ of release 2.1 with the fill and with it left out (``make fill-cost``, run
      - Hold slack with fill
      - Without fill
    * - 120 MHz (8.333 ns)
-     - +1.412 ns
-     - +1.460 ns
-     - +0.074 ns
-     - +0.057 ns
+     - +1.289 ns
+     - +1.381 ns
+     - +0.058 ns
+     - +0.058 ns
    * - 150 MHz (6.667 ns)
-     - +0.557 ns
-     - +0.626 ns
-     - +0.074 ns
-     - +0.057 ns
+     - +0.552 ns
+     - +0.661 ns
+     - +0.058 ns
+     - +0.058 ns
    * - 160 MHz (6.25 ns)
-     - +0.152 ns
-     - +0.222 ns
-     - +0.074 ns
-     - +0.057 ns
+     - +0.147 ns
+     - +0.257 ns
+     - +0.058 ns
+     - +0.058 ns
 
-The fill costs 0.047 ns of setup at 120 MHz and 0.069 ns at 150 and 160 MHz,
-and hold slack is 0.017 ns higher with it. The recovery stage keeps 0.19 ns of
-setup ahead of the fill, because on the release 1.5 layout the fill took
-0.12 ns from the worst 150 MHz path in the router's timing (run 040).
+The fill costs 0.092 ns of setup at 120 MHz and 0.110 ns at 150 and 160 MHz,
+and leaves hold as it is (release 2.1: 0.047, 0.069 and 0.069 ns). The
+recovery stage keeps 0.19 ns of setup ahead of the fill, because on the
+release 1.5 layout the fill took 0.12 ns from the worst 150 MHz path in the
+router's timing (run 040).
 
 Test
 ====
@@ -717,18 +714,18 @@ port. Its length does not depend on the grade and its power does:
      - 65.63 us
      - 29,500 cycles
    * - Power, typical corner
-     - 33.07 mW
-     - 41.23 mW
-     - 43.96 mW
+     - 32.94 mW
+     - 41.08 mW
+     - 43.80 mW
      - 17.65 and 21.98 mW
    * - Energy of one test
-     - 2.57 uJ
      - 2.56 uJ
-     - 2.56 uJ
+     - 2.55 uJ
+     - 2.55 uJ
      - 4.24 and 4.23 uJ
 
 The length is the testbench's measurement at each period and the power the
-sign-off's (run 050). Release 2.0 drew 32.90 and 41.02 mW (run 045). At a slower ``pix_clk`` the time grows
+sign-off's (run 055). Release 2.1 drew 33.07, 41.23 and 43.96 mW (run 050). At a slower ``pix_clk`` the time grows
 with the period. The power is about half of the workload's and twice release
 1.5's, because every line memory now makes a 64-bit access in each cycle of
 the test, but the test lasts a third as long. The drop during a test is given

@@ -669,9 +669,9 @@ grade.
      - 70.00 us
      - 65.63 us
    * - Power during a test, typical corner
-     - 32.90 mW (release 2.0, run 045)
-     - 41.02 mW (release 2.0, run 045)
-     - in release 2.1's entry of *Reindeer-DET release notes*
+     - 32.94 mW
+     - 41.08 mW
+     - 43.80 mW
 
 Software should take the block as failed when ``mbist_done`` has not risen
 10,500 ``pix_clk`` cycles after the rise of ``mbist_start``, the bound that

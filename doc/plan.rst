@@ -556,7 +556,7 @@ raises both events (finding R6), and ``THRESH`` = 0 raises every scored event.
      - Field
    * - 63:52
      - 12
-     - centre line cy
+     - centre line cy, modulo 4,096
    * - 51:43
      - 9
      - centre column cx
@@ -1860,7 +1860,7 @@ away. The distances were not measured on release 2.0.
      - ties the 20 inputs, at most 8 loads each
 
 A cluster holds 9 gates and 3 tie cells (103.4 um\ :sup:`2`). The block holds
-639 spare gates, 2.1% of the 30,752 logic cells, in 7,341 um\ :sup:`2`
+639 spare gates, 2.1% of the 30,803 logic cells, in 7,341 um\ :sup:`2`
 (0.34% of the core). That allows a few fixes of several gates each in any
 part of the block for little area. Every input is tied low. The kit's Liberty
 limits fanout to 8, hence three tie cells. Spares, tie cells and tie nets are

@@ -2,6 +2,153 @@
 Reindeer-DET release notes
 ==========================
 
+After release 2.1
+=================
+
+The RTL after release 2.1 mends two defects of its function, and its layout
+(run 053) is signed off at 120, 150 and 160 MHz (run 055). It keeps the
+outline, macro places and pins of releases 2.0 and 2.1, so it drops in for
+either. It is not a release, and ``ID[7:0]`` still reads 0x02.
+
+Changes since 2.1
+-----------------
+
+* Line tag: at the wrap of the 12-bit line tag in a frame of more than 4,096
+  lines, the line buffer zeroed the taps above, the noise estimator restarted
+  the column sums and masked the subtracted squares, and the detector scored
+  no window, as at a new frame. The events of centre lines 4,094 to 4,097
+  were lost and every later residual, coefficient, score and noise level left
+  the model's. A flag set from the line after line 4,095 to the end of the
+  frame now rides with the tag, and the four decisions read it. The tag and
+  the event's centre line field still wrap.
+* Memory test: the sequencer read the synchronized ``mbist_start`` only at
+  its decisions, so a low that was over by then did not abort the test. It
+  now remembers a fall while a test runs.
+* Tests: ``make block-tall`` runs a frame of 4,104 lines at one pixel a
+  cycle against the model's new case ``tall``, and ``make block-mbist-abort``
+  runs aborts in the entry guard and in two elements. Both are in CI and
+  among the own steps of ``make signoff``, and the planted faults
+  ``tall_flag_never_set`` and ``mbist_abort_forgotten`` fail them. The unit
+  bench of the memory schedule and the harnesses of the flag proofs connect
+  the new flag.
+* Limits: the three grades' limits set ``cells`` to the required 31,000.
+* Documents: the specification's tag table, Pixel stream, Arithmetic, Noise
+  estimator and Abort, resets and test mode; the interface's Event link
+  (back-to-back events), Ports (period changes), Commands (zone reads after
+  a pixel reset) and Memory test (``mbist_start`` after a pixel reset).
+* Layout: a new run from synthesis with the flow of release 2.1, unchanged
+  (run 053), and its views (commit ca7f81c, sources of commit df2b5eb).
+
+Sign-off
+--------
+
+The first whole sign-off of the layout, with ``--record`` (run 054), failed
+only its faults check at each grade. The commands of four faults failed
+without the fault, because the memory schedule bench and the flag proofs'
+harnesses lacked the new flag's port, and the view-sum fault's copy lacked
+the netlist view. Commit dad38c7 mended all three. The whole sign-off at that
+commit (run 055) gave SIGNOFF PASS under all three configurations, with 28
+of 28 faults (five more are planted only at a release) and 20 of 20 record
+items each, and none of the 23 own steps failed. CI (``.ci/run`` in a fresh
+clone with an empty HOME) passed 20 of 20 steps on commit dad38c7 in 820 s.
+The fill checks outside ``make signoff`` (``activ-fill-drc``,
+``fill-rules-drc``, ``fill-frame`` and ``fill-markers-drc``) found no marker
+on the layout, and the chip's fill keeps off it (run 056).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 150 MHz
+     - 160 MHz
+     - Release 2.1
+   * - Setup, slow corner, with the fill
+     - +1.289 ns
+     - +0.552 ns
+     - +0.147 ns
+     - +1.412, +0.557, +0.152 ns
+   * - Setup without the fill
+     - +1.381 ns
+     - +0.661 ns
+     - +0.257 ns
+     - +1.460, +0.626, +0.222 ns
+   * - Hold, fast corner (without the fill)
+     - +0.058 ns (+0.058)
+     - the same
+     - the same
+     - +0.074 ns (+0.057)
+   * - Workload power, sign-off
+     - 60.53 mW
+     - 75.47 mW
+     - 80.47 mW
+     - 60.82, 75.83, 80.84 mW
+   * - Workload power, SRAM clock counted
+     - 65.33 mW
+     - 81.47 mW
+     - 86.87 mW
+     - 65.62, 81.83, 87.24 mW
+   * - Memory test power
+     - 32.94 mW
+     - 41.08 mW
+     - 43.80 mW
+     - 33.07, 41.23, 43.96 mW
+   * - Static drop, sign-off
+     - 0.113%
+     - 0.141%
+     - 0.151%
+     - 0.108%, 0.135%, 0.144%
+   * - Cells, synthesis and logic
+     - 31,270, 30,803
+     - the same layout
+     - the same layout
+     - 31,233, 30,752
+   * - Placed cells, cell area, utilization
+     - 38,983, 709,619 um2, 56.93%
+     - the same layout
+     - the same layout
+     - 39,133, 710,840 um2, 56.99%
+
+The clock report of the final layout gives a ``pix_clk`` register mean of
+1.809 ns at the slow corner and the SRAM clocks 0.677 (CF1) to 0.803 ns (LB)
+ahead of it, RL1 at 0.681 ns. The layout holds 175 hold buffers, 64 of them
+driving an SRAM pin (release 2.1: 314 and 73 by the same count). The worst
+hold endpoints are the scan data pins of tag registers whose chain
+neighbours stand close (``u_line_buffer.l2_frame[6]``, +0.058 ns in both
+modes). Coverage is 99.35% of lines and 98.89% of branches, and mutants 27
+of 30 and 20 of 20 of the control draw.
+
+Known limitations
+-----------------
+
+* It is not a release. ``ID[7:0]`` reads 0x02 as in releases 2.0 and 2.1,
+  because the locked testbench expects that value, so software cannot tell
+  this RTL from release 2.1's. No release sign-off from a fresh clone was run.
+* Hold is +0.058 ns against release 2.1's +0.074 ns, and the fill costs 92
+  to 110 ps of setup against 47 to 69 ps. Neither was analysed further.
+* The static drop is still above release 2.0's at equal power (release 2.0:
+  0.082% and 0.102%), not analysed.
+* The sign-off's mutant draw now holds mutant 15, which inverts the frame
+  start's clearing of the wrap flag. The testbench never runs a frame of more
+  than 4,096 lines, so it survives there. ``make block-tall`` fails on it
+  written out as RTL, but runs 2.1 million cycles and is no sign-off bench.
+  The other survivors are the register file gate's clock (17) and the Booth
+  term (29), as under Release 2.0 below. Coverage leaves the flag's setting
+  unreached for the same reason.
+* ``make block-tall`` checks centre lines 2 to 4,087 by event count and a
+  multiply-add digest, not word by word, with ``evt_ready`` high throughout
+  and TAPS 8 only. In ``make block-mbist-abort`` a three-cycle low in the
+  entry guard passes on the RTL before the mend too, since it is still low at
+  the guard's decision.
+* ``make eco-metal-refusals`` and its change files tests/eco/scan_load.change
+  and unreadable.change name cells of release 1.2's netlist. They run at
+  commit a1602ea on the release 1.2 layout that ``make base`` builds there
+  (run 028), and fail on this layout and on release 2.1's. They were not run
+  at a1602ea again. ``make eco-metal`` with tests/eco/trial.change, which
+  names only ports and registers, runs on this layout (run 053).
+* The limitations of release 2.1 below still hold, except RL1's clock lead
+  and the hold at its inputs.
+
 Release 2.1
 ===========
 
@@ -13,8 +160,8 @@ modes, ``hclk``, the scan chains, the memory test and the testbench are those
 of release 2.0, ``ID[7:0]`` still reads 0x02, and the netlist is release
 2.0's, synthesized at the 150 MHz constraints. The layout is closed at
 160 MHz. Its sources are those of commit 6fb7a84, and its views those of
-commit 935f158. Release 2.1 is commit 1b34f83, and the later commits change
-documents only.
+commit 935f158. Release 2.1 is commit 1b34f83, and the commits after it up to
+b75c30c change documents only.
 
 Changes since 2.0
 -----------------
