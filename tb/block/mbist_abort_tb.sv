@@ -18,80 +18,18 @@ module mbist_abort_tb;
   // The exit guard has only a lower bound, so 40 cycles are allowed for it, the hclk synchronizer and the poll.
   localparam int ExitMargin = 40;
 
-  localparam logic [7:0] RegCtrl = 8'h04;
-  localparam logic [7:0] RegStatus = 8'h08;
-  localparam logic [7:0] RegThresh = 8'h14;
-  localparam logic [7:0] RegEventCount = 8'h30;
-  localparam logic [7:0] RegDropCount = 8'h34;
-  localparam logic [7:0] RegFrameCount = 8'h38;
-  localparam logic [7:0] RegMbistStatus = 8'h3C;
-
-  localparam logic [31:0] ApplyMask = 32'h03;
-  localparam logic [31:0] SnapshotMask = 32'h04;
-  localparam logic [31:0] PixWaitMask = 32'h20;
-  localparam logic [31:0] HoldMask = 32'h40;
-
   localparam logic [31:0] Busy = 32'h1;
   localparam logic [31:0] Done = 32'h2;
   localparam logic [31:0] Held = 32'h8;
 
-  logic        pix_clk = 1'b0;
-  logic        pix_rst_n = 1'b1;
-  logic        pix_valid = 1'b0;
-  logic        pix_sol = 1'b0;
-  logic        pix_sof = 1'b0;
-  logic [11:0] pix_data = '0;
-  logic        evt_valid;
-  logic        evt_ready = 1'b1;
-  logic [63:0] evt_data;
-  logic        hclk = 1'b0;
-  logic        hresetn = 1'b1;
-  logic        hsel = 1'b0;
-  logic        hwrite = 1'b0;
-  logic        hready = 1'b1;
-  logic [7:0]  haddr = '0;
-  logic [1:0]  htrans = 2'b00;
-  logic [2:0]  hsize = 3'd2;
-  logic [31:0] hwdata = '0;
-  logic        hreadyout;
-  logic        hresp;
-  logic [31:0] hrdata;
-  logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [7:0]  scan_in = '0;
-  logic [7:0]  scan_out;
-  logic        mbist_start = 1'b0;
-  logic        mbist_done;
-  logic        mbist_fail;
+  localparam logic [31:0] RandomSeed = 32'h5A17_C0DE;
 
-  reindeer_det dut (.*);
-
-  real pix_period = 8.333;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", pix_period))
-      pix_period = 8.333;
-    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
-  end
-
-  initial begin
-    #3.7;
-    forever #10.0 hclk = ~hclk;
-  end
+`include "tb/block/block_top.svh"
 
   longint pix_cycles = 0;
 
   always @(posedge pix_clk)
     pix_cycles++;
-
-  logic [31:0] random_state = 32'h5A17_C0DE;
-
-  function automatic int unsigned draw(input int unsigned range);
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state % range;
-  endfunction
 
   // results
   int errors = 0;
@@ -133,33 +71,6 @@ module mbist_abort_tb;
   function automatic string mbist_text(input logic [31:0] value);
     return $sformatf("%h (BUSY %b DONE %b FAIL %b HELD %b)", value, value[0], value[1], value[2], value[3]);
   endfunction
-
-  // AHB-Lite master, one transfer at a time
-  logic [31:0] read_data;
-
-  task automatic bus_transfer(input logic write, input logic [7:0] address, input logic [31:0] value);
-    @(negedge hclk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    hwrite = write;
-    haddr = address;
-    hsize = 3'd2;
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwdata = value;
-    @(posedge hclk);
-    read_data = hrdata;
-  endtask
-
-  task automatic bus_write(input logic [7:0] address, input logic [31:0] value);
-    bus_transfer(1'b1, address, value);
-  endtask
-
-  task automatic bus_read(input logic [7:0] address, output logic [31:0] value);
-    bus_transfer(1'b0, address, 32'h0);
-    value = read_data;
-  endtask
 
   task automatic wait_status_clear(input logic [31:0] mask, input string what);
     logic [31:0] status;
