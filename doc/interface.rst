@@ -395,6 +395,10 @@ The revision in ``ID[7:0]`` is 0x01 for releases 1.0 to 1.2 and 0x02 from
 release 1.3 on, whose drop count stops as above. In releases 1.0 to 1.2 the
 drop count wraps. Release 2.0 reads 0x02 as well, because nothing that
 software sees has changed apart from the length and power of the memory test.
+Release 2.1 and the block after it read 0x02 too. The block after release 2.1
+scores frames of more than 4,096 lines and aborts a memory test on a short
+low of ``mbist_start`` as specified, where release 2.1 does not, and software
+cannot tell the two apart by ``ID``.
 
 .. list-table:: ``CTRL``
    :header-rows: 1
