@@ -50,7 +50,8 @@ the netlist view. Commit dad38c7 mended all three. The whole sign-off at that
 commit (run 055) gave SIGNOFF PASS under all three configurations, with 28
 of 28 faults (five more are planted only at a release) and 20 of 20 record
 items each, and none of the 23 own steps failed. CI (``.ci/run`` in a fresh
-clone with an empty HOME) passed 20 of 20 steps on commit dad38c7 in 820 s.
+clone with an empty HOME) passed 20 of 20 steps on commit dad38c7 in 820 s,
+and on commit 65c31df, whose block benches share one include, in 993 s.
 The fill checks outside ``make signoff`` (``activ-fill-drc``,
 ``fill-rules-drc``, ``fill-frame`` and ``fill-markers-drc``) found no marker
 on the layout, and the chip's fill keeps off it (run 056).
